@@ -1,0 +1,331 @@
+Multi-link A-MPDU transmit engine: specification
+===================================================
+
+The engine takes MPDU descriptors for the block-ack sessions of multi-link
+clients, spreads each session over two to four of the four radio links,
+numbers its MPDUs from one 12-bit sequence space, builds an A-MPDU on each
+link and retires MPDUs from the compressed block acks that come back. It is
+one block of a quad-radio access point SoC on ASAP7, clocked at 800 MHz, with
+four identical hardened link partitions (``ampdu_link``) and a top
+(``ampdu_top``) that holds the state that the links share.
+
+Ports, registers and the outcome of requests that meet on one resource are
+given in the interface specification. This document gives the behaviour.
+Numbers that verification needs are stated once, here or there.
+
+Normal operation
+----------------
+
+A session is one traffic stream of one client. There are 128 sessions
+(``sid`` 0 to 127). Software enables a session with its window size, its
+starting sequence number and its link mask, after it has written the
+session's link state on each link of the mask.
+
+1. The queue manager offers a descriptor on ``qm_desc``. The top checks it,
+   picks one link of the session's mask and assigns it to that link as a new
+   slot entry without a sequence number.
+2. The link keeps the entry in one of its 512 slots, queued behind the other
+   entries of its session.
+3. A link that has no A-MPDU outstanding is free. A free link first pulls
+   the retry queue, which hands it the oldest failed MPDUs of one of its
+   sessions. It then builds one A-MPDU of that session: the retries first,
+   then queued entries of the session in arrival order, each of which gets a
+   sequence number from the top's allocator.
+4. Each MPDU leaves on the link's ``mpdu`` output as one 128-bit descriptor
+   with its delimiter, padding, offset and flags.
+5. The MAC transmits the A-MPDU and returns a block-ack report on the link's
+   ``ba`` input. The link resolves the report, sends the acknowledged
+   positions to the window scoreboard, frees acknowledged slots and marks
+   the others failed. Failed MPDUs go to the top's retry queue.
+6. The top advances each session's window over positions that are
+   acknowledged or dropped, and grants numbers only inside the window.
+
+Sequence numbers and windows
+----------------------------
+
+Every session has one 12-bit sequence space that all its links share. The
+allocator keeps for each session the next number ``next``, the window start
+``ws``, the window size ``W`` (1 to 1,024) and an enable bit. All arithmetic
+on numbers is modulo 4,096.
+
+* A request is granted when ``(next - ws) mod 4096 < W``. The grant returns
+  ``next``, and ``next`` becomes ``next + 1``. Otherwise the request is
+  refused, at the same latency as a grant.
+* After refusing a request of a link, the allocator refuses every later
+  request of that link until a request arrives with ``seq_req_first`` set.
+  A builder therefore never holds a grant that follows a refusal.
+* Numbers of one session are granted in increasing order. Numbers granted to
+  one link for one A-MPDU are increasing but need not be consecutive.
+* The top grants at most one number every two cycles, and one every two
+  cycles while requests wait. A grant takes at most 8 cycles from the
+  partition's request flop to its grant flop when no other request waits.
+
+The window scoreboard holds 1,024 bits for each session. The bit of number
+``n`` of session ``s`` lies in bank ``n[8:7]``, row ``{s, n[9]}``, bit
+``n[6:0]``. A bit is set exactly once for each granted number: by the link
+whose report acknowledges the MPDU, or by the retry queue when it drops the
+MPDU. The allocator moves ``ws`` forward over set bits and clears them, so
+that each position is clean when number ``n + 1024`` reuses it.
+
+The allocator starts a walk of a session after each report of that session
+has been merged, after each SET for it, and whenever ``next`` comes within
+128 of the window's end (``(ws + W - next) mod 4096 <= 128``). A walk reads
+the row that holds ``ws``, counts the consecutive set bits from ``ws[6:0]``
+to the row's end, clears them and returns the count. The allocator adds the
+count to ``ws``, in a free slot of its pipeline or together with the next
+grant of that session. A walk that reached the row's end and did not pass
+``next`` is followed by a walk of the next row. Walks never sit on the grant
+path.
+
+A-MPDU building
+---------------
+
+A link builds one A-MPDU at a time, of one session, with at most 64 MPDUs.
+The session's link state on this link gives the A-MPDU length limit ``L``
+(bytes, 24 bits) and the MPDU count limit ``C``. ``C`` above 64 is taken as
+64, and 0 as 1.
+
+Subframe ``i`` of an A-MPDU is a 4-byte delimiter, the MPDU of ``len_i``
+bytes and ``pad_i`` padding bytes. ``pad_i = (4 - len_i mod 4) mod 4`` for
+every subframe but the last, whose padding is 0. The subframe offset is
+``offset_0 = 0`` and ``offset_{i+1} = offset_i + 4 + len_i + pad_i``.
+
+* MPDU ``i`` joins the A-MPDU when ``i < C`` and ``offset_i + 4 + len_i <= L``.
+  The first MPDU that does not fit closes the A-MPDU and stays queued for the
+  next one, in its place.
+* An MPDU with ``4 + len > L`` can never be sent on this link. The builder
+  returns it to the retry queue at once with ``rty_over`` set, without
+  counting a failure, and goes on with the next entry.
+* A retry keeps its sequence number and needs no grant. A new MPDU, or a
+  returned one that never had a number, is requested a number only after it
+  has been found to fit. A refusal closes the A-MPDU with what it holds, and
+  the refused MPDU stays queued. An A-MPDU closed with no MPDU is not sent,
+  and the link is free again.
+* A link keeps at most two number requests outstanding.
+
+The descriptor of each MPDU carries the delimiter, the number, the session,
+the buffer handle, the padding, ``first`` on MPDU 0, ``last`` on the final
+MPDU, ``retry`` when the retry count is not zero, the retry count, the index
+``i`` and ``offset_i``. MPDUs of one A-MPDU leave back to back in index order
+as the MAC accepts them.
+
+Delimiter
+---------
+
+The delimiter follows the A-MPDU subframe format of IEEE Std 802.11-2020,
+subclause 9.7.1 (A-MPDU format), for VHT, HE and EHT PPDUs. Bit ``Bk`` of the
+delimiter is bit ``k`` of ``mpdu_data``.
+
+============ ======== ==================================================
+Bits         Field    Value
+============ ======== ==================================================
+B0           EOF      1 when the A-MPDU holds exactly one MPDU, else 0
+B1           Reserved 0
+B2-B3        Length   MPDU length bits 13 and 12
+B4-B15       Length   MPDU length bits 11 to 0
+B16-B23      CRC      CRC-8 of B0 to B15
+B24-B31      Sig.     0x4E
+============ ======== ==================================================
+
+The CRC is the one of IEEE Std 802.11-2020, 19.3.9.4.4 (CRC calculation for
+HT-SIG): generator ``x^8 + x^2 + x + 1``, the register preset to all ones,
+bits B0 to B15 shifted in with B0 first, and the register's complement sent
+with its highest bit in B16. Examples of the whole delimiter: length 0 with
+EOF 0 gives 0x4E140000, length 1,500 with EOF 0 gives 0x4E1C5DC0, length
+100 with EOF 1 gives 0x4EC90641, and length 11,454 with EOF 0 gives
+0x4EC4CBE8.
+
+Block-ack reports and resolution
+--------------------------------
+
+A report is one header beat followed by 1, 4, 8 or 16 bitmap beats of 64
+bits, for bitmaps of 64, 256, 512 or 1,024 bits. ``ba_last`` marks its final
+beat. A report of type "no block ack" is the header alone, with ``ba_last``
+set on it. Bitmap bit ``j`` acknowledges number ``SSN + j``, and bit ``j``
+lies in beat ``j / 64`` at position ``j mod 64``.
+
+A link's A-MPDU is outstanding from the cycle in which its last MPDU is
+accepted on ``mpdu`` until its report has been resolved.
+
+* An MPDU of the outstanding A-MPDU with number ``n`` is acknowledged when
+  ``(n - SSN) mod 4096`` is below the bitmap size and its bit is set.
+* "No block ack" fails every MPDU of the A-MPDU.
+* A report for another session, or one that arrives while no A-MPDU is
+  outstanding, is consumed, dropped and counted in the link's report drop
+  count and the ``REPORT_DROP`` interrupt.
+* A report whose ``ba_last`` comes before its size's beat count has ended
+  treats the missing bits as zero. Beats after the size's count are consumed
+  and ignored until ``ba_last``.
+
+The resolver keeps a map of the numbers that the outstanding A-MPDU carries,
+aligned to the 128-bit scoreboard rows, and resolves ``BA_BITS_PER_CYCLE``
+bitmap bits each cycle (64 in this design). It sends the acknowledged
+positions as row updates (MERGE) with a 128-bit mask, for rows in which it
+has at least one acknowledged MPDU, and marks the last update of the report
+with ``sb_last``. A report that acknowledges nothing still sends one update,
+with an empty mask and ``sb_last`` set. Acknowledged MPDUs that another link
+sent are not set.
+
+Resolution time is counted from the report's first beat accepted on ``ba``
+to its last row update accepted by its bank. With 64 bits a cycle it is at
+most 26 cycles for a 1,024-bit report, also when every link of one session
+reports in the same cycle.
+
+Acknowledged slots are freed. Failed slots stay in state RETRY with their
+entry, so that resolution never waits for the retry queue. The link offers
+RETRY slots to the top one at a time through its ``rty`` register, with the
+retry count raised by one. A slot loaded into ``rty`` is OFFERED: it is never
+sent again by its link, and it is freed when the top takes it (the credit
+returns). The link accepts the next report only when the previous one has
+been resolved.
+
+Retry queue
+-----------
+
+The retry queue holds up to 256 failed MPDUs of all links in one 256x64
+SRAM, oldest first.
+
+* An entry whose retry count is at least ``RETRY_LIMIT`` is dropped. Its
+  scoreboard bit is set (SET) and ``RETRY_DROPS`` counts it.
+* An entry with ``rty_over`` gets the sending link added to its exclusion
+  mask. When the exclusion mask covers every link of the session's mask, the
+  entry is dropped and counted in ``OVERSIZE_DROPS``, with a SET if it has a
+  number.
+* A pull from link ``k`` takes the oldest entry whose session includes link
+  ``k`` and does not exclude it. The queue then hands link ``k`` that entry
+  and every other such entry of the same session, oldest first, up to 64,
+  and ends with an END entry that names the session and the count. With no
+  such entry the END carries a count of 0. One pull is served at a time,
+  in arrival order.
+* A link that receives an END with a count of 0 builds from its own queue
+  (round robin over its sessions with queued entries). With nothing queued
+  it pulls again after 16 cycles, so that retries never wait on an idle
+  link.
+* When the queue is full, the top stops taking ``rty`` entries. Links then
+  hold their RETRY slots, and their resolution goes on.
+
+Retries handed to a link that do not fit in its A-MPDU stay queued at the
+head of that session's queue in the link, ahead of new entries.
+
+Descriptor input and steering
+-----------------------------
+
+The top takes at most one descriptor a cycle. A descriptor is dropped, and
+counted in ``DESC_DROPS`` and the ``DESC_DROP`` interrupt, when its session
+is not enabled or its length is 0 or above 11,454 bytes. Otherwise it goes to
+the link of the session's mask that reports the most free slots, the lowest
+link number on a tie, among links with more than 64 free slots after the
+assignments still in flight to them. When no link of the mask has that room,
+the descriptor waits and holds those behind it. Descriptors of one session
+reach their link, and leave it, in arrival order, except where a refusal or
+a limit keeps one queued while retries pass.
+
+The 64 slots that each link keeps back guarantee that a free link can always
+take a batch of retries.
+
+Scoreboard banks and the allocator pipeline
+-------------------------------------------
+
+A bank accepts four operations through the crossbar, which arbitrates round
+robin among the four links, the allocator and the retry queue for each bank.
+
+========= ===================================================================
+Operation Effect
+========= ===================================================================
+MERGE     ORs a 128-bit mask into a row
+SET       ORs one bit into a row (a dropped MPDU)
+WALK      counts consecutive set bits of a row from a start bit, clears them,
+          returns the count
+CLEAR     writes a zero row
+========= ===================================================================
+
+The SRAM is single-ported. Reads take even cycles and writes odd cycles. An
+operation is read in cycle t, its data is captured at t+1, the merged row is
+registered in the write-data flop at t+2 and written at t+3. The next
+operation is read at t+2, before that write, so when both name the same row
+its merge selects the write-data flop in place of its captured data. The
+merge is exactly one cycle, from the capture flop to the write-data flop.
+Back-to-back updates to one row from different links never stall, and each
+bank takes one operation every two cycles. The allocator runs the same
+pipeline on its 128x64 sequence SRAM, with the same forward between
+successive operations on one session.
+
+Session enable and disable
+--------------------------
+
+Writing ``SESS_CMD`` with the enable bit set clears the session's eight
+scoreboard rows, writes its sequence row (``next`` and ``ws`` set to the
+start number, the window size, enable set) and then sets its link mask. The
+APB access completes after all three. Disable clears the link mask and the
+enable bit. Descriptors of a disabled session are dropped, and its requests
+are refused. Software must let a session drain (no queued, outstanding or
+retried MPDUs) before it disables or re-enables it.
+
+Resets and clocks
+-----------------
+
+The core clock ``clk`` runs at 800 MHz (1.25 ns) in the functional mode and
+at 100 MHz in scan shift. The APB clock ``pclk`` runs at 100 MHz and is
+asynchronous to ``clk``. Both clocks must run while a reset is asserted,
+because every flip-flop resets synchronously.
+
+``rst_n`` and ``presetn`` are asynchronous, active low. Each passes a
+two-stage synchronizer in its own domain and another into the other domain.
+A reset of one domain alone is legal.
+
+============== ============================================= ===============================================
+Reset          What it clears                                What the other domain sees
+============== ============================================= ===============================================
+``rst_n``      every core register and link partition,       core registers answer with ``pslverr`` at once
+               then a sweep clears all 1,024 bank rows and   until the sweep ends (``STATUS.CORE_RESET``);
+               all 128 sequence rows (about 300 cycles)      pclk registers keep their values
+``presetn``    APB registers, interrupt status and enables,  traffic goes on; a core access in flight
+               the APB half of every crossing                completes in the core and its answer is dropped
+============== ============================================= ===============================================
+
+While the core is in reset or sweeping, ``qm_desc_ready`` and every
+``ba*_ready`` are low and every ``mpdu*_valid`` is low. Link state is not
+cleared by a reset. Every session is disabled after a core reset, so
+software writes link state and enables sessions again. Either reset returns
+both halves of every crossing to idle. An access in the first ``pclk`` cycle
+after ``presetn`` rises is served normally, and a core access issued in the
+first cycle after the sweep ends is served normally.
+
+Scan
+----
+
+The functional RTL holds the scan ports, with ``scan_out`` driven low. Scan
+flip-flops and chains are added after the floorplan: four chains in each
+partition and four at the top (three in ``clk``, one in ``pclk``), twenty
+in all. The shift mode holds ``test_mode`` and ``scan_en`` at 1. Clock gates
+take ``scan_en`` on their test enable.
+
+Floorplan and clocking
+----------------------
+
+The four partitions sit in a row on the south edge of the top, link 0 at
+the west, each under its own link's pins, with channels of 10 um. A north
+strip about 50 um tall holds the four scoreboard banks (turned R90, pins
+facing south) and the top's units, and a west column of about 24 um carries
+the descriptor input north. APB, clocks and resets enter on the west edge.
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. The top's clock tree drives each partition's clock pin early by that
+partition's own insertion delay. Sizes and budgets are derived in the plan
+document.
+
+Limits and throughput
+---------------------
+
+======================================= =========================== ==========
+Figure                                  Definition                  Target
+======================================= =========================== ==========
+``grant_interval_cycles``               ``PERF_GRANT_BUSY`` /       at most 2.0
+                                        ``PERF_GRANTS``
+``grant_latency_cycles``                ``PERF_GRANT_LAT_MAX``      at most 8
+``bank_update_interval_cycles``         ``PERF_BANK_BUSY`` /        at most 2.0
+                                        ``PERF_BANK_OPS``
+``ba_resolve_cycles``                   ``PERF_BA_RESOLVE_MAX``     at most 26
+======================================= =========================== ==========
+
+The figures scale with ``BA_BITS_PER_CYCLE`` only in ``ba_resolve_cycles``,
+whose bitmap part takes ``1024 / BA_BITS_PER_CYCLE`` cycles.
