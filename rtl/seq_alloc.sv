@@ -1,0 +1,634 @@
+// Sequence allocator: grants numbers inside each session's window and moves the window with background walks.
+module seq_alloc import ampdu_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic sweeping,
+  input  logic [7:0] sweep_row,
+  input  logic phase_odd,
+
+  // NUMBER REQUESTS, STRAIGHT FROM THE PARTITION PORTS
+  input  logic [NUM_LINKS-1:0] seq_req_valid,
+  input  logic [NUM_LINKS-1:0][SID_W-1:0] seq_req_sid,
+  input  logic [NUM_LINKS-1:0] seq_req_first,
+  output logic [NUM_LINKS-1:0] seq_gnt_valid,
+  output logic [NUM_LINKS-1:0] seq_gnt_ok,
+  output logic [NUM_LINKS-1:0][SEQ_W-1:0] seq_gnt_seq,
+
+  // SESSION COMMAND
+  input  logic sess_valid,
+  input  logic sess_enable,
+  input  logic [SID_W-1:0] sess_sid,
+  input  logic [SEQ_W-1:0] sess_start,
+  input  logic [10:0] sess_size,
+  output logic sess_done,
+
+  // SCOREBOARD OPERATIONS
+  output logic sb_op_valid,
+  output logic [1:0] sb_op_code,
+  output logic [1:0] sb_op_bank,
+  output logic [7:0] sb_op_row,
+  output logic [6:0] sb_op_bit,
+  input  logic sb_op_accept,
+  input  logic walk_valid,
+  input  logic [7:0] walk_count,
+  input  logic walk_end,
+
+  // WALK TRIGGERS
+  input  logic [NUM_LINKS-1:0] merged_valid,
+  input  logic [NUM_LINKS-1:0][SID_W-1:0] merged_sid,
+  input  logic set_done_valid,
+  input  logic [SID_W-1:0] set_done_sid,
+
+  // COUNTER EVENTS
+  output logic request_waiting,
+  output logic grant_event,
+  output logic [8:0] grant_latency
+);
+
+  // SESSION ROW
+  localparam int ROW_NEXT = 0;
+  localparam int ROW_WS = 12;
+  localparam int ROW_SIZE = 24;
+  localparam int ROW_ENABLE = 35;
+
+  localparam int REQ_DEPTH = SEQ_REQ_OUTSTANDING;
+  localparam int STAMP_W = 8;
+  localparam int FORCE_SLOTS = 32;
+
+  localparam logic [1:0] OP_GRANT = 2'd0;
+  localparam logic [1:0] OP_COMMAND = 2'd1;
+  localparam logic [1:0] OP_TOUCH = 2'd2;
+
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_READ,
+    WALK_BANK,
+    WALK_WAIT,
+    WALK_RESULT
+  } walk_state_t;
+
+  typedef enum logic [2:0] {
+    COMMAND_IDLE,
+    COMMAND_HOLD,
+    COMMAND_CLEAR,
+    COMMAND_WRITE,
+    COMMAND_WAIT
+  } command_state_t;
+
+  function automatic logic [7:0] first_set_128(input logic [NUM_SESSIONS-1:0] bits);
+    logic [NUM_SESSIONS-1:0] found;
+    logic [NUM_SESSIONS-1:0][6:0] index;
+    found = bits;
+    index = '0;
+    for (int level = 0; level < 7; level++) begin
+      for (int j = 0; j < (NUM_SESSIONS >> (level + 1)); j++) begin
+        if (found[2*j]) begin
+          index[j] = index[2*j];
+        end else begin
+          index[j] = index[2*j+1] | 7'(1 << level);
+        end
+        found[j] = found[2*j] | found[2*j+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // Free-running cycle count for latency stamps
+  logic [STAMP_W-1:0] now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
+
+  // REQUEST BUFFERS
+  logic [NUM_LINKS-1:0] head_valid;
+  logic [NUM_LINKS-1:0][SID_W-1:0] head_sid;
+  logic [NUM_LINKS-1:0] head_first;
+  logic [NUM_LINKS-1:0][STAMP_W-1:0] head_stamp;
+  logic [NUM_LINKS-1:0] link_issue;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    logic [REQ_DEPTH-1:0][SID_W+STAMP_W:0] entry;
+    logic write_pointer;
+    logic read_pointer;
+    logic [1:0] count;
+    logic push;
+
+    assign push = seq_req_valid[link] && !sweeping;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        count <= '0;
+      end else begin
+        if (push) begin
+          write_pointer <= !write_pointer;
+        end
+        if (link_issue[link]) begin
+          read_pointer <= !read_pointer;
+        end
+        count <= count + 2'(push) - 2'(link_issue[link]);
+      end
+      if (push) begin
+        entry[write_pointer] <= {now, seq_req_first[link], seq_req_sid[link]};
+      end
+    end
+
+    assign head_valid[link] = (count != '0);
+    assign {head_stamp[link], head_first[link], head_sid[link]} = entry[read_pointer];
+  end
+
+  assign request_waiting = |head_valid;
+
+  // WALK AND COMMAND STATE
+  walk_state_t walk_state;
+  logic [SID_W-1:0] walk_sid;
+  logic [9:0] walk_ws;                     // window start within the 1,024 positions
+  logic [7:0] walk_result;
+  logic walk_result_end;
+  logic touch_in_flight;
+  logic [NUM_SESSIONS-1:0] walk_wanted;
+  logic pick_valid;
+  logic [SID_W-1:0] pick_sid;
+
+  command_state_t command_state;
+  logic command_enable;
+  logic [SID_W-1:0] command_sid;
+  logic [SEQ_W-1:0] command_start;
+  logic [10:0] command_size;
+  logic [2:0] clear_count;
+
+  // SLOT CHOICE (EVEN CYCLES)
+  logic slot_open;
+  logic command_wants;
+  logic touch_wants;
+  logic background_wants;
+  logic background_first;
+  logic [5:0] background_wait;
+  logic [NUM_LINKS-1:0] link_pick;
+  logic issue_valid;
+  logic [1:0] issue_op;
+  logic [SID_W-1:0] issue_sid;
+  logic [1:0] issue_link;
+  logic issue_first;
+  logic [STAMP_W-1:0] issue_stamp;
+
+  assign slot_open = !phase_odd && !sweeping;
+  assign command_wants = (command_state == COMMAND_WRITE);
+  assign touch_wants = !touch_in_flight
+                       && (((walk_state == WALK_IDLE) && pick_valid) || (walk_state == WALK_RESULT));
+  assign background_wants = command_wants || touch_wants;
+
+  // Walks and commands take free slots, and a slot of their own only after a long wait
+  assign background_first = background_wants && (!request_waiting || (background_wait == 6'(FORCE_SLOTS)));
+
+  sb_rr_arbiter #(.N(NUM_LINKS)) u_link_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(slot_open && !background_first),
+    .request(head_valid),
+    .grant(link_pick)
+  );
+
+  assign link_issue = link_pick;
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_op = OP_GRANT;
+    issue_sid = '0;
+    issue_link = '0;
+    issue_first = 1'b0;
+    issue_stamp = '0;
+    if (slot_open && background_first) begin
+      issue_valid = 1'b1;
+      if (command_wants) begin
+        issue_op = OP_COMMAND;
+        issue_sid = command_sid;
+      end else begin
+        issue_op = OP_TOUCH;
+        issue_sid = (walk_state == WALK_RESULT) ? walk_sid : pick_sid;
+      end
+    end else begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (link_pick[link]) begin
+          issue_valid = 1'b1;
+          issue_sid = head_sid[link];
+          issue_link = 2'(link);
+          issue_first = head_first[link];
+          issue_stamp = head_stamp[link];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !background_wants) begin
+      background_wait <= '0;
+    end else if (slot_open) begin
+      if (background_first) begin
+        background_wait <= '0;
+      end else if (background_wait != 6'(FORCE_SLOTS)) begin
+        background_wait <= background_wait + 1'b1;
+      end
+    end
+  end
+
+  // STAGE 2, READ DATA ARRIVES (ODD CYCLE)
+  logic s2_valid;
+  logic [1:0] s2_op;
+  logic [SID_W-1:0] s2_sid;
+  logic [1:0] s2_link;
+  logic s2_first;
+  logic [STAMP_W-1:0] s2_stamp;
+
+  logic write_full;
+  logic [SID_W-1:0] write_sid;
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= issue_valid;
+    end
+    if (issue_valid) begin
+      s2_op <= issue_op;
+      s2_sid <= issue_sid;
+      s2_link <= issue_link;
+      s2_first <= issue_first;
+      s2_stamp <= issue_stamp;
+    end
+  end
+
+  // STAGE 3, CAPTURE AND MERGE (EVEN CYCLE)
+  logic s3_valid;
+  logic [1:0] s3_op;
+  logic [SID_W-1:0] s3_sid;
+  logic [1:0] s3_link;
+  logic s3_first;
+  logic [STAMP_W-1:0] s3_stamp;
+  logic s3_forward;
+  logic [63:0] captured;
+  logic [63:0] read_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+    if (s2_valid) begin
+      s3_op <= s2_op;
+      s3_sid <= s2_sid;
+      s3_link <= s2_link;
+      s3_first <= s2_first;
+      s3_stamp <= s2_stamp;
+      s3_forward <= write_full && (write_sid == s2_sid);
+      captured <= read_data;
+    end
+  end
+
+  // Merge
+  logic [63:0] row_in;
+  logic [SEQ_W-1:0] row_next;
+  logic [SEQ_W-1:0] row_ws;
+  logic [10:0] row_size;
+  logic row_enable;
+  logic [SEQ_W-1:0] outstanding;
+  logic [SEQ_W-1:0] room;
+  logic [NUM_LINKS-1:0] refusing;
+  logic is_grant;
+  logic grant_ok;
+  logic near_end;
+  logic fold;
+  logic [SEQ_W-1:0] new_ws;
+  logic [SEQ_W-1:0] new_next;
+  logic [63:0] merged;
+  logic walk_touch;
+  logic walk_follow;
+  logic walk_launch;
+  logic read_hit;
+
+  assign row_in = s3_forward ? write_data : captured;
+  assign row_next = row_in[ROW_NEXT +: SEQ_W];
+  assign row_ws = row_in[ROW_WS +: SEQ_W];
+  assign row_size = row_in[ROW_SIZE +: 11];
+  assign row_enable = row_in[ROW_ENABLE];
+
+  assign outstanding = row_next - row_ws;
+  assign room = row_ws + SEQ_W'(row_size) - row_next;
+
+  assign is_grant = s3_valid && (s3_op == OP_GRANT);
+  assign grant_ok = row_enable && (outstanding < SEQ_W'(row_size)) && !(refusing[s3_link] && !s3_first);
+
+  // Within 128 of the window's end after this grant
+  assign near_end = row_enable && ((room <= SEQ_W'(128)) || (grant_ok && (room == SEQ_W'(129))));
+
+  // Any operation other than a command touches its session's row for the walk
+  assign walk_touch = s3_valid && (s3_op != OP_COMMAND);
+  assign fold = walk_touch && (walk_state == WALK_RESULT) && (walk_sid == s3_sid);
+  assign new_ws = row_ws + (fold ? SEQ_W'(walk_result) : '0);
+  assign new_next = row_next + SEQ_W'(is_grant && grant_ok);
+
+  // A walk that reached the row's end short of next goes on with the next row
+  assign walk_follow = fold && ((walk_result_end && (outstanding != SEQ_W'(walk_result)))
+                                || walk_wanted[s3_sid] || (is_grant && near_end));
+
+  assign read_hit = walk_touch && (walk_state == WALK_READ) && (walk_sid == s3_sid);
+
+  assign walk_launch = walk_follow
+                       || (read_hit && row_enable)
+                       || (walk_touch && row_enable && (walk_state == WALK_IDLE)
+                           && (walk_wanted[s3_sid] || (is_grant && near_end))
+                           && !((command_state != COMMAND_IDLE) && (command_sid == s3_sid)));
+
+  always_comb begin
+    merged = '0;
+    if (s3_op == OP_COMMAND) begin
+      if (command_enable) begin
+        merged[ROW_NEXT +: SEQ_W] = command_start;
+        merged[ROW_WS +: SEQ_W] = command_start;
+        merged[ROW_SIZE +: 11] = command_size;
+        merged[ROW_ENABLE] = 1'b1;
+      end else begin
+        merged = row_in;
+        merged[ROW_ENABLE] = 1'b0;
+      end
+    end else begin
+      merged[ROW_NEXT +: SEQ_W] = new_next;
+      merged[ROW_WS +: SEQ_W] = new_ws;
+      merged[ROW_SIZE +: 11] = row_size;
+      merged[ROW_ENABLE] = row_enable;
+    end
+  end
+
+  // STAGE 4, WRITE (ODD CYCLE)
+  logic s4_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      write_full <= 1'b0;
+      refusing <= '0;
+    end else begin
+      s4_valid <= s3_valid;
+      if (s3_valid) begin
+        write_full <= 1'b1;
+      end
+      if (is_grant) begin
+        refusing[s3_link] <= !grant_ok;
+      end
+    end
+    if (s3_valid) begin
+      write_sid <= s3_sid;
+      write_data <= merged;
+    end
+  end
+
+  // ANSWERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_gnt_valid <= '0;
+      grant_event <= 1'b0;
+    end else begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        seq_gnt_valid[link] <= is_grant && (s3_link == 2'(link));
+      end
+      grant_event <= is_grant && grant_ok;
+    end
+    if (is_grant) begin
+      seq_gnt_ok[s3_link] <= grant_ok;
+      seq_gnt_seq[s3_link] <= row_next;
+      // Two more cycles for the hops between the partition and the top
+      grant_latency <= 9'(STAMP_W'(now - s3_stamp)) + 9'd2;
+    end
+  end
+
+  // WALK ENGINE
+  logic [NUM_SESSIONS-1:0] wanted_set;
+  logic [NUM_SESSIONS-1:0] wanted_clear;
+  logic [NUM_SESSIONS-1:0] pick_candidates;
+  logic [NUM_SESSIONS-1:0] pick_above;
+  logic [7:0] pick_upper;
+  logic [7:0] pick_any;
+
+  always_comb begin
+    wanted_set = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (merged_valid[link]) begin
+        wanted_set[merged_sid[link]] = 1'b1;
+      end
+    end
+    if (set_done_valid) begin
+      wanted_set[set_done_sid] = 1'b1;
+    end
+    if (is_grant && near_end && !walk_launch) begin
+      wanted_set[s3_sid] = 1'b1;
+    end
+    wanted_clear = '0;
+    if (walk_launch) begin
+      wanted_clear[s3_sid] = 1'b1;
+    end
+    if (sess_valid && !sweeping && (command_state == COMMAND_IDLE)) begin
+      wanted_clear[sess_sid] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sweeping) begin
+      walk_wanted <= '0;
+    end else begin
+      walk_wanted <= (walk_wanted & ~wanted_clear) | wanted_set;
+    end
+  end
+
+  // Round-robin pick of a session to walk in a free slot, one cycle behind the wanted flags
+  always_comb begin
+    pick_candidates = walk_wanted;
+    if (command_state != COMMAND_IDLE) begin
+      pick_candidates[command_sid] = 1'b0;
+    end
+    for (int session = 0; session < NUM_SESSIONS; session++) begin
+      pick_above[session] = (SID_W'(session) > pick_sid);
+    end
+    pick_upper = first_set_128(pick_candidates & pick_above);
+    pick_any = first_set_128(pick_candidates);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_sid <= '0;
+    end else begin
+      pick_valid <= pick_any[7];
+      if (pick_upper[7]) begin
+        pick_sid <= pick_upper[6:0];
+      end else if (pick_any[7]) begin
+        pick_sid <= pick_any[6:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+      touch_in_flight <= 1'b0;
+    end else begin
+      if (issue_valid && (issue_op == OP_TOUCH)) begin
+        touch_in_flight <= 1'b1;
+      end else if (s3_valid && (s3_op == OP_TOUCH)) begin
+        touch_in_flight <= 1'b0;
+      end
+      if (walk_launch) begin
+        walk_state <= WALK_BANK;
+      end else begin
+        unique case (walk_state)
+          WALK_IDLE: begin
+            if (issue_valid && (issue_op == OP_TOUCH)) begin
+              walk_state <= WALK_READ;
+            end
+          end
+          WALK_READ: begin
+            if (read_hit) begin
+              walk_state <= WALK_IDLE;
+            end
+          end
+          WALK_BANK: begin
+            if (sb_op_accept) begin
+              walk_state <= WALK_WAIT;
+            end
+          end
+          WALK_WAIT: begin
+            if (walk_valid) begin
+              walk_state <= (walk_count == '0) ? WALK_IDLE : WALK_RESULT;
+            end
+          end
+          WALK_RESULT: begin
+            if (fold) begin
+              walk_state <= WALK_IDLE;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (walk_launch) begin
+      walk_sid <= s3_sid;
+      walk_ws <= new_ws[9:0];
+    end else if ((walk_state == WALK_IDLE) && issue_valid && (issue_op == OP_TOUCH)) begin
+      walk_sid <= pick_sid;
+    end
+    if ((walk_state == WALK_WAIT) && walk_valid) begin
+      walk_result <= walk_count;
+      walk_result_end <= walk_end;
+    end
+  end
+
+  // SESSION COMMAND
+  logic command_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_state <= COMMAND_IDLE;
+      sess_done <= 1'b0;
+    end else begin
+      sess_done <= 1'b0;
+      unique case (command_state)
+        COMMAND_IDLE: begin
+          if (sess_valid && !sweeping) begin
+            command_state <= COMMAND_HOLD;
+          end
+        end
+        COMMAND_HOLD: begin
+          // Wait until the walk engine has let go of this session
+          if ((walk_state == WALK_IDLE) || (walk_sid != command_sid)) begin
+            command_state <= command_enable ? COMMAND_CLEAR : COMMAND_WRITE;
+          end
+        end
+        COMMAND_CLEAR: begin
+          if (command_port && sb_op_accept && (clear_count == 3'd7)) begin
+            command_state <= COMMAND_WRITE;
+          end
+        end
+        COMMAND_WRITE: begin
+          if (issue_valid && (issue_op == OP_COMMAND)) begin
+            command_state <= COMMAND_WAIT;
+          end
+        end
+        COMMAND_WAIT: begin
+          if (s3_valid && (s3_op == OP_COMMAND)) begin
+            command_state <= COMMAND_IDLE;
+            sess_done <= 1'b1;
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (command_state == COMMAND_IDLE) begin
+      clear_count <= '0;
+    end else if (command_port && sb_op_accept) begin
+      clear_count <= clear_count + 1'b1;
+    end
+    if ((command_state == COMMAND_IDLE) && sess_valid && !sweeping) begin
+      command_enable <= sess_enable;
+      command_sid <= sess_sid;
+      command_start <= sess_start;
+      command_size <= sess_size;
+    end
+  end
+
+  // SCOREBOARD PORT
+  assign command_port = (walk_state != WALK_BANK) && (command_state == COMMAND_CLEAR);
+
+  always_comb begin
+    sb_op_valid = 1'b0;
+    sb_op_code = SB_WALK;
+    sb_op_bank = walk_ws[8:7];
+    sb_op_row = {walk_sid, walk_ws[9]};
+    sb_op_bit = walk_ws[6:0];
+    if (walk_state == WALK_BANK) begin
+      sb_op_valid = 1'b1;
+    end else if (command_port) begin
+      sb_op_valid = 1'b1;
+      sb_op_code = SB_CLEAR;
+      sb_op_bank = clear_count[2:1];
+      sb_op_row = {command_sid, clear_count[0]};
+      sb_op_bit = '0;
+    end
+  end
+
+  // SRAM
+  logic sram_enable;
+  logic sram_write;
+  logic [SID_W-1:0] sram_address;
+  logic [63:0] sram_write_data;
+
+  always_comb begin
+    sram_enable = issue_valid || s4_valid || sweeping;
+    sram_write = s4_valid || sweeping;
+    sram_address = issue_sid;
+    sram_write_data = write_data;
+    if (sweeping) begin
+      sram_enable = !sweep_row[7];
+      sram_address = sweep_row[6:0];
+      sram_write_data = '0;
+    end else if (s4_valid) begin
+      sram_address = write_sid;
+    end
+  end
+
+  sram_128x64 u_sram (
+    .clk(clk),
+    .enable(sram_enable),
+    .write(sram_write),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(read_data)
+  );
+
+endmodule
