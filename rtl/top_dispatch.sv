@@ -42,16 +42,114 @@ module top_dispatch import ampdu_pkg::*; (
   output logic oversize_drop
 );
 
-  assign qm_desc_ready = 1'b0;
-  assign asg_valid = '0;
-  assign asg_kind = '0;
-  assign asg_data = '0;
-  assign rty_credit = '0;
-  assign set_valid = 1'b0;
-  assign set_sid = '0;
-  assign set_seq = '0;
-  assign desc_drop = 1'b0;
-  assign retry_drop = 1'b0;
-  assign oversize_drop = 1'b0;
+  logic [SID_W-1:0] check_sid;
+  logic [NUM_LINKS-1:0] check_mask;
+  logic [SID_W-1:0] intake_sid;
+  logic [NUM_LINKS-1:0] intake_mask;
+  logic desc_valid;
+  logic [SID_W-1:0] desc_sid;
+  logic [LEN_W-1:0] desc_len;
+  logic [HANDLE_W-1:0] desc_handle;
+  logic [NUM_LINKS-1:0] desc_mask;
+  logic desc_take;
+  logic [NUM_LINKS-1:0] new_room;
+  logic [NUM_LINKS-1:0] new_push;
+  logic [NUM_LINKS-1:0] slot_add;
+  logic [NUM_LINKS-1:0] slot_done;
+  logic [NUM_LINKS-1:0] answer_valid;
+  logic [1:0] answer_kind;
+  logic [63:0] answer_data;
+  logic [NUM_LINKS-1:0] answer_take;
+
+  // DESCRIPTOR PATH
+  desc_ingress u_desc_ingress (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hold(hold),
+    .qm_desc_valid(qm_desc_valid),
+    .qm_desc_ready(qm_desc_ready),
+    .qm_desc_data(qm_desc_data),
+    .check_sid(check_sid),
+    .check_mask(check_mask),
+    .desc_valid(desc_valid),
+    .desc_sid(desc_sid),
+    .desc_len(desc_len),
+    .desc_handle(desc_handle),
+    .desc_mask(desc_mask),
+    .desc_take(desc_take),
+    .desc_drop(desc_drop)
+  );
+
+  link_steer u_link_steer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .hold(hold),
+    .mask_write(mask_write),
+    .mask_sid(mask_sid),
+    .mask_value(mask_value),
+    .check_sid(check_sid),
+    .check_mask(check_mask),
+    .intake_sid(intake_sid),
+    .intake_mask(intake_mask),
+    .free_slots(free_slots),
+    .slot_add(slot_add),
+    .slot_done(slot_done),
+    .desc_valid(desc_valid),
+    .desc_mask(desc_mask),
+    .desc_take(desc_take),
+    .new_room(new_room),
+    .new_push(new_push)
+  );
+
+  // RETRY PATH
+  retry_queue u_retry_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .hold(hold),
+    .rty_valid(rty_valid),
+    .rty_data(rty_data),
+    .rty_over(rty_over),
+    .rty_credit(rty_credit),
+    .pull_valid(pull_valid),
+    .intake_sid(intake_sid),
+    .intake_mask(intake_mask),
+    .retry_limit(retry_limit),
+    .set_valid(set_valid),
+    .set_ready(set_ready),
+    .set_sid(set_sid),
+    .set_seq(set_seq),
+    .answer_valid(answer_valid),
+    .answer_kind(answer_kind),
+    .answer_data(answer_data),
+    .answer_take(answer_take),
+    .retry_drop(retry_drop),
+    .oversize_drop(oversize_drop)
+  );
+
+  // ASSIGN CHANNELS
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_channel
+    dispatch_channel u_channel (
+      .clk(clk),
+      .rst_n(rst_n),
+      .hold(hold),
+      .new_push(new_push[link]),
+      .new_sid(desc_sid),
+      .new_len(desc_len),
+      .new_handle(desc_handle),
+      .new_room(new_room[link]),
+      .answer_valid(answer_valid[link]),
+      .answer_kind(answer_kind),
+      .answer_data(answer_data),
+      .answer_take(answer_take[link]),
+      .asg_valid(asg_valid[link]),
+      .asg_kind(asg_kind[link]),
+      .asg_data(asg_data[link]),
+      .asg_credit(asg_credit[link]),
+      .slot_add(slot_add[link]),
+      .slot_done(slot_done[link])
+    );
+  end
 
 endmodule

@@ -1,0 +1,129 @@
+// Descriptor input: port skid buffer and field checks.
+module desc_ingress import ampdu_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hold,
+
+  // QUEUE MANAGER PORT
+  input  logic qm_desc_valid,
+  output logic qm_desc_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [127:0] qm_desc_data,       // reserved bits are ignored
+  // verilator lint_on UNUSEDSIGNAL
+
+  // SESSION MASK LOOKUP
+  output logic [SID_W-1:0] check_sid,
+  input  logic [NUM_LINKS-1:0] check_mask,
+
+  // CHECKED DESCRIPTOR
+  output logic desc_valid,
+  output logic [SID_W-1:0] desc_sid,
+  output logic [LEN_W-1:0] desc_len,
+  output logic [HANDLE_W-1:0] desc_handle,
+  output logic [NUM_LINKS-1:0] desc_mask,
+  input  logic desc_take,
+
+  output logic desc_drop
+);
+
+  typedef struct packed {
+    logic [HANDLE_W-1:0] handle;
+    logic [LEN_W-1:0] len;
+    logic [SID_W-1:0] sid;
+  } desc_fields_t;
+
+  desc_fields_t port_fields;
+  desc_fields_t main_fields;
+  desc_fields_t skid_fields;
+  logic main_valid;
+  logic skid_valid;
+  logic ready_q;
+  logic accept;
+  logic main_take;
+  logic main_load;
+  logic skid_load;
+  logic main_valid_next;
+  logic skid_valid_next;
+  logic length_ok;
+  logic session_ok;
+  logic pass;
+  logic checked_free;
+  logic drop_q;
+
+  // PORT FIELDS
+  assign port_fields.sid = qm_desc_data[QM_SID_LSB +: SID_W];
+  assign port_fields.len = qm_desc_data[QM_LEN_LSB +: LEN_W];
+  assign port_fields.handle = qm_desc_data[QM_HANDLE_LSB +: HANDLE_W];
+
+  // SKID BUFFER
+  // The AND with hold keeps ready low from the first cycle of a sweep, one cycle before the flop can follow.
+  assign qm_desc_ready = ready_q & ~hold;
+  assign accept = qm_desc_valid & qm_desc_ready;
+
+  always_comb begin
+    main_load = 1'b0;
+    skid_load = 1'b0;
+    main_valid_next = main_valid;
+    skid_valid_next = skid_valid;
+    if (!main_valid || main_take) begin
+      main_load = skid_valid | accept;
+      main_valid_next = skid_valid | accept;
+      skid_valid_next = 1'b0;
+    end else if (accept) begin
+      skid_load = 1'b1;
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      main_valid <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      ready_q <= ~skid_valid_next & ~hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_fields <= skid_valid ? skid_fields : port_fields;
+    end
+    if (skid_load) begin
+      skid_fields <= port_fields;
+    end
+  end
+
+  // FIELD CHECKS
+  assign check_sid = main_fields.sid;
+  assign session_ok = |check_mask;
+  assign length_ok = (main_fields.len != '0) && (main_fields.len <= LEN_W'(MAX_MPDU_BYTES));
+  assign pass = session_ok & length_ok;
+  assign checked_free = ~desc_valid | desc_take;
+  assign main_take = main_valid & (~pass | checked_free);
+
+  // CHECKED STAGE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+      drop_q <= 1'b0;
+    end else begin
+      desc_valid <= (desc_valid & ~desc_take) | (main_valid & pass & checked_free);
+      drop_q <= main_valid & ~pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_valid && pass && checked_free) begin
+      desc_sid <= main_fields.sid;
+      desc_len <= main_fields.len;
+      desc_handle <= main_fields.handle;
+      desc_mask <= check_mask;
+    end
+  end
+
+  assign desc_drop = drop_q;
+
+endmodule

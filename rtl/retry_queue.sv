@@ -1,0 +1,581 @@
+// Retry queue: failed MPDUs of every link in age order, drops at the limits and the answers to pulls.
+module retry_queue import ampdu_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+  input  logic hold,
+
+  // RETURNED ENTRIES AND PULLS
+  input  logic [NUM_LINKS-1:0] rty_valid,
+  input  logic [NUM_LINKS-1:0][63:0] rty_data,
+  input  logic [NUM_LINKS-1:0] rty_over,
+  output logic [NUM_LINKS-1:0] rty_credit,
+  input  logic [NUM_LINKS-1:0] pull_valid,
+
+  // SESSION MASK LOOKUP
+  output logic [SID_W-1:0] intake_sid,
+  input  logic [NUM_LINKS-1:0] intake_mask,
+  input  logic [RETRY_W-1:0] retry_limit,
+
+  // SET TO THE SCOREBOARD
+  output logic set_valid,
+  input  logic set_ready,
+  output logic [SID_W-1:0] set_sid,
+  output logic [SEQ_W-1:0] set_seq,
+
+  // PULL ANSWERS
+  output logic [NUM_LINKS-1:0] answer_valid,
+  output logic [1:0] answer_kind,
+  output logic [63:0] answer_data,
+  input  logic [NUM_LINKS-1:0] answer_take,
+
+  // EVENTS
+  output logic retry_drop,
+  output logic oversize_drop
+);
+
+  localparam int DEPTH = 256;
+  localparam int POS_W = 8;
+  localparam int ANSWER_DEPTH = 4;
+  localparam int LINK_W = $clog2(NUM_LINKS);
+  localparam int HANDED_W = $clog2(MAX_AMPDU_MPDUS + 1);
+
+  typedef enum logic [1:0] {
+    SERVE_IDLE,
+    SERVE_WAIT,
+    SERVE_SCAN
+  } serve_state_t;
+
+  typedef struct packed {
+    logic [LINK_W-1:0] link;
+    logic [1:0] kind;
+    logic [63:0] data;
+  } answer_t;
+
+  // RECEIVE BUFFERS
+  logic [NUM_LINKS-1:0] buffer_ready;
+  logic [NUM_LINKS-1:0][2:0] buffer_count;
+  logic [NUM_LINKS-1:0][63:0] buffer_data;
+  logic [NUM_LINKS-1:0] buffer_over;
+  logic [NUM_LINKS-1:0] pop;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_receive
+    retry_receive u_receive (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
+      .rty_valid(rty_valid[link]),
+      .rty_data(rty_data[link]),
+      .rty_over(rty_over[link]),
+      .rty_credit(rty_credit[link]),
+      .pop(pop[link]),
+      .not_empty(buffer_ready[link]),
+      .count(buffer_count[link]),
+      .head_data(buffer_data[link]),
+      .head_over(buffer_over[link])
+    );
+  end
+
+  // QUEUE STATE
+  logic [POS_W:0] head;
+  logic [POS_W:0] tail;
+  logic [POS_W:0] occupied;
+  logic [DEPTH-1:0][NUM_LINKS-1:0] eligible;    // links that may take the entry, zero when the place is empty
+  logic [DEPTH-1:0] entry_valid;
+  logic room;
+
+  // INTAKE STAGES
+  logic [NUM_LINKS-1:0] intake_request;
+  logic [LINK_W-1:0] round_robin;
+  logic [LINK_W-1:0] pop_link;
+  logic pop_any;
+  logic pop_enable;
+  logic intake_free;
+  logic stage1_valid;
+  logic [LINK_W-1:0] stage1_link;
+  logic stage1_over;
+  slot_entry_t stage1_entry;
+  slot_entry_t stage1_updated;
+  logic [NUM_LINKS-1:0] stage1_eligible;
+  logic stage1_limit;
+  logic stage2_valid;
+  logic stage2_store;
+  logic stage2_limit;
+  slot_entry_t stage2_entry;
+  logic [NUM_LINKS-1:0] stage2_eligible;
+  logic stage2_done;
+  logic stage2_free;
+
+  // SRAM PORT
+  logic write_want;
+  logic read_want;
+  logic write_grant;
+  logic read_grant;
+  logic read_first;
+  logic [POS_W-1:0] read_position;
+  logic [63:0] read_data;
+  logic sram_enable;
+  logic [POS_W-1:0] sram_address;
+
+  // PULLS
+  logic [NUM_LINKS-1:0] pull_q;
+  logic [NUM_LINKS-1:0] pending;
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0] ahead;    // ahead[j][k]: the pull of link j came before that of link k
+  logic [NUM_LINKS-1:0] arrival;
+  logic [NUM_LINKS-1:0] stays;
+  logic [NUM_LINKS-1:0] oldest;
+  logic [LINK_W-1:0] oldest_link;
+  logic [NUM_LINKS-1:0] pull_done;
+  serve_state_t state;
+  logic [LINK_W-1:0] serve_link;
+  logic [NUM_LINKS-1:0][2:0] ahead_count;       // entries received before the pull, still to take in
+  logic drained;
+
+  // SCAN
+  logic [DEPTH-1:0] candidates;
+  logic [DEPTH-1:0] later_part;
+  logic [POS_W-1:0] scan_start;
+  logic later_found;
+  logic [POS_W-1:0] later_index;
+  logic any_found;
+  logic [POS_W-1:0] any_index;
+  logic [POS_W-1:0] pick;
+  logic read_pending;
+  logic [POS_W-1:0] read_pending_position;
+  logic session_known;
+  logic [SID_W-1:0] session;
+  logic [HANDED_W-1:0] handed;
+  logic match;
+  logic hand_out;
+  logic scan_finish;
+  logic [SID_W-1:0] read_sid;
+
+  // ANSWER BUFFER
+  answer_t [ANSWER_DEPTH-1:0] answers;
+  logic [1:0] answer_write;
+  logic [1:0] answer_read;
+  logic [2:0] answer_count;
+  logic answer_push;
+  answer_t answer_in;
+  answer_t answer_head;
+  logic answer_pop;
+
+  logic retry_drop_q;
+  logic oversize_drop_q;
+
+  // POSITION DECODE
+  function automatic logic [DEPTH-1:0] decode_position(input logic [POS_W-1:0] position);
+    logic [15:0] high;
+    logic [15:0] low;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = (position[7:4] == 4'(i));
+      low[i] = (position[3:0] == 4'(i));
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      decode_position[i] = high[i / 16] & low[i % 16];
+    end
+  endfunction
+
+  // Places at or above position, as a thermometer code.
+  function automatic logic [DEPTH-1:0] at_or_above(input logic [POS_W-1:0] position);
+    logic [15:0] high_above;
+    logic [15:0] high_equal;
+    logic [15:0] low_at_or_above;
+    for (int i = 0; i < 16; i++) begin
+      high_above[i] = (4'(i) > position[7:4]);
+      high_equal[i] = (4'(i) == position[7:4]);
+      low_at_or_above[i] = (4'(i) >= position[3:0]);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      at_or_above[i] = high_above[i / 16] | (high_equal[i / 16] & low_at_or_above[i % 16]);
+    end
+  endfunction
+
+  // INTAKE ARBITRATION
+  // While a pull waits, only entries received before it are taken in, so that the pull sees all of them.
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      intake_request[link] = buffer_ready[link] & ((state != SERVE_WAIT) | (ahead_count[link] != '0));
+    end
+    pop_any = 1'b0;
+    pop_link = round_robin;
+    for (int offset = NUM_LINKS - 1; offset >= 0; offset--) begin
+      if (intake_request[LINK_W'(round_robin + LINK_W'(offset))]) begin
+        pop_any = 1'b1;
+        pop_link = LINK_W'(round_robin + LINK_W'(offset));
+      end
+    end
+  end
+
+  assign occupied = tail - head;
+  assign room = (10'(occupied) + 10'(stage1_valid) + 10'(stage2_valid)) < 10'(DEPTH);
+  assign pop_enable = pop_any & ~hold & intake_free & room;
+  assign pop = pop_enable ? (NUM_LINKS'(1) << pop_link) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin <= '0;
+    end else if (pop_enable) begin
+      round_robin <= pop_link + 1'b1;
+    end
+  end
+
+  // STAGE 1: CLASSIFY
+  assign intake_sid = stage1_entry.sid;
+  assign stage1_limit = (stage1_entry.retries >= retry_limit);
+
+  always_comb begin
+    stage1_updated = stage1_entry;
+    if (stage1_over) begin
+      stage1_updated.exclude = stage1_entry.exclude | (NUM_LINKS'(1) << stage1_link);
+    end
+    stage1_eligible = intake_mask & ~stage1_updated.exclude;
+  end
+
+  assign intake_free = ~stage1_valid | stage2_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      if (intake_free) begin
+        stage1_valid <= pop_enable;
+      end
+      if (stage2_free) begin
+        stage2_valid <= stage1_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_enable) begin
+      stage1_link <= pop_link;
+      stage1_over <= buffer_over[pop_link];
+      stage1_entry <= buffer_data[pop_link];
+    end
+    if (stage2_free && stage1_valid) begin
+      stage2_store <= ~stage1_limit & (stage1_eligible != '0);
+      stage2_limit <= stage1_limit;
+      stage2_entry <= stage1_updated;
+      stage2_eligible <= stage1_eligible;
+    end
+  end
+
+  // STAGE 2: STORE OR DROP
+  // A drop with a sequence number waits for the SET register, which holds one SET until the scoreboard takes it.
+  assign write_want = stage2_valid & stage2_store;
+  assign stage2_done = stage2_valid & (stage2_store ? write_grant :
+                                       (~stage2_entry.seq_valid | ~set_valid | set_ready));
+  assign stage2_free = ~stage2_valid | stage2_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_valid <= 1'b0;
+      retry_drop_q <= 1'b0;
+      oversize_drop_q <= 1'b0;
+    end else begin
+      if (stage2_done && !stage2_store && stage2_entry.seq_valid) begin
+        set_valid <= 1'b1;
+      end else if (set_ready) begin
+        set_valid <= 1'b0;
+      end
+      retry_drop_q <= stage2_done & ~stage2_store & stage2_limit;
+      oversize_drop_q <= stage2_done & ~stage2_store & ~stage2_limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_done && !stage2_store && stage2_entry.seq_valid) begin
+      set_sid <= stage2_entry.sid;
+      set_seq <= stage2_entry.seq;
+    end
+  end
+
+  assign retry_drop = retry_drop_q;
+  assign oversize_drop = oversize_drop_q;
+
+  // ENTRY STATE
+  always_comb begin
+    for (int position = 0; position < DEPTH; position++) begin
+      entry_valid[position] = |eligible[position];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (write_grant) begin
+        tail <= tail + 1'b1;
+      end
+      if (occupied != '0 && !entry_valid[head[POS_W-1:0]]) begin
+        head <= head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      logic [DEPTH-1:0] write_select;
+      logic [DEPTH-1:0] clear_select;
+      write_select = write_grant ? decode_position(tail[POS_W-1:0]) : '0;
+      clear_select = hand_out ? decode_position(read_pending_position) : '0;
+      for (int position = 0; position < DEPTH; position++) begin
+        if (write_select[position]) begin
+          eligible[position] <= stage2_eligible;
+        end else if (clear_select[position]) begin
+          eligible[position] <= '0;
+        end
+      end
+    end
+  end
+
+  // SRAM PORT
+  // Reads of a scan and writes of the intake alternate when both wait.
+  always_comb begin
+    write_grant = write_want & (~read_want | ~read_first);
+    read_grant = read_want & (~write_want | read_first);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_first <= 1'b0;
+    end else if (write_want && read_want) begin
+      read_first <= ~read_first;
+    end
+  end
+
+  assign sram_enable = write_grant | read_grant;
+  assign sram_address = write_grant ? tail[POS_W-1:0] : read_position;
+
+  sram_256x64 u_entries (
+    .clk(clk),
+    .enable(sram_enable),
+    .write(write_grant),
+    .address(sram_address),
+    .write_data(stage2_entry),
+    .read_data(read_data)
+  );
+
+  // PULL ORDER
+  // A link has one pull open at a time, and a pull that arrives while its own is open merges with it.
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      arrival[link] = pull_q[link] & (~pending[link] | pull_done[link]);
+      stays[link] = pending[link] & ~pull_done[link];
+    end
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int other = 0; other < NUM_LINKS; other++) begin
+        if (other != link) begin
+          blocked = blocked | (pending[other] & ahead[other][link]);
+        end
+      end
+      oldest[link] = pending[link] & ~blocked;
+    end
+    oldest_link = '0;
+    for (int link = NUM_LINKS - 1; link >= 0; link--) begin
+      if (oldest[link]) begin
+        oldest_link = LINK_W'(link);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_q <= '0;
+      pending <= '0;
+      ahead <= '0;
+    end else begin
+      pull_q <= hold ? '0 : pull_valid;
+      pending <= stays | arrival;
+      for (int first = 0; first < NUM_LINKS; first++) begin
+        for (int second = 0; second < NUM_LINKS; second++) begin
+          if (first != second) begin
+            if (arrival[second]) begin
+              ahead[first][second] <= stays[first] | (arrival[first] & (first < second));
+            end else if (arrival[first]) begin
+              ahead[first][second] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // PULL SERVICE
+  // A full queue takes nothing in, so the pull then goes ahead of the entries still buffered.
+  always_comb begin
+    logic taken_in;
+    taken_in = 1'b1;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      taken_in = taken_in & (ahead_count[link] == '0);
+    end
+    drained = (taken_in | ~room) & ~stage1_valid & ~stage2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SERVE_IDLE;
+      serve_link <= '0;
+      ahead_count <= '0;
+    end else begin
+      case (state)
+        SERVE_IDLE: begin
+          if ((pending != '0) && !hold) begin
+            state <= SERVE_WAIT;
+            serve_link <= oldest_link;
+            for (int link = 0; link < NUM_LINKS; link++) begin
+              ahead_count[link] <= buffer_count[link] - 3'(pop[link]);
+            end
+          end
+        end
+        SERVE_WAIT: begin
+          for (int link = 0; link < NUM_LINKS; link++) begin
+            ahead_count[link] <= ahead_count[link] - 3'(pop[link]);
+          end
+          if (drained) begin
+            state <= SERVE_SCAN;
+          end
+        end
+        SERVE_SCAN: begin
+          if (scan_finish) begin
+            state <= SERVE_IDLE;
+          end
+        end
+        default: begin
+          state <= SERVE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign pull_done = scan_finish ? (NUM_LINKS'(1) << serve_link) : '0;
+
+  // SCAN
+  // The oldest candidate lies at or above the head of the snapshot, else below it where the queue wrapped.
+  assign later_part = candidates & at_or_above(scan_start);
+
+  retry_find_first #(.WIDTH(DEPTH)) u_later_first (
+    .bits(later_part),
+    .found(later_found),
+    .index(later_index)
+  );
+
+  retry_find_first #(.WIDTH(DEPTH)) u_any_first (
+    .bits(candidates),
+    .found(any_found),
+    .index(any_index)
+  );
+
+  assign pick = later_found ? later_index : any_index;
+  assign read_position = pick;
+  assign read_want = (state == SERVE_SCAN) & any_found &
+                     ((answer_count + 3'(read_pending)) < 3'(ANSWER_DEPTH)) &
+                     ((handed + HANDED_W'(read_pending)) < HANDED_W'(MAX_AMPDU_MPDUS));
+
+  always_ff @(posedge clk) begin
+    if (state == SERVE_WAIT && drained) begin
+      for (int position = 0; position < DEPTH; position++) begin
+        candidates[position] <= eligible[position][serve_link];
+      end
+      scan_start <= head[POS_W-1:0];
+    end else if (read_grant) begin
+      candidates <= candidates & ~decode_position(pick);
+    end
+  end
+
+  // READ DATA
+  // The first entry read fixes the session, and later reads of other sessions are passed over.
+  assign read_sid = read_data[SE_SID_LSB +: SID_W];
+  assign match = read_pending & (~session_known | (read_sid == session));
+  assign hand_out = match;
+  assign scan_finish = (state == SERVE_SCAN) & ~read_pending &
+                       (~any_found | (handed == HANDED_W'(MAX_AMPDU_MPDUS))) &
+                       (answer_count < 3'(ANSWER_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      session_known <= 1'b0;
+      handed <= '0;
+    end else begin
+      read_pending <= read_grant;
+      if (state == SERVE_WAIT) begin
+        session_known <= 1'b0;
+        handed <= '0;
+      end else begin
+        if (read_pending) begin
+          session_known <= 1'b1;
+        end
+        if (hand_out) begin
+          handed <= handed + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      read_pending_position <= pick;
+    end
+    if (read_pending && !session_known) begin
+      session <= read_sid;
+    end
+  end
+
+  // ANSWER BUFFER
+  always_comb begin
+    answer_in.link = serve_link;
+    if (hand_out) begin
+      answer_in.kind = ASG_RETRY;
+      answer_in.data = read_data;
+    end else begin
+      answer_in.kind = ASG_END;
+      answer_in.data = '0;
+      answer_in.data[SID_W-1:0] = session_known ? session : '0;
+      answer_in.data[SID_W +: HANDED_W] = handed;
+    end
+  end
+
+  assign answer_push = hand_out | scan_finish;
+  assign answer_head = answers[answer_read];
+  assign answer_pop = |(answer_valid & answer_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_write <= '0;
+      answer_read <= '0;
+      answer_count <= '0;
+    end else begin
+      if (answer_push) begin
+        answer_write <= answer_write + 1'b1;
+      end
+      if (answer_pop) begin
+        answer_read <= answer_read + 1'b1;
+      end
+      answer_count <= answer_count + 3'(answer_push) - 3'(answer_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_push) begin
+      answers[answer_write] <= answer_in;
+    end
+  end
+
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      answer_valid[link] = (answer_count != '0) & (answer_head.link == LINK_W'(link));
+    end
+  end
+
+  assign answer_kind = answer_head.kind;
+  assign answer_data = answer_head.data;
+
+endmodule
