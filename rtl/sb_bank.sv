@@ -54,18 +54,7 @@ module sb_bank import ampdu_pkg::*; (
   logic [7:0] s1_row;
   logic [6:0] s1_bit;
   logic [ROW_BITS-1:0] s1_mask;
-  logic [ROW_BITS-1:0] op_mask_full;
   logic clk_s1;
-
-  // SET becomes a one-bit merge, and WALK carries the bits below its start as a mask
-  always_comb begin
-    op_mask_full = op_mask;
-    if (op_code == SB_SET) begin
-      op_mask_full = ROW_BITS'(1) << op_bit;
-    end else if (op_code == SB_WALK) begin
-      op_mask_full = (ROW_BITS'(1) << op_bit) - ROW_BITS'(1);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,10 +69,10 @@ module sb_bank import ampdu_pkg::*; (
     end
   end
 
-  clock_gate u_gate_s1 (.clk(clk), .enable(op_valid), .test_enable(test_enable), .gated_clk(clk_s1));
+  clock_gate u_gate_s1 (.clk(clk), .enable(op_valid && (op_code == SB_MERGE)), .test_enable(test_enable), .gated_clk(clk_s1));
 
   always_ff @(posedge clk_s1) begin
-    s1_mask <= op_mask_full;
+    s1_mask <= op_mask;
   end
 
   // STAGE 2, READ DATA ARRIVES (ODD CYCLE)
@@ -92,7 +81,18 @@ module sb_bank import ampdu_pkg::*; (
   logic [7:0] s2_row;
   logic [6:0] s2_bit;
   logic [ROW_BITS-1:0] s2_mask;
+  logic [ROW_BITS-1:0] s1_mask_full;
   logic clk_s2;
+
+  // SET becomes a one-bit merge, and WALK carries the bits below its start as its mask
+  always_comb begin
+    s1_mask_full = s1_mask;
+    if (s1_code == SB_SET) begin
+      s1_mask_full = ROW_BITS'(1) << s1_bit;
+    end else if (s1_code == SB_WALK) begin
+      s1_mask_full = (ROW_BITS'(1) << s1_bit) - ROW_BITS'(1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +110,7 @@ module sb_bank import ampdu_pkg::*; (
   clock_gate u_gate_s2 (.clk(clk), .enable(s1_valid), .test_enable(test_enable), .gated_clk(clk_s2));
 
   always_ff @(posedge clk_s2) begin
-    s2_mask <= s1_mask;
+    s2_mask <= s1_mask_full;
   end
 
   // STAGE 3, CAPTURE AND MERGE (EVEN CYCLE)

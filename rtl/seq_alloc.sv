@@ -394,16 +394,20 @@ module seq_alloc import ampdu_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_gnt_valid <= '0;
+      seq_gnt_ok <= '0;
+      seq_gnt_seq <= '0;
       grant_event <= 1'b0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
         seq_gnt_valid[link] <= is_grant && (s3_link == 2'(link));
       end
       grant_event <= is_grant && grant_ok;
+      if (is_grant) begin
+        seq_gnt_ok[s3_link] <= grant_ok;
+        seq_gnt_seq[s3_link] <= row_next;
+      end
     end
     if (is_grant) begin
-      seq_gnt_ok[s3_link] <= grant_ok;
-      seq_gnt_seq[s3_link] <= row_next;
       // Two more cycles for the hops between the partition and the top
       grant_latency <= 9'(STAMP_W'(now - s3_stamp)) + 9'd2;
     end
@@ -453,9 +457,7 @@ module seq_alloc import ampdu_pkg::*; (
     if (command_state != COMMAND_IDLE) begin
       pick_candidates[command_sid] = 1'b0;
     end
-    for (int session = 0; session < NUM_SESSIONS; session++) begin
-      pick_above[session] = (SID_W'(session) > pick_sid);
-    end
+    pick_above = ~((NUM_SESSIONS'(2) << pick_sid) - NUM_SESSIONS'(1));
     pick_upper = first_set_128(pick_candidates & pick_above);
     pick_any = first_set_128(pick_candidates);
   end
