@@ -1,0 +1,42 @@
+export PROJECT_DIR     ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export DESIGN_NAME      = ampdu_link
+export DESIGN_NICKNAME  = ampdu_link
+export PLATFORM         = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/ampdu_link/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/ampdu_link.sdc
+
+# LIBRARIES
+# The flops and clock buffers take the first threshold voltage named. The
+# SRAM views are typical only and serve both corners.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export SRAM_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export SRAM_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# FLOORPLAN
+# The outline follows from the synthesized area (outline.tcl), and the
+# flops become scan flops once it is drawn.
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/outline.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/link_macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/link_pins.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/link_pdn.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
