@@ -1,0 +1,145 @@
+# Place and route with laypnr, which runs the stock OpenROAD-flow-scripts
+# flow and the project's hooks in flow/. Include from the top Makefile, or
+# run alone: make -f tools/pnr.mk link-place
+
+PNR_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME     ?= /opt/orfs/flow
+LAYPNR        ?= /usr/local/bin/laypnr
+OPENROAD_GUI  ?= openroad
+PNR_CORES     ?= 6
+
+CELL_LIST     ?= $(PNR_ROOT)/build/celllist/dont_use.txt
+PIN_ORDER     := $(PNR_ROOT)/build/flow/pin_order.txt
+PNR_RUNS      := $(PNR_ROOT)/runs
+
+LINK_NETLIST  ?= $(PNR_ROOT)/build/synth/ampdu_link/synth.v
+LINK_SDC      ?= $(PNR_ROOT)/constraints/ampdu_link.sdc
+TOP_NETLIST   ?= $(PNR_ROOT)/build/synth/ampdu_top/synth.v
+TOP_SDC       ?= $(PNR_ROOT)/constraints/ampdu_top.sdc
+
+LINK_WORK     := $(PNR_ROOT)/build/flow/ampdu_link
+TOP_WORK      := $(PNR_ROOT)/build/flow/ampdu_top
+LINK_RESULTS  := $(LINK_WORK)/results/asap7/ampdu_link/base
+TOP_RESULTS   := $(TOP_WORK)/results/asap7/ampdu_top/base
+
+# The platform sets DONT_USE_CELLS in its own config.mk, after the design's,
+# so the approved list only holds when it is given on make's command line.
+# DFFHQx4 and DFFLQx4 have no scan twin and are barred as well.
+pnr_dont_use = $(strip $(shell cat $(CELL_LIST)) DFFHQx4_* DFFLQx4_*)
+
+# ORFS_LEVEL(level, work): the stock flow for one level under laypnr
+ORFS_LEVEL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_CORES) \
+  DONT_USE_CELLS="$(pnr_dont_use)" \
+  -o $(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
+
+.PHONY: pin-order link-floorplan link-place link-views top-floorplan top-place top-route-trial pnr-pictures
+
+# PIN ORDER
+$(PIN_ORDER): $(PNR_ROOT)/scripts/pin_order.tcl $(PNR_ROOT)/rtl/ampdu_top.sv
+	tclsh $^ $@
+
+pin-order: $(PIN_ORDER)
+
+# NETLISTS INTO THE FLOW
+$(LINK_RESULTS)/1_2_yosys.v: $(LINK_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(LINK_RESULTS)/1_2_yosys.sdc: $(LINK_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(CELL_LIST):
+	@echo "pnr: $@ is missing; it is written by scripts/cell_list.tcl" >&2
+	@exit 1
+
+LINK_INPUTS = $(LINK_RESULTS)/1_2_yosys.v $(LINK_RESULTS)/1_2_yosys.sdc $(CELL_LIST) $(PIN_ORDER)
+TOP_INPUTS  = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(CELL_LIST) $(PIN_ORDER) \
+              $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib
+
+# PARTITION
+link-floorplan: $(LINK_WORK)/2_floorplan.def
+link-place: $(LINK_WORK)/3_place.def
+
+# The stock flow does not follow the hooks, so a stage whose inputs changed
+# is cleared before it runs.
+FLOORPLAN_HOOKS = $(addprefix $(PNR_ROOT)/flow/scripts/,floorplan_common.tcl outline.tcl scan_swap.tcl)
+PLACE_HOOKS     = $(addprefix $(PNR_ROOT)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl)
+
+$(LINK_RESULTS)/2_floorplan.odb: $(LINK_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_link/config.mk \
+    $(addprefix $(PNR_ROOT)/flow/scripts/,link_macros.tcl link_pins.tcl link_pdn.tcl)
+	rm -f $(LINK_RESULTS)/1_synth.* $(LINK_RESULTS)/2_* $(LINK_RESULTS)/3_*
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) floorplan
+
+$(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+	rm -f $(LINK_RESULTS)/3_*
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) place
+
+# The timing view is written in a session with the slow corner alone, so
+# that no other corner's clock-to-output leaks into it.
+link-views: $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib
+
+$(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib &: $(LINK_RESULTS)/3_place.odb
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+
+# TOP
+top-floorplan: $(TOP_WORK)/2_floorplan.def
+top-place: $(TOP_WORK)/3_place.def
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_top/config.mk \
+    $(addprefix $(PNR_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+	rm -f $(TOP_RESULTS)/3_*
+	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) place
+
+# Global route of the placed top, and a detailed route of the nets on the
+# turned bank pins
+top-route-trial: $(TOP_WORK)/route_trial.log
+
+$(TOP_WORK)/route_trial.log: $(TOP_RESULTS)/3_place.odb $(PNR_ROOT)/flow/scripts/route_trial.tcl
+	cd $(TOP_WORK) && RESULTS_DIR=$(TOP_RESULTS) TRIAL_DIR=$(TOP_WORK)/route_trial \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(PNR_CORES) \
+	  $(LAYPNR) -exit $(PNR_ROOT)/flow/scripts/route_trial.tcl 2>&1 | tee $@.tmp
+	mv $@.tmp $@
+
+# DEF OF EACH STAGE
+# The next tools read DEF, since OpenROAD cannot read laypnr's database.
+$(LINK_WORK)/%.def: $(LINK_RESULTS)/%.odb
+	echo "read_db $<; write_def $@" > $@.tcl
+	$(LAYPNR) -exit $@.tcl
+	rm $@.tcl
+
+$(TOP_WORK)/%.def: $(TOP_RESULTS)/%.odb
+	echo "read_db $<; write_def $@" > $@.tcl
+	$(LAYPNR) -exit $@.tcl
+	rm $@.tcl
+
+# PICTURES
+pnr-pictures: $(PNR_RUNS)/ampdu_link_place.png $(PNR_RUNS)/ampdu_top_place.png
+
+$(PNR_RUNS)/ampdu_link_place.png: $(LINK_WORK)/3_place.def $(PNR_ROOT)/flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(PICTURE_LINK_LEFS)" \
+	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
+
+$(PNR_RUNS)/ampdu_top_place.png: $(TOP_WORK)/3_place.def $(PNR_ROOT)/flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(PICTURE_TOP_LEFS)" \
+	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+PICTURE_LINK_LEFS = $(PICTURE_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_128x64.lef
+PICTURE_TOP_LEFS = $(PICTURE_LINK_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(LINK_RESULTS)/ampdu_link.lef
