@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was given, with the requirements alone, to reviewers who had no
+part in it. Each took one kind of failure (ordinary operation, limits and
+mode changes, budgets) and worked concrete cases through the plan. Every
+fault below was reproduced by reading, and the plan and the specification
+now carry its fix. The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bank that reads at cycle 1, captures at 2 and writes at 3 puts the
+       write on a read slot when reads and writes alternate, so neither one
+       operation every two cycles nor a single forward works.
+     - serious
+     - Read at t (even), capture at t+1, write-data flop at t+2, write at
+       t+3 (odd). The next read at t+2 forwards from the write-data flop on
+       a row match.
+     - Pipeline model. Bench run ``same_row`` with
+       ``bank_update_interval_cycles``.
+   * - R2
+     - Window of 64 full, link 0 fails number 0, both builders request 64,
+       the allocator walks and retries forever and nobody resends number 0.
+     - serious
+     - A request outside the window is refused at normal latency and closes
+       the A-MPDU. Retries go first and need no grant.
+     - Message model (deadlock). Bench run ``window_full``.
+   * - R3
+     - A WALK on the grant path makes an uncontended grant take 11 or 12
+       cycles.
+     - serious
+     - Walks run in the background, after each merged report, after each
+       SET and near the window's end.
+     - ``grant_latency_cycles`` in ``workload``. Bench run ``small_window``.
+   * - R4
+     - A RETRY slot loaded into ``rty`` is resent locally before the accept
+       returns; the queued copy later fails to its limit and sets a
+       position that now belongs to number n+1,024.
+     - serious
+     - Once in ``rty`` the slot is OFFERED, is never resent locally, and is
+       freed on the accept.
+     - Ownership invariant of the message model. Bench run
+       ``retry_backpressure``.
+   * - R5
+     - Removing every name with ``xp`` drops ``FILLERxp5`` and the hold
+       buffers ``HB1xp67`` to ``HB4xp67``.
+     - moderate
+     - The fractional-drive rule covers only cells with a signal output.
+       Fillers, taps and decaps stay. Hold repair uses integer-drive
+       buffers, budgeted in the area.
+     - Cell-list script test on a bad input. Off-list report at every
+       level. Fill check after placement.
+   * - R6
+     - A session reused after a partial window counts stale bits in its
+       first WALK and moves the window over numbers never acknowledged. A
+       core reset leaves the same stale bits.
+     - serious
+     - CLEAR operation. Enabling a session clears its eight rows. After a
+       core reset every bank row and sequence row is swept with every ready
+       low.
+     - Bench runs ``session_reuse`` and ``reset_core``.
+   * - R7
+     - With the core held in reset, an APB write to a core register waits
+       in the crossing forever or lands in logic in reset.
+     - serious
+     - Each reset is synchronized into both domains. Core accesses end at
+       once with ``pslverr`` during reset and sweep. Either reset returns
+       both halves of every crossing to idle.
+     - Bench runs ``reset_core`` and ``reset_apb``.
+   * - R8
+     - An MPDU of 11,454 bytes placed on a link with an 8,191-byte A-MPDU
+       limit sits in its slot forever and stops the window.
+     - serious
+     - The builder returns it marked with the link. The retry queue offers
+       it only to the session's other links, or drops and counts it.
+     - Bench run ``oversize``.
+   * - R9
+     - With one bank per session, two links reporting 1,024 bits in the
+       same cycle queue 16 row updates on one bank, and the last is
+       accepted about 35 cycles after the first beat.
+     - serious
+     - A session's rows are spread over the four banks (bank ``n[8:7]``,
+       row ``{s, n[9]}``). The target is measured with every link of a
+       session reporting at once.
+     - ``ba_resolve_cycles`` in ``workload``. Bench run
+       ``simultaneous_reports``.
+   * - R10
+     - Retries go at once to any link with a free slot, such as a 2.4 GHz
+       link in the middle of a 5 ms PPDU, while the 6 GHz link frees first.
+     - moderate
+     - A link with no A-MPDU outstanding pulls the retry queue first and
+       receives the oldest retries of one of its sessions.
+     - Bench run ``first_free_link``.
+   * - R11
+     - The first partition outline put utilization at 58 to 66% once taps,
+       a core margin and 20 to 40% growth were counted.
+     - moderate
+     - The core is sized for 1.35 times the synthesized area, and
+       utilization is taken over the core.
+     - Utilization script after placement and after routing.
+   * - R12
+     - 32 mW of banks with one source point for each bump gives about 3% of
+       drop at the top alone.
+     - serious
+     - Each bump is modelled as source points on the straps under its pad.
+       The limit is shared as 0.5% in the partition and 2.5% at the top.
+     - Sign-off ``ir`` check at both levels.
+   * - R13
+     - M7 runs north-south and M8 and M9 carry power, so every bus runs in
+       the north strip, and about 1,000 wires must cross an upright bank
+       pair on M6 alone.
+     - moderate
+     - The banks are turned R90 along the strip's north edge with their
+       pins facing south. The fallback is R0 and MY pairs with a taller
+       strip.
+     - Global-route overflow and congestion map at the first top placement,
+       and a detailed-routing trial of the rotated pins.
