@@ -435,7 +435,7 @@ module seq_alloc import ampdu_pkg::*; (
       wanted_set[s3_sid] = 1'b1;
     end
     wanted_clear = '0;
-    if (walk_launch) begin
+    if (walk_launch || read_hit) begin
       wanted_clear[s3_sid] = 1'b1;
     end
     if (sess_valid && !sweeping && (command_state == COMMAND_IDLE)) begin
