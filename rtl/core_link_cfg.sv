@@ -46,9 +46,10 @@ module core_link_cfg
   assign answer = rvalid_in && outstanding;
 
   // ISSUE
-  // The link takes one access at a time. When no register access waits, the
-  // drop count is read again, so that a dropped report raises REPORT_DROP
-  // without a pulse from the link.
+  // The link takes one access at a time, and the next one leaves in the cycle
+  // that the answer arrives. When no register access waits, the drop count is
+  // read again, so that a dropped report raises REPORT_DROP within a few
+  // cycles without a pulse from the link.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
@@ -64,10 +65,7 @@ module core_link_cfg
       if (access_start) begin
         access_pending <= 1'b1;
       end
-      if (answer) begin
-        outstanding <= 1'b0;
-      end
-      if (!outstanding) begin
+      if (!outstanding || answer) begin
         cfg_valid <= 1'b1;
         outstanding <= 1'b1;
         if (access_pending || access_start) begin

@@ -123,7 +123,6 @@ module core_regs
   logic desc_drop_in;
   logic retry_drop_in;
   logic oversize_drop_in;
-  logic report_drop_in;
   logic [3:0] event_pulse;
   logic [3:0] event_pending;
 
@@ -340,12 +339,10 @@ module core_regs
       desc_drop_in <= 1'b0;
       retry_drop_in <= 1'b0;
       oversize_drop_in <= 1'b0;
-      report_drop_in <= 1'b0;
     end else begin
       desc_drop_in <= desc_drop;
       retry_drop_in <= retry_drop;
       oversize_drop_in <= oversize_drop;
-      report_drop_in <= |link_drop_event;
     end
   end
 
@@ -379,7 +376,7 @@ module core_regs
   always_comb begin
     event_pulse = '0;
     event_pulse[EVENT_DESC_DROP] = desc_drop_in;
-    event_pulse[EVENT_REPORT_DROP] = report_drop_in;
+    event_pulse[EVENT_REPORT_DROP] = |link_drop_event;
     event_pulse[EVENT_RETRY_DROP] = retry_drop_in;
     event_pulse[EVENT_OVERSIZE_DROP] = oversize_drop_in;
   end
