@@ -54,6 +54,7 @@ module seq_alloc import ampdu_pkg::*; (
   localparam int REQ_DEPTH = SEQ_REQ_OUTSTANDING;
   localparam int STAMP_W = 8;
   localparam int FORCE_SLOTS = 32;
+  localparam int PENDING = 4;
 
   localparam logic [1:0] OP_GRANT = 2'd0;
   localparam logic [1:0] OP_COMMAND = 2'd1;
@@ -63,8 +64,7 @@ module seq_alloc import ampdu_pkg::*; (
     WALK_IDLE,
     WALK_READ,
     WALK_BANK,
-    WALK_WAIT,
-    WALK_RESULT
+    WALK_WAIT
   } walk_state_t;
 
   typedef enum logic [2:0] {
@@ -149,12 +149,21 @@ module seq_alloc import ampdu_pkg::*; (
   walk_state_t walk_state;
   logic [SID_W-1:0] walk_sid;
   logic [9:0] walk_ws;                     // window start within the 1,024 positions
-  logic [7:0] walk_result;
-  logic walk_result_end;
   logic touch_in_flight;
   logic [NUM_SESSIONS-1:0] walk_wanted;
   logic pick_valid;
   logic [SID_W-1:0] pick_sid;
+
+  // Walk results waiting to be added to their session's window start
+  logic [PENDING-1:0] pending_valid;
+  logic [PENDING-1:0][SID_W-1:0] pending_sid;
+  logic [PENDING-1:0][7:0] pending_count;
+  logic [PENDING-1:0] pending_end;
+  logic pending_any;
+  logic pending_full;
+  logic pending_for_command;
+  logic [SID_W-1:0] pending_first_sid;
+  logic [PENDING-1:0] pending_free;
 
   command_state_t command_state;
   logic command_enable;
@@ -168,6 +177,7 @@ module seq_alloc import ampdu_pkg::*; (
   logic command_wants;
   logic touch_wants;
   logic background_wants;
+  logic background_urgent;
   logic background_first;
   logic [5:0] background_wait;
   logic [NUM_LINKS-1:0] link_pick;
@@ -181,11 +191,14 @@ module seq_alloc import ampdu_pkg::*; (
   assign slot_open = !phase_odd && !sweeping;
   assign command_wants = (command_state == COMMAND_WRITE);
   assign touch_wants = !touch_in_flight
-                       && (((walk_state == WALK_IDLE) && pick_valid) || (walk_state == WALK_RESULT));
+                       && (pending_any || ((walk_state == WALK_IDLE) && pick_valid));
   assign background_wants = command_wants || touch_wants;
 
-  // Walks and commands take free slots, and a slot of their own only after a long wait
-  assign background_first = background_wants && (!request_waiting || (background_wait == 6'(FORCE_SLOTS)));
+  // Walks and commands take free slots. A command, a full result table or a result that a command waits
+  // for takes a slot from the grants after a long wait, so that neither stalls for good.
+  assign background_urgent = command_wants || (pending_any && !touch_in_flight && (pending_full || pending_for_command));
+  assign background_first = background_wants
+                            && (!request_waiting || (background_urgent && (background_wait == 6'(FORCE_SLOTS))));
 
   sb_rr_arbiter #(.N(NUM_LINKS)) u_link_arbiter (
     .clk(clk),
@@ -211,7 +224,7 @@ module seq_alloc import ampdu_pkg::*; (
         issue_sid = command_sid;
       end else begin
         issue_op = OP_TOUCH;
-        issue_sid = (walk_state == WALK_RESULT) ? walk_sid : pick_sid;
+        issue_sid = pending_any ? pending_first_sid : pick_sid;
       end
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
@@ -227,7 +240,7 @@ module seq_alloc import ampdu_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !background_wants) begin
+    if (!rst_n || !background_urgent) begin
       background_wait <= '0;
     end else if (slot_open) begin
       if (background_first) begin
@@ -305,7 +318,11 @@ module seq_alloc import ampdu_pkg::*; (
   logic is_grant;
   logic grant_ok;
   logic near_end;
+  logic [PENDING-1:0] fold_hit;
+  logic [7:0] fold_count;
+  logic fold_end;
   logic fold;
+  logic command_block;
   logic [SEQ_W-1:0] new_ws;
   logic [SEQ_W-1:0] new_next;
   logic [63:0] merged;
@@ -331,21 +348,33 @@ module seq_alloc import ampdu_pkg::*; (
 
   // Any operation other than a command touches its session's row for the walk
   assign walk_touch = s3_valid && (s3_op != OP_COMMAND);
-  assign fold = walk_touch && (walk_state == WALK_RESULT) && (walk_sid == s3_sid);
-  assign new_ws = row_ws + (fold ? SEQ_W'(walk_result) : '0);
+  always_comb begin
+    fold_count = '0;
+    fold_end = 1'b0;
+    for (int entry = 0; entry < PENDING; entry++) begin
+      fold_hit[entry] = walk_touch && pending_valid[entry] && (pending_sid[entry] == s3_sid);
+      if (fold_hit[entry]) begin
+        fold_count = fold_count | pending_count[entry];
+        fold_end = fold_end | pending_end[entry];
+      end
+    end
+  end
+
+  assign fold = |fold_hit;
+  assign new_ws = row_ws + SEQ_W'(fold_count);
   assign new_next = row_next + SEQ_W'(is_grant && grant_ok);
 
   // A walk that reached the row's end short of next goes on with the next row
-  assign walk_follow = fold && ((walk_result_end && (outstanding != SEQ_W'(walk_result)))
-                                || walk_wanted[s3_sid] || (is_grant && near_end));
+  assign walk_follow = fold && fold_end && (outstanding != SEQ_W'(fold_count));
 
   assign read_hit = walk_touch && (walk_state == WALK_READ) && (walk_sid == s3_sid);
+  assign command_block = (command_state != COMMAND_IDLE) && (command_sid == s3_sid);
 
-  assign walk_launch = walk_follow
-                       || (read_hit && row_enable)
-                       || (walk_touch && row_enable && (walk_state == WALK_IDLE)
-                           && (walk_wanted[s3_sid] || (is_grant && near_end))
-                           && !((command_state != COMMAND_IDLE) && (command_sid == s3_sid)));
+  // Every launch reads the row in the same operation that folds any waiting result of the session
+  assign walk_launch = walk_touch && row_enable
+                       && (read_hit
+                           || ((walk_state == WALK_IDLE) && !pending_full && !command_block
+                               && (walk_wanted[s3_sid] || (is_grant && near_end) || walk_follow)));
 
   always_comb begin
     merged = '0;
@@ -431,7 +460,7 @@ module seq_alloc import ampdu_pkg::*; (
     if (set_done_valid) begin
       wanted_set[set_done_sid] = 1'b1;
     end
-    if (is_grant && near_end && !walk_launch) begin
+    if (((is_grant && near_end) || walk_follow) && !walk_launch) begin
       wanted_set[s3_sid] = 1'b1;
     end
     wanted_clear = '0;
@@ -491,7 +520,7 @@ module seq_alloc import ampdu_pkg::*; (
       end else begin
         unique case (walk_state)
           WALK_IDLE: begin
-            if (issue_valid && (issue_op == OP_TOUCH)) begin
+            if (issue_valid && (issue_op == OP_TOUCH) && !pending_any) begin
               walk_state <= WALK_READ;
             end
           end
@@ -507,11 +536,6 @@ module seq_alloc import ampdu_pkg::*; (
           end
           WALK_WAIT: begin
             if (walk_valid) begin
-              walk_state <= (walk_count == '0) ? WALK_IDLE : WALK_RESULT;
-            end
-          end
-          WALK_RESULT: begin
-            if (fold) begin
               walk_state <= WALK_IDLE;
             end
           end
@@ -522,12 +546,49 @@ module seq_alloc import ampdu_pkg::*; (
     if (walk_launch) begin
       walk_sid <= s3_sid;
       walk_ws <= new_ws[9:0];
-    end else if ((walk_state == WALK_IDLE) && issue_valid && (issue_op == OP_TOUCH)) begin
+    end else if ((walk_state == WALK_IDLE) && issue_valid && (issue_op == OP_TOUCH) && !pending_any) begin
       walk_sid <= pick_sid;
     end
-    if ((walk_state == WALK_WAIT) && walk_valid) begin
-      walk_result <= walk_count;
-      walk_result_end <= walk_end;
+  end
+
+  // Result table. A launch needs a free entry, so a result always finds one.
+  always_comb begin
+    pending_free = '0;
+    pending_first_sid = '0;
+    pending_for_command = 1'b0;
+    for (int entry = PENDING - 1; entry >= 0; entry--) begin
+      if (!pending_valid[entry]) begin
+        pending_free = PENDING'(1) << entry;
+      end else begin
+        pending_first_sid = pending_sid[entry];
+        if ((command_state != COMMAND_IDLE) && (pending_sid[entry] == command_sid)) begin
+          pending_for_command = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign pending_any = |pending_valid;
+  assign pending_full = &pending_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= '0;
+    end else begin
+      for (int entry = 0; entry < PENDING; entry++) begin
+        if (fold_hit[entry]) begin
+          pending_valid[entry] <= 1'b0;
+        end else if ((walk_state == WALK_WAIT) && walk_valid && (walk_count != '0) && pending_free[entry]) begin
+          pending_valid[entry] <= 1'b1;
+        end
+      end
+    end
+    for (int entry = 0; entry < PENDING; entry++) begin
+      if ((walk_state == WALK_WAIT) && walk_valid && pending_free[entry]) begin
+        pending_sid[entry] <= walk_sid;
+        pending_count[entry] <= walk_count;
+        pending_end[entry] <= walk_end;
+      end
     end
   end
 
@@ -548,7 +609,7 @@ module seq_alloc import ampdu_pkg::*; (
         end
         COMMAND_HOLD: begin
           // Wait until the walk engine has let go of this session
-          if ((walk_state == WALK_IDLE) || (walk_sid != command_sid)) begin
+          if (((walk_state == WALK_IDLE) || (walk_sid != command_sid)) && !pending_for_command) begin
             command_state <= command_enable ? COMMAND_CLEAR : COMMAND_WRITE;
           end
         end
