@@ -223,8 +223,9 @@ module sb_system import ampdu_pkg::*; (
           resolve_active[link] <= 1'b0;
         end
       end
+      // report_start is registered one cycle after the first beat was accepted, so the count starts at 2
       if (report_start[link]) begin
-        resolve_timer[link] <= RESOLVE_W'(1);
+        resolve_timer[link] <= RESOLVE_W'(2);
       end else if (resolve_timer[link] != '1) begin
         resolve_timer[link] <= resolve_timer[link] + 1'b1;
       end
