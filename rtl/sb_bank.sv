@@ -69,7 +69,12 @@ module sb_bank import ampdu_pkg::*; (
     end
   end
 
-  clock_gate u_gate_s1 (.clk(clk), .enable(op_valid && (op_code == SB_MERGE)), .test_enable(test_enable), .gated_clk(clk_s1));
+  clock_gate u_gate_s1 (
+    .clk(clk),
+    .enable(op_valid && (op_code == SB_MERGE)),
+    .test_enable(test_enable),
+    .gated_clk(clk_s1)
+  );
 
   always_ff @(posedge clk_s1) begin
     s1_mask <= op_mask;

@@ -196,7 +196,8 @@ module seq_alloc import ampdu_pkg::*; (
 
   // Walks and commands take free slots. A command, a full result table or a result that a command waits
   // for takes a slot from the grants after a long wait, so that neither stalls for good.
-  assign background_urgent = command_wants || (pending_any && !touch_in_flight && (pending_full || pending_for_command));
+  assign background_urgent = command_wants
+                             || (pending_any && !touch_in_flight && (pending_full || pending_for_command));
   assign background_first = background_wants
                             && (!request_waiting || (background_urgent && (background_wait == 6'(FORCE_SLOTS))));
 
