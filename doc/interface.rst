@@ -124,9 +124,9 @@ Address   Name               Domain Access Reset    Fields
 0x028     OVERSIZE_DROPS     core   RO     0        MPDUs too long for every link of their session
 0x030+4K  REPORT_DROPS_K     core   RO     0        dropped reports of link K
 0x040     PERF_CTRL          core   WO     -        [0] clear every PERF counter
-0x044     PERF_GRANTS        core   RO     0        numbers granted
+0x044     PERF_ANSWERS       core   RO     0        requests answered, granted or refused
 0x048     PERF_GRANT_BUSY    core   RO     0        cycles with a request waiting at the allocator
-0x04C     PERF_GRANT_LAT_MAX core   RO     0        longest grant, request flop to grant flop, cycles
+0x04C     PERF_GRANT_LAT_MAX core   RO     0        longest uncontended grant, request flop to grant flop
 0x050     PERF_BANK_OPS      core   RO     0        operations accepted by the four banks
 0x054     PERF_BANK_BUSY     core   RO     0        cycles with an operation waiting, summed over banks
 0x058     PERF_BA_RESOLVE_MAX core  RO     0        longest report resolution, cycles
@@ -141,7 +141,9 @@ cycles, and cleared by writing 1. An event and a clear in the same cycle
 leave the bit set.
 
 A request waits at the allocator from the cycle it enters the allocator
-until the cycle its read is issued, both included. An operation waits at a
+until the cycle its read is issued, both included. A grant is uncontended
+when no other request waited at the allocator in any cycle of its wait.
+Refusals take a pipeline slot as grants do, so they count as answers. An operation waits at a
 bank from the cycle it is presented to the bank's arbiter until the cycle it
 is accepted, both included. A window size of 0 or above 1,024 is taken as
 1,024.

@@ -320,8 +320,9 @@ Limits and throughput
 Figure                                  Definition                  Target
 ======================================= =========================== ==========
 ``grant_interval_cycles``               ``PERF_GRANT_BUSY`` /       at most 2.0
-                                        ``PERF_GRANTS``
+                                        ``PERF_ANSWERS``
 ``grant_latency_cycles``                ``PERF_GRANT_LAT_MAX``      at most 8
+                                        (uncontended grants)
 ``bank_update_interval_cycles``         ``PERF_BANK_BUSY`` /        at most 2.0
                                         ``PERF_BANK_OPS``
 ``ba_resolve_cycles``                   ``PERF_BA_RESOLVE_MAX``     at most 26

@@ -164,6 +164,7 @@ module sb_system import ampdu_pkg::*; (
   // ALLOCATOR
   logic request_waiting;
   logic grant_event;
+  logic grant_timed;
   logic [8:0] grant_latency;
 
   seq_alloc u_alloc (
@@ -199,6 +200,7 @@ module sb_system import ampdu_pkg::*; (
     .set_done_sid(set_accept_sid),
     .request_waiting(request_waiting),
     .grant_event(grant_event),
+    .grant_timed(grant_timed),
     .grant_latency(grant_latency)
   );
 
@@ -279,7 +281,7 @@ module sb_system import ampdu_pkg::*; (
       perf_grant_lat_max <= '0;
       perf_ba_resolve_max <= '0;
     end else begin
-      if (grant_event && (32'(grant_latency) > perf_grant_lat_max)) begin
+      if (grant_timed && (32'(grant_latency) > perf_grant_lat_max)) begin
         perf_grant_lat_max <= 32'(grant_latency);
       end
       if (32'(resolve_longest) > perf_ba_resolve_max) begin

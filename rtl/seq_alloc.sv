@@ -41,7 +41,8 @@ module seq_alloc import ampdu_pkg::*; (
 
   // COUNTER EVENTS
   output logic request_waiting,
-  output logic grant_event,
+  output logic grant_event,                // a request answered, granted or refused
+  output logic grant_timed,                // a grant whose request never waited beside another
   output logic [8:0] grant_latency
 );
 
@@ -109,16 +110,31 @@ module seq_alloc import ampdu_pkg::*; (
   logic [NUM_LINKS-1:0][SID_W-1:0] head_sid;
   logic [NUM_LINKS-1:0] head_first;
   logic [NUM_LINKS-1:0][STAMP_W-1:0] head_stamp;
+  logic [NUM_LINKS-1:0] head_contended;
   logic [NUM_LINKS-1:0] link_issue;
+  logic [NUM_LINKS-1:0][1:0] link_count;
+  logic crowded;
+
+  // Grant latency is judged only where no other request waited, so every waiting entry is marked once two wait
+  always_comb begin
+    logic [3:0] waiting;
+    waiting = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      waiting = waiting + 4'(link_count[link]);
+    end
+    crowded = (waiting > 4'd1);
+  end
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     logic [REQ_DEPTH-1:0][SID_W+STAMP_W:0] entry;
     logic write_pointer;
     logic read_pointer;
     logic [1:0] count;
+    logic [REQ_DEPTH-1:0] contended;
     logic push;
 
     assign push = seq_req_valid[link] && !sweeping;
+    assign link_count[link] = count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -139,6 +155,17 @@ module seq_alloc import ampdu_pkg::*; (
       end
     end
 
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < REQ_DEPTH; index++) begin
+        if (push && (write_pointer == 1'(index))) begin
+          contended[index] <= 1'b0;
+        end else if (crowded) begin
+          contended[index] <= 1'b1;
+        end
+      end
+    end
+
+    assign head_contended[link] = contended[read_pointer] || crowded;
     assign head_valid[link] = (count != '0);
     assign {head_stamp[link], head_first[link], head_sid[link]} = entry[read_pointer];
   end
@@ -187,6 +214,7 @@ module seq_alloc import ampdu_pkg::*; (
   logic [1:0] issue_link;
   logic issue_first;
   logic [STAMP_W-1:0] issue_stamp;
+  logic issue_contended;
 
   assign slot_open = !phase_odd && !sweeping;
   assign command_wants = (command_state == COMMAND_WRITE);
@@ -218,6 +246,7 @@ module seq_alloc import ampdu_pkg::*; (
     issue_link = '0;
     issue_first = 1'b0;
     issue_stamp = '0;
+    issue_contended = 1'b0;
     if (slot_open && background_first) begin
       issue_valid = 1'b1;
       if (command_wants) begin
@@ -235,6 +264,7 @@ module seq_alloc import ampdu_pkg::*; (
           issue_link = 2'(link);
           issue_first = head_first[link];
           issue_stamp = head_stamp[link];
+          issue_contended = head_contended[link];
         end
       end
     end
@@ -259,6 +289,7 @@ module seq_alloc import ampdu_pkg::*; (
   logic [1:0] s2_link;
   logic s2_first;
   logic [STAMP_W-1:0] s2_stamp;
+  logic s2_contended;
 
   logic write_full;
   logic [SID_W-1:0] write_sid;
@@ -276,6 +307,7 @@ module seq_alloc import ampdu_pkg::*; (
       s2_link <= issue_link;
       s2_first <= issue_first;
       s2_stamp <= issue_stamp;
+      s2_contended <= issue_contended;
     end
   end
 
@@ -286,6 +318,7 @@ module seq_alloc import ampdu_pkg::*; (
   logic [1:0] s3_link;
   logic s3_first;
   logic [STAMP_W-1:0] s3_stamp;
+  logic s3_contended;
   logic s3_forward;
   logic [63:0] captured;
   logic [63:0] read_data;
@@ -302,6 +335,7 @@ module seq_alloc import ampdu_pkg::*; (
       s3_link <= s2_link;
       s3_first <= s2_first;
       s3_stamp <= s2_stamp;
+      s3_contended <= s2_contended;
       s3_forward <= write_full && (write_sid == s2_sid);
       captured <= read_data;
     end
@@ -427,11 +461,13 @@ module seq_alloc import ampdu_pkg::*; (
       seq_gnt_ok <= '0;
       seq_gnt_seq <= '0;
       grant_event <= 1'b0;
+      grant_timed <= 1'b0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
         seq_gnt_valid[link] <= is_grant && (s3_link == 2'(link));
       end
-      grant_event <= is_grant && grant_ok;
+      grant_event <= is_grant;
+      grant_timed <= is_grant && grant_ok && !s3_contended;
       if (is_grant) begin
         seq_gnt_ok[s3_link] <= grant_ok;
         seq_gnt_seq[s3_link] <= row_next;
