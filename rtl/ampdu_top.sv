@@ -68,7 +68,7 @@ module ampdu_top
   output logic [19:0] scan_out
 );
 
-  // LINK SIGNALS
+  // LINK CHANNELS
   logic [NUM_LINKS-1:0] asg_valid;
   logic [NUM_LINKS-1:0][1:0] asg_kind;
   logic [NUM_LINKS-1:0][63:0] asg_data;
@@ -101,7 +101,7 @@ module ampdu_top
   logic [NUM_LINKS-1:0] ba_ready;
   logic [NUM_LINKS-1:0] ba_last;
 
-  // RESETS
+  // RESETS AND HOLDS
   logic core_rst_n;
   logic core_rst_pclk_n;
   logic apb_rst_n;
@@ -156,7 +156,7 @@ module ampdu_top
   logic [31:0] perf_bank_busy;
   logic [31:0] perf_ba_resolve_max;
 
-  // RESETS
+  // RESET SYNCHRONIZERS
   reset_sync u_reset_sync (
     .clk(clk),
     .pclk(pclk),

@@ -108,6 +108,8 @@ module apb_regs
   // phase that began while this block was still in reset is served too.
   assign start = psel && !pready && !waiting;
   assign abort = core_reset || !core_rst_n;
+  // A core access also waits while the answer to a request abandoned by an
+  // APB reset is still on its way back.
   assign crossing_idle = ack_sync == req_toggle;
   assign issue = apb_rst_n && start && hit_core && !abort && crossing_idle;
   assign write_pclk = apb_rst_n && start && hit_pclk && pwrite;
