@@ -102,7 +102,11 @@ Registers
 
 The APB port takes 32-bit accesses with no wait state for registers in the
 ``pclk`` domain. Registers marked core live in the ``clk`` domain. An access
-to them waits, with ``apb_pready`` low, until the core has answered. While
+to them waits, with ``apb_pready`` low, until the core has answered. STATUS follows the core's
+state, so it reads 1 from power-on until the first sweep ends and 0 after an
+APB reset alone while the core runs. For two ``pclk`` cycles after
+``presetn`` rises, an access waits with ``apb_pready`` low while the APB
+half leaves reset, and is then served normally. While
 ``STATUS.CORE_RESET`` is 1 such an access completes at once with
 ``apb_pslverr``. An access to an unmapped address completes at once with
 ``apb_pslverr``. Reads of write-only fields return 0.
@@ -111,7 +115,7 @@ to them waits, with ``apb_pready`` low, until the core has answered. While
 Address   Name               Domain Access Reset    Fields
 ========= ================== ====== ====== ======== ====================================================
 0x000     ID                 pclk   RO     0x414D5044 block identifier
-0x004     STATUS             pclk   RO     1        [0] CORE_RESET: the core is in reset or sweeping
+0x004     STATUS             pclk   RO     -        [0] CORE_RESET: the core is in reset or sweeping
 0x008     IRQ_STATUS         pclk   W1C    0        [0] DESC_DROP, [1] REPORT_DROP, [2] RETRY_DROP,
                                                     [3] OVERSIZE_DROP
 0x00C     IRQ_ENABLE         pclk   RW     0        [3:0], one bit for each IRQ_STATUS bit
