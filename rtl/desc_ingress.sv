@@ -32,6 +32,11 @@ module desc_ingress import ampdu_pkg::*; (
     logic [SID_W-1:0] sid;
   } desc_fields_t;
 
+  typedef struct packed {
+    desc_fields_t fields;
+    logic [NUM_LINKS-1:0] mask;
+  } checked_t;
+
   desc_fields_t port_fields;
   desc_fields_t main_fields;
   desc_fields_t skid_fields;
@@ -47,8 +52,15 @@ module desc_ingress import ampdu_pkg::*; (
   logic length_ok;
   logic session_ok;
   logic pass;
-  logic checked_free;
   logic drop_q;
+  checked_t [1:0] checked;
+  desc_fields_t checked_head;
+  logic checked_write;
+  logic checked_write_pointer;
+  logic checked_read;
+  logic [1:0] checked_count;
+  logic checked_full;
+  logic [NUM_LINKS-1:0] head_mask;
 
   // PORT FIELDS
   assign port_fields.sid = qm_desc_data[QM_SID_LSB +: SID_W];
@@ -101,28 +113,54 @@ module desc_ingress import ampdu_pkg::*; (
   assign session_ok = |check_mask;
   assign length_ok = (main_fields.len != '0) && (main_fields.len <= LEN_W'(MAX_MPDU_BYTES));
   assign pass = session_ok & length_ok;
-  assign checked_free = ~desc_valid | desc_take;
-  assign main_take = main_valid & (~pass | checked_free);
 
-  // CHECKED STAGE
+  // CHECKED BUFFER
+  // Two entries with a registered full flag keep the steering decision off every data enable, and a
+  // failing descriptor also waits for room so that the check stays off the skid enables.
+  assign main_take = main_valid & ~checked_full;
+  assign checked_write = main_take & pass;
+  assign checked_head = checked[checked_read].fields;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_valid <= 1'b0;
+      checked_write_pointer <= 1'b0;
+      checked_read <= 1'b0;
+      checked_count <= '0;
       drop_q <= 1'b0;
     end else begin
-      desc_valid <= (desc_valid & ~desc_take) | (main_valid & pass & checked_free);
-      drop_q <= main_valid & ~pass;
+      if (checked_write) begin
+        checked_write_pointer <= ~checked_write_pointer;
+      end
+      if (desc_take) begin
+        checked_read <= ~checked_read;
+      end
+      checked_count <= checked_count + 2'(checked_write) - 2'(desc_take);
+      drop_q <= main_take & ~pass;
+    end
+  end
+
+  // The head's mask has a copy of its own, because the steering loop cannot wait for the read select.
+  always_ff @(posedge clk) begin
+    if ((checked_count == 2'd0) || (desc_take && checked_count == 2'd1)) begin
+      head_mask <= check_mask;
+    end else if (desc_take) begin
+      head_mask <= checked[~checked_read].mask;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (main_valid && pass && checked_free) begin
-      desc_sid <= main_fields.sid;
-      desc_len <= main_fields.len;
-      desc_handle <= main_fields.handle;
-      desc_mask <= check_mask;
+    if (checked_write) begin
+      checked[checked_write_pointer].fields <= main_fields;
+      checked[checked_write_pointer].mask <= check_mask;
     end
   end
+
+  assign checked_full = checked_count[1];
+  assign desc_valid = (checked_count != '0);
+  assign desc_sid = checked_head.sid;
+  assign desc_len = checked_head.len;
+  assign desc_handle = checked_head.handle;
+  assign desc_mask = head_mask;
 
   assign desc_drop = drop_q;
 

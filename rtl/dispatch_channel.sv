@@ -26,7 +26,6 @@ module dispatch_channel import ampdu_pkg::*; #(
   input  logic asg_credit,
 
   // SLOT ACCOUNTING
-  output logic slot_add,
   output logic slot_done
 );
 
@@ -38,6 +37,8 @@ module dispatch_channel import ampdu_pkg::*; #(
   logic [LEN_W-1:0] pending_len;
   logic [HANDLE_W-1:0] pending_handle;
   logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_kept;
+  logic [CREDIT_W-1:0] credits_after_send;
   logic credit_q;
   logic batch_open;
   logic can_send;
@@ -56,9 +57,12 @@ module dispatch_channel import ampdu_pkg::*; #(
   assign send_answer = can_send & answer_valid;
   assign send_new = can_send & ~answer_valid & ~batch_open & pending_valid;
   assign send = send_answer | send_new;
+  assign credits_kept = credits + CREDIT_W'(credit_q);
+  assign credits_after_send = credits_kept - 1'b1;
   assign answer_take = send_answer;
-  assign new_room = ~pending_valid | send_new;
-  assign slot_add = send_answer & (answer_kind == ASG_RETRY);
+  // Room is taken from the flop alone to keep the channel's credits off the steering path, so one link
+  // takes a new entry every second cycle at most.
+  assign new_room = ~pending_valid;
 
   // PENDING NEW ENTRY
   always_ff @(posedge clk) begin
@@ -69,8 +73,9 @@ module dispatch_channel import ampdu_pkg::*; #(
     end
   end
 
+  // The fields are taken every cycle while the register is empty, so the push only sets the valid flop.
   always_ff @(posedge clk) begin
-    if (new_push) begin
+    if (!pending_valid) begin
       pending_sid <= new_sid;
       pending_len <= new_len;
       pending_handle <= new_handle;
@@ -97,7 +102,7 @@ module dispatch_channel import ampdu_pkg::*; #(
       if (send) begin
         asg_kind <= send_answer ? answer_kind : ASG_NEW;
       end
-      credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_q);
+      credits <= send ? credits_after_send : credits_kept;
       credit_q <= asg_credit;
       if (send_answer) begin
         batch_open <= (answer_kind == ASG_RETRY);
@@ -121,7 +126,7 @@ module dispatch_channel import ampdu_pkg::*; #(
       lag <= '0;
     end else begin
       if (send) begin
-        sent_takes_slot[sent_write] <= ~send_answer | (answer_kind == ASG_RETRY);
+        sent_takes_slot[sent_write] <= ~(answer_valid & (answer_kind == ASG_END));
         sent_write <= sent_write + 1'b1;
       end
       if (credit_q) begin

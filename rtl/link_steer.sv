@@ -3,7 +3,6 @@ module link_steer import ampdu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   input  logic test_enable,
-  input  logic hold,
 
   // MASK WRITE
   input  logic mask_write,
@@ -15,6 +14,9 @@ module link_steer import ampdu_pkg::*; (
   output logic [NUM_LINKS-1:0] check_mask,
   input  logic [SID_W-1:0] intake_sid,
   output logic [NUM_LINKS-1:0] intake_mask,
+  input  logic [SID_W-1:0] scan_sid,
+  input  logic [$clog2(NUM_LINKS)-1:0] scan_link,
+  output logic scan_include,
 
   // LINK STATE
   input  logic [NUM_LINKS-1:0][FREE_W-1:0] free_slots,
@@ -36,9 +38,11 @@ module link_steer import ampdu_pkg::*; (
   logic mask_clk;
   logic mask_clk_enable;
   logic [NUM_LINKS-1:0][FREE_W-1:0] free_q;
-  logic [NUM_LINKS-1:0][FLIGHT_W-1:0] flight_q;
-  logic [NUM_LINKS-1:0][FREE_EXT_W-1:0] headroom_q;   // free_q less the entries in flight, signed
+  logic [NUM_LINKS-1:0][FLIGHT_W-1:0] flight_q;    // entries in flight, less a push of the last cycle
+  logic [NUM_LINKS-1:0] pushed_q;
+  logic [NUM_LINKS-1:0][FREE_EXT_W-1:0] headroom_q;   // free_q less flight_q, signed
   logic [NUM_LINKS-1:0] qualifies;
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0] first;     // first[i][j]: link i has at least the headroom of link j
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] beats;
   logic [NUM_LINKS-1:0] winner;
   logic fire;
@@ -63,27 +67,56 @@ module link_steer import ampdu_pkg::*; (
   end
 
   // MASK LOOKUPS
-  // A write in the same cycle is forwarded, so that a command takes effect ahead of traffic.
-  assign check_mask = (mask_write && mask_sid == check_sid) ? mask_value : masks[check_sid];
-  assign intake_mask = (mask_write && mask_sid == intake_sid) ? mask_value : masks[intake_sid];
+  // A descriptor is checked at least one cycle after the port took it, so a mask written in the cycle of
+  // that transfer already applies and no forward is needed.
+  assign check_mask = masks[check_sid];
+  assign intake_mask = masks[intake_sid];
+
+  always_comb begin
+    logic [NUM_SESSIONS-1:0] column;
+    for (int sid = 0; sid < NUM_SESSIONS; sid++) begin
+      column[sid] = masks[sid][scan_link];
+    end
+    scan_include = column[scan_sid];
+  end
 
   // LINK CHOICE
-  // headroom_q already counts every entry pushed up to the last cycle, so no correction is needed here.
+  // headroom_q leaves out the pushes of the last cycle, which pushed_q holds, so a push never reaches the
+  // comparators in the cycle that made it. At most one link is one lower than its headroom_q.
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
+      logic [FREE_W-1:0] threshold;
+      threshold = pushed_q[link] ? FREE_W'(ADMIT_FREE_SLOTS + 1) : FREE_W'(ADMIT_FREE_SLOTS);
       qualifies[link] = desc_mask[link] & ~headroom_q[link][FREE_W] &
-                        (headroom_q[link][FREE_W-1:0] > FREE_W'(ADMIT_FREE_SLOTS));
+                        (headroom_q[link][FREE_W-1:0] > threshold);
+    end
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      for (int other = 0; other < NUM_LINKS; other++) begin
+        logic [FREE_W:0] difference;
+        logic at_least;
+        logic more;
+        logic at_least_less_one;
+        difference = {1'b0, headroom_q[link][FREE_W-1:0]} - {1'b0, headroom_q[other][FREE_W-1:0]};
+        at_least = ~difference[FREE_W];
+        more = at_least & (difference != '0);
+        at_least_less_one = at_least | (&difference);
+        if (pushed_q[link]) begin
+          first[link][other] = more;
+        end else if (pushed_q[other]) begin
+          first[link][other] = at_least_less_one;
+        end else begin
+          first[link][other] = at_least;
+        end
+      end
     end
     for (int link = 0; link < NUM_LINKS; link++) begin
       for (int other = 0; other < NUM_LINKS; other++) begin
         if (other == link) begin
           beats[link][other] = 1'b1;
         end else if (other > link) begin
-          beats[link][other] = ~qualifies[other] |
-                               (headroom_q[link][FREE_W-1:0] >= headroom_q[other][FREE_W-1:0]);
+          beats[link][other] = ~qualifies[other] | first[link][other];
         end else begin
-          beats[link][other] = ~qualifies[other] |
-                               (headroom_q[link][FREE_W-1:0] > headroom_q[other][FREE_W-1:0]);
+          beats[link][other] = ~qualifies[other] | ~first[other][link];
         end
       end
       winner[link] = qualifies[link] & (&beats[link]);
@@ -91,28 +124,27 @@ module link_steer import ampdu_pkg::*; (
   end
 
   // The descriptor waits for its link when that link's channel is busy, rather than moving to another.
-  assign fire = desc_valid & ~hold & (|(winner & new_room));
+  assign fire = desc_valid & (|(winner & new_room));
   assign desc_take = fire;
   assign new_push = fire ? winner : '0;
 
   // ENTRIES IN FLIGHT
+  // A push reaches flight_q and headroom_q one cycle late through pushed_q, so their adders see only flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_q <= '0;
       flight_q <= '0;
+      pushed_q <= '0;
       headroom_q <= '0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
         logic [FLIGHT_W-1:0] base;
-        logic [FREE_EXT_W-1:0] headroom;
-        logic [FREE_EXT_W-1:0] headroom_less_one;
-        base = flight_q[link] + FLIGHT_W'(slot_add[link]) - FLIGHT_W'(slot_done[link]);
-        headroom = {1'b0, free_q[link]} - FREE_EXT_W'(base);
-        headroom_less_one = {1'b0, free_q[link]} + ~FREE_EXT_W'(base);
+        base = flight_q[link] + FLIGHT_W'(pushed_q[link]) + FLIGHT_W'(slot_add[link]) - FLIGHT_W'(slot_done[link]);
         free_q[link] <= free_slots[link];
-        flight_q[link] <= base + FLIGHT_W'(new_push[link]);
-        headroom_q[link] <= new_push[link] ? headroom_less_one : headroom;
+        flight_q[link] <= base;
+        headroom_q[link] <= {1'b0, free_q[link]} - FREE_EXT_W'(base);
       end
+      pushed_q <= new_push;
     end
   end
 

@@ -12,9 +12,12 @@ module retry_queue import ampdu_pkg::*; (
   output logic [NUM_LINKS-1:0] rty_credit,
   input  logic [NUM_LINKS-1:0] pull_valid,
 
-  // SESSION MASK LOOKUP
+  // SESSION MASK LOOKUPS
   output logic [SID_W-1:0] intake_sid,
   input  logic [NUM_LINKS-1:0] intake_mask,
+  output logic [SID_W-1:0] scan_sid,
+  output logic [$clog2(NUM_LINKS)-1:0] scan_link,
+  input  logic scan_include,                   // scan_link is in the mask of scan_sid
   input  logic [RETRY_W-1:0] retry_limit,
 
   // SET TO THE SCOREBOARD
@@ -28,6 +31,7 @@ module retry_queue import ampdu_pkg::*; (
   output logic [1:0] answer_kind,
   output logic [63:0] answer_data,
   input  logic [NUM_LINKS-1:0] answer_take,
+  output logic [NUM_LINKS-1:0] slot_add,       // a retry entry handed to the link, one cycle later
 
   // EVENTS
   output logic retry_drop,
@@ -36,7 +40,8 @@ module retry_queue import ampdu_pkg::*; (
 
   localparam int DEPTH = 256;
   localparam int POS_W = 8;
-  localparam int ANSWER_DEPTH = 4;
+  localparam int ANSWER_DEPTH = 2;
+  localparam int ANSWER_W = $clog2(ANSWER_DEPTH);
   localparam int LINK_W = $clog2(NUM_LINKS);
   localparam int HANDED_W = $clog2(MAX_AMPDU_MPDUS + 1);
 
@@ -80,8 +85,9 @@ module retry_queue import ampdu_pkg::*; (
   logic [POS_W:0] head;
   logic [POS_W:0] tail;
   logic [POS_W:0] occupied;
-  logic [DEPTH-1:0][NUM_LINKS-1:0] eligible;    // links that may take the entry, zero when the place is empty
   logic [DEPTH-1:0] entry_valid;
+  logic head_blocked;
+  logic head_step;
   logic room;
 
   // INTAKE STAGES
@@ -102,7 +108,6 @@ module retry_queue import ampdu_pkg::*; (
   logic stage2_store;
   logic stage2_limit;
   slot_entry_t stage2_entry;
-  logic [NUM_LINKS-1:0] stage2_eligible;
   logic stage2_done;
   logic stage2_free;
 
@@ -111,8 +116,7 @@ module retry_queue import ampdu_pkg::*; (
   logic read_want;
   logic write_grant;
   logic read_grant;
-  logic read_first;
-  logic [POS_W-1:0] read_position;
+  logic read_slot;
   logic [63:0] read_data;
   logic sram_enable;
   logic [POS_W-1:0] sram_address;
@@ -132,14 +136,11 @@ module retry_queue import ampdu_pkg::*; (
   logic drained;
 
   // SCAN
-  logic [DEPTH-1:0] candidates;
-  logic [DEPTH-1:0] later_part;
-  logic [POS_W-1:0] scan_start;
-  logic later_found;
-  logic [POS_W-1:0] later_index;
-  logic any_found;
-  logic [POS_W-1:0] any_index;
-  logic [POS_W-1:0] pick;
+  logic [POS_W:0] scan_position;
+  logic [POS_W:0] scan_end;
+  logic scan_at_end;
+  logic scan_valid;
+  logic scan_advance;
   logic read_pending;
   logic [POS_W-1:0] read_pending_position;
   logic session_known;
@@ -149,12 +150,13 @@ module retry_queue import ampdu_pkg::*; (
   logic hand_out;
   logic scan_finish;
   logic [SID_W-1:0] read_sid;
+  logic [NUM_LINKS-1:0] read_exclude;
 
   // ANSWER BUFFER
   answer_t [ANSWER_DEPTH-1:0] answers;
-  logic [1:0] answer_write;
-  logic [1:0] answer_read;
-  logic [2:0] answer_count;
+  logic [ANSWER_W-1:0] answer_write;
+  logic [ANSWER_W-1:0] answer_read;
+  logic [ANSWER_W:0] answer_count;
   logic answer_push;
   answer_t answer_in;
   answer_t answer_head;
@@ -173,21 +175,6 @@ module retry_queue import ampdu_pkg::*; (
     end
     for (int i = 0; i < DEPTH; i++) begin
       decode_position[i] = high[i / 16] & low[i % 16];
-    end
-  endfunction
-
-  // Places at or above position, as a thermometer code.
-  function automatic logic [DEPTH-1:0] at_or_above(input logic [POS_W-1:0] position);
-    logic [15:0] high_above;
-    logic [15:0] high_equal;
-    logic [15:0] low_at_or_above;
-    for (int i = 0; i < 16; i++) begin
-      high_above[i] = (4'(i) > position[7:4]);
-      high_equal[i] = (4'(i) == position[7:4]);
-      low_at_or_above[i] = (4'(i) >= position[3:0]);
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      at_or_above[i] = high_above[i / 16] | (high_equal[i / 16] & low_at_or_above[i % 16]);
     end
   endfunction
 
@@ -258,7 +245,6 @@ module retry_queue import ampdu_pkg::*; (
       stage2_store <= ~stage1_limit & (stage1_eligible != '0);
       stage2_limit <= stage1_limit;
       stage2_entry <= stage1_updated;
-      stage2_eligible <= stage1_eligible;
     end
   end
 
@@ -296,61 +282,55 @@ module retry_queue import ampdu_pkg::*; (
   assign oversize_drop = oversize_drop_q;
 
   // ENTRY STATE
-  always_comb begin
-    for (int position = 0; position < DEPTH; position++) begin
-      entry_valid[position] = |eligible[position];
-    end
-  end
+  // The head passes an empty place one cycle after finding it, and looks again only once it has moved, so
+  // it steps at most every second cycle. It never passes the scan position, nor moves while a scan is about
+  // to start, so that the tail cannot come round to a place that the scan has still to read.
+  assign head_blocked = ((state == SERVE_SCAN) && (head == scan_position)) || (state == SERVE_WAIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
+      head_step <= 1'b0;
     end else begin
       if (write_grant) begin
         tail <= tail + 1'b1;
       end
-      if (occupied != '0 && !entry_valid[head[POS_W-1:0]]) begin
+      if (head_step) begin
         head <= head + 1'b1;
       end
+      head_step <= ~head_step & (occupied != '0) & ~entry_valid[head[POS_W-1:0]] & ~head_blocked;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eligible <= '0;
+      entry_valid <= '0;
     end else begin
       logic [DEPTH-1:0] write_select;
       logic [DEPTH-1:0] clear_select;
       write_select = write_grant ? decode_position(tail[POS_W-1:0]) : '0;
       clear_select = hand_out ? decode_position(read_pending_position) : '0;
-      for (int position = 0; position < DEPTH; position++) begin
-        if (write_select[position]) begin
-          eligible[position] <= stage2_eligible;
-        end else if (clear_select[position]) begin
-          eligible[position] <= '0;
-        end
-      end
+      entry_valid <= (entry_valid & ~clear_select) | write_select;
     end
   end
 
   // SRAM PORT
-  // Reads of a scan and writes of the intake alternate when both wait.
-  always_comb begin
-    write_grant = write_want & (~read_want | ~read_first);
-    read_grant = read_want & (~write_want | read_first);
-  end
+  // During a scan, reads and writes own alternate cycles and each may take the other's cycle when it is
+  // unused. The write side looks only at flops, which keeps the scan off the intake enables.
+  assign write_grant = write_want & ((state != SERVE_SCAN) | ~read_slot);
+  assign read_grant = read_want & (read_slot | ~write_want);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_first <= 1'b0;
-    end else if (write_want && read_want) begin
-      read_first <= ~read_first;
+      read_slot <= 1'b0;
+    end else begin
+      read_slot <= ~read_slot;
     end
   end
 
   assign sram_enable = write_grant | read_grant;
-  assign sram_address = write_grant ? tail[POS_W-1:0] : read_position;
+  assign sram_address = write_grant ? tail[POS_W-1:0] : scan_position[POS_W-1:0];
 
   sram_256x64 u_entries (
     .clk(clk),
@@ -458,46 +438,38 @@ module retry_queue import ampdu_pkg::*; (
   assign pull_done = scan_finish ? (NUM_LINKS'(1) << serve_link) : '0;
 
   // SCAN
-  // The oldest candidate lies at or above the head of the snapshot, else below it where the queue wrapped.
-  assign later_part = candidates & at_or_above(scan_start);
-
-  retry_find_first #(.WIDTH(DEPTH)) u_later_first (
-    .bits(later_part),
-    .found(later_found),
-    .index(later_index)
-  );
-
-  retry_find_first #(.WIDTH(DEPTH)) u_any_first (
-    .bits(candidates),
-    .found(any_found),
-    .index(any_index)
-  );
-
-  assign pick = later_found ? later_index : any_index;
-  assign read_position = pick;
-  assign read_want = (state == SERVE_SCAN) & any_found &
-                     ((answer_count + 3'(read_pending)) < 3'(ANSWER_DEPTH)) &
+  // The scan reads every stored entry from the head to the tail of the snapshot, in age order.
+  assign scan_at_end = (scan_position == scan_end);
+  assign scan_valid = entry_valid[scan_position[POS_W-1:0]];
+  assign read_want = (state == SERVE_SCAN) & ~scan_at_end & scan_valid &
+                     ((answer_count + (ANSWER_W+1)'(read_pending)) < (ANSWER_W+1)'(ANSWER_DEPTH)) &
                      ((handed + HANDED_W'(read_pending)) < HANDED_W'(MAX_AMPDU_MPDUS));
+  assign scan_advance = (state == SERVE_SCAN) & ~scan_at_end & (~scan_valid | read_grant);
 
   always_ff @(posedge clk) begin
-    if (state == SERVE_WAIT && drained) begin
-      for (int position = 0; position < DEPTH; position++) begin
-        candidates[position] <= eligible[position][serve_link];
-      end
-      scan_start <= head[POS_W-1:0];
-    end else if (read_grant) begin
-      candidates <= candidates & ~decode_position(pick);
+    if (!rst_n) begin
+      scan_position <= '0;
+      scan_end <= '0;
+    end else if (state == SERVE_WAIT && drained) begin
+      scan_position <= head;
+      scan_end <= tail;
+    end else if (scan_advance) begin
+      scan_position <= scan_position + 1'b1;
     end
   end
 
   // READ DATA
-  // The first entry read fixes the session, and later reads of other sessions are passed over.
+  // The first entry that the link may take fixes the session, and the rest of that session follow.
   assign read_sid = read_data[SE_SID_LSB +: SID_W];
-  assign match = read_pending & (~session_known | (read_sid == session));
+  assign read_exclude = read_data[SE_EXCLUDE_LSB +: NUM_LINKS];
+  assign scan_sid = read_sid;
+  assign scan_link = serve_link;
+  assign match = read_pending & scan_include & ~read_exclude[serve_link] &
+                 (~session_known | (read_sid == session));
   assign hand_out = match;
   assign scan_finish = (state == SERVE_SCAN) & ~read_pending &
-                       (~any_found | (handed == HANDED_W'(MAX_AMPDU_MPDUS))) &
-                       (answer_count < 3'(ANSWER_DEPTH));
+                       (scan_at_end | (handed == HANDED_W'(MAX_AMPDU_MPDUS))) &
+                       (answer_count < (ANSWER_W+1)'(ANSWER_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -509,22 +481,18 @@ module retry_queue import ampdu_pkg::*; (
       if (state == SERVE_WAIT) begin
         session_known <= 1'b0;
         handed <= '0;
-      end else begin
-        if (read_pending) begin
-          session_known <= 1'b1;
-        end
-        if (hand_out) begin
-          handed <= handed + 1'b1;
-        end
+      end else if (hand_out) begin
+        session_known <= 1'b1;
+        handed <= handed + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_grant) begin
-      read_pending_position <= pick;
+      read_pending_position <= scan_position[POS_W-1:0];
     end
-    if (read_pending && !session_known) begin
+    if (hand_out && !session_known) begin
       session <= read_sid;
     end
   end
@@ -559,7 +527,7 @@ module retry_queue import ampdu_pkg::*; (
       if (answer_pop) begin
         answer_read <= answer_read + 1'b1;
       end
-      answer_count <= answer_count + 3'(answer_push) - 3'(answer_pop);
+      answer_count <= answer_count + (ANSWER_W+1)'(answer_push) - (ANSWER_W+1)'(answer_pop);
     end
   end
 
@@ -572,6 +540,16 @@ module retry_queue import ampdu_pkg::*; (
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
       answer_valid[link] = (answer_count != '0) & (answer_head.link == LINK_W'(link));
+    end
+  end
+
+  // A handed-out entry counts as in flight to its link from the cycle after it enters the buffer, which is
+  // no later than the channel can send it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_add <= '0;
+    end else begin
+      slot_add <= hand_out ? (NUM_LINKS'(1) << serve_link) : '0;
     end
   end
 

@@ -46,6 +46,9 @@ module top_dispatch import ampdu_pkg::*; (
   logic [NUM_LINKS-1:0] check_mask;
   logic [SID_W-1:0] intake_sid;
   logic [NUM_LINKS-1:0] intake_mask;
+  logic [SID_W-1:0] scan_sid;
+  logic [$clog2(NUM_LINKS)-1:0] scan_link;
+  logic scan_include;
   logic desc_valid;
   logic [SID_W-1:0] desc_sid;
   logic [LEN_W-1:0] desc_len;
@@ -84,7 +87,6 @@ module top_dispatch import ampdu_pkg::*; (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
-    .hold(hold),
     .mask_write(mask_write),
     .mask_sid(mask_sid),
     .mask_value(mask_value),
@@ -92,6 +94,9 @@ module top_dispatch import ampdu_pkg::*; (
     .check_mask(check_mask),
     .intake_sid(intake_sid),
     .intake_mask(intake_mask),
+    .scan_sid(scan_sid),
+    .scan_link(scan_link),
+    .scan_include(scan_include),
     .free_slots(free_slots),
     .slot_add(slot_add),
     .slot_done(slot_done),
@@ -115,6 +120,9 @@ module top_dispatch import ampdu_pkg::*; (
     .pull_valid(pull_valid),
     .intake_sid(intake_sid),
     .intake_mask(intake_mask),
+    .scan_sid(scan_sid),
+    .scan_link(scan_link),
+    .scan_include(scan_include),
     .retry_limit(retry_limit),
     .set_valid(set_valid),
     .set_ready(set_ready),
@@ -124,6 +132,7 @@ module top_dispatch import ampdu_pkg::*; (
     .answer_kind(answer_kind),
     .answer_data(answer_data),
     .answer_take(answer_take),
+    .slot_add(slot_add),
     .retry_drop(retry_drop),
     .oversize_drop(oversize_drop)
   );
@@ -147,7 +156,6 @@ module top_dispatch import ampdu_pkg::*; (
       .asg_kind(asg_kind[link]),
       .asg_data(asg_data[link]),
       .asg_credit(asg_credit[link]),
-      .slot_add(slot_add[link]),
       .slot_done(slot_done[link])
     );
   end
