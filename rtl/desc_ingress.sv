@@ -57,7 +57,7 @@ module desc_ingress import ampdu_pkg::*; (
   desc_fields_t checked_head;
   logic checked_write;
   logic checked_write_pointer;
-  logic checked_read;
+  logic checked_read_pointer;
   logic [1:0] checked_count;
   logic checked_full;
   logic [NUM_LINKS-1:0] head_mask;
@@ -119,12 +119,12 @@ module desc_ingress import ampdu_pkg::*; (
   // failing descriptor also waits for room so that the check stays off the skid enables.
   assign main_take = main_valid & ~checked_full;
   assign checked_write = main_take & pass;
-  assign checked_head = checked[checked_read].fields;
+  assign checked_head = checked[checked_read_pointer].fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checked_write_pointer <= 1'b0;
-      checked_read <= 1'b0;
+      checked_read_pointer <= 1'b0;
       checked_count <= '0;
       drop_q <= 1'b0;
     end else begin
@@ -132,7 +132,7 @@ module desc_ingress import ampdu_pkg::*; (
         checked_write_pointer <= ~checked_write_pointer;
       end
       if (desc_take) begin
-        checked_read <= ~checked_read;
+        checked_read_pointer <= ~checked_read_pointer;
       end
       checked_count <= checked_count + 2'(checked_write) - 2'(desc_take);
       drop_q <= main_take & ~pass;
@@ -144,7 +144,7 @@ module desc_ingress import ampdu_pkg::*; (
     if ((checked_count == 2'd0) || (desc_take && checked_count == 2'd1)) begin
       head_mask <= check_mask;
     end else if (desc_take) begin
-      head_mask <= checked[~checked_read].mask;
+      head_mask <= checked[~checked_read_pointer].mask;
     end
   end
 

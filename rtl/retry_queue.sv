@@ -282,9 +282,9 @@ module retry_queue import ampdu_pkg::*; (
   assign oversize_drop = oversize_drop_q;
 
   // ENTRY STATE
-  // The head passes an empty place one cycle after finding it, and looks again only once it has moved, so
-  // it steps at most every second cycle. It never passes the scan position, nor moves while a scan is about
-  // to start, so that the tail cannot come round to a place that the scan has still to read.
+  // The head passes an empty place one cycle after finding it and then looks again, so it steps at most
+  // every second cycle. It never passes the scan position, nor moves while a scan is about to start, so
+  // that the tail cannot come round to a place that the scan has still to read.
   assign head_blocked = ((state == SERVE_SCAN) && (head == scan_position)) || (state == SERVE_WAIT);
 
   always_ff @(posedge clk) begin
@@ -296,7 +296,7 @@ module retry_queue import ampdu_pkg::*; (
       if (write_grant) begin
         tail <= tail + 1'b1;
       end
-      if (head_step) begin
+      if (head_step && !head_blocked) begin
         head <= head + 1'b1;
       end
       head_step <= ~head_step & (occupied != '0) & ~entry_valid[head[POS_W-1:0]] & ~head_blocked;
