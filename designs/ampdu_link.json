@@ -2,7 +2,16 @@
   "top": "ampdu_link",
   "files": [
     "rtl/ampdu_pkg.sv",
-    "rtl/ampdu_link.sv"
+    "rtl/ampdu_builder.sv",
+    "rtl/ampdu_link.sv",
+    "rtl/ba_resolver.sv",
+    "rtl/clock_gate.sv",
+    "rtl/link_fifo.sv",
+    "rtl/link_find_first.sv",
+    "rtl/link_state.sv",
+    "rtl/slot_table.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_256x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -22,7 +31,6 @@
     "files": [
       "rtl/ampdu_top.sv",
       "rtl/apb_regs.sv",
-      "rtl/clock_gate.sv",
       "rtl/core_link_cfg.sv",
       "rtl/core_regs.sv",
       "rtl/core_sat_counter.sv",
@@ -31,7 +39,6 @@
       "rtl/link_steer.sv",
       "rtl/reset_hold.sv",
       "rtl/reset_sync.sv",
-      "rtl/retry_find_first.sv",
       "rtl/retry_queue.sv",
       "rtl/retry_receive.sv",
       "rtl/sb_bank.sv",
@@ -40,12 +47,14 @@
       "rtl/sb_system.sv",
       "rtl/sb_xbar.sv",
       "rtl/seq_alloc.sv",
-      "rtl/sram_128x64.sv",
       "rtl/sram_256x128.sv",
-      "rtl/sram_256x64.sv",
       "rtl/sync_2ff.sv",
       "rtl/top_dispatch.sv",
       "rtl/top_report_start.sv",
+      "tb/macros/fakeram7_128x64.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "tb/ampdu_ref_pkg.sv",
       "tb/ampdu_tb.sv"
     ],
@@ -54,7 +63,17 @@
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=merge",
+      "+test=window",
+      "+test=retry_pressure",
+      "+test=reuse",
+      "+test=oversize",
+      "+test=airtime",
+      "+test=reports",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

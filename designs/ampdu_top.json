@@ -2,19 +2,23 @@
   "top": "ampdu_top",
   "files": [
     "rtl/ampdu_pkg.sv",
+    "rtl/ampdu_builder.sv",
     "rtl/ampdu_link.sv",
     "rtl/ampdu_top.sv",
     "rtl/apb_regs.sv",
+    "rtl/ba_resolver.sv",
     "rtl/clock_gate.sv",
     "rtl/core_link_cfg.sv",
     "rtl/core_regs.sv",
     "rtl/core_sat_counter.sv",
     "rtl/desc_ingress.sv",
     "rtl/dispatch_channel.sv",
+    "rtl/link_fifo.sv",
+    "rtl/link_find_first.sv",
+    "rtl/link_state.sv",
     "rtl/link_steer.sv",
     "rtl/reset_hold.sv",
     "rtl/reset_sync.sv",
-    "rtl/retry_find_first.sv",
     "rtl/retry_queue.sv",
     "rtl/retry_receive.sv",
     "rtl/sb_bank.sv",
@@ -23,6 +27,7 @@
     "rtl/sb_system.sv",
     "rtl/sb_xbar.sv",
     "rtl/seq_alloc.sv",
+    "rtl/slot_table.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
@@ -58,6 +63,10 @@
   "bench": {
     "top": "ampdu_tb",
     "files": [
+      "tb/macros/fakeram7_128x64.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "tb/ampdu_ref_pkg.sv",
       "tb/ampdu_tb.sv"
     ],
@@ -65,7 +74,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=merge",
+      "+test=window",
+      "+test=retry_pressure",
+      "+test=reuse",
+      "+test=oversize",
+      "+test=airtime",
+      "+test=reports",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",
@@ -73,7 +92,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "ampdu_link"
   ],
   "platform": "asap7",
   "flow": {

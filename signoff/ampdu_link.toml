@@ -15,6 +15,81 @@ sdc = ["constraints/ampdu_link.sdc"]
 name = "shift"
 sdc = ["constraints/ampdu_link_shift.sdc"]
 
+# PORT BUDGETS
+# South ports take the top's budgets plus 30 ps of top wire. North ports run register to register
+# across the edge, with 700 ps on the top's side.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mpdu*"
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "ba*"
+input_ns = [0.0, 0.655]
+output_ns = [0.0, 0.655]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "asg_*"
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "free_slots*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "seq_*"
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "sb_*"
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "rty_*"
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "pull_*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.030]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.030]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -1,6 +1,10 @@
 include = "signoff/ampdu_top.limits.toml"
 design = "designs/ampdu_top.json"
 
+# The partition's views; an early run can point them at a placed partition with -D.
+[vars]
+link_views = "build/flow/ampdu_link/results/asap7/ampdu_link/base"
+
 [files]
 synth = "build/synth/ampdu_top/synth.v"
 def = "build/flow/ampdu_top/results/asap7/ampdu_top/base/6_final.def"
@@ -14,6 +18,61 @@ sdc = ["constraints/ampdu_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ampdu_top_shift.sdc"]
+
+# PORTS BEYOND THE LOCKED BUDGETS
+# Drivers and loads of every port, the scan ports, the interrupt, and the functional ports in shift.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "qm_desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "mpdu*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ba*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # MACROS
 [[macro]]
@@ -30,9 +89,9 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "ampdu_link"
-lef = "build/flow/ampdu_link/results/asap7/ampdu_link/base/ampdu_link.lef"
-gds = "build/flow/ampdu_link/results/asap7/ampdu_link/base/6_final.gds"
-lib = { slow = "build/flow/ampdu_link/results/asap7/ampdu_link/base/ampdu_link_slow.lib", typical = "build/flow/ampdu_link/results/asap7/ampdu_link/base/ampdu_link_typical.lib", fast = "build/flow/ampdu_link/results/asap7/ampdu_link/base/ampdu_link_fast.lib" }
+lef = "$link_views/ampdu_link.lef"
+gds = "$link_views/6_final.gds"
+lib = { slow = "$link_views/ampdu_link_slow.lib", typical = "$link_views/ampdu_link_typical.lib", fast = "$link_views/ampdu_link_fast.lib" }
 
 # CROSSINGS
 [[crossing]]
