@@ -1,0 +1,1854 @@
+module ampdu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ampdu_pkg::*;
+  import ampdu_ref_pkg::*;
+
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam real PCLK_PHASE_NS = 3.3;
+  localparam int SWEEP_MIN_CYCLES = 256;    // 1,024 bank rows over four single-port banks
+  localparam int RESET_QUIET_CYCLES = 8;    // synchronizer, partition boundary and port registers
+  localparam int APB_TIMEOUT = 200;
+  localparam int STALL_CYCLES = 20000;
+
+  // Random streams
+  localparam int RNG_MAIN = 0;
+  localparam int RNG_QM = 1;
+  localparam int RNG_READY = 2;
+  localparam int RNG_MAC = 3;               // plus the link number
+
+  // RUN SELECTION
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period_ns = 1.25;
+  longint watchdog_cycles = 200000;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  longint cycle = 0;
+
+  // APB
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire irq;
+
+  // QUEUE MANAGER
+  logic qm_desc_valid = 1'b0;
+  wire qm_desc_ready;
+  logic [127:0] qm_desc_data = '0;
+
+  // LINKS
+  wire [NUM_LINKS-1:0] mpdu_valid;
+  logic [NUM_LINKS-1:0] mpdu_ready = '0;
+  wire [127:0] mpdu_data [NUM_LINKS];
+  logic [NUM_LINKS-1:0] ba_valid = '0;
+  wire [NUM_LINKS-1:0] ba_ready;
+  logic [NUM_LINKS-1:0] ba_last = '0;
+  logic [63:0] ba_data [NUM_LINKS] = '{default: '0};
+
+  // SCAN
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  ampdu_top dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .qm_desc_valid(qm_desc_valid),
+    .qm_desc_ready(qm_desc_ready),
+    .qm_desc_data(qm_desc_data),
+    .mpdu0_valid(mpdu_valid[0]),
+    .mpdu0_ready(mpdu_ready[0]),
+    .mpdu0_data(mpdu_data[0]),
+    .ba0_valid(ba_valid[0]),
+    .ba0_ready(ba_ready[0]),
+    .ba0_last(ba_last[0]),
+    .ba0_data(ba_data[0]),
+    .mpdu1_valid(mpdu_valid[1]),
+    .mpdu1_ready(mpdu_ready[1]),
+    .mpdu1_data(mpdu_data[1]),
+    .ba1_valid(ba_valid[1]),
+    .ba1_ready(ba_ready[1]),
+    .ba1_last(ba_last[1]),
+    .ba1_data(ba_data[1]),
+    .mpdu2_valid(mpdu_valid[2]),
+    .mpdu2_ready(mpdu_ready[2]),
+    .mpdu2_data(mpdu_data[2]),
+    .ba2_valid(ba_valid[2]),
+    .ba2_ready(ba_ready[2]),
+    .ba2_last(ba_last[2]),
+    .ba2_data(ba_data[2]),
+    .mpdu3_valid(mpdu_valid[3]),
+    .mpdu3_ready(mpdu_ready[3]),
+    .mpdu3_data(mpdu_data[3]),
+    .ba3_valid(ba_valid[3]),
+    .ba3_ready(ba_ready[3]),
+    .ba3_last(ba_last[3]),
+    .ba3_data(ba_data[3]),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 1.25;
+    end
+    forever begin
+      #(clk_period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(PCLK_PHASE_NS);
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    end
+  end
+
+  // Bench processes sample at the rising edge and drive at the falling edge.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // RANDOM NUMBERS
+  longint unsigned rng_state [8] = '{default: 64'h1};
+
+  function automatic int unsigned draw(int stream);
+    longint unsigned x;
+    x = rng_state[stream];
+    x = x ^ (x >> 12);
+    x = x ^ (x << 25);
+    x = x ^ (x >> 27);
+    rng_state[stream] = x;
+    return int'((x * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int range(int stream, int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(draw(stream) % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    if (percent <= 0) begin
+      return 1'b0;
+    end
+    if (percent >= 100) begin
+      return 1'b1;
+    end
+    return (draw(stream) % 100) < percent;
+  endfunction
+
+  // ERRORS AND END OF RUN
+  ampdu_model model;
+  int error_count = 0;
+  bit finishing = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void flush_model_errors();
+    if (model == null) begin
+      return;
+    end
+    while (model.errors.size() > 0) begin
+      fail(model.errors.pop_front());
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    flush_model_errors();
+    $display("FIGURE cycles %0d", cycle);
+    if (model != null) begin
+      $display("run %s: %0d descriptors accepted, %0d MPDUs acknowledged, %0d failures, %0d resends, %0d reports",
+               test_name, model.accepted, model.acked, model.failures, model.resends, model.reports_resolved);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // QUEUE MANAGER SETTINGS
+  bit qm_enable = 1'b0;
+  int qm_budget = 0;
+  int qm_gap_pct = 0;
+  int qm_sessions [$];
+  int qm_bad_pct = 0;
+  int qm_bad_sid = 127;
+  int qm_len_min = 64;
+  int qm_len_max = 1500;
+  int qm_long_pct = 0;
+  int qm_long_min = 1501;
+  int unsigned next_handle = 1;
+
+  // MAC SETTINGS
+  int ready_pct [NUM_LINKS] = '{default: 100};
+  int air_min [NUM_LINKS] = '{default: 40};
+  int air_max [NUM_LINKS] = '{default: 120};
+  int loss_pct [NUM_LINKS] = '{default: 5};
+  int noba_pct = 0;
+  int wrong_pct = 0;
+  int spurious_pct = 0;
+  int trunc_pct = 0;
+  int extend_pct = 0;
+  int noise_pct = 0;
+  int beat_gap_pct = 0;
+  int ssn_back_pct = 0;
+  int ssn_random_pct = 0;
+  int size_weight [4] = '{1, 1, 1, 1};
+  logic [NUM_LINKS-1:0] sync_mask = '0;
+  int fail_start_left [NUM_SESSIONS] = '{default: 0};
+  int fast_link = -1;
+  int slow_link = -1;
+
+  // MONITOR STATE
+  bit checks_on = 1'b0;
+  bit in_core_reset = 1'b1;
+  bit in_apb_reset = 1'b0;
+  bit expect_quiet = 1'b0;
+  bit perf_exact = 1'b0;
+  int core_epoch = 0;
+  longint last_progress = 0;
+  bit awaiting [NUM_LINKS] = '{default: 1'b0};
+  bit outstanding_offer_seen [NUM_LINKS] = '{default: 1'b0};
+  longint ampdu_done_cycle [NUM_LINKS] = '{default: 0};
+  int ba_taken [NUM_LINKS] = '{default: 0};
+  logic [63:0] beats_rx [NUM_LINKS][$];
+  logic [63:0] tx_beats [NUM_LINKS][$];
+  bit expect_drop [NUM_LINKS] = '{default: 1'b0};
+  bit held_valid [NUM_LINKS] = '{default: 1'b0};
+  logic [127:0] held_data [NUM_LINKS] = '{default: '0};
+  bit mac_busy [NUM_LINKS] = '{default: 1'b0};
+  bit mac_hold [NUM_LINKS] = '{default: 1'b0};
+  logic [NUM_LINKS-1:0] barrier_ready = '0;
+  longint due_cycle [NUM_LINKS] = '{default: 0};
+  int mpdus_seen [NUM_LINKS] = '{default: 0};
+  int reports_seen [NUM_LINKS] = '{default: 0};
+  int synchronized_reports = 0;
+  int mpdus_in_apb_reset = 0;
+  int preferred_marked = 0;
+
+  // Register values that the pclk domain holds
+  logic [31:0] irq_enable_value = '0;
+  logic [31:0] sess_window_value = '0;
+  logic [31:0] sess_links_value = '0;
+
+  task automatic watchdog();
+    while (cycle < watchdog_cycles) begin
+      repeat (1000) @(negedge clk);
+      if (model != null && model.live > 0 && cycle - last_progress > STALL_CYCLES) begin
+        fail($sformatf("no transfer for %0d cycles with %0d MPDUs live", STALL_CYCLES, model.live));
+        dump_state();
+        finish_run();
+      end
+    end
+    fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+    dump_state();
+    finish_run();
+  endtask
+
+  // APB DRIVER
+  bit apb_busy = 1'b0;
+  bit apb_abort = 1'b0;
+
+  always @(negedge pclk) begin
+    if (!apb_busy) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  end
+
+  // With now set the caller stands at a falling pclk edge and the setup phase starts at once.
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit now,
+                              output logic [31:0] rdata, output bit error, output int waits, output bit completed);
+    apb_busy = 1'b1;
+    completed = 1'b0;
+    error = 1'b0;
+    waits = 0;
+    rdata = '0;
+    if (!now) begin
+      @(negedge pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : 32'(draw(RNG_MAIN));
+    apb_pstrb = write ? 4'hF : 4'h0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_abort) begin
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        completed = 1'b1;
+        rdata = apb_prdata;
+        error = (apb_pslverr === 1'b1);
+        if ($isunknown(apb_pslverr)) begin
+          fail($sformatf("apb_pslverr unknown at the end of an access to %h", addr));
+        end
+        if (!write && !error && $isunknown(apb_prdata)) begin
+          fail($sformatf("apb_prdata unknown reading %h", addr));
+        end
+        break;
+      end
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready unknown during an access to %h", addr));
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h not completed after %0d pclk cycles", addr, waits));
+        break;
+      end
+    end
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    bit completed;
+    apb_transfer(1'b1, addr, data, 1'b0, rdata, error, waits, completed);
+    if (!completed || error) begin
+      fail($sformatf("APB write of %h to %h failed (pslverr %0b)", data, addr, error));
+    end
+    if (completed && reg_domain(addr) == REG_PCLK && waits != 0) begin
+      fail($sformatf("APB write to pclk register %h took %0d wait states", addr, waits));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    int waits;
+    bit completed;
+    apb_transfer(1'b0, addr, '0, 1'b0, data, error, waits, completed);
+    if (!completed || error) begin
+      fail($sformatf("APB read of %h failed (pslverr %0b)", addr, error));
+    end
+    if (completed && reg_domain(addr) == REG_PCLK && waits != 0) begin
+      fail($sformatf("APB read of pclk register %h took %0d wait states", addr, waits));
+    end
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (%h) reads %h, expected %h", name, addr, data, expected));
+    end
+  endtask
+
+  // An access that must end at once with pslverr
+  task automatic apb_expect_error(input bit write, input logic [11:0] addr, input string why);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
+    apb_transfer(write, addr, 32'(draw(RNG_MAIN)), 1'b0, data, error, waits, completed);
+    if (!completed || !error) begin
+      fail($sformatf("%s access to %h did not end with pslverr (%s)", write ? "write" : "read", addr, why));
+    end else if (waits != 0) begin
+      fail($sformatf("pslverr for %h came after %0d wait states (%s)", addr, waits, why));
+    end
+  endtask
+
+  // REGISTER HELPERS
+  task automatic write_link_state(int link, int sid, int limit, int count);
+    logic [31:0] value;
+    value = {1'b0, 7'(count), 24'(limit)};
+    apb_write(link_state_addr(link, sid), value);
+    model.write_link_state(link, sid, value);
+  endtask
+
+  task automatic enable_session(int sid, int start, int window, int mask);
+    sess_window_value = {5'b0, 11'(window), 4'b0, 12'(start)};
+    sess_links_value = {28'b0, 4'(mask)};
+    apb_write(REG_SESS_WINDOW, sess_window_value);
+    apb_write(REG_SESS_LINKS, sess_links_value);
+    apb_write(REG_SESS_CMD, {23'b0, 1'b1, 1'b0, 7'(sid)});
+    model.enable_session(sid, start, window, mask);
+  endtask
+
+  task automatic disable_session(int sid);
+    apb_write(REG_SESS_CMD, {23'b0, 1'b0, 1'b0, 7'(sid)});
+    model.disable_session(sid);
+  endtask
+
+  // Link state on every link of the mask, then the session
+  task automatic setup_session(int sid, int mask, int start, int window, int limit, int count);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (mask[k]) begin
+        write_link_state(k, sid, limit, count);
+      end
+    end
+    enable_session(sid, start, window, mask);
+  endtask
+
+  task automatic set_retry_limit(int value);
+    apb_write(REG_RETRY_LIMIT, 32'(value));
+    model.set_retry_limit(value);
+  endtask
+
+  task automatic set_irq_enable(logic [3:0] value);
+    irq_enable_value = {28'b0, value};
+    apb_write(REG_IRQ_ENABLE, irq_enable_value);
+  endtask
+
+  task automatic perf_clear();
+    apb_write(REG_PERF_CTRL, 32'h1);
+    model.clear_perf();
+  endtask
+
+  task automatic check_counters(input string when);
+    logic [31:0] data;
+    apb_check(REG_DESC_DROPS, 32'(model.desc_drops), {"DESC_DROPS ", when});
+    apb_check(REG_RETRY_DROPS, 32'(model.retry_drops), {"RETRY_DROPS ", when});
+    apb_check(REG_OVERSIZE_DROPS, 32'(model.oversize_drops), {"OVERSIZE_DROPS ", when});
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      apb_check(REG_REPORT_DROPS + 12'(4 * k), 32'(model.report_drops[k]), $sformatf("REPORT_DROPS_%0d %s", k, when));
+    end
+    apb_check(REG_IRQ_STATUS, {28'b0, model.irq_events}, {"IRQ_STATUS ", when});
+    @(posedge pclk);
+    if (irq !== |(model.irq_events & irq_enable_value[3:0])) begin
+      fail($sformatf("irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq, model.irq_events, irq_enable_value[3:0]));
+    end
+    if (perf_exact) begin
+      apb_check(REG_PERF_GRANTS, 32'(model.perf_grants), {"PERF_GRANTS ", when});
+    end
+    $display("counters %s: %0d descriptor drops, %0d retry drops, %0d oversize drops, report drops %0d %0d %0d %0d",
+             when, model.desc_drops, model.retry_drops, model.oversize_drops, model.report_drops[0],
+             model.report_drops[1], model.report_drops[2], model.report_drops[3]);
+  endtask
+
+  task automatic clear_irq_status();
+    apb_write(REG_IRQ_STATUS, 32'hF);
+    model.irq_events = '0;
+  endtask
+
+  // QUEUE MANAGER DRIVER
+  function automatic logic [127:0] make_descriptor();
+    logic [127:0] data;
+    int sid;
+    int len;
+    for (int i = 0; i < 4; i++) begin
+      data[32*i +: 32] = draw(RNG_QM);
+    end
+    sid = qm_sessions[range(RNG_QM, 0, qm_sessions.size() - 1)];
+    if (chance(RNG_QM, qm_long_pct)) begin
+      len = range(RNG_QM, qm_long_min, MAX_MPDU_BYTES);
+    end else begin
+      len = range(RNG_QM, qm_len_min, qm_len_max);
+    end
+    if (chance(RNG_QM, qm_bad_pct)) begin
+      case (range(RNG_QM, 0, 2))
+        0: len = 0;
+        1: len = range(RNG_QM, MAX_MPDU_BYTES + 1, (1 << LEN_W) - 1);
+        default: sid = qm_bad_sid;
+      endcase
+    end
+    data[QM_SID_LSB +: SID_W] = SID_W'(sid);
+    data[QM_LEN_LSB +: LEN_W] = LEN_W'(len);
+    data[QM_HANDLE_LSB +: HANDLE_W] = HANDLE_W'(next_handle);
+    next_handle++;
+    return data;
+  endfunction
+
+  task automatic qm_process();
+    bit taken;
+    forever begin
+      @(posedge clk);
+      taken = qm_desc_valid && (qm_desc_ready === 1'b1);
+      @(negedge clk);
+      if (in_core_reset) begin
+        qm_desc_valid = 1'b0;
+        continue;
+      end
+      if (qm_desc_valid && !taken) begin
+        continue;
+      end
+      qm_desc_valid = 1'b0;
+      if (qm_enable && qm_budget > 0 && qm_sessions.size() > 0 && !chance(RNG_QM, qm_gap_pct)) begin
+        qm_desc_data = make_descriptor();
+        qm_desc_valid = 1'b1;
+        qm_budget--;
+      end
+    end
+  endtask
+
+  // MAC READY PATTERN
+  always @(negedge clk) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      mpdu_ready[k] = !in_core_reset && !mac_hold[k] && chance(RNG_READY, ready_pct[k]);
+    end
+  end
+
+  // BLOCK-ACK REPORTS
+  function automatic logic [1:0] pick_size(int stream);
+    int total;
+    int pick;
+    total = size_weight[0] + size_weight[1] + size_weight[2] + size_weight[3];
+    pick = range(stream, 0, total - 1);
+    for (int i = 0; i < 4; i++) begin
+      if (pick < size_weight[i]) begin
+        return 2'(i);
+      end
+      pick -= size_weight[i];
+    end
+    return BA_SIZE_1024;
+  endfunction
+
+  function automatic logic [63:0] report_header(int sid, int ssn, logic [1:0] size_code, bit no_ba);
+    logic [63:0] header;
+    header = {32'(draw(RNG_MAIN)) & 32'hFFC0_0000, 32'(draw(RNG_MAIN))} & 64'hFFFF_FFFF_FFC0_0000;
+    header[BA_SID_LSB +: SID_W] = SID_W'(sid);
+    header[BA_SSN_LSB +: SEQ_W] = SEQ_W'(ssn);
+    header[BA_SIZE_LSB +: 2] = size_code;
+    header[BA_NO_BA] = no_ba;
+    return header;
+  endfunction
+
+  // A report with a random bitmap for the given session
+  function automatic void make_random_report(int link, int sid);
+    int stream;
+    logic [1:0] size_code;
+    stream = RNG_MAC + link;
+    size_code = pick_size(stream);
+    tx_beats[link].delete();
+    tx_beats[link].push_back(report_header(sid, range(stream, 0, SEQ_SPACE - 1), size_code, 1'b0));
+    for (int b = 0; b < bitmap_bits(size_code) / 64; b++) begin
+      tx_beats[link].push_back({draw(stream), draw(stream)});
+    end
+  endfunction
+
+  // The report for the link's outstanding A-MPDU
+  function automatic void make_report(int link);
+    link_model lm;
+    session_state session;
+    logic [1023:0] bitmap;
+    logic [1:0] size_code;
+    int stream;
+    int size;
+    int ssn;
+    int low_seq;
+    int unsigned low_offset;
+    int distance;
+    int keep;
+    bit acknowledged;
+
+    stream = RNG_MAC + link;
+    lm = model.links[link];
+    session = model.sessions[lm.out_sid];
+    tx_beats[link].delete();
+
+    if (chance(stream, noba_pct)) begin
+      tx_beats[link].push_back(report_header(lm.out_sid, range(stream, 0, SEQ_SPACE - 1), pick_size(stream), 1'b1));
+      return;
+    end
+
+    size_code = pick_size(stream);
+    size = bitmap_bits(size_code);
+    low_offset = 32'hFFFF_FFFF;
+    low_seq = 0;
+    foreach (lm.out[i]) begin
+      if (lm.out[i].offset < low_offset) begin
+        low_offset = lm.out[i].offset;
+        low_seq = lm.out[i].seq;
+      end
+    end
+    ssn = low_seq;
+    if (chance(stream, ssn_random_pct)) begin
+      ssn = range(stream, 0, SEQ_SPACE - 1);
+    end else if (chance(stream, ssn_back_pct)) begin
+      ssn = (low_seq - range(stream, 1, 48) + SEQ_SPACE) % SEQ_SPACE;
+    end
+
+    // Other links' numbers may be marked too, and the design must not take them
+    bitmap = '0;
+    if (chance(stream, noise_pct)) begin
+      for (int j = 0; j < size; j++) begin
+        bitmap[j] = chance(stream, 30);
+      end
+    end
+    foreach (lm.out[i]) begin
+      distance = seq_distance(ssn, lm.out[i].seq);
+      if (distance < size) begin
+        acknowledged = !chance(stream, loss_pct[link]);
+        if (fail_start_left[lm.out_sid] > 0 && lm.out[i].offset == session.window_start) begin
+          acknowledged = 1'b0;
+          fail_start_left[lm.out_sid]--;
+        end
+        bitmap[distance] = acknowledged;
+      end
+    end
+
+    tx_beats[link].push_back(report_header(lm.out_sid, ssn, size_code, 1'b0));
+    keep = size / 64;
+    if (chance(stream, trunc_pct)) begin
+      keep = range(stream, 0, size / 64 - 1);
+    end
+    for (int b = 0; b < keep; b++) begin
+      tx_beats[link].push_back(bitmap[64*b +: 64]);
+    end
+    if (keep == size / 64 && chance(stream, extend_pct)) begin
+      for (int b = range(stream, 1, 3); b > 0; b--) begin
+        tx_beats[link].push_back({draw(stream), draw(stream)});
+      end
+    end
+  endfunction
+
+  // Sends tx_beats of the link; returns at the falling edge after the last beat was taken
+  task automatic send_report(int link, int epoch);
+    int index;
+    int taken_before;
+    bit just_taken;
+    int stream;
+    stream = RNG_MAC + link;
+    index = 0;
+    just_taken = 1'b0;
+    while (index < tx_beats[link].size()) begin
+      if (epoch != core_epoch) begin
+        ba_valid[link] = 1'b0;
+        ba_last[link] = 1'b0;
+        return;
+      end
+      if (just_taken && chance(stream, beat_gap_pct)) begin
+        ba_valid[link] = 1'b0;
+        ba_last[link] = 1'b0;
+        just_taken = 1'b0;
+        @(negedge clk);
+        continue;
+      end
+      ba_valid[link] = 1'b1;
+      ba_data[link] = tx_beats[link][index];
+      ba_last[link] = (index == tx_beats[link].size() - 1);
+      taken_before = ba_taken[link];
+      @(negedge clk);
+      just_taken = (ba_taken[link] != taken_before);
+      if (just_taken) begin
+        index++;
+      end
+    end
+    ba_valid[link] = 1'b0;
+    ba_last[link] = 1'b0;
+  endtask
+
+  task automatic mac_barrier(int link, int epoch);
+    longint start;
+    barrier_ready[link] = 1'b1;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (((barrier_ready & sync_mask) == sync_mask) || cycle > start + 400 || epoch != core_epoch) begin
+        if ((barrier_ready & sync_mask) == sync_mask && link == 0) begin
+          synchronized_reports++;
+        end
+        break;
+      end
+    end
+    @(negedge clk);
+    barrier_ready[link] = 1'b0;
+  endtask
+
+  task automatic mac_process(int link);
+    int epoch;
+    int stream;
+    bit spurious;
+    stream = RNG_MAC + link;
+    forever begin
+      @(negedge clk);
+      if (in_core_reset || !awaiting[link]) begin
+        continue;
+      end
+      epoch = core_epoch;
+      mac_busy[link] = 1'b1;
+      due_cycle[link] = ampdu_done_cycle[link] + range(stream, air_min[link], air_max[link]);
+      while (cycle < due_cycle[link] && epoch == core_epoch) begin
+        @(negedge clk);
+      end
+      if (epoch == core_epoch && sync_mask[link]) begin
+        mac_barrier(link, epoch);
+      end
+
+      if (epoch == core_epoch && chance(stream, wrong_pct)) begin
+        make_random_report(link, (model.links[link].out_sid + range(stream, 1, NUM_SESSIONS - 1)) % NUM_SESSIONS);
+        expect_drop[link] = 1'b1;
+        send_report(link, epoch);
+      end
+
+      // Hold the MPDU port so that the stray report finds nothing outstanding
+      spurious = chance(stream, spurious_pct);
+      if (spurious) begin
+        mac_hold[link] = 1'b1;
+      end
+      if (epoch == core_epoch) begin
+        make_report(link);
+        expect_drop[link] = 1'b0;
+        send_report(link, epoch);
+      end
+      if (spurious && epoch == core_epoch) begin
+        make_random_report(link, range(stream, 0, NUM_SESSIONS - 1));
+        expect_drop[link] = 1'b1;
+        send_report(link, epoch);
+        repeat (4) @(negedge clk);
+      end
+      mac_hold[link] = 1'b0;
+      mac_busy[link] = 1'b0;
+    end
+  endtask
+
+  // A report on every link while nothing is outstanding
+  task automatic spurious_reports_at_start();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      make_random_report(k, range(RNG_MAIN, 0, NUM_SESSIONS - 1));
+      expect_drop[k] = 1'b1;
+      send_report(k, core_epoch);
+    end
+  endtask
+
+  // MONITOR
+  function automatic void monitor_link(int link);
+    bit done;
+    report_result_e result;
+
+    if (held_valid[link] && !in_core_reset) begin
+      if (mpdu_valid[link] !== 1'b1) begin
+        fail($sformatf("mpdu%0d_valid fell before the MAC took the descriptor", link));
+      end else if (mpdu_data[link] !== held_data[link]) begin
+        fail($sformatf("mpdu%0d_data changed while waiting for ready", link));
+      end
+    end
+    if (awaiting[link] && mpdu_valid[link] === 1'b1 && !outstanding_offer_seen[link]) begin
+      fail($sformatf("link %0d offers an MPDU while its A-MPDU is outstanding", link));
+      outstanding_offer_seen[link] = 1'b1;
+    end
+    held_valid[link] = (mpdu_valid[link] === 1'b1) && !mpdu_ready[link];
+    held_data[link] = mpdu_data[link];
+
+    if (mpdu_valid[link] === 1'b1 && mpdu_ready[link]) begin
+      if ($isunknown(mpdu_data[link])) begin
+        fail($sformatf("mpdu%0d_data unknown: %h", link, mpdu_data[link]));
+      end
+      done = model.mpdu_transfer(link, mpdu_data[link]);
+      last_progress = cycle;
+      mpdus_seen[link]++;
+      if (in_apb_reset) begin
+        mpdus_in_apb_reset++;
+      end
+      if (done) begin
+        awaiting[link] = 1'b1;
+        outstanding_offer_seen[link] = 1'b0;
+        ampdu_done_cycle[link] = cycle;
+      end
+    end
+
+    if (ba_valid[link] && ba_ready[link] === 1'b1) begin
+      beats_rx[link].push_back(ba_data[link]);
+      ba_taken[link]++;
+      last_progress = cycle;
+      if (ba_last[link]) begin
+        result = model.report(link, beats_rx[link]);
+        beats_rx[link].delete();
+        reports_seen[link]++;
+        if ((result == REPORT_DROPPED) != expect_drop[link]) begin
+          fail($sformatf("testbench sent a report on link %0d expecting %s but the model %s it", link,
+                         expect_drop[link] ? "a drop" : "resolution", result == REPORT_DROPPED ? "dropped" : "resolved"));
+        end
+        if (result == REPORT_RESOLVED) begin
+          awaiting[link] = 1'b0;
+          mark_preferred(link);
+        end
+      end
+    end
+  endfunction
+
+  // Retries that fail on the fast link while the slow one is far from its report must be resent on the fast link
+  function automatic void mark_preferred(int link);
+    if (link != fast_link || slow_link < 0) begin
+      return;
+    end
+    if (!(awaiting[slow_link] && mac_busy[slow_link] && due_cycle[slow_link] > cycle + 500)) begin
+      return;
+    end
+    foreach (model.last_failed[i]) begin
+      if (model.last_failed[i].state == MPDU_FAILED) begin
+        model.last_failed[i].preferred_link = link;
+        preferred_marked++;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (model != null) begin
+      model.cycle = cycle;
+    end
+    if (checks_on && model != null) begin
+      if ($isunknown({qm_desc_ready, mpdu_valid, ba_ready})) begin
+        fail($sformatf("unknown control output: qm_desc_ready %b mpdu_valid %b ba_ready %b",
+                       qm_desc_ready, mpdu_valid, ba_ready));
+      end
+      if (qm_desc_valid && qm_desc_ready === 1'b1) begin
+        model.accept_descriptor(qm_desc_data);
+        last_progress = cycle;
+      end
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        monitor_link(k);
+      end
+      flush_model_errors();
+    end
+    if (expect_quiet) begin
+      if (qm_desc_ready !== 1'b0 || ba_ready !== '0 || mpdu_valid !== '0) begin
+        fail($sformatf("core in reset or sweeping, but qm_desc_ready %b ba_ready %b mpdu_valid %b",
+                       qm_desc_ready, ba_ready, mpdu_valid));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (checks_on && !in_apb_reset && $isunknown({apb_pready, apb_pslverr, irq})) begin
+      fail($sformatf("unknown APB output: pready %b pslverr %b irq %b", apb_pready, apb_pslverr, irq));
+    end
+  end
+
+  function automatic void clear_link_monitors();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      awaiting[k] = 1'b0;
+      outstanding_offer_seen[k] = 1'b0;
+      held_valid[k] = 1'b0;
+      beats_rx[k].delete();
+      mac_hold[k] = 1'b0;
+    end
+    barrier_ready = '0;
+  endfunction
+
+  function automatic bit macs_busy();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (mac_busy[k] || awaiting[k]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic dump_state();
+    int shown;
+    flush_model_errors();
+    if (model == null) begin
+      return;
+    end
+    $display("state at cycle %0d: %0d MPDUs live, %0d failed waiting for a resend", cycle, model.live,
+             model.failed_waiting);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      $display("  link %0d: %0d MPDUs, %0d A-MPDUs, %0d reports, awaiting report %0b, MAC busy %0b, ba_ready %b, mpdu_valid %b",
+               k, mpdus_seen[k], model.links[k].ampdus, reports_seen[k], awaiting[k], mac_busy[k], ba_ready[k],
+               mpdu_valid[k]);
+    end
+    for (int s = 0; s < NUM_SESSIONS; s++) begin
+      if (model.sessions[s].enabled && model.sessions[s].live > 0) begin
+        $display("  session %0d: %0d live, window start %0d, size %0d, %0d numbers granted",
+                 s, model.sessions[s].live, model.sessions[s].seq_of(model.sessions[s].window_start),
+                 model.sessions[s].window, model.sessions[s].granted);
+      end
+    end
+    shown = 0;
+    foreach (model.records[handle]) begin
+      if (model.records[handle].is_live() && shown < 6) begin
+        $display("  handle %0h session %0d: %s, seq %0d, %0d failures, last link %0d", handle,
+                 model.records[handle].sid, model.records[handle].state.name(), model.records[handle].seq,
+                 model.records[handle].failures, model.records[handle].link);
+        shown++;
+      end
+    end
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic run_traffic(int descriptors, int limit_cycles);
+    longint start;
+    start = cycle;
+    qm_budget = descriptors;
+    qm_enable = 1'b1;
+    while (qm_budget > 0 && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    if (qm_budget > 0) begin
+      fail($sformatf("only %0d of %0d descriptors offered in %0d cycles", descriptors - qm_budget, descriptors,
+                     limit_cycles));
+    end
+  endtask
+
+  task automatic drain(int limit_cycles);
+    longint start;
+    start = cycle;
+    qm_enable = 1'b0;
+    qm_budget = 0;
+    while ((qm_desc_valid || model.live != 0 || macs_busy()) && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    if (qm_desc_valid || model.live != 0 || macs_busy()) begin
+      fail($sformatf("traffic did not drain in %0d cycles", limit_cycles));
+      dump_state();
+    end
+    wait_cycles(300);
+    flush_model_errors();
+  endtask
+
+  task automatic end_of_run_accounting();
+    model.final_check();
+    flush_model_errors();
+    check_counters("at the end");
+  endtask
+
+  // RESETS
+  task automatic wait_quiet_window(longint release_cycle);
+    while (cycle < release_cycle + SWEEP_MIN_CYCLES) begin
+      @(negedge clk);
+    end
+    expect_quiet = 1'b0;
+  endtask
+
+  // Polls a core register until the sweep ends. Every access before must end at once with pslverr, and
+  // the first one served must return the right value.
+  task automatic wait_sweep_end(input logic [31:0] retry_limit_expected);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
+    int polls;
+    polls = 0;
+    forever begin
+      apb_transfer(1'b0, REG_RETRY_LIMIT, '0, 1'b0, data, error, waits, completed);
+      polls++;
+      if (!completed) begin
+        break;
+      end
+      if (!error) begin
+        if (data !== retry_limit_expected) begin
+          fail($sformatf("first core access after the sweep read RETRY_LIMIT %h, expected %h", data,
+                         retry_limit_expected));
+        end
+        break;
+      end
+      if (waits != 0) begin
+        fail($sformatf("core access during reset ended with pslverr after %0d wait states", waits));
+      end
+      if (polls > 300) begin
+        fail("core still in reset 300 accesses after rst_n rose");
+        break;
+      end
+    end
+    apb_check(REG_STATUS, 32'h0, "STATUS after the sweep");
+  endtask
+
+  task automatic initial_reset();
+    longint release_cycle;
+    in_core_reset = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (RESET_QUIET_CYCLES) @(posedge clk);
+    expect_quiet = 1'b1;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (3) @(negedge pclk);
+    apb_check(REG_STATUS, 32'h1, "STATUS while rst_n is low");
+    apb_expect_error(1'b0, REG_RETRY_LIMIT, "core in reset");
+    #(clk_period_ns * 2.3);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    fork
+      wait_quiet_window(release_cycle);
+    join_none
+    wait_sweep_end(32'(RETRY_LIMIT_RESET));
+    while (expect_quiet) begin
+      @(negedge clk);
+    end
+    last_progress = cycle;
+    in_core_reset = 1'b0;
+    checks_on = 1'b1;
+  endtask
+
+  task automatic check_reset_values();
+    apb_check(REG_ID, ID_VALUE, "ID");
+    apb_check(REG_STATUS, 32'h0, "STATUS");
+    apb_check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    apb_check(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    apb_check(REG_SESS_WINDOW, 32'h0, "SESS_WINDOW");
+    apb_check(REG_SESS_LINKS, 32'h0, "SESS_LINKS");
+    apb_check(REG_RETRY_LIMIT, 32'(RETRY_LIMIT_RESET), "RETRY_LIMIT");
+    apb_check(REG_DESC_DROPS, 32'h0, "DESC_DROPS");
+    apb_check(REG_RETRY_DROPS, 32'h0, "RETRY_DROPS");
+    apb_check(REG_OVERSIZE_DROPS, 32'h0, "OVERSIZE_DROPS");
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      apb_check(REG_REPORT_DROPS + 12'(4 * k), 32'h0, $sformatf("REPORT_DROPS_%0d", k));
+    end
+    if (irq !== 1'b0) begin
+      fail($sformatf("irq is %b after reset", irq));
+    end
+  endtask
+
+  // Asserts rst_n between clock edges while traffic runs. Drivers let go of their valids at once.
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    core_epoch++;
+    qm_enable = 1'b0;
+    qm_desc_valid = 1'b0;
+    mpdu_ready = '0;
+    ba_valid = '0;
+    ba_last = '0;
+    model.core_reset();
+    clear_link_monitors();
+    fork
+      begin
+        repeat (RESET_QUIET_CYCLES) @(posedge clk);
+        expect_quiet = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic core_reset_release();
+    longint release_cycle;
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    fork
+      wait_quiet_window(release_cycle);
+    join_none
+    wait_sweep_end(32'(RETRY_LIMIT_RESET));
+    while (expect_quiet) begin
+      @(negedge clk);
+    end
+    last_progress = cycle;
+    in_core_reset = 1'b0;
+  endtask
+
+  // DEFAULT SETTINGS
+  task automatic default_settings();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      ready_pct[k] = 100;
+      air_min[k] = 40;
+      air_max[k] = 120;
+      loss_pct[k] = 5;
+    end
+    noba_pct = 0;
+    wrong_pct = 0;
+    spurious_pct = 0;
+    trunc_pct = 0;
+    extend_pct = 0;
+    noise_pct = 0;
+    beat_gap_pct = 0;
+    ssn_back_pct = 0;
+    ssn_random_pct = 0;
+    size_weight = '{1, 1, 1, 1};
+    sync_mask = '0;
+    qm_gap_pct = 0;
+    qm_bad_pct = 0;
+    qm_len_min = 64;
+    qm_len_max = 1500;
+    qm_long_pct = 0;
+    qm_long_min = 1501;
+  endtask
+
+  // PERFORMANCE FIGURES
+  task automatic read_perf(output int grants, output int grant_busy, output int grant_latency, output int bank_ops,
+                           output int bank_busy, output int resolve);
+    logic [31:0] data;
+    apb_read(REG_PERF_GRANTS, data);
+    grants = int'(data);
+    apb_read(REG_PERF_GRANT_BUSY, data);
+    grant_busy = int'(data);
+    apb_read(REG_PERF_GRANT_LAT_MAX, data);
+    grant_latency = int'(data);
+    apb_read(REG_PERF_BANK_OPS, data);
+    bank_ops = int'(data);
+    apb_read(REG_PERF_BANK_BUSY, data);
+    bank_busy = int'(data);
+    apb_read(REG_PERF_BA_RESOLVE_MAX, data);
+    resolve = int'(data);
+  endtask
+
+  // RUN: WORKLOAD
+  // Ten sessions over two to four links each keep every link busy. A last phase sends one four-link session
+  // with all reports in the same cycle.
+  task automatic test_workload();
+    int grants;
+    int grant_busy;
+    int grant_latency;
+    int bank_ops;
+    int bank_busy;
+    int resolve;
+    real grant_interval;
+    real bank_interval;
+    int masks [10] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1111, 4'b0111, 4'b1110, 4'b1001, 4'b0110, 4'b1111};
+    int windows [10] = '{1024, 1024, 1024, 1024, 1024, 512, 1024, 1024, 256, 0};
+
+    watchdog_cycles = 120000;
+    set_irq_enable(4'hF);
+    for (int i = 0; i < 10; i++) begin
+      setup_session(3 + 7 * i, masks[i], range(RNG_MAIN, 0, SEQ_SPACE - 1), windows[i],
+                    range(RNG_MAIN, 40000, 1000000), (i == 3) ? 100 : 64);
+      qm_sessions.push_back(3 + 7 * i);
+    end
+    perf_clear();
+    perf_exact = 1'b1;
+
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      air_min[k] = 60;
+      air_max[k] = 200;
+      loss_pct[k] = 4;
+    end
+    noba_pct = 2;
+    wrong_pct = 1;
+    spurious_pct = 1;
+    trunc_pct = 1;
+    extend_pct = 1;
+    noise_pct = 20;
+    ssn_back_pct = 20;
+    size_weight = '{1, 1, 2, 6};
+    qm_len_min = 40;
+    qm_len_max = 1600;
+    qm_long_pct = 3;
+    qm_bad_pct = 1;
+
+    run_traffic(2500, 40000);
+    sync_mask = 4'hF;
+    run_traffic(1200, 20000);
+
+    // All four links of one session reporting together
+    qm_sessions.delete();
+    qm_sessions.push_back(3 + 7 * 4);
+    size_weight = '{0, 0, 0, 1};
+    noba_pct = 0;
+    wrong_pct = 0;
+    spurious_pct = 0;
+    trunc_pct = 0;
+    extend_pct = 0;
+    qm_bad_pct = 0;
+    run_traffic(800, 20000);
+    drain(30000);
+    end_of_run_accounting();
+
+    read_perf(grants, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
+    grant_interval = (grants > 0) ? real'(grant_busy) / real'(grants) : 99.0;
+    bank_interval = (bank_ops > 0) ? real'(bank_busy) / real'(bank_ops) : 99.0;
+    $display("workload: %0d grants over %0d waiting cycles, %0d bank operations over %0d waiting cycles, %0d synchronized report rounds",
+             grants, grant_busy, bank_ops, bank_busy, synchronized_reports);
+    $display("FIGURE grant_interval_cycles %0.3f", grant_interval);
+    $display("FIGURE grant_latency_cycles %0d", grant_latency);
+    $display("FIGURE bank_update_interval_cycles %0.3f", bank_interval);
+    $display("FIGURE ba_resolve_cycles %0d", resolve);
+    if (grants == 0 || grant_interval > 2.0) begin
+      fail($sformatf("grant_interval_cycles %0.3f misses its target of 2.0", grant_interval));
+    end
+    if (grant_latency > 8) begin
+      fail($sformatf("grant_latency_cycles %0d misses its target of 8", grant_latency));
+    end
+    if (bank_ops == 0 || bank_interval > 2.0) begin
+      fail($sformatf("bank_update_interval_cycles %0.3f misses its target of 2.0", bank_interval));
+    end
+    if (resolve == 0 || resolve > 26) begin
+      fail($sformatf("ba_resolve_cycles %0d misses its target of 26", resolve));
+    end
+    if (synchronized_reports == 0) begin
+      fail("no round in which all four links reported in the same cycle");
+    end
+  endtask
+
+  // RUN: CORE RESET
+  // rst_n alone in mid-traffic, with an APB access in flight, accesses during reset and sweep, and a restart of
+  // the same sessions over positions that held acknowledged bits before the reset.
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] irq_before;
+    logic [31:0] link_state_before;
+    bit error;
+    int waits;
+    bit completed;
+    longint fall_time;
+    int starts [3] = '{4000, 100, 2000};
+
+    watchdog_cycles = 60000;
+    set_irq_enable(4'b0101);
+    set_retry_limit(15);
+    setup_session(11, 4'b0011, starts[0], 256, 200000, 64);
+    setup_session(12, 4'b1111, starts[1], 1024, 200000, 64);
+    setup_session(13, 4'b1100, starts[2], 64, 200000, 64);
+    qm_sessions = '{11, 12, 13};
+    fail_start_left[11] = 1000;
+    fail_start_left[13] = 1000;
+    qm_bad_pct = 2;
+    air_min = '{30, 30, 30, 30};
+    air_max = '{90, 90, 90, 90};
+    qm_budget = 100000;
+    qm_enable = 1'b1;
+    wait_cycles(1500);
+    if (model.sessions[11].resolved.num() < 32) begin
+      fail($sformatf("session 11 had only %0d acknowledged numbers past its window start before the reset",
+                     model.sessions[11].resolved.num()));
+    end
+
+    apb_write(REG_SESS_WINDOW, 32'h0123_0456);
+    apb_write(REG_SESS_LINKS, 32'h9);
+    sess_window_value = 32'h0123_0456;
+    sess_links_value = 32'h9;
+    apb_read(REG_IRQ_STATUS, irq_before);
+    link_state_before = model.link_state_value(3, 13);
+
+    // A core access in flight when rst_n falls
+    fork
+      apb_transfer(1'b0, link_state_addr(3, 13), '0, 1'b0, data, error, waits, completed);
+      begin
+        while (!(apb_psel && apb_penable)) begin
+          @(negedge clk);
+        end
+        core_reset_assert();
+        fall_time = longint'($realtime);
+      end
+    join
+    if (!completed) begin
+      fail("APB access in flight at the core reset never completed");
+    end else if ($realtime - real'(fall_time) > 8.0 * PCLK_PERIOD_NS) begin
+      fail($sformatf("APB access in flight at the core reset ended %0.1f ns after rst_n fell", $realtime - real'(fall_time)));
+    end else if (!error && data !== link_state_before) begin
+      fail($sformatf("APB access in flight at the core reset returned %h without pslverr", data));
+    end
+
+    // Accesses while the core is held in reset
+    repeat (6) @(negedge pclk);
+    apb_check(REG_STATUS, 32'h1, "STATUS during the core reset");
+    apb_expect_error(1'b0, REG_RETRY_LIMIT, "core in reset");
+    apb_expect_error(1'b1, REG_SESS_CMD, "core in reset");
+    apb_expect_error(1'b0, link_state_addr(1, 11), "core in reset");
+    apb_expect_error(1'b0, REG_DESC_DROPS, "core in reset");
+    apb_write(REG_SESS_LINKS, 32'h6);
+    sess_links_value = 32'h6;
+    apb_check(REG_SESS_LINKS, sess_links_value, "SESS_LINKS written during the core reset");
+    apb_check(REG_ID, ID_VALUE, "ID during the core reset");
+    core_reset_release();
+
+    // pclk registers keep their values, core registers return to reset
+    apb_check(REG_IRQ_ENABLE, irq_enable_value, "IRQ_ENABLE after the core reset");
+    apb_check(REG_SESS_WINDOW, sess_window_value, "SESS_WINDOW after the core reset");
+    apb_check(REG_SESS_LINKS, sess_links_value, "SESS_LINKS after the core reset");
+    apb_read(REG_IRQ_STATUS, data);
+    if ((data & irq_before) != irq_before) begin
+      fail($sformatf("IRQ_STATUS %h lost bits of %h over the core reset", data, irq_before));
+    end
+    check_reset_counters();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (k < 2) begin
+        apb_check(link_state_addr(k, 11), model.link_state_value(k, 11), $sformatf("LINK_STATE %0d/11 after the core reset", k));
+      end
+      apb_check(link_state_addr(k, 12), model.link_state_value(k, 12), $sformatf("LINK_STATE %0d/12 after the core reset", k));
+    end
+    clear_irq_status();
+
+    // Descriptors for sessions that the reset disabled are dropped
+    qm_bad_pct = 0;
+    run_traffic(20, 1000);
+    qm_enable = 1'b0;
+    wait_cycles(100);
+    if (model.desc_drops != 20) begin
+      fail($sformatf("testbench expected 20 dropped descriptors after the reset, model has %0d", model.desc_drops));
+    end
+    check_counters("after the core reset");
+
+    // Restart over the same positions
+    perf_clear();
+    perf_exact = 1'b1;
+    set_retry_limit(6);
+    enable_session(11, starts[0], 256, 4'b0011);
+    enable_session(12, starts[1], 1024, 4'b1111);
+    enable_session(13, starts[2], 64, 4'b1100);
+    fail_start_left[11] = 3;
+    fail_start_left[13] = 0;
+    run_traffic(1200, 20000);
+    drain(20000);
+    end_of_run_accounting();
+  endtask
+
+  task automatic check_reset_counters();
+    apb_check(REG_RETRY_LIMIT, 32'(RETRY_LIMIT_RESET), "RETRY_LIMIT after the core reset");
+    apb_check(REG_DESC_DROPS, 32'h0, "DESC_DROPS after the core reset");
+    apb_check(REG_RETRY_DROPS, 32'h0, "RETRY_DROPS after the core reset");
+    apb_check(REG_OVERSIZE_DROPS, 32'h0, "OVERSIZE_DROPS after the core reset");
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      apb_check(REG_REPORT_DROPS + 12'(4 * k), 32'h0, $sformatf("REPORT_DROPS_%0d after the core reset", k));
+    end
+    apb_check(REG_PERF_GRANTS, 32'h0, "PERF_GRANTS after the core reset");
+  endtask
+
+  // RUN: APB RESET
+  // presetn alone in mid-traffic with a core access in flight. Traffic goes on, pclk registers return to reset
+  // and core registers keep their values.
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
+    int mpdus_before;
+    int tries;
+
+    watchdog_cycles = 60000;
+    set_retry_limit(13);
+    setup_session(21, 4'b0110, 77, 1024, 500000, 64);
+    setup_session(22, 4'b1111, 3900, 1024, 500000, 64);
+    qm_sessions = '{21, 22};
+    qm_bad_sid = 120;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      loss_pct[k] = 3;
+    end
+
+    // One drop so that IRQ_STATUS and irq are set before the reset
+    set_irq_enable(4'h1);
+    qm_bad_pct = 100;
+    run_traffic(1, 1000);
+    wait_cycles(200);
+    check_counters("before the APB reset");
+    if (irq !== 1'b1) begin
+      fail("irq not raised by a dropped descriptor");
+    end
+    apb_write(REG_SESS_WINDOW, 32'h0400_0123);
+    apb_write(REG_SESS_LINKS, 32'hA);
+    qm_bad_pct = 0;
+    qm_budget = 100000;
+    qm_enable = 1'b1;
+    wait_cycles(1000);
+
+    // presetn falls during a core access
+    mpdus_before = mpdus_in_apb_reset;
+    fork
+      apb_transfer(1'b0, REG_DESC_DROPS, '0, 1'b0, data, error, waits, completed);
+      begin
+        while (!(apb_psel && apb_penable)) begin
+          @(negedge clk);
+        end
+        #(clk_period_ns * 0.37);
+        presetn = 1'b0;
+        apb_abort = 1'b1;
+        in_apb_reset = 1'b1;
+        model.apb_reset();
+      end
+    join
+    repeat (4) @(negedge pclk);
+    if (irq !== 1'b0) begin
+      fail($sformatf("irq is %b while presetn is low", irq));
+    end
+    wait_cycles(40);
+
+    // The first access starts in the first pclk cycle after presetn rises
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_abort = 1'b0;
+    apb_transfer(1'b0, REG_ID, '0, 1'b1, data, error, waits, completed);
+    in_apb_reset = 1'b0;
+    if (!completed || error || data !== ID_VALUE || waits != 0) begin
+      fail($sformatf("first access after presetn: completed %0b pslverr %0b data %h, %0d wait states", completed,
+                     error, data, waits));
+    end
+    if (mpdus_in_apb_reset == mpdus_before) begin
+      fail("no MPDU left the links while presetn was low");
+    end
+
+    irq_enable_value = '0;
+    sess_window_value = '0;
+    sess_links_value = '0;
+    apb_check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after presetn");
+    apb_check(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after presetn");
+    apb_check(REG_SESS_WINDOW, 32'h0, "SESS_WINDOW after presetn");
+    apb_check(REG_SESS_LINKS, 32'h0, "SESS_LINKS after presetn");
+    if (irq !== 1'b0) begin
+      fail("irq high after presetn");
+    end
+
+    // The abandoned answer must not come back; core registers keep their values
+    tries = 0;
+    do begin
+      apb_transfer(1'b0, REG_RETRY_LIMIT, '0, 1'b0, data, error, waits, completed);
+      tries++;
+    end while (completed && error && tries < 4);
+    if (!completed || error || data !== 32'd13) begin
+      fail($sformatf("RETRY_LIMIT after presetn: completed %0b pslverr %0b data %h", completed, error, data));
+    end
+    apb_check(REG_DESC_DROPS, 32'd1, "DESC_DROPS after presetn");
+    apb_check(REG_STATUS, 32'h0, "STATUS after presetn");
+
+    run_traffic(600, 20000);
+    set_irq_enable(4'hF);
+    drain(20000);
+    end_of_run_accounting();
+  endtask
+
+  // RUN: SAME-ROW MERGES AND SIMULTANEOUS 1,024-BIT REPORTS
+  // One session on all four links. Grants alternate between the links, so their reports update the same rows,
+  // and the four MACs release their reports in the same cycle.
+  task automatic test_merge();
+    int grants;
+    int grant_busy;
+    int grant_latency;
+    int bank_ops;
+    int bank_busy;
+    int resolve;
+    real bank_interval;
+
+    watchdog_cycles = 50000;
+    setup_session(5, 4'b1111, 4032, 1024, 1000000, 64);
+    qm_sessions = '{5};
+    qm_len_min = 64;
+    qm_len_max = 256;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      air_min[k] = 20;
+      air_max[k] = 50;
+      loss_pct[k] = 3;
+    end
+    size_weight = '{0, 0, 0, 1};
+    sync_mask = 4'hF;
+    perf_clear();
+    perf_exact = 1'b1;
+    run_traffic(1500, 30000);
+    drain(20000);
+    end_of_run_accounting();
+
+    read_perf(grants, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
+    bank_interval = (bank_ops > 0) ? real'(bank_busy) / real'(bank_ops) : 99.0;
+    $display("merge: %0d synchronized rounds, %0d bank operations over %0d waiting cycles (%0.3f), resolution %0d cycles, grant latency %0d",
+             synchronized_reports, bank_ops, bank_busy, bank_interval, resolve, grant_latency);
+    if (synchronized_reports < 10) begin
+      fail($sformatf("only %0d rounds with all four reports in one cycle", synchronized_reports));
+    end
+    if (bank_ops == 0 || bank_interval > 2.0) begin
+      fail($sformatf("bank update interval %0.3f above 2.0 with same-row merges", bank_interval));
+    end
+    if (resolve == 0 || resolve > 26) begin
+      fail($sformatf("PERF_BA_RESOLVE_MAX %0d above 26 with four simultaneous 1,024-bit reports", resolve));
+    end
+  endtask
+
+  // RUN: FULL WINDOW AND SMALL WINDOWS
+  // A window of 64 fills while its start MPDU fails, which must not deadlock. Then a window of two with one slow
+  // link keeps the window full, and grant latency is read back.
+  task automatic test_window();
+    int grants;
+    int grant_busy;
+    int grant_latency;
+    int bank_ops;
+    int bank_busy;
+    int resolve;
+
+    watchdog_cycles = 80000;
+    set_retry_limit(8);
+    setup_session(9, 4'b0011, 0, 64, 1000000, 64);
+    qm_sessions = '{9};
+    qm_len_min = 100;
+    qm_len_max = 200;
+    fail_start_left[9] = 12;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      air_min[k] = 40;
+      air_max[k] = 100;
+      loss_pct[k] = 0;
+    end
+    run_traffic(400, 20000);
+    drain(20000);
+    $display("window: start MPDU failed %0d times with the window full", model.sessions[9].full_start_failures);
+    if (model.sessions[9].full_start_failures == 0) begin
+      fail("the window-start MPDU never failed while the window was full");
+    end
+    check_counters("after the full window");
+
+    // Window of two, link 1 slow
+    setup_session(12, 4'b0011, 4094, 2, 1000000, 64);
+    qm_sessions = '{12};
+    air_min = '{8, 250, 40, 40};
+    air_max = '{12, 300, 40, 40};
+    loss_pct = '{10, 10, 0, 0};
+    perf_clear();
+    perf_exact = 1'b1;
+    run_traffic(40, 5000);
+    drain(20000);
+    end_of_run_accounting();
+    read_perf(grants, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
+    $display("window: %0d grants with a window of two, longest grant %0d cycles", grants, grant_latency);
+    if (grant_latency == 0 || grant_latency > 8) begin
+      fail($sformatf("PERF_GRANT_LAT_MAX %0d with a small window, target at most 8", grant_latency));
+    end
+  endtask
+
+  // RUN: RETRY QUEUE BACK-PRESSURE
+  // The bench cannot see the queue fill, so it asks for more MPDUs waiting for a resend than the queue's 256
+  // entries and two A-MPDUs held in the links.
+  localparam int PRESSURE_WAITING = 256 + 2 * MAX_AMPDU_MPDUS;
+
+  // Every report is "no block ack" until far more MPDUs wait for a resend than the retry queue holds. No MPDU may
+  // then be sent twice at once.
+  task automatic test_retry_pressure();
+    longint start;
+    watchdog_cycles = 80000;
+    set_retry_limit(15);
+    setup_session(30, 4'b0011, 10, 1024, 1000000, 64);
+    setup_session(31, 4'b1100, 1000, 1024, 1000000, 64);
+    setup_session(32, 4'b1111, 2000, 1024, 1000000, 64);
+    setup_session(33, 4'b0110, 3000, 1024, 1000000, 64);
+    qm_sessions = '{30, 31, 32, 33};
+    qm_len_min = 60;
+    qm_len_max = 300;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      air_min[k] = 10;
+      air_max[k] = 30;
+    end
+    noba_pct = 100;
+    qm_budget = 1600;
+    qm_enable = 1'b1;
+    start = cycle;
+    while (model.peak_failed_waiting < PRESSURE_WAITING && cycle < start + 12000) begin
+      @(negedge clk);
+    end
+    $display("retry_pressure: %0d MPDUs waiting for a resend at the peak", model.peak_failed_waiting);
+    if (model.peak_failed_waiting < PRESSURE_WAITING) begin
+      fail($sformatf("only %0d MPDUs waited for a resend, fewer than %0d", model.peak_failed_waiting, PRESSURE_WAITING));
+    end
+    wait_cycles(1500);
+    noba_pct = 0;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      loss_pct[k] = 10;
+    end
+    while (qm_budget > 0 && cycle < start + 30000) begin
+      @(negedge clk);
+    end
+    drain(30000);
+    end_of_run_accounting();
+  endtask
+
+  // RUN: SESSION REUSE AND REGISTERS
+  task automatic test_reuse();
+    logic [31:0] data;
+    logic [11:0] unmapped [8] = '{12'h02C, 12'h05C, 12'h060, 12'h100, 12'h3FC, 12'hC00, 12'hE40, 12'hFFC};
+    logic [11:0] rw_regs [4] = '{REG_IRQ_ENABLE, REG_SESS_WINDOW, REG_SESS_LINKS, REG_RETRY_LIMIT};
+
+    watchdog_cycles = 80000;
+
+    // Register fields
+    foreach (unmapped[i]) begin
+      apb_expect_error(1'b0, unmapped[i], "unmapped address");
+      apb_expect_error(1'b1, unmapped[i], "unmapped address");
+    end
+    foreach (rw_regs[i]) begin
+      apb_write(rw_regs[i], 32'hFFFF_FFFF);
+      apb_check(rw_regs[i], reg_rw_mask(rw_regs[i]), "register written with ones");
+      apb_write(rw_regs[i], 32'h5A5A_5A5A);
+      apb_check(rw_regs[i], 32'h5A5A_5A5A & reg_rw_mask(rw_regs[i]), "register written with 5A5A5A5A");
+      apb_write(rw_regs[i], 32'h0);
+      apb_check(rw_regs[i], 32'h0, "register written with zeros");
+    end
+    model.set_retry_limit(0);
+    set_retry_limit(RETRY_LIMIT_RESET);
+    apb_check(REG_SESS_CMD, 32'h0, "SESS_CMD read");
+    apb_check(REG_PERF_CTRL, 32'h0, "PERF_CTRL read");
+    apb_write(REG_ID, 32'h0);
+    apb_check(REG_ID, ID_VALUE, "ID after a write");
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      write_link_state(k, 100 + k, 32'hFFFF_FFFF, 127);
+      apb_check(link_state_addr(k, 100 + k), 32'h7FFF_FFFF, $sformatf("LINK_STATE %0d written with ones", k));
+      write_link_state(k, 127 - k, 12345 + k, 5 + k);
+    end
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      apb_check(link_state_addr(k, 127 - k), model.link_state_value(k, 127 - k), $sformatf("LINK_STATE %0d/%0d", k, 127 - k));
+      apb_check(link_state_addr(k, 100 + k), model.link_state_value(k, 100 + k), $sformatf("LINK_STATE %0d/%0d", k, 100 + k));
+    end
+
+    // Interrupt: a dropped descriptor with the interrupt enabled, cleared, then disabled
+    qm_sessions = '{60};
+    set_irq_enable(4'h1);
+    run_traffic(1, 1000);
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1) begin
+      fail("irq not raised within six pclk cycles of a dropped descriptor");
+    end
+    check_counters("after one dropped descriptor");
+    clear_irq_status();
+    apb_check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    if (irq !== 1'b0) begin
+      fail("irq still high after IRQ_STATUS was cleared");
+    end
+    set_irq_enable(4'hE);
+    run_traffic(1, 1000);
+    wait_cycles(100);
+    check_counters("after a dropped descriptor with its interrupt off");
+
+    // First use of session 77: ends with the window start part-way through a row
+    set_retry_limit(6);
+    setup_session(77, 4'b0110, 3000, 200, 300000, 64);
+    qm_sessions = '{77};
+    qm_len_min = 100;
+    qm_len_max = 400;
+    loss_pct = '{10, 10, 10, 10};
+    fail_start_left[77] = 3;
+    perf_clear();
+    perf_exact = 1'b1;
+    run_traffic(201, 10000);
+    drain(20000);
+    model.final_check();
+    check_counters("after the first use of session 77");
+
+    // Disabled: its descriptors are dropped
+    disable_session(77);
+    run_traffic(10, 1000);
+    wait_cycles(100);
+    check_counters("with session 77 disabled");
+
+    // Reuse below the old start, so the new window covers positions used before
+    enable_session(77, 2850, 300, 4'b0110);
+    fail_start_left[77] = 2;
+    run_traffic(260, 10000);
+    drain(20000);
+    model.final_check();
+
+    // Reuse with window field 0, taken as 1,024
+    disable_session(77);
+    enable_session(77, 3100, 0, 4'b0110);
+    run_traffic(300, 15000);
+    drain(20000);
+    end_of_run_accounting();
+  endtask
+
+  // RUN: OVERSIZED MPDUS
+  // Session 20 on links 0 and 3 with unequal limits: 11,454-byte MPDUs fit only on link 3. Sessions 24 and 25
+  // drop MPDUs that fit on neither link.
+  task automatic test_oversize();
+    watchdog_cycles = 80000;
+    set_irq_enable(4'h8);
+    write_link_state(0, 20, 8191, 64);
+    write_link_state(3, 20, 16000, 64);
+    enable_session(20, 500, 1024, 4'b1001);
+    write_link_state(1, 24, 3000, 64);
+    write_link_state(2, 24, 2000, 64);
+    enable_session(24, 1500, 512, 4'b0110);
+    write_link_state(2, 25, 1504, 10);
+    write_link_state(3, 25, 1504, 10);
+    enable_session(25, 4000, 128, 4'b1100);
+    qm_sessions = '{20, 20, 24, 25};
+    qm_len_min = 1;
+    qm_len_max = 1700;
+    qm_long_pct = 40;
+    qm_long_min = 5000;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      loss_pct[k] = 15;
+      air_min[k] = 30;
+      air_max[k] = 150;
+    end
+    perf_clear();
+    perf_exact = 1'b1;
+    run_traffic(350, 30000);
+
+    // Lengths around the exact limit of session 25
+    qm_sessions = '{25};
+    qm_len_min = 1497;
+    qm_len_max = 1503;
+    qm_long_pct = 0;
+    run_traffic(60, 5000);
+    drain(40000);
+    end_of_run_accounting();
+    $display("oversize: %0d oversize drops, %0d resends, %0d of them on another link", model.oversize_drops,
+             model.resends, model.cross_link_resends);
+    if (model.oversize_drops == 0) begin
+      fail("no MPDU was too long for every link of its session");
+    end
+  endtask
+
+  // RUN: UNEQUAL AIR TIME
+  // Link 0 holds each A-MPDU for a long time and link 1 for a short one. MPDUs that fail on link 1 while link 0
+  // is busy must be resent on link 1.
+  task automatic test_airtime();
+    watchdog_cycles = 80000;
+    set_retry_limit(10);
+    setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
+    qm_sessions = '{40};
+    qm_len_min = 100;
+    qm_len_max = 600;
+    air_min = '{1000, 30, 40, 40};
+    air_max = '{1200, 60, 40, 40};
+    loss_pct = '{10, 35, 0, 0};
+    fast_link = 1;
+    slow_link = 0;
+    run_traffic(400, 30000);
+    drain(30000);
+    end_of_run_accounting();
+    $display("airtime: %0d retries checked for the fast link, %0d resends, %0d on another link", preferred_marked,
+             model.resends, model.cross_link_resends);
+    if (preferred_marked < 20) begin
+      fail($sformatf("only %0d MPDUs failed on the fast link while the slow link was busy", preferred_marked));
+    end
+  endtask
+
+  // RUN: REPORT CASES
+  // Reports with nothing outstanding, for other sessions, cut short or too long, "no block ack", every bitmap
+  // size, shifted starting numbers and bits for MPDUs of other links, against small windows.
+  task automatic test_reports();
+    watchdog_cycles = 80000;
+    set_irq_enable(4'h2);
+    spurious_reports_at_start();
+    wait_cycles(100);
+    check_counters("after reports with nothing outstanding");
+    setup_session(50, 4'b0011, 64, 64, 1000000, 64);
+    setup_session(51, 4'b1100, 2000, 128, 1000000, 64);
+    setup_session(52, 4'b1111, 4090, 64, 1000000, 64);
+    qm_sessions = '{50, 51, 52};
+    qm_len_min = 40;
+    qm_len_max = 400;
+    noba_pct = 8;
+    wrong_pct = 10;
+    spurious_pct = 10;
+    trunc_pct = 12;
+    extend_pct = 12;
+    noise_pct = 60;
+    beat_gap_pct = 20;
+    ssn_back_pct = 40;
+    ssn_random_pct = 3;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      loss_pct[k] = 10;
+      air_min[k] = 20;
+      air_max[k] = 80;
+    end
+    run_traffic(700, 30000);
+    drain(30000);
+    end_of_run_accounting();
+  endtask
+
+  // RUN: A-MPDU LIMITS AND STALLS
+  // Count limits 0, 1, 3, 5, 64, 100 and 127, length limits from 200 bytes to the largest, MPDUs of 1 to 11,454
+  // bytes, invalid descriptors, and a MAC that takes MPDUs and report beats with random gaps.
+  task automatic test_limits();
+    watchdog_cycles = 100000;
+    set_irq_enable(4'hF);
+    set_retry_limit(3);
+    write_link_state(0, 70, 100000, 0);
+    write_link_state(1, 70, 100000, 1);
+    enable_session(70, 0, 1024, 4'b0011);
+    write_link_state(2, 71, 3000, 3);
+    write_link_state(3, 71, 200, 100);
+    enable_session(71, 1000, 512, 4'b1100);
+    write_link_state(0, 72, 11458, 64);
+    write_link_state(2, 72, 4000, 127);
+    enable_session(72, 2047, 1024, 4'b0101);
+    write_link_state(1, 73, 1000000, 5);
+    write_link_state(3, 73, 24'hFFFFFF, 64);
+    enable_session(73, 4095, 1024, 4'b1010);
+    qm_sessions = '{70, 71, 72, 73};
+    qm_bad_pct = 5;
+    qm_bad_sid = 74;
+    qm_len_min = 1;
+    qm_len_max = 300;
+    qm_long_pct = 15;
+    qm_long_min = 301;
+    qm_gap_pct = 30;
+    ready_pct = '{60, 40, 70, 50};
+    beat_gap_pct = 25;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      loss_pct[k] = 10;
+      air_min[k] = 20;
+      air_max[k] = 100;
+    end
+    perf_clear();
+    perf_exact = 1'b1;
+    run_traffic(700, 40000);
+    drain(40000);
+    end_of_run_accounting();
+  endtask
+
+  // MAIN
+  initial begin
+    string seed_text;
+    model = new();
+    for (int i = 0; i < 8; i++) begin
+      ba_data[i % NUM_LINKS] = '0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      seed_text = $sformatf(" seed %0d", seed);
+    end else begin
+      seed_text = "";
+    end
+    for (int i = 0; i < 8; i++) begin
+      rng_state[i] = (64'(seed) + 1) * 64'h9E37_79B9_7F4A_7C15 + 64'(i) * 64'hD1B5_4A32_D192_ED03;
+    end
+    $display("run %s%s, clk period %0.3f ns", test_name, seed_text, clk_period_ns);
+
+    fork
+      watchdog();
+      qm_process();
+      mac_process(0);
+      mac_process(1);
+      mac_process(2);
+      mac_process(3);
+    join_none
+
+    default_settings();
+    initial_reset();
+    check_reset_values();
+
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "merge": test_merge();
+      "window": test_window();
+      "retry_pressure": test_retry_pressure();
+      "reuse": test_reuse();
+      "oversize": test_oversize();
+      "airtime": test_airtime();
+      "reports": test_reports();
+      "limits": test_limits();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
