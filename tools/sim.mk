@@ -1,0 +1,86 @@
+SIM_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+VERILATOR     ?= verilator
+POPPY         ?= poppy
+SIM_THREADS   ?= 2
+
+SIM_FILES     := $(SIM_ROOT)/tb/files.f
+SIM_SOURCES   := $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_FILES)))
+SIM_RUNS      := workload reset_core reset_apb merge window retry_pressure reuse oversize airtime reports limits
+SIM_PERIOD    := +period_ns=1.25
+SIM_SEED      ?= 1
+
+VERILATOR_DIR := $(SIM_ROOT)/build/tb/verilator
+POPPY_DIR     := $(SIM_ROOT)/build/tb/poppy
+BENCH_BIN     := $(VERILATOR_DIR)/ampdu_tb
+
+# A run passes when its last line, after the simulator's own closing lines, is BENCH PASS.
+sim_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
+
+.PHONY: sim sim-verilator sim-poppy sim-run xcheck xcheck-negative
+
+sim: sim-verilator sim-poppy xcheck
+
+# VERILATOR
+$(BENCH_BIN): $(SIM_FILES) $(SIM_SOURCES)
+	@mkdir -p $(VERILATOR_DIR)
+	cd $(SIM_ROOT) && $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_THREADS) \
+	  -f tb/files.f --top-module ampdu_tb -Mdir $(VERILATOR_DIR)/obj -o $(BENCH_BIN) \
+	  > $(VERILATOR_DIR)/build.log 2>&1 || { tail -n 30 $(VERILATOR_DIR)/build.log; exit 1; }
+
+sim-verilator: $(BENCH_BIN)
+	@cd $(SIM_ROOT) && failed=""; \
+	for run in $(SIM_RUNS); do \
+	  log=$(VERILATOR_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(BENCH_BIN) +test=$$run $(SIM_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if $(call sim_passed,$$log); then echo "PASS $$run ($$seconds s)"; \
+	  else echo "FAIL $$run ($$seconds s)"; grep -m 5 '^ERROR' $$log; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed" || { echo "failing runs:$$failed"; exit 1; }
+
+# POPPY, FOUR-STATE
+sim-poppy:
+	@mkdir -p $(POPPY_DIR)
+	@cd $(SIM_ROOT) && failed=""; \
+	for run in $(SIM_RUNS); do \
+	  log=$(POPPY_DIR)/$$run.log; \
+	  timeout 600 $(POPPY) sim -f tb/files.f --top ampdu_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	    +test=$$run $(SIM_PERIOD) > $$log 2>&1; \
+	  if $(call sim_passed,$$log); then echo "PASS $$run"; \
+	  else echo "FAIL $$run"; grep -m 5 'ERROR\|rror' $$log; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed" || { echo "failing runs:$$failed"; exit 1; }
+
+# ONE RUN: make -f tools/sim.mk sim-run RUN=merge [SIMULATOR=poppy] [PLUSARGS=+seed=3]
+RUN       ?= workload
+SIMULATOR ?= verilator
+PLUSARGS  ?=
+
+ifeq ($(SIMULATOR),poppy)
+sim-run:
+	@mkdir -p $(POPPY_DIR)
+	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f --top ampdu_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	  +test=$(RUN) $(PLUSARGS) $(SIM_PERIOD) 2>&1 | tee $(POPPY_DIR)/$(RUN).log
+	@$(call sim_passed,$(POPPY_DIR)/$(RUN).log)
+else
+sim-run: $(BENCH_BIN)
+	cd $(SIM_ROOT) && $(BENCH_BIN) +test=$(RUN) $(PLUSARGS) $(SIM_PERIOD) 2>&1 | tee $(VERILATOR_DIR)/$(RUN).log
+	@$(call sim_passed,$(VERILATOR_DIR)/$(RUN).log)
+endif
+
+# CONTROL OUTPUTS NEVER UNKNOWN AFTER RESET
+xcheck:
+	@mkdir -p $(POPPY_DIR)
+	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f tb/xcheck_tb.sv --top ampdu_xcheck_tb --timescale 1ns/1ps \
+	  --seed $(SIM_SEED) > $(POPPY_DIR)/xcheck.log 2>&1; \
+	  status=$$?; tail -n 3 $(POPPY_DIR)/xcheck.log; \
+	  test $$status -eq 0 && $(call sim_passed,$(POPPY_DIR)/xcheck.log)
+
+# The same run with rst_n left unknown must end in the bench's own failure
+xcheck-negative:
+	@mkdir -p $(POPPY_DIR)
+	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f tb/xcheck_tb.sv --top ampdu_xcheck_tb --timescale 1ns/1ps \
+	  --seed $(SIM_SEED) +reset_unknown > $(POPPY_DIR)/xcheck_negative.log 2>&1; \
+	  grep -m 3 '^ERROR' $(POPPY_DIR)/xcheck_negative.log; \
+	  grep -qx 'BENCH FAIL' $(POPPY_DIR)/xcheck_negative.log
