@@ -7,6 +7,8 @@ module dispatch_channel import ampdu_pkg::*; #(
   input  logic hold,
 
   // NEW ENTRY
+  input  logic new_valid,                      // a checked descriptor waits
+  input  logic new_in_mask,                    // and its session includes this link
   input  logic new_push,
   input  logic [SID_W-1:0] new_sid,
   input  logic [LEN_W-1:0] new_len,
@@ -32,19 +34,17 @@ module dispatch_channel import ampdu_pkg::*; #(
   localparam int CREDIT_W = $clog2(CHANNEL_CREDITS + 1);
   localparam int SENT_W = $clog2(CHANNEL_CREDITS);
 
-  logic pending_valid;
-  logic [SID_W-1:0] pending_sid;
-  logic [LEN_W-1:0] pending_len;
-  logic [HANDLE_W-1:0] pending_handle;
-  logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits;                  // less a push of the last cycle
+  logic pushed;
+  logic hold_q;
   logic [CREDIT_W-1:0] credits_kept;
   logic [CREDIT_W-1:0] credits_after_send;
   logic credit_q;
   logic batch_open;
   logic can_send;
   logic send_answer;
-  logic send_new;
   logic send;
+  logic data_load;
   slot_entry_t new_entry;
   logic [CHANNEL_CREDITS-1:0] sent_takes_slot;    // per outstanding entry, in send order
   logic [SENT_W-1:0] sent_write;
@@ -53,56 +53,54 @@ module dispatch_channel import ampdu_pkg::*; #(
 
   // SEND CHOICE
   // An answer entry goes first, and a new entry waits while a pull's answer is open, so END closes its batch.
-  assign can_send = (credits != '0) & ~hold;
+  // Room comes from flops alone, and credits takes a push one cycle late through pushed, so the steering
+  // decision only reaches flops without logic after them.
+  assign can_send = (credits != '0) & ~(pushed & (credits == CREDIT_W'(1))) & ~hold_q;
   assign send_answer = can_send & answer_valid;
-  assign send_new = can_send & ~answer_valid & ~batch_open & pending_valid;
-  assign send = send_answer | send_new;
-  assign credits_kept = credits + CREDIT_W'(credit_q);
+  assign new_room = can_send & ~answer_valid & ~batch_open;
+  assign send = send_answer | new_push;
+  assign credits_kept = credits + CREDIT_W'(credit_q) - CREDIT_W'(pushed);
   assign credits_after_send = credits_kept - 1'b1;
   assign answer_take = send_answer;
-  // Room is taken from the flop alone to keep the channel's credits off the steering path, so one link
-  // takes a new entry every second cycle at most.
-  assign new_room = ~pending_valid;
 
-  // PENDING NEW ENTRY
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-    end else begin
-      pending_valid <= new_push | (pending_valid & ~send_new);
-    end
-  end
-
-  // The fields are taken every cycle while the register is empty, so the push only sets the valid flop.
-  always_ff @(posedge clk) begin
-    if (!pending_valid) begin
-      pending_sid <= new_sid;
-      pending_len <= new_len;
-      pending_handle <= new_handle;
-    end
-  end
+  // NEW ENTRY
+  // The data register takes the waiting descriptor whenever it could be pushed here, and asg_valid tells
+  // whether it was.
+  assign data_load = send_answer | (new_room & new_valid & new_in_mask);
 
   always_comb begin
     new_entry = '0;
-    new_entry.sid = pending_sid;
-    new_entry.len = pending_len;
-    new_entry.handle = pending_handle;
+    new_entry.sid = new_sid;
+    new_entry.len = new_len;
+    new_entry.handle = new_handle;
   end
 
   // OUTPUT REGISTERS AND CREDITS
+  // hold is taken through a flop that comes out of reset high, because a sweep only ever starts with a
+  // reset and the flop keeps the port off the wide data enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b1;
+    end else begin
+      hold_q <= hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       asg_valid <= 1'b0;
       asg_kind <= ASG_NEW;
       credits <= CREDIT_W'(CHANNEL_CREDITS);
+      pushed <= 1'b0;
       credit_q <= 1'b0;
       batch_open <= 1'b0;
     end else begin
       asg_valid <= send;
-      if (send) begin
+      if (data_load) begin
         asg_kind <= send_answer ? answer_kind : ASG_NEW;
       end
-      credits <= send ? credits_after_send : credits_kept;
+      credits <= send_answer ? credits_after_send : credits_kept;
+      pushed <= new_push;
       credit_q <= asg_credit;
       if (send_answer) begin
         batch_open <= (answer_kind == ASG_RETRY);
@@ -111,13 +109,15 @@ module dispatch_channel import ampdu_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (data_load) begin
       asg_data <= send_answer ? answer_data : new_entry;
     end
   end
 
   // SLOT ACCOUNTING
-  // free_slots counts a taken entry some cycles after its credit, so each one stays in flight for FREE_LAG more cycles.
+  // free_slots counts a taken entry some cycles after its credit, so each one stays in flight for FREE_LAG
+  // more cycles. The kind of the next entry is written whenever a credit is free, which keeps the send
+  // decision to the pointer alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_takes_slot <= '0;
@@ -125,8 +125,10 @@ module dispatch_channel import ampdu_pkg::*; #(
       sent_read <= '0;
       lag <= '0;
     end else begin
-      if (send) begin
+      if (can_send) begin
         sent_takes_slot[sent_write] <= ~(answer_valid & (answer_kind == ASG_END));
+      end
+      if (send) begin
         sent_write <= sent_write + 1'b1;
       end
       if (credit_q) begin

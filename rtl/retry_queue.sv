@@ -41,7 +41,6 @@ module retry_queue import ampdu_pkg::*; (
   localparam int DEPTH = 256;
   localparam int POS_W = 8;
   localparam int ANSWER_DEPTH = 2;
-  localparam int ANSWER_W = $clog2(ANSWER_DEPTH);
   localparam int LINK_W = $clog2(NUM_LINKS);
   localparam int HANDED_W = $clog2(MAX_AMPDU_MPDUS + 1);
 
@@ -153,13 +152,13 @@ module retry_queue import ampdu_pkg::*; (
   logic [NUM_LINKS-1:0] read_exclude;
 
   // ANSWER BUFFER
-  answer_t [ANSWER_DEPTH-1:0] answers;
-  logic [ANSWER_W-1:0] answer_write;
-  logic [ANSWER_W-1:0] answer_read;
-  logic [ANSWER_W:0] answer_count;
+  answer_t answer_head;
+  answer_t answer_next;
+  logic answer_head_valid;
+  logic answer_next_valid;
+  logic [1:0] answer_count;
   logic answer_push;
   answer_t answer_in;
-  answer_t answer_head;
   logic answer_pop;
 
   logic retry_drop_q;
@@ -442,7 +441,7 @@ module retry_queue import ampdu_pkg::*; (
   assign scan_at_end = (scan_position == scan_end);
   assign scan_valid = entry_valid[scan_position[POS_W-1:0]];
   assign read_want = (state == SERVE_SCAN) & ~scan_at_end & scan_valid &
-                     ((answer_count + (ANSWER_W+1)'(read_pending)) < (ANSWER_W+1)'(ANSWER_DEPTH)) &
+                     ((answer_count + 2'(read_pending)) < 2'(ANSWER_DEPTH)) &
                      ((handed + HANDED_W'(read_pending)) < HANDED_W'(MAX_AMPDU_MPDUS));
   assign scan_advance = (state == SERVE_SCAN) & ~scan_at_end & (~scan_valid | read_grant);
 
@@ -469,7 +468,7 @@ module retry_queue import ampdu_pkg::*; (
   assign hand_out = match;
   assign scan_finish = (state == SERVE_SCAN) & ~read_pending &
                        (scan_at_end | (handed == HANDED_W'(MAX_AMPDU_MPDUS))) &
-                       (answer_count < (ANSWER_W+1)'(ANSWER_DEPTH));
+                       (answer_count < 2'(ANSWER_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -511,35 +510,34 @@ module retry_queue import ampdu_pkg::*; (
     end
   end
 
+  // The head of the buffer is a register of its own, so the channels see the answer straight from flops.
   assign answer_push = hand_out | scan_finish;
-  assign answer_head = answers[answer_read];
   assign answer_pop = |(answer_valid & answer_take);
+  assign answer_count = 2'(answer_head_valid) + 2'(answer_next_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_write <= '0;
-      answer_read <= '0;
-      answer_count <= '0;
+      answer_head_valid <= 1'b0;
+      answer_next_valid <= 1'b0;
     end else begin
-      if (answer_push) begin
-        answer_write <= answer_write + 1'b1;
-      end
-      if (answer_pop) begin
-        answer_read <= answer_read + 1'b1;
-      end
-      answer_count <= answer_count + (ANSWER_W+1)'(answer_push) - (ANSWER_W+1)'(answer_pop);
+      answer_head_valid <= (answer_head_valid & ~answer_pop) | answer_next_valid | answer_push;
+      answer_next_valid <= (answer_next_valid & (~answer_pop | answer_push)) |
+                           (~answer_next_valid & answer_head_valid & answer_push & ~answer_pop);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!answer_head_valid || answer_pop) begin
+      answer_head <= answer_next_valid ? answer_next : answer_in;
+    end
     if (answer_push) begin
-      answers[answer_write] <= answer_in;
+      answer_next <= answer_in;
     end
   end
 
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
-      answer_valid[link] = (answer_count != '0) & (answer_head.link == LINK_W'(link));
+      answer_valid[link] = answer_head_valid & (answer_head.link == LINK_W'(link));
     end
   end
 

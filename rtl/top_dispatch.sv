@@ -143,6 +143,8 @@ module top_dispatch import ampdu_pkg::*; (
       .clk(clk),
       .rst_n(rst_n),
       .hold(hold),
+      .new_valid(desc_valid),
+      .new_in_mask(desc_mask[link]),
       .new_push(new_push[link]),
       .new_sid(desc_sid),
       .new_len(desc_len),
