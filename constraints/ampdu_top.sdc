@@ -58,8 +58,9 @@ foreach link {0 1 2 3} {
 set_port_budget $apb_reference 4000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}] \
     [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# The interrupt is a level in the pclk domain with no budget of its own, so it may take the whole period.
-set_port_budget $apb_reference 0 {} [get_ports irq]
+# The interrupt is a level in the pclk domain with no budget of its own. It is held to the APB budget,
+# since the same pclk logic outside reads it.
+set_port_budget $apb_reference 4000 {} [get_ports irq]
 
 # Scan, north edge. Bits 0 to 15 serve the partitions (link K on 4K to 4K+3), bits 16 to 18 the top's
 # clk chains and bit 19 its pclk chain. Scan data move only in the shift mode, so the functional mode

@@ -63,7 +63,7 @@ foreach link {0 1 2 3} {
 }
 set_port_budget $apb_reference 4000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}] \
     [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_port_budget $apb_reference 0 {} [get_ports irq]
+set_port_budget $apb_reference 4000 {} [get_ports irq]
 
 # RESETS
 # rst_n is asynchronous and enters a two-stage synchronizer, so it has no input delay, only a bound of one core period to the first stage.

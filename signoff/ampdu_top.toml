@@ -28,7 +28,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "irq"
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_in*"
