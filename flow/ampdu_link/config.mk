@@ -34,6 +34,8 @@ export MACRO_ROWS_HALO_Y   = 2
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(PROJECT_DIR)/flow/scripts/link_hold_room.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/scripts/drop_blockages.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 

@@ -30,6 +30,7 @@ export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 export PDN_TCL              = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_DIR)/flow/scripts/top_bumps.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2

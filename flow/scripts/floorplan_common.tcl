@@ -6,13 +6,13 @@ set ::floorplan_row 0.27
 # Partition
 set ::link_growth 1.35                    ;# scan, clock tree, hold buffers and repair
 set ::link_utilization 0.54
-set ::link_aspect [expr {140.0 / 84.0}]   ;# core height over width
+set ::link_aspect [expr {112.0 / 105.0}]  ;# core height over width, with the taller strip
 set ::link_macro_gap 3.24                 ;# between stacked SRAMs, closed to rows
 
 # Top
 set ::top_column 24.0                     ;# west column for the descriptor input
 set ::top_channel 10.368                  ;# between partitions, 24 x 0.432
-set ::top_strip 50.0                      ;# least height of the north strip
+set ::top_strip 120.0                     ;# least height of the north strip, banks upright
 set ::top_aspect 2.0                      ;# die width over height
 
 proc snap_up {value grid} {

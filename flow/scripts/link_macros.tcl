@@ -34,16 +34,3 @@ foreach name $column {
   place_macro -macro_name $name -location [list $core_lx $y] -orientation MY -exact
   set top [expr {$y - $::link_macro_gap}]
 }
-
-# ROOM FOR HOLD BUFFERS
-# Each SRAM input needs about five buffers of hold repair at its pin, so the
-# first 5 um beside the pins are only half filled at placement. The
-# blockage is soft, so that the taps at the row ends and repair buffers may
-# stand in it.
-set width [expr {double([[[$block findInst [lindex $column 0]] getMaster] getWidth]) / $dbu}]
-set keep_x1 [expr {round(($core_lx + $width) * $dbu)}]
-set keep_x2 [expr {round(($core_lx + $width + 5.0) * $dbu)}]
-set keep_y1 [expr {round(($top + $::link_macro_gap) * $dbu)}]
-set blockage [odb::dbBlockage_create $block $keep_x1 $keep_y1 $keep_x2 [$core yMax]]
-$blockage setSoft
-$blockage setMaxDensity 50

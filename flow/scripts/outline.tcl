@@ -1,5 +1,16 @@
 source [file join [file dirname [info script]] floorplan_common.tcl]
 
+# CELL LIST
+# The floorplan step repairs timing, threshold swaps included, before the
+# stock flow bars any cell, so the approved list is applied here first.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A frozen outline, given as DIE_AREA and CORE_AREA, is taken as it is.
+if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {
+  puts "outline: fixed, die $::env(DIE_AREA), core $::env(CORE_AREA)"
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin $::floorplan_margin
@@ -55,7 +66,8 @@ if {$::env(DESIGN_NAME) eq "ampdu_link"} {
   set link_width [expr {double([$link_master getWidth]) / $dbu}]
   set link_height [expr {double([$link_master getHeight]) / $dbu}]
   set row_width [expr {4 * $link_width + 3 * $::top_channel}]
-  set die_width [snap_up [expr {2 * $margin + $::top_column + $row_width}] $::floorplan_x_grid]
+  set row_x [snap_up [expr {$margin + $::top_column}] $::floorplan_x_grid]
+  set die_width [snap_up [expr {$row_x + $row_width + $margin}] $::floorplan_x_grid]
   set die_height [expr {max(2 * $margin + $link_height + $::top_strip, $die_width / $::top_aspect)}]
   set die_height [snap_up $die_height $::floorplan_row]
   puts [format "outline: partition %.3f x %.3f um, north strip %.2f um" \

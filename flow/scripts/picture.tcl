@@ -3,15 +3,22 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Pin Markers" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-
+# The supply straps would hide the cells, so they are left out of the
+# picture (only in this session's copy).
 set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 1600.0}] $::env(IMAGE_FILE)
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+}
+
+# Cells of 0.27 um rows vanish at coarser scales, so the picture is drawn
+# at 0.14 um a pixel and scaled down afterwards.
+save_image -resolution 0.14 $::env(IMAGE_FILE)

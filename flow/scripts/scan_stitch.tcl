@@ -255,8 +255,8 @@ foreach chain $chains {
     incr stitched
   }
 
-  # The RTL ties the scan output low. Its driver goes, and a buffer from the
-  # last flop takes its place, kept through the flow's buffer removal.
+  # The RTL ties the scan output low. Its driver goes, and a buffer at the
+  # port takes its place, driven by the last flop.
   set out_net [[$block findBTerm "scan_out\[$out_bit\]"] getNet]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -268,10 +268,9 @@ foreach chain $chains {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$out_bit"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  lassign [location [lindex $order end] $dbu] x y
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set port [[$block findBTerm "scan_out\[$out_bit\]"] getBBox]
+  $buffer setLocation [$port xMin] [$port yMin]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
 
   puts [format "scan_stitch: chain scan_in\[%d\] to scan_out\[%d\], %s, %d flops" \
     $in_bit $out_bit $clock [llength $order]]

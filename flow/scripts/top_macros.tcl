@@ -37,9 +37,11 @@ if {[dict size $links] != 4} {
 # SOUTH ROW, LINK 0 WEST
 lassign [size_um [dict get $links 0] $dbu] link_width link_height
 set x [snap_up [expr {$core_lx + $::top_column}] $::floorplan_x_grid]
+set link_x {}
 foreach link [lsort -integer [dict keys $links]] {
   set inst [dict get $links $link]
   place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation R0 -exact
+  lappend link_x $x
   set x [expr {$x + $link_width + $::top_channel}]
 }
 
@@ -57,30 +59,40 @@ if {[llength $banks] != 4 || [llength $upright] != 2} {
   utl::error FLW 933 "top_macros: expected four banks and two other SRAMs, found $banks $upright"
 }
 
-# SEQUENCE AND RETRY SRAMS, UPRIGHT AT THE WEST END
-# Their pins face west, so a gap of 10 um is left for buffers and wires.
+# SEQUENCE AND RETRY SRAMS, UPRIGHT IN THE MIDDLE
+# With the banks upright in pairs, the middle of the north edge is free, so
+# these two stand back to back over the channel between links 1 and 2, the
+# sequence SRAM with its pins west and the retry SRAM mirrored with its pins
+# east. Each unit then sits beside its own pins, near the crossbar.
 set grid 2.16
 set gap 2.16
-set x [snap_up [expr {$core_lx + 10.0}] $::floorplan_x_grid]
-foreach entry [lsort -index 0 -integer $upright] {
+lassign [size_um [$block findInst [lindex [lindex $upright 0] 1]] $dbu] upright_width upright_height
+set middle [expr {[lindex $link_x 1] + $link_width + $::top_channel / 2.0}]
+set x [snap_up [expr {$middle - $upright_width - $gap / 2.0}] $::floorplan_x_grid]
+foreach entry [lsort -index 0 -integer $upright] orientation {R0 MY} {
   set inst [$block findInst [lindex $entry 1]]
   lassign [size_um $inst $dbu] width height
   set y [expr {floor(($core_uy - $height) / $grid + 1e-6) * $grid}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   set x [snap_up [expr {$x + $width + $gap}] $::floorplan_x_grid]
 }
 
-# BANKS TURNED R90 ALONG THE NORTH EDGE, PINS FACING SOUTH
-# Turned counterclockwise, the pin edge of a bank becomes its south edge.
+# BANKS IN TWO FACING PAIRS ALONG THE NORTH EDGE
+# Turned R90, the banks' pins could not be reached without shorts to their
+# M4 obstruction, so they stand upright. In each pair the west bank is
+# mirrored, and the pins of the two face each other across a channel that
+# holds their merge stages and hold buffers. Each pair stands over the
+# channel between two partitions, banks 0 and 1 over links 0 and 1.
 lassign [size_um [$block findInst [lindex $banks 0]] $dbu] bank_width bank_height
-set bank_pitch [snap_up [expr {$bank_height + $gap}] $::floorplan_x_grid]
-set x_east [expr {$core_ux - 4 * $bank_pitch + $gap}]
-if {$x_east < $x} {
-  utl::error FLW 934 [format "top_macros: the bank row needs %.1f um more of the north edge" [expr {$x - $x_east}]]
-}
-set x [snap_up $x_east $::floorplan_x_grid]
-set y [expr {floor(($core_uy - $bank_width) / $grid + 1e-6) * $grid}]
-foreach name [lsort $banks] {
-  place_macro -macro_name $name -location [list $x $y] -orientation R90 -exact
-  set x [expr {$x + $bank_pitch}]
+set pair_channel 20.0
+set pair_width [expr {2 * $bank_width + $pair_channel}]
+set y [expr {floor(($core_uy - $bank_height) / $grid + 1e-6) * $grid}]
+set banks [lsort $banks]
+foreach pair {0 1} {
+  set west_link [expr {2 * $pair}]
+  set middle [expr {[lindex $link_x $west_link] + $link_width + $::top_channel / 2.0}]
+  set x [snap_up [expr {$middle - $pair_width / 2.0}] $::floorplan_x_grid]
+  place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $x $y] -orientation MY -exact
+  set x [snap_up [expr {$x + $bank_width + $pair_channel}] $::floorplan_x_grid]
+  place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $x $y] -orientation R0 -exact
 }

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps serve the top's own cells as in a partition. M7
 # runs over everything, the partitions included, and M8 and M9 carry power
-# only. The M9 straps lie under the bump pads (see BUMPS below).
+# only. The M9 straps lie under the bump pads (top_bumps.tcl).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -32,15 +32,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {ampdu_link} -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# UPRIGHT SRAMS
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0}
+# SRAMS
+# Their supply pins are horizontal M4 bars, crossed by the core's M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
-
-# TURNED BANKS
-# Turned R90, a bank's M4 supply bars run north-south like M5, so no core
-# strap crosses them. M5 straps are laid over every fourth pair of bars
-# (pitch 3.072 um) and tied to the core's M6.
-define_pdn_grid -name bank -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -cells {fakeram.*} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.264 -pitch 3.072 -offset 0.372
-add_pdn_connect -grid bank -layers {M4 M5}
-add_pdn_connect -grid bank -layers {M5 M6}
