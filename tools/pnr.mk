@@ -27,6 +27,11 @@ TOP_RESULTS   := $(TOP_WORK)/results/asap7/ampdu_top/base
 # DFFHQx4 and DFFLQx4 have no scan twin and are barred as well.
 pnr_dont_use = $(strip $(shell cat $(CELL_LIST)) DFFHQx4_* DFFLQx4_*)
 
+# A frozen outline for a level, as "DIE_AREA=... CORE_AREA=..."; empty, the
+# floorplan sizes it from the synthesized area.
+LINK_OUTLINE  ?=
+TOP_OUTLINE   ?=
+
 # ORFS_LEVEL(level, work): the stock flow for one level under laypnr
 ORFS_LEVEL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2) \
@@ -34,7 +39,7 @@ ORFS_LEVEL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
   DONT_USE_CELLS="$(pnr_dont_use)" \
   -o $(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 
-.PHONY: pin-order link-floorplan link-place link-views top-floorplan top-place top-route-trial pnr-pictures
+.PHONY: pin-order link-floorplan link-place link-views top-floorplan top-place top-route-trial pnr-pictures pnr-figures
 
 # PIN ORDER
 $(PIN_ORDER): $(PNR_ROOT)/scripts/pin_order.tcl $(PNR_ROOT)/rtl/ampdu_top.sv
@@ -43,21 +48,26 @@ $(PIN_ORDER): $(PNR_ROOT)/scripts/pin_order.tcl $(PNR_ROOT)/rtl/ampdu_top.sv
 pin-order: $(PIN_ORDER)
 
 # NETLISTS INTO THE FLOW
-$(LINK_RESULTS)/1_2_yosys.v: $(LINK_NETLIST)
+# Copied only when the content differs, so that a switch between netlists
+# redoes the level while an unchanged one keeps it.
+define copy_if_changed
 	mkdir -p $(dir $@)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
+endef
 
-$(LINK_RESULTS)/1_2_yosys.sdc: $(LINK_SDC)
-	mkdir -p $(dir $@)
-	cp $< $@
+$(LINK_RESULTS)/1_2_yosys.v: $(LINK_NETLIST) FORCE
+	$(copy_if_changed)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
-	mkdir -p $(dir $@)
-	cp $< $@
+$(LINK_RESULTS)/1_2_yosys.sdc: $(LINK_SDC) FORCE
+	$(copy_if_changed)
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
-	mkdir -p $(dir $@)
-	cp $< $@
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) FORCE
+	$(copy_if_changed)
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
+	$(copy_if_changed)
+
+FORCE:
 
 $(CELL_LIST):
 	@echo "pnr: $@ is missing; it is written by scripts/cell_list.tcl" >&2
@@ -74,12 +84,12 @@ link-place: $(LINK_WORK)/3_place.def
 # The stock flow does not follow the hooks, so a stage whose inputs changed
 # is cleared before it runs.
 FLOORPLAN_HOOKS = $(addprefix $(PNR_ROOT)/flow/scripts/,floorplan_common.tcl outline.tcl scan_swap.tcl)
-PLACE_HOOKS     = $(addprefix $(PNR_ROOT)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl)
+PLACE_HOOKS     = $(addprefix $(PNR_ROOT)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl link_hold_room.tcl drop_blockages.tcl)
 
 $(LINK_RESULTS)/2_floorplan.odb: $(LINK_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_link/config.mk \
     $(addprefix $(PNR_ROOT)/flow/scripts/,link_macros.tcl link_pins.tcl link_pdn.tcl)
 	rm -f $(LINK_RESULTS)/1_synth.* $(LINK_RESULTS)/2_* $(LINK_RESULTS)/3_*
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) floorplan
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) $(LINK_OUTLINE) floorplan
 
 $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(LINK_RESULTS)/3_*
@@ -97,9 +107,9 @@ top-floorplan: $(TOP_WORK)/2_floorplan.def
 top-place: $(TOP_WORK)/3_place.def
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_top/config.mk \
-    $(addprefix $(PNR_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl)
+    $(addprefix $(PNR_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl top_bumps.tcl)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
-	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) floorplan
+	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) $(TOP_OUTLINE) floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(TOP_RESULTS)/3_*
@@ -114,6 +124,16 @@ $(TOP_WORK)/route_trial.log: $(TOP_RESULTS)/3_place.odb $(PNR_ROOT)/flow/scripts
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(PNR_CORES) \
 	  $(LAYPNR) -exit $(PNR_ROOT)/flow/scripts/route_trial.tcl 2>&1 | tee $@.tmp
 	mv $@.tmp $@
+
+# FIGURES OF A PLACED LEVEL
+pnr-figures: $(LINK_WORK)/3_place.figures $(TOP_WORK)/3_place.figures
+
+%/3_place.figures: %/3_place.def $(PNR_ROOT)/flow/scripts/place_figures.tcl
+	ODB_FILE=$(if $(findstring ampdu_top,$*),$(TOP_RESULTS),$(LINK_RESULTS))/3_place.odb \
+	  $(LAYPNR) -exit $(PNR_ROOT)/flow/scripts/place_figures.tcl > $@.tmp
+	grep -h "wns\|tns" $(if $(findstring ampdu_top,$*),$(TOP_WORK)/reports/asap7/ampdu_top,$(LINK_WORK)/reports/asap7/ampdu_link)/base/3_detailed_place.rpt >> $@.tmp
+	mv $@.tmp $@
+	cat $@
 
 # DEF OF EACH STAGE
 # The next tools read DEF, since OpenROAD cannot read laypnr's database.
@@ -131,12 +151,16 @@ $(TOP_WORK)/%.def: $(TOP_RESULTS)/%.odb
 pnr-pictures: $(PNR_RUNS)/ampdu_link_place.png $(PNR_RUNS)/ampdu_top_place.png
 
 $(PNR_RUNS)/ampdu_link_place.png: $(LINK_WORK)/3_place.def $(PNR_ROOT)/flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(PICTURE_LINK_LEFS)" \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@.full.png LEF_FILES="$(PICTURE_LINK_LEFS)" \
 	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
+	convert $@.full.png -resize '1000x>' -colors 64 $@
+	rm $@.full.png
 
 $(PNR_RUNS)/ampdu_top_place.png: $(TOP_WORK)/3_place.def $(PNR_ROOT)/flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(PICTURE_TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@.full.png LEF_FILES="$(PICTURE_TOP_LEFS)" \
 	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
+	convert $@.full.png -resize '1000x>' -colors 64 $@
+	rm $@.full.png
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
