@@ -2,6 +2,7 @@
 module desc_ingress import ampdu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic hold,
 
   // QUEUE MANAGER PORT
@@ -42,6 +43,8 @@ module desc_ingress import ampdu_pkg::*; (
   desc_fields_t skid_fields;
   logic main_valid;
   logic skid_valid;
+  logic main_clk;
+  logic skid_clk;
   logic ready_q;
   logic accept;
   logic main_take;
@@ -53,7 +56,7 @@ module desc_ingress import ampdu_pkg::*; (
   logic session_ok;
   logic pass;
   logic drop_q;
-  checked_t [1:0] checked;
+  checked_t checked [2];
   desc_fields_t checked_head;
   logic checked_write;
   logic checked_write_pointer;
@@ -68,6 +71,7 @@ module desc_ingress import ampdu_pkg::*; (
   assign port_fields.handle = qm_desc_data[QM_HANDLE_LSB +: HANDLE_W];
 
   // SKID BUFFER
+  // Wide registers here and in the rest of the unit are clocked through gates in place of load selects.
   // The AND with hold keeps ready low from the first cycle of a sweep, one cycle before the flop can follow.
   assign qm_desc_ready = ready_q & ~hold;
   assign accept = qm_desc_valid & qm_desc_ready;
@@ -99,13 +103,26 @@ module desc_ingress import ampdu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_fields <= skid_valid ? skid_fields : port_fields;
-    end
-    if (skid_load) begin
-      skid_fields <= port_fields;
-    end
+  clock_gate u_main_gate (
+    .clk(clk),
+    .enable(main_load),
+    .test_enable(test_enable),
+    .gated_clk(main_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(test_enable),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_fields <= skid_valid ? skid_fields : port_fields;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_fields <= port_fields;
   end
 
   // FIELD CHECKS
@@ -148,11 +165,23 @@ module desc_ingress import ampdu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (checked_write) begin
-      checked[checked_write_pointer].fields <= main_fields;
-      checked[checked_write_pointer].mask <= check_mask;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_checked
+    logic entry_clk;
+    checked_t entry_value;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(checked_write && checked_write_pointer == 1'(entry)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value.fields <= main_fields;
+      entry_value.mask <= check_mask;
     end
+
+    assign checked[entry] = entry_value;
   end
 
   assign checked_full = checked_count[1];

@@ -4,6 +4,7 @@ module dispatch_channel import ampdu_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic hold,
 
   // NEW ENTRY
@@ -45,6 +46,7 @@ module dispatch_channel import ampdu_pkg::*; #(
   logic send_answer;
   logic send;
   logic data_load;
+  logic data_clk;
   slot_entry_t new_entry;
   logic [CHANNEL_CREDITS-1:0] sent_takes_slot;    // per outstanding entry, in send order
   logic [SENT_W-1:0] sent_write;
@@ -108,10 +110,15 @@ module dispatch_channel import ampdu_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_load) begin
-      asg_data <= send_answer ? answer_data : new_entry;
-    end
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_load),
+    .test_enable(test_enable),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    asg_data <= send_answer ? answer_data : new_entry;
   end
 
   // SLOT ACCOUNTING

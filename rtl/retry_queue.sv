@@ -109,6 +109,9 @@ module retry_queue import ampdu_pkg::*; (
   slot_entry_t stage2_entry;
   logic stage2_done;
   logic stage2_free;
+  logic stage2_load;
+  logic stage1_clk;
+  logic stage2_clk;
 
   // SRAM PORT
   logic write_want;
@@ -160,6 +163,9 @@ module retry_queue import ampdu_pkg::*; (
   logic answer_push;
   answer_t answer_in;
   logic answer_pop;
+  logic answer_head_load;
+  logic answer_head_clk;
+  logic answer_next_clk;
 
   logic retry_drop_q;
   logic oversize_drop_q;
@@ -234,17 +240,33 @@ module retry_queue import ampdu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_enable) begin
-      stage1_link <= pop_link;
-      stage1_over <= buffer_over[pop_link];
-      stage1_entry <= buffer_data[pop_link];
-    end
-    if (stage2_free && stage1_valid) begin
-      stage2_store <= ~stage1_limit & (stage1_eligible != '0);
-      stage2_limit <= stage1_limit;
-      stage2_entry <= stage1_updated;
-    end
+  // The two stage registers are clocked through gates of their own in place of their load selects.
+  assign stage2_load = stage2_free & stage1_valid;
+
+  clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(pop_enable),
+    .test_enable(test_enable),
+    .gated_clk(stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage2_load),
+    .test_enable(test_enable),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_link <= pop_link;
+    stage1_over <= buffer_over[pop_link];
+    stage1_entry <= buffer_data[pop_link];
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_store <= ~stage1_limit & (stage1_eligible != '0);
+    stage2_limit <= stage1_limit;
+    stage2_entry <= stage1_updated;
   end
 
   // STAGE 2: STORE OR DROP
@@ -526,13 +548,28 @@ module retry_queue import ampdu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!answer_head_valid || answer_pop) begin
-      answer_head <= answer_next_valid ? answer_next : answer_in;
-    end
-    if (answer_push) begin
-      answer_next <= answer_in;
-    end
+  assign answer_head_load = ~answer_head_valid | answer_pop;
+
+  clock_gate u_answer_head_gate (
+    .clk(clk),
+    .enable(answer_head_load),
+    .test_enable(test_enable),
+    .gated_clk(answer_head_clk)
+  );
+
+  clock_gate u_answer_next_gate (
+    .clk(clk),
+    .enable(answer_push),
+    .test_enable(test_enable),
+    .gated_clk(answer_next_clk)
+  );
+
+  always_ff @(posedge answer_head_clk) begin
+    answer_head <= answer_next_valid ? answer_next : answer_in;
+  end
+
+  always_ff @(posedge answer_next_clk) begin
+    answer_next <= answer_in;
   end
 
   always_comb begin

@@ -20,12 +20,11 @@ module retry_receive (
 
   localparam int ENTRIES = 4;
 
-  logic [ENTRIES-1:0][63:0] data_q;
-  logic [ENTRIES-1:0] over_q;
+  logic [63:0] data_q [ENTRIES];
+  logic over_q [ENTRIES];
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic credit_q;
-  logic store_clk;
 
   // POINTERS
   // The sender holds one credit for each free entry, so a write never finds the buffer full.
@@ -48,18 +47,26 @@ module retry_receive (
   end
 
   // STORAGE
-  clock_gate u_store_gate (
-    .clk(clk),
-    .enable(rty_valid),
-    .test_enable(test_enable),
-    .gated_clk(store_clk)
-  );
+  // Each entry has a clock gate of its own in place of 65 load selects, and only the written entry clocks.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clk;
+    logic [63:0] entry_data;
+    logic entry_over;
 
-  always_ff @(posedge store_clk) begin
-    if (rty_valid) begin
-      data_q[write_pointer] <= rty_data;
-      over_q[write_pointer] <= rty_over;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(rty_valid && write_pointer == 2'(entry)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= rty_data;
+      entry_over <= rty_over;
     end
+
+    assign data_q[entry] = entry_data;
+    assign over_q[entry] = entry_over;
   end
 
   assign not_empty = (count != '0);

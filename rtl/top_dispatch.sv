@@ -68,6 +68,7 @@ module top_dispatch import ampdu_pkg::*; (
   desc_ingress u_desc_ingress (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .hold(hold),
     .qm_desc_valid(qm_desc_valid),
     .qm_desc_ready(qm_desc_ready),
@@ -142,6 +143,7 @@ module top_dispatch import ampdu_pkg::*; (
     dispatch_channel u_channel (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .hold(hold),
       .new_valid(desc_valid),
       .new_in_mask(desc_mask[link]),
