@@ -34,9 +34,8 @@ module link_steer import ampdu_pkg::*; (
   localparam int FLIGHT_W = 6;
   localparam int FREE_EXT_W = FREE_W + 1;
 
-  logic [NUM_SESSIONS-1:0][NUM_LINKS-1:0] masks;
-  logic mask_clk;
-  logic mask_clk_enable;
+  logic [NUM_LINKS-1:0] masks [NUM_SESSIONS];
+  logic [NUM_LINKS-1:0] mask_data;
   logic [NUM_LINKS-1:0][FREE_W-1:0] free_q;
   logic [NUM_LINKS-1:0][FLIGHT_W-1:0] flight_q;    // entries in flight, less a push of the last cycle
   logic [NUM_LINKS-1:0] pushed_q;
@@ -48,22 +47,26 @@ module link_steer import ampdu_pkg::*; (
   logic fire;
 
   // MASK FLOPS
-  // The gate also opens during reset, because every mask clears synchronously.
-  assign mask_clk_enable = mask_write | ~rst_n;
+  // Each session's mask has a clock gate of its own, which also opens during reset because every mask
+  // clears synchronously. The rows then share one data input and need no load selects.
+  assign mask_data = rst_n ? mask_value : '0;
 
-  clock_gate u_mask_gate (
-    .clk(clk),
-    .enable(mask_clk_enable),
-    .test_enable(test_enable),
-    .gated_clk(mask_clk)
-  );
+  for (genvar sid = 0; sid < NUM_SESSIONS; sid++) begin : g_mask
+    logic row_clk;
+    logic [NUM_LINKS-1:0] row;
 
-  always_ff @(posedge mask_clk) begin
-    if (!rst_n) begin
-      masks <= '0;
-    end else if (mask_write) begin
-      masks[mask_sid] <= mask_value;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((mask_write && mask_sid == SID_W'(sid)) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= mask_data;
     end
+
+    assign masks[sid] = row;
   end
 
   // MASK LOOKUPS
