@@ -4,6 +4,7 @@ module ampdu_builder
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // MAC OUTPUT
   output logic mpdu_valid,
@@ -165,7 +166,8 @@ module ampdu_builder
   logic [5:0] staged_index;
   logic [23:0] staged_offset;
   logic obuf_valid;
-  logic [127:0] obuf_data;
+  logic [111:0] obuf_data;
+  logic [111:0] port_data;
   logic out_room;
 
   // CANDIDATE EVALUATION
@@ -209,21 +211,16 @@ module ampdu_builder
   assign confirm_write = do_confirm && pending[0].waiting;
 
   // FETCH
-  // A fetch reads the slot's entry, and the following cycle captures it as the next candidate.
-  logic fetch_from_cursor;
-  logic want_fetch;
+  // A fetch reads the entry at the cursor, and the following cycle captures it as the next candidate. The request
+  // comes from registers only, so the allocation and retry paths that share the banks stay short.
   logic do_fetch;
-  logic [SLOT_W-1:0] fetch_slot;
 
-  assign fetch_from_cursor = cursor_valid && !candidate_valid && !fetch_pending;
-  assign want_fetch = build_state == BUILD_RUN && !close_request
-                      && (fetch_from_cursor || (advance && candidate_has_next));
-  assign do_fetch = want_fetch && !confirm_write;
-  assign fetch_slot = advance ? next_slot : cursor;
+  assign do_fetch = build_state == BUILD_RUN && !close_request && cursor_valid && !candidate_valid
+                    && !fetch_pending && !confirm_write;
 
   assign mem_valid = confirm_write || do_fetch;
   assign mem_write = confirm_write;
-  assign mem_slot = confirm_write ? pending[0].slot : fetch_slot;
+  assign mem_slot = confirm_write ? pending[0].slot : cursor;
 
   always_comb begin
     mem_write_data = pending[0].entry;
@@ -405,7 +402,7 @@ module ampdu_builder
           end else if (advance) begin
             candidate_valid <= 1'b0;
           end
-          if (advance && candidate_has_next && !do_fetch) begin
+          if (advance && candidate_has_next) begin
             cursor_valid <= 1'b1;
           end
           if (do_push && needs_number) begin
@@ -492,15 +489,8 @@ module ampdu_builder
       end
     end
 
-    if (fetch_pending) begin
-      candidate_slot <= cursor;
-      candidate <= mem_read_data;
-    end
-
-    if (advance && candidate_has_next && !do_fetch) begin
+    if (advance) begin
       cursor <= next_slot;
-    end else if (do_fetch) begin
-      cursor <= fetch_slot;
     end
 
     if (do_push) begin
@@ -532,14 +522,25 @@ module ampdu_builder
       consumed_any <= 1'b1;
       last_consumed <= pending[0].slot;
       any_mpdu <= 1'b1;
-      staged_len <= pending[0].entry.len;
-      staged_retries <= pending[0].entry.retries;
-      staged_handle <= pending[0].entry.handle;
-      staged_seq <= confirm_seq;
-      staged_index <= pending[0].index;
-      staged_offset <= pending[0].offset;
     end
   end
+
+  link_gated_reg #(.WIDTH(SLOT_W + 64)) u_candidate (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(fetch_pending),
+    .d({cursor, mem_read_data}),
+    .q({candidate_slot, candidate})
+  );
+
+  link_gated_reg #(.WIDTH(LEN_W + RETRY_W + HANDLE_W + SEQ_W + 6 + 24)) u_staged (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(do_confirm),
+    .d({pending[0].entry.len, pending[0].entry.retries, pending[0].entry.handle, confirm_seq, pending[0].index,
+        pending[0].offset}),
+    .q({staged_len, staged_retries, staged_handle, staged_seq, staged_index, staged_offset})
+  );
 
   // LIST PORT
   // The first entry not taken becomes the new head. When every fetched entry was taken, the live list decides.
@@ -570,7 +571,7 @@ module ampdu_builder
 
   assign out_pop = mpdu_valid && mpdu_ready;
   assign out_room = !(mpdu_valid && obuf_valid);
-  assign amp_sent = out_pop && mpdu_data[76];
+  assign amp_sent = out_pop && port_data[76];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -588,19 +589,28 @@ module ampdu_builder
     end
   end
 
+  // The reserved field is tied low rather than held in flops.
   always_ff @(posedge clk) begin
     if (out_pop || !mpdu_valid) begin
       if (obuf_valid) begin
-        mpdu_data <= obuf_data;
-        if (stage_push) begin
-          obuf_data <= stage_desc;
-        end
+        port_data <= obuf_data;
       end else if (stage_push) begin
-        mpdu_data <= stage_desc;
+        port_data <= stage_desc[111:0];
       end
-    end else if (stage_push) begin
-      obuf_data <= stage_desc;
     end
   end
+
+  link_gated_reg #(.WIDTH(112)) u_obuf (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(stage_push && obuf_valid == (out_pop || !mpdu_valid)),
+    .d(stage_desc[111:0]),
+    .q(obuf_data)
+  );
+
+  assign mpdu_data = {16'b0, port_data};
+
+  logic unused_reserved;
+  assign unused_reserved = ^stage_desc.reserved;
 
 endmodule

@@ -125,6 +125,10 @@ module ampdu_link
   logic mem_valid;
   logic mem_write;
   logic [SLOT_W-1:0] mem_slot;
+  logic build_mem_valid;
+  logic [SLOT_W-1:0] build_mem_slot;
+  logic retire_mem_valid;
+  logic [SLOT_W-1:0] retire_mem_slot;
   logic [63:0] mem_write_data;
   logic [63:0] mem_read_data;
   logic sent_valid;
@@ -148,6 +152,10 @@ module ampdu_link
   logic amp_sent;
   logic resolver_idle;
   logic report_drop;
+
+  // The builder and the retirement pass never run together, so they share the builder's SRAM port.
+  assign mem_valid = build_mem_valid || retire_mem_valid;
+  assign mem_slot = retire_mem_valid ? retire_mem_slot : build_mem_slot;
 
   slot_table u_slot_table (
     .clk(clk),
@@ -198,6 +206,7 @@ module ampdu_link
   ampdu_builder u_builder (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mpdu_valid(mpdu_valid),
     .mpdu_ready(mpdu_ready),
     .mpdu_data(mpdu_data),
@@ -219,9 +228,9 @@ module ampdu_link
     .tail_update_slot(tail_update_slot),
     .next_slot_addr(next_slot_addr),
     .next_slot(next_slot),
-    .mem_valid(mem_valid),
+    .mem_valid(build_mem_valid),
     .mem_write(mem_write),
-    .mem_slot(mem_slot),
+    .mem_slot(build_mem_slot),
     .mem_write_data(mem_write_data),
     .mem_read_data(mem_read_data),
     .sent_valid(sent_valid),
@@ -270,6 +279,9 @@ module ampdu_link
     .sb_mask(sb_mask),
     .sb_last(sb_last),
     .sb_credit_in(sb_credit_q),
+    .mem_valid(retire_mem_valid),
+    .mem_slot(retire_mem_slot),
+    .mem_read_position(mem_read_data[SE_SEQ_LSB +: 10]),
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
     .retire_acked(retire_acked),

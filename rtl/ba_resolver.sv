@@ -30,6 +30,9 @@ module ba_resolver
   input  logic sb_credit_in,
 
   // SLOT RETIREMENT
+  output logic mem_valid,
+  output logic [SLOT_W-1:0] mem_slot,
+  input  logic [9:0] mem_read_position,
   output logic retire_valid,
   output logic [SLOT_W-1:0] retire_slot,
   output logic retire_acked,
@@ -37,9 +40,14 @@ module ba_resolver
   output logic report_drop
 );
 
-  localparam int CHUNK_W = 64;
-  localparam int CHUNKS = 16;
-  localparam int TABLE_W = SLOT_W + 10;
+  // A step resolves CHUNK_W bitmap bits against one chunk of the number map. Rows hold PARTS chunks.
+  localparam int CHUNK_W = BA_BITS_PER_CYCLE;
+  localparam int STEPS = 1024 / CHUNK_W;
+  localparam int STEP_W = $clog2(STEPS);
+  localparam int SHIFT_W = $clog2(CHUNK_W);
+  localparam int PARTS = ROW_BITS / CHUNK_W;
+  localparam int PART_SHIFT = STEP_W - 3;
+  localparam int PARTIAL_W = PARTS > 1 ? ROW_BITS - CHUNK_W : 1;
 
   typedef enum logic [1:0] {
     REPORT_HEADER,
@@ -54,13 +62,15 @@ module ba_resolver
   } range_mode_t;
 
   // Bits of one step that name a number inside the 1,024-number span starting at the A-MPDU's lowest number.
-  function automatic logic [CHUNK_W-1:0] range_mask(input logic [4:0] step_number, input range_mode_t mode,
+  function automatic logic [CHUNK_W-1:0] range_mask(input logic [STEP_W:0] step_number, input range_mode_t mode,
                                                     input logic [10:0] threshold);
     logic [CHUNK_W-1:0] above;
-    if (step_number > threshold[10:6]) begin
+    logic [10-SHIFT_W:0] threshold_step;
+    threshold_step = threshold[10:SHIFT_W];
+    if ((10-SHIFT_W+1)'(step_number) > threshold_step) begin
       above = '1;
-    end else if (step_number == threshold[10:6]) begin
-      above = '1 << threshold[5:0];
+    end else if ((10-SHIFT_W+1)'(step_number) == threshold_step) begin
+      above = '1 << threshold[SHIFT_W-1:0];
     end else begin
       above = '0;
     end
@@ -102,6 +112,7 @@ module ba_resolver
   link_fifo #(.WIDTH(65), .PTR_W(1)) u_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(skid_push),
     .push_data({ba_in_last, ba_in_data}),
     .pop(skid_pop),
@@ -162,10 +173,11 @@ module ba_resolver
   // REPORT HEADER
   report_state_t report_state;
   logic seen_last;
-  logic [4:0] step;
+  logic [STEP_W:0] step;
   logic [4:0] beats;
-  logic [5:0] ssn_low;
-  logic [3:0] ssn_chunk;
+  logic [4:0] beats_taken;
+  logic [SHIFT_W-1:0] ssn_low;
+  logic [STEP_W-1:0] ssn_chunk;
   range_mode_t range_mode;
   logic [10:0] range_threshold;
   logic engine_busy;
@@ -201,38 +213,76 @@ module ba_resolver
 
   // STEP ENGINE, STAGE A
   logic steps_left;
-  logic need_beat;
   logic a_fire;
+  logic beat_take;
   logic discard;
   logic b_stall;
   logic [CHUNK_W-1:0] step_data;
   logic [2*CHUNK_W-1:0] shifted;
   logic [CHUNK_W-1:0] carry_bits;
   logic [CHUNK_W-1:0] aligned;
-  logic [3:0] chunk_index;
-  logic [3:0] map_read_index;
+  logic [STEP_W-1:0] chunk_index;
+  logic [STEP_W-1:0] map_read_index;
   logic [CHUNK_W-1:0] map_read;
   logic [CHUNK_W-1:0] wrap_map;
   logic [CHUNK_W-1:0] ack_bits;
   logic [CHUNK_W-1:0] wrap_bits;
   logic final_step;
   logic a_nonzero;
-  logic [CHUNK_W-1:0] map_view [CHUNKS];
+  logic [CHUNK_W-1:0] map_view [STEPS];
 
-  assign steps_left = !step[4];
-  assign need_beat = steps_left && step < beats && !seen_last;
-  assign a_fire = report_state == REPORT_RUN && steps_left && (!need_beat || head_valid) && !b_stall;
-  assign discard = report_state == REPORT_RUN && !need_beat && !seen_last && head_valid;
-  assign consume = take_header || (report_state == REPORT_DROP && head_valid) || (a_fire && need_beat) || discard;
+  assign steps_left = !step[STEP_W];
 
-  assign step_data = need_beat ? head_data : '0;
+  // Beats feed the steps in bitmap order. Bits past the report's size or its last beat are zero.
+  if (CHUNK_W <= 64) begin : g_split
+    localparam int SUBSTEPS = 64 / CHUNK_W;
+    logic [4:0] beat_index;
+    logic [STEP_W-1:0] substep;
+    logic need_beat;
+
+    assign beat_index = 5'(step[STEP_W-1:0] / SUBSTEPS);
+    assign substep = step[STEP_W-1:0] & STEP_W'(SUBSTEPS - 1);
+    assign need_beat = steps_left && beat_index < beats && !seen_last;
+    assign a_fire = report_state == REPORT_RUN && steps_left && (!need_beat || head_valid) && !b_stall;
+    assign beat_take = a_fire && need_beat && substep == STEP_W'(SUBSTEPS - 1);
+    assign step_data = need_beat ? head_data[substep*CHUNK_W +: CHUNK_W] : '0;
+  end else begin : g_pair
+    logic low_valid;
+    logic [63:0] low_beat;
+    logic low_need;
+    logic high_need;
+    logic gather;
+
+    assign low_need = !low_valid && {step[STEP_W-1:0], 1'b0} < beats && !seen_last;
+    assign high_need = {step[STEP_W-1:0], 1'b1} < beats && !seen_last;
+    assign gather = report_state == REPORT_RUN && steps_left && low_need && head_valid;
+    assign a_fire = report_state == REPORT_RUN && steps_left && !low_need && (!high_need || head_valid) && !b_stall;
+    assign beat_take = gather || (a_fire && high_need);
+    assign step_data = {high_need ? head_data : 64'b0, low_valid ? low_beat : 64'b0};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || take_header || a_fire) begin
+        low_valid <= 1'b0;
+      end else if (gather) begin
+        low_valid <= 1'b1;
+      end
+      if (gather) begin
+        low_beat <= head_data;
+      end
+    end
+  end
+
+  assign discard = report_state == REPORT_RUN && beats_taken >= beats && !seen_last && head_valid;
+  assign consume = take_header || (report_state == REPORT_DROP && head_valid) || beat_take || discard;
+
   assign shifted = {{CHUNK_W{1'b0}}, step_data} << ssn_low;
   assign aligned = shifted[CHUNK_W-1:0] | carry_bits;
-  assign chunk_index = ssn_chunk + step[3:0];
-  assign final_step = step[3:0] == 4'd15;
+  assign chunk_index = ssn_chunk + step[STEP_W-1:0];
+  assign final_step = step[STEP_W-1:0] == STEP_W'(STEPS - 1);
   assign map_read = map_view[map_read_index];
   assign ack_bits = aligned & map_read & range_mask(step, range_mode, range_threshold);
-  assign wrap_bits = final_step ? (shifted[2*CHUNK_W-1:CHUNK_W] & wrap_map & range_mask(5'd16, range_mode, range_threshold))
+  assign wrap_bits = final_step ? (shifted[2*CHUNK_W-1:CHUNK_W] & wrap_map
+                                   & range_mask((STEP_W+1)'(STEPS), range_mode, range_threshold))
                                 : '0;
   assign a_nonzero = a_fire && (ack_bits != '0 || wrap_bits != '0);
 
@@ -240,7 +290,7 @@ module ba_resolver
     if (!rst_n) begin
       report_state <= REPORT_HEADER;
       seen_last <= 1'b0;
-      step <= 5'd16;
+      step <= (STEP_W+1)'(STEPS);
       engine_busy <= 1'b0;
     end else begin
       case (report_state)
@@ -266,7 +316,7 @@ module ba_resolver
             seen_last <= 1'b1;
           end
           if (a_fire) begin
-            step <= step + 5'd1;
+            step <= step + 1'b1;
           end
           if (flush_done) begin
             engine_busy <= 1'b0;
@@ -282,26 +332,39 @@ module ba_resolver
   always_ff @(posedge clk) begin
     if (take_header) begin
       beats <= header_beats;
-      ssn_low <= header_ssn[5:0];
-      ssn_chunk <= header_ssn[9:6];
-      range_threshold <= {1'b0, range_distance[9:0]} + {5'b0, header_ssn[5:0]};
+      beats_taken <= '0;
+      ssn_low <= header_ssn[SHIFT_W-1:0];
+      ssn_chunk <= header_ssn[9:SHIFT_W];
+      range_threshold <= {1'b0, range_distance[9:0]} + 11'(header_ssn[SHIFT_W-1:0]);
       case (range_distance[11:10])
         2'b00: range_mode <= RANGE_ABOVE;
         2'b11: range_mode <= RANGE_BELOW;
         default: range_mode <= RANGE_NONE;
       endcase
-      carry_bits <= '0;
-    end else if (a_fire) begin
-      carry_bits <= shifted[2*CHUNK_W-1:CHUNK_W];
-    end
-    if (a_fire && step[3:0] == 4'd0) begin
-      wrap_map <= map_read & ~({CHUNK_W{1'b1}} << ssn_low);
+    end else if (beat_take) begin
+      beats_taken <= beats_taken + 5'd1;
     end
   end
 
+  link_gated_reg #(.WIDTH(CHUNK_W)) u_carry (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(take_header || a_fire),
+    .d(take_header ? '0 : shifted[2*CHUNK_W-1:CHUNK_W]),
+    .q(carry_bits)
+  );
+
+  link_gated_reg #(.WIDTH(CHUNK_W)) u_wrap_map (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(a_fire && step[STEP_W-1:0] == '0),
+    .d(map_read & ~({CHUNK_W{1'b1}} << ssn_low)),
+    .q(wrap_map)
+  );
+
   // STAGE A TO STAGE B
   logic p1_valid;
-  logic [3:0] p1_step;
+  logic [STEP_W-1:0] p1_step;
   logic [CHUNK_W-1:0] p1_ack;
   logic [CHUNK_W-1:0] p1_wrap;
   logic p1_ack_nonzero;
@@ -318,29 +381,30 @@ module ba_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_fire) begin
-      p1_step <= step[3:0];
-      p1_ack <= ack_bits;
-      p1_wrap <= wrap_bits;
-      p1_ack_nonzero <= ack_bits != '0;
-      p1_wrap_nonzero <= wrap_bits != '0;
-    end
-  end
+  link_gated_reg #(.WIDTH(STEP_W + 2*CHUNK_W + 2)) u_p1 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(a_fire),
+    .d({step[STEP_W-1:0], ack_bits, wrap_bits, ack_bits != '0, wrap_bits != '0}),
+    .q({p1_step, p1_ack, p1_wrap, p1_ack_nonzero, p1_wrap_nonzero})
+  );
 
   // STAGE B, ROW ASSEMBLY
   // The row of the start number is held to the end, because with a 1,024-bit report its low part comes last.
-  logic [3:0] p1_chunk;
+  logic [STEP_W-1:0] p1_chunk;
   logic [2:0] p1_row;
-  logic p1_half;
+  logic [STEP_W-1:0] p1_part;
+  logic [STEP_W-1:0] first_part;
   logic [2:0] first_row;
   logic p1_first;
   logic p1_final;
-  logic [CHUNK_W-1:0] low_bits;
-  logic low_nonzero;
+  logic p1_last_part;
+  logic [ROW_BITS-1:0] p1_placed;
+  logic [ROW_BITS-1:0] wrap_placed;
+  logic [PARTIAL_W-1:0] partial_bits;
+  logic [ROW_BITS-1:0] done_mask;
+  logic partial_nonzero;
   logic [ROW_BITS-1:0] first_bits;
-  logic [CHUNK_W-1:0] first_low_add;
-  logic [CHUNK_W-1:0] first_high_add;
   logic first_nonzero;
   logic first_nonzero_after;
   logic partial_nonzero_after;
@@ -362,20 +426,38 @@ module ba_resolver
   logic send_last;
 
   assign p1_chunk = ssn_chunk + p1_step;
-  assign p1_row = p1_chunk[3:1];
-  assign p1_half = p1_chunk[0];
-  assign first_row = ssn_chunk[3:1];
+  assign p1_row = 3'(p1_chunk >> PART_SHIFT);
+  assign p1_part = p1_chunk & STEP_W'(PARTS - 1);
+  assign first_row = 3'(ssn_chunk >> PART_SHIFT);
+  assign first_part = ssn_chunk & STEP_W'(PARTS - 1);
   assign p1_first = p1_row == first_row;
-  assign p1_final = p1_step == 4'd15;
+  assign p1_final = p1_step == STEP_W'(STEPS - 1);
+  assign p1_last_part = p1_part == STEP_W'(PARTS - 1);
+  assign p1_placed = ROW_BITS'(p1_ack) << (p1_part * CHUNK_W);
+  assign wrap_placed = ROW_BITS'(p1_wrap) << (first_part * CHUNK_W);
 
-  assign first_low_add = ((p1_first && !p1_half) ? p1_ack : '0) | ((p1_final && !ssn_chunk[0]) ? p1_wrap : '0);
-  assign first_high_add = ((p1_first && p1_half) ? p1_ack : '0) | ((p1_final && ssn_chunk[0]) ? p1_wrap : '0);
+  // Rows other than the first receive their chunks in order, so a row is complete at its last chunk.
+  if (PARTS > 1) begin : g_partial
+    assign done_mask = {p1_ack, partial_bits};
 
-  assign row_done = p1_valid && !p1_first && p1_half;
-  assign done_nonzero = row_done && (p1_ack_nonzero || low_nonzero);
+    link_gated_reg #(.WIDTH(PARTIAL_W)) u_partial (
+      .clk(clk),
+      .scan_en(scan_en),
+      .enable(b_take && !p1_first),
+      .d(p1_last_part ? '0 : (partial_bits | p1_placed[PARTIAL_W-1:0])),
+      .q(partial_bits)
+    );
+  end else begin : g_whole
+    assign done_mask = p1_ack;
+    assign partial_bits = '0;
+  end
+
+  assign row_done = p1_valid && !p1_first && p1_last_part;
+  assign done_nonzero = row_done && (p1_ack_nonzero || partial_nonzero);
   assign first_nonzero_after = first_nonzero || (p1_valid && p1_first && p1_ack_nonzero)
                                || (p1_valid && p1_final && p1_wrap_nonzero);
-  assign partial_nonzero_after = (p1_valid && !p1_first) ? (!p1_half && p1_ack_nonzero) : low_nonzero;
+  assign partial_nonzero_after = (p1_valid && !p1_first) ? (!p1_last_part && (partial_nonzero || p1_ack_nonzero))
+                                                         : partial_nonzero;
   assign later_nonzero = first_nonzero_after || partial_nonzero_after || a_nonzero;
 
   assign can_send = sb_credits != '0;
@@ -403,7 +485,7 @@ module ba_resolver
       end
     end else if (send_done) begin
       send_row = p1_row;
-      send_mask = {p1_ack, low_bits};
+      send_mask = done_mask;
     end
   end
 
@@ -411,18 +493,16 @@ module ba_resolver
     if (!rst_n) begin
       pending_valid <= 1'b0;
       first_nonzero <= 1'b0;
-      low_nonzero <= 1'b0;
+      partial_nonzero <= 1'b0;
       flushing <= 1'b0;
     end else begin
       if (take_header) begin
         first_nonzero <= 1'b0;
-        low_nonzero <= 1'b0;
+        partial_nonzero <= 1'b0;
       end
       if (b_take) begin
         first_nonzero <= first_nonzero_after;
-        if (!p1_first) begin
-          low_nonzero <= !p1_half && p1_ack_nonzero;
-        end
+        partial_nonzero <= partial_nonzero_after;
         if (p1_final) begin
           flushing <= 1'b1;
         end
@@ -433,29 +513,27 @@ module ba_resolver
       if (b_take && done_nonzero && !send_done) begin
         pending_valid <= 1'b1;
       end
-      if (flushing && send && !pending_valid) begin
-        first_nonzero <= 1'b0;
-      end
       if (flush_done) begin
         flushing <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_header) begin
-      first_bits <= '0;
-    end else if (b_take) begin
-      first_bits <= first_bits | {first_high_add, first_low_add};
-    end
-    if (b_take && !p1_first && !p1_half) begin
-      low_bits <= p1_ack;
-    end
-    if (b_take && done_nonzero && !send_done) begin
-      pending_row <= p1_row;
-      pending_mask <= {p1_ack, low_bits};
-    end
-  end
+  link_gated_reg #(.WIDTH(ROW_BITS)) u_first (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(take_header || b_take),
+    .d(take_header ? '0 : (first_bits | (p1_first ? p1_placed : '0) | (p1_final ? wrap_placed : '0))),
+    .q(first_bits)
+  );
+
+  link_gated_reg #(.WIDTH(3 + ROW_BITS)) u_pending (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(b_take && done_nonzero && !send_done),
+    .d({p1_row, done_mask}),
+    .q({pending_row, pending_mask})
+  );
 
   // SCOREBOARD OUTPUT AND CREDITS
   always_ff @(posedge clk) begin
@@ -468,13 +546,13 @@ module ba_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      sb_row <= send_row;
-      sb_mask <= send_mask;
-      sb_last <= send_last;
-    end
-  end
+  link_gated_reg #(.WIDTH(3 + ROW_BITS + 1)) u_sb_data (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(send),
+    .d({send_row, send_mask, send_last}),
+    .q({sb_row, sb_mask, sb_last})
+  );
 
   assign sb_sid = amp_sid;
 
@@ -486,15 +564,15 @@ module ba_resolver
 
   assign wrap_write = b_take && p1_final;
   assign map_read_index = wrap_write ? ssn_chunk : chunk_index;
-  assign shared_write = a_fire ? ack_bits : (map_read | p1_wrap);
-  assign set_bit = {{(CHUNK_W-1){1'b0}}, 1'b1} << rec_seq[5:0];
+  assign shared_write = a_fire ? ack_bits : (wrap_write ? (map_read | p1_wrap) : '0);
+  assign set_bit = {{(CHUNK_W-1){1'b0}}, 1'b1} << rec_seq[SHIFT_W-1:0];
 
-  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_map
+  for (genvar chunk = 0; chunk < STEPS; chunk++) begin : g_map
     logic write_enable;
     logic gated_clk;
     logic [CHUNK_W-1:0] bits;
 
-    assign write_enable = rec_clear || (rec_valid && rec_seq[9:6] == chunk)
+    assign write_enable = rec_clear || (rec_valid && rec_seq[9:SHIFT_W] == chunk)
                           || (a_fire && chunk_index == chunk) || (wrap_write && ssn_chunk == chunk);
 
     clock_gate u_gate (
@@ -504,10 +582,9 @@ module ba_resolver
       .gated_clk(gated_clk)
     );
 
+    // A clear loads the shared write data, which is zero when no step or wrap write is under way.
     always_ff @(posedge gated_clk) begin
-      if (rec_clear) begin
-        bits <= '0;
-      end else if (rec_valid) begin
+      if (rec_valid) begin
         bits <= bits | set_bit;
       end else begin
         bits <= shared_write;
@@ -518,11 +595,11 @@ module ba_resolver
   end
 
   // SLOT TABLE OF THE A-MPDU
-  logic [TABLE_W-1:0] table_view [MAX_AMPDU_MPDUS];
+  logic [SLOT_W-1:0] table_view [MAX_AMPDU_MPDUS];
 
   for (genvar index = 0; index < MAX_AMPDU_MPDUS; index++) begin : g_table
     logic gated_clk;
-    logic [TABLE_W-1:0] entry;
+    logic [SLOT_W-1:0] slot;
 
     clock_gate u_gate (
       .clk(clk),
@@ -532,18 +609,22 @@ module ba_resolver
     );
 
     always_ff @(posedge gated_clk) begin
-      entry <= {rec_slot, rec_seq[9:0]};
+      slot <= rec_slot;
     end
 
-    assign table_view[index] = entry;
+    assign table_view[index] = slot;
   end
 
   // RETIREMENT PASS
+  // Each slot's entry is read back for its number, which the builder wrote at confirmation, and the number's
+  // bit in the resolved map decides between FREE and RETRY.
   logic retire_active;
   logic [5:0] retire_index;
   logic stage_valid;
   logic [SLOT_W-1:0] stage_slot;
-  logic [9:0] stage_position;
+
+  assign mem_valid = retire_active;
+  assign mem_slot = table_view[retire_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -567,9 +648,11 @@ module ba_resolver
   end
 
   always_ff @(posedge clk) begin
-    {stage_slot, stage_position} <= table_view[retire_index];
-    retire_slot <= stage_slot;
-    retire_acked <= map_view[stage_position[9:6]][stage_position[5:0]];
+    stage_slot <= mem_slot;
+    if (stage_valid) begin
+      retire_slot <= stage_slot;
+      retire_acked <= map_view[mem_read_position[9:SHIFT_W]][mem_read_position[SHIFT_W-1:0]];
+    end
   end
 
   assign idle = !outstanding && !retire_active && !stage_valid && !retire_valid;

@@ -5,6 +5,7 @@ module link_fifo #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -37,10 +38,14 @@ module link_fifo #(
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_ptr] <= push_data;
-    end
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    link_gated_reg #(.WIDTH(WIDTH)) u_entry (
+      .clk(clk),
+      .scan_en(scan_en),
+      .enable(push && write_ptr == index),
+      .d(push_data),
+      .q(entries[index])
+    );
   end
 
   assign head_valid = count != '0;

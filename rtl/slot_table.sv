@@ -61,11 +61,12 @@ module slot_table
   input  logic rty_credit_in
 );
 
-  localparam logic [2:0] SLOT_FREE = 3'd0;
-  localparam logic [2:0] SLOT_QUEUED = 3'd1;
-  localparam logic [2:0] SLOT_INFLIGHT = 3'd2;
-  localparam logic [2:0] SLOT_RETRY = 3'd3;
-  localparam logic [2:0] SLOT_OFFERED = 3'd4;
+  // Codes chosen so that FREE is one bit and RETRY two, for the finders
+  localparam logic [2:0] SLOT_FREE = 3'b100;
+  localparam logic [2:0] SLOT_QUEUED = 3'b000;
+  localparam logic [2:0] SLOT_INFLIGHT = 3'b001;
+  localparam logic [2:0] SLOT_RETRY = 3'b010;
+  localparam logic [2:0] SLOT_OFFERED = 3'b011;
 
   // ASSIGN BUFFER
   logic asg_head_valid;
@@ -81,6 +82,7 @@ module slot_table
   link_fifo #(.WIDTH(66), .PTR_W(2)) u_assign_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(asg_in_valid),
     .push_data({asg_in_kind, asg_in_data}),
     .pop(asg_take),
@@ -104,7 +106,7 @@ module slot_table
   end
 
   // SLOT STATES
-  logic [2:0] slot_state [SLOTS];
+  logic [SLOTS-1:0][2:0] slot_state;
   logic alloc_go;
   logic [SLOT_W-1:0] alloc_slot;
   logic port_b_valid;
@@ -137,33 +139,63 @@ module slot_table
     end
   end
 
-  // A returned credit frees the oldest offered slot first, and a retry pick waits for that cycle.
+  // The second port serves the retry channel and allocation. A returned credit frees the oldest offered slot
+  // first, allocation waits for that cycle, and a retry pick waits for both.
   always_comb begin
-    port_c_valid = credit_free || pick_go;
-    port_c_slot = credit_free ? offered_head : pick_slot;
-    port_c_value = credit_free ? SLOT_FREE : SLOT_OFFERED;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_state[slot] <= SLOT_FREE;
-      end
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (alloc_go && alloc_slot == SLOT_W'(slot)) begin
-          slot_state[slot] <= SLOT_QUEUED;
-        end else if (port_b_valid && port_b_slot == SLOT_W'(slot)) begin
-          slot_state[slot] <= port_b_value;
-        end else if (port_c_valid && port_c_slot == SLOT_W'(slot)) begin
-          slot_state[slot] <= port_c_value;
-        end
-      end
+    port_c_valid = credit_free || alloc_go || pick_go;
+    port_c_slot = pick_slot;
+    port_c_value = SLOT_OFFERED;
+    if (credit_free) begin
+      port_c_slot = offered_head;
+      port_c_value = SLOT_FREE;
+    end else if (alloc_go) begin
+      port_c_slot = alloc_slot;
+      port_c_value = SLOT_QUEUED;
     end
   end
 
+  logic [SLOTS-1:0] port_b_hit;
+  logic [SLOTS-1:0] port_c_hit;
+
+  assign port_b_hit = port_b_valid ? SLOTS'(1) << port_b_slot : '0;
+  assign port_c_hit = port_c_valid ? SLOTS'(1) << port_c_slot : '0;
+
+  // Each slot's state has its own clock gate. The gated flops take reset from a register, one cycle late, so
+  // that they sample it like every other register. No slot is touched in the cycle after reset ends.
+  logic clearing;
+
+  always_ff @(posedge clk) begin
+    clearing <= !rst_n;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_state
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(port_b_hit[slot] || port_c_hit[slot] || clearing),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    logic [2:0] state;
+
+    always_ff @(posedge gated_clk) begin
+      if (clearing) begin
+        state <= SLOT_FREE;
+      end else if (port_b_hit[slot]) begin
+        state <= port_b_value;
+      end else begin
+        state <= port_c_value;
+      end
+    end
+
+    assign slot_state[slot] = state;
+  end
+
   // FREE AND RETRY FINDERS
-  // Each finder registers its answer and leaves out the slot taken in the same cycle, so a slot is never handed out twice.
+  // Each finder registers its answer and leaves out the slot it offers now, taken or not, so a slot is never handed out
+  // twice and the search does not wait for this cycle's decisions.
   logic [SLOTS-1:0] free_request;
   logic [SLOTS-1:0] retry_request;
   logic free_found;
@@ -171,10 +203,16 @@ module slot_table
   logic retry_found;
   logic [SLOT_W-1:0] retry_index;
 
+  logic [SLOTS-1:0] free_offered;
+  logic [SLOTS-1:0] pick_offered;
+
+  assign free_offered = free_slot_valid ? SLOTS'(1) << free_slot : '0;
+  assign pick_offered = pick_valid ? SLOTS'(1) << pick_slot : '0;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      free_request[slot] = slot_state[slot] == SLOT_FREE && !(alloc_go && alloc_slot == SLOT_W'(slot));
-      retry_request[slot] = slot_state[slot] == SLOT_RETRY && !(pick_go && pick_slot == SLOT_W'(slot));
+      free_request[slot] = slot_state[slot][2] && !free_offered[slot];
+      retry_request[slot] = slot_state[slot][1] && !slot_state[slot][0] && !pick_offered[slot];
     end
   end
 
@@ -246,7 +284,8 @@ module slot_table
 
   // Entries need a free slot and the bank of that slot, and END needs the builder waiting for it.
   assign alloc_slot = free_slot;
-  assign alloc_go = asg_is_entry && free_slot_valid && !list_busy && !(mem_valid && mem_slot[0] == free_slot[0]);
+  assign alloc_go = asg_is_entry && free_slot_valid && !list_busy && !credit_free
+                    && !(mem_valid && mem_slot[0] == free_slot[0]);
   assign end_valid = asg_is_end && !list_busy;
   assign end_go = end_valid && end_ready;
   assign end_sid = asg_entry[SID_W-1:0];
@@ -384,13 +423,13 @@ module slot_table
   assign credits_left = rty_credits - 3'(load_pending);
   assign over_ready = !load_pending && rty_credits != '0;
   assign over_take = over_valid && over_ready;
-  assign pick_go = pick_valid && !credit_free && !over_valid && credits_left != '0
-                   && !(mem_valid && mem_slot[0] == pick_slot[0])
-                   && !(alloc_go && alloc_slot[0] == pick_slot[0]);
+  assign pick_go = pick_valid && !credit_free && !alloc_go && !over_valid && credits_left != '0
+                   && !(mem_valid && mem_slot[0] == pick_slot[0]);
 
   link_fifo #(.WIDTH(SLOT_W), .PTR_W(2)) u_offered (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(offered_push),
     .push_data(offered_push_slot),
     .pop(credit_free),
@@ -429,15 +468,13 @@ module slot_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (over_take) begin
-      rty_data <= over_entry;
-      rty_over <= 1'b1;
-    end else if (load_pending) begin
-      rty_data <= load_entry;
-      rty_over <= 1'b0;
-    end
-  end
+  link_gated_reg #(.WIDTH(65)) u_rty_data (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(offered_push),
+    .d(over_take ? {1'b1, over_entry} : {1'b0, load_entry}),
+    .q({rty_over, rty_data})
+  );
 
   // ENTRY SRAMS, EVEN AND ODD SLOTS
   logic builder_bank;
