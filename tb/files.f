@@ -12,6 +12,7 @@ rtl/desc_ingress.sv
 rtl/dispatch_channel.sv
 rtl/link_fifo.sv
 rtl/link_find_first.sv
+rtl/link_gated_reg.sv
 rtl/link_state.sv
 rtl/link_steer.sv
 rtl/reset_hold.sv
