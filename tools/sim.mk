@@ -2,6 +2,7 @@ SIM_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 VERILATOR     ?= verilator
 POPPY         ?= poppy
 SIM_THREADS   ?= 2
+POPPY_FLAGS   := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 SIM_FILES     := $(SIM_ROOT)/tb/files.f
 SIM_SOURCES   := $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_FILES)))
@@ -45,7 +46,7 @@ sim-poppy:
 	@cd $(SIM_ROOT) && failed=""; \
 	for run in $(SIM_RUNS); do \
 	  log=$(POPPY_DIR)/$$run.log; \
-	  timeout 600 $(POPPY) sim -f tb/files.f --top ampdu_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	  timeout 600 $(POPPY) sim -f tb/files.f --top ampdu_tb $(POPPY_FLAGS) --seed $(SIM_SEED) \
 	    +test=$$run $(SIM_PERIOD) > $$log 2>&1; \
 	  if $(call sim_passed,$$log); then echo "PASS $$run"; \
 	  else echo "FAIL $$run"; grep -m 5 'ERROR\|rror' $$log; failed="$$failed $$run"; fi; \
@@ -60,7 +61,7 @@ PLUSARGS  ?=
 ifeq ($(SIMULATOR),poppy)
 sim-run:
 	@mkdir -p $(POPPY_DIR)
-	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f --top ampdu_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f --top ampdu_tb $(POPPY_FLAGS) --seed $(SIM_SEED) \
 	  +test=$(RUN) $(PLUSARGS) $(SIM_PERIOD) 2>&1 | tee $(POPPY_DIR)/$(RUN).log
 	@$(call sim_passed,$(POPPY_DIR)/$(RUN).log)
 else
@@ -72,7 +73,7 @@ endif
 # CONTROL OUTPUTS NEVER UNKNOWN AFTER RESET
 xcheck:
 	@mkdir -p $(POPPY_DIR)
-	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f tb/xcheck_tb.sv --top ampdu_xcheck_tb --timescale 1ns/1ps \
+	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f tb/xcheck_tb.sv --top ampdu_xcheck_tb $(POPPY_FLAGS) \
 	  --seed $(SIM_SEED) > $(POPPY_DIR)/xcheck.log 2>&1; \
 	  status=$$?; tail -n 3 $(POPPY_DIR)/xcheck.log; \
 	  test $$status -eq 0 && $(call sim_passed,$(POPPY_DIR)/xcheck.log)
@@ -80,7 +81,7 @@ xcheck:
 # The same run with rst_n left unknown must end in the bench's own failure
 xcheck-negative:
 	@mkdir -p $(POPPY_DIR)
-	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f tb/xcheck_tb.sv --top ampdu_xcheck_tb --timescale 1ns/1ps \
+	cd $(SIM_ROOT) && $(POPPY) sim -f tb/files.f tb/xcheck_tb.sv --top ampdu_xcheck_tb $(POPPY_FLAGS) \
 	  --seed $(SIM_SEED) +reset_unknown > $(POPPY_DIR)/xcheck_negative.log 2>&1; \
 	  grep -m 3 '^ERROR' $(POPPY_DIR)/xcheck_negative.log; \
 	  grep -qx 'BENCH FAIL' $(POPPY_DIR)/xcheck_negative.log
