@@ -40,3 +40,9 @@ vt-report-synth: build/synth/ampdu_link/vt_report.txt build/synth/ampdu_top/vt_r
 
 build/synth/%/vt_report.txt: build/synth/%/synth.v $(CELL_LIST_DIR)/approved.txt scripts/vt_report.tcl
 	tclsh scripts/vt_report.tcl -level $* -netlist $< $(VT_REPORT_MACROS) -out $@
+
+# DESIGN DESCRIPTIONS
+# The sign-off descriptions follow the bench's file list; run this after adding or removing an RTL file.
+.PHONY: designs
+designs:
+	tclsh scripts/design_files.tcl
