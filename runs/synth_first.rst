@@ -36,5 +36,27 @@ The parameter moves the partition by less than 10%, and 64 gave the fewest
 cells, so no value in the accepted range brings it near 24,000. The size
 follows from the slot table's per-slot registers.
 
+Second synthesis
+----------------
+
+The partition's RTL then changed (7eac8c4: the resolver takes any
+bits-per-cycle setting, and register logic was cut). We synthesized both
+levels again at 38ad9ac, and the partition at each width.
+
+========== ===== ======= ========= ========== ======
+Level      Bits  Cells   Registers Area (um2) SLVT
+========== ===== ======= ========= ========== ======
+ampdu_link 32    36,265  12,515    8,024
+ampdu_link 64    38,801  12,609    8,241      3.5%
+ampdu_link 128   38,318  12,864    8,342
+ampdu_top        33,847  9,678     11,768     1.7%
+========== ===== ======= ========= ========== ======
+
+Both levels have no cell off the approved list. The partition is still 62%
+over its estimate at 64 bits. Going to 32 bits saves 6.5% of its cells but
+takes 32 cycles for the bitmap of a 1,024-bit report, over the 26-cycle
+target. The slot table holds 9,022 of the 12,609 registers, so the size is
+set there.
+
 Not checked: timing after placement, equivalence with the RTL, and the
 four-state simulation of the netlists.
