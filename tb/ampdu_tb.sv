@@ -1568,6 +1568,9 @@ module ampdu_tb;
   // RUN: SESSION REUSE AND REGISTERS
   task automatic test_reuse();
     logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
     logic [11:0] unmapped [8] = '{12'h02C, 12'h05C, 12'h060, 12'h100, 12'h3FC, 12'hC00, 12'hE40, 12'hFFC};
     logic [11:0] rw_regs [4] = '{REG_IRQ_ENABLE, REG_SESS_WINDOW, REG_SESS_LINKS, REG_RETRY_LIMIT};
 
@@ -1590,7 +1593,8 @@ module ampdu_tb;
     set_retry_limit(RETRY_LIMIT_RESET);
     apb_check(REG_SESS_CMD, 32'h0, "SESS_CMD read");
     apb_check(REG_PERF_CTRL, 32'h0, "PERF_CTRL read");
-    apb_write(REG_ID, 32'h0);
+    // A write to a read-only register may or may not end with pslverr, but must change nothing
+    apb_transfer(1'b1, REG_ID, 32'h0, 1'b0, data, error, waits, completed);
     apb_check(REG_ID, ID_VALUE, "ID after a write");
     for (int k = 0; k < NUM_LINKS; k++) begin
       write_link_state(k, 100 + k, 32'hFFFF_FFFF, 127);
