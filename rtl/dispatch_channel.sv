@@ -37,7 +37,6 @@ module dispatch_channel import ampdu_pkg::*; #(
 
   logic [CREDIT_W-1:0] credits;                  // less a push of the last cycle
   logic pushed;
-  logic hold_q;
   logic [CREDIT_W-1:0] credits_kept;
   logic [CREDIT_W-1:0] credits_after_send;
   logic credit_q;
@@ -57,7 +56,7 @@ module dispatch_channel import ampdu_pkg::*; #(
   // An answer entry goes first, and a new entry waits while a pull's answer is open, so END closes its batch.
   // Room comes from flops alone, and credits takes a push one cycle late through pushed, so the steering
   // decision only reaches flops without logic after them.
-  assign can_send = (credits != '0) & ~(pushed & (credits == CREDIT_W'(1))) & ~hold_q;
+  assign can_send = (credits != '0) & ~(pushed & (credits == CREDIT_W'(1))) & ~hold;
   assign send_answer = can_send & answer_valid;
   assign new_room = can_send & ~answer_valid & ~batch_open;
   assign send = send_answer | new_push;
@@ -78,16 +77,6 @@ module dispatch_channel import ampdu_pkg::*; #(
   end
 
   // OUTPUT REGISTERS AND CREDITS
-  // hold is taken through a flop that comes out of reset high, because a sweep only ever starts with a
-  // reset and the flop keeps the port off the wide data enables.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_q <= 1'b1;
-    end else begin
-      hold_q <= hold;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       asg_valid <= 1'b0;
