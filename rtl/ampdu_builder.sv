@@ -204,7 +204,8 @@ module ampdu_builder
   assign over_slot = candidate_slot;
   assign over_entry = candidate;
   assign do_close_fit = evaluating && !oversize && !fits;
-  assign do_push = evaluating && !oversize && fits && pending_room && (!needs_number || requests_out != 2'd2);
+  assign do_push = evaluating && !oversize && fits && pending_room
+                   && (!needs_number || requests_out != 2'(SEQ_REQ_OUTSTANDING));
   assign advance = do_push || (over_valid && over_ready);
 
   assign do_confirm = build_state == BUILD_RUN && head_ready && (!staged_valid || out_room);

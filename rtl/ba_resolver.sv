@@ -195,7 +195,7 @@ module ba_resolver
   assign header_ssn = head_data[BA_SSN_LSB +: SEQ_W];
   assign header_size = head_data[BA_SIZE_LSB +: 2];
   assign header_no_ba = head_data[BA_NO_BA];
-  assign header_match = outstanding && !engine_busy && header_sid == amp_sid;
+  assign header_match = outstanding && header_sid == amp_sid;
   assign take_header = report_state == REPORT_HEADER && head_valid;
   assign range_distance = lowest_seq - header_ssn;
 

@@ -170,6 +170,7 @@ module slot_table
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_state
     logic gated_clk;
+    logic [2:0] state;
 
     clock_gate u_gate (
       .clk(clk),
@@ -177,8 +178,6 @@ module slot_table
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
-
-    logic [2:0] state;
 
     always_ff @(posedge gated_clk) begin
       if (clearing) begin
@@ -202,7 +201,6 @@ module slot_table
   logic [SLOT_W-1:0] free_index;
   logic retry_found;
   logic [SLOT_W-1:0] retry_index;
-
   logic [SLOTS-1:0] free_offered;
   logic [SLOTS-1:0] pick_offered;
 
