@@ -1525,7 +1525,7 @@ module ampdu_tb;
   // that the queue holds.
   localparam int PRESSURE_WAITING = 300;
 
-  // Every report is "no block ack" until far more MPDUs wait for a resend than the retry queue holds. No MPDU may
+  // Every report is "no block ack" until more MPDUs wait for a resend than the retry queue holds. No MPDU may
   // then be sent twice at once.
   task automatic test_retry_pressure();
     longint start;
@@ -1535,7 +1535,11 @@ module ampdu_tb;
     setup_session(31, 4'b1100, 1000, 1024, 1000000, 64);
     setup_session(32, 4'b1111, 2000, 1024, 1000000, 64);
     setup_session(33, 4'b0110, 3000, 1024, 1000000, 64);
-    qm_sessions = '{30, 31, 32, 33};
+    setup_session(34, 4'b1001, 500, 1024, 1000000, 64);
+    setup_session(35, 4'b0101, 1500, 1024, 1000000, 64);
+    setup_session(36, 4'b1010, 2500, 1024, 1000000, 64);
+    setup_session(37, 4'b1111, 3500, 1024, 1000000, 64);
+    qm_sessions = '{30, 31, 32, 33, 34, 35, 36, 37};
     qm_len_min = 60;
     qm_len_max = 300;
     for (int k = 0; k < NUM_LINKS; k++) begin
@@ -1543,7 +1547,7 @@ module ampdu_tb;
       air_max[k] = 30;
     end
     noba_pct = 100;
-    qm_budget = 1200;
+    qm_budget = 1600;
     qm_enable = 1'b1;
     start = cycle;
     while (model.peak_failed_waiting < PRESSURE_WAITING && cycle < start + 8000) begin
