@@ -440,11 +440,12 @@ module ba_resolver
   if (PARTS > 1) begin : g_partial
     assign done_mask = {p1_ack, partial_bits};
 
+    // The first chunk of a row overwrites the register, so nothing left from before reset can reach a mask.
     link_gated_reg #(.WIDTH(PARTIAL_W)) u_partial (
       .clk(clk),
       .scan_en(scan_en),
-      .enable(b_take && !p1_first),
-      .d(p1_last_part ? '0 : (partial_bits | p1_placed[PARTIAL_W-1:0])),
+      .enable(b_take && !p1_first && !p1_last_part),
+      .d(p1_part == '0 ? p1_placed[PARTIAL_W-1:0] : (partial_bits | p1_placed[PARTIAL_W-1:0])),
       .q(partial_bits)
     );
   end else begin : g_whole
