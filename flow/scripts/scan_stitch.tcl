@@ -79,7 +79,8 @@ dict for {clock members} $flops {
 
 # FREE SCAN PORTS
 # A scan input that drives nothing and a scan output that no partition
-# drives belong to this level, in bit order.
+# drives belong to this level. The chains take them in bit order, clk
+# first, as the constraints expect (the top's pclk chain on bit 19).
 set free_in {}
 set free_out {}
 for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
@@ -102,8 +103,14 @@ set needed 0
 dict for {clock count} $chains_per_clock {
   incr needed $count
 }
-if {[llength $free_in] < $needed || [llength $free_out] < $needed} {
-  utl::error FLW 963 "scan_stitch: $needed chains need free scan ports, found inputs $free_in and outputs $free_out"
+set free_pairs {}
+foreach bit $free_in {
+  if {$bit in $free_out} {
+    lappend free_pairs $bit
+  }
+}
+if {[llength $free_pairs] < $needed} {
+  utl::error FLW 963 "scan_stitch: $needed chains need free scan port pairs, found inputs $free_in and outputs $free_out"
 }
 
 # SYNCHRONIZER FIRST STAGES
@@ -120,22 +127,28 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# The flops of a clock are cut into bands by y, one band per chain, and each
-# band is walked in strips of 4 um, alternately east and west.
+# The flops of a clock are cut into columns by x, one column per chain. A
+# chain runs down the west half of its column and back up the east half,
+# each half walked in strips of 4 um, alternately east and west, so that
+# both ends lie by the north edge, where the scan ports are.
 proc location {inst dbu} {
   lassign [$inst getLocation] x y
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-proc band_order {members dbu} {
+proc strip_walk {members dbu downward} {
   set strips {}
   foreach inst $members {
     lassign [location $inst $dbu] x y
     dict lappend strips [expr {int($y / 4.0)}] [list $x $inst]
   }
+  set keys [lsort -integer [dict keys $strips]]
+  if {$downward} {
+    set keys [lreverse $keys]
+  }
   set order {}
   set east 1
-  foreach strip [lsort -integer [dict keys $strips]] {
+  foreach strip $keys {
     set row [lsort -real -index 0 [dict get $strips $strip]]
     if {!$east} {
       set row [lreverse $row]
@@ -148,33 +161,51 @@ proc band_order {members dbu} {
   return $order
 }
 
+proc column_order {members dbu} {
+  set by_x {}
+  foreach inst $members {
+    lappend by_x [list [lindex [location $inst $dbu] 0] $inst]
+  }
+  set by_x [lsort -real -index 0 $by_x]
+  set half [expr {[llength $by_x] / 2}]
+  set west {}
+  set east {}
+  foreach item [lrange $by_x 0 [expr {$half - 1}]] {
+    lappend west [lindex $item 1]
+  }
+  foreach item [lrange $by_x $half end] {
+    lappend east [lindex $item 1]
+  }
+  return [concat [strip_walk $west $dbu 1] [strip_walk $east $dbu 0]]
+}
+
 set chains {}
-set port_index 0
 dict for {clock count} $chains_per_clock {
   if {![dict exists $flops $clock]} {
     utl::error FLW 964 "scan_stitch: no scan flop on clock $clock"
   }
-  set by_y {}
+  set by_x {}
   foreach inst [dict get $flops $clock] {
-    lappend by_y [list [lindex [location $inst $dbu] 1] $inst]
+    lappend by_x [list [lindex [location $inst $dbu] 0] $inst]
   }
-  set by_y [lsort -real -index 0 $by_y]
-  set total [llength $by_y]
+  set by_x [lsort -real -index 0 $by_x]
+  set total [llength $by_x]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set members {}
-    foreach item [lrange $by_y $first $last] {
+    foreach item [lrange $by_x $first $last] {
       lappend members [lindex $item 1]
     }
-    set order [band_order $members $dbu]
+    set order [column_order $members $dbu]
     set tail [llength $order]
     while {$tail > 1 && [dict exists $first_stages [[lindex $order end] getName]]} {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
       incr tail -1
     }
-    lappend chains [list $clock [lindex $free_in $port_index] [lindex $free_out $port_index] $order]
-    incr port_index
+    set bit [lindex $free_pairs 0]
+    set free_pairs [lrange $free_pairs 1 end]
+    lappend chains [list $clock $bit $bit $order]
   }
 }
 

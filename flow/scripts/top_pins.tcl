@@ -89,15 +89,38 @@ foreach name $west {
 puts [format "top_pins: %d west pins down to y = %.2f um" [llength $west] $y]
 
 # NORTH EDGE, SCAN PORTS
-set north {}
+# Scan ports of a partition stand straight above its own scan pins. The
+# top's own ports are spread over the width in bit order, as its chains
+# are cut into columns from west to east.
+set own {}
 for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
-  lappend north "scan_in\[$bit\]" "scan_out\[$bit\]"
+  set pair [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+  set above {}
+  foreach name $pair {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "ampdu_link"} {
+        set box [$iterm getBBox]
+        lappend above [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  if {[llength $above] == 2} {
+    foreach name $pair x $above {
+      place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+      lappend placed $name
+    }
+  } else {
+    lappend own $bit
+  }
 }
-set pitch [expr {floor(($die_width - 8.0) / [llength $north] / $track) * $track}]
-set x [on_track 4.0 $track $track_offset]
-foreach name $north {
-  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
-  lappend placed $name
+set pitch [expr {$die_width / [llength $own]}]
+set x [expr {$pitch / 2.0}]
+foreach bit $own {
+  foreach name [list "scan_in\[$bit\]" "scan_out\[$bit\]"] offset {0 0.192} {
+    place_pin -pin_name $name -layer M5 -location [list [on_track [expr {$x + $offset}] $track $track_offset] $die_height] \
+      -force_to_die_boundary
+    lappend placed $name
+  }
   set x [expr {$x + $pitch}]
 }
 
