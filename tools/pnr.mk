@@ -96,11 +96,16 @@ $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) place
 
 # The timing view is written in a session with the slow corner alone, so
-# that no other corner's clock-to-output leaks into it.
+# that no other corner's clock-to-output leaks into it, and from a copy of
+# the constraints without set_driving_cell, which would otherwise add the
+# clock port's driver to every arc of the view.
 link-views: $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib
 
 $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib &: $(LINK_RESULTS)/3_place.odb
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	cp $(LINK_RESULTS)/3_place.odb $(LINK_RESULTS)/3_place_views.odb
+	grep -v '^set_driving_cell' $(LINK_RESULTS)/3_place.sdc > $(LINK_RESULTS)/3_place_views.sdc
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=3_place_views CORNERS=slow do-generate_abstract
+	rm $(LINK_RESULTS)/3_place_views.odb $(LINK_RESULTS)/3_place_views.sdc
 
 # TOP
 top-floorplan: $(TOP_WORK)/2_floorplan.def
