@@ -1,7 +1,3 @@
-# Place and route with laypnr, which runs the stock OpenROAD-flow-scripts
-# flow and the project's hooks in flow/. Include from the top Makefile, or
-# run alone: make -f tools/pnr.mk link-place
-
 PNR_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME     ?= /opt/orfs/flow
 LAYPNR        ?= /usr/local/bin/laypnr
@@ -39,7 +35,8 @@ ORFS_LEVEL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
   DONT_USE_CELLS="$(pnr_dont_use)" \
   -o $(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 
-.PHONY: pin-order link-floorplan link-place link-views top-floorplan top-place top-route-trial pnr-pictures pnr-figures
+.PHONY: pin-order link-floorplan link-place link-views top-floorplan top-place top-route-trial pnr-pictures pnr-figures \
+  pnr-force
 
 # PIN ORDER
 $(PIN_ORDER): $(PNR_ROOT)/scripts/pin_order.tcl $(PNR_ROOT)/rtl/ampdu_top.sv
@@ -55,19 +52,19 @@ define copy_if_changed
 	cmp -s $< $@ || cp $< $@
 endef
 
-$(LINK_RESULTS)/1_2_yosys.v: $(LINK_NETLIST) FORCE
+$(LINK_RESULTS)/1_2_yosys.v: $(LINK_NETLIST) pnr-force
 	$(copy_if_changed)
 
-$(LINK_RESULTS)/1_2_yosys.sdc: $(LINK_SDC) FORCE
+$(LINK_RESULTS)/1_2_yosys.sdc: $(LINK_SDC) pnr-force
 	$(copy_if_changed)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) FORCE
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) pnr-force
 	$(copy_if_changed)
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) pnr-force
 	$(copy_if_changed)
 
-FORCE:
+pnr-force:
 
 $(CELL_LIST):
 	@echo "pnr: $@ is missing; it is written by scripts/cell_list.tcl" >&2
