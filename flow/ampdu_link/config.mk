@@ -19,6 +19,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # FLOORPLAN
 # The outline follows from the synthesized area (outline.tcl), and the
