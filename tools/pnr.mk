@@ -92,16 +92,23 @@ $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(LINK_RESULTS)/3_*
 	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) place
 
-# The timing view is written in a session with the slow corner alone, so
-# that no other corner's clock-to-output leaks into it, and from a copy of
-# the constraints without set_driving_cell, which would otherwise add the
-# clock port's driver to every arc of the view.
-link-views: $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib
+# Each timing view is written in a session with its corner alone, so that
+# no other corner's clock-to-output leaks into it, and from a copy of the
+# constraints without set_driving_cell, which would otherwise add the clock
+# port's driver to every arc of the view. The top's flow reads the slow
+# view; sign-off reads all three.
+LINK_VIEWS = $(LINK_RESULTS)/ampdu_link.lef \
+  $(foreach corner,slow typical fast,$(LINK_RESULTS)/ampdu_link_$(corner).lib)
 
-$(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib &: $(LINK_RESULTS)/3_place.odb
+link-views: $(LINK_VIEWS)
+
+$(LINK_VIEWS) &: $(LINK_RESULTS)/3_place.odb $(PNR_ROOT)/flow/ampdu_link/config.mk
 	cp $(LINK_RESULTS)/3_place.odb $(LINK_RESULTS)/3_place_views.odb
 	grep -v '^set_driving_cell' $(LINK_RESULTS)/3_place.sdc > $(LINK_RESULTS)/3_place_views.sdc
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=3_place_views CORNERS=slow do-generate_abstract
+	for corner in slow typical fast; do \
+	  $(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=3_place_views CORNERS=$$corner do-generate_abstract \
+	    || exit 1; \
+	done
 	rm $(LINK_RESULTS)/3_place_views.odb $(LINK_RESULTS)/3_place_views.sdc
 
 # TOP
