@@ -78,6 +78,19 @@ the working tree (44,867 cells), because the published partition netlist
 was still the port list alone. The later rows also differ in their netlists, which synthesis rewrote
 between runs, so only the first two rows compare the floorplan alone.
 
+Early sign-off
+--------------
+
+``signoff run --early`` on each placed DEF, with the partition's slow,
+typical and fast views:
+
+* partition: SIGNOFF PARTIAL, lock, placement (taps), sdc, constrained and
+  exceptions all pass;
+* top: SIGNOFF FAIL on ``constrained``, 64 unconstrained endpoints in each
+  mode, ``mpdu0_data[112]`` to ``mpdu3_data[127]``. These are the reserved
+  bits of the MPDU descriptor, which the partition drives from constants,
+  so its timing view has no arc to them. Taps, sdc and exceptions pass.
+
 Not checked
 -----------
 
