@@ -77,7 +77,9 @@ Bits     Field       Meaning
 81:78    retries     failed transmissions so far
 87:82    index       position in the A-MPDU, from 0
 111:88   offset      byte offset of the subframe in the A-MPDU
-127:112  reserved    0
+127:112  ampdu       A-MPDU number of this link: 0 for the first A-MPDU
+                     after a core reset, one more for each later one, the
+                     same on every MPDU of one A-MPDU, wrapping at 65,536
 ======== =========== ===============================================
 
 Block-ack report (``baK_data``)

@@ -166,8 +166,8 @@ module ampdu_builder
   logic [5:0] staged_index;
   logic [23:0] staged_offset;
   logic obuf_valid;
-  logic [111:0] obuf_data;
-  logic [111:0] port_data;
+  logic [127:0] obuf_data;
+  logic [127:0] port_data;
   logic out_room;
 
   // CANDIDATE EVALUATION
@@ -250,8 +250,19 @@ module ampdu_builder
   assign stage_push = staged_valid && ((do_confirm) || finish);
   assign stage_last = finish;
 
+  // A-MPDU number, so that the MAC can tell one A-MPDU from the next
+  logic [15:0] ampdu_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ampdu_number <= '0;
+    end else if (stage_push && stage_last) begin
+      ampdu_number <= ampdu_number + 1'b1;
+    end
+  end
+
   always_comb begin
-    stage_desc.reserved = '0;
+    stage_desc.ampdu_number = ampdu_number;
     stage_desc.offset = staged_offset;
     stage_desc.index = staged_index;
     stage_desc.retries = staged_retries;
@@ -590,28 +601,24 @@ module ampdu_builder
     end
   end
 
-  // The reserved field is tied low rather than held in flops.
   always_ff @(posedge clk) begin
     if (out_pop || !mpdu_valid) begin
       if (obuf_valid) begin
         port_data <= obuf_data;
       end else if (stage_push) begin
-        port_data <= stage_desc[111:0];
+        port_data <= stage_desc;
       end
     end
   end
 
-  link_gated_reg #(.WIDTH(112)) u_obuf (
+  link_gated_reg #(.WIDTH(128)) u_obuf (
     .clk(clk),
     .scan_en(scan_en),
     .enable(stage_push && obuf_valid == (out_pop || !mpdu_valid)),
-    .d(stage_desc[111:0]),
+    .d(stage_desc),
     .q(obuf_data)
   );
 
-  assign mpdu_data = {16'b0, port_data};
-
-  logic unused_reserved;
-  assign unused_reserved = ^stage_desc.reserved;
+  assign mpdu_data = port_data;
 
 endmodule

@@ -62,7 +62,7 @@ package ampdu_pkg;
 
   // MPDU DESCRIPTOR (mpdu_data)
   typedef struct packed {
-    logic [15:0] reserved;           // [127:112] zero
+    logic [15:0] ampdu_number;       // [127:112] A-MPDU count of this link, from 0 after reset
     logic [23:0] offset;             // [111:88] subframe byte offset in the A-MPDU
     logic [5:0] index;               // [87:82] MPDU index in the A-MPDU
     logic [RETRY_W-1:0] retries;     // [81:78]
