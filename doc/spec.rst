@@ -304,14 +304,27 @@ Floorplan and clocking
 ----------------------
 
 The four partitions sit in a row on the south edge of the top, link 0 at
-the west, each under its own link's pins, with channels of 10 um. A north
-strip about 50 um tall holds the four scoreboard banks (turned R90, pins
-facing south) and the top's units, and a west column of about 24 um carries
-the descriptor input north. APB, clocks and resets enter on the west edge.
-Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
-only. The top's clock tree drives each partition's clock pin early by that
-partition's own insertion delay. Sizes and budgets are derived in the plan
-document.
+the west, each under its own link's pins, with channels of 10 um. Each
+partition holds its three SRAMs in a column on its west edge with their
+pins facing the logic. A north strip at least 120 um tall holds the four
+scoreboard banks upright in two facing pairs (MY west, R0 east), each pair
+over the channel between two partitions, with the merge stages and hold
+buffers in the 20 um between their pins. The sequence and retry SRAMs stand
+back to back in the middle of the strip. The plan's first arrangement, with
+the banks turned R90 along the strip's north edge, left every bank pin
+without router access (see the runs record of the bank pin trial), so the
+plan's fallback is used. APB, clocks and resets enter on the west edge, and
+the scan ports on the north edge. Partitions route on M1 to M6 and the top
+on M1 to M7. M8 and M9 carry power only.
+
+The partition core is sized for 1.35 times its synthesized cell area plus
+its SRAMs at 54% utilization, near square. The top's width is that of the
+partition row. The outline is fixed at RTL freeze from the measured areas.
+
+The top's clock tree drives each partition's clock pin early by that
+partition's own insertion delay, so that the port registers on both sides
+of the boundary see about the same clock arrival. SRAM clock pins hang on
+the register tree.
 
 Limits and throughput
 ---------------------
