@@ -159,6 +159,7 @@ package ampdu_ref_pkg;
     int unsigned owner[int unsigned];
     int arrivals;
     int live;
+    int failed_waiting;
     int full_start_failures;       // window-start MPDU failed while the window was full
 
     function new();
@@ -178,6 +179,7 @@ package ampdu_ref_pkg;
       owner.delete();
       arrivals = 0;
       live = 0;
+      failed_waiting = 0;
       full_start_failures = 0;
     endfunction
 
@@ -195,6 +197,7 @@ package ampdu_ref_pkg;
     int count_limit;
     int length_limit;
     bit seen_new;
+    int number;                    // A-MPDUs sent since the core reset
     mpdu_record members[$];
 
     // A-MPDU waiting for its report
@@ -223,6 +226,7 @@ package ampdu_ref_pkg;
       count_limit = 1;
       length_limit = 0;
       seen_new = 1'b0;
+      number = 0;
       members.delete();
       outstanding = 1'b0;
       out_sid = 0;
@@ -364,6 +368,7 @@ package ampdu_ref_pkg;
       for (int s = 0; s < NUM_SESSIONS; s++) begin
         sessions[s].enabled = 1'b0;
         sessions[s].live = 0;
+        sessions[s].failed_waiting = 0;
       end
       for (int k = 0; k < NUM_LINKS; k++) begin
         links[k].clear();
@@ -453,8 +458,8 @@ package ampdu_ref_pkg;
       lm.mpdus++;
 
       // FRAMING
-      if (desc.reserved != '0) begin
-        error($sformatf("%s: reserved bits %h are not zero", where, desc.reserved));
+      if (int'(desc.ampdu_number) != lm.number % 65536) begin
+        error($sformatf("%s: A-MPDU number %0d expected %0d", where, desc.ampdu_number, lm.number % 65536));
       end
       if (!lm.building) begin
         if (!desc.first || desc.index != 0 || desc.offset != 0) begin
@@ -520,6 +525,7 @@ package ampdu_ref_pkg;
             if (!first_transmission) begin
               resends++;
               failed_waiting--;
+              session.failed_waiting--;
               if (record.fail_link != link) begin
                 cross_link_resends++;
               end
@@ -558,6 +564,7 @@ package ampdu_ref_pkg;
           lm.out[i].state = MPDU_OUTSTANDING;
         end
         lm.ampdus++;
+        lm.number++;
         return 1'b1;
       end
       return 1'b0;
@@ -700,6 +707,7 @@ package ampdu_ref_pkg;
         record.preferred_link = -1;
         last_failed.push_back(record);
         failed_waiting++;
+        session.failed_waiting++;
         if (failed_waiting > peak_failed_waiting) begin
           peak_failed_waiting = failed_waiting;
         end

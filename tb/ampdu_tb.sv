@@ -803,12 +803,18 @@ module ampdu_tb;
     end
   endfunction
 
-  // Retries that fail on the fast link while the slow one is far from its report must be resent on the fast link
+  // MPDUs that fail on the fast link while the slow one is far from its report, with no older retries of the
+  // session ahead of them in the queue, must be resent on the fast link.
   function automatic void mark_preferred(int link);
-    if (link != fast_link || slow_link < 0) begin
+    int sid;
+    if (link != fast_link || slow_link < 0 || model.last_failed.size() == 0) begin
       return;
     end
     if (!(awaiting[slow_link] && mac_busy[slow_link] && due_cycle[slow_link] > cycle + 500)) begin
+      return;
+    end
+    sid = model.last_failed[0].sid;
+    if (model.sessions[sid].failed_waiting != model.last_failed.size()) begin
       return;
     end
     foreach (model.last_failed[i]) begin
