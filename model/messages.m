@@ -1,0 +1,792 @@
+-- Message model of the A-MPDU engine: one session on two links.
+
+-- SIZES
+const
+  LINKS: 2;
+  HANDLES: 3;          -- MPDUs in circulation, reused once finished
+  WINDOW: 2;           -- W
+  ROWBITS: 2;          -- scoreboard row width
+  ROWS: 2;
+  SBBITS: 4;           -- ROWS * ROWBITS, the scoreboard of the session
+  SEQS: 4;             -- sequence space, the size of the scoreboard
+  AMPDU_MAX: 2;        -- MPDU count limit C on both links
+  ACK_SETS: 4;         -- 2 ^ AMPDU_MAX bitmaps of one A-MPDU
+  RESERVE: 1;          -- slots kept back, also the largest pull answer
+  SLOTS: 3;            -- RESERVE + 2
+  RQ_DEPTH: 2;         -- retry queue
+  RETRY_LIMIT: 2;
+  CREDITS: 1;          -- rty buffer
+  NEAR_END: 1;         -- walk when next is this close to the window end
+  OVERSIZE_LINK: 0;    -- oversize MPDUs are too long for this link only
+
+  -- deliberate faults, 0 in the checked model
+  FAULT_REFUSAL_NOT_STICKY: 0;
+  FAULT_NO_CLEAR: 0;
+  FAULT_RESEND_OFFERED: 0;
+  FAULT_WALK_NO_FOLLOW: 0;
+
+-- TYPES
+type
+  LinkId: 0..LINKS-1;
+  Handle: scalarset(HANDLES);
+  Seq: 0..SEQS-1;
+  Pos: 0..SBBITS-1;
+  Row: 0..ROWS-1;
+  Retries: 0..RETRY_LIMIT;
+  Index: 0..SLOTS-1;
+  Count: 0..SLOTS;
+  OwnerCount: array [Handle] of 0..15;
+  NumberCount: array [Seq] of 0..15;
+
+  Entry: record
+    handle: Handle;
+    oversize: boolean;     -- longer than the A-MPDU limit of OVERSIZE_LINK
+    numbered: boolean;     -- seq_valid
+    seq: Seq;
+    retries: Retries;
+    exclude: array [LinkId] of boolean;
+    over: boolean;         -- rty_over, only on the way to the retry queue
+    retry: boolean;        -- handed by a pull, kept at the head of the queue
+  end;
+
+  List: record
+    e: array [Index] of Entry;
+    n: Count;
+  end;
+
+  ReqChan: record
+    first: array [0..1] of boolean;
+    n: 0..2;
+  end;
+
+  LinkState: enum { Free, Pulling, Building, Outstanding };
+  ReportKind: enum { Bitmap, Partial, NoBlockAck };
+
+  Link: record
+    state: LinkState;
+    queue: List;           -- queued slots, retries first
+    ampdu: List;           -- A-MPDU being built or outstanding
+    failed: List;          -- RETRY slots, oldest first
+    offered: List;         -- OFFERED slots, their entries sit in the top's rty buffer
+    pending: 0..2;         -- number requests outstanding
+    sentFirst: boolean;
+    refused: boolean;
+    lastGrant: Seq;        -- last number granted into this A-MPDU
+    pulled: 0..RESERVE;    -- retries received in this pull answer
+  end;
+
+-- STATE
+var
+  link: array [LinkId] of Link;
+  req: array [LinkId] of ReqChan;
+  rty: array [LinkId] of List;
+
+  enabled: boolean;
+  clearPending: array [Row] of boolean;
+  next: Seq;
+  ws: Seq;
+  sticky: array [LinkId] of boolean;
+  walkWanted: boolean;
+
+  retryQueue: List;
+  pullQueue: array [0..LINKS-1] of LinkId;
+  pullCount: 0..LINKS;
+  serving: boolean;
+  servedLink: LinkId;
+  servedCount: 0..RESERVE;
+
+  bits: array [Pos] of boolean;
+  owner: array [Pos] of Seq;   -- number that set the bit, for checking
+
+-- ARITHMETIC
+function Dist(a: Seq; b: Seq): Seq;
+begin
+  return (b + SEQS - a) % SEQS;
+end;
+
+function InWindow(n: Seq): boolean;
+begin
+  return Dist(ws, n) < Dist(ws, next);
+end;
+
+function PosOf(n: Seq): Pos;
+begin
+  return n % SBBITS;
+end;
+
+function RowOf(n: Seq): Row;
+begin
+  return (n % SBBITS) / ROWBITS;
+end;
+
+function Fits(var x: Entry; k: LinkId): boolean;
+begin
+  return !(x.oversize & k = OVERSIZE_LINK);
+end;
+
+-- LISTS
+procedure Push(var l: List; x: Entry);
+begin
+  l.e[l.n] := x;
+  l.n := l.n + 1;
+end;
+
+procedure RemoveAt(var l: List; i: Index);
+begin
+  for j: Index do
+    if j >= i & j + 1 < l.n then
+      l.e[j] := l.e[j + 1];
+    end;
+  end;
+  l.n := l.n - 1;
+  undefine l.e[l.n];
+end;
+
+procedure InsertAt(var l: List; i: Index; x: Entry);
+begin
+  for j := SLOTS - 1 to 1 by -1 do
+    if j > i & j <= l.n then
+      l.e[j] := l.e[j - 1];
+    end;
+  end;
+  l.e[i] := x;
+  l.n := l.n + 1;
+end;
+
+procedure ClearList(var l: List);
+begin
+  undefine l.e;
+  l.n := 0;
+end;
+
+-- CENSUS OF OWNED ENTRIES
+procedure CountEntry(var x: Entry; var own: OwnerCount; var uses: NumberCount);
+begin
+  own[x.handle] := own[x.handle] + 1;
+  if x.numbered then
+    uses[x.seq] := uses[x.seq] + 1;
+  end;
+end;
+
+procedure CountList(var l: List; var own: OwnerCount; var uses: NumberCount);
+begin
+  for i: Index do
+    if i < l.n then CountEntry(l.e[i], own, uses); end;
+  end;
+end;
+
+-- OFFERED slots are not owners: their entries are counted in the rty buffer.
+procedure Census(var own: OwnerCount; var uses: NumberCount);
+begin
+  for h: Handle do own[h] := 0; end;
+  for n: Seq do uses[n] := 0; end;
+  CountList(retryQueue, own, uses);
+  for k: LinkId do
+    CountList(link[k].queue, own, uses);
+    CountList(link[k].ampdu, own, uses);
+    CountList(link[k].failed, own, uses);
+    CountList(rty[k], own, uses);
+  end;
+end;
+
+function NumberLive(n: Seq): boolean;
+var own: OwnerCount;
+    uses: NumberCount;
+begin
+  Census(own, uses);
+  return uses[n] > 0;
+end;
+
+function InUse(h: Handle): boolean;
+var own: OwnerCount;
+    uses: NumberCount;
+begin
+  for k: LinkId do
+    for i: Index do
+      if i < link[k].offered.n then
+        if link[k].offered.e[i].handle = h then return true; end;
+      end;
+    end;
+  end;
+  Census(own, uses);
+  return own[h] > 0;
+end;
+
+function ListHasOversize(var l: List): boolean;
+begin
+  for i: Index do
+    if i < l.n then
+      if l.e[i].oversize then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function OversizeInUse(): boolean;
+begin
+  if ListHasOversize(retryQueue) then return true; end;
+  for k: LinkId do
+    if ListHasOversize(link[k].queue) | ListHasOversize(link[k].ampdu)
+       | ListHasOversize(link[k].failed) | ListHasOversize(link[k].offered)
+       | ListHasOversize(rty[k]) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function FreeSlots(k: LinkId): Count;
+begin
+  return SLOTS - link[k].queue.n - link[k].ampdu.n - link[k].failed.n - link[k].offered.n;
+end;
+
+function OldestFor(k: LinkId): Count;
+begin
+  for i: Index do
+    if i < retryQueue.n then
+      if !retryQueue.e[i].exclude[k] then return i; end;
+    end;
+  end;
+  return SLOTS;
+end;
+
+-- CHANNELS
+-- SCOREBOARD
+procedure SetBit(n: Seq);
+var p: Pos;
+begin
+  p := PosOf(n);
+  assert InWindow(n) "scoreboard bit set for a number outside the window";
+  assert !NumberLive(n) "scoreboard bit set while the MPDU is still owned";
+  assert !bits[p] "scoreboard bit set twice";
+  bits[p] := true;
+  owner[p] := n;
+end;
+
+-- LINK
+procedure StartBuild(k: LinkId);
+begin
+  link[k].state := Building;
+  link[k].pending := 0;
+  link[k].sentFirst := false;
+  link[k].refused := false;
+  undefine link[k].lastGrant;
+end;
+
+procedure CloseBuild(k: LinkId);
+begin
+  link[k].sentFirst := false;
+  link[k].refused := false;
+  undefine link[k].lastGrant;
+  if link[k].ampdu.n = 0 then
+    link[k].state := Free;
+  else
+    link[k].state := Outstanding;
+  end;
+end;
+
+-- A handed retry goes behind the retries already queued, and one that still
+-- needs a number also behind every retry that has one. A numbered retry
+-- behind an unnumbered one deadlocks a full window, because the unnumbered
+-- one is refused until the numbered one is acknowledged.
+function RetryTail(k: LinkId; numbered: boolean): Index;
+var t: Count;
+begin
+  t := 0;
+  for i: Index do
+    if i < link[k].queue.n then
+      if link[k].queue.e[i].retry & (link[k].queue.e[i].numbered | !numbered) & t = i then
+        t := t + 1;
+      end;
+    end;
+  end;
+  return t;
+end;
+
+-- The entry at the builder's position can be returned, added or requested.
+function CanAdvance(k: LinkId): boolean;
+var p: Count;
+begin
+  p := link[k].pending;
+  if link[k].queue.n <= p | link[k].ampdu.n + p >= AMPDU_MAX then
+    return false;
+  end;
+  if !Fits(link[k].queue.e[p], k) then return true; end;
+  if link[k].queue.e[p].numbered then return p = 0; end;
+  return p < 2;
+end;
+
+procedure TakeAnswer(k: LinkId; ok: boolean; n: Seq);
+var x: Entry;
+begin
+  if link[k].state != Building | link[k].pending = 0 then
+    error "grant answer with no request outstanding";
+  end;
+  link[k].pending := link[k].pending - 1;
+  if ok then
+    if link[k].refused then
+      error "grant after a refusal in one A-MPDU";
+    end;
+    if !isundefined(link[k].lastGrant) then
+      assert Dist(link[k].lastGrant, n) > 0 & Dist(link[k].lastGrant, n) < SEQS / 2
+        "numbers of one A-MPDU out of order";
+    end;
+    link[k].lastGrant := n;
+    x := link[k].queue.e[0];
+    RemoveAt(link[k].queue, 0);
+    x.numbered := true;
+    x.seq := n;
+    x.retry := false;
+    Push(link[k].ampdu, x);
+  else
+    link[k].refused := true;
+  end;
+end;
+
+-- START
+startstate "stale scoreboard"
+begin
+  undefine link;
+  undefine req;
+  undefine rty;
+  for k: LinkId do
+    link[k].state := Free;
+    ClearList(link[k].queue);
+    ClearList(link[k].ampdu);
+    ClearList(link[k].failed);
+    ClearList(link[k].offered);
+    link[k].pending := 0;
+    link[k].sentFirst := false;
+    link[k].refused := false;
+    link[k].pulled := 0;
+    req[k].n := 0;
+    ClearList(rty[k]);
+    sticky[k] := false;
+  end;
+
+  enabled := false;
+  next := 0;
+  ws := 0;
+  walkWanted := false;
+
+  ClearList(retryQueue);
+  undefine pullQueue;
+  pullCount := 0;
+  serving := false;
+  undefine servedLink;
+  undefine servedCount;
+
+  -- a previous use of the session left every bit set
+  for p: Pos do
+    bits[p] := true;
+  end;
+  undefine owner;
+
+  -- SESS_CMD enable clears every row of the session first
+  for r: Row do
+    clearPending[r] := FAULT_NO_CLEAR = 0;
+  end;
+end;
+
+-- SESSION ENABLE
+ruleset r: Row do
+  rule "bank accepts CLEAR"
+    clearPending[r]
+  ==>
+  begin
+    for b := 0 to ROWBITS - 1 do
+      bits[r * ROWBITS + b] := false;
+      undefine owner[r * ROWBITS + b];
+    end;
+    clearPending[r] := false;
+  end;
+end;
+
+rule "sequence row written"
+  !enabled & (forall r: Row do !clearPending[r] end)
+==>
+begin
+  next := 0;
+  ws := 0;
+  enabled := true;
+end;
+
+-- DESCRIPTOR STEERING
+-- Any free handle will do, the handles being symmetric. At most one
+-- oversize MPDU is in circulation.
+ruleset k: LinkId; h: Handle; oversize: boolean do
+  rule "descriptor assigned"
+    enabled & !InUse(h) & FreeSlots(k) > RESERVE
+    & (!oversize | !OversizeInUse())
+  ==>
+  var x: Entry;
+  begin
+    undefine x;
+    x.handle := h;
+    x.oversize := oversize;
+    x.numbered := false;
+    x.retries := 0;
+    for j: LinkId do x.exclude[j] := false; end;
+    x.over := false;
+    x.retry := false;
+    Push(link[k].queue, x);
+  end;
+end;
+
+-- LINK: PULL
+ruleset k: LinkId do
+  -- An idle link pulls again only when the pull can find something, to keep
+  -- the state space small. Its other pulls return END 0 and change nothing.
+  rule "free link pulls"
+    link[k].state = Free
+    & (link[k].queue.n > 0 | OldestFor(k) < SLOTS)
+  ==>
+  begin
+    pullQueue[pullCount] := k;
+    pullCount := pullCount + 1;
+    link[k].state := Pulling;
+  end;
+end;
+
+-- LINK: BUILDER
+ruleset k: LinkId do
+  -- Steps that touch only the link are taken together.
+  rule "builder advances"
+    link[k].state = Building & !link[k].refused & CanAdvance(k)
+  ==>
+  var x: Entry;
+      p: Count;
+  begin
+    while CanAdvance(k) do
+      p := link[k].pending;
+      x := link[k].queue.e[p];
+      if !Fits(x, k) then
+        RemoveAt(link[k].queue, p);
+        x.over := true;
+        x.retry := false;
+        Push(link[k].failed, x);
+      elsif x.numbered then
+        RemoveAt(link[k].queue, 0);
+        x.retry := false;
+        Push(link[k].ampdu, x);
+      else
+        req[k].first[req[k].n] := !link[k].sentFirst;
+        req[k].n := req[k].n + 1;
+        link[k].sentFirst := true;
+        link[k].pending := link[k].pending + 1;
+      end;
+    end;
+  end;
+
+  rule "builder closes A-MPDU"
+    link[k].state = Building & link[k].pending = 0
+    & (link[k].refused | link[k].queue.n = 0 | link[k].ampdu.n = AMPDU_MAX)
+  ==>
+  begin
+    CloseBuild(k);
+  end;
+
+  -- reachable only with the fault: an OFFERED slot sent again (R4)
+  rule "builder resends offered slot"
+    FAULT_RESEND_OFFERED = 1 & link[k].state = Building & !link[k].refused
+    & link[k].pending = 0 & link[k].offered.n > 0 & link[k].ampdu.n < AMPDU_MAX
+  ==>
+  begin
+    Push(link[k].ampdu, link[k].offered.e[0]);
+  end;
+end;
+
+-- MAC AND RESOLVER
+-- The row updates of a report are merged as it is resolved, row by row, and
+-- the last one starts a walk.
+ruleset k: LinkId; kind: ReportKind; acks: 0..ACK_SETS-1 do
+  rule "report resolved"
+    link[k].state = Outstanding
+    & acks < (1 << link[k].ampdu.n)
+    & (kind != NoBlockAck | acks = 0)
+    & (kind != Partial | acks < (1 << (link[k].ampdu.n - 1)))
+  ==>
+  var x: Entry;
+  begin
+    for i := 0 to AMPDU_MAX - 1 do
+      if i < link[k].ampdu.n then
+        x := link[k].ampdu.e[i];
+        if ((acks >> i) & 1) = 0 then
+          x.retries := x.retries + 1;
+          x.over := false;
+          Push(link[k].failed, x);
+        end;
+      end;
+    end;
+    for r: Row do
+      for i := 0 to AMPDU_MAX - 1 do
+        if i < link[k].ampdu.n & ((acks >> i) & 1) = 1 then
+          if RowOf(link[k].ampdu.e[i].seq) = r then
+            link[k].ampdu.e[i].numbered := false;
+            SetBit(link[k].ampdu.e[i].seq);
+          end;
+        end;
+      end;
+    end;
+    walkWanted := true;
+    ClearList(link[k].ampdu);
+    link[k].state := Free;
+  end;
+end;
+
+ruleset k: LinkId do
+  rule "link offers RETRY slot"
+    link[k].failed.n > 0 & rty[k].n < CREDITS
+  ==>
+  var x: Entry;
+  begin
+    x := link[k].failed.e[0];
+    RemoveAt(link[k].failed, 0);
+    Push(rty[k], x);
+    Push(link[k].offered, x);
+  end;
+end;
+
+-- ALLOCATOR
+ruleset k: LinkId do
+  rule "allocator answers request"
+    req[k].n > 0
+  ==>
+  var first: boolean;
+      n: Seq;
+  begin
+    first := req[k].first[0];
+    if req[k].n = 2 then req[k].first[0] := req[k].first[1]; end;
+    req[k].n := req[k].n - 1;
+    undefine req[k].first[req[k].n];
+
+    if first then sticky[k] := false; end;
+    if !enabled | sticky[k] | Dist(ws, next) >= WINDOW then
+      if FAULT_REFUSAL_NOT_STICKY = 0 then sticky[k] := true; end;
+      TakeAnswer(k, false, 0);
+    else
+      n := next;
+      next := (next + 1) % SEQS;
+      if Dist(next, (ws + WINDOW) % SEQS) <= NEAR_END then
+        walkWanted := true;
+      end;
+      TakeAnswer(k, true, n);
+    end;
+  end;
+end;
+
+-- A walk is taken as one step, from the read of its row to the add to ws.
+-- A trigger during a walk starts another after it, so at most one walk of the
+-- session is in flight.
+rule "walk"
+  enabled & walkWanted
+==>
+var p: Pos;
+    r: Row;
+    count: 0..ROWBITS;
+    stop: boolean;
+begin
+  walkWanted := false;
+  p := PosOf(ws);
+  r := RowOf(ws);
+  count := 0;
+  stop := false;
+  for b := 0 to ROWBITS - 1 do
+    if b >= p % ROWBITS & !stop then
+      if bits[r * ROWBITS + b] then
+        if isundefined(owner[r * ROWBITS + b]) then
+          error "walk counted a stale bit";
+        end;
+        if owner[r * ROWBITS + b] != (ws + count) % SEQS then
+          error "walk counted a bit of another number";
+        end;
+        bits[r * ROWBITS + b] := false;
+        undefine owner[r * ROWBITS + b];
+        count := count + 1;
+      else
+        stop := true;
+      end;
+    end;
+  end;
+
+  assert count <= Dist(ws, next) "window start passed next";
+  ws := (ws + count) % SEQS;
+  if !stop & ws != next & FAULT_WALK_NO_FOLLOW = 0 then
+    walkWanted := true;
+  end;
+end;
+
+-- RETRY QUEUE
+procedure Drop(var x: Entry);
+begin
+  if x.numbered then
+    SetBit(x.seq);
+    walkWanted := true;
+  end;
+end;
+
+ruleset k: LinkId do
+  rule "retry queue takes rty entry"
+    rty[k].n > 0 & retryQueue.n < RQ_DEPTH
+  ==>
+  var x: Entry;
+      all: boolean;
+  begin
+    x := rty[k].e[0];
+    RemoveAt(rty[k], 0);
+    if link[k].offered.n = 0 then
+      error "rty credit with no OFFERED slot";
+    end;
+    assert link[k].offered.e[0].handle = x.handle "rty credit frees another slot";
+    RemoveAt(link[k].offered, 0);
+
+    if x.retries >= RETRY_LIMIT then
+      Drop(x);
+    elsif x.over then
+      x.exclude[k] := true;
+      x.over := false;
+      all := true;
+      for j: LinkId do
+        if !x.exclude[j] then all := false; end;
+      end;
+      if all then
+        Drop(x);
+      else
+        Push(retryQueue, x);
+      end;
+    else
+      Push(retryQueue, x);
+    end;
+  end;
+end;
+
+rule "retry queue starts a pull"
+  !serving & pullCount > 0
+==>
+begin
+  serving := true;
+  servedLink := pullQueue[0];
+  servedCount := 0;
+  for i := 0 to LINKS - 1 do
+    if i + 1 < pullCount then pullQueue[i] := pullQueue[i + 1]; end;
+  end;
+  pullCount := pullCount - 1;
+  undefine pullQueue[pullCount];
+end;
+
+rule "retry queue hands an entry"
+  serving & servedCount < RESERVE & OldestFor(servedLink) < SLOTS
+  & FreeSlots(servedLink) > 0
+==>
+var i: Index;
+    x: Entry;
+begin
+  if link[servedLink].state != Pulling then
+    error "retry entry for a link that has not pulled";
+  end;
+  i := OldestFor(servedLink);
+  x := retryQueue.e[i];
+  RemoveAt(retryQueue, i);
+  x.retry := true;
+  InsertAt(link[servedLink].queue, RetryTail(servedLink, x.numbered), x);
+  link[servedLink].pulled := link[servedLink].pulled + 1;
+  servedCount := servedCount + 1;
+end;
+
+rule "retry queue ends a pull"
+  serving & (servedCount = RESERVE | OldestFor(servedLink) = SLOTS)
+==>
+var k: LinkId;
+begin
+  k := servedLink;
+  if link[k].state != Pulling then
+    error "END for a link that has not pulled";
+  end;
+  if servedCount != link[k].pulled then
+    error "END count differs from the retries handed";
+  end;
+  link[k].pulled := 0;
+  if link[k].queue.n > 0 then
+    StartBuild(k);
+  else
+    link[k].state := Free;
+  end;
+  serving := false;
+  undefine servedLink;
+  undefine servedCount;
+end;
+
+-- PROPERTIES
+function OwnershipHolds(): boolean;
+var own: OwnerCount;
+    uses: NumberCount;
+begin
+  Census(own, uses);
+  for h: Handle do
+    if own[h] > 1 then return false; end;
+  end;
+  for n: Seq do
+    if uses[n] > 1 then return false; end;
+  end;
+  return true;
+end;
+
+function NumbersInWindow(): boolean;
+var own: OwnerCount;
+    uses: NumberCount;
+begin
+  Census(own, uses);
+  for n: Seq do
+    if uses[n] > 0 & !InWindow(n) then return false; end;
+  end;
+  return true;
+end;
+
+function ScoreboardClean(): boolean;
+var own: OwnerCount;
+    uses: NumberCount;
+begin
+  if !enabled then return true; end;
+  Census(own, uses);
+  for p: Pos do
+    if bits[p] then
+      if isundefined(owner[p]) then return false; end;
+      if PosOf(owner[p]) != p | !InWindow(owner[p]) | uses[owner[p]] > 0 then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function Drained(): boolean;
+var own: OwnerCount;
+    uses: NumberCount;
+begin
+  if !enabled | ws != next | walkWanted then
+    return false;
+  end;
+  for k: LinkId do
+    if link[k].offered.n > 0 then return false; end;
+  end;
+  Census(own, uses);
+  for h: Handle do
+    if own[h] > 0 then return false; end;
+  end;
+  return true;
+end;
+
+invariant "one owner per MPDU and one MPDU per number"
+  OwnershipHolds();
+
+invariant "numbers in use lie in the window"
+  NumbersInWindow();
+
+invariant "window never larger than W"
+  Dist(ws, next) <= WINDOW;
+
+invariant "scoreboard holds only finished numbers of the window"
+  ScoreboardClean();
+
+liveness "every MPDU finishes and the window catches up"
+  Drained();

@@ -1,0 +1,62 @@
+# Murphi protocol models, run by `make model` outside CI.
+
+MODEL_DIR     ?= model
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+MODEL_CC      ?= cc
+MODEL_CFLAGS  ?= -O2 -mcx16
+RUMUR_FLAGS   ?= --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck
+
+# Each run is a model file and, after the colon, the constants it overrides.
+MODEL_RUNS ?= messages:messages
+
+MODEL_FAULTS ?= \
+	messages:FAULT_REFUSAL_NOT_STICKY \
+	messages:FAULT_NO_CLEAR \
+	messages:FAULT_RESEND_OFFERED
+
+.PHONY: model model-faults model-tools
+
+model-tools:
+	@command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+
+# A run fails on any error, invariant, deadlock or liveness violation, and
+# when it does not finish within MODEL_TIMEOUT seconds.
+model: model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; status=0; \
+	for run in $(MODEL_RUNS); do \
+	  name=$${run%%:*}; src=$${run#*:}; src=$${src%%,*}; sets=$${run#*:}; sets=$${sets#$$src}; \
+	  work=$(MODEL_BUILD)/$$name; \
+	  cp $(MODEL_DIR)/$$src.m $$work.m; \
+	  for set in $$(echo $$sets | tr ',' ' '); do \
+	    sed -i "s/^\(  $${set%%=*}\): [0-9]*;/\1: $${set#*=};/" $$work.m; \
+	  done; \
+	  rumur $(RUMUR_FLAGS) --output $$work.c $$work.m; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$work $$work.c -lpthread; \
+	  if timeout $(MODEL_TIMEOUT) $$work > $$work.log 2>&1 && grep -q "No error found" $$work.log; then \
+	    echo "PASS $$name: $$(grep -E 'states, .* rules fired' $$work.log | tr -s ' \t' ' ')"; \
+	  else \
+	    echo "FAIL $$name: see $$work.log"; grep -v Undefined $$work.log | tail -40; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Each fault must make its model fail.
+model-faults: model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; status=0; \
+	for fault in $(MODEL_FAULTS); do \
+	  src=$${fault%%:*}; set=$${fault#*:}; \
+	  work=$(MODEL_BUILD)/$$src-$$(echo $${set%%=*} | tr 'A-Z_' 'a-z-'); \
+	  cp $(MODEL_DIR)/$$src.m $$work.m; \
+	  sed -i "s/^\(  $$set\): 0;/\1: 1;/" $$work.m; \
+	  grep -q "^  $$set: 1;" $$work.m; \
+	  rumur $(RUMUR_FLAGS) --output $$work.c $$work.m; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$work $$work.c -lpthread; \
+	  if timeout $(MODEL_TIMEOUT) $$work > $$work.log 2>&1; then \
+	    echo "MISSED $$src $$set"; status=1; \
+	  else \
+	    echo "CAUGHT $$src $$set: $$(grep -m1 -A2 'error trace for the error' $$work.log | tail -1 | tr -s ' \t' ' ')"; \
+	  fi; \
+	done; exit $$status
