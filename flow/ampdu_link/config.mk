@@ -21,6 +21,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
+# Clock wires are estimated on M5, and M8 and M9 get a resistance.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
+
 # FLOORPLAN
 # The outline follows from the synthesized area (outline.tcl), and the
 # flops become scan flops once it is drawn.
@@ -40,6 +43,26 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/scripts/drop_blockage
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 
+# CLOCK TREE
+# The tree builder spends skew on timing unless a limit bounds it. Clock
+# buffers are LVT. The SRAM clock pins wait off the net while the tree is
+# built, and the port budgets and repair come after it (post_cts.tcl).
+export CTS_ARGS            = -max_skew 30 -max_slew 60 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/scripts/cts_detach_srams.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export LEVEL_SDC           = $(SDC_FILE)
+
+# REPAIR
+# Hold inside the partition reads a few ps worse in flat timing, so hold
+# is repaired with 10 ps in hand.
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+
 # ROUTING
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_corners.tcl
