@@ -2,7 +2,7 @@ PNR_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME     ?= /opt/orfs/flow
 LAYPNR        ?= /usr/local/bin/laypnr
 OPENROAD_GUI  ?= openroad
-PNR_CORES     ?= 6
+PNR_CORES     ?= 8
 
 CELL_LIST     ?= $(PNR_ROOT)/build/celllist/dont_use.txt
 PIN_ORDER     := $(PNR_ROOT)/build/flow/pin_order.txt
@@ -35,8 +35,9 @@ ORFS_LEVEL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
   DONT_USE_CELLS="$(pnr_dont_use)" \
   -o $(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 
-.PHONY: pin-order link-floorplan link-place link-views top-floorplan top-place top-route-trial pnr-pictures pnr-figures \
-  pnr-force
+.PHONY: pin-order link-floorplan link-place link-cts link-grt link-route link-final link-views \
+  top-floorplan top-place top-cts top-grt top-route top-final top-route-trial pnr-pictures pnr-figures \
+  route-pictures pnr-force
 
 # PIN ORDER
 $(PIN_ORDER): $(PNR_ROOT)/scripts/pin_order.tcl $(PNR_ROOT)/rtl/ampdu_top.sv
@@ -80,8 +81,10 @@ link-place: $(LINK_WORK)/3_place.def
 
 # The stock flow does not follow the hooks, so a stage whose inputs changed
 # is cleared before it runs.
-FLOORPLAN_HOOKS = $(addprefix $(PNR_ROOT)/flow/scripts/,floorplan_common.tcl outline.tcl scan_swap.tcl)
+FLOORPLAN_HOOKS = $(addprefix $(PNR_ROOT)/flow/scripts/,floorplan_common.tcl outline.tcl scan_swap.tcl wire_rc.tcl)
 PLACE_HOOKS     = $(addprefix $(PNR_ROOT)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl link_hold_room.tcl drop_blockages.tcl)
+CTS_HOOKS       = $(addprefix $(PNR_ROOT)/flow/scripts/,cts_detach_srams.tcl cts_attach_srams.tcl post_cts.tcl)
+FINISH_HOOKS    = $(PNR_ROOT)/flow/scripts/final_corners.tcl
 
 $(LINK_RESULTS)/2_floorplan.odb: $(LINK_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_link/config.mk \
     $(addprefix $(PNR_ROOT)/flow/scripts/,link_macros.tcl link_pins.tcl link_pdn.tcl)
@@ -92,24 +95,54 @@ $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(LINK_RESULTS)/3_*
 	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) place
 
+# Clock tree, global route, detailed route with fill, and the finish with
+# the GDS merge. Each stage clears what follows it, and each leaves a DEF.
+link-cts: $(LINK_WORK)/4_cts.def
+link-grt: $(LINK_WORK)/5_1_grt.def
+link-route: $(LINK_WORK)/5_route.def
+link-final: $(LINK_RESULTS)/6_final.gds
+
+$(LINK_RESULTS)/4_cts.odb: $(LINK_RESULTS)/3_place.odb $(CTS_HOOKS)
+	rm -f $(LINK_RESULTS)/4_* $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) cts
+
+$(LINK_RESULTS)/5_1_grt.odb: $(LINK_RESULTS)/4_cts.odb
+	rm -f $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) grt
+
+$(LINK_RESULTS)/5_route.odb: $(LINK_RESULTS)/5_1_grt.odb
+	rm -f $(LINK_RESULTS)/5_2_* $(LINK_RESULTS)/5_3_* $(LINK_RESULTS)/5_route.* $(LINK_RESULTS)/6_*
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) route
+
+$(LINK_RESULTS)/6_final.gds: $(LINK_RESULTS)/5_route.odb $(FINISH_HOOKS)
+	rm -f $(LINK_RESULTS)/6_*
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) finish
+
 # Each timing view is written in a session with its corner alone, so that
-# no other corner's clock-to-output leaks into it, and from a copy of the
+# no other corner's clock-to-output leaks into it, and from the level's
 # constraints without set_driving_cell, which would otherwise add the clock
-# port's driver to every arc of the view. The top's flow reads the slow
-# view; sign-off reads all three.
+# port's driver to every arc of the view. Views come from the routed
+# partition with its extracted parasitics; LINK_VIEW_SOURCE=3_place gives
+# early views of the placed one. The top's flow reads the slow and fast
+# views, sign-off all three.
+LINK_VIEW_SOURCE ?= 6_final
+LINK_VIEW_STEM    = $(LINK_RESULTS)/$(LINK_VIEW_SOURCE)_views
 LINK_VIEWS = $(LINK_RESULTS)/ampdu_link.lef \
   $(foreach corner,slow typical fast,$(LINK_RESULTS)/ampdu_link_$(corner).lib)
 
 link-views: $(LINK_VIEWS)
 
-$(LINK_VIEWS) &: $(LINK_RESULTS)/3_place.odb $(PNR_ROOT)/flow/ampdu_link/config.mk
-	cp $(LINK_RESULTS)/3_place.odb $(LINK_RESULTS)/3_place_views.odb
-	grep -v '^set_driving_cell' $(LINK_RESULTS)/3_place.sdc > $(LINK_RESULTS)/3_place_views.sdc
+$(LINK_VIEWS) &: $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_SDC) $(PNR_ROOT)/flow/ampdu_link/config.mk
+	cp $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_VIEW_STEM).odb
+	if [ -f $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef ]; then \
+	  cp $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef $(LINK_VIEW_STEM).spef; fi
+	{ $(if $(filter 3_place,$(LINK_VIEW_SOURCE)),,echo 'set ::clock_tree_built 1';) \
+	  grep -v '^set_driving_cell' $(LINK_SDC); } > $(LINK_VIEW_STEM).sdc
 	for corner in slow typical fast; do \
-	  $(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=3_place_views CORNERS=$$corner do-generate_abstract \
-	    || exit 1; \
+	  $(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=$(notdir $(LINK_VIEW_STEM)) CORNERS=$$corner \
+	    do-generate_abstract || exit 1; \
 	done
-	rm $(LINK_RESULTS)/3_place_views.odb $(LINK_RESULTS)/3_place_views.sdc
+	rm -f $(LINK_VIEW_STEM).odb $(LINK_VIEW_STEM).spef $(LINK_VIEW_STEM).sdc
 
 # TOP
 top-floorplan: $(TOP_WORK)/2_floorplan.def
