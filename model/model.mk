@@ -9,12 +9,17 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 RUMUR_FLAGS   ?= --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck
 
 # Each run is a model file and, after the colon, the constants it overrides.
-MODEL_RUNS ?= messages:messages
+MODEL_RUNS ?= messages:messages pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
 
 MODEL_FAULTS ?= \
 	messages:FAULT_REFUSAL_NOT_STICKY \
 	messages:FAULT_NO_CLEAR \
-	messages:FAULT_RESEND_OFFERED
+	messages:FAULT_RESEND_OFFERED \
+	pipeline:FAULT_NO_FORWARD \
+	pipeline:FAULT_NO_ROW_COMPARE \
+	pipeline:FAULT_SHORT_PIPELINE \
+	pipeline:FAULT_NO_FORWARD,UNIT=1 \
+	pipeline:FAULT_SHORT_PIPELINE,UNIT=1
 
 .PHONY: model model-faults model-tools
 
@@ -47,16 +52,17 @@ model-faults: model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@set -e; status=0; \
 	for fault in $(MODEL_FAULTS); do \
-	  src=$${fault%%:*}; set=$${fault#*:}; \
-	  work=$(MODEL_BUILD)/$$src-$$(echo $${set%%=*} | tr 'A-Z_' 'a-z-'); \
+	  src=$${fault%%:*}; sets=$${fault#*:}; set=$${sets%%,*}; unit=$${sets#$$set}; \
+	  work=$(MODEL_BUILD)/$$src-$$(echo $$set$$unit | tr 'A-Z_,=' 'a-z---'); \
 	  cp $(MODEL_DIR)/$$src.m $$work.m; \
 	  sed -i "s/^\(  $$set\): 0;/\1: 1;/" $$work.m; \
 	  grep -q "^  $$set: 1;" $$work.m; \
+	  if [ -n "$$unit" ]; then sed -i "s/^\(  UNIT\): [0-9]*;/\1: $${unit#,UNIT=};/" $$work.m; fi; \
 	  rumur $(RUMUR_FLAGS) --output $$work.c $$work.m; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$work $$work.c -lpthread; \
 	  if timeout $(MODEL_TIMEOUT) $$work > $$work.log 2>&1; then \
-	    echo "MISSED $$src $$set"; status=1; \
+	    echo "MISSED $$src $$set$$unit"; status=1; \
 	  else \
-	    echo "CAUGHT $$src $$set: $$(grep -m1 -A2 'error trace for the error' $$work.log | tail -1 | tr -s ' \t' ' ')"; \
+	    echo "CAUGHT $$src $$set$$unit: $$(grep -A4 'error trace for the error' $$work.log | sed -n 3p | tr -s ' \t' ' ')"; \
 	  fi; \
 	done; exit $$status
