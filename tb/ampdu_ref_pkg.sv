@@ -15,7 +15,7 @@ package ampdu_ref_pkg;
   localparam logic [11:0] REG_OVERSIZE_DROPS = 12'h028;
   localparam logic [11:0] REG_REPORT_DROPS = 12'h030;  // plus 4 K
   localparam logic [11:0] REG_PERF_CTRL = 12'h040;
-  localparam logic [11:0] REG_PERF_GRANTS = 12'h044;
+  localparam logic [11:0] REG_PERF_ANSWERS = 12'h044;
   localparam logic [11:0] REG_PERF_GRANT_BUSY = 12'h048;
   localparam logic [11:0] REG_PERF_GRANT_LAT_MAX = 12'h04C;
   localparam logic [11:0] REG_PERF_BANK_OPS = 12'h050;
@@ -47,7 +47,7 @@ package ampdu_ref_pkg;
       REG_ID, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_SESS_WINDOW, REG_SESS_LINKS: return REG_PCLK;
       REG_SESS_CMD, REG_RETRY_LIMIT, REG_DESC_DROPS, REG_RETRY_DROPS, REG_OVERSIZE_DROPS: return REG_CORE;
       12'h030, 12'h034, 12'h038, 12'h03C: return REG_CORE;
-      REG_PERF_CTRL, REG_PERF_GRANTS, REG_PERF_GRANT_BUSY, REG_PERF_GRANT_LAT_MAX: return REG_CORE;
+      REG_PERF_CTRL, REG_PERF_ANSWERS, REG_PERF_GRANT_BUSY, REG_PERF_GRANT_LAT_MAX: return REG_CORE;
       REG_PERF_BANK_OPS, REG_PERF_BANK_BUSY, REG_PERF_BA_RESOLVE_MAX: return REG_CORE;
       default: return REG_UNMAPPED;
     endcase
@@ -252,6 +252,7 @@ package ampdu_ref_pkg;
     int report_drops[NUM_LINKS];
     logic [3:0] irq_events;
     int perf_grants;
+    bit answers_exact;             // no session could have met a full window since the PERF clear
 
     // RUN STATISTICS
     int live;
@@ -307,6 +308,7 @@ package ampdu_ref_pkg;
         report_drops[k] = 0;
       end
       perf_grants = 0;
+      answers_exact = 1'b1;
     endfunction
 
     // CONFIGURATION
@@ -354,8 +356,16 @@ package ampdu_ref_pkg;
       retry_limit = value;
     endfunction
 
+    // Refusals are not visible at the ports. A session can only be refused once it holds a whole window of
+    // grants since its enable, so until then PERF_ANSWERS must equal the grants seen.
     function void clear_perf();
       perf_grants = 0;
+      answers_exact = 1'b1;
+      for (int s = 0; s < NUM_SESSIONS; s++) begin
+        if (sessions[s].enabled && sessions[s].granted >= sessions[s].window) begin
+          answers_exact = 1'b0;
+        end
+      end
     endfunction
 
     // RESETS
@@ -615,6 +625,9 @@ package ampdu_ref_pkg;
               session.highest = offset + 1;
             end
             perf_grants++;
+            if (session.granted >= session.window) begin
+              answers_exact = 1'b0;
+            end
             if (lm.last_offset.exists(record.sid) && offset <= lm.last_offset[record.sid]) begin
               error($sformatf("%s: number not above the previous number of this session on this link", where));
             end

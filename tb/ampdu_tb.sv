@@ -10,6 +10,7 @@ module ampdu_tb;
   localparam int SWEEP_MIN_CYCLES = 256;    // 1,024 bank rows over four single-port banks
   localparam int RESET_QUIET_CYCLES = 8;    // synchronizer, partition boundary and port registers
   localparam int APB_TIMEOUT = 200;
+  localparam int APB_RESET_WAITS = 2;       // pclk cycles an access waits after presetn rises
   localparam int STALL_CYCLES = 20000;
 
   // Random streams
@@ -245,7 +246,6 @@ module ampdu_tb;
   bit in_core_reset = 1'b1;
   bit in_apb_reset = 1'b0;
   bit expect_quiet = 1'b0;
-  bit perf_exact = 1'b0;
   int core_epoch = 0;
   longint last_progress = 0;
   bit awaiting [NUM_LINKS] = '{default: 1'b0};
@@ -454,12 +454,22 @@ module ampdu_tb;
     if (irq !== |(model.irq_events & irq_enable_value[3:0])) begin
       fail($sformatf("irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq, model.irq_events, irq_enable_value[3:0]));
     end
-    if (perf_exact) begin
-      apb_check(REG_PERF_GRANTS, 32'(model.perf_grants), {"PERF_GRANTS ", when});
-    end
+    check_answers(when);
     $display("counters %s: %0d descriptor drops, %0d retry drops, %0d oversize drops, report drops %0d %0d %0d %0d",
              when, model.desc_drops, model.retry_drops, model.oversize_drops, model.report_drops[0],
              model.report_drops[1], model.report_drops[2], model.report_drops[3]);
+  endtask
+
+  // Every grant the bench saw was answered, and with no refusal possible nothing else was
+  task automatic check_answers(input string when);
+    logic [31:0] data;
+    apb_read(REG_PERF_ANSWERS, data);
+    if (model.answers_exact && data !== 32'(model.perf_grants)) begin
+      fail($sformatf("PERF_ANSWERS %s reads %0d, expected the %0d grants seen, as no window could fill", when,
+                     data, model.perf_grants));
+    end else if (int'(data) < model.perf_grants) begin
+      fail($sformatf("PERF_ANSWERS %s reads %0d, below the %0d grants seen", when, data, model.perf_grants));
+    end
   endtask
 
   task automatic clear_irq_status();
@@ -1102,11 +1112,11 @@ module ampdu_tb;
   endtask
 
   // PERFORMANCE FIGURES
-  task automatic read_perf(output int grants, output int grant_busy, output int grant_latency, output int bank_ops,
+  task automatic read_perf(output int answers, output int grant_busy, output int grant_latency, output int bank_ops,
                            output int bank_busy, output int resolve);
     logic [31:0] data;
-    apb_read(REG_PERF_GRANTS, data);
-    grants = int'(data);
+    apb_read(REG_PERF_ANSWERS, data);
+    answers = int'(data);
     apb_read(REG_PERF_GRANT_BUSY, data);
     grant_busy = int'(data);
     apb_read(REG_PERF_GRANT_LAT_MAX, data);
@@ -1123,7 +1133,7 @@ module ampdu_tb;
   // Ten sessions over two to four links each keep every link busy. A last phase sends one four-link session
   // with all reports in the same cycle.
   task automatic test_workload();
-    int grants;
+    int answers;
     int grant_busy;
     int grant_latency;
     int bank_ops;
@@ -1142,7 +1152,6 @@ module ampdu_tb;
       qm_sessions.push_back(3 + 7 * i);
     end
     perf_clear();
-    perf_exact = 1'b1;
 
     for (int k = 0; k < NUM_LINKS; k++) begin
       air_min[k] = 60;
@@ -1180,19 +1189,19 @@ module ampdu_tb;
     drain(30000);
     end_of_run_accounting();
 
-    read_perf(grants, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
-    grant_interval = (grants > 0) ? real'(grant_busy) / real'(grants) : 99.0;
+    read_perf(answers, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
+    grant_interval = (answers > 0) ? real'(grant_busy) / real'(answers) : 99.0;
     bank_interval = (bank_ops > 0) ? real'(bank_busy) / real'(bank_ops) : 99.0;
-    $display("workload: %0d grants over %0d waiting cycles, %0d bank operations over %0d waiting cycles, %0d synchronized report rounds",
-             grants, grant_busy, bank_ops, bank_busy, synchronized_reports);
+    $display("workload: %0d answers (%0d grants seen) over %0d waiting cycles, %0d bank operations over %0d waiting cycles, %0d synchronized report rounds",
+             answers, model.perf_grants, grant_busy, bank_ops, bank_busy, synchronized_reports);
     $display("FIGURE grant_interval_cycles %0.3f", grant_interval);
     $display("FIGURE grant_latency_cycles %0d", grant_latency);
     $display("FIGURE bank_update_interval_cycles %0.3f", bank_interval);
     $display("FIGURE ba_resolve_cycles %0d", resolve);
-    if (grants == 0 || grant_interval > 2.0) begin
+    if (answers == 0 || grant_interval > 2.0) begin
       fail($sformatf("grant_interval_cycles %0.3f misses its target of 2.0", grant_interval));
     end
-    if (grant_latency > 8) begin
+    if (grant_latency == 0 || grant_latency > 8) begin
       fail($sformatf("grant_latency_cycles %0d misses its target of 8", grant_latency));
     end
     if (bank_ops == 0 || bank_interval > 2.0) begin
@@ -1307,7 +1316,6 @@ module ampdu_tb;
 
     // Restart over the same positions
     perf_clear();
-    perf_exact = 1'b1;
     set_retry_limit(6);
     enable_session(11, starts[0], 256, 4'b0011);
     enable_session(12, starts[1], 1024, 4'b1111);
@@ -1327,7 +1335,7 @@ module ampdu_tb;
     for (int k = 0; k < NUM_LINKS; k++) begin
       apb_check(REG_REPORT_DROPS + 12'(4 * k), 32'h0, $sformatf("REPORT_DROPS_%0d after the core reset", k));
     end
-    apb_check(REG_PERF_GRANTS, 32'h0, "PERF_GRANTS after the core reset");
+    apb_check(REG_PERF_ANSWERS, 32'h0, "PERF_ANSWERS after the core reset");
   endtask
 
   // RUN: APB RESET
@@ -1388,17 +1396,19 @@ module ampdu_tb;
     end
     wait_cycles(40);
 
-    // The first access starts in the first pclk cycle after presetn rises
+    // The first access starts in the first pclk cycle after presetn rises. It may wait two pclk cycles while the
+    // APB half leaves reset, and the next one has no wait state.
     apb_busy = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
     apb_abort = 1'b0;
     apb_transfer(1'b0, REG_ID, '0, 1'b1, data, error, waits, completed);
     in_apb_reset = 1'b0;
-    if (!completed || error || data !== ID_VALUE || waits != 0) begin
+    if (!completed || error || data !== ID_VALUE || waits > APB_RESET_WAITS) begin
       fail($sformatf("first access after presetn: completed %0b pslverr %0b data %h, %0d wait states", completed,
                      error, data, waits));
     end
+    apb_check(REG_ID, ID_VALUE, "ID in the second access after presetn");
     if (mpdus_in_apb_reset == mpdus_before) begin
       fail("no MPDU left the links while presetn was low");
     end
@@ -1436,7 +1446,7 @@ module ampdu_tb;
   // One session on all four links. Grants alternate between the links, so their reports update the same rows,
   // and the four MACs release their reports in the same cycle.
   task automatic test_merge();
-    int grants;
+    int answers;
     int grant_busy;
     int grant_latency;
     int bank_ops;
@@ -1457,12 +1467,11 @@ module ampdu_tb;
     size_weight = '{0, 0, 0, 1};
     sync_mask = 4'hF;
     perf_clear();
-    perf_exact = 1'b1;
     run_traffic(1500, 30000);
     drain(20000);
     end_of_run_accounting();
 
-    read_perf(grants, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
+    read_perf(answers, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
     bank_interval = (bank_ops > 0) ? real'(bank_busy) / real'(bank_ops) : 99.0;
     $display("merge: %0d synchronized rounds, %0d bank operations over %0d waiting cycles (%0.3f), resolution %0d cycles, grant latency %0d",
              synchronized_reports, bank_ops, bank_busy, bank_interval, resolve, grant_latency);
@@ -1481,7 +1490,7 @@ module ampdu_tb;
   // A window of 64 fills while its start MPDU fails, which must not deadlock. Then a window of two with one slow
   // link keeps the window full, and grant latency is read back.
   task automatic test_window();
-    int grants;
+    int answers;
     int grant_busy;
     int grant_latency;
     int bank_ops;
@@ -1515,12 +1524,15 @@ module ampdu_tb;
     air_max = '{12, 300, 40, 40};
     loss_pct = '{10, 10, 0, 0};
     perf_clear();
-    perf_exact = 1'b1;
     run_traffic(40, 5000);
     drain(20000);
     end_of_run_accounting();
-    read_perf(grants, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
-    $display("window: %0d grants with a window of two, longest grant %0d cycles", grants, grant_latency);
+    read_perf(answers, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
+    $display("window: %0d answers to %0d grants with a window of two, longest grant %0d cycles", answers,
+             model.perf_grants, grant_latency);
+    if (answers <= model.perf_grants) begin
+      fail("no request was refused with a window of two");
+    end
     if (grant_latency == 0 || grant_latency > 8) begin
       fail($sformatf("PERF_GRANT_LAT_MAX %0d with a small window, target at most 8", grant_latency));
     end
@@ -1644,7 +1656,6 @@ module ampdu_tb;
     loss_pct = '{10, 10, 10, 10};
     fail_start_left[77] = 3;
     perf_clear();
-    perf_exact = 1'b1;
     run_traffic(201, 10000);
     drain(20000);
     model.final_check();
@@ -1697,7 +1708,6 @@ module ampdu_tb;
       air_max[k] = 150;
     end
     perf_clear();
-    perf_exact = 1'b1;
     run_traffic(250, 30000);
 
     // Lengths around the exact limit of session 25
@@ -1809,7 +1819,6 @@ module ampdu_tb;
       air_max[k] = 100;
     end
     perf_clear();
-    perf_exact = 1'b1;
     run_traffic(500, 40000);
     drain(40000);
     end_of_run_accounting();
