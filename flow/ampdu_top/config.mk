@@ -8,8 +8,8 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/ampdu_top/synth.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/ampdu_top.sdc
 
 # PARTITION VIEWS
-# The placed partition's LEF and its slow timing view, each written in a
-# session of its own.
+# The routed partition's LEF and its slow and fast timing views, each
+# written in a session of its own, and its GDS for the merge.
 export LINK_VIEWS      = $(PROJECT_DIR)/build/flow/ampdu_link/results/asap7/ampdu_link/base
 
 # LIBRARIES
@@ -21,8 +21,13 @@ export SRAM_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LINK_VIEWS)/ampdu_link.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LINK_VIEWS)/ampdu_link_slow.lib
-export CORNERS         = slow
+export ADDITIONAL_GDS  = $(LINK_VIEWS)/6_final.gds
+export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LINK_VIEWS)/ampdu_link_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LINK_VIEWS)/ampdu_link_fast.lib
+
+# Clock wires are estimated on M5, and M8 and M9 get a resistance.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scripts/outline.tcl
@@ -43,7 +48,26 @@ export DONT_BUFFER_PORTS   = 1
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 
+# CLOCK TREE
+# As in the partition. Each partition's clock pin is a sink whose view
+# states the partition's own insertion delay, which the tree builder takes
+# into account, so the pin is driven that much earlier than the top's
+# registers.
+export CTS_ARGS            = -max_skew 30 -max_slew 60 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/scripts/cts_detach_srams.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export LEVEL_SDC           = $(SDC_FILE)
+
+# REPAIR
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+
 # ROUTING
 # M8 and M9 carry power only.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_corners.tcl
