@@ -73,7 +73,29 @@ $(CELL_LIST):
 
 LINK_INPUTS = $(LINK_RESULTS)/1_2_yosys.v $(LINK_RESULTS)/1_2_yosys.sdc $(CELL_LIST) $(PIN_ORDER)
 TOP_INPUTS  = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(CELL_LIST) $(PIN_ORDER) \
-              $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib
+              $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib $(LINK_RESULTS)/ampdu_link_fast.lib
+
+# STAGES AFTER PLACEMENT
+# Clock tree, global route, detailed route with fill, and the finish with
+# the GDS merge, for one level: LATER_STAGES(level, results, work). Each
+# stage clears what follows it, and each leaves a DEF.
+define LATER_STAGES
+$(2)/4_cts.odb: $(2)/3_place.odb $(CTS_HOOKS)
+	rm -f $(2)/4_* $(2)/5_* $(2)/6_*
+	$$(call ORFS_LEVEL,$(1),$(3)) cts
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb
+	rm -f $(2)/5_* $(2)/6_*
+	$$(call ORFS_LEVEL,$(1),$(3)) grt
+
+$(2)/5_route.odb: $(2)/5_1_grt.odb
+	rm -f $(2)/5_2_* $(2)/5_3_* $(2)/5_route.* $(2)/6_*
+	$$(call ORFS_LEVEL,$(1),$(3)) route
+
+$(2)/6_final.gds: $(2)/5_route.odb $(FINISH_HOOKS)
+	rm -f $(2)/6_*
+	$$(call ORFS_LEVEL,$(1),$(3)) finish
+endef
 
 # PARTITION
 link-floorplan: $(LINK_WORK)/2_floorplan.def
@@ -95,28 +117,10 @@ $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(LINK_RESULTS)/3_*
 	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) place
 
-# Clock tree, global route, detailed route with fill, and the finish with
-# the GDS merge. Each stage clears what follows it, and each leaves a DEF.
 link-cts: $(LINK_WORK)/4_cts.def
 link-grt: $(LINK_WORK)/5_1_grt.def
 link-route: $(LINK_WORK)/5_route.def
 link-final: $(LINK_RESULTS)/6_final.gds
-
-$(LINK_RESULTS)/4_cts.odb: $(LINK_RESULTS)/3_place.odb $(CTS_HOOKS)
-	rm -f $(LINK_RESULTS)/4_* $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) cts
-
-$(LINK_RESULTS)/5_1_grt.odb: $(LINK_RESULTS)/4_cts.odb
-	rm -f $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) grt
-
-$(LINK_RESULTS)/5_route.odb: $(LINK_RESULTS)/5_1_grt.odb
-	rm -f $(LINK_RESULTS)/5_2_* $(LINK_RESULTS)/5_3_* $(LINK_RESULTS)/5_route.* $(LINK_RESULTS)/6_*
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) route
-
-$(LINK_RESULTS)/6_final.gds: $(LINK_RESULTS)/5_route.odb $(FINISH_HOOKS)
-	rm -f $(LINK_RESULTS)/6_*
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) finish
 
 # Each timing view is written in a session with its corner alone, so that
 # no other corner's clock-to-output leaks into it, and from the level's
@@ -156,6 +160,17 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flo
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(TOP_RESULTS)/3_*
 	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) place
+
+top-cts: $(TOP_WORK)/4_cts.def
+top-grt: $(TOP_WORK)/5_1_grt.def
+top-route: $(TOP_WORK)/5_route.def
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# The top's GDS takes in the routed partition's.
+$(TOP_RESULTS)/6_final.gds: $(LINK_RESULTS)/6_final.gds
+
+$(eval $(call LATER_STAGES,ampdu_link,$(LINK_RESULTS),$(LINK_WORK)))
+$(eval $(call LATER_STAGES,ampdu_top,$(TOP_RESULTS),$(TOP_WORK)))
 
 # Global route of the placed top, and a detailed route of the nets on the
 # turned bank pins
@@ -200,6 +215,20 @@ $(PNR_RUNS)/ampdu_link_place.png: $(LINK_WORK)/3_place.def $(PNR_ROOT)/flow/scri
 
 $(PNR_RUNS)/ampdu_top_place.png: $(TOP_WORK)/3_place.def $(PNR_ROOT)/flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@.full.png LEF_FILES="$(PICTURE_TOP_LEFS)" \
+	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
+	convert $@.full.png -resize '1000x>' -colors 64 $@
+	rm $@.full.png
+
+route-pictures: $(PNR_RUNS)/ampdu_link_route.png $(PNR_RUNS)/ampdu_top_route.png
+
+$(PNR_RUNS)/ampdu_link_route.png: $(LINK_RESULTS)/6_final.gds $(PNR_ROOT)/flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LINK_RESULTS)/6_final.def IMAGE_FILE=$@.full.png LEF_FILES="$(PICTURE_LINK_LEFS)" \
+	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
+	convert $@.full.png -resize '1000x>' -colors 64 $@
+	rm $@.full.png
+
+$(PNR_RUNS)/ampdu_top_route.png: $(TOP_RESULTS)/6_final.gds $(PNR_ROOT)/flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$@.full.png LEF_FILES="$(PICTURE_TOP_LEFS)" \
 	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
 	convert $@.full.png -resize '1000x>' -colors 64 $@
 	rm $@.full.png
