@@ -1,4 +1,4 @@
-// Block-ack resolver: matches each report to the outstanding A-MPDU, sends its acknowledged rows and retires its slots.
+// Block-ack resolver: matches each report to the outstanding A-MPDU, sends each acknowledged row as soon as it is known and retires the slots.
 module ba_resolver
   import ampdu_pkg::*;
 (
@@ -47,7 +47,7 @@ module ba_resolver
   localparam int SHIFT_W = $clog2(CHUNK_W);
   localparam int PARTS = ROW_BITS / CHUNK_W;
   localparam int PART_SHIFT = STEP_W - 3;
-  localparam int PARTIAL_W = PARTS > 1 ? ROW_BITS - CHUNK_W : 1;
+  localparam int ROWS = 1024 / ROW_BITS;
 
   typedef enum logic [1:0] {
     REPORT_HEADER,
@@ -137,7 +137,7 @@ module ba_resolver
   logic [SID_W-1:0] amp_sid;
   logic [SEQ_W-1:0] lowest_seq;
   logic [6:0] mpdu_count;
-  logic flush_done;
+  logic last_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +146,7 @@ module ba_resolver
     end else begin
       if (amp_sent) begin
         outstanding <= 1'b1;
-      end else if (flush_done) begin
+      end else if (last_sent) begin
         outstanding <= 1'b0;
       end
       if (rec_clear) begin
@@ -173,14 +173,17 @@ module ba_resolver
   // REPORT HEADER
   report_state_t report_state;
   logic seen_last;
+  logic resolving;
+  logic engine_busy;
   logic [STEP_W:0] step;
-  logic [4:0] beats;
+  logic [4:0] beats_needed;
   logic [4:0] beats_taken;
   logic [SHIFT_W-1:0] ssn_low;
   logic [STEP_W-1:0] ssn_chunk;
   range_mode_t range_mode;
   logic [10:0] range_threshold;
-  logic engine_busy;
+  logic [STEP_W:0] lower_steps;
+  logic [STEP_W:0] limit_steps;
 
   logic [SID_W-1:0] header_sid;
   logic [SEQ_W-1:0] header_ssn;
@@ -188,8 +191,13 @@ module ba_resolver
   logic header_no_ba;
   logic header_match;
   logic take_header;
+  logic start_report;
   logic [SEQ_W-1:0] range_distance;
-  logic [4:0] header_beats;
+  logic [10:0] header_bits;
+  logic [10:0] low_bound;
+  logic [10:0] high_bound;
+  logic [11:0] lower_sum;
+  logic [11:0] limit_sum;
 
   assign header_sid = head_data[BA_SID_LSB +: SID_W];
   assign header_ssn = head_data[BA_SSN_LSB +: SEQ_W];
@@ -197,43 +205,94 @@ module ba_resolver
   assign header_no_ba = head_data[BA_NO_BA];
   assign header_match = outstanding && header_sid == amp_sid;
   assign take_header = report_state == REPORT_HEADER && head_valid;
+  // Engine state loads only for a matching header, because the retirement pass reads it while stray reports pass.
+  assign start_report = take_header && header_match;
   assign range_distance = lowest_seq - header_ssn;
 
+  // Bitmap indices from low_bound up to high_bound can acknowledge a number of the A-MPDU. Own numbers
+  // outside that span are failed without waiting for their beats.
   always_comb begin
     case (header_size)
-      BA_SIZE_64: header_beats = 5'd1;
-      BA_SIZE_256: header_beats = 5'd4;
-      BA_SIZE_512: header_beats = 5'd8;
-      default: header_beats = 5'd16;
+      BA_SIZE_64: header_bits = 11'd64;
+      BA_SIZE_256: header_bits = 11'd256;
+      BA_SIZE_512: header_bits = 11'd512;
+      default: header_bits = 11'd1024;
     endcase
-    if (header_no_ba) begin
-      header_beats = 5'd0;
+    if (header_no_ba || head_last) begin
+      header_bits = '0;
     end
+    low_bound = '0;
+    high_bound = '0;
+    case (range_distance[11:10])
+      2'b00: begin
+        low_bound = {1'b0, range_distance[9:0]};
+        high_bound = header_bits;
+      end
+      2'b11: begin
+        high_bound = {1'b0, range_distance[9:0]} < header_bits ? {1'b0, range_distance[9:0]} : header_bits;
+      end
+      default: begin
+      end
+    endcase
   end
 
-  // STEP ENGINE, STAGE A
+  assign lower_sum = 12'(low_bound) + 12'(header_ssn[SHIFT_W-1:0]);
+  assign limit_sum = 12'(high_bound) + 12'(header_ssn[SHIFT_W-1:0]) + 12'(CHUNK_W - 1);
+
+  // STEP ENGINE
+  // Step s resolves bitmap bits s*CHUNK_W and up, and completes chunk ssn_chunk + s of the number map.
+  logic more_work;
+  logic step_go;
   logic steps_left;
   logic a_fire;
   logic beat_take;
   logic discard;
-  logic b_stall;
   logic [CHUNK_W-1:0] step_data;
-  logic [2*CHUNK_W-1:0] shifted;
+  logic [CHUNK_W-1:0] shift_low;
+  logic [CHUNK_W-1:0] shift_high;
   logic [CHUNK_W-1:0] carry_bits;
   logic [CHUNK_W-1:0] aligned;
   logic [STEP_W-1:0] chunk_index;
+  logic [2:0] chunk_row;
+  logic [2:0] first_row;
   logic [STEP_W-1:0] map_read_index;
   logic [CHUNK_W-1:0] map_read;
-  logic [CHUNK_W-1:0] wrap_map;
   logic [CHUNK_W-1:0] ack_bits;
-  logic [CHUNK_W-1:0] wrap_bits;
+  logic [CHUNK_W-1:0] low_mask;
+  logic [CHUNK_W-1:0] wrap_own;
+  logic [CHUNK_W-1:0] wrap_map;
+  logic [CHUNK_W-1:0] wrap_ack;
+  logic first_step;
   logic final_step;
-  logic a_nonzero;
+  logic wrap_fire;
+  logic wrap_valid;
   logic [CHUNK_W-1:0] map_view [STEPS];
+  logic [STEPS-1:0] own_chunk;
+  logic [STEPS-1:0] pending;
+  logic [STEPS-1:0] stepped;
+  logic [STEPS-1:0] in_limit;
+  logic [STEP_W-1:0] chunk_step [STEPS];
+  logic wrap_pending;
+  logic wrap_in_limit;
+  logic [ROWS-1:0] row_acked;
+  logic [ROWS-1:0] row_open;
+  logic finish;
+  logic [ROWS-1:0] ready;
+  logic ready_many;
+  logic settled;
+  logic [2:0] pick_row;
+  logic [2:0] sb_credits;
+  logic can_send;
+  logic send_row;
+  logic send_empty;
+  logic send;
+  logic send_last;
+  logic [ROW_BITS-1:0] send_mask;
 
   assign steps_left = !step[STEP_W];
+  assign step_go = resolving && more_work && steps_left;
 
-  // Beats feed the steps in bitmap order. Bits past the report's size or its last beat are zero.
+  // Beats feed the steps in bitmap order. Bits past the last beat that can acknowledge an own number are zero.
   if (CHUNK_W <= 64) begin : g_split
     localparam int SUBSTEPS = 64 / CHUNK_W;
     logic [4:0] beat_index;
@@ -242,8 +301,8 @@ module ba_resolver
 
     assign beat_index = 5'(step[STEP_W-1:0] / SUBSTEPS);
     assign substep = step[STEP_W-1:0] & STEP_W'(SUBSTEPS - 1);
-    assign need_beat = steps_left && beat_index < beats && !seen_last;
-    assign a_fire = report_state == REPORT_RUN && steps_left && (!need_beat || head_valid) && !b_stall;
+    assign need_beat = beat_index < beats_needed && !seen_last;
+    assign a_fire = step_go && (!need_beat || head_valid);
     assign beat_take = a_fire && need_beat && substep == STEP_W'(SUBSTEPS - 1);
     assign step_data = need_beat ? head_data[substep*CHUNK_W +: CHUNK_W] : '0;
   end else begin : g_pair
@@ -253,15 +312,15 @@ module ba_resolver
     logic high_need;
     logic gather;
 
-    assign low_need = !low_valid && {step[STEP_W-1:0], 1'b0} < beats && !seen_last;
-    assign high_need = {step[STEP_W-1:0], 1'b1} < beats && !seen_last;
-    assign gather = report_state == REPORT_RUN && steps_left && low_need && head_valid;
-    assign a_fire = report_state == REPORT_RUN && steps_left && !low_need && (!high_need || head_valid) && !b_stall;
+    assign low_need = !low_valid && {step[STEP_W-1:0], 1'b0} < beats_needed && !seen_last;
+    assign high_need = {step[STEP_W-1:0], 1'b1} < beats_needed && !seen_last;
+    assign gather = step_go && low_need && head_valid;
+    assign a_fire = step_go && !low_need && (!high_need || head_valid);
     assign beat_take = gather || (a_fire && high_need);
     assign step_data = {high_need ? head_data : 64'b0, low_valid ? low_beat : 64'b0};
 
     always_ff @(posedge clk) begin
-      if (!rst_n || take_header || a_fire) begin
+      if (!rst_n || start_report || a_fire) begin
         low_valid <= 1'b0;
       end else if (gather) begin
         low_valid <= 1'b1;
@@ -272,25 +331,30 @@ module ba_resolver
     end
   end
 
-  assign discard = report_state == REPORT_RUN && beats_taken >= beats && !seen_last && head_valid;
+  // Beats that no step needs are consumed at once, one a cycle, up to ba_last.
+  assign discard = report_state == REPORT_RUN && head_valid && !seen_last
+                   && !(step_go && beats_taken < beats_needed);
   assign consume = take_header || (report_state == REPORT_DROP && head_valid) || beat_take || discard;
 
-  assign shifted = {{CHUNK_W{1'b0}}, step_data} << ssn_low;
-  assign aligned = shifted[CHUNK_W-1:0] | carry_bits;
+  // The start number's offset splits each step over two chunks. The upper part waits in carry_bits for the next step.
+  assign shift_low = step_data << ssn_low;
+  assign shift_high = (step_data >> 1) >> ~ssn_low;
+  assign aligned = shift_low | carry_bits;
   assign chunk_index = ssn_chunk + step[STEP_W-1:0];
+  assign chunk_row = 3'(chunk_index >> PART_SHIFT);
+  assign first_row = 3'(ssn_chunk >> PART_SHIFT);
+  assign first_step = step[STEP_W-1:0] == '0;
   assign final_step = step[STEP_W-1:0] == STEP_W'(STEPS - 1);
   assign map_read = map_view[map_read_index];
   assign ack_bits = aligned & map_read & range_mask(step, range_mode, range_threshold);
-  assign wrap_bits = final_step ? (shifted[2*CHUNK_W-1:CHUNK_W] & wrap_map
-                                   & range_mask((STEP_W+1)'(STEPS), range_mode, range_threshold))
-                                : '0;
-  assign a_nonzero = a_fire && (ack_bits != '0 || wrap_bits != '0);
+  assign low_mask = ~({CHUNK_W{1'b1}} << ssn_low);
+  assign wrap_own = map_read & low_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_state <= REPORT_HEADER;
       seen_last <= 1'b0;
-      step <= (STEP_W+1)'(STEPS);
+      resolving <= 1'b0;
       engine_busy <= 1'b0;
     end else begin
       case (report_state)
@@ -299,7 +363,7 @@ module ba_resolver
             seen_last <= head_last;
             if (header_match) begin
               report_state <= REPORT_RUN;
-              step <= '0;
+              resolving <= 1'b1;
               engine_busy <= 1'b1;
             end else if (!head_last) begin
               report_state <= REPORT_DROP;
@@ -315,10 +379,10 @@ module ba_resolver
           if (consume && head_last) begin
             seen_last <= 1'b1;
           end
-          if (a_fire) begin
-            step <= step + 1'b1;
+          if (finish) begin
+            resolving <= 1'b0;
           end
-          if (flush_done) begin
+          if (last_sent) begin
             engine_busy <= 1'b0;
           end
           if (!engine_busy && seen_last) begin
@@ -329,214 +393,174 @@ module ba_resolver
     end
   end
 
+  // A truncated report fails every own number past its last beat.
+  logic [11:0] received_sum;
+  logic [STEP_W:0] received_steps;
+
+  assign received_sum = {beats_taken + 5'd1, 6'd0} + 12'(ssn_low) + 12'(CHUNK_W - 1);
+  assign received_steps = (STEP_W+1)'(received_sum >> SHIFT_W);
+
   always_ff @(posedge clk) begin
-    if (take_header) begin
-      beats <= header_beats;
+    if (start_report) begin
+      step <= '0;
+      beats_needed <= 5'((high_bound + 11'd63) >> 6);
       beats_taken <= '0;
       ssn_low <= header_ssn[SHIFT_W-1:0];
       ssn_chunk <= header_ssn[9:SHIFT_W];
+      lower_steps <= (STEP_W+1)'(lower_sum >> SHIFT_W);
+      limit_steps <= high_bound == '0 ? '0 : (STEP_W+1)'(limit_sum >> SHIFT_W);
       range_threshold <= {1'b0, range_distance[9:0]} + 11'(header_ssn[SHIFT_W-1:0]);
       case (range_distance[11:10])
         2'b00: range_mode <= RANGE_ABOVE;
         2'b11: range_mode <= RANGE_BELOW;
         default: range_mode <= RANGE_NONE;
       endcase
-    end else if (beat_take) begin
-      beats_taken <= beats_taken + 5'd1;
+    end else begin
+      if (a_fire) begin
+        step <= step + 1'b1;
+      end
+      if (beat_take) begin
+        beats_taken <= beats_taken + 5'd1;
+        if (head_last && received_steps < limit_steps) begin
+          limit_steps <= received_steps;
+        end
+      end
     end
   end
 
   link_gated_reg #(.WIDTH(CHUNK_W)) u_carry (
     .clk(clk),
     .scan_en(scan_en),
-    .enable(take_header || a_fire),
-    .d(take_header ? '0 : shifted[2*CHUNK_W-1:CHUNK_W]),
+    .enable(start_report || a_fire),
+    .d(start_report ? '0 : shift_high),
     .q(carry_bits)
   );
 
+  // Own numbers below the start number's offset in the first chunk are reached only by the final step.
   link_gated_reg #(.WIDTH(CHUNK_W)) u_wrap_map (
     .clk(clk),
     .scan_en(scan_en),
-    .enable(a_fire && step[STEP_W-1:0] == '0),
-    .d(map_read & ~({CHUNK_W{1'b1}} << ssn_low)),
+    .enable(a_fire && first_step),
+    .d(wrap_own),
     .q(wrap_map)
   );
 
-  // STAGE A TO STAGE B
-  logic p1_valid;
-  logic [STEP_W-1:0] p1_step;
-  logic [CHUNK_W-1:0] p1_ack;
-  logic [CHUNK_W-1:0] p1_wrap;
-  logic p1_ack_nonzero;
-  logic p1_wrap_nonzero;
-  logic b_take;
+  assign wrap_fire = a_fire && final_step && wrap_pending && wrap_in_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p1_valid <= 1'b0;
-    end else if (a_fire) begin
-      p1_valid <= 1'b1;
-    end else if (b_take) begin
-      p1_valid <= 1'b0;
+      wrap_valid <= 1'b0;
+    end else begin
+      wrap_valid <= wrap_fire;
     end
   end
 
-  link_gated_reg #(.WIDTH(STEP_W + 2*CHUNK_W + 2)) u_p1 (
+  link_gated_reg #(.WIDTH(CHUNK_W)) u_wrap_ack (
     .clk(clk),
     .scan_en(scan_en),
-    .enable(a_fire),
-    .d({step[STEP_W-1:0], ack_bits, wrap_bits, ack_bits != '0, wrap_bits != '0}),
-    .q({p1_step, p1_ack, p1_wrap, p1_ack_nonzero, p1_wrap_nonzero})
+    .enable(wrap_fire),
+    .d(shift_high & wrap_map & range_mask((STEP_W+1)'(STEPS), range_mode, range_threshold)),
+    .q(wrap_ack)
   );
 
-  // STAGE B, ROW ASSEMBLY
-  // The row of the start number is held to the end, because with a 1,024-bit report its low part comes last.
-  logic [STEP_W-1:0] p1_chunk;
-  logic [2:0] p1_row;
-  logic [STEP_W-1:0] p1_part;
-  logic [STEP_W-1:0] first_part;
-  logic [2:0] first_row;
-  logic p1_first;
-  logic p1_final;
-  logic p1_last_part;
-  logic [ROW_BITS-1:0] p1_placed;
-  logic [ROW_BITS-1:0] wrap_placed;
-  logic [PARTIAL_W-1:0] partial_bits;
-  logic [ROW_BITS-1:0] done_mask;
-  logic partial_nonzero;
-  logic [ROW_BITS-1:0] first_bits;
-  logic first_nonzero;
-  logic first_nonzero_after;
-  logic partial_nonzero_after;
-  logic row_done;
-  logic done_nonzero;
-  logic later_nonzero;
-  logic pending_valid;
-  logic [2:0] pending_row;
-  logic [ROW_BITS-1:0] pending_mask;
-  logic flushing;
-  logic [2:0] sb_credits;
-  logic can_send;
-  logic send_pending;
-  logic send_done;
-  logic flush_send;
-  logic send;
-  logic [2:0] send_row;
-  logic [ROW_BITS-1:0] send_mask;
-  logic send_last;
+  // CHUNK AND ROW STATE
+  // A chunk is pending while it holds own numbers that its step has not resolved. A row is sent once none of its
+  // chunks is pending within the report's limits.
 
-  assign p1_chunk = ssn_chunk + p1_step;
-  assign p1_row = 3'(p1_chunk >> PART_SHIFT);
-  assign p1_part = p1_chunk & STEP_W'(PARTS - 1);
-  assign first_row = 3'(ssn_chunk >> PART_SHIFT);
-  assign first_part = ssn_chunk & STEP_W'(PARTS - 1);
-  assign p1_first = p1_row == first_row;
-  assign p1_final = p1_step == STEP_W'(STEPS - 1);
-  assign p1_last_part = p1_part == STEP_W'(PARTS - 1);
-  assign p1_placed = ROW_BITS'(p1_ack) << (p1_part * CHUNK_W);
-  assign wrap_placed = ROW_BITS'(p1_wrap) << (first_part * CHUNK_W);
-
-  // Rows other than the first receive their chunks in order, so a row is complete at its last chunk.
-  if (PARTS > 1) begin : g_partial
-    assign done_mask = {p1_ack, partial_bits};
-
-    // The first chunk of a row overwrites the register, so nothing left from before reset can reach a mask.
-    link_gated_reg #(.WIDTH(PARTIAL_W)) u_partial (
-      .clk(clk),
-      .scan_en(scan_en),
-      .enable(b_take && !p1_first && !p1_last_part),
-      .d(p1_part == '0 ? p1_placed[PARTIAL_W-1:0] : (partial_bits | p1_placed[PARTIAL_W-1:0])),
-      .q(partial_bits)
-    );
-  end else begin : g_whole
-    assign done_mask = p1_ack;
-    assign partial_bits = '0;
+  always_ff @(posedge clk) begin
+    if (rec_clear) begin
+      own_chunk <= '0;
+    end else if (rec_valid) begin
+      own_chunk[rec_seq[9:SHIFT_W]] <= 1'b1;
+    end
   end
 
-  assign row_done = p1_valid && !p1_first && p1_last_part;
-  assign done_nonzero = row_done && (p1_ack_nonzero || partial_nonzero);
-  assign first_nonzero_after = first_nonzero || (p1_valid && p1_first && p1_ack_nonzero)
-                               || (p1_valid && p1_final && p1_wrap_nonzero);
-  assign partial_nonzero_after = (p1_valid && !p1_first) ? (!p1_last_part && (partial_nonzero || p1_ack_nonzero))
-                                                         : partial_nonzero;
-  assign later_nonzero = first_nonzero_after || partial_nonzero_after || a_nonzero;
-
-  assign can_send = sb_credits != '0;
-  assign b_stall = done_nonzero && pending_valid && !can_send;
-  assign b_take = p1_valid && !b_stall;
-
-  // A completed row waits in the pending register until a later update is known to exist, so sb_last can go on the final one.
-  assign send_pending = !flushing && pending_valid && can_send && (done_nonzero || later_nonzero);
-  assign send_done = !flushing && done_nonzero && !pending_valid && can_send && later_nonzero;
-  assign flush_send = flushing && can_send;
-  assign flush_done = flush_send && !(pending_valid && first_nonzero);
-  assign send = send_pending || send_done || flush_send;
+  assign wrap_in_limit = limit_steps > (STEP_W+1)'(STEPS);
 
   always_comb begin
-    send_row = pending_row;
-    send_mask = pending_mask;
-    send_last = 1'b0;
-    if (flushing) begin
-      if (pending_valid) begin
-        send_last = !first_nonzero;
-      end else begin
-        send_row = first_row;
-        send_mask = first_bits;
-        send_last = 1'b1;
-      end
-    end else if (send_done) begin
-      send_row = p1_row;
-      send_mask = done_mask;
+    for (int chunk = 0; chunk < STEPS; chunk++) begin
+      chunk_step[chunk] = STEP_W'(chunk) - ssn_chunk;
+      in_limit[chunk] = {1'b0, chunk_step[chunk]} < limit_steps
+                        && ({1'b0, chunk_step[chunk]} >= lower_steps || (chunk_step[chunk] == '0 && wrap_in_limit));
+    end
+  end
+
+  assign more_work = (pending & in_limit) != '0 || (wrap_pending && wrap_in_limit);
+  assign finish = resolving && !more_work;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_open[row] = (pending[row*PARTS +: PARTS] & in_limit[row*PARTS +: PARTS]) != '0
+                      || (wrap_pending && wrap_in_limit && first_row == 3'(row));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= 1'b0;
-      first_nonzero <= 1'b0;
-      partial_nonzero <= 1'b0;
-      flushing <= 1'b0;
+      pending <= '0;
+      stepped <= '0;
+      wrap_pending <= 1'b0;
+      row_acked <= '0;
+    end else if (start_report) begin
+      pending <= own_chunk;
+      stepped <= '0;
+      wrap_pending <= 1'b0;
+      row_acked <= '0;
     end else begin
-      if (take_header) begin
-        first_nonzero <= 1'b0;
-        partial_nonzero <= 1'b0;
-      end
-      if (b_take) begin
-        first_nonzero <= first_nonzero_after;
-        partial_nonzero <= partial_nonzero_after;
-        if (p1_final) begin
-          flushing <= 1'b1;
+      if (a_fire) begin
+        pending[chunk_index] <= 1'b0;
+        stepped[chunk_index] <= 1'b1;
+        if (ack_bits != '0) begin
+          row_acked[chunk_row] <= 1'b1;
+        end
+        if (first_step) begin
+          wrap_pending <= wrap_own != '0;
         end
       end
-      if (send_pending || (flushing && send)) begin
-        pending_valid <= 1'b0;
+      if (wrap_valid) begin
+        wrap_pending <= 1'b0;
+        if (wrap_ack != '0) begin
+          row_acked[first_row] <= 1'b1;
+        end
       end
-      if (b_take && done_nonzero && !send_done) begin
-        pending_valid <= 1'b1;
-      end
-      if (flush_done) begin
-        flushing <= 1'b0;
+      if (send_row) begin
+        row_acked[pick_row] <= 1'b0;
       end
     end
   end
 
-  link_gated_reg #(.WIDTH(ROW_BITS)) u_first (
-    .clk(clk),
-    .scan_en(scan_en),
-    .enable(take_header || b_take),
-    .d(take_header ? '0 : (first_bits | (p1_first ? p1_placed : '0) | (p1_final ? wrap_placed : '0))),
-    .q(first_bits)
-  );
+  // ROW UPDATES
+  // A ready row is held back until a second one is ready or resolution has ended, so sb_last always marks the
+  // final update. With nothing acknowledged, one empty update carries sb_last.
 
-  link_gated_reg #(.WIDTH(3 + ROW_BITS)) u_pending (
-    .clk(clk),
-    .scan_en(scan_en),
-    .enable(b_take && done_nonzero && !send_done),
-    .d({p1_row, done_mask}),
-    .q({pending_row, pending_mask})
-  );
+  assign ready = row_acked & ~row_open;
+  assign ready_many = (ready & (ready - 1'b1)) != '0;
+  assign settled = engine_busy && !(resolving && more_work);
 
-  // SCOREBOARD OUTPUT AND CREDITS
+  always_comb begin
+    pick_row = '0;
+    for (int row = ROWS - 1; row >= 0; row--) begin
+      if (ready[row]) begin
+        pick_row = 3'(row);
+      end
+    end
+  end
+
+  assign can_send = sb_credits != '0;
+  assign send_row = can_send && ready != '0 && (settled || ready_many);
+  assign send_empty = can_send && settled && ready == '0;
+  assign send = send_row || send_empty;
+  assign send_last = settled && !ready_many;
+  assign last_sent = send && send_last;
+
+  // Chunks that no step reached still hold own numbers, so they are masked out.
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      send_mask[part*CHUNK_W +: CHUNK_W] = send_row && stepped[int'(pick_row) * PARTS + part]
+                                           ? map_view[int'(pick_row) * PARTS + part] : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_valid <= 1'b0;
@@ -547,25 +571,21 @@ module ba_resolver
     end
   end
 
-  link_gated_reg #(.WIDTH(3 + ROW_BITS + 1)) u_sb_data (
+  link_gated_reg #(.WIDTH(SID_W + 3 + ROW_BITS + 1)) u_sb_data (
     .clk(clk),
     .scan_en(scan_en),
     .enable(send),
-    .d({send_row, send_mask, send_last}),
-    .q({sb_row, sb_mask, sb_last})
+    .d({amp_sid, send_row ? pick_row : first_row, send_mask, send_last}),
+    .q({sb_sid, sb_row, sb_mask, sb_last})
   );
 
-  assign sb_sid = amp_sid;
-
   // OWN-NUMBER MAP
-  // One bit per number modulo 1,024. Resolution overwrites each chunk with its acknowledged bits for the retirement pass.
-  logic wrap_write;
+  // One bit per number modulo 1,024. Each step overwrites its chunk with the acknowledged bits for the retirement pass.
   logic [CHUNK_W-1:0] shared_write;
   logic [CHUNK_W-1:0] set_bit;
 
-  assign wrap_write = b_take && p1_final;
-  assign map_read_index = wrap_write ? ssn_chunk : chunk_index;
-  assign shared_write = a_fire ? ack_bits : (wrap_write ? (map_read | p1_wrap) : '0);
+  assign map_read_index = wrap_valid ? ssn_chunk : chunk_index;
+  assign shared_write = a_fire ? ack_bits : (wrap_valid ? (map_read | wrap_ack) : '0);
   assign set_bit = {{(CHUNK_W-1){1'b0}}, 1'b1} << rec_seq[SHIFT_W-1:0];
 
   for (genvar chunk = 0; chunk < STEPS; chunk++) begin : g_map
@@ -574,7 +594,7 @@ module ba_resolver
     logic [CHUNK_W-1:0] bits;
 
     assign write_enable = rec_clear || (rec_valid && rec_seq[9:SHIFT_W] == chunk)
-                          || (a_fire && chunk_index == chunk) || (wrap_write && ssn_chunk == chunk);
+                          || (a_fire && chunk_index == chunk) || (wrap_valid && ssn_chunk == chunk);
 
     clock_gate u_gate (
       .clk(clk),
@@ -634,7 +654,7 @@ module ba_resolver
       stage_valid <= 1'b0;
       retire_valid <= 1'b0;
     end else begin
-      if (wrap_write) begin
+      if (finish) begin
         retire_active <= 1'b1;
         retire_index <= '0;
       end else if (retire_active) begin
@@ -652,7 +672,8 @@ module ba_resolver
     stage_slot <= mem_slot;
     if (stage_valid) begin
       retire_slot <= stage_slot;
-      retire_acked <= map_view[mem_read_position[9:SHIFT_W]][mem_read_position[SHIFT_W-1:0]];
+      retire_acked <= map_view[mem_read_position[9:SHIFT_W]][mem_read_position[SHIFT_W-1:0]]
+                      && stepped[mem_read_position[9:SHIFT_W]];
     end
   end
 
