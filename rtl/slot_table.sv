@@ -157,8 +157,12 @@ module slot_table
   logic [SLOTS-1:0] port_b_hit;
   logic [SLOTS-1:0] port_c_hit;
 
-  assign port_b_hit = port_b_valid ? SLOTS'(1) << port_b_slot : '0;
-  assign port_c_hit = port_c_valid ? SLOTS'(1) << port_c_slot : '0;
+  always_comb begin
+    port_b_hit = '0;
+    port_c_hit = '0;
+    port_b_hit[port_b_slot] = port_b_valid;
+    port_c_hit[port_c_slot] = port_c_valid;
+  end
 
   // Each slot's state has its own clock gate. The gated flops take reset from a register, one cycle late, so
   // that they sample it like every other register. No slot is touched in the cycle after reset ends.
@@ -204,8 +208,12 @@ module slot_table
   logic [SLOTS-1:0] free_offered;
   logic [SLOTS-1:0] pick_offered;
 
-  assign free_offered = free_slot_valid ? SLOTS'(1) << free_slot : '0;
-  assign pick_offered = pick_valid ? SLOTS'(1) << pick_slot : '0;
+  always_comb begin
+    free_offered = '0;
+    pick_offered = '0;
+    free_offered[free_slot] = free_slot_valid;
+    pick_offered[pick_slot] = pick_valid;
+  end
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
