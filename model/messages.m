@@ -1,5 +1,3 @@
--- Message model of the A-MPDU engine: one session on two links.
-
 -- SIZES
 const
   LINKS: 2;
@@ -175,7 +173,7 @@ begin
   end;
 end;
 
--- OFFERED slots are not owners: their entries are counted in the rty buffer.
+-- OFFERED slots are not owners, because their entries sit in the rty buffer.
 procedure Census(var own: OwnerCount; var uses: NumberCount);
 begin
   for h: Handle do own[h] := 0; end;
@@ -250,7 +248,6 @@ begin
   return SLOTS;
 end;
 
--- CHANNELS
 -- SCOREBOARD
 procedure SetBit(n: Seq);
 var p: Pos;

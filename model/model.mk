@@ -1,5 +1,3 @@
-# Murphi protocol models, run by `make model` outside CI.
-
 MODEL_DIR     ?= model
 MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 4

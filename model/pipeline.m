@@ -1,5 +1,3 @@
--- Cycle model of the scoreboard bank and sequence allocator pipelines.
-
 -- SIZES
 const
   UNIT: 0;             -- 0 one scoreboard bank, 1 the sequence allocator
