@@ -73,7 +73,8 @@ has been merged, after each SET for it, and whenever ``next`` comes within
 the row that holds ``ws``, counts the consecutive set bits from ``ws[6:0]``
 to the row's end, clears them and returns the count. The allocator adds the
 count to ``ws``, in a free slot of its pipeline or together with the next
-grant of that session. A walk that reached the row's end and did not pass
+grant of that session. A result waits at most 32 slots before it takes one
+from the grants. A walk that reached the row's end and did not pass
 ``next`` is followed by a walk of the next row. Walks never sit on the grant
 path.
 
@@ -163,7 +164,7 @@ bitmap bits each cycle (64 in this design). It sends the acknowledged
 positions as row updates (MERGE) with a 128-bit mask, for rows in which it
 has at least one acknowledged MPDU, and marks the last update of the report
 with ``sb_last``. A report that acknowledges nothing still sends one update,
-with an empty mask and ``sb_last`` set. Acknowledged MPDUs that another link
+with an empty mask and ``sb_last`` set, to any row of the session. Acknowledged MPDUs that another link
 sent are not set.
 
 Resolution time is counted from the report's first beat accepted on ``ba``
@@ -172,7 +173,8 @@ most 26 cycles for a 1,024-bit report, also when every link of one session
 reports in the same cycle.
 
 Acknowledged slots are freed. Failed slots stay in state RETRY with their
-entry, so that resolution never waits for the retry queue. The link offers
+entry, so that resolution never waits for the retry queue. A RETRY slot is
+never sent again by its own link. It leaves only through the retry queue. The link offers
 RETRY slots to the top one at a time through its ``rty`` register, with the
 retry count raised by one. A slot loaded into ``rty`` is OFFERED: it is never
 sent again by its link, and it is freed when the top takes it (the credit
@@ -193,8 +195,13 @@ SRAM, oldest first.
   number.
 * A pull from link ``k`` takes the oldest entry whose session includes link
   ``k`` and does not exclude it. The queue then hands link ``k`` that entry
-  and every other such entry of the same session, oldest first, up to 64,
-  and ends with an END entry that names the session and the count. With no
+  and every other such entry of the same session, up to 64, and ends with
+  an END entry that names the session and the count. Entries that already
+  have a number go first, oldest first, and then those without one, oldest
+  first. An MPDU returned before it had a number needs a grant, and if it
+  went first while the window is held by a failed numbered MPDU, its
+  refusal would close every A-MPDU before that MPDU and the window would
+  never move. With no
   such entry the END carries a count of 0. One pull is served at a time,
   in arrival order.
 * A link that receives an END with a count of 0 builds from its own queue
