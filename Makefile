@@ -6,6 +6,8 @@ SHELL := /bin/bash
 include scripts/cells.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
+include model/model.mk
 
 .PHONY: all test
 
