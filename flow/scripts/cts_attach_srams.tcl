@@ -36,7 +36,8 @@ proc clock_root {net} {
 
 # LEAVES OF THE REGISTER TREE
 # A leaf is a net that reaches register clock pins straight from a tree
-# buffer, with no clock gate above it and the clock's own polarity.
+# buffer, with no clock gate above it and the clock's own polarity. Each
+# leaf keeps the places of its driver and its registers.
 set leaves {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -63,13 +64,25 @@ foreach inst [$block getInsts] {
     continue
   }
   set root [clock_root $net]
-  if {[llength $root] == 2 && [lindex $root 1] % 2 == 0} {
-    lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $net [lindex $root 0] $x $y]
+  if {[llength $root] != 2 || [lindex $root 1] % 2 != 0} {
+    continue
   }
+  set places {}
+  foreach iterm [$net getITerms] {
+    lappend places [[$iterm getInst] getLocation]
+  }
+  lappend leaves [list $net [lindex $root 0] $places [$driver getInst]]
 }
 
-# EACH SRAM ON ITS NEAREST LEAF
+# A BUFFER OF ITS OWN FOR EACH SRAM
+# Hung straight on the leaf that passes nearest, a bank at the top was
+# clocked up to 200 ps after the registers, because the leaf buffer then
+# drives 70 um more wire. Each SRAM gets a buffer beside its clock pin,
+# driven from the net that feeds that leaf's buffer, so it stands at the
+# same depth of the tree as the registers around it.
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set halo [expr {round(3.0 * $dbu)}]
+set index 0
 foreach entry $::detached_sram_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -81,20 +94,40 @@ foreach entry $::detached_sram_clocks {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net port x y
+    lassign $leaf net port places driver
     if {$port ne $clock} {
       continue
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    foreach place $places {
+      lassign $place x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
     utl::error FLW 981 "cts_attach_srams: no leaf of clock $net_name for $inst_name"
   }
-  $pin connect $best
-  puts [format "cts_attach_srams: %s on %s, driver %.1f um away" $inst_name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+
+  # The buffer stands outside the macro's halo, on the side of the pin.
+  set macro_box [$inst getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + $halo}]
+  } else {
+    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts [format "cts_attach_srams: %s from the net into %s, whose nearest register is %.1f um away" \
+    $inst_name [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr index
 }

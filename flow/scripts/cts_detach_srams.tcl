@@ -3,8 +3,8 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS OFF THE CLOCK NET
 # Left on the net, the SRAMs get a macro tree of their own, clocked well
 # ahead of the registers that feed them, and every SRAM input then needs
-# more hold buffers. Their clock pins are taken off here and joined to a
-# leaf of the register tree once it is built (cts_attach_srams.tcl).
+# more hold buffers. Their clock pins are taken off here and joined to the
+# register tree once it is built (cts_attach_srams.tcl).
 set ::detached_sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
