@@ -148,11 +148,16 @@ module retry_queue import ampdu_pkg::*; (
   logic session_known;
   logic [SID_W-1:0] session;
   logic [HANDED_W-1:0] handed;
+  logic second_pass;                            // handing the entries that have no number yet
+  logic unnumbered_seen;                        // the first pass passed over one of the session
+  logic scan_stop;
+  logic scan_restart;
   logic match;
   logic hand_out;
   logic scan_finish;
   logic [SID_W-1:0] read_sid;
   logic [NUM_LINKS-1:0] read_exclude;
+  logic read_numbered;
 
   // ANSWER BUFFER
   answer_t answer_head;
@@ -304,9 +309,10 @@ module retry_queue import ampdu_pkg::*; (
 
   // ENTRY STATE
   // The head passes an empty place one cycle after finding it and then looks again, so it steps at most
-  // every second cycle. It never passes the scan position, nor moves while a scan is about to start, so
-  // that the tail cannot come round to a place that the scan has still to read.
-  assign head_blocked = ((state == SERVE_SCAN) && (head == scan_position)) || (state == SERVE_WAIT);
+  // every second cycle. It never passes the scan position, nor moves while a scan or its second pass is
+  // about to start, so that the tail cannot come round to a place that the scan has still to read.
+  assign head_blocked = ((state == SERVE_SCAN) && (head == scan_position)) || (state == SERVE_WAIT) ||
+                        scan_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -459,7 +465,10 @@ module retry_queue import ampdu_pkg::*; (
   assign pull_done = scan_finish ? (NUM_LINKS'(1) << serve_link) : '0;
 
   // SCAN
-  // The scan reads every stored entry from the head to the tail of the snapshot, in age order.
+  // The scan reads every stored entry from the head to the tail of the snapshot, in age order. The first
+  // pass hands the entries that have a number. When it passed over one without a number and has room
+  // left, a second pass from the head hands those. Handing an unnumbered retry first could have its
+  // refusal close every A-MPDU ahead of a failed MPDU that holds the window start.
   assign scan_at_end = (scan_position == scan_end);
   assign scan_valid = entry_valid[scan_position[POS_W-1:0]];
   assign read_want = (state == SERVE_SCAN) & ~scan_at_end & scan_valid &
@@ -474,37 +483,58 @@ module retry_queue import ampdu_pkg::*; (
     end else if (state == SERVE_WAIT && drained) begin
       scan_position <= head;
       scan_end <= tail;
+    end else if (scan_restart) begin
+      scan_position <= head;
     end else if (scan_advance) begin
       scan_position <= scan_position + 1'b1;
     end
   end
 
   // READ DATA
-  // The first entry that the link may take fixes the session, and the rest of that session follow.
+  // The first entry that the link may take fixes the session, numbered or not, and the rest of that
+  // session follow.
   assign read_sid = read_data[SE_SID_LSB +: SID_W];
   assign read_exclude = read_data[SE_EXCLUDE_LSB +: NUM_LINKS];
+  assign read_numbered = read_data[SE_SEQ_VALID];
   assign scan_sid = read_sid;
   assign scan_link = serve_link;
   assign match = read_pending & scan_include & ~read_exclude[serve_link] &
                  (~session_known | (read_sid == session));
-  assign hand_out = match;
-  assign scan_finish = (state == SERVE_SCAN) & ~read_pending &
-                       (scan_at_end | (handed == HANDED_W'(MAX_AMPDU_MPDUS))) &
-                       (answer_count < 2'(ANSWER_DEPTH));
+  assign hand_out = match & (read_numbered ^ second_pass);
+
+  // PASS END
+  assign scan_stop = (state == SERVE_SCAN) & ~read_pending &
+                     (scan_at_end | (handed == HANDED_W'(MAX_AMPDU_MPDUS)));
+  assign scan_restart = scan_stop & ~second_pass & unnumbered_seen & (handed != HANDED_W'(MAX_AMPDU_MPDUS));
+  assign scan_finish = scan_stop & ~scan_restart & (answer_count < 2'(ANSWER_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       session_known <= 1'b0;
       handed <= '0;
+      second_pass <= 1'b0;
+      unnumbered_seen <= 1'b0;
     end else begin
       read_pending <= read_grant;
       if (state == SERVE_WAIT) begin
         session_known <= 1'b0;
         handed <= '0;
-      end else if (hand_out) begin
-        session_known <= 1'b1;
-        handed <= handed + 1'b1;
+        second_pass <= 1'b0;
+        unnumbered_seen <= 1'b0;
+      end else begin
+        if (match) begin
+          session_known <= 1'b1;
+        end
+        if (hand_out) begin
+          handed <= handed + 1'b1;
+        end
+        if (scan_restart) begin
+          second_pass <= 1'b1;
+        end
+        if (match && !read_numbered) begin
+          unnumbered_seen <= 1'b1;
+        end
       end
     end
   end
@@ -513,7 +543,7 @@ module retry_queue import ampdu_pkg::*; (
     if (read_grant) begin
       read_pending_position <= scan_position[POS_W-1:0];
     end
-    if (hand_out && !session_known) begin
+    if (match && !session_known) begin
       session <= read_sid;
     end
   end
