@@ -194,16 +194,16 @@ SRAM, oldest first.
   entry is dropped and counted in ``OVERSIZE_DROPS``, with a SET if it has a
   number.
 * A pull from link ``k`` takes the oldest entry whose session includes link
-  ``k`` and does not exclude it. The queue then hands link ``k`` that entry
-  and every other such entry of the same session, up to 64, and ends with
-  an END entry that names the session and the count. Entries that already
-  have a number go first, oldest first, and then those without one, oldest
-  first. An MPDU returned before it had a number needs a grant, and if it
-  went first while the window is held by a failed numbered MPDU, its
-  refusal would close every A-MPDU before that MPDU and the window would
-  never move. With no
-  such entry the END carries a count of 0. One pull is served at a time,
-  in arrival order.
+  ``k`` and does not exclude it. That entry fixes the session, whether or
+  not it has a number. The queue then hands link ``k`` every such entry of
+  the session, up to 64, and ends with an END entry that names the session
+  and the count. When no entry qualifies, the END carries a count of 0. One
+  pull is served at a time, in arrival order.
+* Within one answer, entries that already have a number go first, oldest
+  first, and then those without one, oldest first. An MPDU returned before
+  it had a number needs a grant. If it went first while a failed numbered
+  MPDU held the window, its refusal would close every A-MPDU ahead of that
+  MPDU and the window would never move.
 * A link that receives an END with a count of 0 builds from its own queue
   (round robin over its sessions with queued entries). With nothing queued
   it pulls again after 16 cycles, so that retries never wait on an idle
