@@ -279,6 +279,7 @@ module ba_resolver
   logic finish;
   logic [ROWS-1:0] ready;
   logic ready_many;
+  logic acked_many;
   logic settled;
   logic [2:0] pick_row;
   logic [2:0] sb_credits;
@@ -530,11 +531,12 @@ module ba_resolver
   end
 
   // ROW UPDATES
-  // A ready row is held back until a second one is ready or resolution has ended, so sb_last always marks the
-  // final update. With nothing acknowledged, one empty update carries sb_last.
+  // A ready row is held back until another row has acknowledged bits or resolution has ended, so sb_last always
+  // marks the final update. With nothing acknowledged, one empty update carries sb_last.
 
   assign ready = row_acked & ~row_open;
   assign ready_many = (ready & (ready - 1'b1)) != '0;
+  assign acked_many = (row_acked & (row_acked - 1'b1)) != '0;
   assign settled = engine_busy && !(resolving && more_work);
 
   always_comb begin
@@ -547,7 +549,7 @@ module ba_resolver
   end
 
   assign can_send = sb_credits != '0;
-  assign send_row = can_send && ready != '0 && (settled || ready_many);
+  assign send_row = can_send && ready != '0 && (settled || acked_many);
   assign send_empty = can_send && settled && ready == '0;
   assign send = send_row || send_empty;
   assign send_last = settled && !ready_many;
