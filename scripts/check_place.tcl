@@ -20,7 +20,7 @@ proc report_result {name failed detail} {
   }
 }
 
-# Print at most a few lines of a long listing.
+# First lines of a long listing
 proc first_lines {text count} {
   set lines [split [string trim $text] "\n"]
   set shown [join [lrange $lines 0 [expr {$count - 1}]] "\n"]
