@@ -67,7 +67,8 @@ test-check-place: $(CHECK_LINK_DEF)
 	@mkdir -p $(CHECK_DIR)/bad
 	cp $(CHECK_ROOT)/constraints/ampdu_link.sdc $(CHECK_DIR)/bad/ampdu_link.sdc
 	echo 'set_false_path -from [get_ports no_such_port]' >> $(CHECK_DIR)/bad/ampdu_link.sdc
-	! $(call check_place,$<,$(CHECK_DIR)/bad/ampdu_link.sdc,$(CHECK_LINK_LEFS),$(CHECK_LINK_LIBS),$(CHECK_DIR)/bad/place.log)
+	@echo "check_place on $(CHECK_DIR)/bad/ampdu_link.sdc, which must fail"
+	@! $(call check_place,$<,$(CHECK_DIR)/bad/ampdu_link.sdc,$(CHECK_LINK_LEFS),$(CHECK_LINK_LIBS),$(CHECK_DIR)/bad/place.log)
 	grep -A2 '^check_place: FAIL sdc' $(CHECK_DIR)/bad/place.log
 	grep -q "port 'no_such_port' not found" $(CHECK_DIR)/bad/place.log
 
@@ -75,7 +76,8 @@ test-check-place: $(CHECK_LINK_DEF)
 test-check-floorplan: $(CHECK_LINK_DEF)
 	@mkdir -p $(CHECK_DIR)/bad
 	sed 's/\(fakeram7_128x64 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' $< > $(CHECK_DIR)/bad/ampdu_link.def
-	! $(call check_floorplan,$(CHECK_DIR)/bad/ampdu_link.def,$(CHECK_ROOT)/flow/ampdu_link/config.mk,$(CHECK_LINK_LEFS),$(CHECK_DIR)/bad/floorplan.log)
+	@echo "check_floorplan on $(CHECK_DIR)/bad/ampdu_link.def, which must fail"
+	@! $(call check_floorplan,$(CHECK_DIR)/bad/ampdu_link.def,$(CHECK_ROOT)/flow/ampdu_link/config.mk,$(CHECK_LINK_LEFS),$(CHECK_DIR)/bad/floorplan.log)
 	grep -A1 '^check_floorplan: FAIL macros' $(CHECK_DIR)/bad/floorplan.log
 	grep -q 'u_link_state.*is R0, planned MY' $(CHECK_DIR)/bad/floorplan.log
 endif
