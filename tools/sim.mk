@@ -28,16 +28,22 @@ $(BENCH_BIN): $(SIM_FILES) $(SIM_SOURCES)
 	  -f tb/files.f --top-module ampdu_tb -Mdir $(VERILATOR_DIR)/obj -o $(BENCH_BIN) \
 	  > $(VERILATOR_DIR)/build.log 2>&1 || { tail -n 30 $(VERILATOR_DIR)/build.log; exit 1; }
 
+# Sign-off allows all runs together SIM_BUDGET_S seconds, so the total is printed with the cycles.
+SIM_BUDGET_S  := 40
+
 sim-verilator: $(BENCH_BIN)
-	@cd $(SIM_ROOT) && failed=""; \
+	@cd $(SIM_ROOT) && failed=""; total=0; cycles=0; \
 	for run in $(SIM_RUNS); do \
 	  log=$(VERILATOR_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(BENCH_BIN) +test=$$run $(SIM_PERIOD) > $$log 2>&1; \
+	  timeout 60 $(BENCH_BIN) +test=$$run $(SIM_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if $(call sim_passed,$$log); then echo "PASS $$run ($$seconds s)"; \
-	  else echo "FAIL $$run ($$seconds s)"; grep -m 5 '^ERROR' $$log; failed="$$failed $$run"; fi; \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  run_cycles=$$(sed -n 's/^FIGURE cycles //p' $$log); cycles=$$((cycles + $${run_cycles:-0})); \
+	  if $(call sim_passed,$$log); then echo "PASS $$run ($$seconds s, $$run_cycles cycles)"; \
+	  else echo "FAIL $$run ($$seconds s, $$run_cycles cycles)"; grep -m 5 '^ERROR' $$log; failed="$$failed $$run"; fi; \
 	done; \
+	echo "all runs: $$total s for $$cycles cycles, budget $(SIM_BUDGET_S) s"; \
 	test -z "$$failed" || { echo "failing runs:$$failed"; exit 1; }
 
 # POPPY, FOUR-STATE
