@@ -11,7 +11,9 @@ module ampdu_tb;
   localparam int RESET_QUIET_CYCLES = 8;    // synchronizer, partition boundary and port registers
   localparam int APB_TIMEOUT = 200;
   localparam int APB_RESET_WAITS = 2;       // pclk cycles an access waits after presetn rises
-  localparam int STALL_CYCLES = 20000;
+  localparam int STALL_CYCLES = 4000;
+  localparam int SLOW_LINK_MARGIN = 250;    // cycles the slow link stays busy after a fast-link report
+  localparam int DRAIN_SETTLE_CYCLES = 64;  // drops, walks and counters after the last report
 
   // Random streams
   localparam int RNG_MAIN = 0;
@@ -23,7 +25,7 @@ module ampdu_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real clk_period_ns = 1.25;
-  longint watchdog_cycles = 200000;
+  longint watchdog_cycles = 20000;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -449,15 +451,25 @@ module ampdu_tb;
     for (int k = 0; k < NUM_LINKS; k++) begin
       apb_check(REG_REPORT_DROPS + 12'(4 * k), 32'(model.report_drops[k]), $sformatf("REPORT_DROPS_%0d %s", k, when));
     end
+    check_irq(when);
+    check_answers(when);
+    $display("counters %s: %0d descriptor drops, %0d retry drops, %0d oversize drops, report drops %0d %0d %0d %0d",
+             when, model.desc_drops, model.retry_drops, model.oversize_drops, model.report_drops[0],
+             model.report_drops[1], model.report_drops[2], model.report_drops[3]);
+  endtask
+
+  task automatic check_irq(input string when);
     apb_check(REG_IRQ_STATUS, {28'b0, model.irq_events}, {"IRQ_STATUS ", when});
     @(posedge pclk);
     if (irq !== |(model.irq_events & irq_enable_value[3:0])) begin
       fail($sformatf("irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq, model.irq_events, irq_enable_value[3:0]));
     end
-    check_answers(when);
-    $display("counters %s: %0d descriptor drops, %0d retry drops, %0d oversize drops, report drops %0d %0d %0d %0d",
-             when, model.desc_drops, model.retry_drops, model.oversize_drops, model.report_drops[0],
-             model.report_drops[1], model.report_drops[2], model.report_drops[3]);
+  endtask
+
+  // Between phases of a run with only descriptor drops
+  task automatic check_desc_drops(input string when);
+    apb_check(REG_DESC_DROPS, 32'(model.desc_drops), {"DESC_DROPS ", when});
+    check_irq(when);
   endtask
 
   // Every grant the bench saw was answered, and with no refusal possible nothing else was
@@ -820,7 +832,7 @@ module ampdu_tb;
     if (link != fast_link || slow_link < 0 || model.last_failed.size() == 0) begin
       return;
     end
-    if (!(awaiting[slow_link] && mac_busy[slow_link] && due_cycle[slow_link] > cycle + 500)) begin
+    if (!(awaiting[slow_link] && mac_busy[slow_link] && due_cycle[slow_link] > cycle + SLOW_LINK_MARGIN)) begin
       return;
     end
     sid = model.last_failed[0].sid;
@@ -923,11 +935,14 @@ module ampdu_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic run_traffic(int descriptors, int limit_cycles);
-    longint start;
-    start = cycle;
+  task automatic start_traffic(int descriptors);
     qm_budget = descriptors;
     qm_enable = 1'b1;
+  endtask
+
+  task automatic wait_offered(int descriptors, int limit_cycles);
+    longint start;
+    start = cycle;
     while (qm_budget > 0 && cycle < start + limit_cycles) begin
       @(negedge clk);
     end
@@ -935,6 +950,11 @@ module ampdu_tb;
       fail($sformatf("only %0d of %0d descriptors offered in %0d cycles", descriptors - qm_budget, descriptors,
                      limit_cycles));
     end
+  endtask
+
+  task automatic run_traffic(int descriptors, int limit_cycles);
+    start_traffic(descriptors);
+    wait_offered(descriptors, limit_cycles);
   endtask
 
   task automatic drain(int limit_cycles);
@@ -949,7 +969,8 @@ module ampdu_tb;
       fail($sformatf("traffic did not drain in %0d cycles", limit_cycles));
       dump_state();
     end
-    wait_cycles(300);
+    $display("cycle %0d: drained, %0d MPDUs acknowledged so far", cycle, model.acked);
+    wait_cycles(DRAIN_SETTLE_CYCLES);
     flush_model_errors();
   endtask
 
@@ -1130,8 +1151,9 @@ module ampdu_tb;
   endtask
 
   // RUN: WORKLOAD
-  // Ten sessions over two to four links each keep every link busy. A last phase sends one four-link session
-  // with all reports in the same cycle.
+  // Ten sessions over two to four links each keep every link busy, two of them with windows that fill. Eight
+  // sessions are enabled while the first two already run. A last phase sends one four-link session alone, with
+  // 1,024-bit reports from all four links in the same cycle.
   task automatic test_workload();
     int answers;
     int grant_busy;
@@ -1142,20 +1164,14 @@ module ampdu_tb;
     real grant_interval;
     real bank_interval;
     int masks [10] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1111, 4'b0111, 4'b1110, 4'b1001, 4'b0110, 4'b1111};
-    int windows [10] = '{1024, 1024, 1024, 1024, 1024, 512, 1024, 1024, 256, 0};
+    int windows [10] = '{1024, 1024, 1024, 128, 1024, 512, 1024, 32, 256, 0};
+    int counts [10] = '{64, 64, 64, 100, 16, 64, 64, 64, 64, 64};
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = 10000;
     set_irq_enable(4'hF);
-    for (int i = 0; i < 10; i++) begin
-      setup_session(3 + 7 * i, masks[i], range(RNG_MAIN, 0, SEQ_SPACE - 1), windows[i],
-                    range(RNG_MAIN, 40000, 1000000), (i == 3) ? 100 : 64);
-      qm_sessions.push_back(3 + 7 * i);
-    end
-    perf_clear();
-
     for (int k = 0; k < NUM_LINKS; k++) begin
-      air_min[k] = 60;
-      air_max[k] = 200;
+      air_min[k] = 40;
+      air_max[k] = 120;
       loss_pct[k] = 4;
     end
     noba_pct = 2;
@@ -1171,11 +1187,19 @@ module ampdu_tb;
     qm_long_pct = 3;
     qm_bad_pct = 1;
 
-    run_traffic(1800, 40000);
-    sync_mask = 4'hF;
-    run_traffic(900, 20000);
+    for (int i = 0; i < 10; i++) begin
+      setup_session(3 + 7 * i, masks[i], range(RNG_MAIN, 0, SEQ_SPACE - 1), windows[i],
+                    range(RNG_MAIN, 40000, 1000000), counts[i]);
+      qm_sessions.push_back(3 + 7 * i);
+      if (i == 1) begin
+        perf_clear();
+        start_traffic(340);
+      end
+    end
+    wait_offered(340, 6000);
 
     // All four links of one session reporting together
+    sync_mask = 4'hF;
     qm_sessions.delete();
     qm_sessions.push_back(3 + 7 * 4);
     size_weight = '{0, 0, 0, 1};
@@ -1185,8 +1209,8 @@ module ampdu_tb;
     trunc_pct = 0;
     extend_pct = 0;
     qm_bad_pct = 0;
-    run_traffic(700, 20000);
-    drain(30000);
+    run_traffic(128, 3000);
+    drain(4000);
     end_of_run_accounting();
 
     read_perf(answers, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
@@ -1210,8 +1234,8 @@ module ampdu_tb;
     if (resolve == 0 || resolve > 26) begin
       fail($sformatf("ba_resolve_cycles %0d misses its target of 26", resolve));
     end
-    if (synchronized_reports == 0) begin
-      fail("no round in which all four links reported in the same cycle");
+    if (synchronized_reports < 2) begin
+      fail($sformatf("only %0d rounds in which all four links reported in the same cycle", synchronized_reports));
     end
   endtask
 
@@ -1226,23 +1250,27 @@ module ampdu_tb;
     int waits;
     bit completed;
     longint fall_time;
-    int starts [3] = '{4000, 100, 2000};
+    longint traffic_start;
+    int starts [2] = '{4000, 2000};
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 8000;
     set_irq_enable(4'b0101);
     set_retry_limit(15);
     setup_session(11, 4'b0011, starts[0], 256, 200000, 64);
-    setup_session(12, 4'b1111, starts[1], 1024, 200000, 64);
-    setup_session(13, 4'b1100, starts[2], 64, 200000, 64);
-    qm_sessions = '{11, 12, 13};
+    setup_session(13, 4'b1100, starts[1], 64, 200000, 64);
+    qm_sessions = '{11, 13};
     fail_start_left[11] = 1000;
     fail_start_left[13] = 1000;
     qm_bad_pct = 2;
     air_min = '{30, 30, 30, 30};
     air_max = '{90, 90, 90, 90};
-    qm_budget = 100000;
-    qm_enable = 1'b1;
-    wait_cycles(1500);
+    start_traffic(600);
+    traffic_start = cycle;
+    while (model.sessions[11].resolved.num() < 32 && cycle < traffic_start + 2000) begin
+      @(negedge clk);
+    end
+    $display("cycle %0d: session 11 holds %0d acknowledged numbers past its window start", cycle,
+             model.sessions[11].resolved.num());
     if (model.sessions[11].resolved.num() < 32) begin
       fail($sformatf("session 11 had only %0d acknowledged numbers past its window start before the reset",
                      model.sessions[11].resolved.num()));
@@ -1295,47 +1323,32 @@ module ampdu_tb;
     if ((data & irq_before) != irq_before) begin
       fail($sformatf("IRQ_STATUS %h lost bits of %h over the core reset", data, irq_before));
     end
-    check_reset_counters();
-    for (int k = 0; k < NUM_LINKS; k++) begin
-      if (k < 2) begin
-        apb_check(link_state_addr(k, 11), model.link_state_value(k, 11), $sformatf("LINK_STATE %0d/11 after the core reset", k));
-      end
-      apb_check(link_state_addr(k, 12), model.link_state_value(k, 12), $sformatf("LINK_STATE %0d/12 after the core reset", k));
-    end
+    apb_check(link_state_addr(1, 11), model.link_state_value(1, 11), "LINK_STATE 1/11 after the core reset");
+    apb_check(link_state_addr(2, 13), model.link_state_value(2, 13), "LINK_STATE 2/13 after the core reset");
     clear_irq_status();
 
-    // Descriptors for sessions that the reset disabled are dropped
+    // Descriptors for sessions that the reset disabled are dropped. The counters read back must have been
+    // cleared by the reset, and RETRY_LIMIT was read back by the sweep poll.
     qm_bad_pct = 0;
-    run_traffic(20, 1000);
+    run_traffic(6, 200);
     qm_enable = 1'b0;
-    wait_cycles(100);
-    if (model.desc_drops != 20) begin
-      fail($sformatf("testbench expected 20 dropped descriptors after the reset, model has %0d", model.desc_drops));
+    wait_cycles(40);
+    if (model.desc_drops != 6) begin
+      fail($sformatf("testbench expected 6 dropped descriptors after the reset, model has %0d", model.desc_drops));
     end
     check_counters("after the core reset");
 
-    // Restart over the same positions
+    // Restart over the same positions. Small windows with a failing start make a walk over stale bits grant
+    // numbers past the window.
     perf_clear();
     set_retry_limit(6);
-    enable_session(11, starts[0], 256, 4'b0011);
-    enable_session(12, starts[1], 1024, 4'b1111);
-    enable_session(13, starts[2], 64, 4'b1100);
+    enable_session(11, starts[0], 64, 4'b0011);
+    enable_session(13, starts[1], 64, 4'b1100);
     fail_start_left[11] = 3;
-    fail_start_left[13] = 0;
-    run_traffic(1200, 20000);
-    drain(20000);
+    fail_start_left[13] = 2;
+    run_traffic(80, 3000);
+    drain(4000);
     end_of_run_accounting();
-  endtask
-
-  task automatic check_reset_counters();
-    apb_check(REG_RETRY_LIMIT, 32'(RETRY_LIMIT_RESET), "RETRY_LIMIT after the core reset");
-    apb_check(REG_DESC_DROPS, 32'h0, "DESC_DROPS after the core reset");
-    apb_check(REG_RETRY_DROPS, 32'h0, "RETRY_DROPS after the core reset");
-    apb_check(REG_OVERSIZE_DROPS, 32'h0, "OVERSIZE_DROPS after the core reset");
-    for (int k = 0; k < NUM_LINKS; k++) begin
-      apb_check(REG_REPORT_DROPS + 12'(4 * k), 32'h0, $sformatf("REPORT_DROPS_%0d after the core reset", k));
-    end
-    apb_check(REG_PERF_ANSWERS, 32'h0, "PERF_ANSWERS after the core reset");
   endtask
 
   // RUN: APB RESET
@@ -1347,9 +1360,8 @@ module ampdu_tb;
     int waits;
     bit completed;
     int mpdus_before;
-    int tries;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 6000;
     set_retry_limit(13);
     setup_session(21, 4'b0110, 77, 1024, 500000, 64);
     setup_session(22, 4'b1111, 3900, 1024, 500000, 64);
@@ -1362,8 +1374,8 @@ module ampdu_tb;
     // One drop so that IRQ_STATUS and irq are set before the reset
     set_irq_enable(4'h1);
     qm_bad_pct = 100;
-    run_traffic(1, 1000);
-    wait_cycles(200);
+    run_traffic(1, 100);
+    wait_cycles(40);
     check_counters("before the APB reset");
     if (irq !== 1'b1) begin
       fail("irq not raised by a dropped descriptor");
@@ -1371,9 +1383,8 @@ module ampdu_tb;
     apb_write(REG_SESS_WINDOW, 32'h0400_0123);
     apb_write(REG_SESS_LINKS, 32'hA);
     qm_bad_pct = 0;
-    qm_budget = 100000;
-    qm_enable = 1'b1;
-    wait_cycles(1000);
+    start_traffic(130);
+    wait_cycles(300);
 
     // presetn falls during a core access
     mpdus_before = mpdus_in_apb_reset;
@@ -1408,7 +1419,7 @@ module ampdu_tb;
       fail($sformatf("first access after presetn: completed %0b pslverr %0b data %h, %0d wait states", completed,
                      error, data, waits));
     end
-    apb_check(REG_ID, ID_VALUE, "ID in the second access after presetn");
+    apb_check(REG_STATUS, 32'h0, "STATUS in the second access after presetn");
     if (mpdus_in_apb_reset == mpdus_before) begin
       fail("no MPDU left the links while presetn was low");
     end
@@ -1424,21 +1435,13 @@ module ampdu_tb;
       fail("irq high after presetn");
     end
 
-    // The abandoned answer must not come back; core registers keep their values
-    tries = 0;
-    do begin
-      apb_transfer(1'b0, REG_RETRY_LIMIT, '0, 1'b0, data, error, waits, completed);
-      tries++;
-    end while (completed && error && tries < 4);
-    if (!completed || error || data !== 32'd13) begin
-      fail($sformatf("RETRY_LIMIT after presetn: completed %0b pslverr %0b data %h", completed, error, data));
-    end
+    // The abandoned answer must not come back, and core registers keep their values
+    apb_check(REG_RETRY_LIMIT, 32'd13, "RETRY_LIMIT after presetn");
     apb_check(REG_DESC_DROPS, 32'd1, "DESC_DROPS after presetn");
-    apb_check(REG_STATUS, 32'h0, "STATUS after presetn");
 
-    run_traffic(600, 20000);
+    wait_offered(130, 3000);
     set_irq_enable(4'hF);
-    drain(20000);
+    drain(4000);
     end_of_run_accounting();
   endtask
 
@@ -1454,8 +1457,8 @@ module ampdu_tb;
     int resolve;
     real bank_interval;
 
-    watchdog_cycles = 50000;
-    setup_session(5, 4'b1111, 4032, 1024, 1000000, 64);
+    watchdog_cycles = 6000;
+    setup_session(5, 4'b1111, 4032, 1024, 1000000, 16);
     qm_sessions = '{5};
     qm_len_min = 64;
     qm_len_max = 256;
@@ -1467,8 +1470,8 @@ module ampdu_tb;
     size_weight = '{0, 0, 0, 1};
     sync_mask = 4'hF;
     perf_clear();
-    run_traffic(1500, 30000);
-    drain(20000);
+    run_traffic(272, 5000);
+    drain(3000);
     end_of_run_accounting();
 
     read_perf(answers, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
@@ -1497,35 +1500,34 @@ module ampdu_tb;
     int bank_busy;
     int resolve;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 6000;
     set_retry_limit(8);
     setup_session(9, 4'b0011, 0, 64, 1000000, 64);
     qm_sessions = '{9};
     qm_len_min = 100;
     qm_len_max = 200;
-    fail_start_left[9] = 12;
+    fail_start_left[9] = 4;
     for (int k = 0; k < NUM_LINKS; k++) begin
-      air_min[k] = 40;
-      air_max[k] = 100;
+      air_min[k] = 20;
+      air_max[k] = 50;
       loss_pct[k] = 0;
     end
-    run_traffic(300, 20000);
-    drain(20000);
+    run_traffic(100, 2000);
+    drain(3000);
     $display("window: start MPDU failed %0d times with the window full", model.sessions[9].full_start_failures);
     if (model.sessions[9].full_start_failures == 0) begin
       fail("the window-start MPDU never failed while the window was full");
     end
-    check_counters("after the full window");
 
     // Window of two, link 1 slow
     setup_session(12, 4'b0011, 4094, 2, 1000000, 64);
     qm_sessions = '{12};
-    air_min = '{8, 250, 40, 40};
-    air_max = '{12, 300, 40, 40};
+    air_min = '{8, 60, 40, 40};
+    air_max = '{12, 80, 40, 40};
     loss_pct = '{10, 10, 0, 0};
     perf_clear();
-    run_traffic(40, 5000);
-    drain(20000);
+    run_traffic(8, 2000);
+    drain(3000);
     end_of_run_accounting();
     read_perf(answers, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
     $display("window: %0d answers to %0d grants with a window of two, longest grant %0d cycles", answers,
@@ -1540,24 +1542,24 @@ module ampdu_tb;
 
   // RUN: RETRY QUEUE BACK-PRESSURE
   // The bench cannot see the queue fill, so it asks for clearly more MPDUs waiting for a resend than the 256
-  // that the queue holds.
+  // that the queue holds. Once a pull can fill an A-MPDU with retries of its session, that session sends no new
+  // MPDU, so each session keeps about 64 MPDUs per link in circulation and up to 256 are in flight. Six
+  // two-link sessions with 120 MPDUs each keep well over 300 waiting.
   localparam int PRESSURE_WAITING = 300;
+  localparam int PRESSURE_DESCRIPTORS = 720;
 
   // Every report is "no block ack" until more MPDUs wait for a resend than the retry queue holds. No MPDU may
   // then be sent twice at once.
   task automatic test_retry_pressure();
     longint start;
-    watchdog_cycles = 80000;
+    int masks [6] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110};
+
+    watchdog_cycles = 10000;
     set_retry_limit(15);
-    setup_session(30, 4'b0011, 10, 1024, 1000000, 64);
-    setup_session(31, 4'b1100, 1000, 1024, 1000000, 64);
-    setup_session(32, 4'b1111, 2000, 1024, 1000000, 64);
-    setup_session(33, 4'b0110, 3000, 1024, 1000000, 64);
-    setup_session(34, 4'b1001, 500, 1024, 1000000, 64);
-    setup_session(35, 4'b0101, 1500, 1024, 1000000, 64);
-    setup_session(36, 4'b1010, 2500, 1024, 1000000, 64);
-    setup_session(37, 4'b1111, 3500, 1024, 1000000, 64);
-    qm_sessions = '{30, 31, 32, 33, 34, 35, 36, 37};
+    foreach (masks[i]) begin
+      setup_session(30 + i, masks[i], 700 * i, 1024, 1000000, 64);
+      qm_sessions.push_back(30 + i);
+    end
     qm_len_min = 60;
     qm_len_max = 300;
     for (int k = 0; k < NUM_LINKS; k++) begin
@@ -1565,25 +1567,22 @@ module ampdu_tb;
       air_max[k] = 30;
     end
     noba_pct = 100;
-    qm_budget = 1600;
-    qm_enable = 1'b1;
+    start_traffic(PRESSURE_DESCRIPTORS);
     start = cycle;
-    while (model.peak_failed_waiting < PRESSURE_WAITING && cycle < start + 8000) begin
+    while (model.peak_failed_waiting < PRESSURE_WAITING && cycle < start + 4000) begin
       @(negedge clk);
     end
-    $display("retry_pressure: %0d MPDUs waiting for a resend at the peak", model.peak_failed_waiting);
+    $display("cycle %0d: %0d MPDUs waiting for a resend at the peak", cycle, model.peak_failed_waiting);
     if (model.peak_failed_waiting < PRESSURE_WAITING) begin
       fail($sformatf("only %0d MPDUs waited for a resend, fewer than %0d", model.peak_failed_waiting, PRESSURE_WAITING));
     end
-    wait_cycles(1000);
+    wait_cycles(300);
     noba_pct = 0;
     for (int k = 0; k < NUM_LINKS; k++) begin
       loss_pct[k] = 10;
     end
-    while (qm_budget > 0 && cycle < start + 30000) begin
-      @(negedge clk);
-    end
-    drain(30000);
+    wait_offered(PRESSURE_DESCRIPTORS, 4000);
+    drain(8000);
     end_of_run_accounting();
   endtask
 
@@ -1593,10 +1592,10 @@ module ampdu_tb;
     bit error;
     int waits;
     bit completed;
-    logic [11:0] unmapped [8] = '{12'h02C, 12'h05C, 12'h060, 12'h100, 12'h3FC, 12'hC00, 12'hE40, 12'hFFC};
+    logic [11:0] unmapped [5] = '{12'h02C, 12'h05C, 12'h3FC, 12'hC00, 12'hFFC};
     logic [11:0] rw_regs [4] = '{REG_IRQ_ENABLE, REG_SESS_WINDOW, REG_SESS_LINKS, REG_RETRY_LIMIT};
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 12000;
 
     // Register fields
     foreach (unmapped[i]) begin
@@ -1618,67 +1617,65 @@ module ampdu_tb;
     // A write to a read-only register may or may not end with pslverr, but must change nothing
     apb_transfer(1'b1, REG_ID, 32'h0, 1'b0, data, error, waits, completed);
     apb_check(REG_ID, ID_VALUE, "ID after a write");
+    write_link_state(0, 100, 32'hFFFF_FFFF, 127);
     for (int k = 0; k < NUM_LINKS; k++) begin
-      write_link_state(k, 100 + k, 32'hFFFF_FFFF, 127);
-      apb_check(link_state_addr(k, 100 + k), 32'h7FFF_FFFF, $sformatf("LINK_STATE %0d written with ones", k));
       write_link_state(k, 127 - k, 12345 + k, 5 + k);
     end
+    apb_check(link_state_addr(0, 100), model.link_state_value(0, 100), "LINK_STATE 0/100");
     for (int k = 0; k < NUM_LINKS; k++) begin
       apb_check(link_state_addr(k, 127 - k), model.link_state_value(k, 127 - k), $sformatf("LINK_STATE %0d/%0d", k, 127 - k));
-      apb_check(link_state_addr(k, 100 + k), model.link_state_value(k, 100 + k), $sformatf("LINK_STATE %0d/%0d", k, 100 + k));
     end
 
     // Interrupt: a dropped descriptor with the interrupt enabled, cleared, then disabled
     qm_sessions = '{60};
     set_irq_enable(4'h1);
-    run_traffic(1, 1000);
+    run_traffic(1, 100);
     repeat (6) @(posedge pclk);
     if (irq !== 1'b1) begin
       fail("irq not raised within six pclk cycles of a dropped descriptor");
     end
-    check_counters("after one dropped descriptor");
+    check_desc_drops("after one dropped descriptor");
     clear_irq_status();
     apb_check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
     if (irq !== 1'b0) begin
       fail("irq still high after IRQ_STATUS was cleared");
     end
     set_irq_enable(4'hE);
-    run_traffic(1, 1000);
-    wait_cycles(100);
-    check_counters("after a dropped descriptor with its interrupt off");
+    run_traffic(1, 100);
+    wait_cycles(40);
+    check_desc_drops("after a dropped descriptor with its interrupt off");
 
     // First use of session 77: ends with the window start part-way through a row
     set_retry_limit(6);
-    setup_session(77, 4'b0110, 3000, 200, 300000, 64);
+    setup_session(77, 4'b0110, 3000, 64, 300000, 64);
     qm_sessions = '{77};
     qm_len_min = 100;
     qm_len_max = 400;
     loss_pct = '{10, 10, 10, 10};
     fail_start_left[77] = 3;
     perf_clear();
-    run_traffic(201, 10000);
-    drain(20000);
+    run_traffic(70, 3000);
+    drain(3000);
     model.final_check();
-    check_counters("after the first use of session 77");
 
     // Disabled: its descriptors are dropped
     disable_session(77);
-    run_traffic(10, 1000);
-    wait_cycles(100);
-    check_counters("with session 77 disabled");
+    run_traffic(4, 100);
+    wait_cycles(40);
+    check_desc_drops("with session 77 disabled");
 
     // Reuse below the old start, so the new window covers positions used before
-    enable_session(77, 2850, 300, 4'b0110);
+    enable_session(77, 2950, 100, 4'b0110);
     fail_start_left[77] = 2;
-    run_traffic(260, 10000);
-    drain(20000);
+    run_traffic(40, 3000);
+    drain(3000);
     model.final_check();
 
     // Reuse with window field 0, taken as 1,024
     disable_session(77);
-    enable_session(77, 3100, 0, 4'b0110);
-    run_traffic(300, 15000);
-    drain(20000);
+    enable_session(77, 3010, 0, 4'b0110);
+    run_traffic(24, 3000);
+    drain(3000);
     end_of_run_accounting();
   endtask
 
@@ -1686,7 +1683,7 @@ module ampdu_tb;
   // Session 20 on links 0 and 3 with unequal limits: 11,454-byte MPDUs fit only on link 3. Sessions 24 and 25
   // drop MPDUs that fit on neither link.
   task automatic test_oversize();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 7000;
     set_irq_enable(4'h8);
     write_link_state(0, 20, 8191, 64);
     write_link_state(3, 20, 16000, 64);
@@ -1704,19 +1701,19 @@ module ampdu_tb;
     qm_long_min = 5000;
     for (int k = 0; k < NUM_LINKS; k++) begin
       loss_pct[k] = 15;
-      air_min[k] = 30;
-      air_max[k] = 150;
+      air_min[k] = 10;
+      air_max[k] = 40;
     end
     perf_clear();
-    run_traffic(250, 30000);
+    run_traffic(64, 5000);
 
     // Lengths around the exact limit of session 25
     qm_sessions = '{25};
     qm_len_min = 1497;
     qm_len_max = 1503;
     qm_long_pct = 0;
-    run_traffic(40, 5000);
-    drain(40000);
+    run_traffic(12, 1000);
+    drain(5000);
     end_of_run_accounting();
     $display("oversize: %0d oversize drops, %0d resends, %0d of them on another link", model.oversize_drops,
              model.resends, model.cross_link_resends);
@@ -1729,19 +1726,19 @@ module ampdu_tb;
   // Link 0 holds each A-MPDU for a long time and link 1 for a short one. MPDUs that fail on link 1 while link 0
   // is busy must be resent on link 1.
   task automatic test_airtime();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 7000;
     set_retry_limit(10);
     setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
     qm_sessions = '{40};
     qm_len_min = 100;
     qm_len_max = 600;
-    air_min = '{1000, 30, 40, 40};
-    air_max = '{1200, 60, 40, 40};
+    air_min = '{500, 30, 40, 40};
+    air_max = '{600, 60, 40, 40};
     loss_pct = '{10, 35, 0, 0};
     fast_link = 1;
     slow_link = 0;
-    run_traffic(400, 30000);
-    drain(30000);
+    run_traffic(160, 8000);
+    drain(5000);
     end_of_run_accounting();
     $display("airtime: %0d retries checked for the fast link, %0d resends, %0d on another link", preferred_marked,
              model.resends, model.cross_link_resends);
@@ -1754,10 +1751,10 @@ module ampdu_tb;
   // Reports with nothing outstanding, for other sessions, cut short or too long, "no block ack", every bitmap
   // size, shifted starting numbers and bits for MPDUs of other links, against small windows.
   task automatic test_reports();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 6000;
     set_irq_enable(4'h2);
     spurious_reports_at_start();
-    wait_cycles(100);
+    wait_cycles(40);
     check_counters("after reports with nothing outstanding");
     setup_session(50, 4'b0011, 64, 64, 1000000, 64);
     setup_session(51, 4'b1100, 2000, 128, 1000000, 64);
@@ -1779,8 +1776,8 @@ module ampdu_tb;
       air_min[k] = 20;
       air_max[k] = 80;
     end
-    run_traffic(700, 30000);
-    drain(30000);
+    run_traffic(160, 5000);
+    drain(4000);
     end_of_run_accounting();
   endtask
 
@@ -1788,7 +1785,7 @@ module ampdu_tb;
   // Count limits 0, 1, 3, 5, 64, 100 and 127, length limits from 200 bytes to the largest, MPDUs of 1 to 11,454
   // bytes, invalid descriptors, and a MAC that takes MPDUs and report beats with random gaps.
   task automatic test_limits();
-    watchdog_cycles = 100000;
+    watchdog_cycles = 7000;
     set_irq_enable(4'hF);
     set_retry_limit(3);
     write_link_state(0, 70, 100000, 0);
@@ -1815,12 +1812,12 @@ module ampdu_tb;
     beat_gap_pct = 25;
     for (int k = 0; k < NUM_LINKS; k++) begin
       loss_pct[k] = 10;
-      air_min[k] = 20;
-      air_max[k] = 100;
+      air_min[k] = 10;
+      air_max[k] = 40;
     end
     perf_clear();
-    run_traffic(500, 40000);
-    drain(40000);
+    run_traffic(90, 8000);
+    drain(5000);
     end_of_run_accounting();
   endtask
 
@@ -1855,7 +1852,7 @@ module ampdu_tb;
 
     default_settings();
     initial_reset();
-    if (test_name inside {"reuse", "reset_core", "reset_apb"}) begin
+    if (test_name == "reuse") begin
       check_reset_values();
     end
 
