@@ -53,6 +53,7 @@ export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/scripts/cts_detach_srams.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export LEVEL_SDC           = $(SDC_FILE)
+export FLOW_CONSTRAINTS    = $(PROJECT_DIR)/flow/scripts/link_flow_constraints.tcl
 
 # REPAIR
 # Hold inside the partition reads a few ps worse in flat timing, so hold

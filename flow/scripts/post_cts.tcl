@@ -11,6 +11,12 @@ read_sdc $::env(LEVEL_SDC)
 # The flow leaves it free; sign-off times both modes.
 unset_case_analysis [get_ports scan_en]
 
+# Margins of the level's own that the flow repairs to and sign-off does not
+# read
+if {[info exists ::env(FLOW_CONSTRAINTS)]} {
+  source $::env(FLOW_CONSTRAINTS)
+}
+
 # REPAIR AFTER THE TREE
 estimate_parasitics -placement
 report_clock_skew
