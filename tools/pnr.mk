@@ -105,7 +105,8 @@ link-place: $(LINK_WORK)/3_place.def
 # is cleared before it runs.
 FLOORPLAN_HOOKS = $(addprefix $(PNR_ROOT)/flow/scripts/,floorplan_common.tcl outline.tcl scan_swap.tcl wire_rc.tcl)
 PLACE_HOOKS     = $(addprefix $(PNR_ROOT)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl link_hold_room.tcl drop_blockages.tcl)
-CTS_HOOKS       = $(addprefix $(PNR_ROOT)/flow/scripts/,cts_detach_srams.tcl cts_attach_srams.tcl post_cts.tcl)
+CTS_HOOKS       = $(addprefix $(PNR_ROOT)/flow/scripts/,cts_detach_srams.tcl cts_attach_srams.tcl post_cts.tcl \
+                    link_flow_constraints.tcl)
 FINISH_HOOKS    = $(PNR_ROOT)/flow/scripts/final_corners.tcl
 
 $(LINK_RESULTS)/2_floorplan.odb: $(LINK_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_link/config.mk \
