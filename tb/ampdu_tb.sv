@@ -1544,7 +1544,7 @@ module ampdu_tb;
   // The bench cannot see the queue fill, so it asks for clearly more MPDUs waiting for a resend than the 256
   // that the queue holds. Once a pull can fill an A-MPDU with retries of its session, that session sends no new
   // MPDU, so each session keeps about 64 MPDUs per link in circulation and up to 256 are in flight. Six
-  // two-link sessions with 120 MPDUs each keep well over 300 waiting.
+  // two-link sessions with 120 MPDUs each keep more than 300 waiting.
   localparam int PRESSURE_WAITING = 300;
   localparam int PRESSURE_DESCRIPTORS = 720;
 
