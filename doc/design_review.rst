@@ -24,7 +24,7 @@ now carry its fix. The last column names the test or run that covers it.
      - Read at t (even), capture at t+1, write-data flop at t+2, write at
        t+3 (odd). The next read at t+2 forwards from the write-data flop on
        a row match.
-     - Pipeline model. Bench run ``same_row`` with
+     - Pipeline model. Bench run ``merge`` with
        ``bank_update_interval_cycles``.
    * - R2
      - Window of 64 full, link 0 fails number 0, both builders request 64,
@@ -32,14 +32,14 @@ now carry its fix. The last column names the test or run that covers it.
      - serious
      - A request outside the window is refused at normal latency and closes
        the A-MPDU. Retries go first and need no grant.
-     - Message model (deadlock). Bench run ``window_full``.
+     - Message model (deadlock). Bench run ``window``.
    * - R3
      - A WALK on the grant path makes an uncontended grant take 11 or 12
        cycles.
      - serious
      - Walks run in the background, after each merged report, after each
        SET and near the window's end.
-     - ``grant_latency_cycles`` in ``workload``. Bench run ``small_window``.
+     - ``grant_latency_cycles`` in ``workload``. Bench run ``window`` (window of two).
    * - R4
      - A RETRY slot loaded into ``rty`` is resent locally before the accept
        returns; the queued copy later fails to its limit and sets a
@@ -48,7 +48,7 @@ now carry its fix. The last column names the test or run that covers it.
      - Once in ``rty`` the slot is OFFERED, is never resent locally, and is
        freed on the accept.
      - Ownership invariant of the message model. Bench run
-       ``retry_backpressure``.
+       ``retry_pressure``.
    * - R5
      - Removing every name with ``xp`` drops ``FILLERxp5`` and the hold
        buffers ``HB1xp67`` to ``HB4xp67``.
@@ -66,7 +66,7 @@ now carry its fix. The last column names the test or run that covers it.
      - CLEAR operation. Enabling a session clears its eight rows. After a
        core reset every bank row and sequence row is swept with every ready
        low.
-     - Bench runs ``session_reuse`` and ``reset_core``.
+     - Bench runs ``reuse`` and ``reset_core``.
    * - R7
      - With the core held in reset, an APB write to a core register waits
        in the crossing forever or lands in logic in reset.
@@ -91,14 +91,14 @@ now carry its fix. The last column names the test or run that covers it.
        row ``{s, n[9]}``). The target is measured with every link of a
        session reporting at once.
      - ``ba_resolve_cycles`` in ``workload``. Bench run
-       ``simultaneous_reports``.
+       ``merge`` (four links reporting 1,024 bits at once).
    * - R10
      - Retries go at once to any link with a free slot, such as a 2.4 GHz
        link in the middle of a 5 ms PPDU, while the 6 GHz link frees first.
      - moderate
      - A link with no A-MPDU outstanding pulls the retry queue first and
        receives the oldest retries of one of its sessions.
-     - Bench run ``first_free_link``.
+     - Bench run ``airtime``.
    * - R11
      - The first partition outline put utilization at 58 to 66% once taps,
        a core margin and 20 to 40% growth were counted.
