@@ -679,7 +679,8 @@ module ba_resolver
     end
   end
 
-  assign idle = !outstanding && !retire_active && !stage_valid && !retire_valid;
+  // The builder waits for the report's last beat as well, so the next A-MPDU never meets the tail of this report.
+  assign idle = !outstanding && !retire_active && !stage_valid && !retire_valid && report_state != REPORT_RUN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
