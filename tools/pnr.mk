@@ -28,10 +28,13 @@ pnr_dont_use = $(strip $(shell cat $(CELL_LIST)) DFFHQx4_* DFFLQx4_*)
 LINK_OUTLINE  ?=
 TOP_OUTLINE   ?=
 
+# Settings of laypnr's own for one level, given to the stock flow as hooks
+ampdu_top_PNR_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/pnr_block_wires.tcl
+
 # ORFS_LEVEL(level, work): the stock flow for one level under laypnr
 ORFS_LEVEL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_CORES) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_CORES) $($(1)_PNR_HOOKS) \
   DONT_USE_CELLS="$(pnr_dont_use)" \
   -o $(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 
@@ -169,6 +172,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 # The top's GDS takes in the routed partition's.
 $(TOP_RESULTS)/6_final.gds: $(LINK_RESULTS)/6_final.gds
+$(TOP_RESULTS)/5_1_grt.odb: $(PNR_ROOT)/tools/pnr_block_wires.tcl
 
 $(eval $(call LATER_STAGES,ampdu_link,$(LINK_RESULTS),$(LINK_WORK)))
 $(eval $(call LATER_STAGES,ampdu_top,$(TOP_RESULTS),$(TOP_WORK)))
