@@ -1681,9 +1681,9 @@ module ampdu_tb;
 
   // RUN: OVERSIZED MPDUS
   // Session 20 on links 0 and 3 with unequal limits: 11,454-byte MPDUs fit only on link 3. Sessions 24 and 25
-  // drop MPDUs that fit on neither link.
+  // drop MPDUs that fit on neither link. A last phase returns an MPDU unnumbered ahead of a failed window start.
   task automatic test_oversize();
-    watchdog_cycles = 7000;
+    watchdog_cycles = 9000;
     set_irq_enable(4'h8);
     write_link_state(0, 20, 8191, 64);
     write_link_state(3, 20, 16000, 64);
@@ -1714,11 +1714,115 @@ module ampdu_tb;
     qm_long_pct = 0;
     run_traffic(12, 1000);
     drain(5000);
+    returned_before_window_start();
     end_of_run_accounting();
     $display("oversize: %0d oversize drops, %0d resends, %0d of them on another link", model.oversize_drops,
              model.resends, model.cross_link_resends);
     if (model.oversize_drops == 0) begin
       fail("no MPDU was too long for every link of its session");
+    end
+  endtask
+
+  // Returns once the descriptor with this handle has been taken
+  task automatic wait_taken(int unsigned handle, int limit_cycles);
+    longint start;
+    start = cycle;
+    while (!model.records.exists(handle) && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    if (!model.records.exists(handle)) begin
+      fail($sformatf("descriptor with handle %0h not taken in %0d cycles", handle, limit_cycles));
+    end
+  endtask
+
+  task automatic wait_acked(int unsigned handle, int limit_cycles);
+    longint start;
+    start = cycle;
+    while (!(model.records.exists(handle) && model.records[handle].state == MPDU_ACKED) &&
+           cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Unnumbered return ahead of a failed window start (models counterexample C1). Session 26 uses links 0 and 1
+  // with a window of two, and session 27 uses link 0 alone. Two MPDUs of 27 leave link 1 with more free slots,
+  // so the two short MPDUs of 26 go there and fill the window. Once link 0 is empty again, a 5,000-byte MPDU
+  // of 26 goes to link 0, which returns it unnumbered. Link 0 then holds a long A-MPDU of 27, so that only
+  // link 1 pulls after its report fails the window start. The answer holds both entries, the returned one
+  // older, and the numbered one must be resent first.
+  localparam int C1_SESSION = 26;
+  localparam int C1_OTHER = 27;
+  localparam int C1_START = 4095;
+
+  task automatic returned_before_window_start();
+    int unsigned first_handle;
+    int unsigned long_handle;
+    mpdu_record window_start;
+    mpdu_record second;
+    mpdu_record long_mpdu;
+    longint start;
+
+    write_link_state(0, C1_SESSION, 2000, 64);
+    write_link_state(1, C1_SESSION, 16000, 64);
+    enable_session(C1_SESSION, C1_START, 2, 4'b0011);
+    write_link_state(0, C1_OTHER, 100000, 64);
+    enable_session(C1_OTHER, 0, 1024, 4'b0001);
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{10, 250, 40, 40};
+    air_max = '{20, 250, 40, 40};
+    qm_len_min = 100;
+    qm_len_max = 200;
+    qm_long_pct = 0;
+
+    // Fill the window on link 1
+    qm_sessions = '{C1_OTHER};
+    run_traffic(2, 100);
+    qm_sessions = '{C1_SESSION};
+    first_handle = next_handle;
+    fail_start_left[C1_SESSION] = 1;
+    run_traffic(2, 100);
+    wait_taken(first_handle + 1, 100);
+    wait_acked(first_handle - 1, 200);
+
+    // Too long for link 0, and placed there before it has a number
+    qm_len_min = 5000;
+    qm_len_max = 5000;
+    long_handle = next_handle;
+    run_traffic(1, 100);
+    wait_taken(long_handle, 100);
+    wait_cycles(60);
+
+    // Keep link 0 from pulling while the window start fails on link 1
+    air_min[0] = 700;
+    air_max[0] = 700;
+    qm_sessions = '{C1_OTHER};
+    qm_len_min = 100;
+    qm_len_max = 200;
+    run_traffic(1, 100);
+
+    window_start = model.records[first_handle];
+    second = model.records[first_handle + 1];
+    long_mpdu = model.records[long_handle];
+    start = cycle;
+    while (window_start.failures == 0 && cycle < start + 1000) begin
+      @(negedge clk);
+    end
+    if (window_start.failures == 0 || second.state != MPDU_ACKED || window_start.seq != C1_START ||
+        long_mpdu.numbered || !awaiting[0]) begin
+      fail($sformatf("C1 setup not reached: window start %0d failed %0d times, next %s, long MPDU numbered %0b, link 0 outstanding %0b",
+                     window_start.seq, window_start.failures, second.state.name(), long_mpdu.numbered, awaiting[0]));
+    end
+
+    drain(3000);
+    $display("oversize: window start %0d resent on link %0d, returned MPDU numbered %0d on link %0d",
+             window_start.seq, window_start.link, long_mpdu.seq, long_mpdu.link);
+    if (window_start.state != MPDU_ACKED || window_start.sends != 2 || window_start.link != 1) begin
+      fail($sformatf("window start %0d not resent on link 1 after the returned MPDU was handed with it (%s, %0d sends, link %0d)",
+                     window_start.seq, window_start.state.name(), window_start.sends, window_start.link));
+    end
+    if (long_mpdu.state != MPDU_ACKED || long_mpdu.link != 1 || long_mpdu.seq != (C1_START + 2) % SEQ_SPACE) begin
+      fail($sformatf("returned MPDU %s on link %0d with number %0d, expected number %0d on link 1",
+                     long_mpdu.state.name(), long_mpdu.link, long_mpdu.seq, (C1_START + 2) % SEQ_SPACE));
     end
   endtask
 
