@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 cd "$(dirname "$0")/.." || exit 2
 
-# Checks that the sign-off command runs on the sources. Add mutants once the bench passes on the RTL.
+# Checks that the sign-off command runs on the sources. Mutants run as steps of their own, since the
+# bench passes on the RTL; MUTANTS=0 leaves them out of a run by hand.
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+MUTANTS=${MUTANTS:-1}
 
 step_dir=build/ci/steps
 mkdir -p "$step_dir"
@@ -91,6 +93,12 @@ run_step top-early top_early
 
 # FLOORPLAN AND SCAN TARGETS
 run_step check-floorplan make_all check-floorplan-link
+
+# MUTANTS
+if [ "$MUTANTS" != 0 ]; then
+  run_step link-mutants signoff run signoff/ampdu_link.toml --only mutants --out build/ci/link_mutants
+  run_step top-mutants signoff run signoff/ampdu_top.toml --only mutants --out build/ci/top_mutants
+fi
 
 echo
 echo "CI steps, $((SECONDS - ci_start)) s in all:"
