@@ -1,21 +1,33 @@
 Runs
 ====
 
-One row for each layout run that decided something. Timing is setup at
-the slow corner with ideal clocks unless a row says otherwise. Hold is
-left open until the clock tree exists. Area is the utilization of the core
-by cells, taps and macros.
+One row for each layout run that decided something. WNS and TNS are setup
+at the slow corner, and Hold is the worst hold slack at the fast corner.
+Rows up to placement use ideal clocks, and hold is open there. Rows at the
+clock tree and global route use the flow's estimated parasitics, and GDS
+rows the extracted ones, each corner read on its own. Area is the
+utilization of the core by cells, taps and macros.
 
-============================= ========== ============= ======== ========= ==== =========== ============= ==================
-Run                           Level      Stage reached WNS (ps) TNS (ps)  Hold Overflow    DRC           Area
-============================= ========== ============= ======== ========= ==== =========== ============= ==================
-pnr_bank_pins, banks R90      ampdu_top  global route  n/a      n/a       open 7,450 edges 1,068 shorts  stand-in partition
-pnr_first_place, west SRAMs   ampdu_top  global route  -85.4    -16,810.8 open 13 edges    0 (bank nets) 51.4%
-pnr_first_place, middle SRAMs ampdu_top  global route  -58.1    -109.1    open 2 edges     0 (bank nets) 51.4%
-pnr_first_place               ampdu_link placement     +100.2   0         open not run     not run       48.9%
-pnr_first_place               ampdu_top  global route  +48.0    0         open 21 edges    0 (bank nets) 51.5%
-============================= ========== ============= ======== ========= ==== =========== ============= ==================
+================================= ========== ============== ========= ========== ======= ============= ============== ===================
+Run                               Level      Stage reached  WNS (ps)  TNS (ps)   Hold    Overflow      DRC            Area
+================================= ========== ============== ========= ========== ======= ============= ============== ===================
+pnr_bank_pins, banks R90          ampdu_top  global route   n/a       n/a        open    7,450 edges   1,068 shorts   stand-in partition
+pnr_first_place, west SRAMs       ampdu_top  global route   -85.4     -16,810.8  open    13 edges      0 (bank nets)  51.4%
+pnr_first_place, middle SRAMs     ampdu_top  global route   -58.1     -109.1     open    2 edges       0 (bank nets)  51.4%
+pnr_first_place                   ampdu_link placement      +100.2    0          open    not run       not run        48.9%
+pnr_first_place                   ampdu_top  global route   +48.0     0          open    21 edges      0 (bank nets)  51.5%
+pnr_sram_clocks, on a leaf        ampdu_top  clock tree     +1.9      0          +0.5    not run       not run        5,180 hold buffers
+pnr_sram_clocks, own buffer       ampdu_top  clock tree     +19.2     0          +2.5    not run       not run        1,876 hold buffers
+pnr_south_ports, no margin        ampdu_top  global route   failed    failed     n/a     12,779 edges  not run        n/a
+pnr_south_ports, -50/+30 ps       ampdu_top  global route   +35.3     0          +10.1   16 edges      not run        n/a
+pnr_first_route, eea7fe0          ampdu_link GDS            +37.8     0          +1.6    0             0              51.2%
+pnr_first_route, crosstalk cure   ampdu_top  GDS            +55.0     0          +9.4    36 edges      0              51,089 cells
+pnr_first_route, no cure          ampdu_top  GDS            +50.5     0          +10.3   33 edges      0              51.9%
+pnr_first_route, a12aaf9          ampdu_link GDS, views     +26.9     0          +2.9    0             0              50.9%
+pnr_first_route, a12aaf9          ampdu_top  GDS            +43.5     0          +10.7   73 edges      0              51.7%
+================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
-Overflow counts gcell edges over capacity after global routing. In the
-last three runs every such edge still had free tracks. DRC counts the
-router's violations on the bank nets, the only nets routed in detail.
+Overflow counts gcell edges over capacity after global routing. Every such
+edge still had free tracks, except in the bank pin trial and the first
+south port run. DRC counts the router's violations, on the bank nets alone
+in the routing trials.
