@@ -105,3 +105,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops after the floorplan and stitches the chains after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[31]"]
+reason = "bit 31 of a link state row is undefined and reads back as 0, while the port stays 32 bits wide like the APB data it carries"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic of its own; the port stands for the scan interface and the top drives it alike on every partition"
