@@ -56,9 +56,10 @@ export LEVEL_SDC           = $(SDC_FILE)
 export FLOW_CONSTRAINTS    = $(PROJECT_DIR)/flow/scripts/link_flow_constraints.tcl
 
 # REPAIR
-# Hold inside the partition reads a few ps worse in flat timing, so hold
-# is repaired with 10 ps in hand.
-export HOLD_SLACK_MARGIN   = 10
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone,
+# and extraction took another 7 ps off what the global route estimated, so
+# hold is repaired with 16 ps in hand.
+export HOLD_SLACK_MARGIN   = 16
 export SETUP_SLACK_MARGIN  = 0
 
 # ROUTING
