@@ -121,10 +121,10 @@ $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(LINK_RESULTS)/3_*
 	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) place
 
-link-cts: $(LINK_WORK)/4_cts.def
-link-grt: $(LINK_WORK)/5_1_grt.def
-link-route: $(LINK_WORK)/5_route.def
-link-final: $(LINK_RESULTS)/6_final.gds
+link-cts: link-place $(LINK_WORK)/4_cts.def
+link-grt: link-cts $(LINK_WORK)/5_1_grt.def
+link-route: link-grt $(LINK_WORK)/5_route.def
+link-final: link-route $(LINK_RESULTS)/6_final.gds
 
 # Each timing view is written in a session with its corner alone, so that
 # no other corner's clock-to-output leaks into it, and from the level's
@@ -140,7 +140,14 @@ LINK_VIEWS = $(LINK_RESULTS)/ampdu_link.lef \
 
 link-views: $(LINK_VIEWS)
 
-$(LINK_VIEWS) &: $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_SDC) $(PNR_ROOT)/flow/ampdu_link/config.mk
+# The stage that the views were written from. A change of source redoes the
+# views, so that early views of the placed partition never stand in for
+# the routed ones.
+$(LINK_RESULTS)/views_source.txt: pnr-force
+	echo $(LINK_VIEW_SOURCE) | cmp -s - $@ || echo $(LINK_VIEW_SOURCE) > $@
+
+$(LINK_VIEWS) &: $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_RESULTS)/views_source.txt $(LINK_SDC) \
+    $(PNR_ROOT)/flow/ampdu_link/config.mk
 	cp $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_VIEW_STEM).odb
 	if [ -f $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef ]; then \
 	  cp $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef $(LINK_VIEW_STEM).spef; fi
@@ -165,10 +172,10 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(TOP_RESULTS)/3_*
 	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) place
 
-top-cts: $(TOP_WORK)/4_cts.def
-top-grt: $(TOP_WORK)/5_1_grt.def
-top-route: $(TOP_WORK)/5_route.def
-top-final: $(TOP_RESULTS)/6_final.gds
+top-cts: top-place $(TOP_WORK)/4_cts.def
+top-grt: top-cts $(TOP_WORK)/5_1_grt.def
+top-route: top-grt $(TOP_WORK)/5_route.def
+top-final: top-route $(TOP_RESULTS)/6_final.gds
 
 # The top's GDS takes in the routed partition's.
 $(TOP_RESULTS)/6_final.gds: $(LINK_RESULTS)/6_final.gds
