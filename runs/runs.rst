@@ -25,6 +25,8 @@ pnr_first_route, crosstalk cure   ampdu_top  GDS            +55.0     0         
 pnr_first_route, no cure          ampdu_top  GDS            +50.5     0          +10.3   33 edges      0              51.9%
 pnr_first_route, a12aaf9          ampdu_link GDS, views     +26.9     0          +2.9    0             0              50.9%
 pnr_first_route, a12aaf9          ampdu_top  GDS            +43.5     0          +10.7   73 edges      0              51.7%
+pnr_first_route, hold 16 ps       ampdu_link GDS, views     +29.5     0          +6.6    0             0              51.8%
+pnr_first_route, hold 16 ps       ampdu_top  GDS            +33.1     0          +10.1   47 edges      0              51.7%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such
