@@ -99,3 +99,6 @@ foreach buffer $created {
   $buffer setDoNotTouch 1
 }
 puts "scan_enable_tree: $buffers buffers in $level levels"
+
+# The grid's supply rules were applied before these buffers existed
+global_connect
