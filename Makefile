@@ -8,6 +8,9 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include model/model.mk
+include scripts/checks.mk
+include tools/eqcheck.mk
+include tools/installed.mk
 
 .PHONY: all test
 
