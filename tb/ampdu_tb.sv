@@ -221,10 +221,12 @@ module ampdu_tb;
   int qm_len_max = 1500;
   int qm_long_pct = 0;
   int qm_long_min = 1501;
-  int unsigned next_handle = 1;
+  int unsigned next_handle = 1;            // descriptors made so far, plus one
 
   // MAC SETTINGS
   int ready_pct [NUM_LINKS] = '{default: 100};
+  int stall_pct = 0;                        // chance per cycle that the MAC starts a long ready stall
+  int stall_max = 0;
   int air_min [NUM_LINKS] = '{default: 40};
   int air_max [NUM_LINKS] = '{default: 120};
   int loss_pct [NUM_LINKS] = '{default: 5};
@@ -490,6 +492,11 @@ module ampdu_tb;
   endtask
 
   // QUEUE MANAGER DRIVER
+  // Handles are spread over all 22 bits by an odd multiplier, which keeps them distinct.
+  function automatic int unsigned handle_of(int unsigned count);
+    return (count * 32'h0002_F0B5 ^ 32'h0015_5A3C) & ((1 << HANDLE_W) - 1);
+  endfunction
+
   function automatic logic [127:0] make_descriptor();
     logic [127:0] data;
     int sid;
@@ -512,7 +519,7 @@ module ampdu_tb;
     end
     data[QM_SID_LSB +: SID_W] = SID_W'(sid);
     data[QM_LEN_LSB +: LEN_W] = LEN_W'(len);
-    data[QM_HANDLE_LSB +: HANDLE_W] = HANDLE_W'(next_handle);
+    data[QM_HANDLE_LSB +: HANDLE_W] = HANDLE_W'(handle_of(next_handle));
     next_handle++;
     return data;
   endfunction
@@ -540,9 +547,19 @@ module ampdu_tb;
   endtask
 
   // MAC READY PATTERN
+  int stall_left [NUM_LINKS] = '{default: 0};
+
   always @(negedge clk) begin
     for (int k = 0; k < NUM_LINKS; k++) begin
-      mpdu_ready[k] = !in_core_reset && !mac_hold[k] && chance(RNG_READY, ready_pct[k]);
+      if (stall_left[k] == 0 && chance(RNG_READY, stall_pct)) begin
+        stall_left[k] = range(RNG_READY, 1, stall_max);
+      end
+      if (stall_left[k] > 0) begin
+        stall_left[k]--;
+        mpdu_ready[k] = 1'b0;
+      end else begin
+        mpdu_ready[k] = !in_core_reset && !mac_hold[k] && chance(RNG_READY, ready_pct[k]);
+      end
     end
   end
 
@@ -760,12 +777,19 @@ module ampdu_tb;
     end
   endtask
 
-  // A report on every link while nothing is outstanding
+  // A report on each link in turn while nothing is outstanding. Each drop must reach IRQ_STATUS by itself,
+  // before any REPORT_DROPS register is read.
+  localparam int DROP_IRQ_CYCLES = 48;      // four pclk cycles, with margin for the drop itself
+
   task automatic spurious_reports_at_start();
     for (int k = 0; k < NUM_LINKS; k++) begin
       make_random_report(k, range(RNG_MAIN, 0, NUM_SESSIONS - 1));
       expect_drop[k] = 1'b1;
       send_report(k, core_epoch);
+      wait_cycles(DROP_IRQ_CYCLES);
+      flush_model_errors();
+      check_irq($sformatf("after a dropped report on link %0d alone", k));
+      clear_irq_status();
     end
   endtask
 
@@ -1113,6 +1137,7 @@ module ampdu_tb;
       air_max[k] = 120;
       loss_pct[k] = 5;
     end
+    stall_pct = 0;
     noba_pct = 0;
     wrong_pct = 0;
     spurious_pct = 0;
@@ -1755,21 +1780,25 @@ module ampdu_tb;
   localparam int C1_START = 4095;
 
   task automatic returned_before_window_start();
-    int unsigned first_handle;
-    int unsigned long_handle;
+    int unsigned first_count;
+    int unsigned long_count;
     mpdu_record window_start;
     mpdu_record second;
     mpdu_record long_mpdu;
     longint start;
+    logic [31:0] resolve;
+    int reports_before [NUM_LINKS];
 
+    reports_before = reports_seen;
     write_link_state(0, C1_SESSION, 2000, 64);
     write_link_state(1, C1_SESSION, 16000, 64);
     enable_session(C1_SESSION, C1_START, 2, 4'b0011);
     write_link_state(0, C1_OTHER, 100000, 64);
     enable_session(C1_OTHER, 0, 1024, 4'b0001);
     loss_pct = '{0, 0, 0, 0};
-    air_min = '{10, 250, 40, 40};
-    air_max = '{20, 250, 40, 40};
+    air_min = '{10, 320, 40, 40};
+    air_max = '{20, 320, 40, 40};
+    perf_clear();
     qm_len_min = 100;
     qm_len_max = 200;
     qm_long_pct = 0;
@@ -1778,18 +1807,26 @@ module ampdu_tb;
     qm_sessions = '{C1_OTHER};
     run_traffic(2, 100);
     qm_sessions = '{C1_SESSION};
-    first_handle = next_handle;
+    first_count = next_handle;
     fail_start_left[C1_SESSION] = 1;
     run_traffic(2, 100);
-    wait_taken(first_handle + 1, 100);
-    wait_acked(first_handle - 1, 200);
+    wait_taken(handle_of(first_count + 1), 100);
+    wait_acked(handle_of(first_count - 1), 200);
+
+    // Only link 0 has resolved a report since the clear
+    apb_read(REG_PERF_BA_RESOLVE_MAX, resolve);
+    if (reports_seen[1] != reports_before[1]) begin
+      fail("C1 setup not reached: link 1 reported before the window was full");
+    end else if (resolve == 0 || resolve > 26) begin
+      fail($sformatf("PERF_BA_RESOLVE_MAX %0d after reports on link 0 alone", resolve));
+    end
 
     // Too long for link 0, and placed there before it has a number
     qm_len_min = 5000;
     qm_len_max = 5000;
-    long_handle = next_handle;
+    long_count = next_handle;
     run_traffic(1, 100);
-    wait_taken(long_handle, 100);
+    wait_taken(handle_of(long_count), 100);
     wait_cycles(60);
 
     // Keep link 0 from pulling while the window start fails on link 1
@@ -1800,9 +1837,9 @@ module ampdu_tb;
     qm_len_max = 200;
     run_traffic(1, 100);
 
-    window_start = model.records[first_handle];
-    second = model.records[first_handle + 1];
-    long_mpdu = model.records[long_handle];
+    window_start = model.records[handle_of(first_count)];
+    second = model.records[handle_of(first_count + 1)];
+    long_mpdu = model.records[handle_of(long_count)];
     start = cycle;
     while (window_start.failures == 0 && cycle < start + 1000) begin
       @(negedge clk);
@@ -1814,8 +1851,8 @@ module ampdu_tb;
     end
 
     drain(3000);
-    $display("oversize: window start %0d resent on link %0d, returned MPDU numbered %0d on link %0d",
-             window_start.seq, window_start.link, long_mpdu.seq, long_mpdu.link);
+    $display("oversize: window start %0d sent %0d times, last on link %0d, returned MPDU numbered %0d on link %0d",
+             window_start.seq, window_start.sends, window_start.link, long_mpdu.seq, long_mpdu.link);
     if (window_start.state != MPDU_ACKED || window_start.sends != 2 || window_start.link != 1) begin
       fail($sformatf("window start %0d not resent on link 1 after the returned MPDU was handed with it (%s, %0d sends, link %0d)",
                      window_start.seq, window_start.state.name(), window_start.sends, window_start.link));
@@ -1828,9 +1865,9 @@ module ampdu_tb;
 
   // RUN: UNEQUAL AIR TIME
   // Link 0 holds each A-MPDU for a long time and link 1 for a short one. MPDUs that fail on link 1 while link 0
-  // is busy must be resent on link 1.
+  // is busy must be resent on link 1. Then both links build short A-MPDUs until their queues run deep.
   task automatic test_airtime();
-    watchdog_cycles = 7000;
+    watchdog_cycles = 10000;
     set_retry_limit(10);
     setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
     qm_sessions = '{40};
@@ -1843,12 +1880,42 @@ module ampdu_tb;
     slow_link = 0;
     run_traffic(160, 8000);
     drain(5000);
-    end_of_run_accounting();
     $display("airtime: %0d retries checked for the fast link, %0d resends, %0d on another link", preferred_marked,
              model.resends, model.cross_link_resends);
     if (preferred_marked < 20) begin
       fail($sformatf("only %0d MPDUs failed on the fast link while the slow link was busy", preferred_marked));
     end
+
+    deep_queues();
+    end_of_run_accounting();
+  endtask
+
+  // Short A-MPDUs with long air time back up close to 300 entries on each of links 0 and 1, so that slots in
+  // the upper half hold failed MPDUs. A longer count limit then drains them.
+  localparam int DEEP_SESSION = 39;
+  localparam int DEEP_DESCRIPTORS = 600;
+  localparam int DEEP_BACKLOG = 500;
+
+  task automatic deep_queues();
+    fast_link = -1;
+    slow_link = -1;
+    setup_session(DEEP_SESSION, 4'b0011, 1900, 1024, 1000000, 4);
+    qm_sessions = '{DEEP_SESSION};
+    qm_len_min = 40;
+    qm_len_max = 100;
+    air_min = '{60, 60, 40, 40};
+    air_max = '{80, 80, 40, 40};
+    loss_pct = '{25, 25, 0, 0};
+    run_traffic(DEEP_DESCRIPTORS, 2000);
+    wait_cycles(20);
+    $display("airtime: %0d MPDUs of session %0d queued or in flight after the backlog", model.sessions[DEEP_SESSION].live,
+             DEEP_SESSION);
+    if (model.sessions[DEEP_SESSION].live < DEEP_BACKLOG) begin
+      fail($sformatf("only %0d MPDUs backed up on links 0 and 1", model.sessions[DEEP_SESSION].live));
+    end
+    write_link_state(0, DEEP_SESSION, 1000000, 64);
+    write_link_state(1, DEEP_SESSION, 1000000, 64);
+    drain(5000);
   endtask
 
   // RUN: REPORT CASES
@@ -1887,7 +1954,7 @@ module ampdu_tb;
 
   // RUN: A-MPDU LIMITS AND STALLS
   // Count limits 0, 1, 3, 5, 64, 100 and 127, length limits from 200 bytes to the largest, MPDUs of 1 to 11,454
-  // bytes, invalid descriptors, and a MAC that takes MPDUs and report beats with random gaps.
+  // bytes, invalid descriptors, and a MAC that takes MPDUs and report beats with random gaps and long stalls.
   task automatic test_limits();
     watchdog_cycles = 7000;
     set_irq_enable(4'hF);
@@ -1913,6 +1980,8 @@ module ampdu_tb;
     qm_long_min = 301;
     qm_gap_pct = 30;
     ready_pct = '{60, 40, 70, 50};
+    stall_pct = 3;
+    stall_max = 30;
     beat_gap_pct = 25;
     for (int k = 0; k < NUM_LINKS; k++) begin
       loss_pct[k] = 10;
