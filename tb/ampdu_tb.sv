@@ -1544,9 +1544,12 @@ module ampdu_tb;
       fail("the window-start MPDU never failed while the window was full");
     end
 
-    // Window of two, link 1 slow
+    // Window of two, link 1 slow. With a retry limit of 1 the window start is dropped at its first failure, and
+    // only its SET can move the window.
+    set_retry_limit(1);
     setup_session(12, 4'b0011, 4094, 2, 1000000, 64);
     qm_sessions = '{12};
+    fail_start_left[12] = 2;
     air_min = '{8, 60, 40, 40};
     air_max = '{12, 80, 40, 40};
     loss_pct = '{10, 10, 0, 0};
@@ -1559,6 +1562,9 @@ module ampdu_tb;
              model.perf_grants, grant_latency);
     if (answers <= model.perf_grants) begin
       fail("no request was refused with a window of two");
+    end
+    if (model.retry_drops < 2) begin
+      fail($sformatf("only %0d window-start MPDUs dropped at a retry limit of 1", model.retry_drops));
     end
     if (grant_latency == 0 || grant_latency > 8) begin
       fail($sformatf("PERF_GRANT_LAT_MAX %0d with a small window, target at most 8", grant_latency));
