@@ -112,15 +112,25 @@ from = ["u_apb_regs.req_addr", "u_apb_regs.req_write", "u_apb_regs.req_wdata", "
 modes = ["func"]
 reason = "APB request and answer words, held from their toggle until the other side has taken them"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "u_apb_regs.req_toggle", "u_apb_regs.core_reset", "u_apb_regs.event_seen", "u_core_regs.ack_toggle", "u_core_regs.event_toggle", "u_reset_hold.core_busy", "u_apb_regs.req_addr", "u_apb_regs.req_write", "u_apb_regs.req_wdata", "u_apb_regs.req_sess_start", "u_apb_regs.req_sess_size", "u_apb_regs.req_sess_links", "u_core_regs.ack_rdata", "u_core_regs.ack_error"]
-modes = ["shift"]
-reason = "in shift every flop loads its scan input through the scan mux and no chain mixes clk and pclk, so no functional value crosses"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops after the floorplan and stitches the chains after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["qm_desc_data[7]", "qm_desc_data[22]", "qm_desc_data[23]", "qm_desc_data[24]", "qm_desc_data[25]", "qm_desc_data[26]", "qm_desc_data[27]", "qm_desc_data[28]", "qm_desc_data[29]", "qm_desc_data[30]", "qm_desc_data[31]", "qm_desc_data[54]", "qm_desc_data[55]", "qm_desc_data[56]", "qm_desc_data[57]", "qm_desc_data[58]", "qm_desc_data[59]", "qm_desc_data[60]", "qm_desc_data[61]", "qm_desc_data[62]", "qm_desc_data[63]", "qm_desc_data[64]", "qm_desc_data[65]", "qm_desc_data[66]", "qm_desc_data[67]", "qm_desc_data[68]", "qm_desc_data[69]", "qm_desc_data[70]", "qm_desc_data[71]", "qm_desc_data[72]", "qm_desc_data[73]", "qm_desc_data[74]", "qm_desc_data[75]", "qm_desc_data[76]", "qm_desc_data[77]", "qm_desc_data[78]", "qm_desc_data[79]", "qm_desc_data[80]", "qm_desc_data[81]", "qm_desc_data[82]", "qm_desc_data[83]", "qm_desc_data[84]", "qm_desc_data[85]", "qm_desc_data[86]", "qm_desc_data[87]", "qm_desc_data[88]", "qm_desc_data[89]", "qm_desc_data[90]", "qm_desc_data[91]", "qm_desc_data[92]", "qm_desc_data[93]", "qm_desc_data[94]", "qm_desc_data[95]", "qm_desc_data[96]", "qm_desc_data[97]", "qm_desc_data[98]", "qm_desc_data[99]", "qm_desc_data[100]", "qm_desc_data[101]", "qm_desc_data[102]", "qm_desc_data[103]", "qm_desc_data[104]", "qm_desc_data[105]", "qm_desc_data[106]", "qm_desc_data[107]", "qm_desc_data[108]", "qm_desc_data[109]", "qm_desc_data[110]", "qm_desc_data[111]", "qm_desc_data[112]", "qm_desc_data[113]", "qm_desc_data[114]", "qm_desc_data[115]", "qm_desc_data[116]", "qm_desc_data[117]", "qm_desc_data[118]", "qm_desc_data[119]", "qm_desc_data[120]", "qm_desc_data[121]", "qm_desc_data[122]", "qm_desc_data[123]", "qm_desc_data[124]", "qm_desc_data[125]", "qm_desc_data[126]", "qm_desc_data[127]"]
+reason = "reserved bits of the queue manager's descriptor, which the specification ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb"]
+reason = "every register write is whole, so the byte strobes are ignored as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave answers in the cycle after the setup phase, which is the access phase for any master that follows the APB protocol, so penable adds no information"
