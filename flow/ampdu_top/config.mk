@@ -41,10 +41,9 @@ export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
 # PLACEMENT
-# Link ports run straight to partition pins and the others to port
-# registers, so no port gets a buffer.
+# Every port gets a buffer, the link ports' in the rows under the
+# partitions.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export DONT_BUFFER_PORTS   = 1
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 

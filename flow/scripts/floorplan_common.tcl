@@ -13,6 +13,7 @@ set ::link_macro_gap 3.24                 ;# between stacked SRAMs, closed to ro
 set ::top_column 24.0                     ;# west column for the descriptor input
 set ::top_channel 10.368                  ;# between partitions, 24 x 0.432
 set ::top_strip 120.0                     ;# least height of the north strip, banks upright
+set ::top_port_rows 3.24                  ;# under the partitions, 4 rows of port buffers past the 2 um row halo
 set ::top_aspect 2.0                      ;# die width over height
 
 proc snap_up {value grid} {

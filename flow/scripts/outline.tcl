@@ -68,10 +68,10 @@ if {$::env(DESIGN_NAME) eq "ampdu_link"} {
   set row_width [expr {4 * $link_width + 3 * $::top_channel}]
   set row_x [snap_up [expr {$margin + $::top_column}] $::floorplan_x_grid]
   set die_width [snap_up [expr {$row_x + $row_width + $margin}] $::floorplan_x_grid]
-  set die_height [expr {max(2 * $margin + $link_height + $::top_strip, $die_width / $::top_aspect)}]
+  set die_height [expr {max(2 * $margin + $::top_port_rows + $link_height + $::top_strip, $die_width / $::top_aspect)}]
   set die_height [snap_up $die_height $::floorplan_row]
   puts [format "outline: partition %.3f x %.3f um, north strip %.2f um" \
-    $link_width $link_height [expr {$die_height - 2 * $margin - $link_height}]]
+    $link_width $link_height [expr {$die_height - 2 * $margin - $::top_port_rows - $link_height}]]
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -35,12 +35,17 @@ if {[dict size $links] != 4} {
 }
 
 # SOUTH ROW, LINK 0 WEST
+# The partitions stand a few rows above the south edge of the core. Each
+# link port then gets its buffer in those rows, straight under its
+# partition pin, where a buffer in the channels beside the partitions would
+# run its wires along the die edge.
 lassign [size_um [dict get $links 0] $dbu] link_width link_height
 set x [snap_up [expr {$core_lx + $::top_column}] $::floorplan_x_grid]
+set link_y [expr {$core_ly + $::top_port_rows}]
 set link_x {}
 foreach link [lsort -integer [dict keys $links]] {
   set inst [dict get $links $link]
-  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $link_y] -orientation R0 -exact
   lappend link_x $x
   set x [expr {$x + $link_width + $::top_channel}]
 }
