@@ -135,6 +135,8 @@ link-final: link-route $(LINK_RESULTS)/6_final.gds
 # views, sign-off all three.
 LINK_VIEW_SOURCE ?= 6_final
 LINK_VIEW_STEM    = $(LINK_RESULTS)/$(LINK_VIEW_SOURCE)_views
+LINK_VIEW_INPUT   = $(if $(filter 6_final,$(LINK_VIEW_SOURCE)),$(LINK_RESULTS)/6_final.gds,\
+                      $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb)
 LINK_VIEWS = $(LINK_RESULTS)/ampdu_link.lef \
   $(foreach corner,slow typical fast,$(LINK_RESULTS)/ampdu_link_$(corner).lib)
 
@@ -146,7 +148,7 @@ link-views: $(LINK_VIEWS)
 $(LINK_RESULTS)/views_source.txt: pnr-force
 	echo $(LINK_VIEW_SOURCE) | cmp -s - $@ || echo $(LINK_VIEW_SOURCE) > $@
 
-$(LINK_VIEWS) &: $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_RESULTS)/views_source.txt $(LINK_SDC) \
+$(LINK_VIEWS) &: $(LINK_VIEW_INPUT) $(LINK_RESULTS)/views_source.txt $(LINK_SDC) \
     $(PNR_ROOT)/flow/ampdu_link/config.mk
 	cp $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_VIEW_STEM).odb
 	if [ -f $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef ]; then \
