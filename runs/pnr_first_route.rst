@@ -140,9 +140,11 @@ What failed or was not checked
 
 * The top first failed global routing, and its SRAM clocks first came out
   200 ps late. Both are in their own records.
-* Sign-off has not been run on the top, and the partition's timing has not
-  been checked flat across both levels. The top reads the partition only
-  through its views.
+* Sign-off's electrical check on this top failed on 746 link ports without
+  a buffer. The fix moved the partitions and is in ``pnr_port_buffers.rst``,
+  with the figures of the last run of both levels.
+* The partition's timing has not been checked flat across both levels.
+  The top reads the partition only through its views.
 * DRC and LVS by KLayout, the power grid and static IR drop under
   sign-off's settings were not run at either level. The flow's own drop
   analysis, fed from every top strap, reads 0.38% in the partition.
