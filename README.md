@@ -9,30 +9,51 @@ partitions (`ampdu_link`) sit under a top (`ampdu_top`) that holds the
 sequence allocator, the window scoreboard in four banks, the crossbar, the
 retry queue and the APB registers. It uses 18 SRAM macros.
 
-![Top level after placement](runs/ampdu_top_place.png)
+![Top level after routing](runs/ampdu_top_route.png)
 
 ## Status
 
-Not signed off. The RTL is complete and placed at both levels. No whole
-sign-off run has been made yet. Figures below come from the runs named, on
-the commit given in each run record.
+Not signed off. Both levels are routed to GDS, and the partition has had
+one whole sign-off run (SIGNOFF FAIL, 23 checks passed). The top's first
+whole run had not finished when these figures were taken. Layout figures
+are from the runs table (`runs/runs.rst`), rows "pnr_port_buffers",
+unless another run is named. The commit of each run is in its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, placed | 1,250 ps | partition +100 ps, top +48 ps worst slack (ideal clocks) | runs/pnr_first_place.rst |
-| Port budgets | 550 / 500 / 625 ps, APB 4 ns | in the constraints, not yet signed off | constraints/ |
-| Utilization, partition | 54% | 48.9% at placement, before the clock tree and hold repair | runs/pnr_first_place.rst |
-| Outline | about 2:1 | 605.664 x 302.940 um | runs/pnr_first_place.rst |
-| Off-list instances | 0 | 0 at synthesis, both levels | runs/synth_first.rst |
-| SLVT share | at most 28% | 7.9% partition, 2.2% top at synthesis | runs/synth_first.rst |
-| Cells | 24,000 + 16,000 planned | 44,867 partition, 37,409 top at first synthesis | runs/synth_first.rst |
-| Static IR drop | 0.5% partition, 2.5% top | not run | |
-| Grant interval | 2.0 cycles | bench `workload` | see below |
-| Grant latency | 8 cycles | bench `workload` | see below |
-| Bank update interval | 2.0 cycles | bench `workload` | see below |
-| Block-ack resolution | 26 cycles | bench `workload`, `merge` | see below |
+| Core clock 800 MHz, setup at SS | slack at least 0 | partition +33.8 ps in sign-off; flow +28.1 ps partition, +22.7 ps top | runs/signoff_ampdu_link.rst, runs/runs.rst |
+| Hold at FF | slack at least 0 | partition +3.3 ps in sign-off; flow +10.4 ps partition, +8.7 ps top | same |
+| Port budgets | 550 / 500 / 625 ps, APB 4 ns | in the constraints; partition slack passes in sign-off; top not yet judged | constraints/ |
+| Utilization, partition | 54% | 51.8% routed | runs/runs.rst |
+| Outline | about 2:1 | 602.208 x 301.320 um top, 136.080 x 144.990 um partition | runs/pnr_first_route.rst |
+| Routing layers | M1-M6 partition, M1-M7 top | as specified, checked by scripts/check_floorplan.tcl | CI |
+| Router DRC | 0 | 0 at both levels; sign-off DRC of the partition passes | runs/runs.rst |
+| Off-list instances | 0 | 0 at both levels, routed | runs/vt_report.rst |
+| SLVT share | at most 28% | 1.69% partition, 1.81% top, routed | runs/vt_report.rst |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.525% VDD, 0.518% VSS (open); top not yet run | runs/signoff_ampdu_link.rst |
+| Cells | 24,000 + 16,000 estimated | 44,462 partition, 44,248 top, routed | runs/vt_report.rst |
+| Grant interval | at most 2.0 cycles | 1.67 | bench `workload`, partition sign-off |
+| Grant latency | at most 8 cycles | 6 | same |
+| Bank update interval | at most 2.0 cycles | 1.724 | same |
+| Block-ack resolution | at most 26 cycles | 14 | same |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 17 of 30; top 20 of 30 and 15 of 20 (open) | runs/signoff_ampdu_link.rst |
+| Coverage | 90% lines and branches | partition passes; top 98.1% lines, 96.8% branches | partition sign-off |
 
-Open items are listed in `signoff/pending`.
+Open items, each with its figure, are in `signoff/pending`. Known
+weaknesses that no check measures yet:
+
+- Resolution in the worst case. If every link of a session holds own
+  numbers up to the last bitmap beat and their final rows meet in one bank,
+  the resolver and bank pipelines alone take about 22 cycles, bank
+  serialization adds about 6, and a link with many rows can wait for
+  credits. The bench's runs measure 14, and 24 in the hardest case seen.
+- The retry queue counts places between its head and tail, including
+  places already handed out, so it can stop taking entries with fewer than
+  256 held. A pull that scans a full queue can take 256 to 512 cycles.
+- `BA_BITS_PER_CYCLE` stays at 64: no value from 32 to 128 brings the
+  partition near its 24,000-cell estimate (see `doc/plan.rst`).
+- The first whole sign-off runs raced with layout runs that rewrote the
+  GDS they read, so their DRC items were run again on their own.
 
 ## Building and testing
 
