@@ -30,7 +30,14 @@ What failed, and what followed
   their reasons. A run of ``--only structure`` then passed (7 of 7).
 * ``drc``: the GDS had been rewritten by a layout run while sign-off was
   reading it, and the check found no file. It was run again on its own
-  (see the runs table).
+  (``--only drc,structure``) on the GDS of 03:29 and passed::
+
+      note: the deck ran on 42 of the die's 210 windows; --seed draws others
+      note: 21821 markers lie in 11 rules that stock blocks break too, and are not judged
+      SIGNOFF PARTIAL ampdu_link (not signed off): 2 passed
+
+  The deck covered 42 of 210 windows of the die, so the rest of the die is
+  not yet checked by it.
 * ``ir``: 0.525% on VDD and 0.518% on VSS, against the partition's share
   of 0.5%, both at the link-state SRAM in the north-west corner::
 
