@@ -14,16 +14,17 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 ## Status
 
 Not signed off. Both levels are routed to GDS, and the partition has had
-one whole sign-off run (SIGNOFF FAIL, 23 checks passed). The top's first
-whole run had not finished when these figures were taken. Layout figures
+one whole sign-off run (SIGNOFF FAIL, 23 checks passed). The top has had
+two partial runs: its logic, placement, grid and timing checks pass, and
+its DRC, LVS and IR checks are not judged yet (`runs/signoff_ampdu_top.rst`). Layout figures
 are from the runs table (`runs/runs.rst`), rows "pnr_port_buffers",
 unless another run is named. The commit of each run is in its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | partition +33.8 ps in sign-off; flow +28.1 ps partition, +22.7 ps top | runs/signoff_ampdu_link.rst, runs/runs.rst |
+| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off slack passes at both levels (partition +33.8 ps); flow +28.1 ps partition, +22.7 ps top | runs/signoff_ampdu_link.rst, runs/signoff_ampdu_top.rst, runs/runs.rst |
 | Hold at FF | slack at least 0 | partition +3.3 ps in sign-off; flow +10.4 ps partition, +8.7 ps top | same |
-| Port budgets | 550 / 500 / 625 ps, APB 4 ns | in the constraints; partition slack passes in sign-off; top not yet judged | constraints/ |
+| Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: the top's slack check passes with these budgets | runs/signoff_ampdu_top.rst |
 | Utilization, partition | 54% | 51.8% routed | runs/runs.rst |
 | Outline | about 2:1 | 602.208 x 301.320 um top, 136.080 x 144.990 um partition | runs/pnr_first_route.rst |
 | Routing layers | M1-M6 partition, M1-M7 top | as specified, checked by scripts/check_floorplan.tcl | CI |
