@@ -29,6 +29,8 @@ pnr_first_route, hold 16 ps       ampdu_link GDS, views     +29.5     0         
 pnr_first_route, hold 16 ps       ampdu_top  GDS            +33.1     0          +10.1   47 edges      0              51.7%
 pnr_port_buffers, rerun           ampdu_link GDS, views     +28.1     0          +10.4   0             0              51.8%
 pnr_port_buffers                  ampdu_top  GDS            +22.7     0          +8.7    16 edges      0              51.8%
+pnr_link_grid, M5 at 2.16 um      ampdu_link GDS, views     +34.7     0          +9.0    0             0              51.6%
+pnr_link_grid                     ampdu_top  GDS            +35.1     0          +10.3   14 edges      0              51.8%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such
