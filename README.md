@@ -22,8 +22,8 @@ unless another run is named. The commit of each run is in its record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off slack passes at both levels (partition +33.8 ps); flow +28.1 ps partition, +22.7 ps top | runs/signoff_ampdu_link.rst, runs/signoff_ampdu_top.rst, runs/runs.rst |
-| Hold at FF | slack at least 0 | partition +3.3 ps in sign-off; flow +10.4 ps partition, +8.7 ps top | same |
+| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off slack check: partition +47.4 ps, top +45.1 ps (last routed runs) | runs/runs.rst, runs/pnr_link_grid.rst |
+| Hold at FF | slack at least 0 | sign-off slack check: partition +10.6 ps, top +10.1 ps | same |
 | Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: the top's slack check passes with these budgets | runs/signoff_ampdu_top.rst |
 | Utilization, partition | 54% | 51.8% routed | runs/runs.rst |
 | Outline | about 2:1 | 602.208 x 301.320 um top, 136.080 x 144.990 um partition | runs/pnr_first_route.rst |
@@ -31,7 +31,7 @@ unless another run is named. The commit of each run is in its record.
 | Router DRC | 0 | 0 at both levels; sign-off DRC of the partition passes | runs/runs.rst |
 | Off-list instances | 0 | 0 at both levels, routed | runs/vt_report.rst |
 | SLVT share | at most 28% | 1.69% partition, 1.81% top, routed | runs/vt_report.rst |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.525% VDD, 0.518% VSS (open); top not yet run | runs/signoff_ampdu_link.rst |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.335% VDD, 0.341% VSS after halving the M5 strap pitch (was 0.525%); top not yet judged | runs/pnr_link_grid.rst |
 | Cells | 24,000 + 16,000 estimated | 44,462 partition, 44,248 top, routed | runs/vt_report.rst |
 | Grant interval | at most 2.0 cycles | 1.67 | bench `workload`, partition sign-off |
 | Grant latency | at most 8 cycles | 6 | same |
