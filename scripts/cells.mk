@@ -1,4 +1,5 @@
-CELL_LIST_DIR := build/celllist
+# Absolute, so that the layout flow's rules name the same files
+CELL_LIST_DIR := $(CURDIR)/build/celllist
 CELL_LIST_CASE := $(CELL_LIST_DIR)/case
 VT_REPORT_MACROS := -macro fakeram_256x128 -macro fakeram_256x64 -macro fakeram7_128x64 -macro ampdu_link
 
@@ -36,9 +37,9 @@ test-vt-report: $(CELL_LIST_DIR)/approved.txt
 	grep -q '^off_list .* FAIL$$' $(CELL_LIST_CASE)/vt_report.txt
 	grep -q '^  NAND2xp5_ASAP7_75t_R 1$$' $(CELL_LIST_CASE)/vt_report.txt
 
-vt-report-synth: build/synth/ampdu_link/vt_report.txt build/synth/ampdu_top/vt_report.txt
+vt-report-synth: $(CURDIR)/build/synth/ampdu_link/vt_report.txt $(CURDIR)/build/synth/ampdu_top/vt_report.txt
 
-build/synth/%/vt_report.txt: build/synth/%/synth.v $(CELL_LIST_DIR)/approved.txt scripts/vt_report.tcl
+$(CURDIR)/build/synth/%/vt_report.txt: $(CURDIR)/build/synth/%/synth.v $(CELL_LIST_DIR)/approved.txt scripts/vt_report.tcl
 	tclsh scripts/vt_report.tcl -level $* -netlist $< $(VT_REPORT_MACROS) -out $@
 
 # DESIGN DESCRIPTIONS
