@@ -70,10 +70,6 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) pnr-force
 
 pnr-force:
 
-$(CELL_LIST):
-	@echo "pnr: $@ is missing; it is written by scripts/cell_list.tcl" >&2
-	@exit 1
-
 LINK_INPUTS = $(LINK_RESULTS)/1_2_yosys.v $(LINK_RESULTS)/1_2_yosys.sdc $(CELL_LIST) $(PIN_ORDER)
 TOP_INPUTS  = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(CELL_LIST) $(PIN_ORDER) \
               $(LINK_RESULTS)/ampdu_link.lef $(LINK_RESULTS)/ampdu_link_slow.lib $(LINK_RESULTS)/ampdu_link_fast.lib
