@@ -124,6 +124,8 @@ Address   Name               Domain Access Reset    Fields
 0x010     SESS_WINDOW        pclk   RW     0        [11:0] start number, [26:16] window size
 0x014     SESS_LINKS         pclk   RW     0        [3:0] link mask
 0x018     SESS_CMD           core   WO     -        [6:0] session, [8] enable
+0x02C     SESS_STATUS        core   RW     0        write [6:0] to select a session; read [6:0] the
+                                                    selected session, [8] enabled, [9] busy
 0x01C     RETRY_LIMIT        core   RW     4        [3:0]
 0x020     DESC_DROPS         core   RO     0        dropped descriptors
 0x024     RETRY_DROPS        core   RO     0        MPDUs dropped at the retry limit
@@ -140,7 +142,8 @@ Address   Name               Domain Access Reset    Fields
 0xBFC                                               [23:0] A-MPDU length limit, [30:24] MPDU count limit
 ========= ================== ====== ====== ======== ====================================================
 
-Counters count up by one and stop at their maximum. A core reset clears
+A ``SESS_CMD`` write that enables a session that is enabled or busy
+completes with ``apb_pslverr`` and changes nothing. Counters count up by one and stop at their maximum. A core reset clears
 them. The interrupt is ``irq = |(IRQ_STATUS & IRQ_ENABLE)``. An IRQ_STATUS
 bit is set by its event in the core, seen in ``pclk`` within four ``pclk``
 cycles, and cleared by writing 1. An event and a clear in the same cycle
@@ -176,6 +179,7 @@ Port                     Dir   Width Use
 ``seq_gnt_valid``        in    1     answer to the oldest request
 ``seq_gnt_ok``           in    1     1 granted, 0 refused
 ``seq_gnt_seq``          in    12    the number granted
+``seq_gnt_discard``      in    1     with a refusal: the session is disabled, free the MPDU
 ``sb_valid``             out   1     a row update (MERGE)
 ``sb_sid``, ``sb_row``   out   7, 3  session and row (number bits 9:7)
 ``sb_mask``              out   128   acknowledged positions of the row
@@ -229,8 +233,8 @@ Requests of two links for one session, same cycle     Round robin among links. E
 Requests of one link                                  Answered in request order.
 WALK and MERGE on one row                             The bank applies them in acceptance order. A WALK after
                                                       a MERGE sees its bits. A MERGE after a WALK keeps its bits.
-CLEAR and any operation on one row                    Acceptance order. Software enables a session only when
-                                                      it is drained, so no MERGE meets its CLEAR.
+CLEAR and any operation on one row                    Acceptance order. A busy session cannot be enabled, so
+                                                      no MERGE, SET or WALK of its previous use meets its CLEAR.
 SET and MERGE on one row                              Both bits end set. Never the same bit.
 Walk result and a grant of one session                The grant uses the window start before or after the
                                                       walk, and both are correct. A grant never passes the

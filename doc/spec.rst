@@ -94,14 +94,18 @@ every subframe but the last, whose padding is 0. The subframe offset is
 * MPDU ``i`` joins the A-MPDU when ``i < C`` and ``offset_i + 4 + len_i <= L``.
   The first MPDU that does not fit closes the A-MPDU and stays queued for the
   next one, in its place.
-* An MPDU with ``4 + len > L`` can never be sent on this link. The builder
-  returns it to the retry queue at once with ``rty_over`` set, without
-  counting a failure, and goes on with the next entry.
-* A retry keeps its sequence number and needs no grant. A new MPDU, or a
-  returned one that never had a number, is requested a number only after it
-  has been found to fit. A refusal closes the A-MPDU with what it holds, and
+* An MPDU with ``4 + len > L`` can never be sent on this link. A new one is
+  numbered first, like any other, so that its number keeps its place in the
+  session's order. The builder then returns it to the retry queue with
+  ``rty_over`` set, without counting a failure, and goes on with the next
+  entry. Every entry in the retry queue therefore has a number.
+* A retry keeps its sequence number and needs no grant. A new MPDU is
+  requested a number only after it has been found to fit, or to be over
+  the link's limit. A refusal closes the A-MPDU with what it holds, and
   the refused MPDU stays queued. An A-MPDU closed with no MPDU is not sent,
   and the link is free again.
+* A request of a disabled session is answered with a discard. The builder
+  frees the MPDU's slot without sending it and goes on with the next entry.
 * A link keeps at most two number requests outstanding.
 
 The descriptor of each MPDU carries the delimiter, the number, the session,
@@ -191,19 +195,16 @@ SRAM, oldest first.
   scoreboard bit is set (SET) and ``RETRY_DROPS`` counts it.
 * An entry with ``rty_over`` gets the sending link added to its exclusion
   mask. When the exclusion mask covers every link of the session's mask, the
-  entry is dropped and counted in ``OVERSIZE_DROPS``, with a SET if it has a
-  number.
+  entry is dropped with a SET and counted in ``OVERSIZE_DROPS``.
+* An entry of a disabled session (an empty link mask) is dropped with a SET
+  and counted in ``RETRY_DROPS``, when it arrives or when a pull's scan
+  passes it.
 * A pull from link ``k`` takes the oldest entry whose session includes link
   ``k`` and does not exclude it. That entry fixes the session, whether or
   not it has a number. The queue then hands link ``k`` every such entry of
   the session, up to 64, and ends with an END entry that names the session
   and the count. When no entry qualifies, the END carries a count of 0. One
   pull is served at a time, in arrival order.
-* Within one answer, entries that already have a number go first, oldest
-  first, and then those without one, oldest first. An MPDU returned before
-  it had a number needs a grant. If it went first while a failed numbered
-  MPDU held the window, its refusal would close every A-MPDU ahead of that
-  MPDU and the window would never move.
 * A link that receives an END with a count of 0 builds from its own queue
   (round robin over its sessions with queued entries). With nothing queued
   it pulls again after 16 cycles, so that retries never wait on an idle
@@ -226,6 +227,16 @@ assignments still in flight to them. When no link of the mask has that room,
 the descriptor waits and holds those behind it. Descriptors of one session
 reach their link, and leave it, in arrival order, except where a refusal or
 a limit keeps one queued while retries pass.
+
+Numbers of one session follow the arrival order of its descriptors, because
+the receiver delivers MPDUs in sequence order. Numbers are granted when an
+A-MPDU is built, so a descriptor steered to an idle link could otherwise be
+numbered ahead of an earlier one that waits on a busy link. The top keeps,
+for each session, the count of its MPDUs that have been assigned to a link
+and have no number yet, and the link that holds them. While the count is
+not zero, the session's descriptors go to that link alone and wait for its
+room. Once the count is zero, the next descriptor goes to the link chosen
+as above. The count falls with each grant and each discard of the session.
 
 The 64 slots that each link keeps back guarantee that a free link can always
 take a batch of retries.
@@ -263,10 +274,24 @@ Session enable and disable
 Writing ``SESS_CMD`` with the enable bit set clears the session's eight
 scoreboard rows, writes its sequence row (``next`` and ``ws`` set to the
 start number, the window size, enable set) and then sets its link mask. The
-APB access completes after all three. Disable clears the link mask and the
-enable bit. Descriptors of a disabled session are dropped, and its requests
-are refused. Software must let a session drain (no queued, outstanding or
-retried MPDUs) before it disables or re-enables it.
+APB access completes after all three.
+
+Disable clears the link mask and the enable bit. The session then drains
+on its own:
+
+* its descriptors are dropped at the input and counted in ``DESC_DROPS``;
+* its MPDUs that have no number yet are discarded at their next number
+  request, freed unsent and counted in ``DESC_DROPS``;
+* its entries in the retry queue are dropped with a SET;
+* its numbered MPDUs in the links are sent, acknowledged, failed and
+  dropped as before, so that its window start reaches ``next``.
+
+A session is busy while it has an MPDU without a number in a link or on its
+way there, or while ``(next - ws) mod 4096`` is not zero. The busy bit of
+``SESS_STATUS`` shows it. An enable of a session that is enabled or busy is
+refused: the access completes with ``apb_pslverr`` and changes nothing. So
+no report, retry or drop of a previous use of the session can reach the
+scoreboard rows of the next one.
 
 Resets and clocks
 -----------------
@@ -278,7 +303,15 @@ because every flip-flop resets synchronously.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low. Each passes a
 two-stage synchronizer in its own domain and another into the other domain.
-A reset of one domain alone is legal.
+A reset of one domain alone is legal. ``rst_n`` must stay low for at least
+two ``clk`` cycles and ``presetn`` for at least two ``pclk`` cycles.
+
+A core reset can be shorter than one ``pclk`` period, so the ``pclk``
+synchronizer alone may miss it. The APB half of the crossing is therefore
+also reset by ``STATUS.CORE_RESET``, which the core holds until its sweep
+ends, some 300 cycles later. Once the APB half has seen it, an access that
+waited in the crossing completes with ``apb_pslverr``, and no request from
+before the reset reaches the core.
 
 ============== ============================================= ===============================================
 Reset          What it clears                                What the other domain sees
