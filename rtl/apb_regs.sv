@@ -98,8 +98,7 @@ module apb_regs
   assign word = paddr[11:2];
   assign aligned = paddr[1:0] == 2'b00;
   assign hit_pclk = aligned && word <= WORD_SESS_LINKS;
-  assign hit_core = aligned && ((word >= 10'd6 && word <= 10'd10)
-                             || (word >= 10'd12 && word <= 10'd22)
+  assign hit_core = aligned && ((word >= 10'd6 && word <= 10'd22)
                              || (word >= 10'd256 && word <= 10'd767));
 
   // ACCESS CONTROL
