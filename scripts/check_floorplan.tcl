@@ -257,18 +257,33 @@ if {$level eq "ampdu_link"} {
 } else {
   set links {}
   foreach inst [masters_of ampdu_link] {
+    # The port buffer under the pin stands between the partition and the top port.
     set link ""
     set net [[$inst findITerm mpdu_valid] getNet]
-    if {$net ne "NULL"} {
+    for {set hop 0} {$hop < 4 && $net ne "NULL" && $link eq ""} {incr hop} {
       foreach bterm [$net getBTerms] {
         regexp {^mpdu([0-9])_valid$} [$bterm getName] -> link
       }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [$output getNet]
+          }
+        }
+      }
+      set net $next
     }
     if {[$inst getOrient] ne "R0"} {
       lappend faults "[$inst getName] is [$inst getOrient], planned R0"
     }
-    if {[[$inst getBBox] yMin] != [$core yMin]} {
-      lappend faults "[$inst getName] does not stand on the south edge of the core"
+    # Four rows of port buffers (3.24 um) may stand between a partition and the core's south edge.
+    set rise [expr {double([[$inst getBBox] yMin] - [$core yMin]) / $dbu}]
+    if {$rise < 0 || $rise > 3.24 + 1e-6} {
+      lappend faults [format "%s stands %.3f um above the south edge of the core, planned at most 3.24" [$inst getName] $rise]
     }
     lappend links [list [[$inst getBBox] xMin] $link [$inst getName]]
   }
