@@ -1,4 +1,6 @@
-include = "signoff/ampdu_top.limits.toml"
+# The bump model, source points on the M9 straps under each pad, is written by
+# the floorplan (flow/scripts/top_bumps.tcl) from the outline.
+include = ["signoff/ampdu_top.limits.toml", "build/flow/ampdu_top/results/asap7/ampdu_top/base/power_sources.toml"]
 design = "designs/ampdu_top.json"
 
 # The partition's views; an early run can point them at a placed partition with -D.
