@@ -91,3 +91,53 @@ xcheck-negative:
 	  --seed $(SIM_SEED) +reset_unknown > $(POPPY_DIR)/xcheck_negative.log 2>&1; \
 	  grep -m 3 '^ERROR' $(POPPY_DIR)/xcheck_negative.log; \
 	  grep -qx 'BENCH FAIL' $(POPPY_DIR)/xcheck_negative.log
+
+# SCAN SHIFT ON THE ROUTED NETLISTS
+# Gate level in four states from X, with the kit's cell models and no
+# specify blocks. Each run writes its time and peak memory beside its log.
+SCAN_DIR      := $(SIM_ROOT)/build/scan_shift
+SCAN_THREADS  := 4
+SCAN_INPUTS   := python3 $(SIM_ROOT)/scripts/scan_shift_inputs.py
+SCAN_CELLS    := $(SCAN_DIR)/cells/asap7_cells.v
+SCAN_LINK_V   := $(SIM_ROOT)/build/flow/ampdu_link/results/asap7/ampdu_link/base/6_final.v
+SCAN_TOP_V    := $(SIM_ROOT)/build/flow/ampdu_top/results/asap7/ampdu_top/base/6_final.v
+SCAN_SOURCES  := $(SCAN_CELLS) $(wildcard $(SIM_ROOT)/tb/macros/*.sv)
+SCAN_POPPY    := $(POPPY) sim --timescale 1ns/1ps --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) \
+                 -nospecify --seed $(SIM_SEED) --top scan_shift_tb
+
+# $(1): run name, $(2): level for the expected chains, $(3): netlists and defines
+scan_run = mkdir -p $(SCAN_DIR)/$(1) && \
+  $(SCAN_INPUTS) chains $(2) $(SCAN_DIR)/$(1)/chains.svh && \
+  cd $(SIM_ROOT) && /usr/bin/time -f '%e s, %M kB' -o $(SCAN_DIR)/$(1)/usage.txt \
+  $(SCAN_POPPY) +incdir+$(SCAN_DIR)/$(1) $(SCAN_SOURCES) $(3) tb/scan_shift_tb.sv > $(SCAN_DIR)/$(1)/sim.log 2>&1; \
+  status=$$?; grep '^chain\|^ERROR' $(SCAN_DIR)/$(1)/sim.log; echo "$(1): $$(cat $(SCAN_DIR)/$(1)/usage.txt)"; \
+  test $$status -eq 0
+
+.PHONY: scan-shift scan-shift-link scan-shift-top scan-cells test-scan-shift
+
+scan-shift: scan-shift-link scan-shift-top
+
+scan-cells:
+	@$(SCAN_INPUTS) cells $(SCAN_CELLS)
+
+scan-shift-link: scan-cells
+	@test -f $(SCAN_LINK_V) || { echo "no routed partition netlist: $(SCAN_LINK_V)"; exit 1; }
+	@$(call scan_run,link,ampdu_link,+define+SCAN_PARTITION $(SCAN_LINK_V))
+	@$(call sim_passed,$(SCAN_DIR)/link/sim.log)
+
+scan-shift-top: scan-cells
+	@test -f $(SCAN_LINK_V) -a -f $(SCAN_TOP_V) || { echo "no routed netlists: $(SCAN_LINK_V) $(SCAN_TOP_V)"; exit 1; }
+	@$(call scan_run,top,ampdu_top,$(SCAN_LINK_V) $(SCAN_TOP_V))
+	@$(call sim_passed,$(SCAN_DIR)/top/sim.log)
+
+# Copies of the partition with one chain broken and one a flop short must
+# each end in the bench's own failure, with the error that names the fault.
+test-scan-shift: scan-cells
+	@test -f $(SCAN_LINK_V) || { echo "no routed partition netlist: $(SCAN_LINK_V)"; exit 1; }
+	@$(SCAN_INPUTS) broken $(SCAN_LINK_V) $(SCAN_DIR)/broken/ampdu_link.v
+	@$(SCAN_INPUTS) shortened $(SCAN_LINK_V) $(SCAN_DIR)/shortened/ampdu_link.v
+	@$(call scan_run,broken,ampdu_link,+define+SCAN_PARTITION $(SCAN_DIR)/broken/ampdu_link.v)
+	@grep -q '^ERROR chain .*never reached' $(SCAN_DIR)/broken/sim.log && grep -qx 'BENCH FAIL: .*' $(SCAN_DIR)/broken/sim.log
+	@$(call scan_run,shortened,ampdu_link,+define+SCAN_PARTITION $(SCAN_DIR)/shortened/ampdu_link.v)
+	@grep -q '^ERROR chain .* measured, .* stitched' $(SCAN_DIR)/shortened/sim.log && grep -qx 'BENCH FAIL: .*' $(SCAN_DIR)/shortened/sim.log
+	@echo "test-scan-shift: both damaged netlists failed as they must"
