@@ -86,13 +86,15 @@ module ampdu_builder
     BUILD_RESOLVE
   } build_state_t;
 
-  // An entry that has passed the fit test and waits for its number or for the entries before it.
+  // An entry that has passed the fit test, or is too long for the link, and waits for its number or for
+  // the entries before it.
   typedef struct packed {
     logic valid;
     logic [SLOT_W-1:0] slot;
     slot_entry_t entry;
     logic [5:0] index;
     logic [23:0] offset;
+    logic over;                       // goes back to the retry queue once numbered
     logic waiting;
     logic answered;
     logic granted;
@@ -182,6 +184,7 @@ module ampdu_builder
   logic do_push;
   logic do_close_fit;
   logic advance;
+  logic head_pop;
 
   assign subframe = {1'b0, candidate.len} + 15'd4;
   assign end_offset = next_offset + {10'b0, subframe};
@@ -199,17 +202,19 @@ module ampdu_builder
   assign head_refused = pending[0].valid && pending[0].waiting && pending[0].answered && !pending[0].granted;
   assign pending_room = !pending[1].valid;
 
+  // An over-limit entry takes its number in order like any other and leaves from the head of the pending
+  // pair, so the entries consumed always form the front of the session's queue.
   assign evaluating = build_state == BUILD_RUN && candidate_valid && !close_request && !head_refused;
-  assign over_valid = evaluating && oversize && !pending[0].valid;
-  assign over_slot = candidate_slot;
-  assign over_entry = candidate;
   assign do_close_fit = evaluating && !oversize && !fits;
-  assign do_push = evaluating && !oversize && fits && pending_room
+  assign do_push = evaluating && (oversize || fits) && pending_room
                    && (!needs_number || requests_out != 2'(SEQ_REQ_OUTSTANDING));
-  assign advance = do_push || (over_valid && over_ready);
+  assign advance = do_push;
 
-  assign do_confirm = build_state == BUILD_RUN && head_ready && (!staged_valid || out_room);
+  assign do_confirm = build_state == BUILD_RUN && head_ready && !pending[0].over && (!staged_valid || out_room);
   assign confirm_write = do_confirm && pending[0].waiting;
+  assign over_valid = build_state == BUILD_RUN && head_ready && pending[0].over;
+  assign over_slot = pending[0].slot;
+  assign head_pop = do_confirm || (over_valid && over_ready);
 
   // FETCH
   // A fetch reads the entry at the cursor, and the following cycle captures it as the next candidate. The request
@@ -231,7 +236,7 @@ module ampdu_builder
 
   assign next_slot_addr = build_state == BUILD_CLOSE ? last_consumed : candidate_slot;
 
-  // CONFIRMED ENTRIES
+  // CONFIRMED AND RETURNED ENTRIES
   logic [SEQ_W-1:0] confirm_seq;
   logic finish;
   logic stage_push;
@@ -239,6 +244,13 @@ module ampdu_builder
   mpdu_desc_t stage_desc;
 
   assign confirm_seq = pending[0].waiting ? pending[0].seq : pending[0].entry.seq;
+
+  always_comb begin
+    over_entry = pending[0].entry;
+    over_entry[SE_SEQ_LSB +: SEQ_W] = confirm_seq;
+    over_entry[SE_SEQ_VALID] = 1'b1;
+  end
+
   assign sent_valid = do_confirm;
   assign sent_slot = pending[0].slot;
   assign rec_valid = do_confirm;
@@ -307,7 +319,7 @@ module ampdu_builder
       if (build_state != BUILD_RUN || head_refused) begin
         first_next.valid = 1'b0;
         second_next.valid = 1'b0;
-      end else if (do_confirm) begin
+      end else if (head_pop) begin
         first_next = second_next;
         second_next.valid = 1'b0;
       end
@@ -316,6 +328,7 @@ module ampdu_builder
       pushed.entry = candidate;
       pushed.index = next_index[5:0];
       pushed.offset = next_offset[23:0];
+      pushed.over = oversize;
       pushed.waiting = needs_number;
       pushed.answered = 1'b0;
       pushed.granted = 1'b0;
@@ -505,19 +518,17 @@ module ampdu_builder
       cursor <= next_slot;
     end
 
-    if (do_push) begin
+    if (do_push && !oversize) begin
       next_offset <= end_offset + {23'b0, 2'(-candidate.len[1:0])};
       next_index <= next_index + 7'd1;
+    end
+
+    if (do_push) begin
       if (needs_number) begin
         seq_req_sid <= session;
         seq_req_first <= first_request;
         first_request <= 1'b0;
       end
-    end
-
-    if (over_valid && over_ready) begin
-      consumed_any <= 1'b1;
-      last_consumed <= candidate_slot;
     end
 
     if (do_close_fit) begin
@@ -530,9 +541,12 @@ module ampdu_builder
       resume_slot <= pending[0].slot;
     end
 
-    if (do_confirm) begin
+    if (head_pop) begin
       consumed_any <= 1'b1;
       last_consumed <= pending[0].slot;
+    end
+
+    if (do_confirm) begin
       any_mpdu <= 1'b1;
     end
   end

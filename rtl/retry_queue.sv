@@ -148,16 +148,12 @@ module retry_queue import ampdu_pkg::*; (
   logic session_known;
   logic [SID_W-1:0] session;
   logic [HANDED_W-1:0] handed;
-  logic second_pass;                            // handing the entries that have no number yet
-  logic unnumbered_seen;                        // the first pass passed over one of the session
   logic scan_stop;
-  logic scan_restart;
   logic match;
   logic hand_out;
   logic scan_finish;
   logic [SID_W-1:0] read_sid;
   logic [NUM_LINKS-1:0] read_exclude;
-  logic read_numbered;
 
   // ANSWER BUFFER
   answer_t answer_head;
@@ -275,10 +271,9 @@ module retry_queue import ampdu_pkg::*; (
   end
 
   // STAGE 2: STORE OR DROP
-  // A drop with a sequence number waits for the SET register, which holds one SET until the scoreboard takes it.
+  // A drop waits for the SET register, which holds one SET until the scoreboard takes it.
   assign write_want = stage2_valid & stage2_store;
-  assign stage2_done = stage2_valid & (stage2_store ? write_grant :
-                                       (~stage2_entry.seq_valid | ~set_valid | set_ready));
+  assign stage2_done = stage2_valid & (stage2_store ? write_grant : (~set_valid | set_ready));
   assign stage2_free = ~stage2_valid | stage2_done;
 
   always_ff @(posedge clk) begin
@@ -287,7 +282,7 @@ module retry_queue import ampdu_pkg::*; (
       retry_drop_q <= 1'b0;
       oversize_drop_q <= 1'b0;
     end else begin
-      if (stage2_done && !stage2_store && stage2_entry.seq_valid) begin
+      if (stage2_done && !stage2_store) begin
         set_valid <= 1'b1;
       end else if (set_ready) begin
         set_valid <= 1'b0;
@@ -298,7 +293,7 @@ module retry_queue import ampdu_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_done && !stage2_store && stage2_entry.seq_valid) begin
+    if (stage2_done && !stage2_store) begin
       set_sid <= stage2_entry.sid;
       set_seq <= stage2_entry.seq;
     end
@@ -309,10 +304,9 @@ module retry_queue import ampdu_pkg::*; (
 
   // ENTRY STATE
   // The head passes an empty place one cycle after finding it and then looks again, so it steps at most
-  // every second cycle. It never passes the scan position, nor moves while a scan or its second pass is
-  // about to start, so that the tail cannot come round to a place that the scan has still to read.
-  assign head_blocked = ((state == SERVE_SCAN) && (head == scan_position)) || (state == SERVE_WAIT) ||
-                        scan_restart;
+  // every second cycle. It never passes the scan position, nor moves while a scan is about to start, so
+  // that the tail cannot come round to a place that the scan has still to read.
+  assign head_blocked = ((state == SERVE_SCAN) && (head == scan_position)) || (state == SERVE_WAIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,10 +459,7 @@ module retry_queue import ampdu_pkg::*; (
   assign pull_done = scan_finish ? (NUM_LINKS'(1) << serve_link) : '0;
 
   // SCAN
-  // The scan reads every stored entry from the head to the tail of the snapshot, in age order. The first
-  // pass hands the entries that have a number. When it passed over one without a number and has room
-  // left, a second pass from the head hands those. Handing an unnumbered retry first could have its
-  // refusal close every A-MPDU ahead of a failed MPDU that holds the window start.
+  // The scan reads every stored entry from the head to the tail of the snapshot, in age order.
   assign scan_at_end = (scan_position == scan_end);
   assign scan_valid = entry_valid[scan_position[POS_W-1:0]];
   assign read_want = (state == SERVE_SCAN) & ~scan_at_end & scan_valid &
@@ -483,57 +474,42 @@ module retry_queue import ampdu_pkg::*; (
     end else if (state == SERVE_WAIT && drained) begin
       scan_position <= head;
       scan_end <= tail;
-    end else if (scan_restart) begin
-      scan_position <= head;
     end else if (scan_advance) begin
       scan_position <= scan_position + 1'b1;
     end
   end
 
   // READ DATA
-  // The first entry that the link may take fixes the session, numbered or not, and the rest of that
-  // session follow.
+  // The first entry that the link may take fixes the session, and the rest of that session follow.
   assign read_sid = read_data[SE_SID_LSB +: SID_W];
   assign read_exclude = read_data[SE_EXCLUDE_LSB +: NUM_LINKS];
-  assign read_numbered = read_data[SE_SEQ_VALID];
   assign scan_sid = read_sid;
   assign scan_link = serve_link;
   assign match = read_pending & scan_include & ~read_exclude[serve_link] &
                  (~session_known | (read_sid == session));
-  assign hand_out = match & (read_numbered ^ second_pass);
+  assign hand_out = match;
 
-  // PASS END
+  // SCAN END
   assign scan_stop = (state == SERVE_SCAN) & ~read_pending &
                      (scan_at_end | (handed == HANDED_W'(MAX_AMPDU_MPDUS)));
-  assign scan_restart = scan_stop & ~second_pass & unnumbered_seen & (handed != HANDED_W'(MAX_AMPDU_MPDUS));
-  assign scan_finish = scan_stop & ~scan_restart & (answer_count < 2'(ANSWER_DEPTH));
+  assign scan_finish = scan_stop & (answer_count < 2'(ANSWER_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       session_known <= 1'b0;
       handed <= '0;
-      second_pass <= 1'b0;
-      unnumbered_seen <= 1'b0;
     end else begin
       read_pending <= read_grant;
       if (state == SERVE_WAIT) begin
         session_known <= 1'b0;
         handed <= '0;
-        second_pass <= 1'b0;
-        unnumbered_seen <= 1'b0;
       end else begin
         if (match) begin
           session_known <= 1'b1;
         end
         if (hand_out) begin
           handed <= handed + 1'b1;
-        end
-        if (scan_restart) begin
-          second_pass <= 1'b1;
-        end
-        if (match && !read_numbered) begin
-          unnumbered_seen <= 1'b1;
         end
       end
     end
