@@ -148,6 +148,8 @@ module ampdu_top
   logic desc_drop;
   logic retry_drop;
   logic oversize_drop;
+  logic count_down_valid;
+  logic [SID_W-1:0] count_down_sid;
   logic perf_clear;
   logic [31:0] perf_grants;
   logic [31:0] perf_grant_busy;
@@ -296,6 +298,8 @@ module ampdu_top
     .sess_size(sess_size),
     .sess_done(sess_done),
     .report_start(report_start),
+    .count_down_valid(count_down_valid),
+    .count_down_sid(count_down_sid),
     .sweeping(sweeping),
     .perf_clear(perf_clear),
     .perf_grants(perf_grants),
@@ -332,6 +336,8 @@ module ampdu_top
     .mask_sid(mask_sid),
     .mask_value(mask_value),
     .retry_limit(retry_limit),
+    .count_down_valid(count_down_valid),
+    .count_down_sid(count_down_sid),
     .desc_drop(desc_drop),
     .retry_drop(retry_drop),
     .oversize_drop(oversize_drop)

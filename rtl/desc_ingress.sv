@@ -22,6 +22,7 @@ module desc_ingress import ampdu_pkg::*; (
   output logic [LEN_W-1:0] desc_len,
   output logic [HANDLE_W-1:0] desc_handle,
   output logic [NUM_LINKS-1:0] desc_mask,
+  output logic [SID_W-1:0] lookup_sid,          // session of the next head
   input  logic desc_take,
 
   output logic desc_drop
@@ -190,6 +191,7 @@ module desc_ingress import ampdu_pkg::*; (
   assign desc_len = checked_head.len;
   assign desc_handle = checked_head.handle;
   assign desc_mask = head_mask;
+  assign lookup_sid = checked_full ? checked[~checked_read_pointer].fields.sid : main_fields.sid;
 
   assign desc_drop = drop_q;
 

@@ -1,4 +1,4 @@
-// Session link masks and the choice of link for each new descriptor.
+// Session link masks, unnumbered counts and the choice of link for each new descriptor.
 module link_steer import ampdu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -25,14 +25,23 @@ module link_steer import ampdu_pkg::*; (
 
   // DESCRIPTOR
   input  logic desc_valid,
+  input  logic [SID_W-1:0] desc_sid,
   input  logic [NUM_LINKS-1:0] desc_mask,
+  input  logic [SID_W-1:0] lookup_sid,          // session of the head after a take, or of a new head
   output logic desc_take,
+  output logic [NUM_LINKS-1:0] desc_route,      // links the head may go to
   input  logic [NUM_LINKS-1:0] new_room,
-  output logic [NUM_LINKS-1:0] new_push
+  output logic [NUM_LINKS-1:0] new_push,
+
+  // MPDUS NUMBERED OR DISCARDED
+  input  logic count_down_valid,
+  input  logic [SID_W-1:0] count_down_sid
 );
 
   localparam int FLIGHT_W = 6;
   localparam int FREE_EXT_W = FREE_W + 1;
+  localparam int LINK_W = $clog2(NUM_LINKS);
+  localparam int COUNT_W = FREE_W;               // 512 slots and the entries in flight
 
   logic [NUM_LINKS-1:0] masks [NUM_SESSIONS];
   logic [NUM_LINKS-1:0] mask_data;
@@ -44,6 +53,7 @@ module link_steer import ampdu_pkg::*; (
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] first;     // first[i][j]: link i has at least the headroom of link j
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] beats;
   logic [NUM_LINKS-1:0] winner;
+  logic [LINK_W-1:0] winner_link;
   logic fire;
 
   // MASK FLOPS
@@ -83,6 +93,124 @@ module link_steer import ampdu_pkg::*; (
     scan_include = column[scan_sid];
   end
 
+  // UNNUMBERED COUNTS
+  // A session whose count is not zero goes to its home link alone. Every row has one clock gate and takes
+  // either the shared increment value or the shared decrement value. An increment is written one cycle
+  // after its steering decision and carries the whole new count, so the row write needs no read of its own.
+  logic [COUNT_W-1:0] unnumbered [NUM_SESSIONS];
+  logic [LINK_W-1:0] home [NUM_SESSIONS];
+  logic up_valid;
+  logic [SID_W-1:0] up_sid;
+  logic [LINK_W-1:0] up_link;
+  logic [COUNT_W-1:0] up_count;                  // the session's count after the steering decision
+  logic [COUNT_W-1:0] up_data;
+  logic [COUNT_W-1:0] down_data;
+  logic [LINK_W-1:0] home_data;
+  logic [COUNT_W-1:0] head_count;                // count of the head's session, all events included
+  logic head_restrict;
+  logic [LINK_W-1:0] head_home;
+
+  assign up_data = up_count - COUNT_W'(count_down_valid && count_down_sid == up_sid);
+  assign down_data = rst_n ? (unnumbered[count_down_sid] - 1'b1) : '0;
+  assign home_data = rst_n ? up_link : '0;
+
+  for (genvar sid = 0; sid < NUM_SESSIONS; sid++) begin : g_count
+    logic row_clk;
+    logic home_clk;
+    logic up_hit;
+    logic down_hit;
+    logic [COUNT_W-1:0] row;
+    logic [LINK_W-1:0] row_home;
+
+    assign up_hit = up_valid && up_sid == SID_W'(sid);
+    assign down_hit = count_down_valid && count_down_sid == SID_W'(sid);
+
+    clock_gate u_count_gate (
+      .clk(clk),
+      .enable(up_hit || down_hit || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    clock_gate u_home_gate (
+      .clk(clk),
+      .enable(up_hit || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(home_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= up_hit ? up_data : down_data;
+    end
+
+    always_ff @(posedge home_clk) begin
+      row_home <= home_data;
+    end
+
+    assign unnumbered[sid] = row;
+    assign home[sid] = row_home;
+  end
+
+  // HEAD LOOKUP
+  // The head's count and home are flops, so the steering loop sees no array read. The lookup is made for
+  // the entry that becomes the head, with the increment not yet written and this cycle's events forwarded.
+  // The steering decision only selects among values formed without it.
+  logic up_hits_lookup;
+  logic [COUNT_W-1:0] lookup_count;
+  logic [LINK_W-1:0] lookup_home;
+  logic [COUNT_W-1:0] moved_count;
+  logic [COUNT_W-1:0] stay_count;
+  logic same_session;
+  logic [COUNT_W-1:0] head_count_next;
+  logic [LINK_W-1:0] head_home_next;
+  logic head_restrict_next;
+
+  assign up_hits_lookup = up_valid && up_sid == lookup_sid;
+  assign lookup_count = up_hits_lookup ? up_count : unnumbered[lookup_sid];
+  assign lookup_home = up_hits_lookup ? up_link : home[lookup_sid];
+  assign moved_count = lookup_count - COUNT_W'(count_down_valid && count_down_sid == lookup_sid);
+  assign stay_count = head_count - COUNT_W'(count_down_valid && count_down_sid == desc_sid);
+  assign same_session = lookup_sid == desc_sid;
+
+  always_comb begin
+    head_count_next = stay_count;
+    head_home_next = head_home;
+    head_restrict_next = stay_count != '0;
+    if (fire && same_session) begin
+      head_count_next = stay_count + 1'b1;
+      head_home_next = winner_link;
+      head_restrict_next = 1'b1;
+    end else if (fire || !desc_valid) begin
+      head_count_next = moved_count;
+      head_home_next = lookup_home;
+      head_restrict_next = moved_count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_valid <= 1'b0;
+      head_count <= '0;
+      head_restrict <= 1'b0;
+      head_home <= '0;
+    end else begin
+      up_valid <= fire;
+      head_count <= head_count_next;
+      head_restrict <= head_restrict_next;
+      head_home <= head_home_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      up_sid <= desc_sid;
+      up_link <= winner_link;
+      up_count <= stay_count + 1'b1;
+    end
+  end
+
+  assign desc_route = head_restrict ? (NUM_LINKS'(1) << head_home) : desc_mask;
+
   // LINK CHOICE
   // headroom_q leaves out the pushes of the last cycle, which pushed_q holds, so a push never reaches the
   // comparators in the cycle that made it. At most one link is one lower than its headroom_q.
@@ -90,7 +218,7 @@ module link_steer import ampdu_pkg::*; (
     for (int link = 0; link < NUM_LINKS; link++) begin
       logic [FREE_W-1:0] threshold;
       threshold = pushed_q[link] ? FREE_W'(ADMIT_FREE_SLOTS + 1) : FREE_W'(ADMIT_FREE_SLOTS);
-      qualifies[link] = desc_mask[link] & ~headroom_q[link][FREE_W] &
+      qualifies[link] = desc_route[link] & ~headroom_q[link][FREE_W] &
                         (headroom_q[link][FREE_W-1:0] > threshold);
     end
     for (int link = 0; link < NUM_LINKS; link++) begin
@@ -123,6 +251,12 @@ module link_steer import ampdu_pkg::*; (
         end
       end
       winner[link] = qualifies[link] & (&beats[link]);
+    end
+    winner_link = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (winner[link]) begin
+        winner_link = LINK_W'(link);
+      end
     end
   end
 

@@ -36,6 +36,10 @@ module sb_system import ampdu_pkg::*; (
 
   input  logic [NUM_LINKS-1:0] report_start,
 
+  // MPDUS NUMBERED OR DISCARDED
+  output logic count_down_valid,
+  output logic [SID_W-1:0] count_down_sid,
+
   // STATUS AND COUNTERS
   output logic sweeping,
   input  logic perf_clear,
@@ -198,6 +202,8 @@ module sb_system import ampdu_pkg::*; (
     .merged_sid(last_sid),
     .set_done_valid(set_accept),
     .set_done_sid(set_accept_sid),
+    .count_down_valid(count_down_valid),
+    .count_down_sid(count_down_sid),
     .request_waiting(request_waiting),
     .grant_event(grant_event),
     .grant_timed(grant_timed),

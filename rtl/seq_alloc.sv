@@ -39,6 +39,10 @@ module seq_alloc import ampdu_pkg::*; (
   input  logic set_done_valid,
   input  logic [SID_W-1:0] set_done_sid,
 
+  // MPDUS NUMBERED OR DISCARDED
+  output logic count_down_valid,
+  output logic [SID_W-1:0] count_down_sid,
+
   // COUNTER EVENTS
   output logic request_waiting,
   output logic grant_event,                // a request answered, granted or refused
@@ -462,18 +466,21 @@ module seq_alloc import ampdu_pkg::*; (
       seq_gnt_seq <= '0;
       grant_event <= 1'b0;
       grant_timed <= 1'b0;
+      count_down_valid <= 1'b0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
         seq_gnt_valid[link] <= is_grant && (s3_link == 2'(link));
       end
       grant_event <= is_grant;
       grant_timed <= is_grant && grant_ok && !s3_contended;
+      count_down_valid <= is_grant && grant_ok;
       if (is_grant) begin
         seq_gnt_ok[s3_link] <= grant_ok;
         seq_gnt_seq[s3_link] <= row_next;
       end
     end
     if (is_grant) begin
+      count_down_sid <= s3_sid;
       // Two more cycles for the hops between the partition and the top
       grant_latency <= 9'(STAMP_W'(now - s3_stamp)) + 9'd2;
     end

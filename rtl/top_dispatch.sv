@@ -36,6 +36,10 @@ module top_dispatch import ampdu_pkg::*; (
   input  logic [NUM_LINKS-1:0] mask_value,
   input  logic [RETRY_W-1:0] retry_limit,
 
+  // MPDUS NUMBERED OR DISCARDED
+  input  logic count_down_valid,
+  input  logic [SID_W-1:0] count_down_sid,
+
   // EVENTS
   output logic desc_drop,
   output logic retry_drop,
@@ -54,6 +58,8 @@ module top_dispatch import ampdu_pkg::*; (
   logic [LEN_W-1:0] desc_len;
   logic [HANDLE_W-1:0] desc_handle;
   logic [NUM_LINKS-1:0] desc_mask;
+  logic [SID_W-1:0] lookup_sid;
+  logic [NUM_LINKS-1:0] desc_route;
   logic desc_take;
   logic [NUM_LINKS-1:0] new_room;
   logic [NUM_LINKS-1:0] new_push;
@@ -80,6 +86,7 @@ module top_dispatch import ampdu_pkg::*; (
     .desc_len(desc_len),
     .desc_handle(desc_handle),
     .desc_mask(desc_mask),
+    .lookup_sid(lookup_sid),
     .desc_take(desc_take),
     .desc_drop(desc_drop)
   );
@@ -102,10 +109,15 @@ module top_dispatch import ampdu_pkg::*; (
     .slot_add(slot_add),
     .slot_done(slot_done),
     .desc_valid(desc_valid),
+    .desc_sid(desc_sid),
     .desc_mask(desc_mask),
+    .lookup_sid(lookup_sid),
     .desc_take(desc_take),
+    .desc_route(desc_route),
     .new_room(new_room),
-    .new_push(new_push)
+    .new_push(new_push),
+    .count_down_valid(count_down_valid),
+    .count_down_sid(count_down_sid)
   );
 
   // RETRY PATH
@@ -146,7 +158,7 @@ module top_dispatch import ampdu_pkg::*; (
       .test_enable(test_enable),
       .hold(hold),
       .new_valid(desc_valid),
-      .new_in_mask(desc_mask[link]),
+      .new_in_mask(desc_route[link]),
       .new_push(new_push[link]),
       .new_sid(desc_sid),
       .new_len(desc_len),
