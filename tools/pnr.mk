@@ -248,3 +248,80 @@ PICTURE_CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p
   $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 PICTURE_LINK_LEFS = $(PICTURE_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_128x64.lef
 PICTURE_TOP_LEFS = $(PICTURE_LINK_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(LINK_RESULTS)/ampdu_link.lef
+
+# FLAT TIMING
+# The top and four copies of the routed partition as one netlist, each
+# mode and corner in a laypnr session of its own with one corner's
+# libraries, as sign-off times them.
+FLAT_DIR      := $(PNR_ROOT)/build/flat_timing
+FLAT_MODES    ?= func shift
+FLAT_CORNERS  ?= slow typical fast
+FLAT_THREADS  ?= 4
+FLAT_SDC_func  = $(PNR_ROOT)/constraints/ampdu_top.sdc
+FLAT_SDC_shift = $(PNR_ROOT)/constraints/ampdu_top_shift.sdc
+
+# The flow's own lists for a corner, asked of its make
+flat_flow_list = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/ampdu_top/config.mk WORK_HOME=$(FLAT_DIR)/flow print-$(1) | sed -n 's/^$(1): //p')
+flat_cells_slow    = $(call flat_flow_list,WC_NLDM_LIB_FILES)
+flat_cells_typical = $(call flat_flow_list,TC_NLDM_LIB_FILES)
+flat_cells_fast    = $(call flat_flow_list,BC_NLDM_LIB_FILES)
+flat_srams         = $(call flat_flow_list,SRAM_LIBS)
+
+# flat_run(mode, corner, sdc, folder, partition spef): one session, its log and its time
+flat_run = rm -rf $(4) && mkdir -p $(4) && \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) \
+  FLAT_CELL_LIBS="$(flat_cells_$(2))" FLAT_SRAM_LIBS="$(flat_srams)" \
+  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_LINK_NETLIST=$(LINK_RESULTS)/6_final.v FLAT_LINK_SPEF=$(5) \
+  /usr/bin/time -o $(4)/time.txt -f 'runtime_s %e\npeak_rss_kb %M' \
+  $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit $(PNR_ROOT)/scripts/flat_timing.tcl > $(4)/log.txt 2>&1
+
+.PHONY: flat-timing test-flat-timing
+
+# The routed views are read as they stand, since a dependency on them would
+# start the layout flow. Every run goes ahead when another fails, and the
+# table shows them all.
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  echo "flat-timing: $(mode) $(corner)"; \
+	  $(call flat_run,$(mode),$(corner),$(FLAT_SDC_$(mode)),$(FLAT_DIR)/$(mode)/$(corner),$(LINK_RESULTS)/6_final.spef) \
+	    || { status=1; tail -3 $(FLAT_DIR)/$(mode)/$(corner)/log.txt; };)) \
+	tclsh $(PNR_ROOT)/scripts/flat_timing_table.tcl $(FLAT_DIR) "$(FLAT_MODES)" "$(FLAT_CORNERS)" \
+	  > $(FLAT_DIR)/summary.txt || status=1; \
+	cat $(FLAT_DIR)/summary.txt; \
+	exit $$status
+
+# BROKEN INPUTS
+# Each case must stop the script, and for its own reason: a clock period
+# cut below the paths, a partition SPEF that holds one net, and a SPEF
+# that is not there.
+FLAT_TEST_DIR := $(FLAT_DIR)/test
+
+# flat_expect_fail(case, reason, mode, sdc, partition spef)
+flat_expect_fail = \
+  if $(call flat_run,$(3),fast,$(4),$(FLAT_TEST_DIR)/$(1),$(5)); then \
+    echo "test-flat-timing: $(1) passed, but must fail"; failed=$$((failed + 1)); \
+  elif grep -q 'flat_timing: FAIL.*$(2)' $(FLAT_TEST_DIR)/$(1)/log.txt; then \
+    echo "test-flat-timing: $(1) failed as it must: $$(grep 'flat_timing: FAIL' $(FLAT_TEST_DIR)/$(1)/log.txt)"; \
+    passed=$$((passed + 1)); \
+  else \
+    echo "test-flat-timing: $(1) failed for another reason"; tail -5 $(FLAT_TEST_DIR)/$(1)/log.txt; \
+    failed=$$((failed + 1)); \
+  fi
+
+test-flat-timing:
+	mkdir -p $(FLAT_TEST_DIR)
+	sed 's/^create_clock -name clk -period 1250 /create_clock -name clk -period 700 /' $(FLAT_SDC_func) \
+	  > $(FLAT_TEST_DIR)/short_period.sdc
+	grep -q -- '-period 700 ' $(FLAT_TEST_DIR)/short_period.sdc
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(LINK_RESULTS)/6_final.spef > $(FLAT_TEST_DIR)/one_net.spef
+	rm -f $(FLAT_TEST_DIR)/absent.spef
+	passed=0; failed=0; \
+	$(call flat_expect_fail,short_period,negative setup slack,func,$(FLAT_TEST_DIR)/short_period.sdc,$(LINK_RESULTS)/6_final.spef); \
+	$(call flat_expect_fail,one_net,loaded drivers without parasitics,func,$(FLAT_SDC_func),$(FLAT_TEST_DIR)/one_net.spef); \
+	$(call flat_expect_fail,missing_spef,missing input,func,$(FLAT_SDC_func),$(FLAT_TEST_DIR)/absent.spef); \
+	echo "test-flat-timing: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
