@@ -42,8 +42,13 @@ handoff: layout
 	ls -l $(HANDOFF_DIR)/*
 
 # SIGN-OFF
-# The partition is judged whole first, since the top's levels check reads its verdict.
-signoff: signoff-link signoff-top
+# The partition is judged whole first, since the top's levels check reads its verdict. The
+# project's own checks follow on the same layout.
+signoff: signoff-link signoff-top own-checks
+
+.PHONY: own-checks
+own-checks: layout
+	bash scripts/own_checks.sh
 
 signoff-link: link-final link-views
 	signoff run signoff/ampdu_link.toml --out build/signoff/ampdu_link

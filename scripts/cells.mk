@@ -3,7 +3,7 @@ CELL_LIST_DIR := $(CURDIR)/build/celllist
 CELL_LIST_CASE := $(CELL_LIST_DIR)/case
 VT_REPORT_MACROS := -macro fakeram_256x128 -macro fakeram_256x64 -macro fakeram7_128x64 -macro ampdu_link
 
-.PHONY: celllist test-cell-list test-vt-report vt-report-synth
+.PHONY: celllist test-cell-list test-vt-report vt-report-synth vt-report-final
 
 # CELL LIST
 celllist: $(CELL_LIST_DIR)/approved.txt
@@ -47,3 +47,13 @@ $(CURDIR)/build/synth/%/vt_report.txt: $(CURDIR)/build/synth/%/synth.v $(CELL_LI
 .PHONY: designs
 designs:
 	tclsh scripts/design_files.tcl
+
+# The routed netlists, with the cells that the layout flow added
+vt-report-final: $(CURDIR)/build/flow/ampdu_link/vt_report.txt $(CURDIR)/build/flow/ampdu_top/vt_report.txt
+
+define vt_report_final
+$(CURDIR)/build/flow/$(1)/vt_report.txt: $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/6_final.v \
+    $(CELL_LIST_DIR)/approved.txt scripts/vt_report.tcl
+	tclsh scripts/vt_report.tcl -level $(1) -netlist $$< -top $(1) $(VT_REPORT_MACROS) -out $$@
+endef
+$(foreach level,ampdu_link ampdu_top,$(eval $(call vt_report_final,$(level))))
