@@ -54,7 +54,7 @@ set_port_budget $core_reference 655 [get_ports {ba_valid ba_last ba_data*}] [get
 # buffer, and up to about 150 um of strip wire to the first register slice. The partition keeps 512 ps
 # between its own register and the pin, which its edge registers along the north side need only in part.
 # rst_n comes from the top's synchronizer as a plain synchronous input.
-set_port_budget $core_reference 700 [get_ports {rst_n asg_valid asg_kind* asg_data* seq_gnt_valid seq_gnt_ok
+set_port_budget $core_reference 700 [get_ports {rst_n asg_valid asg_kind* asg_data* seq_gnt_valid seq_gnt_ok seq_gnt_discard
     seq_gnt_seq* sb_credit rty_credit cfg_valid cfg_write cfg_addr* cfg_wdata*}] \
     [get_ports {asg_credit free_slots* seq_req_valid seq_req_sid* seq_req_first sb_valid sb_sid* sb_row*
     sb_mask* sb_last rty_valid rty_data* rty_over pull_valid cfg_rvalid cfg_rdata*}]

@@ -43,6 +43,8 @@ module ampdu_builder
   // SLOT STATE
   output logic sent_valid,
   output logic [SLOT_W-1:0] sent_slot,
+  output logic discard_valid,
+  output logic [SLOT_W-1:0] discard_slot,
   output logic over_valid,
   output logic [SLOT_W-1:0] over_slot,
   output logic [63:0] over_entry,
@@ -61,6 +63,7 @@ module ampdu_builder
   input  logic gnt_valid,
   input  logic gnt_ok,
   input  logic [SEQ_W-1:0] gnt_seq,
+  input  logic gnt_discard,
 
   // RESOLVER
   output logic rec_clear,
@@ -98,6 +101,7 @@ module ampdu_builder
     logic waiting;
     logic answered;
     logic granted;
+    logic discarded;
     logic [SEQ_W-1:0] seq;
   } pending_t;
 
@@ -195,11 +199,14 @@ module ampdu_builder
 
   logic head_ready;
   logic head_refused;
+  logic head_discarded;
   logic do_confirm;
   logic confirm_write;
 
   assign head_ready = pending[0].valid && (!pending[0].waiting || (pending[0].answered && pending[0].granted));
-  assign head_refused = pending[0].valid && pending[0].waiting && pending[0].answered && !pending[0].granted;
+  assign head_refused = pending[0].valid && pending[0].waiting && pending[0].answered && !pending[0].granted
+                        && !pending[0].discarded;
+  assign head_discarded = pending[0].valid && pending[0].waiting && pending[0].answered && pending[0].discarded;
   assign pending_room = !pending[1].valid;
 
   // An over-limit entry takes its number in order like any other and leaves from the head of the pending
@@ -214,7 +221,10 @@ module ampdu_builder
   assign confirm_write = do_confirm && pending[0].waiting;
   assign over_valid = build_state == BUILD_RUN && head_ready && pending[0].over;
   assign over_slot = pending[0].slot;
-  assign head_pop = do_confirm || (over_valid && over_ready);
+  // A discarded entry belongs to a disabled session. Its slot is freed unsent and the A-MPDU goes on.
+  assign discard_valid = build_state == BUILD_RUN && head_discarded;
+  assign discard_slot = pending[0].slot;
+  assign head_pop = do_confirm || (over_valid && over_ready) || discard_valid;
 
   // FETCH
   // A fetch reads the entry at the cursor, and the following cycle captures it as the next candidate. The request
@@ -309,11 +319,13 @@ module ampdu_builder
       if (answer_first) begin
         first_next.answered = 1'b1;
         first_next.granted = gnt_ok;
+        first_next.discarded = gnt_discard;
         first_next.seq = gnt_seq;
       end
       if (answer_second) begin
         second_next.answered = 1'b1;
         second_next.granted = gnt_ok;
+        second_next.discarded = gnt_discard;
         second_next.seq = gnt_seq;
       end
       if (build_state != BUILD_RUN || head_refused) begin
@@ -332,6 +344,7 @@ module ampdu_builder
       pushed.waiting = needs_number;
       pushed.answered = 1'b0;
       pushed.granted = 1'b0;
+      pushed.discarded = 1'b0;
       pushed.seq = candidate.seq;
       if (do_push) begin
         if (!first_next.valid) begin

@@ -27,6 +27,7 @@ module ampdu_link
   input  logic seq_gnt_valid,
   input  logic seq_gnt_ok,
   input  logic [SEQ_W-1:0] seq_gnt_seq,
+  input  logic seq_gnt_discard,
 
   output logic sb_valid,
   output logic [SID_W-1:0] sb_sid,
@@ -67,6 +68,7 @@ module ampdu_link
   logic gnt_valid_q;
   logic gnt_ok_q;
   logic [SEQ_W-1:0] gnt_seq_q;
+  logic gnt_discard_q;
   logic sb_credit_q;
   logic rty_credit_q;
   logic cfg_valid_q;
@@ -99,6 +101,7 @@ module ampdu_link
     asg_data_q <= asg_data;
     gnt_ok_q <= seq_gnt_ok;
     gnt_seq_q <= seq_gnt_seq;
+    gnt_discard_q <= seq_gnt_discard;
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;
@@ -133,6 +136,8 @@ module ampdu_link
   logic [63:0] mem_read_data;
   logic sent_valid;
   logic [SLOT_W-1:0] sent_slot;
+  logic discard_valid;
+  logic [SLOT_W-1:0] discard_slot;
   logic over_valid;
   logic [SLOT_W-1:0] over_slot;
   logic [63:0] over_entry;
@@ -190,6 +195,8 @@ module ampdu_link
     .mem_read_data(mem_read_data),
     .sent_valid(sent_valid),
     .sent_slot(sent_slot),
+    .discard_valid(discard_valid),
+    .discard_slot(discard_slot),
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
     .retire_acked(retire_acked),
@@ -235,6 +242,8 @@ module ampdu_link
     .mem_read_data(mem_read_data),
     .sent_valid(sent_valid),
     .sent_slot(sent_slot),
+    .discard_valid(discard_valid),
+    .discard_slot(discard_slot),
     .over_valid(over_valid),
     .over_slot(over_slot),
     .over_entry(over_entry),
@@ -249,6 +258,7 @@ module ampdu_link
     .gnt_valid(gnt_valid_q),
     .gnt_ok(gnt_ok_q),
     .gnt_seq(gnt_seq_q),
+    .gnt_discard(gnt_discard_q),
     .rec_clear(rec_clear),
     .rec_sid(rec_sid),
     .rec_valid(rec_valid),

@@ -80,6 +80,7 @@ module ampdu_top
   logic [NUM_LINKS-1:0] seq_gnt_valid;
   logic [NUM_LINKS-1:0] seq_gnt_ok;
   logic [NUM_LINKS-1:0][SEQ_W-1:0] seq_gnt_seq;
+  logic [NUM_LINKS-1:0] seq_gnt_discard;
   logic [NUM_LINKS-1:0] sb_valid;
   logic [NUM_LINKS-1:0][SID_W-1:0] sb_sid;
   logic [NUM_LINKS-1:0][2:0] sb_row;
@@ -137,15 +138,20 @@ module ampdu_top
   logic [SEQ_W-1:0] set_seq;
   logic sess_valid;
   logic sess_enable;
+  logic sess_query;
   logic [SID_W-1:0] sess_sid;
   logic [SEQ_W-1:0] sess_start;
   logic [10:0] sess_size;
   logic sess_done;
+  logic sess_enabled;
+  logic sess_outstanding;
+  logic sess_pending;
   logic mask_write;
   logic [SID_W-1:0] mask_sid;
   logic [NUM_LINKS-1:0] mask_value;
   logic [RETRY_W-1:0] retry_limit;
   logic desc_drop;
+  logic discard_event;
   logic retry_drop;
   logic oversize_drop;
   logic count_down_valid;
@@ -235,15 +241,20 @@ module ampdu_top
     .event_toggle(event_toggle),
     .sess_valid(sess_valid),
     .sess_enable(sess_enable),
+    .sess_query(sess_query),
     .sess_sid(sess_sid),
     .sess_start(sess_start),
     .sess_size(sess_size),
     .sess_done(sess_done),
+    .sess_enabled(sess_enabled),
+    .sess_outstanding(sess_outstanding),
+    .sess_pending(sess_pending),
     .mask_write(mask_write),
     .mask_sid(mask_sid),
     .mask_value(mask_value),
     .retry_limit(retry_limit),
     .desc_drop(desc_drop),
+    .discard(discard_event),
     .retry_drop(retry_drop),
     .oversize_drop(oversize_drop),
     .perf_clear(perf_clear),
@@ -281,6 +292,7 @@ module ampdu_top
     .seq_gnt_valid(seq_gnt_valid),
     .seq_gnt_ok(seq_gnt_ok),
     .seq_gnt_seq(seq_gnt_seq),
+    .seq_gnt_discard(seq_gnt_discard),
     .sb_valid(sb_valid),
     .sb_sid(sb_sid),
     .sb_row(sb_row),
@@ -293,13 +305,17 @@ module ampdu_top
     .set_seq(set_seq),
     .sess_valid(sess_valid),
     .sess_enable(sess_enable),
+    .sess_query(sess_query),
     .sess_sid(sess_sid),
     .sess_start(sess_start),
     .sess_size(sess_size),
     .sess_done(sess_done),
+    .sess_enabled(sess_enabled),
+    .sess_outstanding(sess_outstanding),
     .report_start(report_start),
     .count_down_valid(count_down_valid),
     .count_down_sid(count_down_sid),
+    .discard_event(discard_event),
     .sweeping(sweeping),
     .perf_clear(perf_clear),
     .perf_grants(perf_grants),
@@ -338,6 +354,8 @@ module ampdu_top
     .retry_limit(retry_limit),
     .count_down_valid(count_down_valid),
     .count_down_sid(count_down_sid),
+    .status_sid(sess_sid),
+    .status_pending(sess_pending),
     .desc_drop(desc_drop),
     .retry_drop(retry_drop),
     .oversize_drop(oversize_drop)
@@ -365,6 +383,7 @@ module ampdu_top
     .seq_gnt_valid(seq_gnt_valid[0]),
     .seq_gnt_ok(seq_gnt_ok[0]),
     .seq_gnt_seq(seq_gnt_seq[0]),
+    .seq_gnt_discard(seq_gnt_discard[0]),
     .sb_valid(sb_valid[0]),
     .sb_sid(sb_sid[0]),
     .sb_row(sb_row[0]),
@@ -409,6 +428,7 @@ module ampdu_top
     .seq_gnt_valid(seq_gnt_valid[1]),
     .seq_gnt_ok(seq_gnt_ok[1]),
     .seq_gnt_seq(seq_gnt_seq[1]),
+    .seq_gnt_discard(seq_gnt_discard[1]),
     .sb_valid(sb_valid[1]),
     .sb_sid(sb_sid[1]),
     .sb_row(sb_row[1]),
@@ -453,6 +473,7 @@ module ampdu_top
     .seq_gnt_valid(seq_gnt_valid[2]),
     .seq_gnt_ok(seq_gnt_ok[2]),
     .seq_gnt_seq(seq_gnt_seq[2]),
+    .seq_gnt_discard(seq_gnt_discard[2]),
     .sb_valid(sb_valid[2]),
     .sb_sid(sb_sid[2]),
     .sb_row(sb_row[2]),
@@ -497,6 +518,7 @@ module ampdu_top
     .seq_gnt_valid(seq_gnt_valid[3]),
     .seq_gnt_ok(seq_gnt_ok[3]),
     .seq_gnt_seq(seq_gnt_seq[3]),
+    .seq_gnt_discard(seq_gnt_discard[3]),
     .sb_valid(sb_valid[3]),
     .sb_sid(sb_sid[3]),
     .sb_row(sb_row[3]),

@@ -29,10 +29,14 @@ module core_regs
   // SESSION COMMAND
   output logic sess_valid,
   output logic sess_enable,
+  output logic sess_query,
   output logic [SID_W-1:0] sess_sid,
   output logic [SEQ_W-1:0] sess_start,
   output logic [10:0] sess_size,
   input  logic sess_done,
+  input  logic sess_enabled,                       // with sess_done
+  input  logic sess_outstanding,                   // with sess_done
+  input  logic sess_pending,                       // MPDUs of sess_sid without a number
   output logic mask_write,
   output logic [SID_W-1:0] mask_sid,
   output logic [NUM_LINKS-1:0] mask_value,
@@ -40,6 +44,7 @@ module core_regs
 
   // COUNTED EVENTS
   input  logic desc_drop,
+  input  logic discard,
   input  logic retry_drop,
   input  logic oversize_drop,
 
@@ -66,6 +71,7 @@ module core_regs
   localparam logic [9:0] WORD_DESC_DROPS = 10'd8;
   localparam logic [9:0] WORD_RETRY_DROPS = 10'd9;
   localparam logic [9:0] WORD_OVERSIZE_DROPS = 10'd10;
+  localparam logic [9:0] WORD_SESS_STATUS = 10'd11;
   localparam logic [9:0] WORD_PERF_CTRL = 10'd16;
   localparam logic [9:0] WORD_PERF_GRANTS = 10'd17;
   localparam logic [9:0] WORD_PERF_GRANT_BUSY = 10'd18;
@@ -79,11 +85,13 @@ module core_regs
   localparam int EVENT_RETRY_DROP = 2;
   localparam int EVENT_OVERSIZE_DROP = 3;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_DECODE,
     STATE_READ,
     STATE_LINK,
+    STATE_QUERY,
+    STATE_QUERY_WAIT,
     STATE_SESS,
     STATE_SESS_WAIT,
     STATE_MASK,
@@ -103,6 +111,8 @@ module core_regs
   logic [SEQ_W-1:0] command_start;
   logic [10:0] command_size;
   logic [NUM_LINKS-1:0] command_links;
+  logic [SID_W-1:0] status_select;
+  logic session_busy;
 
   logic [9:0] word;
   logic aligned;
@@ -121,6 +131,7 @@ module core_regs
   logic link_rst_n;
 
   logic desc_drop_in;
+  logic discard_in;
   logic retry_drop_in;
   logic oversize_drop_in;
   logic [3:0] event_pulse;
@@ -169,6 +180,7 @@ module core_regs
       WORD_DESC_DROPS: read_value = desc_drops;
       WORD_RETRY_DROPS: read_value = retry_drops;
       WORD_OVERSIZE_DROPS: read_value = oversize_drops;
+      WORD_SESS_STATUS: read_value = '0;
       WORD_PERF_CTRL: read_value = '0;
       WORD_PERF_GRANTS: read_value = perf_grants;
       WORD_PERF_GRANT_BUSY: read_value = perf_grant_busy;
@@ -182,6 +194,8 @@ module core_regs
       is_local = 1'b1;
     end
   end
+
+  assign session_busy = sess_outstanding || sess_pending;
 
   // ACCESS SEQUENCE
   // While the core is held, the answer toggle follows the request toggle and
@@ -208,6 +222,7 @@ module core_regs
       link_select <= '0;
       link_addr <= '0;
       sess_enable <= 1'b0;
+      sess_query <= 1'b0;
       sess_sid <= '0;
       sess_start <= '0;
       sess_size <= '0;
@@ -247,7 +262,10 @@ module core_regs
             sess_size <= (command_size == '0 || command_size > 11'(WINDOW_MAX)) ? 11'(WINDOW_MAX) : command_size;
             mask_sid <= access_wdata[SID_W-1:0];
             mask_value <= access_wdata[8] ? command_links : '0;
-            state <= access_wdata[8] ? STATE_SESS : STATE_MASK;
+            state <= access_wdata[8] ? STATE_QUERY : STATE_MASK;
+          end else if (word == WORD_SESS_STATUS && aligned && !access_write) begin
+            sess_sid <= status_select;
+            state <= STATE_QUERY;
           end else if (word == WORD_PERF_CTRL && aligned && access_write) begin
             perf_clear <= access_wdata[0];
           end
@@ -269,10 +287,30 @@ module core_regs
           end
         end
 
+        // Status read, and the check before an enable. The row's state and the unnumbered count of a
+        // disabled session that is not busy can no longer change, so the order of the two reads is free.
+        STATE_QUERY: begin
+          sess_valid <= 1'b1;
+          sess_query <= 1'b1;
+          state <= STATE_QUERY_WAIT;
+        end
+
+        STATE_QUERY_WAIT: begin
+          if (sess_done && access_write && !sess_enabled && !session_busy) begin
+            state <= STATE_SESS;
+          end else if (sess_done) begin
+            ack_rdata <= access_write ? '0 : {22'b0, session_busy, sess_enabled, 1'b0, sess_sid};
+            ack_error <= access_write;
+            ack_toggle <= req_seen;
+            state <= STATE_IDLE;
+          end
+        end
+
         // Enable: scoreboard and sequence row, then the mask.
         // Disable: the mask first, then the sequence row.
         STATE_SESS: begin
           sess_valid <= 1'b1;
+          sess_query <= 1'b0;
           state <= STATE_SESS_WAIT;
         end
 
@@ -296,6 +334,15 @@ module core_regs
 
         default: state <= STATE_IDLE;
       endcase
+    end
+  end
+
+  // SESSION STATUS SELECT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_select <= '0;
+    end else if (state == STATE_DECODE && word == WORD_SESS_STATUS && aligned && access_write) begin
+      status_select <= access_wdata[SID_W-1:0];
     end
   end
 
@@ -337,20 +384,22 @@ module core_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_drop_in <= 1'b0;
+      discard_in <= 1'b0;
       retry_drop_in <= 1'b0;
       oversize_drop_in <= 1'b0;
     end else begin
       desc_drop_in <= desc_drop;
+      discard_in <= discard;
       retry_drop_in <= retry_drop;
       oversize_drop_in <= oversize_drop;
     end
   end
 
   // DROP COUNTERS
-  core_sat_counter u_desc_drops (
+  core_sat_counter #(.STEP_W(2)) u_desc_drops (
     .clk(clk),
     .rst_n(rst_n),
-    .increment(desc_drop_in),
+    .increment(2'(desc_drop_in) + 2'(discard_in)),
     .count(desc_drops)
   );
 
@@ -375,7 +424,7 @@ module core_regs
   // the APB side, which then ignores the move.
   always_comb begin
     event_pulse = '0;
-    event_pulse[EVENT_DESC_DROP] = desc_drop_in;
+    event_pulse[EVENT_DESC_DROP] = desc_drop_in || discard_in;
     event_pulse[EVENT_REPORT_DROP] = |link_drop_event;
     event_pulse[EVENT_RETRY_DROP] = retry_drop_in;
     event_pulse[EVENT_OVERSIZE_DROP] = oversize_drop_in;

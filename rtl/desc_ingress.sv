@@ -23,6 +23,7 @@ module desc_ingress import ampdu_pkg::*; (
   output logic [HANDLE_W-1:0] desc_handle,
   output logic [NUM_LINKS-1:0] desc_mask,
   output logic [SID_W-1:0] lookup_sid,          // session of the next head
+  output logic desc_second,                     // the buffer holds a second descriptor
   input  logic desc_take,
 
   output logic desc_drop
@@ -191,6 +192,7 @@ module desc_ingress import ampdu_pkg::*; (
   assign desc_len = checked_head.len;
   assign desc_handle = checked_head.handle;
   assign desc_mask = head_mask;
+  assign desc_second = checked_full;
   assign lookup_sid = checked_full ? checked[~checked_read_pointer].fields.sid : main_fields.sid;
 
   assign desc_drop = drop_q;

@@ -17,6 +17,7 @@ module link_steer import ampdu_pkg::*; (
   input  logic [SID_W-1:0] scan_sid,
   input  logic [$clog2(NUM_LINKS)-1:0] scan_link,
   output logic scan_include,
+  output logic scan_disabled,
 
   // LINK STATE
   input  logic [NUM_LINKS-1:0][FREE_W-1:0] free_slots,
@@ -28,6 +29,7 @@ module link_steer import ampdu_pkg::*; (
   input  logic [SID_W-1:0] desc_sid,
   input  logic [NUM_LINKS-1:0] desc_mask,
   input  logic [SID_W-1:0] lookup_sid,          // session of the head after a take, or of a new head
+  input  logic desc_second,                     // a second checked descriptor, of lookup_sid
   output logic desc_take,
   output logic [NUM_LINKS-1:0] desc_route,      // links the head may go to
   input  logic [NUM_LINKS-1:0] new_room,
@@ -35,7 +37,11 @@ module link_steer import ampdu_pkg::*; (
 
   // MPDUS NUMBERED OR DISCARDED
   input  logic count_down_valid,
-  input  logic [SID_W-1:0] count_down_sid
+  input  logic [SID_W-1:0] count_down_sid,
+
+  // SESSION STATUS
+  input  logic [SID_W-1:0] status_sid,
+  output logic status_pending                   // MPDUs of the session without a number, or on their way
 );
 
   localparam int FLIGHT_W = 6;
@@ -44,6 +50,7 @@ module link_steer import ampdu_pkg::*; (
   localparam int COUNT_W = FREE_W;               // 512 slots and the entries in flight
 
   logic [NUM_LINKS-1:0] masks [NUM_SESSIONS];
+  logic [NUM_SESSIONS-1:0] active;
   logic [NUM_LINKS-1:0] mask_data;
   logic [NUM_LINKS-1:0][FREE_W-1:0] free_q;
   logic [NUM_LINKS-1:0][FLIGHT_W-1:0] flight_q;    // entries in flight, less a push of the last cycle
@@ -77,6 +84,7 @@ module link_steer import ampdu_pkg::*; (
     end
 
     assign masks[sid] = row;
+    assign active[sid] = |row;
   end
 
   // MASK LOOKUPS
@@ -93,6 +101,8 @@ module link_steer import ampdu_pkg::*; (
     scan_include = column[scan_sid];
   end
 
+  assign scan_disabled = !active[scan_sid];
+
   // UNNUMBERED COUNTS
   // A session whose count is not zero goes to its home link alone. Every row has one clock gate and takes
   // either the shared increment value or the shared decrement value. An increment is written one cycle
@@ -104,14 +114,19 @@ module link_steer import ampdu_pkg::*; (
   logic [LINK_W-1:0] up_link;
   logic [COUNT_W-1:0] up_count;                  // the session's count after the steering decision
   logic [COUNT_W-1:0] up_data;
+  logic [SID_W-1:0] down_sid;
+  logic [COUNT_W-1:0] down_count;
   logic [COUNT_W-1:0] down_data;
   logic [LINK_W-1:0] home_data;
   logic [COUNT_W-1:0] head_count;                // count of the head's session, all events included
   logic head_restrict;
   logic [LINK_W-1:0] head_home;
 
+  // The status lookup borrows the decrement path's read in cycles without a grant.
   assign up_data = up_count - COUNT_W'(count_down_valid && count_down_sid == up_sid);
-  assign down_data = rst_n ? (unnumbered[count_down_sid] - 1'b1) : '0;
+  assign down_sid = count_down_valid ? count_down_sid : status_sid;
+  assign down_count = unnumbered[down_sid];
+  assign down_data = rst_n ? (down_count - 1'b1) : '0;
   assign home_data = rst_n ? up_link : '0;
 
   for (genvar sid = 0; sid < NUM_SESSIONS; sid++) begin : g_count
@@ -210,6 +225,16 @@ module link_steer import ampdu_pkg::*; (
   end
 
   assign desc_route = head_restrict ? (NUM_LINKS'(1) << head_home) : desc_mask;
+
+  // SESSION STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_pending <= 1'b0;
+    end else if (!count_down_valid) begin
+      status_pending <= (down_count != '0) || (up_valid && up_sid == status_sid)
+                        || (desc_valid && desc_sid == status_sid) || (desc_second && lookup_sid == status_sid);
+    end
+  end
 
   // LINK CHOICE
   // headroom_q leaves out the pushes of the last cycle, which pushed_q holds, so a push never reaches the

@@ -18,6 +18,7 @@ module retry_queue import ampdu_pkg::*; (
   output logic [SID_W-1:0] scan_sid,
   output logic [$clog2(NUM_LINKS)-1:0] scan_link,
   input  logic scan_include,                   // scan_link is in the mask of scan_sid
+  input  logic scan_disabled,                  // the mask of scan_sid is empty
   input  logic [RETRY_W-1:0] retry_limit,
 
   // SET TO THE SCOREBOARD
@@ -106,6 +107,8 @@ module retry_queue import ampdu_pkg::*; (
   logic stage2_valid;
   logic stage2_store;
   logic stage2_limit;
+  logic stage2_disabled;
+  logic stage2_drop;
   slot_entry_t stage2_entry;
   logic stage2_done;
   logic stage2_free;
@@ -154,6 +157,11 @@ module retry_queue import ampdu_pkg::*; (
   logic scan_finish;
   logic [SID_W-1:0] read_sid;
   logic [NUM_LINKS-1:0] read_exclude;
+  logic scan_drop;
+  logic scan_set_valid;
+  logic [SID_W-1:0] scan_set_sid;
+  logic [SEQ_W-1:0] scan_set_seq;
+  logic scan_set_move;
 
   // ANSWER BUFFER
   answer_t answer_head;
@@ -267,14 +275,21 @@ module retry_queue import ampdu_pkg::*; (
   always_ff @(posedge stage2_clk) begin
     stage2_store <= ~stage1_limit & (stage1_eligible != '0);
     stage2_limit <= stage1_limit;
+    stage2_disabled <= intake_mask == '0;
     stage2_entry <= stage1_updated;
   end
 
   // STAGE 2: STORE OR DROP
-  // A drop waits for the SET register, which holds one SET until the scoreboard takes it.
+  // A drop waits for the SET register, which holds one SET until the scoreboard takes it. An entry of a
+  // disabled session (empty mask) counts as a retry drop.
   assign write_want = stage2_valid & stage2_store;
   assign stage2_done = stage2_valid & (stage2_store ? write_grant : (~set_valid | set_ready));
   assign stage2_free = ~stage2_valid | stage2_done;
+  assign stage2_drop = stage2_done & ~stage2_store;
+
+  // A drop found by a scan waits in a register of its own and moves to the SET register in a cycle that
+  // no intake drop takes, so that the two drops are also counted in different cycles.
+  assign scan_set_move = scan_set_valid & (~set_valid | set_ready) & ~(stage2_valid & ~stage2_store);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,20 +297,23 @@ module retry_queue import ampdu_pkg::*; (
       retry_drop_q <= 1'b0;
       oversize_drop_q <= 1'b0;
     end else begin
-      if (stage2_done && !stage2_store) begin
+      if (stage2_drop || scan_set_move) begin
         set_valid <= 1'b1;
       end else if (set_ready) begin
         set_valid <= 1'b0;
       end
-      retry_drop_q <= stage2_done & ~stage2_store & stage2_limit;
-      oversize_drop_q <= stage2_done & ~stage2_store & ~stage2_limit;
+      retry_drop_q <= (stage2_drop & (stage2_limit | stage2_disabled)) | scan_set_move;
+      oversize_drop_q <= stage2_drop & ~stage2_limit & ~stage2_disabled;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_done && !stage2_store) begin
+    if (stage2_drop) begin
       set_sid <= stage2_entry.sid;
       set_seq <= stage2_entry.seq;
+    end else if (scan_set_move) begin
+      set_sid <= scan_set_sid;
+      set_seq <= scan_set_seq;
     end
   end
 
@@ -331,7 +349,7 @@ module retry_queue import ampdu_pkg::*; (
       logic [DEPTH-1:0] write_select;
       logic [DEPTH-1:0] clear_select;
       write_select = write_grant ? decode_position(tail[POS_W-1:0]) : '0;
-      clear_select = hand_out ? decode_position(read_pending_position) : '0;
+      clear_select = (hand_out || scan_drop) ? decode_position(read_pending_position) : '0;
       entry_valid <= (entry_valid & ~clear_select) | write_select;
     end
   end
@@ -488,6 +506,28 @@ module retry_queue import ampdu_pkg::*; (
   assign match = read_pending & scan_include & ~read_exclude[serve_link] &
                  (~session_known | (read_sid == session));
   assign hand_out = match;
+
+  // DROPS ON THE WAY
+  // An entry of a disabled session that the scan reads is dropped when the scan's SET register is free or
+  // emptying. Otherwise it stays for a later scan.
+  assign scan_drop = read_pending & scan_disabled & (~scan_set_valid | scan_set_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_set_valid <= 1'b0;
+    end else if (scan_drop) begin
+      scan_set_valid <= 1'b1;
+    end else if (scan_set_move) begin
+      scan_set_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_drop) begin
+      scan_set_sid <= read_sid;
+      scan_set_seq <= read_data[SE_SEQ_LSB +: SEQ_W];
+    end
+  end
 
   // SCAN END
   assign scan_stop = (state == SERVE_SCAN) & ~read_pending &

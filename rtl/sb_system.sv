@@ -11,6 +11,7 @@ module sb_system import ampdu_pkg::*; (
   output logic [NUM_LINKS-1:0] seq_gnt_valid,
   output logic [NUM_LINKS-1:0] seq_gnt_ok,
   output logic [NUM_LINKS-1:0][SEQ_W-1:0] seq_gnt_seq,
+  output logic [NUM_LINKS-1:0] seq_gnt_discard,
 
   // ROW UPDATES
   input  logic [NUM_LINKS-1:0] sb_valid,
@@ -29,16 +30,20 @@ module sb_system import ampdu_pkg::*; (
   // SESSION COMMAND
   input  logic sess_valid,
   input  logic sess_enable,
+  input  logic sess_query,
   input  logic [SID_W-1:0] sess_sid,
   input  logic [SEQ_W-1:0] sess_start,
   input  logic [10:0] sess_size,
   output logic sess_done,
+  output logic sess_enabled,
+  output logic sess_outstanding,
 
   input  logic [NUM_LINKS-1:0] report_start,
 
   // MPDUS NUMBERED OR DISCARDED
   output logic count_down_valid,
   output logic [SID_W-1:0] count_down_sid,
+  output logic discard_event,
 
   // STATUS AND COUNTERS
   output logic sweeping,
@@ -183,12 +188,16 @@ module sb_system import ampdu_pkg::*; (
     .seq_gnt_valid(seq_gnt_valid),
     .seq_gnt_ok(seq_gnt_ok),
     .seq_gnt_seq(seq_gnt_seq),
+    .seq_gnt_discard(seq_gnt_discard),
     .sess_valid(sess_valid),
     .sess_enable(sess_enable),
+    .sess_query(sess_query),
     .sess_sid(sess_sid),
     .sess_start(sess_start),
     .sess_size(sess_size),
     .sess_done(sess_done),
+    .sess_enabled(sess_enabled),
+    .sess_outstanding(sess_outstanding),
     .sb_op_valid(alloc_valid),
     .sb_op_code(alloc_code),
     .sb_op_bank(alloc_bank),
@@ -204,6 +213,7 @@ module sb_system import ampdu_pkg::*; (
     .set_done_sid(set_accept_sid),
     .count_down_valid(count_down_valid),
     .count_down_sid(count_down_sid),
+    .discard_event(discard_event),
     .request_waiting(request_waiting),
     .grant_event(grant_event),
     .grant_timed(grant_timed),

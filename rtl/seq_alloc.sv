@@ -13,14 +13,18 @@ module seq_alloc import ampdu_pkg::*; (
   output logic [NUM_LINKS-1:0] seq_gnt_valid,
   output logic [NUM_LINKS-1:0] seq_gnt_ok,
   output logic [NUM_LINKS-1:0][SEQ_W-1:0] seq_gnt_seq,
+  output logic [NUM_LINKS-1:0] seq_gnt_discard,
 
   // SESSION COMMAND
   input  logic sess_valid,
   input  logic sess_enable,
+  input  logic sess_query,                 // read the row only
   input  logic [SID_W-1:0] sess_sid,
   input  logic [SEQ_W-1:0] sess_start,
   input  logic [10:0] sess_size,
   output logic sess_done,
+  output logic sess_enabled,               // with sess_done: the row's enable bit
+  output logic sess_outstanding,           // with sess_done: next differs from the window start
 
   // SCOREBOARD OPERATIONS
   output logic sb_op_valid,
@@ -42,6 +46,7 @@ module seq_alloc import ampdu_pkg::*; (
   // MPDUS NUMBERED OR DISCARDED
   output logic count_down_valid,
   output logic [SID_W-1:0] count_down_sid,
+  output logic discard_event,
 
   // COUNTER EVENTS
   output logic request_waiting,
@@ -198,6 +203,7 @@ module seq_alloc import ampdu_pkg::*; (
 
   command_state_t command_state;
   logic command_enable;
+  logic command_query;
   logic [SID_W-1:0] command_sid;
   logic [SEQ_W-1:0] command_start;
   logic [10:0] command_size;
@@ -355,7 +361,9 @@ module seq_alloc import ampdu_pkg::*; (
   logic [SEQ_W-1:0] room;
   logic [NUM_LINKS-1:0] refusing;
   logic is_grant;
+  logic blocked;
   logic grant_ok;
+  logic discard;
   logic near_end;
   logic [PENDING-1:0] fold_hit;
   logic [7:0] fold_count;
@@ -379,8 +387,12 @@ module seq_alloc import ampdu_pkg::*; (
   assign outstanding = row_next - row_ws;
   assign room = row_ws + SEQ_W'(row_size) - row_next;
 
+  // A request of a disabled session is discarded, except where the link is still owed refusals. The
+  // builder has then let go of the refused entry's followers, which must stay queued.
   assign is_grant = s3_valid && (s3_op == OP_GRANT);
-  assign grant_ok = row_enable && (outstanding < SEQ_W'(row_size)) && !(refusing[s3_link] && !s3_first);
+  assign blocked = refusing[s3_link] && !s3_first;
+  assign grant_ok = row_enable && (outstanding < SEQ_W'(row_size)) && !blocked;
+  assign discard = !row_enable && !blocked;
 
   // Within 128 of the window's end after this grant
   assign near_end = row_enable && ((room <= SEQ_W'(128)) || (grant_ok && (room == SEQ_W'(129))));
@@ -409,8 +421,9 @@ module seq_alloc import ampdu_pkg::*; (
   assign read_hit = walk_touch && (walk_state == WALK_READ) && (walk_sid == s3_sid);
   assign command_block = (command_state != COMMAND_IDLE) && (command_sid == s3_sid);
 
-  // Every launch reads the row in the same operation that folds any waiting result of the session
-  assign walk_launch = walk_touch && row_enable
+  // Every launch reads the row in the same operation that folds any waiting result of the session. A
+  // disabled session is walked too, so that its window start reaches next as its MPDUs finish.
+  assign walk_launch = walk_touch
                        && (read_hit
                            || ((walk_state == WALK_IDLE) && !pending_full && !command_block
                                && (walk_wanted[s3_sid] || (is_grant && near_end) || walk_follow)));
@@ -418,7 +431,9 @@ module seq_alloc import ampdu_pkg::*; (
   always_comb begin
     merged = '0;
     if (s3_op == OP_COMMAND) begin
-      if (command_enable) begin
+      if (command_query) begin
+        merged = row_in;
+      end else if (command_enable) begin
         merged[ROW_NEXT +: SEQ_W] = command_start;
         merged[ROW_WS +: SEQ_W] = command_start;
         merged[ROW_SIZE +: 11] = command_size;
@@ -436,6 +451,8 @@ module seq_alloc import ampdu_pkg::*; (
   end
 
   // STAGE 4, WRITE (ODD CYCLE)
+  // A query leaves the row unwritten. Its merged row still goes to the write-data flop, which equals the
+  // stored row, so the forward to the next operation stays correct.
   logic s4_valid;
 
   always_ff @(posedge clk) begin
@@ -444,12 +461,12 @@ module seq_alloc import ampdu_pkg::*; (
       write_full <= 1'b0;
       refusing <= '0;
     end else begin
-      s4_valid <= s3_valid;
+      s4_valid <= s3_valid && !((s3_op == OP_COMMAND) && command_query);
       if (s3_valid) begin
         write_full <= 1'b1;
       end
       if (is_grant) begin
-        refusing[s3_link] <= !grant_ok;
+        refusing[s3_link] <= !grant_ok && !discard;
       end
     end
     if (s3_valid) begin
@@ -464,19 +481,23 @@ module seq_alloc import ampdu_pkg::*; (
       seq_gnt_valid <= '0;
       seq_gnt_ok <= '0;
       seq_gnt_seq <= '0;
+      seq_gnt_discard <= '0;
       grant_event <= 1'b0;
       grant_timed <= 1'b0;
       count_down_valid <= 1'b0;
+      discard_event <= 1'b0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
         seq_gnt_valid[link] <= is_grant && (s3_link == 2'(link));
       end
       grant_event <= is_grant;
       grant_timed <= is_grant && grant_ok && !s3_contended;
-      count_down_valid <= is_grant && grant_ok;
+      count_down_valid <= is_grant && (grant_ok || discard);
+      discard_event <= is_grant && discard;
       if (is_grant) begin
         seq_gnt_ok[s3_link] <= grant_ok;
         seq_gnt_seq[s3_link] <= row_next;
+        seq_gnt_discard[s3_link] <= discard;
       end
     end
     if (is_grant) begin
@@ -511,7 +532,7 @@ module seq_alloc import ampdu_pkg::*; (
     if (walk_launch || read_hit) begin
       wanted_clear[s3_sid] = 1'b1;
     end
-    if (sess_valid && !sweeping && (command_state == COMMAND_IDLE)) begin
+    if (sess_valid && sess_enable && !sess_query && !sweeping && (command_state == COMMAND_IDLE)) begin
       wanted_clear[sess_sid] = 1'b1;
     end
   end
@@ -643,6 +664,8 @@ module seq_alloc import ampdu_pkg::*; (
     if (!rst_n) begin
       command_state <= COMMAND_IDLE;
       sess_done <= 1'b0;
+      sess_enabled <= 1'b0;
+      sess_outstanding <= 1'b0;
     end else begin
       sess_done <= 1'b0;
       unique case (command_state)
@@ -671,6 +694,8 @@ module seq_alloc import ampdu_pkg::*; (
           if (s3_valid && (s3_op == OP_COMMAND)) begin
             command_state <= COMMAND_IDLE;
             sess_done <= 1'b1;
+            sess_enabled <= row_enable;
+            sess_outstanding <= outstanding != '0;
           end
         end
         default: ;
@@ -682,7 +707,8 @@ module seq_alloc import ampdu_pkg::*; (
       clear_count <= clear_count + 1'b1;
     end
     if ((command_state == COMMAND_IDLE) && sess_valid && !sweeping) begin
-      command_enable <= sess_enable;
+      command_enable <= sess_enable && !sess_query;
+      command_query <= sess_query;
       command_sid <= sess_sid;
       command_start <= sess_start;
       command_size <= sess_size;

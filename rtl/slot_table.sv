@@ -44,6 +44,8 @@ module slot_table
   // STATE CHANGES
   input  logic sent_valid,
   input  logic [SLOT_W-1:0] sent_slot,
+  input  logic discard_valid,                    // a queued entry of a disabled session, freed unsent
+  input  logic [SLOT_W-1:0] discard_slot,
   input  logic retire_valid,
   input  logic [SLOT_W-1:0] retire_slot,
   input  logic retire_acked,
@@ -131,6 +133,9 @@ module slot_table
     if (over_take) begin
       port_b_slot = over_slot;
       port_b_value = SLOT_OFFERED;
+    end else if (discard_valid) begin
+      port_b_slot = discard_slot;
+      port_b_value = SLOT_FREE;
     end else if (retire_valid) begin
       port_b_slot = retire_slot;
       port_b_value = retire_acked ? SLOT_FREE : SLOT_RETRY;
@@ -254,7 +259,8 @@ module slot_table
     if (!rst_n) begin
       free_slots <= FREE_W'(SLOTS);
     end else begin
-      free_slots <= free_slots - FREE_W'(alloc_go) + FREE_W'(retire_valid && retire_acked) + FREE_W'(credit_free);
+      free_slots <= free_slots - FREE_W'(alloc_go) + FREE_W'(retire_valid && retire_acked) + FREE_W'(credit_free)
+                    + FREE_W'(discard_valid);
     end
   end
 

@@ -40,6 +40,10 @@ module top_dispatch import ampdu_pkg::*; (
   input  logic count_down_valid,
   input  logic [SID_W-1:0] count_down_sid,
 
+  // SESSION STATUS
+  input  logic [SID_W-1:0] status_sid,
+  output logic status_pending,
+
   // EVENTS
   output logic desc_drop,
   output logic retry_drop,
@@ -53,12 +57,14 @@ module top_dispatch import ampdu_pkg::*; (
   logic [SID_W-1:0] scan_sid;
   logic [$clog2(NUM_LINKS)-1:0] scan_link;
   logic scan_include;
+  logic scan_disabled;
   logic desc_valid;
   logic [SID_W-1:0] desc_sid;
   logic [LEN_W-1:0] desc_len;
   logic [HANDLE_W-1:0] desc_handle;
   logic [NUM_LINKS-1:0] desc_mask;
   logic [SID_W-1:0] lookup_sid;
+  logic desc_second;
   logic [NUM_LINKS-1:0] desc_route;
   logic desc_take;
   logic [NUM_LINKS-1:0] new_room;
@@ -87,6 +93,7 @@ module top_dispatch import ampdu_pkg::*; (
     .desc_handle(desc_handle),
     .desc_mask(desc_mask),
     .lookup_sid(lookup_sid),
+    .desc_second(desc_second),
     .desc_take(desc_take),
     .desc_drop(desc_drop)
   );
@@ -105,6 +112,7 @@ module top_dispatch import ampdu_pkg::*; (
     .scan_sid(scan_sid),
     .scan_link(scan_link),
     .scan_include(scan_include),
+    .scan_disabled(scan_disabled),
     .free_slots(free_slots),
     .slot_add(slot_add),
     .slot_done(slot_done),
@@ -112,12 +120,15 @@ module top_dispatch import ampdu_pkg::*; (
     .desc_sid(desc_sid),
     .desc_mask(desc_mask),
     .lookup_sid(lookup_sid),
+    .desc_second(desc_second),
     .desc_take(desc_take),
     .desc_route(desc_route),
     .new_room(new_room),
     .new_push(new_push),
     .count_down_valid(count_down_valid),
-    .count_down_sid(count_down_sid)
+    .count_down_sid(count_down_sid),
+    .status_sid(status_sid),
+    .status_pending(status_pending)
   );
 
   // RETRY PATH
@@ -136,6 +147,7 @@ module top_dispatch import ampdu_pkg::*; (
     .scan_sid(scan_sid),
     .scan_link(scan_link),
     .scan_include(scan_include),
+    .scan_disabled(scan_disabled),
     .retry_limit(retry_limit),
     .set_valid(set_valid),
     .set_ready(set_ready),
