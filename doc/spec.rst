@@ -307,11 +307,13 @@ A reset of one domain alone is legal. ``rst_n`` must stay low for at least
 two ``clk`` cycles and ``presetn`` for at least two ``pclk`` cycles.
 
 A core reset can be shorter than one ``pclk`` period, so the ``pclk``
-synchronizer alone may miss it. The APB half of the crossing is therefore
-also reset by ``STATUS.CORE_RESET``, which the core holds until its sweep
-ends, some 300 cycles later. Once the APB half has seen it, an access that
-waited in the crossing completes with ``apb_pslverr``, and no request from
-before the reset reaches the core.
+synchronizer alone may miss it. The core half of the crossing therefore
+answers every request that it sees while the core is in reset or sweeping
+with an error, at once and without acting on it, and it holds
+``STATUS.CORE_RESET`` until its sweep ends, some 300 cycles later. An access
+that waited in the crossing when the reset began completes with
+``apb_pslverr``, no request from before the reset is carried out after it,
+and both halves are idle when the sweep ends.
 
 ============== ============================================= ===============================================
 Reset          What it clears                                What the other domain sees
