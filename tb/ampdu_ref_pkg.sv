@@ -14,6 +14,7 @@ package ampdu_ref_pkg;
   localparam logic [11:0] REG_RETRY_DROPS = 12'h024;
   localparam logic [11:0] REG_OVERSIZE_DROPS = 12'h028;
   localparam logic [11:0] REG_REPORT_DROPS = 12'h030;  // plus 4 K
+  localparam logic [11:0] REG_SESS_STATUS = 12'h02C;
   localparam logic [11:0] REG_PERF_CTRL = 12'h040;
   localparam logic [11:0] REG_PERF_ANSWERS = 12'h044;
   localparam logic [11:0] REG_PERF_GRANT_BUSY = 12'h048;
@@ -45,7 +46,7 @@ package ampdu_ref_pkg;
     end
     case (addr)
       REG_ID, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_SESS_WINDOW, REG_SESS_LINKS: return REG_PCLK;
-      REG_SESS_CMD, REG_RETRY_LIMIT, REG_DESC_DROPS, REG_RETRY_DROPS, REG_OVERSIZE_DROPS: return REG_CORE;
+      REG_SESS_CMD, REG_SESS_STATUS, REG_RETRY_LIMIT, REG_DESC_DROPS, REG_RETRY_DROPS, REG_OVERSIZE_DROPS: return REG_CORE;
       12'h030, 12'h034, 12'h038, 12'h03C: return REG_CORE;
       REG_PERF_CTRL, REG_PERF_ANSWERS, REG_PERF_GRANT_BUSY, REG_PERF_GRANT_LAT_MAX: return REG_CORE;
       REG_PERF_BANK_OPS, REG_PERF_BANK_BUSY, REG_PERF_BA_RESOLVE_MAX: return REG_CORE;
@@ -63,6 +64,7 @@ package ampdu_ref_pkg;
       REG_SESS_WINDOW: return 32'h07FF_0FFF;
       REG_SESS_LINKS: return 32'h0000_000F;
       REG_RETRY_LIMIT: return 32'h0000_000F;
+      REG_SESS_STATUS: return 32'h0000_007F;
       default: return 32'h0;
     endcase
   endfunction
@@ -157,6 +159,8 @@ package ampdu_ref_pkg;
     int unsigned highest;          // highest offset granted, plus one
     bit resolved[int unsigned];    // resolved offsets at or above window_start
     int unsigned owner[int unsigned];
+    int arrival_at[int unsigned];  // arrival of the MPDU that holds each offset, kept for the whole use
+    int numbered_arrival;          // latest arrival known to hold a number
     int arrivals;
     int live;
     int failed_waiting;
@@ -177,6 +181,8 @@ package ampdu_ref_pkg;
       highest = 0;
       resolved.delete();
       owner.delete();
+      arrival_at.delete();
+      numbered_arrival = -1;
       arrivals = 0;
       live = 0;
       failed_waiting = 0;
@@ -348,8 +354,53 @@ package ampdu_ref_pkg;
       end
     endfunction
 
+    // The session keeps its mask in the model, because its numbered MPDUs may still leave on those links.
+    // MPDUs without a number are discarded and counted as descriptor drops. Failed MPDUs are taken to wait in
+    // the retry queue, where they are dropped. A bench that disables a session must therefore hold no retry of
+    // it in a link, and no link of it may be building.
     function void disable_session(int sid);
-      sessions[sid].enabled = 1'b0;
+      session_state session;
+      mpdu_record record;
+      session = sessions[sid];
+      session.enabled = 1'b0;
+      foreach (records[handle]) begin
+        record = records[handle];
+        if (record.sid != sid || !record.is_live()) begin
+          continue;
+        end
+        if (record.state == MPDU_FAILED) begin
+          record.state = MPDU_RETRY_DROPPED;
+          failed_waiting--;
+          session.failed_waiting--;
+          count_retry_drop();
+          finish(record);
+        end else if (record.state == MPDU_QUEUED && !record.numbered) begin
+          if (record.arrival > session.numbered_arrival) begin
+            record.state = MPDU_DESC_DROPPED;
+            desc_drops++;
+            irq_events[IRQ_DESC_DROP] = 1'b1;
+            answers_exact = 1'b0;
+            live--;
+            session.live--;
+          end else begin
+            // Numbered on a link it is too long for and waiting in the retry queue
+            take_number(record, record.arrival);
+            record.state = MPDU_RETRY_DROPPED;
+            count_retry_drop();
+            finish(record);
+          end
+        end
+      end
+    endfunction
+
+    function void count_retry_drop();
+      retry_drops++;
+      irq_events[IRQ_RETRY_DROP] = 1'b1;
+    endfunction
+
+    // Busy as SESS_STATUS shows it, once the design has caught up with the ports
+    function bit busy(int sid);
+      return sessions[sid].live != 0 || sessions[sid].window_start != sessions[sid].highest;
     endfunction
 
     function void set_retry_limit(int value);
@@ -439,10 +490,16 @@ package ampdu_ref_pkg;
       record.arrival = session.arrivals;
       session.arrivals++;
       accepted++;
+      // Numbers follow arrivals one by one, so an MPDU that no link can send holds the number equal to its
+      // arrival. Its SET is taken as done at once, which can only widen the window that the bench checks.
       if (!fits_any) begin
+        take_number(record, record.arrival);
         record.state = MPDU_OVERSIZE_DROPPED;
         oversize_drops++;
         irq_events[IRQ_OVERSIZE_DROP] = 1'b1;
+        live++;
+        session.live++;
+        finish(record);
         return;
       end
       record.partial_fit = !fits_all;
@@ -590,9 +647,6 @@ package ampdu_ref_pkg;
       if (int'(desc.sid) != record.sid) begin
         error($sformatf("%s: session %0d, descriptor had session %0d", where, desc.sid, record.sid));
       end
-      if (!session.enabled) begin
-        error($sformatf("%s: MPDU of disabled session %0d", where, record.sid));
-      end
       if (!session.mask[link]) begin
         error($sformatf("%s: session %0d does not use this link (mask %b)", where, record.sid, session.mask));
       end
@@ -616,22 +670,14 @@ package ampdu_ref_pkg;
           if (session.owner.exists(offset)) begin
             error($sformatf("%s: number already granted to handle %0h", where, session.owner[offset]));
           end else begin
-            session.owner[offset] = record.handle;
-            record.numbered = 1'b1;
-            record.offset = offset;
-            record.seq = int'(desc.seq);
-            session.granted++;
-            if (offset + 1 > session.highest) begin
-              session.highest = offset + 1;
+            check_order(record, offset, where);
+            take_number(record, offset);
+            if (!record.partial_fit) begin
+              if (lm.last_offset.exists(record.sid) && offset <= lm.last_offset[record.sid]) begin
+                error($sformatf("%s: number not above the previous number of this session on this link", where));
+              end
+              lm.last_offset[record.sid] = offset;
             end
-            perf_grants++;
-            if (session.granted >= session.window) begin
-              answers_exact = 1'b0;
-            end
-            if (lm.last_offset.exists(record.sid) && offset <= lm.last_offset[record.sid]) begin
-              error($sformatf("%s: number not above the previous number of this session on this link", where));
-            end
-            lm.last_offset[record.sid] = offset;
           end
         end
       end
@@ -647,6 +693,54 @@ package ampdu_ref_pkg;
         end else if (lm.seen_new) begin
           error($sformatf("%s: retry placed after a new MPDU in one A-MPDU", where));
         end
+      end
+    endfunction
+
+    function void take_number(mpdu_record record, int unsigned offset);
+      session_state session;
+      session = sessions[record.sid];
+      session.owner[offset] = record.handle;
+      session.arrival_at[offset] = record.arrival;
+      if (record.arrival > session.numbered_arrival) begin
+        session.numbered_arrival = record.arrival;
+      end
+      record.numbered = 1'b1;
+      record.offset = offset;
+      record.seq = session.seq_of(offset);
+      session.granted++;
+      if (offset + 1 > session.highest) begin
+        session.highest = offset + 1;
+      end
+      perf_grants++;
+      if (session.granted >= session.window) begin
+        answers_exact = 1'b0;
+      end
+    endfunction
+
+    // ARRIVAL ORDER
+    // Any two MPDUs of one use of a session hold numbers in the order of their arrival. Offsets are numbers
+    // unwrapped from the session start, so comparing them holds across the 4,096 wrap inside the window.
+    function void check_order(mpdu_record record, int unsigned offset, string where);
+      session_state session;
+      int unsigned neighbour;
+      bit ordered;
+      session = sessions[record.sid];
+      ordered = 1'b1;
+      neighbour = offset;
+      if (session.arrival_at.prev(neighbour) && session.arrival_at[neighbour] > record.arrival) begin
+        error($sformatf("%s: arrival %0d of session %0d numbered after arrival %0d, which holds the lower number %0d",
+                        where, record.arrival, record.sid, session.arrival_at[neighbour], session.seq_of(neighbour)));
+        ordered = 1'b0;
+      end
+      neighbour = offset;
+      if (session.arrival_at.next(neighbour) && session.arrival_at[neighbour] < record.arrival) begin
+        error($sformatf("%s: arrival %0d of session %0d numbered before arrival %0d, which holds the higher number %0d",
+                        where, record.arrival, record.sid, session.arrival_at[neighbour], session.seq_of(neighbour)));
+        ordered = 1'b0;
+      end
+      if (ordered && int'(offset) != record.arrival) begin
+        error($sformatf("%s: arrival %0d of session %0d holds number start plus %0d, expected start plus %0d",
+                        where, record.arrival, record.sid, offset, record.arrival));
       end
     endfunction
 
@@ -708,10 +802,9 @@ package ampdu_ref_pkg;
       if (record.failures < 15) begin
         record.failures++;
       end
-      if (record.failures >= retry_limit) begin
+      if (record.failures >= retry_limit || !session.enabled) begin
         record.state = MPDU_RETRY_DROPPED;
-        retry_drops++;
-        irq_events[IRQ_RETRY_DROP] = 1'b1;
+        count_retry_drop();
         finish(record);
       end else begin
         record.state = MPDU_FAILED;

@@ -222,6 +222,7 @@ module ampdu_tb;
   int qm_long_pct = 0;
   int qm_long_min = 1501;
   int unsigned next_handle = 1;            // descriptors made so far, plus one
+  logic [127:0] qm_directed [$];           // offered ahead of random traffic
 
   // MAC SETTINGS
   int ready_pct [NUM_LINKS] = '{default: 100};
@@ -244,6 +245,7 @@ module ampdu_tb;
   int fail_start_left [NUM_SESSIONS] = '{default: 0};
   int fast_link = -1;
   int slow_link = -1;
+  logic [NUM_LINKS-1:0] report_hold = '0;   // reports wait while set
 
   // MONITOR STATE
   bit checks_on = 1'b0;
@@ -420,6 +422,62 @@ module ampdu_tb;
     model.disable_session(sid);
   endtask
 
+  task automatic read_sess_status(input int sid, output bit enabled, output bit busy);
+    logic [31:0] data;
+    apb_write(REG_SESS_STATUS, 32'(sid));
+    apb_read(REG_SESS_STATUS, data);
+    if (int'(data[6:0]) != sid) begin
+      fail($sformatf("SESS_STATUS reads session %0d, %0d was selected", data[6:0], sid));
+    end
+    enabled = data[8];
+    busy = data[9];
+  endtask
+
+  task automatic check_sess_status(input int sid, input bit enabled, input bit busy, input string when);
+    bit enabled_read;
+    bit busy_read;
+    read_sess_status(sid, enabled_read, busy_read);
+    if (enabled_read !== enabled || busy_read !== busy) begin
+      fail($sformatf("SESS_STATUS of session %0d %s: enabled %0b busy %0b, expected %0b %0b", sid, when,
+                     enabled_read, busy_read, enabled, busy));
+    end
+  endtask
+
+  // Polls the busy bit until it clears; returns the cycles taken
+  task automatic wait_not_busy(input int sid, input int limit_cycles, output longint taken);
+    bit enabled;
+    bit busy;
+    longint start;
+    start = cycle;
+    forever begin
+      read_sess_status(sid, enabled, busy);
+      if (!busy || cycle > start + limit_cycles) begin
+        break;
+      end
+    end
+    taken = cycle - start;
+    if (busy) begin
+      fail($sformatf("session %0d still busy %0d cycles after its disable", sid, limit_cycles));
+      dump_state();
+    end
+  endtask
+
+  // An enable that must be refused. The core may take its time, but the access must end with pslverr.
+  task automatic enable_refused(int sid, int start, int window, int mask, input string why);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
+    sess_window_value = {5'b0, 11'(window), 4'b0, 12'(start)};
+    sess_links_value = {28'b0, 4'(mask)};
+    apb_write(REG_SESS_WINDOW, sess_window_value);
+    apb_write(REG_SESS_LINKS, sess_links_value);
+    apb_transfer(1'b1, REG_SESS_CMD, {23'b0, 1'b1, 1'b0, 7'(sid)}, 1'b0, data, error, waits, completed);
+    if (!completed || !error) begin
+      fail($sformatf("enable of session %0d %s did not end with pslverr", sid, why));
+    end
+  endtask
+
   // Link state on every link of the mask, then the session
   task automatic setup_session(int sid, int mask, int start, int window, int limit, int count);
     for (int k = 0; k < NUM_LINKS; k++) begin
@@ -524,6 +582,20 @@ module ampdu_tb;
     return data;
   endfunction
 
+  // A descriptor offered ahead of random traffic; returns its handle
+  function automatic int unsigned send_descriptor(int sid, int len);
+    logic [127:0] data;
+    for (int i = 0; i < 4; i++) begin
+      data[32*i +: 32] = draw(RNG_QM);
+    end
+    data[QM_SID_LSB +: SID_W] = SID_W'(sid);
+    data[QM_LEN_LSB +: LEN_W] = LEN_W'(len);
+    data[QM_HANDLE_LSB +: HANDLE_W] = HANDLE_W'(handle_of(next_handle));
+    next_handle++;
+    qm_directed.push_back(data);
+    return int'(data[QM_HANDLE_LSB +: HANDLE_W]);
+  endfunction
+
   task automatic qm_process();
     bit taken;
     forever begin
@@ -538,7 +610,10 @@ module ampdu_tb;
         continue;
       end
       qm_desc_valid = 1'b0;
-      if (qm_enable && qm_budget > 0 && qm_sessions.size() > 0 && !chance(RNG_QM, qm_gap_pct)) begin
+      if (qm_directed.size() > 0) begin
+        qm_desc_data = qm_directed.pop_front();
+        qm_desc_valid = 1'b1;
+      end else if (qm_enable && qm_budget > 0 && qm_sessions.size() > 0 && !chance(RNG_QM, qm_gap_pct)) begin
         qm_desc_data = make_descriptor();
         qm_desc_valid = 1'b1;
         qm_budget--;
@@ -743,7 +818,7 @@ module ampdu_tb;
       epoch = core_epoch;
       mac_busy[link] = 1'b1;
       due_cycle[link] = ampdu_done_cycle[link] + range(stream, air_min[link], air_max[link]);
-      while (cycle < due_cycle[link] && epoch == core_epoch) begin
+      while ((cycle < due_cycle[link] || report_hold[link]) && epoch == core_epoch) begin
         @(negedge clk);
       end
       if (epoch == core_epoch && sync_mask[link]) begin
@@ -986,10 +1061,10 @@ module ampdu_tb;
     start = cycle;
     qm_enable = 1'b0;
     qm_budget = 0;
-    while ((qm_desc_valid || model.live != 0 || macs_busy()) && cycle < start + limit_cycles) begin
+    while ((qm_desc_valid || qm_directed.size() > 0 || model.live != 0 || macs_busy()) && cycle < start + limit_cycles) begin
       @(negedge clk);
     end
-    if (qm_desc_valid || model.live != 0 || macs_busy()) begin
+    if (qm_desc_valid || qm_directed.size() > 0 || model.live != 0 || macs_busy()) begin
       fail($sformatf("traffic did not drain in %0d cycles", limit_cycles));
       dump_state();
     end
@@ -1080,6 +1155,7 @@ module ampdu_tb;
     apb_check(REG_SESS_WINDOW, 32'h0, "SESS_WINDOW");
     apb_check(REG_SESS_LINKS, 32'h0, "SESS_LINKS");
     apb_check(REG_RETRY_LIMIT, 32'(RETRY_LIMIT_RESET), "RETRY_LIMIT");
+    apb_check(REG_SESS_STATUS, 32'h0, "SESS_STATUS");
     apb_check(REG_DESC_DROPS, 32'h0, "DESC_DROPS");
     apb_check(REG_RETRY_DROPS, 32'h0, "RETRY_DROPS");
     apb_check(REG_OVERSIZE_DROPS, 32'h0, "OVERSIZE_DROPS");
@@ -1095,6 +1171,10 @@ module ampdu_tb;
   task automatic core_reset_assert();
     @(posedge clk);
     #(clk_period_ns * 0.3);
+    core_reset_begin();
+  endtask
+
+  task automatic core_reset_begin();
     rst_n = 1'b0;
     in_core_reset = 1'b1;
     core_epoch++;
@@ -1114,10 +1194,13 @@ module ampdu_tb;
   endtask
 
   task automatic core_reset_release();
-    longint release_cycle;
     #(clk_period_ns * 0.41);
     rst_n = 1'b1;
-    release_cycle = cycle;
+    core_reset_finish(cycle);
+  endtask
+
+  // From the rise of rst_n to the end of the sweep
+  task automatic core_reset_finish(longint release_cycle);
     fork
       wait_quiet_window(release_cycle);
     join_none
@@ -1175,6 +1258,36 @@ module ampdu_tb;
     resolve = int'(data);
   endtask
 
+  // SESSION SPREAD OVER FOUR LINKS
+  // A session stays on one link while it has MPDUs without a number there. To spread one session over all four
+  // links, each round sends one descriptor at a time, each to a free link, while the reports are held. Once
+  // every link has an A-MPDU outstanding, the four reports are released in the same cycle.
+  task automatic spread_rounds(int sid, int rounds, int len_min, int len_max);
+    int unsigned handle;
+    int sent;
+    longint start;
+    sync_mask = 4'hF;
+    for (int r = 0; r < rounds; r++) begin
+      report_hold = '1;
+      sent = 0;
+      while (awaiting.sum() with (int'(item)) < NUM_LINKS && sent < 2 * NUM_LINKS) begin
+        handle = send_descriptor(sid, range(RNG_QM, len_min, len_max));
+        wait_sent(handle, 200, $sformatf("descriptor %0d of round %0d", sent, r));
+        sent++;
+      end
+      start = cycle;
+      while (awaiting.sum() with (int'(item)) < NUM_LINKS && cycle < start + 200) begin
+        @(negedge clk);
+      end
+      report_hold = '0;
+      start = cycle;
+      while (awaiting.sum() with (int'(item)) > 0 && cycle < start + 600) begin
+        @(negedge clk);
+      end
+    end
+    sync_mask = '0;
+  endtask
+
   // RUN: WORKLOAD
   // Ten sessions over two to four links each keep every link busy, two of them with windows that fill. Eight
   // sessions are enabled while the first two already run. A last phase sends one four-link session alone, with
@@ -1224,9 +1337,7 @@ module ampdu_tb;
     wait_offered(340, 6000);
 
     // All four links of one session reporting together
-    sync_mask = 4'hF;
-    qm_sessions.delete();
-    qm_sessions.push_back(3 + 7 * 4);
+    drain(4000);
     size_weight = '{0, 0, 0, 1};
     noba_pct = 0;
     wrong_pct = 0;
@@ -1234,7 +1345,7 @@ module ampdu_tb;
     trunc_pct = 0;
     extend_pct = 0;
     qm_bad_pct = 0;
-    run_traffic(128, 3000);
+    spread_rounds(3 + 7 * 4, 8, qm_len_min, qm_len_max);
     drain(4000);
     end_of_run_accounting();
 
@@ -1471,8 +1582,8 @@ module ampdu_tb;
   endtask
 
   // RUN: SAME-ROW MERGES AND SIMULTANEOUS 1,024-BIT REPORTS
-  // One session on all four links. Grants alternate between the links, so their reports update the same rows,
-  // and the four MACs release their reports in the same cycle.
+  // One session on all four links, spread one MPDU a link at a time, so that the links share the session's
+  // rows. The four MACs release their reports in the same cycle.
   task automatic test_merge();
     int answers;
     int grant_busy;
@@ -1482,7 +1593,7 @@ module ampdu_tb;
     int resolve;
     real bank_interval;
 
-    watchdog_cycles = 6000;
+    watchdog_cycles = 8000;
     setup_session(5, 4'b1111, 4032, 1024, 1000000, 16);
     qm_sessions = '{5};
     qm_len_min = 64;
@@ -1493,9 +1604,8 @@ module ampdu_tb;
       loss_pct[k] = 3;
     end
     size_weight = '{0, 0, 0, 1};
-    sync_mask = 4'hF;
     perf_clear();
-    run_traffic(272, 5000);
+    spread_rounds(5, 24, qm_len_min, qm_len_max);
     drain(3000);
     end_of_run_accounting();
 
@@ -1574,16 +1684,16 @@ module ampdu_tb;
   // RUN: RETRY QUEUE BACK-PRESSURE
   // The bench cannot see the queue fill, so it asks for clearly more MPDUs waiting for a resend than the 256
   // that the queue holds. Once a pull can fill an A-MPDU with retries of its session, that session sends no new
-  // MPDU, so each session keeps about 64 MPDUs per link in circulation and up to 256 are in flight. Six
-  // two-link sessions with 120 MPDUs each keep more than 300 waiting.
+  // MPDU. A loaded session also stays on the one link that holds its MPDUs without a number, so each session
+  // keeps about 64 MPDUs in circulation. Eight two-link sessions with 120 MPDUs each keep more than 300 waiting.
   localparam int PRESSURE_WAITING = 300;
-  localparam int PRESSURE_DESCRIPTORS = 720;
+  localparam int PRESSURE_DESCRIPTORS = 960;
 
   // Every report is "no block ack" until more MPDUs wait for a resend than the retry queue holds. No MPDU may
   // then be sent twice at once.
   task automatic test_retry_pressure();
     longint start;
-    int masks [6] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110};
+    int masks [8] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110, 4'b0011, 4'b1100};
 
     watchdog_cycles = 10000;
     set_retry_limit(15);
@@ -1623,7 +1733,8 @@ module ampdu_tb;
     bit error;
     int waits;
     bit completed;
-    logic [11:0] unmapped [5] = '{12'h02C, 12'h05C, 12'h3FC, 12'hC00, 12'hFFC};
+    logic [11:0] unmapped [5] = '{12'h05C, 12'h060, 12'h3FC, 12'hC00, 12'hFFC};
+    longint taken;
     logic [11:0] rw_regs [4] = '{REG_IRQ_ENABLE, REG_SESS_WINDOW, REG_SESS_LINKS, REG_RETRY_LIMIT};
 
     watchdog_cycles = 12000;
@@ -1643,6 +1754,9 @@ module ampdu_tb;
     end
     model.set_retry_limit(0);
     set_retry_limit(RETRY_LIMIT_RESET);
+    apb_write(REG_SESS_STATUS, 32'hFFFF_FFFF);
+    apb_check(REG_SESS_STATUS, 32'h0000_007F, "SESS_STATUS selecting session 127");
+    check_sess_status(3, 1'b0, 1'b0, "of a session never enabled");
     apb_check(REG_SESS_CMD, 32'h0, "SESS_CMD read");
     apb_check(REG_PERF_CTRL, 32'h0, "PERF_CTRL read");
     // A write to a read-only register may or may not end with pslverr, but must change nothing
@@ -1689,6 +1803,13 @@ module ampdu_tb;
     drain(3000);
     model.final_check();
 
+    // An enable of an enabled session is refused and changes nothing
+    check_sess_status(77, 1'b1, 1'b0, "after its first use drained");
+    enable_refused(77, 100, 8, 4'b1001, "while enabled");
+    check_sess_status(77, 1'b1, 1'b0, "after the refused enable");
+    run_traffic(6, 200);
+    drain(2000);
+
     // Disabled: its descriptors are dropped
     disable_session(77);
     run_traffic(4, 100);
@@ -1696,6 +1817,7 @@ module ampdu_tb;
     check_desc_drops("with session 77 disabled");
 
     // Reuse below the old start, so the new window covers positions used before
+    wait_not_busy(77, 500, taken);
     enable_session(77, 2950, 100, 4'b0110);
     fail_start_left[77] = 2;
     run_traffic(40, 3000);
@@ -1704,6 +1826,7 @@ module ampdu_tb;
 
     // Reuse with window field 0, taken as 1,024
     disable_session(77);
+    wait_not_busy(77, 500, taken);
     enable_session(77, 3010, 0, 4'b0110);
     run_traffic(24, 3000);
     drain(3000);
@@ -1712,7 +1835,7 @@ module ampdu_tb;
 
   // RUN: OVERSIZED MPDUS
   // Session 20 on links 0 and 3 with unequal limits: 11,454-byte MPDUs fit only on link 3. Sessions 24 and 25
-  // drop MPDUs that fit on neither link. A last phase returns an MPDU unnumbered ahead of a failed window start.
+  // drop MPDUs that fit on neither link. A last phase returns an over-limit MPDU behind a failed window start.
   task automatic test_oversize();
     watchdog_cycles = 9000;
     set_irq_enable(4'h8);
@@ -1775,12 +1898,12 @@ module ampdu_tb;
     end
   endtask
 
-  // Unnumbered return ahead of a failed window start (models counterexample C1). Session 26 uses links 0 and 1
+  // Over-limit MPDU behind a failed window start (models counterexample C1). Session 26 uses links 0 and 1
   // with a window of two, and session 27 uses link 0 alone. Two MPDUs of 27 leave link 1 with more free slots,
   // so the two short MPDUs of 26 go there and fill the window. Once link 0 is empty again, a 5,000-byte MPDU
-  // of 26 goes to link 0, which returns it unnumbered. Link 0 then holds a long A-MPDU of 27, so that only
-  // link 1 pulls after its report fails the window start. The answer holds both entries, the returned one
-  // older, and the numbered one must be resent first.
+  // of 26 goes to link 0, where its number request is refused while the window is full. Link 0 then holds a
+  // long A-MPDU of 27, so that only link 1 pulls after its report fails the window start. The window start is
+  // resent on link 1, and the long MPDU takes the next number on link 0 and leaves on link 1.
   localparam int C1_SESSION = 26;
   localparam int C1_OTHER = 27;
   localparam int C1_START = 4095;
@@ -1871,20 +1994,28 @@ module ampdu_tb;
 
   // RUN: UNEQUAL AIR TIME
   // Link 0 holds each A-MPDU for a long time and link 1 for a short one. MPDUs that fail on link 1 while link 0
-  // is busy must be resent on link 1. Then both links build short A-MPDUs until their queues run deep.
+  // is busy must be resent on link 1. A backlog of session 41, which uses link 0 alone, keeps link 0 short of
+  // free slots, so that session 40 is steered to link 1 whenever it has no MPDU waiting for a number. Then one
+  // link builds short A-MPDUs until its queue runs deep.
   task automatic test_airtime();
-    watchdog_cycles = 10000;
+    watchdog_cycles = 14000;
     set_retry_limit(10);
     setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
-    qm_sessions = '{40};
+    setup_session(41, 4'b0001, 10, 1024, 1000000, 2);
     qm_len_min = 100;
     qm_len_max = 600;
     air_min = '{500, 30, 40, 40};
     air_max = '{600, 60, 40, 40};
     loss_pct = '{10, 35, 0, 0};
+    qm_sessions = '{41};
+    run_traffic(100, 400);
+    qm_sessions = '{40};
     fast_link = 1;
     slow_link = 0;
+    qm_gap_pct = 80;
     run_traffic(160, 8000);
+    qm_gap_pct = 0;
+    write_link_state(0, 41, 1000000, 64);
     drain(5000);
     $display("airtime: %0d retries checked for the fast link, %0d resends, %0d on another link", preferred_marked,
              model.resends, model.cross_link_resends);
@@ -1896,11 +2027,12 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
-  // Short A-MPDUs with long air time back up close to 300 entries on each of links 0 and 1, so that slots in
-  // the upper half hold failed MPDUs. A longer count limit then drains them.
+  // Short A-MPDUs with long air time back up about 400 entries on the link that holds the session's MPDUs
+  // without a number, which may take up to 448 (its 512 slots less the 64 kept back), so that slots in the
+  // upper half hold failed MPDUs. A longer count limit then drains them.
   localparam int DEEP_SESSION = 39;
-  localparam int DEEP_DESCRIPTORS = 600;
-  localparam int DEEP_BACKLOG = 500;
+  localparam int DEEP_DESCRIPTORS = 430;
+  localparam int DEEP_BACKLOG = 380;
 
   task automatic deep_queues();
     fast_link = -1;
@@ -1999,6 +2131,72 @@ module ampdu_tb;
     drain(5000);
     end_of_run_accounting();
   endtask
+
+  // DIRECTED STEPS
+  function automatic mpdu_record record_of(int unsigned handle);
+    if (!model.records.exists(handle)) begin
+      return null;
+    end
+    return model.records[handle];
+  endfunction
+
+  task automatic wait_sent(int unsigned handle, int limit_cycles, input string name);
+    longint start;
+    start = cycle;
+    while (!(model.records.exists(handle) && model.records[handle].sends > 0) && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    if (!(model.records.exists(handle) && model.records[handle].sends > 0)) begin
+      fail($sformatf("%s (handle %0h) not sent within %0d cycles", name, handle, limit_cycles));
+    end
+  endtask
+
+  task automatic wait_outstanding(int link, int limit_cycles);
+    longint start;
+    start = cycle;
+    while (!awaiting[link] && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    if (!awaiting[link]) begin
+      fail($sformatf("link %0d has no A-MPDU outstanding after %0d cycles", link, limit_cycles));
+    end
+  endtask
+
+  // Lets the held report of one link go and holds the next one again
+  task automatic release_report(int link, int limit_cycles);
+    longint start;
+    start = cycle;
+    report_hold[link] = 1'b0;
+    while (awaiting[link] && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    report_hold[link] = 1'b1;
+    if (awaiting[link]) begin
+      fail($sformatf("report of link %0d not taken within %0d cycles", link, limit_cycles));
+    end
+  endtask
+
+  function automatic void expect_link(int unsigned handle, int link, input string name);
+    mpdu_record record;
+    record = record_of(handle);
+    if (record == null || record.sends == 0) begin
+      fail($sformatf("%s (handle %0h) was never sent, expected on link %0d", name, handle, link));
+    end else if (record.link != link) begin
+      fail($sformatf("%s (number %0d) left on link %0d, expected link %0d", name, record.seq, record.link, link));
+    end
+  endfunction
+
+  function automatic void expect_unsent(int unsigned handle, input string name, input string why);
+    mpdu_record record;
+    record = record_of(handle);
+    if (record == null) begin
+      fail($sformatf("%s (handle %0h) was never taken", name, handle));
+    end else if (record.sends != 0) begin
+      fail($sformatf("%s left on link %0d with number %0d, %s", name, record.link, record.seq, why));
+    end
+  endfunction
+
+  localparam int SETTLE_CYCLES = 80;        // steering, free-slot counts and a refused build
 
   // MAIN
   initial begin
