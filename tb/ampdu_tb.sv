@@ -2266,6 +2266,136 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: SESSION DISABLE WITH WORK IN FLIGHT
+  // Session 5 uses links 0 and 1, with an A-MPDU outstanding on link 0, four MPDUs without a number queued
+  // behind it, and one failed MPDU in the retry queue. The retry stays there because an older entry of
+  // session 6, too long for link 0, wins link 1's pull and keeps link 1 busy. After the disable the session
+  // must drain, refuse an enable while busy, and start clean from the same number when enabled again.
+  localparam int DISABLE_SESSION = 5;
+  localparam int DISABLE_START = 2040;
+  localparam int DISABLE_DRAIN_CYCLES = 1500;
+
+  task automatic test_disable();
+    int unsigned first;
+    int unsigned failed;
+    int unsigned blocker;
+    int unsigned outstanding;
+    int unsigned queued [4];
+    int unsigned late;
+    int unsigned fresh [8];
+    int drops_before;
+    longint taken;
+    mpdu_record record;
+
+    watchdog_cycles = 9000;
+    set_retry_limit(15);
+    set_irq_enable(4'hF);
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    report_hold = '1;
+    setup_session(DISABLE_SESSION, 4'b0011, DISABLE_START, 1024, 100000, 64);
+    write_link_state(0, 6, 1000, 64);
+    write_link_state(1, 6, 100000, 64);
+    enable_session(6, 300, 1024, 4'b0011);
+
+    // One MPDU of session 5 on each link
+    first = send_descriptor(DISABLE_SESSION, 200);
+    wait_outstanding(0, 200);
+    failed = send_descriptor(DISABLE_SESSION, 200);
+    wait_outstanding(1, 200);
+    expect_link(first, 0, "first MPDU of session 5");
+    expect_link(failed, 1, "second MPDU of session 5");
+    release_report(0, 200);
+    wait_cycles(SETTLE_CYCLES);
+
+    // Link 0 numbers the long MPDU of session 6 and returns it, and link 1 is still busy
+    blocker = send_descriptor(6, 1500);
+    wait_cycles(SETTLE_CYCLES);
+    expect_unsent(blocker, "MPDU of session 6 too long for link 0", "though link 1 was busy");
+
+    outstanding = send_descriptor(DISABLE_SESSION, 200);
+    wait_outstanding(0, 200);
+    wait_cycles(SETTLE_CYCLES);
+    foreach (queued[i]) begin
+      queued[i] = send_descriptor(DISABLE_SESSION, 200);
+    end
+    wait_cycles(SETTLE_CYCLES);
+
+    // Link 1 fails its MPDU and then pulls the older entry of session 6
+    loss_pct[1] = 100;
+    release_report(1, 200);
+    loss_pct[1] = 0;
+    wait_sent(blocker, 300, "MPDU of session 6 too long for link 0");
+    expect_link(blocker, 1, "MPDU of session 6 too long for link 0");
+    wait_outstanding(1, 200);
+    wait_cycles(SETTLE_CYCLES);
+    record = record_of(failed);
+    if (record == null || record.state != MPDU_FAILED || record.sends != 1) begin
+      fail("disable setup not reached: the failed MPDU of session 5 did not stay in the retry queue");
+    end
+    foreach (queued[i]) begin
+      expect_unsent(queued[i], $sformatf("queued MPDU %0d of session 5", i), "while both links were busy");
+    end
+
+    // Disable. The enable that follows is refused and must leave the session disabled.
+    disable_session(DISABLE_SESSION);
+    check_sess_status(DISABLE_SESSION, 1'b0, 1'b1, "after the disable with work in flight");
+    enable_refused(DISABLE_SESSION, 1000, 4, 4'b0011, "while busy");
+    check_sess_status(DISABLE_SESSION, 1'b0, 1'b1, "after the refused enable");
+    drops_before = model.desc_drops;
+    late = send_descriptor(DISABLE_SESSION, 200);
+    wait_taken(late, 100);
+    wait_cycles(SETTLE_CYCLES);
+    if (model.desc_drops != drops_before + 1) begin
+      fail("descriptor of the disabled session was not dropped at the input");
+    end
+
+    // The old report resolves, the retry and the queued MPDUs are dropped, and busy clears
+    release_report(0, 200);
+    wait_not_busy(DISABLE_SESSION, DISABLE_DRAIN_CYCLES, taken);
+    $display("disable: session %0d busy for %0d cycles after its last report", DISABLE_SESSION, taken);
+    foreach (queued[i]) begin
+      expect_unsent(queued[i], $sformatf("queued MPDU %0d of session 5", i), "after the disable");
+    end
+    check_counters("after session 5 drained");
+    release_report(1, 200);
+
+    // New use from the same start, over positions that the old use acknowledged. With a window of four and
+    // its start failing, a stale bit would let a fifth number through.
+    report_hold = '1;
+    enable_session(DISABLE_SESSION, DISABLE_START, 4, 4'b0011);
+    check_sess_status(DISABLE_SESSION, 1'b1, 1'b0, "after the new enable");
+    fresh[0] = send_descriptor(DISABLE_SESSION, 200);
+    wait_outstanding(0, 200);
+    fresh[1] = send_descriptor(DISABLE_SESSION, 200);
+    wait_outstanding(1, 200);
+    wait_cycles(SETTLE_CYCLES);
+    for (int i = 2; i < 8; i++) begin
+      fresh[i] = send_descriptor(DISABLE_SESSION, 200);
+    end
+    wait_cycles(SETTLE_CYCLES);
+    check_sess_status(DISABLE_SESSION, 1'b1, 1'b1, "with the new use in flight");
+    release_report(1, 200);
+    loss_pct[0] = 100;
+    release_report(0, 200);
+    loss_pct[0] = 0;
+    wait_outstanding(0, 300);
+    wait_cycles(2 * SETTLE_CYCLES);
+    record = record_of(fresh[0]);
+    if (record == null || record.sends != 2 || record.seq != DISABLE_START) begin
+      fail("new use: the window start was not resent with its number");
+    end
+    for (int i = 4; i < 8; i++) begin
+      expect_unsent(fresh[i], $sformatf("MPDU %0d of the new use", i), "while the window start was unacknowledged");
+    end
+
+    report_hold = '0;
+    drain(2000);
+    check_sess_status(DISABLE_SESSION, 1'b1, 1'b0, "after the new use drained");
+    end_of_run_accounting();
+  endtask
+
   // MAIN
   initial begin
     string seed_text;
@@ -2314,6 +2444,7 @@ module ampdu_tb;
       "reports": test_reports();
       "limits": test_limits();
       "order": test_order();
+      "disable": test_disable();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
