@@ -2396,6 +2396,120 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: REFUSALS WHILE THE WINDOW MOVES
+  // Session 33 on all four links with a window of four. Every link holds one MPDU with its report held, and
+  // sixteen more wait on link 0, which is refused until the four reports that acknowledge everything are
+  // merged and walked. The same happens again and again with free-running traffic.
+  //
+  // The bound from the last report beat to the next new MPDU on a port: resolution up to 26 cycles; per walk
+  // twelve cycles of bank arbitration among six requesters, three of pipeline and up to 32 slots of two cycles
+  // before the result takes a slot (79), with two walks where the window crosses a row; 32 cycles for the
+  // refused link to pull and ask again, which the specification does not bound; eight for the grant and 16 to
+  // the port.
+  localparam int REFUSAL_SESSION = 33;
+  localparam int REFUSAL_RESUME_CYCLES = 26 + 2 * 79 + 32 + 8 + 16;
+
+  task automatic test_refusal_pressure();
+    int unsigned handles [$];
+    int answers;
+    int grant_busy;
+    int grant_latency;
+    int bank_ops;
+    int bank_busy;
+    int resolve;
+    int reports_before;
+    int episodes;
+    int longest;
+    int unsigned highest_before;
+    longint released;
+    longint start;
+    bit timing;
+    session_state session;
+
+    watchdog_cycles = 9000;
+    session = model.sessions[REFUSAL_SESSION];
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    size_weight = '{1, 1, 1, 1};
+    report_hold = '1;
+    setup_session(REFUSAL_SESSION, 4'b1111, 120, 4, 100000, 64);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      handles.push_back(send_descriptor(REFUSAL_SESSION, 200));
+      wait_outstanding(k, 200);
+      expect_link(handles[k], k, $sformatf("MPDU %0d of session 33", k));
+    end
+    for (int i = 0; i < 16; i++) begin
+      handles.push_back(send_descriptor(REFUSAL_SESSION, 200));
+    end
+    wait_cycles(SETTLE_CYCLES);
+    perf_clear();
+
+    // All four reports in one cycle
+    reports_before = model.reports_resolved;
+    highest_before = session.highest;
+    sync_mask = 4'hF;
+    report_hold = '0;
+    start = cycle;
+    while (model.reports_resolved < reports_before + 4 && cycle < start + 500) begin
+      @(negedge clk);
+    end
+    released = cycle;
+    sync_mask = '0;
+    while (session.highest == highest_before && cycle < released + 4 * REFUSAL_RESUME_CYCLES) begin
+      @(negedge clk);
+    end
+    longest = int'(cycle - released);
+    $display("refusal_pressure: first new number %0d cycles after the four reports, bound %0d", longest,
+             REFUSAL_RESUME_CYCLES);
+    if (session.highest == highest_before || longest > REFUSAL_RESUME_CYCLES) begin
+      fail($sformatf("no new number within %0d cycles of the reports that acknowledged the whole window",
+                     REFUSAL_RESUME_CYCLES));
+    end
+
+    // Free-running: each time every granted number is acknowledged and MPDUs wait, time the next grant
+    qm_sessions = '{REFUSAL_SESSION};
+    qm_len_min = 60;
+    qm_len_max = 300;
+    air_min = '{10, 10, 10, 10};
+    air_max = '{30, 30, 30, 30};
+    start_traffic(200);
+    episodes = 0;
+    timing = 1'b0;
+    start = cycle;
+    highest_before = session.highest;
+    while ((qm_budget > 0 || session.live > 0) && cycle < released + 6000) begin
+      @(negedge clk);
+      if (!timing && session.window_start == session.highest && session.live > 0) begin
+        timing = 1'b1;
+        start = cycle;
+        highest_before = session.highest;
+      end else if (timing && session.highest != highest_before) begin
+        timing = 1'b0;
+        episodes++;
+        if (cycle - start > longest) begin
+          longest = int'(cycle - start);
+        end
+      end else if (timing && cycle - start > REFUSAL_RESUME_CYCLES) begin
+        fail($sformatf("window of session 33 acknowledged to number %0d but no grant for %0d cycles",
+                       session.seq_of(session.window_start), REFUSAL_RESUME_CYCLES));
+        timing = 1'b0;
+      end
+    end
+    drain(2000);
+    end_of_run_accounting();
+
+    read_perf(answers, grant_busy, grant_latency, bank_ops, bank_busy, resolve);
+    $display("refusal_pressure: %0d answers to %0d grants, %0d acknowledged windows timed, longest %0d cycles",
+             answers, model.perf_grants, episodes, longest);
+    if (answers <= model.perf_grants) begin
+      fail("no request was refused with the window of four full");
+    end
+    if (episodes < 10) begin
+      fail($sformatf("only %0d times was the whole window acknowledged with MPDUs waiting", episodes));
+    end
+  endtask
+
   // MAIN
   initial begin
     string seed_text;
@@ -2445,6 +2559,7 @@ module ampdu_tb;
       "limits": test_limits();
       "order": test_order();
       "disable": test_disable();
+      "refusal_pressure": test_refusal_pressure();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
