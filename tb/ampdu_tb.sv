@@ -2510,6 +2510,77 @@ module ampdu_tb;
     end
   endtask
 
+  // RUN: NUMBERS OF OVER-LIMIT MPDUS
+  // Session 44 takes 1,000 bytes on link 0 and 100,000 on link 1. A 1,500-byte MPDU queued on link 0 is numbered
+  // there, returned, and sent on link 1 later, after two MPDUs that arrived behind it. Session 45 takes 1,000
+  // and 2,000 bytes, so a 3,000-byte MPDU fits nowhere. It is dropped, and the window of three must still pass
+  // its number.
+  task automatic test_oversize_number();
+    int unsigned first [2];
+    int unsigned long_handle;
+    int unsigned behind [2];
+    int unsigned dropped;
+    mpdu_record long_record;
+    mpdu_record record;
+
+    watchdog_cycles = 6000;
+    set_irq_enable(4'h8);
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    report_hold = '1;
+    write_link_state(0, 44, 1000, 64);
+    write_link_state(1, 44, 100000, 64);
+    enable_session(44, 4094, 1024, 4'b0011);
+    write_link_state(0, 45, 1000, 64);
+    write_link_state(1, 45, 2000, 64);
+    enable_session(45, 4095, 3, 4'b0011);
+
+    // Both links busy, then the long MPDU and two short ones queue on link 0
+    first[0] = send_descriptor(44, 200);
+    wait_outstanding(0, 200);
+    first[1] = send_descriptor(44, 200);
+    wait_outstanding(1, 200);
+    long_handle = send_descriptor(44, 1500);
+    behind[0] = send_descriptor(44, 200);
+    behind[1] = send_descriptor(44, 200);
+    wait_cycles(SETTLE_CYCLES);
+
+    release_report(0, 200);
+    wait_sent(behind[1], 300, "second MPDU behind the long one");
+    wait_outstanding(0, 200);
+    expect_link(behind[0], 0, "first MPDU behind the long one");
+    expect_link(behind[1], 0, "second MPDU behind the long one");
+    wait_cycles(SETTLE_CYCLES);
+    expect_unsent(long_handle, "long MPDU", "while link 1 was busy");
+    release_report(1, 200);
+    wait_sent(long_handle, 300, "long MPDU");
+    expect_link(long_handle, 1, "long MPDU");
+    long_record = record_of(long_handle);
+    if (long_record != null && long_record.sends > 0) begin
+      $display("oversize_number: long MPDU numbered %0d on link 1, retries %0d", long_record.seq, long_record.failures);
+      if (long_record.seq != 0) begin
+        fail($sformatf("long MPDU carries number %0d, expected 0 from its arrival after 4094 and 4095", long_record.seq));
+      end
+    end
+    report_hold = '0;
+    drain(1000);
+
+    // Fits no link
+    send_descriptor(45, 200);
+    dropped = send_descriptor(45, 3000);
+    for (int i = 0; i < 6; i++) begin
+      send_descriptor(45, 200);
+    end
+    drain(3000);
+    record = record_of(dropped);
+    if (record == null || record.state != MPDU_OVERSIZE_DROPPED || record.sends != 0) begin
+      fail("the MPDU that fits no link of session 45 was not dropped unsent");
+    end
+    check_sess_status(45, 1'b1, 1'b0, "after its traffic drained past the dropped MPDU");
+    end_of_run_accounting();
+  endtask
+
   // MAIN
   initial begin
     string seed_text;
@@ -2560,6 +2631,7 @@ module ampdu_tb;
       "order": test_order();
       "disable": test_disable();
       "refusal_pressure": test_refusal_pressure();
+      "oversize_number": test_oversize_number();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
