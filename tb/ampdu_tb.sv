@@ -2581,6 +2581,121 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: SHORT CORE RESET DURING A CORE ACCESS
+  // A RETRY_LIMIT write waits in the crossing when rst_n goes low for four clk cycles. The pulse starts at
+  // several points after the rising pclk edge that takes the request: before the core can have seen it, while
+  // its answer is on the way back, and late enough to cover the next edge. Each write must end with pslverr
+  // and leave RETRY_LIMIT at its reset value.
+  localparam int SHORT_RESET_CYCLES = 4;
+  localparam real SHORT_RESET_OFFSETS_NS [6] = '{0.3, 2.9, 7.4, 10.3, 12.9, 17.4};
+  localparam int STATUS_SEEN_PCLK = 8;      // two synchronizer stages each way, with margin
+
+  int reset_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_low_edges++;
+    end
+  end
+
+  task automatic short_reset_during_write(input real offset_ns, input logic [31:0] value, output bit across_edge);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
+    realtime edge_time;
+    realtime fall_time;
+    realtime rise_time;
+    longint rise_cycle;
+    int edges_before;
+    int polls;
+    logic [31:0] status;
+    string placement;
+
+    fork
+      apb_transfer(1'b1, REG_RETRY_LIMIT, value, 1'b0, data, error, waits, completed);
+      begin
+        while (!apb_psel) begin
+          @(negedge clk);
+        end
+        @(posedge pclk);
+        edge_time = $realtime;
+        #(offset_ns);
+        if (completed || apb_pready !== 1'b0) begin
+          fail($sformatf("RETRY_LIMIT write no longer waiting %0.1f ns after it was taken", offset_ns));
+        end
+        edges_before = reset_low_edges;
+        core_reset_begin();
+        fall_time = $realtime;
+        #(clk_period_ns * SHORT_RESET_CYCLES);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+        rise_cycle = cycle;
+      end
+    join
+
+    across_edge = $floor((fall_time - edge_time) / PCLK_PERIOD_NS) != $floor((rise_time - edge_time) / PCLK_PERIOD_NS);
+    placement = $sformatf("from %0.2f to %0.2f ns after the request edge (%s)", fall_time - edge_time,
+                          rise_time - edge_time, across_edge ? "across a pclk edge" : "between pclk edges");
+    $display("reset_short: rst_n low %s, write ended after %0d wait states, pslverr %0b", placement, waits, error);
+    if (reset_low_edges - edges_before != SHORT_RESET_CYCLES) begin
+      fail($sformatf("rst_n low over %0d rising clk edges, intended %0d", reset_low_edges - edges_before,
+                     SHORT_RESET_CYCLES));
+    end
+    if (!completed) begin
+      fail($sformatf("RETRY_LIMIT write never completed with rst_n low %s", placement));
+    end else if (!error) begin
+      fail($sformatf("RETRY_LIMIT write ended without pslverr with rst_n low %s", placement));
+    end else if ($realtime - fall_time > 8.0 * PCLK_PERIOD_NS) begin
+      fail($sformatf("RETRY_LIMIT write ended %0.1f ns after rst_n fell %s", $realtime - fall_time, placement));
+    end
+
+    // Core accesses end at once only from the cycle STATUS shows the reset
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status !== 32'h1 && $realtime - fall_time < STATUS_SEEN_PCLK * PCLK_PERIOD_NS);
+    if (status !== 32'h1) begin
+      fail($sformatf("STATUS.CORE_RESET not seen %0d pclk cycles after rst_n was low %s", STATUS_SEEN_PCLK, placement));
+    end
+
+    // The sweep poll reads RETRY_LIMIT first, and a late request would show in the second read
+    core_reset_finish(rise_cycle);
+    wait_cycles(100);
+    apb_check(REG_RETRY_LIMIT, 32'(RETRY_LIMIT_RESET), {"RETRY_LIMIT after rst_n low ", placement});
+    set_retry_limit(9);
+    apb_check(REG_RETRY_LIMIT, 32'd9, {"RETRY_LIMIT written after rst_n low ", placement});
+  endtask
+
+  task automatic test_reset_short();
+    int placements_between;
+    int placements_across;
+    bit across_edge;
+    watchdog_cycles = 7000;
+    set_retry_limit(7);
+    placements_between = 0;
+    placements_across = 0;
+    foreach (SHORT_RESET_OFFSETS_NS[i]) begin
+      short_reset_during_write(SHORT_RESET_OFFSETS_NS[i], 32'(10 + i), across_edge);
+      if (across_edge) begin
+        placements_across++;
+      end else begin
+        placements_between++;
+      end
+    end
+    if (placements_between == 0 || placements_across == 0) begin
+      fail($sformatf("short resets placed %0d times between pclk edges and %0d times across one", placements_between,
+                     placements_across));
+    end
+
+    setup_session(90, 4'b0101, 10, 64, 100000, 16);
+    qm_sessions = '{90};
+    run_traffic(30, 500);
+    drain(2000);
+    end_of_run_accounting();
+  endtask
+
   // MAIN
   initial begin
     string seed_text;
@@ -2632,6 +2747,7 @@ module ampdu_tb;
       "disable": test_disable();
       "refusal_pressure": test_refusal_pressure();
       "oversize_number": test_oversize_number();
+      "reset_short": test_reset_short();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
