@@ -158,9 +158,9 @@ module retry_queue import ampdu_pkg::*; (
   logic [SID_W-1:0] read_sid;
   logic [NUM_LINKS-1:0] read_exclude;
   logic scan_drop;
+  logic [1:0] scan_set_count;
+  logic [1:0][SID_W+SEQ_W-1:0] scan_set_entry;   // [0] is the oldest
   logic scan_set_valid;
-  logic [SID_W-1:0] scan_set_sid;
-  logic [SEQ_W-1:0] scan_set_seq;
   logic scan_set_move;
 
   // ANSWER BUFFER
@@ -287,8 +287,8 @@ module retry_queue import ampdu_pkg::*; (
   assign stage2_free = ~stage2_valid | stage2_done;
   assign stage2_drop = stage2_done & ~stage2_store;
 
-  // A drop found by a scan waits in a register of its own and moves to the SET register in a cycle that
-  // no intake drop takes, so that the two drops are also counted in different cycles.
+  // A drop found by a scan waits in a two-entry queue of its own and moves to the SET register in a cycle
+  // that no intake drop takes, so that the two drops are also counted in different cycles.
   assign scan_set_move = scan_set_valid & (~set_valid | set_ready) & ~(stage2_valid & ~stage2_store);
 
   always_ff @(posedge clk) begin
@@ -312,8 +312,7 @@ module retry_queue import ampdu_pkg::*; (
       set_sid <= stage2_entry.sid;
       set_seq <= stage2_entry.seq;
     end else if (scan_set_move) begin
-      set_sid <= scan_set_sid;
-      set_seq <= scan_set_seq;
+      {set_sid, set_seq} <= scan_set_entry[0];
     end
   end
 
@@ -482,6 +481,7 @@ module retry_queue import ampdu_pkg::*; (
   assign scan_valid = entry_valid[scan_position[POS_W-1:0]];
   assign read_want = (state == SERVE_SCAN) & ~scan_at_end & scan_valid &
                      ((answer_count + 2'(read_pending)) < 2'(ANSWER_DEPTH)) &
+                     ((scan_set_count + 2'(read_pending)) < 2'd2) &
                      ((handed + HANDED_W'(read_pending)) < HANDED_W'(MAX_AMPDU_MPDUS));
   assign scan_advance = (state == SERVE_SCAN) & ~scan_at_end & (~scan_valid | read_grant);
 
@@ -508,24 +508,29 @@ module retry_queue import ampdu_pkg::*; (
   assign hand_out = match;
 
   // DROPS ON THE WAY
-  // An entry of a disabled session that the scan reads is dropped when the scan's SET register is free or
-  // emptying. Otherwise it stays for a later scan.
-  assign scan_drop = read_pending & scan_disabled & (~scan_set_valid | scan_set_move);
+  // An entry of a disabled session that the scan reads is dropped. A read is issued only while the drop
+  // queue has room for every read in flight, so such an entry always finds a place.
+  assign scan_drop = read_pending & scan_disabled;
+  assign scan_set_valid = scan_set_count != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_set_valid <= 1'b0;
-    end else if (scan_drop) begin
-      scan_set_valid <= 1'b1;
-    end else if (scan_set_move) begin
-      scan_set_valid <= 1'b0;
+      scan_set_count <= '0;
+    end else begin
+      scan_set_count <= scan_set_count + 2'(scan_drop) - 2'(scan_set_move);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scan_drop) begin
-      scan_set_sid <= read_sid;
-      scan_set_seq <= read_data[SE_SEQ_LSB +: SEQ_W];
+    logic [SID_W+SEQ_W-1:0] dropped;
+    dropped = {read_sid, read_data[SE_SEQ_LSB +: SEQ_W]};
+    if (scan_set_move) begin
+      scan_set_entry[0] <= (scan_drop && scan_set_count == 2'd1) ? dropped : scan_set_entry[1];
+    end else if (scan_drop && scan_set_count == 2'd0) begin
+      scan_set_entry[0] <= dropped;
+    end
+    if (scan_drop && (scan_set_count - 2'(scan_set_move)) == 2'd1) begin
+      scan_set_entry[1] <= dropped;
     end
   end
 
