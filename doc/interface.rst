@@ -228,8 +228,9 @@ Case                                                  Outcome
 ===================================================== ===========================================================
 Updates to one row from different links, back to back Both merge, no stall, one every two cycles at the bank.
                                                       The order between them is free, the row is their OR.
-Requests of two links for one session, same cycle     Round robin among links. Each gets a distinct number in
-                                                      grant order. Which link gets the lower number is free.
+Number requests of input and links, same cycle        Round robin among the five requesters. The requests of
+                                                      one session come from one requester at a time, so its
+                                                      numbers follow arrival order.
 Requests of one link                                  Answered in request order.
 WALK and MERGE on one row                             The bank applies them in acceptance order. A WALK after
                                                       a MERGE sees its bits. A MERGE after a WALK keeps its bits.

@@ -22,15 +22,16 @@ starting sequence number and its link mask, after it has written the
 session's link state on each link of the mask.
 
 1. The queue manager offers a descriptor on ``qm_desc``. The top checks it,
-   picks one link of the session's mask and assigns it to that link as a new
-   slot entry without a sequence number.
+   asks the allocator for its sequence number, picks one link of the
+   session's mask and assigns it to that link as a new slot entry. The entry
+   carries its number, or none when the session's window was full.
 2. The link keeps the entry in one of its 512 slots, queued behind the other
    entries of its session.
 3. A link that has no A-MPDU outstanding is free. A free link first pulls
    the retry queue, which hands it the oldest failed MPDUs of one of its
    sessions. It then builds one A-MPDU of that session: the retries first,
-   then queued entries of the session in arrival order, each of which gets a
-   sequence number from the top's allocator.
+   then queued entries of the session in arrival order. An entry without a
+   number gets one from the top's allocator as it joins the A-MPDU.
 4. Each MPDU leaves on the link's ``mpdu`` output as one 128-bit descriptor
    with its delimiter, padding, offset and flags.
 5. The MAC transmits the A-MPDU and returns a block-ack report on the link's
@@ -51,9 +52,12 @@ on numbers is modulo 4,096.
 * A request is granted when ``(next - ws) mod 4096 < W``. The grant returns
   ``next``, and ``next`` becomes ``next + 1``. Otherwise the request is
   refused, at the same latency as a grant.
-* After refusing a request of a link, the allocator refuses every later
-  request of that link until a request arrives with ``seq_req_first`` set.
-  A builder therefore never holds a grant that follows a refusal.
+* Requests come from the descriptor input and from the four links' builders.
+  After refusing a request of one of them, the allocator refuses every later
+  request of the same requester until one arrives marked first
+  (``seq_req_first`` for a link). A builder therefore never holds a grant
+  that follows a refusal, and the input never numbers a descriptor ahead of
+  an earlier one that was refused.
 * Numbers of one session are granted in increasing order. Numbers granted to
   one link for one A-MPDU are increasing but need not be consecutive.
 * The top grants at most one number every two cycles, and one every two
@@ -73,8 +77,10 @@ has been merged, after each SET for it, and whenever ``next`` comes within
 the row that holds ``ws``, counts the consecutive set bits from ``ws[6:0]``
 to the row's end, clears them and returns the count. The allocator adds the
 count to ``ws``, in a free slot of its pipeline or together with the next
-grant of that session. A result waits at most 32 slots before it takes one
-from the grants. A walk that reached the row's end and did not pass
+grant of that session. A result waits for a free slot or for an operation
+on its session. It takes a slot from the grants after 32 slots when the
+allocator's four result entries are all in use or a command waits for its
+session. A walk that reached the row's end and did not pass
 ``next`` is followed by a walk of the next row. Walks never sit on the grant
 path.
 
@@ -218,7 +224,8 @@ head of that session's queue in the link, ahead of new entries.
 Descriptor input and steering
 -----------------------------
 
-The top takes at most one descriptor a cycle. A descriptor is dropped, and
+The top takes at most one descriptor a cycle, and over time no more than
+the allocator grants, one every two cycles. A descriptor is dropped, and
 counted in ``DESC_DROPS`` and the ``DESC_DROP`` interrupt, when its session
 is not enabled or its length is 0 or above 11,454 bytes. Otherwise it goes to
 the link of the session's mask that reports the most free slots, the lowest
@@ -229,14 +236,18 @@ reach their link, and leave it, in arrival order, except where a refusal or
 a limit keeps one queued while retries pass.
 
 Numbers of one session follow the arrival order of its descriptors, because
-the receiver delivers MPDUs in sequence order. Numbers are granted when an
-A-MPDU is built, so a descriptor steered to an idle link could otherwise be
-numbered ahead of an earlier one that waits on a busy link. The top keeps,
-for each session, the count of its MPDUs that have been assigned to a link
-and have no number yet, and the link that holds them. While the count is
-not zero, the session's descriptors go to that link alone and wait for its
-room. Once the count is zero, the next descriptor goes to the link chosen
-as above. The count falls with each grant and each discard of the session.
+the receiver delivers MPDUs in sequence order. The input therefore asks for
+each descriptor's number in arrival order, before steering it, and a
+numbered descriptor can go to any link of its session. A descriptor whose
+request was refused enters its link without a number and is numbered when
+that link builds. Such a descriptor must not be passed by a later one, so
+the top keeps, for each session, the count of its MPDUs that are in a link,
+or on their way there, without a number, and the link that holds them.
+While the count is not zero, the input asks for no number for the session's
+descriptors, which go to that link alone and wait for its room. The count
+falls with each grant to a link and each discard of the session. Once it is
+zero, the session's descriptors are numbered at the input and steered as
+above again.
 
 The 64 slots that each link keeps back guarantee that a free link can always
 take a batch of retries.
