@@ -116,7 +116,7 @@ half leaves reset, and is then served normally. While
 ========= ================== ====== ====== ======== ====================================================
 Address   Name               Domain Access Reset    Fields
 ========= ================== ====== ====== ======== ====================================================
-0x000     ID                 pclk   RO     0x414D5044 block identifier
+0x000     ID                 pclk   RO     -        block identifier, reads 0x414D5044
 0x004     STATUS             pclk   RO     -        [0] CORE_RESET: the core is in reset or sweeping
 0x008     IRQ_STATUS         pclk   W1C    0        [0] DESC_DROP, [1] REPORT_DROP, [2] RETRY_DROP,
                                                     [3] OVERSIZE_DROP
