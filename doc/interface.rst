@@ -113,34 +113,34 @@ half leaves reset, and is then served normally. While
 ``apb_pslverr``. An access to an unmapped address completes at once with
 ``apb_pslverr``. Reads of write-only fields return 0.
 
-========= ================== ====== ====== ======== ====================================================
-Address   Name               Domain Access Reset    Fields
-========= ================== ====== ====== ======== ====================================================
-0x000     ID                 pclk   RO     -        block identifier, reads 0x414D5044
-0x004     STATUS             pclk   RO     -        [0] CORE_RESET: the core is in reset or sweeping
-0x008     IRQ_STATUS         pclk   W1C    0        [0] DESC_DROP, [1] REPORT_DROP, [2] RETRY_DROP,
-                                                    [3] OVERSIZE_DROP
-0x00C     IRQ_ENABLE         pclk   RW     0        [3:0], one bit for each IRQ_STATUS bit
-0x010     SESS_WINDOW        pclk   RW     0        [11:0] start number, [26:16] window size
-0x014     SESS_LINKS         pclk   RW     0        [3:0] link mask
-0x018     SESS_CMD           core   WO     -        [6:0] session, [8] enable
-0x02C     SESS_STATUS        core   RW     0        write [6:0] to select a session; read [6:0] the
-                                                    selected session, [8] enabled, [9] busy
-0x01C     RETRY_LIMIT        core   RW     4        [3:0]
-0x020     DESC_DROPS         core   RO     0        dropped descriptors
-0x024     RETRY_DROPS        core   RO     0        MPDUs dropped at the retry limit
-0x028     OVERSIZE_DROPS     core   RO     0        MPDUs too long for every link of their session
-0x030+4K  REPORT_DROPS_K     core   RO     0        dropped reports of link K
-0x040     PERF_CTRL          core   WO     -        [0] clear every PERF counter
-0x044     PERF_ANSWERS       core   RO     0        requests answered, granted or refused
-0x048     PERF_GRANT_BUSY    core   RO     0        cycles with a request waiting at the allocator
-0x04C     PERF_GRANT_LAT_MAX core   RO     0        longest uncontended grant, request flop to grant flop
-0x050     PERF_BANK_OPS      core   RO     0        operations accepted by the four banks
-0x054     PERF_BANK_BUSY     core   RO     0        cycles with an operation waiting, summed over banks
-0x058     PERF_BA_RESOLVE_MAX core  RO     0        longest report resolution, cycles
-0x400-    LINK_STATE         core   RW     -        address 0x400 + 0x200 K + 4 s: link K, session s;
-0xBFC                                               [23:0] A-MPDU length limit, [30:24] MPDU count limit
-========= ================== ====== ====== ======== ====================================================
+========= =================== ====== ====== ======== ====================================================
+Address   Name                Domain Access Reset    Fields
+========= =================== ====== ====== ======== ====================================================
+0x000     ID                  pclk   RO     -        block identifier, reads 0x414D5044
+0x004     STATUS              pclk   RO     -        [0] CORE_RESET: the core is in reset or sweeping
+0x008     IRQ_STATUS          pclk   W1C    0        [0] DESC_DROP, [1] REPORT_DROP, [2] RETRY_DROP,
+                                                     [3] OVERSIZE_DROP
+0x00C     IRQ_ENABLE          pclk   RW     0        [3:0], one bit for each IRQ_STATUS bit
+0x010     SESS_WINDOW         pclk   RW     0        [11:0] start number, [26:16] window size
+0x014     SESS_LINKS          pclk   RW     0        [3:0] link mask
+0x018     SESS_CMD            core   WO     -        [6:0] session, [8] enable
+0x02C     SESS_STATUS         core   RW     0        write [6:0] to select a session; read [6:0] the
+                                                     selected session, [8] enabled, [9] busy
+0x01C     RETRY_LIMIT         core   RW     4        [3:0]
+0x020     DESC_DROPS          core   RO     0        dropped descriptors
+0x024     RETRY_DROPS         core   RO     0        MPDUs dropped at the retry limit
+0x028     OVERSIZE_DROPS      core   RO     0        MPDUs too long for every link of their session
+0x030+4K  REPORT_DROPS_K      core   RO     0        dropped reports of link K
+0x040     PERF_CTRL           core   WO     -        [0] clear every PERF counter
+0x044     PERF_ANSWERS        core   RO     0        requests answered, granted or refused
+0x048     PERF_GRANT_BUSY     core   RO     0        cycles with a request waiting at the allocator
+0x04C     PERF_GRANT_LAT_MAX  core   RO     0        longest uncontended grant, request flop to grant flop
+0x050     PERF_BANK_OPS       core   RO     0        operations accepted by the four banks
+0x054     PERF_BANK_BUSY      core   RO     0        cycles with an operation waiting, summed over banks
+0x058     PERF_BA_RESOLVE_MAX core   RO     0        longest report resolution, cycles
+0x400-    LINK_STATE          core   RW     -        address 0x400 + 0x200 K + 4 s: link K, session s;
+0xBFC                                                [23:0] A-MPDU length limit, [30:24] MPDU count limit
+========= =================== ====== ====== ======== ====================================================
 
 A ``SESS_CMD`` write that enables a session that is enabled or busy
 completes with ``apb_pslverr`` and changes nothing. Counters count up by one and stop at their maximum. A core reset clears
@@ -164,41 +164,42 @@ Partition ports
 each pin above its top port, and the following ports on its north edge.
 Every signal between the partition and the top is registered on both sides.
 
-======================== ===== ===== =========================================================
-Port                     Dir   Width Use
-======================== ===== ===== =========================================================
-``clk``, ``rst_n``       in    1     core clock, synchronized synchronous reset
-``asg_valid``            in    1     an entry for the link
-``asg_kind``             in    2     0 new, 1 retry, 2 end of a pull's answer
-``asg_data``             in    64    slot entry, or for an end: [6:0] session, [13:7] count
-``asg_credit``           out   1     one entry taken from the link's buffer
-``free_slots``           out   10    free slots, 0 to 512
-``seq_req_valid``        out   1     a number requested
-``seq_req_sid``          out   7     for this session
-``seq_req_first``        out   1     first request of an A-MPDU
-``seq_gnt_valid``        in    1     answer to the oldest request
-``seq_gnt_ok``           in    1     1 granted, 0 refused
-``seq_gnt_seq``          in    12    the number granted
-``seq_gnt_discard``      in    1     with a refusal: the session is disabled, free the MPDU
-``sb_valid``             out   1     a row update (MERGE)
-``sb_sid``, ``sb_row``   out   7, 3  session and row (number bits 9:7)
-``sb_mask``              out   128   acknowledged positions of the row
-``sb_last``              out   1     final update of a report
-``sb_credit``            in    1     one update taken from the top's buffer
-``rty_valid``            out   1     a failed or returned entry
-``rty_data``             out   64    slot entry, retry count raised for a failure
-``rty_over``             out   1     returned because it is too long for this link
-``rty_credit``           in    1     one entry taken from the top's buffer
-``pull_valid``           out   1     the link is free and asks for retries
-``cfg_valid``            in    1     a configuration access
-``cfg_write``            in    1     write
-``cfg_addr``             in    8     [6:0] session for link state; 0x80 the report drop count
-``cfg_wdata``            in    32    link state row
-``cfg_rvalid``           out   1     answer, one for every access
-``cfg_rdata``            out   32    read data, 0 for a write
-``scan_en``, ``test_mode`` in  1     test controls
-``scan_in``, ``scan_out`` in, out 4  scan chains, 0 in the RTL
-======================== ===== ===== =========================================================
+============================== ===== ===== =========================================================
+Port                           Dir   Width Use
+============================== ===== ===== =========================================================
+``clk``, ``rst_n``             in    1     core clock, synchronized synchronous reset
+``asg_valid``                  in    1     an entry for the link
+``asg_kind``                   in    2     0 new, 1 retry, 2 end of a pull's answer
+``asg_data``                   in    64    slot entry, or for an end: [6:0] session, [13:7] count
+``asg_credit``                 out   1     one entry taken from the link's buffer
+``free_slots``                 out   10    free slots, 0 to 512
+``seq_req_valid``              out   1     a number requested
+``seq_req_sid``                out   7     for this session
+``seq_req_first``              out   1     first request of an A-MPDU
+``seq_gnt_valid``              in    1     answer to the oldest request
+``seq_gnt_ok``                 in    1     1 granted, 0 refused
+``seq_gnt_seq``                in    12    the number granted
+``seq_gnt_discard``            in    1     with a refusal: the session is disabled, free the MPDU
+``sb_valid``                   out   1     a row update (MERGE)
+``sb_sid``, ``sb_row``         out   7, 3  session and row (number bits 9:7)
+``sb_mask``                    out   128   acknowledged positions of the row
+``sb_last``                    out   1     final update of a report
+``sb_credit``                  in    1     one update taken from the top's buffer
+``rty_valid``                  out   1     a failed or returned entry
+``rty_data``                   out   64    slot entry, retry count raised for a failure
+``rty_over``                   out   1     returned because it is too long for this link
+``rty_credit``                 in    1     one entry taken from the top's buffer
+``pull_valid``                 out   1     the link is free and asks for retries
+``cfg_valid``                  in    1     a configuration access
+``cfg_write``                  in    1     write
+``cfg_addr``                   in    8     [6:0] session for link state; 0x80 the report drop count
+``cfg_wdata``                  in    32    link state row
+``cfg_rvalid``                 out   1     answer, one for every access
+``cfg_rdata``                  out   32    read data, 0 for a write
+``scan_en``, ``test_mode``     in    1     test controls
+``scan_in``, ``scan_out``      in,   4     scan chains, 0 in the RTL
+                               out
+============================== ===== ===== =========================================================
 
 The slot entry (``asg_data``, ``rty_data``):
 
@@ -243,7 +244,7 @@ Walk result and a grant of one session                The grant uses the window 
 A retry entry and a pull, same cycle                  The entry is stored first and can serve that pull.
 Two pulls                                             Served one at a time, in arrival order, links in
                                                       index order in one cycle.
-A retry offered while its link's ``rty`` holds another The slot stays RETRY until ``rty`` is free.
+A retry offered while ``rty`` holds another          The slot stays RETRY until ``rty`` is free.
 Descriptor and session disable, same cycle            The command takes effect first. The descriptor is dropped.
 APB access to a core register and traffic             The access is served between operations. Traffic is
                                                       not stalled beyond one cycle of the unit served.
