@@ -244,7 +244,7 @@ Walk result and a grant of one session                The grant uses the window 
 A retry entry and a pull, same cycle                  The entry is stored first and can serve that pull.
 Two pulls                                             Served one at a time, in arrival order, links in
                                                       index order in one cycle.
-A retry offered while ``rty`` holds another          The slot stays RETRY until ``rty`` is free.
+A retry offered while ``rty`` holds another           The slot stays RETRY until ``rty`` is free.
 Descriptor and session disable, same cycle            The command takes effect first. The descriptor is dropped.
 APB access to a core register and traffic             The access is served between operations. Traffic is
                                                       not stalled beyond one cycle of the unit served.
