@@ -203,8 +203,8 @@ SRAM, oldest first.
   mask. When the exclusion mask covers every link of the session's mask, the
   entry is dropped with a SET and counted in ``OVERSIZE_DROPS``.
 * An entry of a disabled session (an empty link mask) is dropped with a SET
-  and counted in ``RETRY_DROPS``, when it arrives or when a pull's scan
-  passes it.
+  and counted in ``RETRY_DROPS`` and the ``RETRY_DROP`` interrupt, when it
+  arrives or when a pull's scan passes it, also when it has ``rty_over``.
 * A pull from link ``k`` takes the oldest entry whose session includes link
   ``k`` and does not exclude it. That entry fixes the session, whether or
   not it has a number. The queue then hands link ``k`` every such entry of
@@ -292,7 +292,8 @@ on its own:
 
 * its descriptors are dropped at the input and counted in ``DESC_DROPS``;
 * its MPDUs that have no number yet are discarded at their next number
-  request, freed unsent and counted in ``DESC_DROPS``;
+  request, freed unsent and counted in ``DESC_DROPS`` and the ``DESC_DROP``
+  interrupt;
 * its entries in the retry queue are dropped with a SET;
 * its numbered MPDUs in the links are sent, acknowledged, failed and
   dropped as before, so that its window start reaches ``next``.
