@@ -200,7 +200,9 @@ module core_regs
   // ACCESS SEQUENCE
   // While the core is held, the answer toggle follows the request toggle and
   // carries an error, so that a request that raced the reset ends with
-  // pslverr and the crossing is idle when the hold ends.
+  // pslverr and the crossing is idle when the hold ends. The answer data is
+  // written only together with a move of the toggle, because the pclk half
+  // may still be sampling the previous answer when the hold begins.
   always_ff @(posedge clk) begin
     sess_valid <= 1'b0;
     mask_write <= 1'b0;
@@ -211,8 +213,10 @@ module core_regs
       state <= STATE_IDLE;
       req_seen <= req_sync;
       ack_toggle <= req_sync;
-      ack_rdata <= '0;
-      ack_error <= 1'b1;
+      if (req_sync != ack_toggle) begin
+        ack_rdata <= '0;
+        ack_error <= 1'b1;
+      end
       access_addr <= '0;
       access_write <= 1'b0;
       access_wdata <= '0;
