@@ -1258,36 +1258,6 @@ module ampdu_tb;
     resolve = int'(data);
   endtask
 
-  // SESSION SPREAD OVER FOUR LINKS
-  // A session stays on one link while it has MPDUs without a number there. To spread one session over all four
-  // links, each round sends one descriptor at a time, each to a free link, while the reports are held. Once
-  // every link has an A-MPDU outstanding, the four reports are released in the same cycle.
-  task automatic spread_rounds(int sid, int rounds, int len_min, int len_max);
-    int unsigned handle;
-    int sent;
-    longint start;
-    sync_mask = 4'hF;
-    for (int r = 0; r < rounds; r++) begin
-      report_hold = '1;
-      sent = 0;
-      while (awaiting.sum() with (int'(item)) < NUM_LINKS && sent < 2 * NUM_LINKS) begin
-        handle = send_descriptor(sid, range(RNG_QM, len_min, len_max));
-        wait_sent(handle, 200, $sformatf("descriptor %0d of round %0d", sent, r));
-        sent++;
-      end
-      start = cycle;
-      while (awaiting.sum() with (int'(item)) < NUM_LINKS && cycle < start + 200) begin
-        @(negedge clk);
-      end
-      report_hold = '0;
-      start = cycle;
-      while (awaiting.sum() with (int'(item)) > 0 && cycle < start + 600) begin
-        @(negedge clk);
-      end
-    end
-    sync_mask = '0;
-  endtask
-
   // RUN: WORKLOAD
   // Ten sessions over two to four links each keep every link busy, two of them with windows that fill. Eight
   // sessions are enabled while the first two already run. A last phase sends one four-link session alone, with
@@ -1337,7 +1307,9 @@ module ampdu_tb;
     wait_offered(340, 6000);
 
     // All four links of one session reporting together
-    drain(4000);
+    sync_mask = 4'hF;
+    qm_sessions.delete();
+    qm_sessions.push_back(3 + 7 * 4);
     size_weight = '{0, 0, 0, 1};
     noba_pct = 0;
     wrong_pct = 0;
@@ -1345,7 +1317,7 @@ module ampdu_tb;
     trunc_pct = 0;
     extend_pct = 0;
     qm_bad_pct = 0;
-    spread_rounds(3 + 7 * 4, 8, qm_len_min, qm_len_max);
+    run_traffic(128, 3000);
     drain(4000);
     end_of_run_accounting();
 
@@ -1582,8 +1554,8 @@ module ampdu_tb;
   endtask
 
   // RUN: SAME-ROW MERGES AND SIMULTANEOUS 1,024-BIT REPORTS
-  // One session on all four links, spread one MPDU a link at a time, so that the links share the session's
-  // rows. The four MACs release their reports in the same cycle.
+  // One session on all four links. Its MPDUs spread over the links, so their reports update the same rows,
+  // and the four MACs release their reports in the same cycle.
   task automatic test_merge();
     int answers;
     int grant_busy;
@@ -1593,7 +1565,7 @@ module ampdu_tb;
     int resolve;
     real bank_interval;
 
-    watchdog_cycles = 8000;
+    watchdog_cycles = 6000;
     setup_session(5, 4'b1111, 4032, 1024, 1000000, 16);
     qm_sessions = '{5};
     qm_len_min = 64;
@@ -1604,8 +1576,9 @@ module ampdu_tb;
       loss_pct[k] = 3;
     end
     size_weight = '{0, 0, 0, 1};
+    sync_mask = 4'hF;
     perf_clear();
-    spread_rounds(5, 24, qm_len_min, qm_len_max);
+    run_traffic(272, 5000);
     drain(3000);
     end_of_run_accounting();
 
@@ -1684,16 +1657,16 @@ module ampdu_tb;
   // RUN: RETRY QUEUE BACK-PRESSURE
   // The bench cannot see the queue fill, so it asks for clearly more MPDUs waiting for a resend than the 256
   // that the queue holds. Once a pull can fill an A-MPDU with retries of its session, that session sends no new
-  // MPDU. A loaded session also stays on the one link that holds its MPDUs without a number, so each session
-  // keeps about 64 MPDUs in circulation. Eight two-link sessions with 120 MPDUs each keep more than 300 waiting.
+  // MPDU, so each session keeps about 64 MPDUs per link in circulation and up to 256 are in flight. Six
+  // two-link sessions with 120 MPDUs each keep more than 300 waiting.
   localparam int PRESSURE_WAITING = 300;
-  localparam int PRESSURE_DESCRIPTORS = 960;
+  localparam int PRESSURE_DESCRIPTORS = 720;
 
   // Every report is "no block ack" until more MPDUs wait for a resend than the retry queue holds. No MPDU may
   // then be sent twice at once.
   task automatic test_retry_pressure();
     longint start;
-    int masks [8] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110, 4'b0011, 4'b1100};
+    int masks [6] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110};
 
     watchdog_cycles = 10000;
     set_retry_limit(15);
@@ -1994,28 +1967,20 @@ module ampdu_tb;
 
   // RUN: UNEQUAL AIR TIME
   // Link 0 holds each A-MPDU for a long time and link 1 for a short one. MPDUs that fail on link 1 while link 0
-  // is busy must be resent on link 1. A backlog of session 41, which uses link 0 alone, keeps link 0 short of
-  // free slots, so that session 40 is steered to link 1 whenever it has no MPDU waiting for a number. Then one
-  // link builds short A-MPDUs until its queue runs deep.
+  // is busy must be resent on link 1. Then both links build short A-MPDUs until their queues run deep.
   task automatic test_airtime();
-    watchdog_cycles = 14000;
+    watchdog_cycles = 10000;
     set_retry_limit(10);
     setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
-    setup_session(41, 4'b0001, 10, 1024, 1000000, 2);
+    qm_sessions = '{40};
     qm_len_min = 100;
     qm_len_max = 600;
     air_min = '{500, 30, 40, 40};
     air_max = '{600, 60, 40, 40};
     loss_pct = '{10, 35, 0, 0};
-    qm_sessions = '{41};
-    run_traffic(100, 400);
-    qm_sessions = '{40};
     fast_link = 1;
     slow_link = 0;
-    qm_gap_pct = 80;
     run_traffic(160, 8000);
-    qm_gap_pct = 0;
-    write_link_state(0, 41, 1000000, 64);
     drain(5000);
     $display("airtime: %0d retries checked for the fast link, %0d resends, %0d on another link", preferred_marked,
              model.resends, model.cross_link_resends);
@@ -2027,12 +1992,11 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
-  // Short A-MPDUs with long air time back up about 400 entries on the link that holds the session's MPDUs
-  // without a number, which may take up to 448 (its 512 slots less the 64 kept back), so that slots in the
-  // upper half hold failed MPDUs. A longer count limit then drains them.
+  // Short A-MPDUs with long air time back up close to 300 entries on each of links 0 and 1, so that slots in
+  // the upper half hold failed MPDUs. A longer count limit then drains them.
   localparam int DEEP_SESSION = 39;
-  localparam int DEEP_DESCRIPTORS = 430;
-  localparam int DEEP_BACKLOG = 380;
+  localparam int DEEP_DESCRIPTORS = 600;
+  localparam int DEEP_BACKLOG = 500;
 
   task automatic deep_queues();
     fast_link = -1;
