@@ -2163,15 +2163,14 @@ module ampdu_tb;
   localparam int SETTLE_CYCLES = 80;        // steering, free-slot counts and a refused build
 
   // RUN: NUMBERS IN ARRIVAL ORDER ACROSS LINKS
-  // Session 17 uses links 0 and 1. Link 0 holds an A-MPDU of it with the report held back, and link 1 is free
-  // but holds one slot with an entry of session 19, whose window of one is full on link 2. Descriptor A then
-  // ties on free slots and goes to link 0, where it waits without a number. Link 1 has more free slots for
-  // descriptor B and would number it at once, so B must follow A to link 0.
+  // Session 17 uses links 0 and 1 with a window of two, and link 1 is held busy by session 20. The first two
+  // MPDUs of 17 fill the window on link 0, and descriptor A is refused at the input and goes to link 1 without
+  // a number. The report of link 0 then opens the window while link 1 is still busy. Descriptor B must follow
+  // A to link 1 without a number, although link 0 has more free slots and the window has room for it. A
+  // number given to B at the input would put it ahead of A.
   task automatic test_order();
     int unsigned blocker;
-    int unsigned window_holder;
-    int unsigned refused;
-    int unsigned first;
+    int unsigned first [2];
     int unsigned a_handle;
     int unsigned b_handle;
     mpdu_record a_record;
@@ -2182,50 +2181,46 @@ module ampdu_tb;
     air_min = '{20, 20, 20, 20};
     air_max = '{30, 30, 30, 30};
     report_hold = '1;
-    setup_session(17, 4'b0011, 4094, 1024, 100000, 64);
-    setup_session(19, 4'b0110, 100, 1, 100000, 64);
+    setup_session(17, 4'b0011, 4094, 2, 100000, 64);
     setup_session(20, 4'b0010, 0, 1024, 100000, 64);
 
-    // Session 19 fills its window on link 2 while link 1 is busy
+    // Link 1 busy with session 20, then the window of 17 fills on link 0
     blocker = send_descriptor(20, 300);
     wait_outstanding(1, 200);
-    window_holder = send_descriptor(19, 300);
-    wait_outstanding(2, 200);
-    expect_link(window_holder, 2, "window holder of session 19");
-    release_report(1, 200);
-    wait_cycles(SETTLE_CYCLES);
-
-    // Link 1 free, with one refused entry
-    refused = send_descriptor(19, 300);
-    wait_cycles(SETTLE_CYCLES);
-    expect_unsent(refused, "second MPDU of session 19", "past its window of one");
-
-    first = send_descriptor(17, 400);
+    first[0] = send_descriptor(17, 400);
     wait_outstanding(0, 200);
-    expect_link(first, 0, "first MPDU of session 17");
+    expect_link(first[0], 0, "first MPDU of session 17");
+    first[1] = send_descriptor(17, 400);
     wait_cycles(SETTLE_CYCLES);
+    expect_unsent(first[1], "second MPDU of session 17", "though link 0 has its report outstanding");
 
+    // A is refused at the input and steered to link 1, which has the most free slots
     a_handle = send_descriptor(17, 400);
     wait_cycles(SETTLE_CYCLES);
-    expect_unsent(a_handle, "descriptor A", "though link 0 has its report outstanding");
-    b_handle = send_descriptor(17, 400);
-    wait_cycles(2 * SETTLE_CYCLES);
-    expect_unsent(b_handle, "descriptor B", "ahead of descriptor A, which waits on link 0");
 
+    // Link 0 sends the second MPDU after its report, and the window has room for one more
     release_report(0, 200);
-    wait_sent(b_handle, 300, "descriptor B");
-    expect_link(a_handle, 0, "descriptor A");
-    expect_link(b_handle, 0, "descriptor B");
+    wait_sent(first[1], 300, "second MPDU of session 17");
+    expect_link(first[1], 0, "second MPDU of session 17");
+    wait_cycles(SETTLE_CYCLES);
+
+    b_handle = send_descriptor(17, 400);
+    wait_cycles(SETTLE_CYCLES);
+    release_report(0, 200);
+    wait_cycles(2 * SETTLE_CYCLES);
+    expect_unsent(a_handle, "descriptor A", "while link 1 was busy");
+    expect_unsent(b_handle, "descriptor B", "ahead of descriptor A, which waits on link 1 without a number");
+
+    report_hold = '0;
+    wait_sent(b_handle, 500, "descriptor B");
+    expect_link(a_handle, 1, "descriptor A");
+    expect_link(b_handle, 1, "descriptor B");
     a_record = record_of(a_handle);
     b_record = record_of(b_handle);
     if (a_record != null && b_record != null && a_record.numbered && b_record.numbered) begin
       $display("order: A numbered %0d on link %0d, B numbered %0d on link %0d", a_record.seq, a_record.link,
                b_record.seq, b_record.link);
     end
-
-    report_hold = '0;
-    wait_sent(refused, 500, "second MPDU of session 19");
-    expect_link(refused, 1, "second MPDU of session 19");
     drain(2000);
     end_of_run_accounting();
   endtask
