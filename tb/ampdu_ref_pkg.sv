@@ -357,7 +357,9 @@ package ampdu_ref_pkg;
     // The session keeps its mask in the model, because its numbered MPDUs may still leave on those links.
     // MPDUs without a number are discarded and counted as descriptor drops. Failed MPDUs are taken to wait in
     // the retry queue, where they are dropped. A bench that disables a session must therefore hold no retry of
-    // it in a link, and no link of it may be building.
+    // it in a link, and no link of it may be building. The input numbers a descriptor before the model can see
+    // it, so every queued MPDU that arrived after the last one seen numbered must have been refused, which a
+    // full window ensures.
     function void disable_session(int sid);
       session_state session;
       mpdu_record record;

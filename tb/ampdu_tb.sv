@@ -2226,10 +2226,11 @@ module ampdu_tb;
   endtask
 
   // RUN: SESSION DISABLE WITH WORK IN FLIGHT
-  // Session 5 uses links 0 and 1, with an A-MPDU outstanding on link 0, four MPDUs without a number queued
-  // behind it, and one failed MPDU in the retry queue. The retry stays there because an older entry of
-  // session 6, too long for link 0, wins link 1's pull and keeps link 1 busy. After the disable the session
-  // must drain, refuse an enable while busy, and start clean from the same number when enabled again.
+  // Session 5 uses links 0 and 1 with a window of two, with an A-MPDU outstanding on link 0, four MPDUs
+  // refused at the input queued behind it without a number, and one failed MPDU in the retry queue. The retry
+  // stays there because an older entry of session 6, too long for link 0, wins link 1's pull and keeps link 1
+  // busy. After the disable the session must drain, refuse an enable while busy, and start clean from the same
+  // number when enabled again.
   localparam int DISABLE_SESSION = 5;
   localparam int DISABLE_START = 2040;
   localparam int DISABLE_DRAIN_CYCLES = 1500;
@@ -2253,7 +2254,7 @@ module ampdu_tb;
     air_min = '{20, 20, 20, 20};
     air_max = '{30, 30, 30, 30};
     report_hold = '1;
-    setup_session(DISABLE_SESSION, 4'b0011, DISABLE_START, 1024, 100000, 64);
+    setup_session(DISABLE_SESSION, 4'b0011, DISABLE_START, 2, 100000, 64);
     write_link_state(0, 6, 1000, 64);
     write_link_state(1, 6, 100000, 64);
     enable_session(6, 300, 1024, 4'b0011);
@@ -2273,6 +2274,7 @@ module ampdu_tb;
     wait_cycles(SETTLE_CYCLES);
     expect_unsent(blocker, "MPDU of session 6 too long for link 0", "though link 1 was busy");
 
+    // The window is full once this one is numbered
     outstanding = send_descriptor(DISABLE_SESSION, 200);
     wait_outstanding(0, 200);
     wait_cycles(SETTLE_CYCLES);
