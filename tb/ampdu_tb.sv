@@ -2472,10 +2472,11 @@ module ampdu_tb;
   endtask
 
   // RUN: NUMBERS OF OVER-LIMIT MPDUS
-  // Session 44 takes 1,000 bytes on link 0 and 100,000 on link 1. A 1,500-byte MPDU queued on link 0 is numbered
-  // there, returned, and sent on link 1 later, after two MPDUs that arrived behind it. Session 45 takes 1,000
-  // and 2,000 bytes, so a 3,000-byte MPDU fits nowhere. It is dropped, and the window of three must still pass
-  // its number.
+  // Session 44 takes 1,000 bytes on link 0 and 100,000 on link 1, with a window of two. A 1,500-byte MPDU
+  // refused at the input waits on link 0 without a number, ahead of two short ones. Link 0 numbers it when the
+  // window opens and returns it, and it leaves on link 1 with that number, while the two short ones take the
+  // next numbers on link 0. Session 45 takes 1,000 and 2,000 bytes, so a 3,000-byte MPDU fits nowhere. It is
+  // dropped, and the window of three must still pass its number.
   task automatic test_oversize_number();
     int unsigned first [2];
     int unsigned long_handle;
@@ -2492,12 +2493,12 @@ module ampdu_tb;
     report_hold = '1;
     write_link_state(0, 44, 1000, 64);
     write_link_state(1, 44, 100000, 64);
-    enable_session(44, 4094, 1024, 4'b0011);
+    enable_session(44, 4094, 2, 4'b0011);
     write_link_state(0, 45, 1000, 64);
     write_link_state(1, 45, 2000, 64);
     enable_session(45, 4095, 3, 4'b0011);
 
-    // Both links busy, then the long MPDU and two short ones queue on link 0
+    // Both links busy with the whole window, then the long MPDU and two short ones queue on link 0
     first[0] = send_descriptor(44, 200);
     wait_outstanding(0, 200);
     first[1] = send_descriptor(44, 200);
@@ -2507,16 +2508,17 @@ module ampdu_tb;
     behind[1] = send_descriptor(44, 200);
     wait_cycles(SETTLE_CYCLES);
 
+    // The report of link 0 opens the window by one number, which the long MPDU takes
     release_report(0, 200);
-    wait_sent(behind[1], 300, "second MPDU behind the long one");
-    wait_outstanding(0, 200);
-    expect_link(behind[0], 0, "first MPDU behind the long one");
-    expect_link(behind[1], 0, "second MPDU behind the long one");
-    wait_cycles(SETTLE_CYCLES);
+    wait_cycles(2 * SETTLE_CYCLES);
     expect_unsent(long_handle, "long MPDU", "while link 1 was busy");
+    expect_unsent(behind[0], "first MPDU behind the long one", "while the long one held the window's last number");
+
     release_report(1, 200);
     wait_sent(long_handle, 300, "long MPDU");
     expect_link(long_handle, 1, "long MPDU");
+    wait_sent(behind[0], 300, "first MPDU behind the long one");
+    expect_link(behind[0], 0, "first MPDU behind the long one");
     long_record = record_of(long_handle);
     if (long_record != null && long_record.sends > 0) begin
       $display("oversize_number: long MPDU numbered %0d on link 1, retries %0d", long_record.seq, long_record.failures);
@@ -2526,6 +2528,7 @@ module ampdu_tb;
     end
     report_hold = '0;
     drain(1000);
+    expect_link(behind[1], 0, "second MPDU behind the long one");
 
     // Fits no link
     send_descriptor(45, 200);
