@@ -2660,6 +2660,148 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: ONE SESSION SPREAD OVER FOUR LINKS
+  // Session 80 on all four links with a window of 1,024. The queue manager offers a descriptor whenever the
+  // input can take one, faster than the four links can send with a count limit of 8 and 40 to 50 cycles of air
+  // time, so every link keeps a full A-MPDU queued. Session 81 then fills its window of 256 while every report
+  // is held. Its later descriptors are refused at the input and must all wait on one link. Once they have
+  // left, its traffic must spread again.
+  //
+  // One link alone sends at most SPREAD_COUNT MPDUs per SPREAD_COUNT + air_min cycles, which the session must
+  // beat. With every link kept full, a link's turn lasts between SPREAD_COUNT + air_min and SPREAD_COUNT +
+  // air_max + SPREAD_TURN_CYCLES, the latter for its report, resolution, pull and the way to the port. The
+  // slowest link therefore carries at least (8 + 40) / ((8 + 40) + 3 (8 + 50 + 74)) = 10.8% of the MPDUs.
+  localparam int SPREAD_SESSION = 80;
+  localparam int SPREAD_REFUSED_SESSION = 81;
+  localparam int SPREAD_COUNT = 8;
+  localparam int SPREAD_AIR_MIN = 40;
+  localparam int SPREAD_AIR_MAX = 50;
+  localparam int SPREAD_TURN_CYCLES = 26 + 32 + 16;
+  localparam int SPREAD_WARM_CYCLES = 300;    // until every link holds a full A-MPDU
+  localparam int SPREAD_WINDOW = 256;
+  localparam int SPREAD_REFUSED = 32;
+
+  function automatic real spread_share_bound();
+    real fastest_turn;
+    real slowest_turn;
+    fastest_turn = real'(SPREAD_COUNT + SPREAD_AIR_MIN);
+    slowest_turn = real'(SPREAD_COUNT + SPREAD_AIR_MAX + SPREAD_TURN_CYCLES);
+    return fastest_turn / (fastest_turn + 3.0 * slowest_turn);
+  endfunction
+
+  // Offers descriptors back to back and measures, from the warm-up to the last descriptor taken, the share
+  // of each link and the session's rate against one link's best
+  task automatic spread_traffic(int sid, int descriptors, input string phase);
+    int sent_before [NUM_LINKS];
+    int sent [NUM_LINKS];
+    int total;
+    longint start;
+    longint measured;
+    real rate;
+    real single_link_rate;
+    real share;
+
+    qm_sessions = '{sid};
+    qm_gap_pct = 0;
+    start = cycle;
+    start_traffic(descriptors);
+    while (model.sessions[sid].arrivals == 0 && cycle < start + 200) begin
+      @(negedge clk);
+    end
+    wait_cycles(SPREAD_WARM_CYCLES);
+    sent_before = mpdus_seen;
+    start = cycle;
+    wait_offered(descriptors, 4 * descriptors);
+    while (qm_desc_valid && cycle < start + 200) begin
+      @(negedge clk);
+    end
+    measured = cycle - start;
+
+    total = 0;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      sent[k] = mpdus_seen[k] - sent_before[k];
+      total += sent[k];
+    end
+    rate = real'(total) / real'(measured);
+    single_link_rate = real'(SPREAD_COUNT) / real'(SPREAD_COUNT + SPREAD_AIR_MIN);
+    $display("spread %s: %0d MPDUs in %0d cycles (%0.3f a cycle, one link at most %0.3f), links %0d %0d %0d %0d",
+             phase, total, measured, rate, single_link_rate, sent[0], sent[1], sent[2], sent[3]);
+    if (rate <= single_link_rate) begin
+      fail($sformatf("session %0d %s sent %0.3f MPDUs a cycle, no more than one link can carry (%0.3f)", sid, phase,
+                     rate, single_link_rate));
+    end
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      share = (total > 0) ? real'(sent[k]) / real'(total) : 0.0;
+      if (share < spread_share_bound()) begin
+        fail($sformatf("link %0d carried %0.1f%% of session %0d %s, bound %0.1f%%", k, 100.0 * share, sid, phase,
+                       100.0 * spread_share_bound()));
+      end
+    end
+  endtask
+
+  task automatic test_spread();
+    int numbered [NUM_LINKS];
+    int home;
+    int refused_links;
+    mpdu_record record;
+
+    watchdog_cycles = 9000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{default: SPREAD_AIR_MIN};
+    air_max = '{default: SPREAD_AIR_MAX};
+    qm_len_min = 64;
+    qm_len_max = 512;
+    setup_session(SPREAD_SESSION, 4'b1111, 3800, 1024, 1000000, SPREAD_COUNT);
+    setup_session(SPREAD_REFUSED_SESSION, 4'b1111, 4060, SPREAD_WINDOW, 1000000, SPREAD_COUNT);
+    perf_clear();
+    spread_traffic(SPREAD_SESSION, 600, "under load");
+    drain(3000);
+
+    // Full window: every report held, the whole window numbered and the rest refused
+    report_hold = '1;
+    qm_sessions = '{SPREAD_REFUSED_SESSION};
+    run_traffic(SPREAD_WINDOW + SPREAD_REFUSED, 2000);
+    wait_cycles(SETTLE_CYCLES);
+    report_hold = '0;
+    drain(3000);
+
+    numbered = '{default: 0};
+    home = -1;
+    refused_links = 0;
+    foreach (model.records[handle]) begin
+      record = model.records[handle];
+      if (record.sid != SPREAD_REFUSED_SESSION || record.link < 0) begin
+        continue;
+      end
+      if (record.arrival < SPREAD_WINDOW) begin
+        numbered[record.link]++;
+      end else if (home < 0) begin
+        home = record.link;
+        refused_links = 1 << record.link;
+      end else begin
+        refused_links |= 1 << record.link;
+      end
+    end
+    $display("spread with a full window: numbered at the input %0d %0d %0d %0d, refused ones on links %b",
+             numbered[0], numbered[1], numbered[2], numbered[3], refused_links[3:0]);
+    if (home < 0 || $countones(refused_links) != 1) begin
+      fail($sformatf("the %0d descriptors refused at the input left on links %b, expected one link", SPREAD_REFUSED,
+                     refused_links[3:0]));
+    end
+    // With nothing freed, steering by free slots deals the window out evenly, so half a fair share is slack
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (numbered[k] < SPREAD_WINDOW / 8) begin
+        fail($sformatf("link %0d took %0d of the %0d descriptors numbered while every report was held", k,
+                       numbered[k], SPREAD_WINDOW));
+      end
+    end
+
+    // Window empty again
+    spread_traffic(SPREAD_REFUSED_SESSION, 300, "after the window emptied");
+    drain(3000);
+    end_of_run_accounting();
+  endtask
+
   // MAIN
   initial begin
     string seed_text;
@@ -2712,6 +2854,7 @@ module ampdu_tb;
       "refusal_pressure": test_refusal_pressure();
       "oversize_number": test_oversize_number();
       "reset_short": test_reset_short();
+      "spread": test_spread();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
