@@ -28,6 +28,9 @@ package ampdu_pkg;
   // Outstanding sequence requests per link
   localparam int SEQ_REQ_OUTSTANDING = 2;
 
+  // Outstanding sequence requests of the descriptor input, and the depth of its descriptor buffer
+  localparam int INPUT_REQ_OUTSTANDING = 4;
+
   // Free slots needed before the top places a new MPDU in a link
   localparam int ADMIT_FREE_SLOTS = 64;
 

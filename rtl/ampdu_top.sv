@@ -81,6 +81,13 @@ module ampdu_top
   logic [NUM_LINKS-1:0] seq_gnt_ok;
   logic [NUM_LINKS-1:0][SEQ_W-1:0] seq_gnt_seq;
   logic [NUM_LINKS-1:0] seq_gnt_discard;
+  logic input_req_valid;
+  logic [SID_W-1:0] input_req_sid;
+  logic input_req_first;
+  logic input_gnt_valid;
+  logic input_gnt_ok;
+  logic [SEQ_W-1:0] input_gnt_seq;
+  logic input_gnt_discard;
   logic [NUM_LINKS-1:0] sb_valid;
   logic [NUM_LINKS-1:0][SID_W-1:0] sb_sid;
   logic [NUM_LINKS-1:0][2:0] sb_row;
@@ -293,6 +300,13 @@ module ampdu_top
     .seq_gnt_ok(seq_gnt_ok),
     .seq_gnt_seq(seq_gnt_seq),
     .seq_gnt_discard(seq_gnt_discard),
+    .input_req_valid(input_req_valid),
+    .input_req_sid(input_req_sid),
+    .input_req_first(input_req_first),
+    .input_gnt_valid(input_gnt_valid),
+    .input_gnt_ok(input_gnt_ok),
+    .input_gnt_seq(input_gnt_seq),
+    .input_gnt_discard(input_gnt_discard),
     .sb_valid(sb_valid),
     .sb_sid(sb_sid),
     .sb_row(sb_row),
@@ -344,6 +358,13 @@ module ampdu_top
     .rty_over(rty_over),
     .rty_credit(rty_credit),
     .pull_valid(pull_valid),
+    .input_req_valid(input_req_valid),
+    .input_req_sid(input_req_sid),
+    .input_req_first(input_req_first),
+    .input_gnt_valid(input_gnt_valid),
+    .input_gnt_ok(input_gnt_ok),
+    .input_gnt_seq(input_gnt_seq),
+    .input_gnt_discard(input_gnt_discard),
     .set_valid(set_valid),
     .set_ready(set_ready),
     .set_sid(set_sid),

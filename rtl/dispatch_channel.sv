@@ -14,6 +14,8 @@ module dispatch_channel import ampdu_pkg::*; #(
   input  logic [SID_W-1:0] new_sid,
   input  logic [LEN_W-1:0] new_len,
   input  logic [HANDLE_W-1:0] new_handle,
+  input  logic new_numbered,
+  input  logic [SEQ_W-1:0] new_seq,
   output logic new_room,
 
   // PULL ANSWER
@@ -71,6 +73,8 @@ module dispatch_channel import ampdu_pkg::*; #(
 
   always_comb begin
     new_entry = '0;
+    new_entry.seq = new_seq;
+    new_entry.seq_valid = new_numbered;
     new_entry.sid = new_sid;
     new_entry.len = new_len;
     new_entry.handle = new_handle;

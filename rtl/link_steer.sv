@@ -12,6 +12,7 @@ module link_steer import ampdu_pkg::*; (
   // MASK LOOKUPS
   input  logic [SID_W-1:0] check_sid,
   output logic [NUM_LINKS-1:0] check_mask,
+  output logic check_unnumbered,                // MPDUs of check_sid without a number, steered
   input  logic [SID_W-1:0] intake_sid,
   output logic [NUM_LINKS-1:0] intake_mask,
   input  logic [SID_W-1:0] scan_sid,
@@ -25,11 +26,13 @@ module link_steer import ampdu_pkg::*; (
   input  logic [NUM_LINKS-1:0] slot_done,       // committed entry now counted in free_slots
 
   // DESCRIPTOR
-  input  logic desc_valid,
+  input  logic desc_present,                    // a head, answered or not
+  input  logic desc_valid,                      // a head ready for steering
+  input  logic desc_skip,                       // the head leaves without steering
+  input  logic desc_numbered,
   input  logic [SID_W-1:0] desc_sid,
   input  logic [NUM_LINKS-1:0] desc_mask,
-  input  logic [SID_W-1:0] lookup_sid,          // session of the head after a take, or of a new head
-  input  logic desc_second,                     // a second checked descriptor, of lookup_sid
+  input  logic [SID_W-1:0] lookup_sid,          // session of the head after it leaves, or of a new head
   output logic desc_take,
   output logic [NUM_LINKS-1:0] desc_route,      // links the head may go to
   input  logic [NUM_LINKS-1:0] new_room,
@@ -41,6 +44,7 @@ module link_steer import ampdu_pkg::*; (
 
   // SESSION STATUS
   input  logic [SID_W-1:0] status_sid,
+  input  logic status_queued,                   // a descriptor of status_sid waits at the input
   output logic status_pending                   // MPDUs of the session without a number, or on their way
 );
 
@@ -62,6 +66,8 @@ module link_steer import ampdu_pkg::*; (
   logic [NUM_LINKS-1:0] winner;
   logic [LINK_W-1:0] winner_link;
   logic fire;
+  logic fire_unnumbered;
+  logic pop;
 
   // MASK FLOPS
   // Each session's mask has a clock gate of its own, which also opens during reset because every mask
@@ -108,6 +114,7 @@ module link_steer import ampdu_pkg::*; (
   // either the shared increment value or the shared decrement value. An increment is written one cycle
   // after its steering decision and carries the whole new count, so the row write needs no read of its own.
   logic [COUNT_W-1:0] unnumbered [NUM_SESSIONS];
+  logic [NUM_SESSIONS-1:0] counted;
   logic [LINK_W-1:0] home [NUM_SESSIONS];
   logic up_valid;
   logic [SID_W-1:0] up_sid;
@@ -163,8 +170,12 @@ module link_steer import ampdu_pkg::*; (
     end
 
     assign unnumbered[sid] = row;
+    assign counted[sid] = |row;
     assign home[sid] = row_home;
   end
+
+  // The increment still on its way to its row is forwarded to the input's check.
+  assign check_unnumbered = counted[check_sid] || (up_valid && up_sid == check_sid);
 
   // HEAD LOOKUP
   // The head's count and home are flops, so the steering loop sees no array read. The lookup is made for
@@ -187,15 +198,17 @@ module link_steer import ampdu_pkg::*; (
   assign stay_count = head_count - COUNT_W'(count_down_valid && count_down_sid == desc_sid);
   assign same_session = lookup_sid == desc_sid;
 
+  // Only a descriptor that leaves without a number is counted. A numbered one, or one discarded at the
+  // input, leaves the count of the next head of the same session as it was.
   always_comb begin
     head_count_next = stay_count;
     head_home_next = head_home;
     head_restrict_next = stay_count != '0;
-    if (fire && same_session) begin
+    if (fire_unnumbered && same_session) begin
       head_count_next = stay_count + 1'b1;
       head_home_next = winner_link;
       head_restrict_next = 1'b1;
-    end else if (fire || !desc_valid) begin
+    end else if ((pop && !same_session) || !desc_present) begin
       head_count_next = moved_count;
       head_home_next = lookup_home;
       head_restrict_next = moved_count != '0;
@@ -209,7 +222,7 @@ module link_steer import ampdu_pkg::*; (
       head_restrict <= 1'b0;
       head_home <= '0;
     end else begin
-      up_valid <= fire;
+      up_valid <= fire_unnumbered;
       head_count <= head_count_next;
       head_restrict <= head_restrict_next;
       head_home <= head_home_next;
@@ -217,22 +230,22 @@ module link_steer import ampdu_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
+    if (fire_unnumbered) begin
       up_sid <= desc_sid;
       up_link <= winner_link;
       up_count <= stay_count + 1'b1;
     end
   end
 
-  assign desc_route = head_restrict ? (NUM_LINKS'(1) << head_home) : desc_mask;
+  // A numbered descriptor may go to any link of its session.
+  assign desc_route = (head_restrict && !desc_numbered) ? (NUM_LINKS'(1) << head_home) : desc_mask;
 
   // SESSION STATUS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_pending <= 1'b0;
     end else if (!count_down_valid) begin
-      status_pending <= (down_count != '0) || (up_valid && up_sid == status_sid)
-                        || (desc_valid && desc_sid == status_sid) || (desc_second && lookup_sid == status_sid);
+      status_pending <= (down_count != '0) || (up_valid && up_sid == status_sid) || status_queued;
     end
   end
 
@@ -287,8 +300,21 @@ module link_steer import ampdu_pkg::*; (
 
   // The descriptor waits for its link when that link's channel is busy, rather than moving to another.
   assign fire = desc_valid & (|(winner & new_room));
+  assign fire_unnumbered = fire & ~desc_numbered;
+  assign pop = fire | desc_skip;
   assign desc_take = fire;
   assign new_push = fire ? winner : '0;
+
+`ifndef SYNTHESIS
+  // A numbered descriptor never passes an earlier one of its session that is still without a number
+  always_ff @(posedge clk) begin
+    if (rst_n && fire && desc_numbered) begin
+      assert (head_count == '0)
+        else $error("numbered descriptor of session %0d steered while %0d of its MPDUs have no number",
+                    desc_sid, head_count);
+    end
+  end
+`endif
 
   // ENTRIES IN FLIGHT
   // A push reaches flight_q and headroom_q one cycle late through pushed_q, so their adders see only flops.

@@ -15,6 +15,15 @@ module seq_alloc import ampdu_pkg::*; (
   output logic [NUM_LINKS-1:0][SEQ_W-1:0] seq_gnt_seq,
   output logic [NUM_LINKS-1:0] seq_gnt_discard,
 
+  // NUMBER REQUESTS OF THE DESCRIPTOR INPUT
+  input  logic input_req_valid,
+  input  logic [SID_W-1:0] input_req_sid,
+  input  logic input_req_first,
+  output logic input_gnt_valid,
+  output logic input_gnt_ok,
+  output logic [SEQ_W-1:0] input_gnt_seq,
+  output logic input_gnt_discard,
+
   // SESSION COMMAND
   input  logic sess_valid,
   input  logic sess_enable,
@@ -62,6 +71,11 @@ module seq_alloc import ampdu_pkg::*; (
   localparam int ROW_ENABLE = 35;
 
   localparam int REQ_DEPTH = SEQ_REQ_OUTSTANDING;
+  localparam int INPUT_DEPTH = INPUT_REQ_OUTSTANDING;
+  localparam int REQUESTERS = NUM_LINKS + 1;
+  localparam int REQUESTER_W = $clog2(REQUESTERS);
+  localparam logic [REQUESTER_W-1:0] INPUT = REQUESTER_W'(NUM_LINKS);
+  localparam int INPUT_COUNT_W = $clog2(INPUT_DEPTH + 1);
   localparam int STAMP_W = 8;
   localparam int FORCE_SLOTS = 32;
   localparam int PENDING = 4;
@@ -115,19 +129,21 @@ module seq_alloc import ampdu_pkg::*; (
   end
 
   // REQUEST BUFFERS
-  logic [NUM_LINKS-1:0] head_valid;
-  logic [NUM_LINKS-1:0][SID_W-1:0] head_sid;
-  logic [NUM_LINKS-1:0] head_first;
-  logic [NUM_LINKS-1:0][STAMP_W-1:0] head_stamp;
-  logic [NUM_LINKS-1:0] head_contended;
-  logic [NUM_LINKS-1:0] link_issue;
+  // Requesters 0 to 3 are the links and requester 4 is the descriptor input.
+  logic [REQUESTERS-1:0] head_valid;
+  logic [REQUESTERS-1:0][SID_W-1:0] head_sid;
+  logic [REQUESTERS-1:0] head_first;
+  logic [REQUESTERS-1:0][STAMP_W-1:0] head_stamp;
+  logic [REQUESTERS-1:0] head_contended;
+  logic [REQUESTERS-1:0] requester_issue;
   logic [NUM_LINKS-1:0][1:0] link_count;
+  logic [INPUT_COUNT_W-1:0] input_count;
   logic crowded;
 
   // Grant latency is judged only where no other request waited, so every waiting entry is marked once two wait
   always_comb begin
     logic [3:0] waiting;
-    waiting = '0;
+    waiting = 4'(input_count);
     for (int link = 0; link < NUM_LINKS; link++) begin
       waiting = waiting + 4'(link_count[link]);
     end
@@ -154,10 +170,10 @@ module seq_alloc import ampdu_pkg::*; (
         if (push) begin
           write_pointer <= !write_pointer;
         end
-        if (link_issue[link]) begin
+        if (requester_issue[link]) begin
           read_pointer <= !read_pointer;
         end
-        count <= count + 2'(push) - 2'(link_issue[link]);
+        count <= count + 2'(push) - 2'(requester_issue[link]);
       end
       if (push) begin
         entry[write_pointer] <= {now, seq_req_first[link], seq_req_sid[link]};
@@ -178,6 +194,39 @@ module seq_alloc import ampdu_pkg::*; (
     assign head_valid[link] = (count != '0);
     assign {head_stamp[link], head_first[link], head_sid[link]} = entry[read_pointer];
   end
+
+  // The input keeps at most INPUT_DEPTH requests outstanding, so its buffer never overflows.
+  logic [INPUT_DEPTH-1:0][SID_W:0] input_entry;
+  logic [$clog2(INPUT_DEPTH)-1:0] input_write_pointer;
+  logic [$clog2(INPUT_DEPTH)-1:0] input_read_pointer;
+  logic input_push;
+
+  assign input_push = input_req_valid && !sweeping;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_write_pointer <= '0;
+      input_read_pointer <= '0;
+      input_count <= '0;
+    end else begin
+      if (input_push) begin
+        input_write_pointer <= input_write_pointer + 1'b1;
+      end
+      if (requester_issue[INPUT]) begin
+        input_read_pointer <= input_read_pointer + 1'b1;
+      end
+      input_count <= input_count + INPUT_COUNT_W'(input_push) - INPUT_COUNT_W'(requester_issue[INPUT]);
+    end
+    if (input_push) begin
+      input_entry[input_write_pointer] <= {input_req_first, input_req_sid};
+    end
+  end
+
+  // Latency is measured on link requests alone, so an input request never counts as uncontended.
+  assign head_valid[INPUT] = (input_count != '0);
+  assign {head_first[INPUT], head_sid[INPUT]} = input_entry[input_read_pointer];
+  assign head_stamp[INPUT] = '0;
+  assign head_contended[INPUT] = 1'b1;
 
   assign request_waiting = |head_valid;
 
@@ -217,11 +266,11 @@ module seq_alloc import ampdu_pkg::*; (
   logic background_urgent;
   logic background_first;
   logic [5:0] background_wait;
-  logic [NUM_LINKS-1:0] link_pick;
+  logic [REQUESTERS-1:0] requester_pick;
   logic issue_valid;
   logic [1:0] issue_op;
   logic [SID_W-1:0] issue_sid;
-  logic [1:0] issue_link;
+  logic [REQUESTER_W-1:0] issue_requester;
   logic issue_first;
   logic [STAMP_W-1:0] issue_stamp;
   logic issue_contended;
@@ -239,21 +288,21 @@ module seq_alloc import ampdu_pkg::*; (
   assign background_first = background_wants
                             && (!request_waiting || (background_urgent && (background_wait == 6'(FORCE_SLOTS))));
 
-  sb_rr_arbiter #(.N(NUM_LINKS)) u_link_arbiter (
+  sb_rr_arbiter #(.N(REQUESTERS)) u_requester_arbiter (
     .clk(clk),
     .rst_n(rst_n),
     .enable(slot_open && !background_first),
     .request(head_valid),
-    .grant(link_pick)
+    .grant(requester_pick)
   );
 
-  assign link_issue = link_pick;
+  assign requester_issue = requester_pick;
 
   always_comb begin
     issue_valid = 1'b0;
     issue_op = OP_GRANT;
     issue_sid = '0;
-    issue_link = '0;
+    issue_requester = '0;
     issue_first = 1'b0;
     issue_stamp = '0;
     issue_contended = 1'b0;
@@ -267,14 +316,14 @@ module seq_alloc import ampdu_pkg::*; (
         issue_sid = pending_any ? pending_first_sid : pick_sid;
       end
     end else begin
-      for (int link = 0; link < NUM_LINKS; link++) begin
-        if (link_pick[link]) begin
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        if (requester_pick[requester]) begin
           issue_valid = 1'b1;
-          issue_sid = head_sid[link];
-          issue_link = 2'(link);
-          issue_first = head_first[link];
-          issue_stamp = head_stamp[link];
-          issue_contended = head_contended[link];
+          issue_sid = head_sid[requester];
+          issue_requester = REQUESTER_W'(requester);
+          issue_first = head_first[requester];
+          issue_stamp = head_stamp[requester];
+          issue_contended = head_contended[requester];
         end
       end
     end
@@ -296,7 +345,7 @@ module seq_alloc import ampdu_pkg::*; (
   logic s2_valid;
   logic [1:0] s2_op;
   logic [SID_W-1:0] s2_sid;
-  logic [1:0] s2_link;
+  logic [REQUESTER_W-1:0] s2_requester;
   logic s2_first;
   logic [STAMP_W-1:0] s2_stamp;
   logic s2_contended;
@@ -314,7 +363,7 @@ module seq_alloc import ampdu_pkg::*; (
     if (issue_valid) begin
       s2_op <= issue_op;
       s2_sid <= issue_sid;
-      s2_link <= issue_link;
+      s2_requester <= issue_requester;
       s2_first <= issue_first;
       s2_stamp <= issue_stamp;
       s2_contended <= issue_contended;
@@ -325,8 +374,8 @@ module seq_alloc import ampdu_pkg::*; (
   logic s3_valid;
   logic [1:0] s3_op;
   logic [SID_W-1:0] s3_sid;
-  logic [1:0] s3_link;
-  logic s3_first;
+  logic [REQUESTER_W-1:0] s3_requester;
+  logic s3_blocked;
   logic [STAMP_W-1:0] s3_stamp;
   logic s3_contended;
   logic s3_forward;
@@ -342,8 +391,8 @@ module seq_alloc import ampdu_pkg::*; (
     if (s2_valid) begin
       s3_op <= s2_op;
       s3_sid <= s2_sid;
-      s3_link <= s2_link;
-      s3_first <= s2_first;
+      s3_requester <= s2_requester;
+      s3_blocked <= refusing[s2_requester] && !s2_first;
       s3_stamp <= s2_stamp;
       s3_contended <= s2_contended;
       s3_forward <= write_full && (write_sid == s2_sid);
@@ -359,7 +408,7 @@ module seq_alloc import ampdu_pkg::*; (
   logic row_enable;
   logic [SEQ_W-1:0] outstanding;
   logic [SEQ_W-1:0] room;
-  logic [NUM_LINKS-1:0] refusing;
+  logic [REQUESTERS-1:0] refusing;
   logic is_grant;
   logic blocked;
   logic grant_ok;
@@ -387,10 +436,11 @@ module seq_alloc import ampdu_pkg::*; (
   assign outstanding = row_next - row_ws;
   assign room = row_ws + SEQ_W'(row_size) - row_next;
 
-  // A request of a disabled session is discarded, except where the link is still owed refusals. The
-  // builder has then let go of the refused entry's followers, which must stay queued.
+  // A request of a disabled session is discarded, except where its requester is still owed refusals. The
+  // requester has then let go of the refused entry's followers, which must stay unnumbered. The refusal
+  // state is read in stage 2, where the previous operation has already written it.
   assign is_grant = s3_valid && (s3_op == OP_GRANT);
-  assign blocked = refusing[s3_link] && !s3_first;
+  assign blocked = s3_blocked;
   assign grant_ok = row_enable && (outstanding < SEQ_W'(row_size)) && !blocked;
   assign discard = !row_enable && !blocked;
 
@@ -466,7 +516,7 @@ module seq_alloc import ampdu_pkg::*; (
         write_full <= 1'b1;
       end
       if (is_grant) begin
-        refusing[s3_link] <= !grant_ok && !discard;
+        refusing[s3_requester] <= !grant_ok && !discard;
       end
     end
     if (s3_valid) begin
@@ -476,29 +526,45 @@ module seq_alloc import ampdu_pkg::*; (
   end
 
   // ANSWERS
+  // Only a link's grant or discard lowers the session's unnumbered count, since the input's descriptors
+  // are counted at steering and only when they leave without a number.
+  logic s3_input;
+
+  assign s3_input = (s3_requester == INPUT);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_gnt_valid <= '0;
       seq_gnt_ok <= '0;
       seq_gnt_seq <= '0;
       seq_gnt_discard <= '0;
+      input_gnt_valid <= 1'b0;
+      input_gnt_ok <= 1'b0;
+      input_gnt_seq <= '0;
+      input_gnt_discard <= 1'b0;
       grant_event <= 1'b0;
       grant_timed <= 1'b0;
       count_down_valid <= 1'b0;
       discard_event <= 1'b0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
-        seq_gnt_valid[link] <= is_grant && (s3_link == 2'(link));
+        seq_gnt_valid[link] <= is_grant && (s3_requester == REQUESTER_W'(link));
+        if (is_grant && (s3_requester == REQUESTER_W'(link))) begin
+          seq_gnt_ok[link] <= grant_ok;
+          seq_gnt_seq[link] <= row_next;
+          seq_gnt_discard[link] <= discard;
+        end
+      end
+      input_gnt_valid <= is_grant && s3_input;
+      if (is_grant && s3_input) begin
+        input_gnt_ok <= grant_ok;
+        input_gnt_seq <= row_next;
+        input_gnt_discard <= discard;
       end
       grant_event <= is_grant;
       grant_timed <= is_grant && grant_ok && !s3_contended;
-      count_down_valid <= is_grant && (grant_ok || discard);
+      count_down_valid <= is_grant && !s3_input && (grant_ok || discard);
       discard_event <= is_grant && discard;
-      if (is_grant) begin
-        seq_gnt_ok[s3_link] <= grant_ok;
-        seq_gnt_seq[s3_link] <= row_next;
-        seq_gnt_discard[s3_link] <= discard;
-      end
     end
     if (is_grant) begin
       count_down_sid <= s3_sid;

@@ -24,6 +24,15 @@ module top_dispatch import ampdu_pkg::*; (
   output logic [NUM_LINKS-1:0] rty_credit,
   input  logic [NUM_LINKS-1:0] pull_valid,
 
+  // NUMBER REQUESTS OF THE INPUT
+  output logic input_req_valid,
+  output logic [SID_W-1:0] input_req_sid,
+  output logic input_req_first,
+  input  logic input_gnt_valid,
+  input  logic input_gnt_ok,
+  input  logic [SEQ_W-1:0] input_gnt_seq,
+  input  logic input_gnt_discard,
+
   // SET TO THE SCOREBOARD
   output logic set_valid,
   input  logic set_ready,
@@ -52,19 +61,24 @@ module top_dispatch import ampdu_pkg::*; (
 
   logic [SID_W-1:0] check_sid;
   logic [NUM_LINKS-1:0] check_mask;
+  logic check_unnumbered;
   logic [SID_W-1:0] intake_sid;
   logic [NUM_LINKS-1:0] intake_mask;
   logic [SID_W-1:0] scan_sid;
   logic [$clog2(NUM_LINKS)-1:0] scan_link;
   logic scan_include;
   logic scan_disabled;
+  logic desc_present;
   logic desc_valid;
+  logic desc_skip;
+  logic desc_numbered;
+  logic [SEQ_W-1:0] desc_seq;
   logic [SID_W-1:0] desc_sid;
   logic [LEN_W-1:0] desc_len;
   logic [HANDLE_W-1:0] desc_handle;
   logic [NUM_LINKS-1:0] desc_mask;
   logic [SID_W-1:0] lookup_sid;
-  logic desc_second;
+  logic status_queued;
   logic [NUM_LINKS-1:0] desc_route;
   logic desc_take;
   logic [NUM_LINKS-1:0] new_room;
@@ -87,14 +101,27 @@ module top_dispatch import ampdu_pkg::*; (
     .qm_desc_data(qm_desc_data),
     .check_sid(check_sid),
     .check_mask(check_mask),
+    .check_unnumbered(check_unnumbered),
+    .req_valid(input_req_valid),
+    .req_sid(input_req_sid),
+    .req_first(input_req_first),
+    .gnt_valid(input_gnt_valid),
+    .gnt_ok(input_gnt_ok),
+    .gnt_seq(input_gnt_seq),
+    .gnt_discard(input_gnt_discard),
+    .desc_present(desc_present),
     .desc_valid(desc_valid),
+    .desc_skip(desc_skip),
+    .desc_numbered(desc_numbered),
+    .desc_seq(desc_seq),
     .desc_sid(desc_sid),
     .desc_len(desc_len),
     .desc_handle(desc_handle),
     .desc_mask(desc_mask),
     .lookup_sid(lookup_sid),
-    .desc_second(desc_second),
     .desc_take(desc_take),
+    .status_sid(status_sid),
+    .status_queued(status_queued),
     .desc_drop(desc_drop)
   );
 
@@ -107,6 +134,7 @@ module top_dispatch import ampdu_pkg::*; (
     .mask_value(mask_value),
     .check_sid(check_sid),
     .check_mask(check_mask),
+    .check_unnumbered(check_unnumbered),
     .intake_sid(intake_sid),
     .intake_mask(intake_mask),
     .scan_sid(scan_sid),
@@ -116,11 +144,13 @@ module top_dispatch import ampdu_pkg::*; (
     .free_slots(free_slots),
     .slot_add(slot_add),
     .slot_done(slot_done),
+    .desc_present(desc_present),
     .desc_valid(desc_valid),
+    .desc_skip(desc_skip),
+    .desc_numbered(desc_numbered),
     .desc_sid(desc_sid),
     .desc_mask(desc_mask),
     .lookup_sid(lookup_sid),
-    .desc_second(desc_second),
     .desc_take(desc_take),
     .desc_route(desc_route),
     .new_room(new_room),
@@ -128,6 +158,7 @@ module top_dispatch import ampdu_pkg::*; (
     .count_down_valid(count_down_valid),
     .count_down_sid(count_down_sid),
     .status_sid(status_sid),
+    .status_queued(status_queued),
     .status_pending(status_pending)
   );
 
@@ -175,6 +206,8 @@ module top_dispatch import ampdu_pkg::*; (
       .new_sid(desc_sid),
       .new_len(desc_len),
       .new_handle(desc_handle),
+      .new_numbered(desc_numbered),
+      .new_seq(desc_seq),
       .new_room(new_room[link]),
       .answer_valid(answer_valid[link]),
       .answer_kind(answer_kind),
