@@ -349,6 +349,8 @@ module seq_alloc import ampdu_pkg::*; (
   logic s2_first;
   logic [STAMP_W-1:0] s2_stamp;
   logic s2_contended;
+  logic s2_refusing;
+  logic [REQUESTERS-1:0] refusing;
 
   logic write_full;
   logic [SID_W-1:0] write_sid;
@@ -367,6 +369,15 @@ module seq_alloc import ampdu_pkg::*; (
       s2_first <= issue_first;
       s2_stamp <= issue_stamp;
       s2_contended <= issue_contended;
+    end
+  end
+
+  always_comb begin
+    s2_refusing = 1'b0;
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      if (s2_requester == REQUESTER_W'(requester)) begin
+        s2_refusing = refusing[requester];
+      end
     end
   end
 
@@ -392,7 +403,7 @@ module seq_alloc import ampdu_pkg::*; (
       s3_op <= s2_op;
       s3_sid <= s2_sid;
       s3_requester <= s2_requester;
-      s3_blocked <= refusing[s2_requester] && !s2_first;
+      s3_blocked <= s2_refusing && !s2_first;
       s3_stamp <= s2_stamp;
       s3_contended <= s2_contended;
       s3_forward <= write_full && (write_sid == s2_sid);
@@ -408,7 +419,6 @@ module seq_alloc import ampdu_pkg::*; (
   logic row_enable;
   logic [SEQ_W-1:0] outstanding;
   logic [SEQ_W-1:0] room;
-  logic [REQUESTERS-1:0] refusing;
   logic is_grant;
   logic blocked;
   logic grant_ok;
