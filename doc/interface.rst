@@ -132,9 +132,9 @@ Address   Name                Domain Access Reset    Fields
 0x028     OVERSIZE_DROPS      core   RO     0        MPDUs too long for every link of their session
 0x030+4K  REPORT_DROPS_K      core   RO     0        dropped reports of link K
 0x040     PERF_CTRL           core   WO     -        [0] clear every PERF counter
-0x044     PERF_ANSWERS        core   RO     0        requests answered, granted or refused
+0x044     PERF_ANSWERS        core   RO     0        requests of the input and links answered
 0x048     PERF_GRANT_BUSY     core   RO     0        cycles with a request waiting at the allocator
-0x04C     PERF_GRANT_LAT_MAX  core   RO     0        longest uncontended grant, request flop to grant flop
+0x04C     PERF_GRANT_LAT_MAX  core   RO     0        longest uncontended link grant, request to grant flop
 0x050     PERF_BANK_OPS       core   RO     0        operations accepted by the four banks
 0x054     PERF_BANK_BUSY      core   RO     0        cycles with an operation waiting, summed over banks
 0x058     PERF_BA_RESOLVE_MAX core   RO     0        longest report resolution, cycles
@@ -151,7 +151,9 @@ leave the bit set.
 
 A request waits at the allocator from the cycle it enters the allocator
 until the cycle its read is issued, both included. A grant is uncontended
-when no other request waited at the allocator in any cycle of its wait.
+when no other request, of the input or of a link, waited at the allocator in
+any cycle of its wait. Only link grants are timed, from the partition's
+request flop to its grant flop.
 Refusals take a pipeline slot as grants do, so they count as answers. An operation waits at a
 bank from the cycle it is presented to the bank's arbiter until the cycle it
 is accepted, both included. A window size of 0 or above 1,024 is taken as
@@ -229,10 +231,11 @@ Case                                                  Outcome
 ===================================================== ===========================================================
 Updates to one row from different links, back to back Both merge, no stall, one every two cycles at the bank.
                                                       The order between them is free, the row is their OR.
-Number requests of input and links, same cycle        Round robin among the five requesters. The requests of
-                                                      one session come from one requester at a time, so its
+Number requests of input and links, same cycle        Round robin among the five requesters. While a link can
+                                                      be granted a number of a session, every request of the
+                                                      input for that session is refused, so the session's
                                                       numbers follow arrival order.
-Requests of one link                                  Answered in request order.
+Requests of the input or of one link                  Answered in request order.
 WALK and MERGE on one row                             The bank applies them in acceptance order. A WALK after
                                                       a MERGE sees its bits. A MERGE after a WALK keeps its bits.
 CLEAR and any operation on one row                    Acceptance order. A busy session cannot be enabled, so

@@ -24,7 +24,8 @@ session's link state on each link of the mask.
 1. The queue manager offers a descriptor on ``qm_desc``. The top checks it,
    asks the allocator for its sequence number, picks one link of the
    session's mask and assigns it to that link as a new slot entry. The entry
-   carries its number, or none when the session's window was full.
+   carries its number, or none when the request was refused or the session
+   still had MPDUs without a number.
 2. The link keeps the entry in one of its 512 slots, queued behind the other
    entries of its session.
 3. A link that has no A-MPDU outstanding is free. A free link first pulls
@@ -243,11 +244,21 @@ request was refused enters its link without a number and is numbered when
 that link builds. Such a descriptor must not be passed by a later one, so
 the top keeps, for each session, the count of its MPDUs that are in a link,
 or on their way there, without a number, and the link that holds them.
-While the count is not zero, the input asks for no number for the session's
-descriptors, which go to that link alone and wait for its room. The count
-falls with each grant to a link and each discard of the session. Once it is
-zero, the session's descriptors are numbered at the input and steered as
+While the count is not zero, or a descriptor of the session without a
+number still waits at the input, the input asks for no number for the
+session's descriptors. Such a descriptor goes to the link that holds the
+session's unnumbered MPDUs and waits for its room. If the count is zero when
+its turn comes, it is steered as above, and its link becomes the one that
+holds them. The count falls with each grant or discard answered to a link.
+Once it is zero and no unnumbered descriptor of the session waits at the
+input, the session's descriptors are numbered at the input and steered as
 above again.
+
+The input keeps up to four requests outstanding, and its descriptors wait
+for their answers in arrival order. After a refusal it lets the requests
+already on their way come back before it sends the next one, marked first.
+A request of the input that meets a disabled session is answered with a
+discard, and the descriptor is dropped.
 
 The 64 slots that each link keeps back guarantee that a free link can always
 take a batch of retries.
@@ -292,8 +303,8 @@ on its own:
 
 * its descriptors are dropped at the input and counted in ``DESC_DROPS``;
 * its MPDUs that have no number yet are discarded at their next number
-  request, freed unsent and counted in ``DESC_DROPS`` and the ``DESC_DROP``
-  interrupt;
+  request, at the input or in a link, dropped unsent and counted in
+  ``DESC_DROPS`` and the ``DESC_DROP`` interrupt;
 * its entries in the retry queue are dropped with a SET;
 * its numbered MPDUs in the links are sent, acknowledged, failed and
   dropped as before, so that its window start reaches ``next``.
