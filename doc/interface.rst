@@ -254,6 +254,7 @@ APB access to a core register and traffic             The access is served betwe
 LINK_STATE write and a build on that link             The builder reads the row once at the start of each
                                                       A-MPDU. The new row applies from the next A-MPDU.
 APB access in flight and a core reset                 Completes with ``apb_pslverr`` within four ``pclk``
-                                                      cycles of the reset being seen.
+                                                      cycles of the reset being seen, or with the core's
+                                                      answer if that was sent before the reset reached it.
 APB access in flight and an APB reset                 Abandoned. The core completes it and drops the answer.
 ===================================================== ===========================================================

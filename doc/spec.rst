@@ -334,9 +334,11 @@ synchronizer alone may miss it. The core half of the crossing therefore
 answers every request that it sees while the core is in reset or sweeping
 with an error, at once and without acting on it, and it holds
 ``STATUS.CORE_RESET`` until its sweep ends, some 300 cycles later. An access
-that waited in the crossing when the reset began completes with
-``apb_pslverr``, no request from before the reset is carried out after it,
-and both halves are idle when the sweep ends.
+that the core half had not answered when the reset reached it completes with
+``apb_pslverr``. An answer that was already sent keeps its data and error
+bit, because the ``pclk`` half may be sampling them, so that access completes
+as answered. No request from before the reset is carried out after it, and
+both halves are idle when the sweep ends.
 
 ============== ============================================= ===============================================
 Reset          What it clears                                What the other domain sees
