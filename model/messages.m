@@ -11,17 +11,26 @@ const
   ACK_SETS: 4;         -- 2 ^ AMPDU_MAX bitmaps of one A-MPDU
   RESERVE: 1;          -- slots kept back, also the largest pull answer
   SLOTS: 3;            -- RESERVE + 2
+  INPUT_DEPTH: 2;      -- descriptors held at the input, also its requests in flight
   RQ_DEPTH: 2;         -- retry queue
   RETRY_LIMIT: 2;
   CREDITS: 1;          -- rty buffer
   NEAR_END: 1;         -- walk when next is this close to the window end
   OVERSIZE_LINK: 0;    -- oversize MPDUs are too long for this link only
+  DISABLE: 1;          -- 0 keeps the session enabled
+
+  -- readings that the specification does not state, 0 as written
+  INPUT_DRAINS: 0;       -- a first-marked input request waits for the earlier answers
+  BUSY_COUNTS_INPUT: 0;  -- an input request in flight keeps the session busy
 
   -- deliberate faults, 0 in the checked model
   FAULT_REFUSAL_NOT_STICKY: 0;
   FAULT_NO_CLEAR: 0;
   FAULT_RESEND_OFFERED: 0;
   FAULT_WALK_NO_FOLLOW: 0;
+  FAULT_INPUT_IGNORES_COUNT: 0;
+  FAULT_INPUT_NOT_STICKY: 0;
+  FAULT_OVER_UNNUMBERED: 0;
 
 -- TYPES
 type
@@ -33,8 +42,7 @@ type
   Retries: 0..RETRY_LIMIT;
   Index: 0..SLOTS-1;
   Count: 0..SLOTS;
-  OwnerCount: array [Handle] of 0..15;
-  NumberCount: array [Seq] of 0..15;
+  Age: 0..HANDLES-1;
 
   Entry: record
     handle: Handle;
@@ -45,6 +53,8 @@ type
     exclude: array [LinkId] of boolean;
     over: boolean;         -- rty_over, only on the way to the retry queue
     retry: boolean;        -- handed by a pull, kept at the head of the queue
+    asked: boolean;        -- number request of the input outstanding
+    stale: boolean;        -- left from the use before the last enable
   end;
 
   List: record
@@ -57,6 +67,15 @@ type
     n: 0..2;
   end;
 
+  Tally: record
+    own: array [Handle] of 0..15;
+    uses: array [Seq] of 0..15;
+    numbered: array [Handle] of boolean;
+    seq: array [Handle] of Seq;
+  end;
+
+  Mode: enum { Starting, Enabled, Disabled };
+  Answer: enum { Grant, Refusal, Discard };
   LinkState: enum { Free, Pulling, Building, Outstanding };
   ReportKind: enum { Bitmap, Partial, NoBlockAck };
 
@@ -79,7 +98,15 @@ var
   req: array [LinkId] of ReqChan;
   rty: array [LinkId] of List;
 
-  enabled: boolean;
+  inbox: List;             -- descriptors at the input, in arrival order
+  inReq: ReqChan;
+  inSticky: boolean;
+  inFirst: boolean;        -- the next input request goes out marked first
+  unnumbered: 0..HANDLES;  -- MPDUs in a link or on their way there without a number
+  home: LinkId;            -- link that holds them, undefined while there are none
+  age: array [Handle] of Age;  -- arrival order of the MPDUs in circulation
+
+  mode: Mode;
   clearPending: array [Row] of boolean;
   next: Seq;
   ws: Seq;
@@ -157,57 +184,62 @@ begin
   l.n := 0;
 end;
 
--- CENSUS OF OWNED ENTRIES
-procedure CountEntry(var x: Entry; var own: OwnerCount; var uses: NumberCount);
+procedure MarkStale(var l: List);
 begin
-  own[x.handle] := own[x.handle] + 1;
-  if x.numbered then
-    uses[x.seq] := uses[x.seq] + 1;
+  for i: Index do
+    if i < l.n then l.e[i].stale := true; end;
   end;
 end;
 
-procedure CountList(var l: List; var own: OwnerCount; var uses: NumberCount);
+-- CENSUS OF OWNED ENTRIES
+procedure CountList(var l: List; var t: Tally);
 begin
   for i: Index do
-    if i < l.n then CountEntry(l.e[i], own, uses); end;
+    if i < l.n then
+      t.own[l.e[i].handle] := t.own[l.e[i].handle] + 1;
+      if l.e[i].numbered then
+        t.uses[l.e[i].seq] := t.uses[l.e[i].seq] + 1;
+        t.numbered[l.e[i].handle] := true;
+        t.seq[l.e[i].handle] := l.e[i].seq;
+      end;
+    end;
   end;
 end;
 
 -- OFFERED slots are not owners, because their entries sit in the rty buffer.
-procedure Census(var own: OwnerCount; var uses: NumberCount);
+procedure Census(var t: Tally);
 begin
-  for h: Handle do own[h] := 0; end;
-  for n: Seq do uses[n] := 0; end;
-  CountList(retryQueue, own, uses);
+  undefine t;
+  for h: Handle do
+    t.own[h] := 0;
+    t.numbered[h] := false;
+  end;
+  for n: Seq do t.uses[n] := 0; end;
+  CountList(inbox, t);
+  CountList(retryQueue, t);
   for k: LinkId do
-    CountList(link[k].queue, own, uses);
-    CountList(link[k].ampdu, own, uses);
-    CountList(link[k].failed, own, uses);
-    CountList(rty[k], own, uses);
+    CountList(link[k].queue, t);
+    CountList(link[k].ampdu, t);
+    CountList(link[k].failed, t);
+    CountList(rty[k], t);
   end;
 end;
 
 function NumberLive(n: Seq): boolean;
-var own: OwnerCount;
-    uses: NumberCount;
+var t: Tally;
 begin
-  Census(own, uses);
-  return uses[n] > 0;
+  Census(t);
+  return t.uses[n] > 0;
 end;
 
-function InUse(h: Handle): boolean;
-var own: OwnerCount;
-    uses: NumberCount;
+function Live(): 0..HANDLES;
+var c: 0..HANDLES;
 begin
-  for k: LinkId do
-    for i: Index do
-      if i < link[k].offered.n then
-        if link[k].offered.e[i].handle = h then return true; end;
-      end;
-    end;
+  c := 0;
+  for h: Handle do
+    if !isundefined(age[h]) then c := c + 1; end;
   end;
-  Census(own, uses);
-  return own[h] > 0;
+  return c;
 end;
 
 function ListHasOversize(var l: List): boolean;
@@ -222,7 +254,7 @@ end;
 
 function OversizeInUse(): boolean;
 begin
-  if ListHasOversize(retryQueue) then return true; end;
+  if ListHasOversize(retryQueue) | ListHasOversize(inbox) then return true; end;
   for k: LinkId do
     if ListHasOversize(link[k].queue) | ListHasOversize(link[k].ampdu)
        | ListHasOversize(link[k].failed) | ListHasOversize(link[k].offered)
@@ -238,8 +270,10 @@ begin
   return SLOTS - link[k].queue.n - link[k].ampdu.n - link[k].failed.n - link[k].offered.n;
 end;
 
+-- A disabled session has an empty link mask, so a pull finds none of its entries.
 function OldestFor(k: LinkId): Count;
 begin
+  if mode != Enabled then return SLOTS; end;
   for i: Index do
     if i < retryQueue.n then
       if !retryQueue.e[i].exclude[k] then return i; end;
@@ -248,16 +282,95 @@ begin
   return SLOTS;
 end;
 
+function Busy(): boolean;
+begin
+  return unnumbered != 0 | ws != next | (BUSY_COUNTS_INPUT = 1 & inReq.n > 0);
+end;
+
+-- ARRIVAL ORDER
+procedure Release(h: Handle);
+begin
+  for g: Handle do
+    if !isundefined(age[g]) then
+      if age[g] > age[h] then age[g] := age[g] - 1; end;
+    end;
+  end;
+  undefine age[h];
+end;
+
+procedure CountDown();
+begin
+  unnumbered := unnumbered - 1;
+  if unnumbered = 0 then undefine home; end;
+end;
+
+-- Every MPDU that arrived before the one numbered must have its number already.
+procedure CheckGrant(var x: Entry);
+var t: Tally;
+begin
+  if x.stale then
+    error "MPDU of an earlier use numbered in the new one";
+  end;
+  Census(t);
+  for g: Handle do
+    if !isundefined(age[g]) then
+      if age[g] < age[x.handle] & !t.numbered[g] then
+        error "number granted ahead of an earlier descriptor";
+      end;
+    end;
+  end;
+end;
+
 -- SCOREBOARD
-procedure SetBit(n: Seq);
+procedure SetBit(var x: Entry);
 var p: Pos;
 begin
-  p := PosOf(n);
-  assert InWindow(n) "scoreboard bit set for a number outside the window";
-  assert !NumberLive(n) "scoreboard bit set while the MPDU is still owned";
+  p := PosOf(x.seq);
+  if x.stale then
+    error "scoreboard bit set by an MPDU of an earlier use";
+  end;
+  assert InWindow(x.seq) "scoreboard bit set for a number outside the window";
+  assert !NumberLive(x.seq) "scoreboard bit set while the MPDU is still owned";
   assert !bits[p] "scoreboard bit set twice";
   bits[p] := true;
-  owner[p] := n;
+  owner[p] := x.seq;
+end;
+
+-- ALLOCATOR
+-- A requester owed refusals is refused even when the session is disabled,
+-- because its builder has let go of the followers of the refused entry.
+procedure Decide(var owed: boolean; first: boolean; notSticky: boolean; var a: Answer);
+begin
+  if first then owed := false; end;
+  if owed then
+    a := Refusal;
+  elsif mode != Enabled then
+    a := Discard;
+  elsif Dist(ws, next) >= WINDOW then
+    if !notSticky then owed := true; end;
+    a := Refusal;
+  else
+    a := Grant;
+  end;
+end;
+
+procedure PopRequest(var r: ReqChan; var first: boolean);
+begin
+  first := r.first[0];
+  if r.n = 2 then r.first[0] := r.first[1]; end;
+  r.n := r.n - 1;
+  undefine r.first[r.n];
+end;
+
+function TakeNumber(): Seq;
+var n: Seq;
+begin
+  n := next;
+  next := (next + 1) % SEQS;
+  if Dist(next, (ws + WINDOW) % SEQS) <= NEAR_END then
+    walkWanted := true;
+  end;
+  return n;
 end;
 
 -- LINK
@@ -300,6 +413,11 @@ begin
   return t;
 end;
 
+function ReturnsUnnumbered(var x: Entry; k: LinkId): boolean;
+begin
+  return FAULT_OVER_UNNUMBERED = 1 & !x.numbered & !Fits(x, k);
+end;
+
 -- The entry at the builder's position can be returned, added or requested.
 function CanAdvance(k: LinkId): boolean;
 var p: Count;
@@ -308,35 +426,58 @@ begin
   if link[k].queue.n <= p | link[k].ampdu.n + p >= AMPDU_MAX then
     return false;
   end;
-  if !Fits(link[k].queue.e[p], k) then return true; end;
-  if link[k].queue.e[p].numbered then return p = 0; end;
-  return p < 2;
+  if link[k].queue.e[p].numbered then
+    return !Fits(link[k].queue.e[p], k) | p = 0;
+  end;
+  return ReturnsUnnumbered(link[k].queue.e[p], k) | p < 2;
 end;
 
-procedure TakeAnswer(k: LinkId; ok: boolean; n: Seq);
+procedure ReturnOver(k: LinkId; var x: Entry);
+begin
+  x.over := true;
+  x.retry := false;
+  Push(link[k].failed, x);
+end;
+
+procedure TakeAnswer(k: LinkId; a: Answer; n: Seq);
 var x: Entry;
 begin
   if link[k].state != Building | link[k].pending = 0 then
     error "grant answer with no request outstanding";
   end;
   link[k].pending := link[k].pending - 1;
-  if ok then
+  x := link[k].queue.e[0];
+  switch a
+  case Grant:
     if link[k].refused then
       error "grant after a refusal in one A-MPDU";
     end;
-    if !isundefined(link[k].lastGrant) then
-      assert Dist(link[k].lastGrant, n) > 0 & Dist(link[k].lastGrant, n) < SEQS / 2
-        "numbers of one A-MPDU out of order";
-    end;
-    link[k].lastGrant := n;
-    x := link[k].queue.e[0];
+    assert !x.numbered "grant for an entry that has a number";
+    CheckGrant(x);
     RemoveAt(link[k].queue, 0);
     x.numbered := true;
     x.seq := n;
-    x.retry := false;
-    Push(link[k].ampdu, x);
-  else
+    CountDown();
+
+    -- An over-limit MPDU leaves at its grant and can finish before the next
+    -- grant of the A-MPDU, so only the numbers that join are compared.
+    if Fits(x, k) then
+      if !isundefined(link[k].lastGrant) then
+        assert Dist(link[k].lastGrant, n) > 0 & Dist(link[k].lastGrant, n) < SEQS / 2
+          "numbers of one A-MPDU out of order";
+      end;
+      link[k].lastGrant := n;
+      x.retry := false;
+      Push(link[k].ampdu, x);
+    else
+      ReturnOver(k, x);
+    end;
+  case Refusal:
     link[k].refused := true;
+  case Discard:
+    RemoveAt(link[k].queue, 0);
+    Release(x.handle);
+    CountDown();
   end;
 end;
 
@@ -361,7 +502,16 @@ begin
     sticky[k] := false;
   end;
 
-  enabled := false;
+  ClearList(inbox);
+  undefine inReq;
+  inReq.n := 0;
+  inSticky := false;
+  inFirst := false;
+  unnumbered := 0;
+  undefine home;
+  undefine age;
+
+  mode := Starting;
   next := 0;
   ws := 0;
   walkWanted := false;
@@ -385,7 +535,7 @@ begin
   end;
 end;
 
--- SESSION ENABLE
+-- SESSION ENABLE AND DISABLE
 ruleset r: Row do
   rule "bank accepts CLEAR"
     clearPending[r]
@@ -399,21 +549,52 @@ ruleset r: Row do
   end;
 end;
 
-rule "sequence row written"
-  !enabled & (forall r: Row do !clearPending[r] end)
-==>
-begin
-  next := 0;
-  ws := 0;
-  enabled := true;
+ruleset start: Seq do
+  rule "sequence row written"
+    mode = Starting & (forall r: Row do !clearPending[r] end)
+  ==>
+  begin
+    next := start;
+    ws := start;
+    mode := Enabled;
+  end;
 end;
 
--- DESCRIPTOR STEERING
+rule "session disabled"
+  DISABLE = 1 & mode = Enabled
+==>
+begin
+  mode := Disabled;
+end;
+
+-- Anything still in circulation belongs to the old use, and is marked so
+-- that a number or a bit it takes in the new use stops the run.
+rule "session enabled again"
+  DISABLE = 1 & mode = Disabled & !Busy()
+==>
+begin
+  MarkStale(inbox);
+  MarkStale(retryQueue);
+  for k: LinkId do
+    MarkStale(link[k].queue);
+    MarkStale(link[k].ampdu);
+    MarkStale(link[k].failed);
+    MarkStale(link[k].offered);
+    MarkStale(rty[k]);
+  end;
+  for r: Row do
+    clearPending[r] := FAULT_NO_CLEAR = 0;
+  end;
+  mode := Starting;
+end;
+
+-- DESCRIPTOR INPUT
 -- Any free handle will do, the handles being symmetric. At most one
 -- oversize MPDU is in circulation.
-ruleset k: LinkId; h: Handle; oversize: boolean do
-  rule "descriptor assigned"
-    enabled & !InUse(h) & FreeSlots(k) > RESERVE
+ruleset h: Handle; oversize: boolean do
+  rule "descriptor arrives"
+    mode = Enabled & isundefined(age[h]) & inbox.n < INPUT_DEPTH
+    & !(INPUT_DRAINS = 1 & inFirst & inReq.n > 0)
     & (!oversize | !OversizeInUse())
   ==>
   var x: Entry;
@@ -426,6 +607,68 @@ ruleset k: LinkId; h: Handle; oversize: boolean do
     for j: LinkId do x.exclude[j] := false; end;
     x.over := false;
     x.retry := false;
+    x.stale := false;
+    age[h] := Live();
+    if unnumbered = 0 | FAULT_INPUT_IGNORES_COUNT = 1 then
+      x.asked := true;
+      inReq.first[inReq.n] := inFirst;
+      inReq.n := inReq.n + 1;
+      inFirst := false;
+    else
+      x.asked := false;
+      unnumbered := unnumbered + 1;
+    end;
+    Push(inbox, x);
+  end;
+end;
+
+rule "allocator answers input request"
+  inReq.n > 0
+==>
+var first: boolean;
+    i: Count;
+    a: Answer;
+begin
+  PopRequest(inReq, first);
+  i := SLOTS;
+  for j := INPUT_DEPTH - 1 to 0 by -1 do
+    if j < inbox.n then
+      if inbox.e[j].asked then i := j; end;
+    end;
+  end;
+  if i = SLOTS then
+    error "input answer with no request outstanding";
+  end;
+
+  Decide(inSticky, first, FAULT_INPUT_NOT_STICKY = 1, a);
+  switch a
+  case Grant:
+    CheckGrant(inbox.e[i]);
+    inbox.e[i].numbered := true;
+    inbox.e[i].seq := TakeNumber();
+    inbox.e[i].asked := false;
+  case Refusal:
+    inbox.e[i].asked := false;
+    unnumbered := unnumbered + 1;
+    inFirst := true;
+  case Discard:
+    Release(inbox.e[i].handle);
+    RemoveAt(inbox, i);
+  end;
+end;
+
+-- Steering keeps the link mask that the descriptor was checked with, so it
+-- goes on after a disable.
+ruleset k: LinkId do
+  rule "input steers descriptor"
+    inbox.n > 0 & !inbox.e[0].asked & FreeSlots(k) > RESERVE
+    & (inbox.e[0].numbered | isundefined(home) | home = k)
+  ==>
+  var x: Entry;
+  begin
+    x := inbox.e[0];
+    RemoveAt(inbox, 0);
+    if !x.numbered & isundefined(home) then home := k; end;
     Push(link[k].queue, x);
   end;
 end;
@@ -457,11 +700,9 @@ ruleset k: LinkId do
     while CanAdvance(k) do
       p := link[k].pending;
       x := link[k].queue.e[p];
-      if !Fits(x, k) then
+      if (x.numbered & !Fits(x, k)) | ReturnsUnnumbered(x, k) then
         RemoveAt(link[k].queue, p);
-        x.over := true;
-        x.retry := false;
-        Push(link[k].failed, x);
+        ReturnOver(k, x);
       elsif x.numbered then
         RemoveAt(link[k].queue, 0);
         x.retry := false;
@@ -520,7 +761,8 @@ ruleset k: LinkId; kind: ReportKind; acks: 0..ACK_SETS-1 do
         if i < link[k].ampdu.n & ((acks >> i) & 1) = 1 then
           if RowOf(link[k].ampdu.e[i].seq) = r then
             link[k].ampdu.e[i].numbered := false;
-            SetBit(link[k].ampdu.e[i].seq);
+            SetBit(link[k].ampdu.e[i]);
+            Release(link[k].ampdu.e[i].handle);
           end;
         end;
       end;
@@ -544,31 +786,23 @@ ruleset k: LinkId do
   end;
 end;
 
--- ALLOCATOR
+-- ALLOCATOR: LINK REQUESTS
 ruleset k: LinkId do
-  rule "allocator answers request"
+  rule "allocator answers link request"
     req[k].n > 0
   ==>
   var first: boolean;
+      a: Answer;
       n: Seq;
   begin
-    first := req[k].first[0];
-    if req[k].n = 2 then req[k].first[0] := req[k].first[1]; end;
-    req[k].n := req[k].n - 1;
-    undefine req[k].first[req[k].n];
-
-    if first then sticky[k] := false; end;
-    if !enabled | sticky[k] | Dist(ws, next) >= WINDOW then
-      if FAULT_REFUSAL_NOT_STICKY = 0 then sticky[k] := true; end;
-      TakeAnswer(k, false, 0);
+    PopRequest(req[k], first);
+    Decide(sticky[k], first, FAULT_REFUSAL_NOT_STICKY = 1, a);
+    if a = Grant then
+      n := TakeNumber();
     else
-      n := next;
-      next := (next + 1) % SEQS;
-      if Dist(next, (ws + WINDOW) % SEQS) <= NEAR_END then
-        walkWanted := true;
-      end;
-      TakeAnswer(k, true, n);
+      n := 0;
     end;
+    TakeAnswer(k, a, n);
   end;
 end;
 
@@ -576,7 +810,7 @@ end;
 -- A trigger during a walk starts another after it, so at most one walk of the
 -- session is in flight.
 rule "walk"
-  enabled & walkWanted
+  mode != Starting & walkWanted
 ==>
 var p: Pos;
     r: Row;
@@ -617,9 +851,10 @@ end;
 procedure Drop(var x: Entry);
 begin
   if x.numbered then
-    SetBit(x.seq);
+    SetBit(x);
     walkWanted := true;
   end;
+  Release(x.handle);
 end;
 
 ruleset k: LinkId do
@@ -637,7 +872,7 @@ ruleset k: LinkId do
     assert link[k].offered.e[0].handle = x.handle "rty credit frees another slot";
     RemoveAt(link[k].offered, 0);
 
-    if x.retries >= RETRY_LIMIT then
+    if mode != Enabled | x.retries >= RETRY_LIMIT then
       Drop(x);
     elsif x.over then
       x.exclude[k] := true;
@@ -654,6 +889,20 @@ ruleset k: LinkId do
     else
       Push(retryQueue, x);
     end;
+  end;
+end;
+
+-- A pull's scan may pass any entry, so any entry of a disabled session can
+-- be dropped next.
+ruleset i: Index do
+  rule "retry queue drops entry of a disabled session"
+    mode != Enabled & i < retryQueue.n
+  ==>
+  var x: Entry;
+  begin
+    x := retryQueue.e[i];
+    RemoveAt(retryQueue, i);
+    Drop(x);
   end;
 end;
 
@@ -715,40 +964,118 @@ end;
 
 -- PROPERTIES
 function OwnershipHolds(): boolean;
-var own: OwnerCount;
-    uses: NumberCount;
+var t: Tally;
 begin
-  Census(own, uses);
+  Census(t);
   for h: Handle do
-    if own[h] > 1 then return false; end;
+    if t.own[h] > 1 then return false; end;
   end;
   for n: Seq do
-    if uses[n] > 1 then return false; end;
+    if t.uses[n] > 1 then return false; end;
+  end;
+  return true;
+end;
+
+function AgesHold(): boolean;
+var t: Tally;
+begin
+  Census(t);
+  for h: Handle do
+    if isundefined(age[h]) != (t.own[h] = 0) then return false; end;
+    if !isundefined(age[h]) then
+      if age[h] >= Live() then return false; end;
+    end;
   end;
   return true;
 end;
 
 function NumbersInWindow(): boolean;
-var own: OwnerCount;
-    uses: NumberCount;
+var t: Tally;
 begin
-  Census(own, uses);
+  Census(t);
   for n: Seq do
-    if uses[n] > 0 & !InWindow(n) then return false; end;
+    if t.uses[n] > 0 & !InWindow(n) then return false; end;
   end;
   return true;
 end;
 
-function ScoreboardClean(): boolean;
-var own: OwnerCount;
-    uses: NumberCount;
+-- Numbers are compared by their distance from ws, which the window keeps
+-- below W.
+function NumbersFollowArrival(): boolean;
+var t: Tally;
 begin
-  if !enabled then return true; end;
-  Census(own, uses);
+  Census(t);
+  for g: Handle do
+    for h: Handle do
+      if t.numbered[g] & t.numbered[h] & !isundefined(age[g]) & !isundefined(age[h]) then
+        if age[g] < age[h] & Dist(ws, t.seq[g]) >= Dist(ws, t.seq[h]) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function ListNumbered(var l: List): boolean;
+begin
+  for i: Index do
+    if i < l.n then
+      if !l.e[i].numbered then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function RetriesNumbered(): boolean;
+begin
+  if !ListNumbered(retryQueue) then return false; end;
+  for k: LinkId do
+    if !ListNumbered(link[k].failed) | !ListNumbered(link[k].offered)
+       | !ListNumbered(rty[k]) then
+      return false;
+    end;
+    for i: Index do
+      if i < link[k].queue.n then
+        if link[k].queue.e[i].retry & !link[k].queue.e[i].numbered then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function UnnumberedCounted(): boolean;
+var c: 0..HANDLES;
+begin
+  c := 0;
+  for i: Index do
+    if i < inbox.n then
+      if !inbox.e[i].numbered & !inbox.e[i].asked then c := c + 1; end;
+    end;
+  end;
+  for k: LinkId do
+    for i: Index do
+      if i < link[k].queue.n then
+        if !link[k].queue.e[i].numbered then
+          if isundefined(home) then return false; end;
+          if home != k then return false; end;
+          c := c + 1;
+        end;
+      end;
+    end;
+  end;
+  return c = unnumbered & (unnumbered != 0 | isundefined(home));
+end;
+
+function ScoreboardClean(): boolean;
+var t: Tally;
+begin
+  if mode = Starting then return true; end;
+  Census(t);
   for p: Pos do
     if bits[p] then
       if isundefined(owner[p]) then return false; end;
-      if PosOf(owner[p]) != p | !InWindow(owner[p]) | uses[owner[p]] > 0 then
+      if PosOf(owner[p]) != p | !InWindow(owner[p]) | t.uses[owner[p]] > 0 then
         return false;
       end;
     end;
@@ -757,18 +1084,17 @@ begin
 end;
 
 function Drained(): boolean;
-var own: OwnerCount;
-    uses: NumberCount;
+var t: Tally;
 begin
-  if !enabled | ws != next | walkWanted then
+  if mode = Starting | ws != next | walkWanted | unnumbered != 0 then
     return false;
   end;
   for k: LinkId do
     if link[k].offered.n > 0 then return false; end;
   end;
-  Census(own, uses);
+  Census(t);
   for h: Handle do
-    if own[h] > 0 then return false; end;
+    if t.own[h] > 0 then return false; end;
   end;
   return true;
 end;
@@ -776,11 +1102,23 @@ end;
 invariant "one owner per MPDU and one MPDU per number"
   OwnershipHolds();
 
+invariant "arrival order kept for every MPDU in circulation"
+  AgesHold();
+
 invariant "numbers in use lie in the window"
   NumbersInWindow();
 
 invariant "window never larger than W"
   Dist(ws, next) <= WINDOW;
+
+invariant "numbers follow the arrival order"
+  NumbersFollowArrival();
+
+invariant "every retry has a number"
+  RetriesNumbered();
+
+invariant "unnumbered MPDUs counted and held by the home link"
+  UnnumberedCounted();
 
 invariant "scoreboard holds only finished numbers of the window"
   ScoreboardClean();

@@ -7,12 +7,19 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 RUMUR_FLAGS   ?= --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck
 
 # Each run is a model file and, after the colon, the constants it overrides.
-MODEL_RUNS ?= messages:messages pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
+MODEL_RUNS ?= messages:messages messages-enabled:messages,DISABLE=0 pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
+
+# The message faults run with both readings set, because without them the
+# model fails on its own before a fault can show.
+MESSAGES_READINGS ?= INPUT_DRAINS=1,BUSY_COUNTS_INPUT=1
 
 MODEL_FAULTS ?= \
-	messages:FAULT_REFUSAL_NOT_STICKY \
-	messages:FAULT_NO_CLEAR \
-	messages:FAULT_RESEND_OFFERED \
+	messages:FAULT_REFUSAL_NOT_STICKY,$(MESSAGES_READINGS) \
+	messages:FAULT_NO_CLEAR,$(MESSAGES_READINGS) \
+	messages:FAULT_RESEND_OFFERED,$(MESSAGES_READINGS) \
+	messages:FAULT_INPUT_IGNORES_COUNT,$(MESSAGES_READINGS) \
+	messages:FAULT_INPUT_NOT_STICKY,$(MESSAGES_READINGS) \
+	messages:FAULT_OVER_UNNUMBERED,$(MESSAGES_READINGS) \
 	pipeline:FAULT_NO_FORWARD \
 	pipeline:FAULT_NO_ROW_COMPARE \
 	pipeline:FAULT_SHORT_PIPELINE \
@@ -45,22 +52,28 @@ model: model-tools
 	  fi; \
 	done; exit $$status
 
-# Each fault must make its model fail.
+# Each fault must make its model fail with an error trace. The constants
+# after the fault are set as for a run.
 model-faults: model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@set -e; status=0; \
 	for fault in $(MODEL_FAULTS); do \
-	  src=$${fault%%:*}; sets=$${fault#*:}; set=$${sets%%,*}; unit=$${sets#$$set}; \
-	  work=$(MODEL_BUILD)/$$src-$$(echo $$set$$unit | tr 'A-Z_,=' 'a-z---'); \
+	  src=$${fault%%:*}; sets=$${fault#*:}; set=$${sets%%,*}; extra=$${sets#$$set}; \
+	  work=$(MODEL_BUILD)/$$src-$$(echo $$set$$extra | tr 'A-Z_,=' 'a-z---'); \
 	  cp $(MODEL_DIR)/$$src.m $$work.m; \
 	  sed -i "s/^\(  $$set\): 0;/\1: 1;/" $$work.m; \
 	  grep -q "^  $$set: 1;" $$work.m; \
-	  if [ -n "$$unit" ]; then sed -i "s/^\(  UNIT\): [0-9]*;/\1: $${unit#,UNIT=};/" $$work.m; fi; \
+	  for pair in $$(echo $$extra | tr ',' ' '); do \
+	    sed -i "s/^\(  $${pair%%=*}\): [0-9]*;/\1: $${pair#*=};/" $$work.m; \
+	  done; \
 	  rumur $(RUMUR_FLAGS) --output $$work.c $$work.m; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$work $$work.c -lpthread; \
-	  if timeout $(MODEL_TIMEOUT) $$work > $$work.log 2>&1; then \
-	    echo "MISSED $$src $$set$$unit"; status=1; \
+	  if timeout $(MODEL_TIMEOUT) $$work > $$work.log 2>&1; then code=0; else code=$$?; fi; \
+	  if [ $$code = 0 ]; then \
+	    echo "MISSED $$src $$set$$extra"; status=1; \
+	  elif grep -q "error(s) found" $$work.log; then \
+	    echo "CAUGHT $$src $$set$$extra: $$(grep -A4 'error trace for the error' $$work.log | sed -n 3p | tr -s ' \t' ' ')"; \
 	  else \
-	    echo "CAUGHT $$src $$set$$unit: $$(grep -A4 'error trace for the error' $$work.log | sed -n 3p | tr -s ' \t' ' ')"; \
+	    echo "NOT RUN $$src $$set$$extra: exit $$code, see $$work.log"; status=1; \
 	  fi; \
 	done; exit $$status
