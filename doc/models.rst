@@ -17,17 +17,45 @@ Message model
 
 The model holds one session on two links. Every link has its slots (queued,
 in the A-MPDU, RETRY, OFFERED), its builder with up to two number requests
-outstanding and its resolver. The top has the allocator with sticky
-refusals, the walk, the scoreboard rows of the session, the retry queue and
-its pull server. The queue manager offers MPDUs whenever a link of the
-session has room beyond the reserve, and it may mark one MPDU in circulation
-too long for link 0. The MAC answers an outstanding A-MPDU with any bitmap,
-a short bitmap or no block ack.
+outstanding and its resolver. The top has the descriptor input, the
+allocator with sticky refusals for the input and for each link, the walk,
+the scoreboard rows of the session, the retry queue and its pull server.
+The MAC answers an outstanding A-MPDU with any bitmap, a short bitmap or no
+block ack.
+
+Descriptors arrive at the input in order, and any of them may be too long
+for link 0. The input holds two and asks the allocator for each one's
+number as it arrives, so two requests can be in flight. Requests of one
+requester are answered in order, while the input and the links are answered
+in any order among them. A granted descriptor goes to either link with room
+beyond the reserve. A refused one goes without a number to the home link,
+which is the link that the first of them reaches. The top counts the
+unnumbered MPDUs at the input and in the home link. While the count is not
+zero, new descriptors ask for no number and follow them to the home link.
+The count falls at each grant and each discard answered to a link. The
+input marks its next request first once it has seen a refusal.
+
+The builder asks for a number for an unnumbered entry that is over its
+link's limit as for any other. On the grant it returns the entry with
+``rty_over``, so every entry that leaves for the retry queue has a number.
+
+The session can be disabled at any point. The allocator then answers
+discards, except to a requester still owed refusals. A discarded descriptor
+at the input is dropped, and a discarded entry in a link is freed unsent.
+The retry queue drops entries of the session with a SET as they arrive and
+whenever a pull's scan passes them, which the model allows at any time.
+Numbered MPDUs in the links are sent and resolved as before, and walks go
+on. The session is enabled again only when it is not busy, that is when the
+count is zero and ``ws = next``. The enable clears the rows and writes the
+sequence row with any start number. Every MPDU still in circulation at the
+enable is marked as belonging to the old use.
 
 A message that the receiving state does not expect stops the run: a grant
 with no request outstanding, a grant after a refusal in one A-MPDU, a retry
 or END for a link that has not pulled, an END whose count differs from the
-retries handed, and an rty credit with no OFFERED slot.
+retries handed, and an rty credit with no OFFERED slot. So does a grant to
+an MPDU while an earlier arrival has no number, and a number or a bit taken
+by an MPDU of the old use.
 
 We check:
 
@@ -36,12 +64,23 @@ We check:
   buffer.
 * Data. A scoreboard bit is set only for a number inside the window whose
   MPDU is finished, never twice, and a walk counts only bits set for the
-  number it passes (R6).
+  number it passes (R6). No MPDU of an old use takes a number or sets a bit
+  in the new one.
 * Window. ``next - ws`` never exceeds ``W``, and every number in use lies
   inside the window.
-* Order. Numbers granted into one A-MPDU increase.
+* Order. Numbers granted into one A-MPDU increase. For every two numbered
+  MPDUs in circulation, the one that arrived first is closer to ``ws``.
+  Every number lies in the window, which is smaller than half the sequence
+  space, so the distance from ``ws`` orders them.
+* Unnumbered MPDUs. Every entry on its way to or in the retry queue has a
+  number. The count equals the unnumbered MPDUs at the input and in the
+  links, and all of those in links are in the home link.
 * Deadlock. From every state there is a way to finish every MPDU with
-  ``ws = next`` (R2, R10). A state with no enabled rule also fails.
+  ``ws = next``, with the session enabled or disabled (R2, R10). A state
+  with no enabled rule also fails.
+
+An arrival order is kept for the MPDUs in circulation only. It is renumbered
+whenever one finishes, so that it adds no states of its own.
 
 ============================= ============================================
 Size                          Value
@@ -50,25 +89,61 @@ Links, sessions               2, 1
 Window, sequence space        2 in 4 numbers, so every position is reused
 Scoreboard                    2 rows of 2 bits
 MPDUs in circulation          3, reused once finished
+Input                         2 descriptors, 2 requests in flight
 Count limit ``C``             2
 Slots per link                3 (reserve 1, so a pull hands at most 1)
 Retry queue, retry limit      2, 2
 rty buffer                    1 entry
+Start number                  any of the 4
 ============================= ============================================
 
-The run explores 583,908 states in about a minute, most of it spent on the
-liveness proof. Compiling the verifier takes about two minutes more.
+Two settings of the model do not come from the specification. With
+``INPUT_DRAINS`` set, the input sends no request after a refusal until its
+requests in flight have been answered. With ``BUSY_COUNTS_INPUT`` set, a
+request of the input in flight keeps the session busy. Both are 0 in
+``make model``, where the model fails on findings F1 and F2. The
+``messages`` run includes disable and finds F2. The ``messages-enabled``
+run leaves it out (``DISABLE`` 0) and finds F1.
+
+==================================== ========== ========= ======
+Run                                  States     Time      Result
+==================================== ========== ========= ======
+``messages``                         see below  under 1 s F2
+``messages-enabled``                 see below  1 s       F1
+``messages-drains``                  1,218,120  52 s      pass
+``messages-readings``                2,767,183  224 s     pass
+==================================== ========== ========= ======
+
+A failing run stops at the first violation that one of its threads
+reaches, so its state count changes from run to run. We saw 109 and 355
+states for F2, and 40,319 and 59,424 for F1. The last two runs set the
+readings. ``messages-drains`` sets ``INPUT_DRAINS`` with ``DISABLE`` 0, and
+``messages-readings`` sets both with disable. They are made with::
+
+  make model MODEL_RUNS="messages-drains:messages,DISABLE=0,INPUT_DRAINS=1 \
+    messages-readings:messages,INPUT_DRAINS=1,BUSY_COUNTS_INPUT=1"
+
+Most of a passing run is spent on the liveness proof. Compiling each
+verifier takes about a minute more. ``messages-readings`` took 195 s in an
+earlier run on the shared machine, so it is close to the five-minute limit.
+A larger input or a second session would need the limit raised or the model
+cut down.
 
 The model leaves out, to stay small:
 
 * The assignment buffer. Entries reach the link as they are sent.
+* A deeper input. Two descriptors and two requests in flight are the
+  fewest at which a refusal can meet a later request.
+* The choice among links with room. Any link with room beyond the reserve
+  may take a numbered descriptor, not only the one with the most free
+  slots.
 * The timing of MERGE and WALK at the banks. The updates of a report are
   merged as it is resolved, and a walk is one step from its read to the add
   to ``ws``. The pipeline model covers that timing.
 * Pulls by an idle link that cannot find anything, which return END 0 and
   change nothing.
 * Byte lengths (only the count limit and the oversize case), descriptor
-  drops, session disable, resets, APB, reports for another session and
+  drops at the input check, resets, APB, reports for another session and
   reports with no A-MPDU outstanding.
 * Fairness. The liveness check asks that the session can drain, not that
   it must under every schedule.
@@ -116,9 +191,18 @@ Decisions
 The specification left these open. The models take the following reading,
 and the RTL should do the same.
 
-* A retry that still needs a number (an oversize MPDU returned before its
-  grant) is queued behind every handed retry that has a number, and ahead of
-  new entries. Otherwise a full window deadlocks (counterexample C1).
+* A retry that still needs a number is queued behind every handed retry
+  that has a number, and ahead of new entries. Otherwise a full window
+  deadlocks (counterexample C1). Since an oversize MPDU is numbered before
+  it is returned, no such retry arises, and the rule matters only when that
+  numbering fails.
+* Refused descriptors still at the input count as unnumbered, and the home
+  link is the link that the first of them reaches.
+* A descriptor that passed the input check before a disable is steered with
+  the link mask it was checked with, so a numbered one still reaches a link.
+* A requester still owed refusals is refused rather than discarded by a
+  disabled session, as the allocator does it, because its builder has let go
+  of the refused entry's followers.
 * At most one walk of a session is in flight. A trigger that arrives during
   a walk starts one more walk after it.
 * The walk result is a requester in the allocator's round robin, so it waits
@@ -146,7 +230,7 @@ Counterexamples
 ---------------
 
 Each of these becomes a bench test. C1 was found in the model as first
-written. C2 to C8 are the traces of the seeded faults that
+written. C2 to C11 are the traces of the seeded faults that
 ``make model-faults`` runs.
 
 C1. Unnumbered retry ahead of the window-start MPDU (deadlock)
@@ -196,12 +280,37 @@ C8. Allocator without the forward (data)
   read the same ``next``, and one number is granted twice. The test sends
   simultaneous requests of two links for one session.
 
+C9. Input numbers while the count is not zero (order)
+  Window 2. Two descriptors take ``n`` and ``n+1``, and the window is full.
+  Descriptor C is refused and counted. A report acknowledges ``n`` and a
+  walk moves ``ws``. Descriptor D arrives, and the
+  input asks for its number although the count is 1. The request is marked
+  first and is granted ``n+2``, so D is numbered ahead of C. The test
+  refuses one descriptor and frees the window while the next arrives.
+
+C10. Input refusal not sticky (order)
+  Window 2 and full, with ``n`` already acknowledged. Descriptors C and D
+  have their requests in flight. C is refused, a walk moves ``ws``, and D
+  is granted ahead of C.
+  The test arranges an acknowledgment between two outstanding input
+  requests and checks that the second is refused.
+
+C11. Over-limit MPDU returned unnumbered (order)
+  A refused descriptor too long for its home link reaches that link
+  unnumbered. The builder returns it with ``rty_over`` and no number, so a
+  retry without a number enters the retry queue and can later be numbered
+  on the other link after newer descriptors. The test sends an over-limit
+  MPDU to a full window and checks that it has a number in the retry queue.
+
 ========================= ========== =================================================
 Seeded fault              Model      Caught by
 ========================= ========== =================================================
 refusal not sticky        messages   grant after a refusal in one A-MPDU
 enable without CLEAR      messages   scoreboard holds only finished numbers
 OFFERED slot resent       messages   one owner per MPDU
+input ignores the count   messages   number granted ahead of an earlier descriptor
+input refusal not sticky  messages   number granted ahead of an earlier descriptor
+over-limit unnumbered     messages   every retry has a number
 no forward                bank       row lost or gained an update
 forward without compare   bank       WALK count differs from acceptance order
 short schedule            bank       write and read on one edge
@@ -209,8 +318,69 @@ no forward                allocator  sequence row lost or gained an update
 short schedule            allocator  write and read on one edge
 ========================= ========== =================================================
 
+The message model as written fails on findings F1 and F2 before any fault
+can show, so its faults run with ``INPUT_DRAINS`` and ``BUSY_COUNTS_INPUT``
+set. The three new faults are an input that asks for a number while the
+session's count is not zero, an input whose refusals are not sticky, and an
+over-limit MPDU returned to the retry queue without a number. The first two
+let a later descriptor be numbered while an earlier one waits for its
+number. The third is caught as soon as the entry leaves its link.
+
 We also dropped the follow-on walk of the next row, and the message model
 does not catch it. A walk that stops at a row's end has always moved
 ``ws``, so the window has room, and the next grant near the window's end or
 the next report starts another walk. At the model's sizes the omission only
 delays ``ws``, so we list no test for it.
+
+Findings
+--------
+
+Both are traces of the model as the specification is written, with no
+fault seeded.
+
+F1. First-marked input request ahead of its own refusal (order)
+  Run ``messages-enabled``.
+
+  1. Numbers ``n`` and ``n+1`` are granted to earlier descriptors and
+     acknowledged, but no walk has run, so the window is full.
+  2. Descriptors A and B have their number requests in flight, and neither
+     is marked first.
+  3. A is refused. The input is now owed refusals, the count becomes 1 and
+     the input will mark its next request first. A goes to link 0, which
+     becomes the home link.
+  4. A walk moves ``ws`` past ``n+1``, and the window has room.
+  5. Link 0 builds, asks for A's number and is granted ``n+2``. The count
+     falls to 0.
+  6. Descriptor C arrives. The count is 0, so the input asks for its number,
+     marked first, while B's request is still in flight.
+  7. B's request is refused, because the input is still owed refusals. B is
+     counted and waits for the home link.
+  8. C's request clears the refusals and is granted ``n+3``. C holds a
+     number while B, which arrived before it, has none, and B will be
+     numbered after C.
+
+  The count covers refused descriptors only, and a request in flight is
+  not refused until it is answered. With ``INPUT_DRAINS`` set (no new
+  request after a refusal until the input's requests in flight are
+  answered) the run passes (``messages-drains``).
+
+F2. Input request in flight across a disable and an enable (data)
+  Run ``messages``.
+
+  1. The session is enabled. Descriptor A arrives, and the input asks for
+     its number.
+  2. The session is disabled before the answer.
+  3. The count is 0 and ``ws = next``, so the session is not busy, and an
+     enable is accepted. The rows are cleared and the sequence row is
+     written.
+  4. A's request is answered in the new use and granted its first number.
+     A was accepted in the old use, yet it takes a number and, once
+     acknowledged, a scoreboard bit of the new one.
+
+  The busy definition counts MPDUs without a number in a link or on their
+  way there, and the count does not include a descriptor whose request is
+  in flight. With ``BUSY_COUNTS_INPUT`` and ``INPUT_DRAINS`` set, the run
+  with disable passes (``messages-readings``). In the RTL the disable, the
+  status read and the enable pass through APB and the clock crossing,
+  which may take longer than any answer. The model has no timing, so it
+  cannot show that.
