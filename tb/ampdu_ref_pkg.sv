@@ -249,6 +249,9 @@ package ampdu_ref_pkg;
     int limit_bytes[NUM_LINKS][NUM_SESSIONS];
     int count_field[NUM_LINKS][NUM_SESSIONS];
     bit link_state_known[NUM_LINKS][NUM_SESSIONS];
+    int loose_limit_bytes[NUM_LINKS][NUM_SESSIONS];
+    int loose_count_field[NUM_LINKS][NUM_SESSIONS];
+    longint loose_until[NUM_LINKS][NUM_SESSIONS];
     int retry_limit;
 
     // COUNTERS AS THE DESIGN SHOULD HOLD THEM
@@ -285,6 +288,7 @@ package ampdu_ref_pkg;
           limit_bytes[k][s] = 0;
           count_field[k][s] = 0;
           link_state_known[k][s] = 1'b0;
+          loose_until[k][s] = -1;
         end
       end
       retry_limit = RETRY_LIMIT_RESET;
@@ -318,10 +322,25 @@ package ampdu_ref_pkg;
     endfunction
 
     // CONFIGURATION
+    // The core applies a LINK_STATE write some cycles before the APB access ends, and an A-MPDU that read the
+    // old row can start some cycles after. A-MPDUs that start in between may use either row, so they are held
+    // to the larger limits.
+    localparam longint LINK_STATE_SETTLE_CYCLES = 64;
+
+    function void link_state_write_started(int link, int sid, logic [31:0] value);
+      loose_limit_bytes[link][sid] = (int'(value[23:0]) > limit_bytes[link][sid]) ? int'(value[23:0]) : limit_bytes[link][sid];
+      loose_count_field[link][sid] = (count_limit_of(int'(value[30:24])) > count_limit(link, sid)) ?
+                                     int'(value[30:24]) : count_field[link][sid];
+      loose_until[link][sid] = 64'h7FFF_FFFF_FFFF_FFFF;
+    endfunction
+
     function void write_link_state(int link, int sid, logic [31:0] value);
       limit_bytes[link][sid] = int'(value[23:0]);
       count_field[link][sid] = int'(value[30:24]);
       link_state_known[link][sid] = 1'b1;
+      if (loose_until[link][sid] >= 0) begin
+        loose_until[link][sid] = cycle + LINK_STATE_SETTLE_CYCLES;
+      end
     endfunction
 
     function logic [31:0] link_state_value(int link, int sid);
@@ -329,8 +348,10 @@ package ampdu_ref_pkg;
     endfunction
 
     function int count_limit(int link, int sid);
-      int count;
-      count = count_field[link][sid];
+      return count_limit_of(count_field[link][sid]);
+    endfunction
+
+    function int count_limit_of(int count);
       if (count > MAX_AMPDU_MPDUS) return MAX_AMPDU_MPDUS;
       if (count == 0) return 1;
       return count;
@@ -541,6 +562,10 @@ package ampdu_ref_pkg;
         lm.offset = 0;
         lm.count_limit = count_limit(link, int'(desc.sid));
         lm.length_limit = limit_bytes[link][int'(desc.sid)];
+        if (cycle < loose_until[link][int'(desc.sid)]) begin
+          lm.count_limit = count_limit_of(loose_count_field[link][int'(desc.sid)]);
+          lm.length_limit = loose_limit_bytes[link][int'(desc.sid)];
+        end
         lm.seen_new = 1'b0;
         lm.members.delete();
       end else begin

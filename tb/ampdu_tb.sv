@@ -404,6 +404,7 @@ module ampdu_tb;
   task automatic write_link_state(int link, int sid, int limit, int count);
     logic [31:0] value;
     value = {1'b0, 7'(count), 24'(limit)};
+    model.link_state_write_started(link, sid, value);
     apb_write(link_state_addr(link, sid), value);
     model.write_link_state(link, sid, value);
   endtask
@@ -1967,9 +1968,10 @@ module ampdu_tb;
 
   // RUN: UNEQUAL AIR TIME
   // Link 0 holds each A-MPDU for a long time and link 1 for a short one. MPDUs that fail on link 1 while link 0
-  // is busy must be resent on link 1. Then both links build short A-MPDUs until their queues run deep.
+  // is busy must be resent on link 1. Steering by free slots puts about half the MPDUs on link 0, so the run
+  // offers 320 to give link 1 enough failures. Then both links build short A-MPDUs until their queues run deep.
   task automatic test_airtime();
-    watchdog_cycles = 10000;
+    watchdog_cycles = 13000;
     set_retry_limit(10);
     setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
     qm_sessions = '{40};
@@ -1980,7 +1982,7 @@ module ampdu_tb;
     loss_pct = '{10, 35, 0, 0};
     fast_link = 1;
     slow_link = 0;
-    run_traffic(160, 8000);
+    run_traffic(320, 8000);
     drain(5000);
     $display("airtime: %0d retries checked for the fast link, %0d resends, %0d on another link", preferred_marked,
              model.resends, model.cross_link_resends);
