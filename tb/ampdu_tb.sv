@@ -1260,8 +1260,8 @@ module ampdu_tb;
   endtask
 
   // RUN: WORKLOAD
-  // Ten sessions over two to four links each keep every link busy, two of them with windows that fill. Eight
-  // sessions are enabled while the first two already run. A last phase sends one four-link session alone, with
+  // Ten sessions over two to four links each keep every link busy, two of them with windows of 8 and 4 that
+  // fill, so that their links number refused MPDUs. Eight sessions are enabled while the first two already run. A last phase sends one four-link session alone, with
   // 1,024-bit reports from all four links in the same cycle.
   task automatic test_workload();
     int answers;
@@ -1273,7 +1273,7 @@ module ampdu_tb;
     real grant_interval;
     real bank_interval;
     int masks [10] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1111, 4'b0111, 4'b1110, 4'b1001, 4'b0110, 4'b1111};
-    int windows [10] = '{1024, 1024, 1024, 128, 1024, 512, 1024, 32, 256, 0};
+    int windows [10] = '{1024, 1024, 1024, 8, 1024, 512, 1024, 4, 256, 0};
     int counts [10] = '{64, 64, 64, 100, 16, 64, 64, 64, 64, 64};
 
     watchdog_cycles = 10000;
@@ -1307,7 +1307,9 @@ module ampdu_tb;
     end
     wait_offered(340, 6000);
 
-    // All four links of one session reporting together
+    // All four links of one session reporting together. The drain before it lets the links number their
+    // refused MPDUs while the input is idle, which gives the only uncontended link grants of the run.
+    drain(4000);
     sync_mask = 4'hF;
     qm_sessions.delete();
     qm_sessions.push_back(3 + 7 * 4);
