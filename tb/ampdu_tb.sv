@@ -1669,6 +1669,9 @@ module ampdu_tb;
   // then be sent twice at once.
   task automatic test_retry_pressure();
     longint start;
+    int on_air;
+    int peak_on_air;
+    int peak_queued;
     int masks [6] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110};
 
     watchdog_cycles = 10000;
@@ -1686,10 +1689,21 @@ module ampdu_tb;
     noba_pct = 100;
     start_traffic(PRESSURE_DESCRIPTORS);
     start = cycle;
+    peak_on_air = 0;
+    peak_queued = 0;
     while (model.peak_failed_waiting < PRESSURE_WAITING && cycle < start + 4000) begin
       @(negedge clk);
+      if (model.failed_waiting == model.peak_failed_waiting) begin
+        on_air = 0;
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          on_air += model.links[k].out.size() + model.links[k].members.size();
+        end
+        peak_on_air = on_air;
+        peak_queued = model.live - model.failed_waiting - on_air;
+      end
     end
-    $display("cycle %0d: %0d MPDUs waiting for a resend at the peak", cycle, model.peak_failed_waiting);
+    $display("cycle %0d: %0d MPDUs waiting for a resend at the peak, with %0d on air and %0d never sent", cycle,
+             model.peak_failed_waiting, peak_on_air, peak_queued);
     if (model.peak_failed_waiting < PRESSURE_WAITING) begin
       fail($sformatf("only %0d MPDUs waited for a resend, fewer than %0d", model.peak_failed_waiting, PRESSURE_WAITING));
     end
