@@ -309,8 +309,11 @@ on its own:
 * its numbered MPDUs in the links are sent, acknowledged, failed and
   dropped as before, so that its window start reaches ``next``.
 
-A session is busy while it has an MPDU without a number in a link or on its
-way there, or while ``(next - ws) mod 4096`` is not zero. The busy bit of
+A session is busy while it has a descriptor at the input, an MPDU without a
+number in a link or on its way there, or while ``(next - ws) mod 4096`` is
+not zero. A descriptor whose number request is still in flight therefore
+keeps the session busy, so that its answer can never fall into the next
+use of the session. The busy bit of
 ``SESS_STATUS`` shows it. An enable of a session that is enabled or busy is
 refused: the access completes with ``apb_pslverr`` and changes nothing. So
 no report, retry or drop of a previous use of the session can reach the
