@@ -19,8 +19,7 @@ const
   OVERSIZE_LINK: 0;    -- oversize MPDUs are too long for this link only
   DISABLE: 1;          -- 0 keeps the session enabled
 
-  -- readings that the specification does not state, 0 as written
-  INPUT_DRAINS: 0;       -- a first-marked input request waits for the earlier answers
+  -- a reading that the specification does not state, 0 as written
   BUSY_COUNTS_INPUT: 0;  -- an input request in flight keeps the session busy
 
   -- deliberate faults, 0 in the checked model
@@ -31,6 +30,7 @@ const
   FAULT_INPUT_IGNORES_COUNT: 0;
   FAULT_INPUT_NOT_STICKY: 0;
   FAULT_OVER_UNNUMBERED: 0;
+  FAULT_INPUT_NO_DRAIN: 0;
 
 -- TYPES
 type
@@ -102,8 +102,8 @@ var
   inReq: ReqChan;
   inSticky: boolean;
   inFirst: boolean;        -- the next input request goes out marked first
-  unnumbered: 0..HANDLES;  -- MPDUs in a link or on their way there without a number
-  home: LinkId;            -- link that holds them, undefined while there are none
+  unnumbered: 0..HANDLES;  -- MPDUs without a number in a link or at the input
+  home: LinkId;            -- link that holds them, undefined while none is in a link
   age: array [Handle] of Age;  -- arrival order of the MPDUs in circulation
 
   mode: Mode;
@@ -298,10 +298,24 @@ begin
   undefine age[h];
 end;
 
+function UnnumberedInLinks(): boolean;
+begin
+  for k: LinkId do
+    for i: Index do
+      if i < link[k].queue.n then
+        if !link[k].queue.e[i].numbered then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- A refused descriptor still at the input picks a new home link when the
+-- old one holds no unnumbered MPDU.
 procedure CountDown();
 begin
   unnumbered := unnumbered - 1;
-  if unnumbered = 0 then undefine home; end;
+  if !UnnumberedInLinks() then undefine home; end;
 end;
 
 -- Every MPDU that arrived before the one numbered must have its number already.
@@ -590,11 +604,13 @@ end;
 
 -- DESCRIPTOR INPUT
 -- Any free handle will do, the handles being symmetric. At most one
--- oversize MPDU is in circulation.
+-- oversize MPDU is in circulation. After a refusal the input takes nothing
+-- until its requests in flight are answered, so that its first-marked
+-- request cannot clear a refusal still owed to an earlier one.
 ruleset h: Handle; oversize: boolean do
   rule "descriptor arrives"
     mode = Enabled & isundefined(age[h]) & inbox.n < INPUT_DEPTH
-    & !(INPUT_DRAINS = 1 & inFirst & inReq.n > 0)
+    & !(FAULT_INPUT_NO_DRAIN = 0 & inFirst & inReq.n > 0)
     & (!oversize | !OversizeInUse())
   ==>
   var x: Entry;
@@ -1064,7 +1080,7 @@ begin
       end;
     end;
   end;
-  return c = unnumbered & (unnumbered != 0 | isundefined(home));
+  return c = unnumbered & (isundefined(home) = !UnnumberedInLinks());
 end;
 
 function ScoreboardClean(): boolean;

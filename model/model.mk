@@ -9,9 +9,9 @@ RUMUR_FLAGS   ?= --threads $(MODEL_THREADS) --pack-state off --deadlock-detectio
 # Each run is a model file and, after the colon, the constants it overrides.
 MODEL_RUNS ?= messages:messages messages-enabled:messages,DISABLE=0 pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
 
-# The message faults run with both readings set, because without them the
+# The message faults run with the busy reading set, because without it the
 # model fails on its own before a fault can show.
-MESSAGES_READINGS ?= INPUT_DRAINS=1,BUSY_COUNTS_INPUT=1
+MESSAGES_READINGS ?= BUSY_COUNTS_INPUT=1
 
 MODEL_FAULTS ?= \
 	messages:FAULT_REFUSAL_NOT_STICKY,$(MESSAGES_READINGS) \
@@ -20,6 +20,7 @@ MODEL_FAULTS ?= \
 	messages:FAULT_INPUT_IGNORES_COUNT,$(MESSAGES_READINGS) \
 	messages:FAULT_INPUT_NOT_STICKY,$(MESSAGES_READINGS) \
 	messages:FAULT_OVER_UNNUMBERED,$(MESSAGES_READINGS) \
+	messages:FAULT_INPUT_NO_DRAIN,$(MESSAGES_READINGS) \
 	pipeline:FAULT_NO_FORWARD \
 	pipeline:FAULT_NO_ROW_COMPARE \
 	pipeline:FAULT_SHORT_PIPELINE \
