@@ -28,12 +28,15 @@ for link 0. The input holds two and asks the allocator for each one's
 number as it arrives, so two requests can be in flight. Requests of one
 requester are answered in order, while the input and the links are answered
 in any order among them. A granted descriptor goes to either link with room
-beyond the reserve. A refused one goes without a number to the home link,
-which is the link that the first of them reaches. The top counts the
-unnumbered MPDUs at the input and in the home link. While the count is not
-zero, new descriptors ask for no number and follow them to the home link.
-The count falls at each grant and each discard answered to a link. The
-input marks its next request first once it has seen a refusal.
+beyond the reserve. A refused one goes without a number to the home link.
+When no link holds an unnumbered MPDU, it is steered as a numbered one and
+its link becomes the home link. The model keeps one count for the
+unnumbered MPDUs at the input and in the home link, where the specification
+keeps the two apart. While the count is not zero, new descriptors ask for
+no number and follow them to the home link. The count falls at each grant
+and each discard answered to a link. After a refusal the input takes no
+descriptor until its requests in flight have been answered, and then marks
+its next request first.
 
 The builder asks for a number for an unnumbered entry that is over its
 link's limit as for any other. On the grant it returns the entry with
@@ -74,7 +77,8 @@ We check:
   space, so the distance from ``ws`` orders them.
 * Unnumbered MPDUs. Every entry on its way to or in the retry queue has a
   number. The count equals the unnumbered MPDUs at the input and in the
-  links, and all of those in links are in the home link.
+  links, all of those in links are in the home link, and there is a home
+  link exactly when a link holds one.
 * Deadlock. From every state there is a way to finish every MPDU with
   ``ws = next``, with the session enabled or disabled (R2, R10). A state
   with no enabled rule also fails.
@@ -97,43 +101,39 @@ rty buffer                    1 entry
 Start number                  any of the 4
 ============================= ============================================
 
-Two settings of the model do not come from the specification. With
-``INPUT_DRAINS`` set, the input sends no request after a refusal until its
-requests in flight have been answered. With ``BUSY_COUNTS_INPUT`` set, a
-request of the input in flight keeps the session busy. Both are 0 in
-``make model``, where the model fails on findings F1 and F2. The
-``messages`` run includes disable and finds F2. The ``messages-enabled``
-run leaves it out (``DISABLE`` 0) and finds F1.
+With ``BUSY_COUNTS_INPUT`` set, a request of the input in flight keeps the
+session busy. The specification does not say so, and the setting is 0 in
+``make model``. The ``messages`` run includes disable and fails on finding
+F2. The ``messages-enabled`` run leaves disable out (``DISABLE`` 0) and
+passes. ``messages-readings`` is the run with disable and the setting.
 
 ==================================== ========== ========= ======
 Run                                  States     Time      Result
 ==================================== ========== ========= ======
 ``messages``                         see below  under 1 s F2
-``messages-enabled``                 see below  1 s       F1
-``messages-drains``                  1,218,120  52 s      pass
-``messages-readings``                2,767,183  224 s     pass
+``messages-enabled``                 1,131,908  62 s      pass
+``messages-readings``                2,574,019  155 s     pass
 ==================================== ========== ========= ======
 
 A failing run stops at the first violation that one of its threads
-reaches, so its state count changes from run to run. We saw 109 and 355
-states for F2, and 40,319 and 59,424 for F1. The last two runs set the
-readings. ``messages-drains`` sets ``INPUT_DRAINS`` with ``DISABLE`` 0, and
-``messages-readings`` sets both with disable. They are made with::
+reaches, so its state count changes from run to run. We saw between 92
+and 355 states for F2. The last run is made with::
 
-  make model MODEL_RUNS="messages-drains:messages,DISABLE=0,INPUT_DRAINS=1 \
-    messages-readings:messages,INPUT_DRAINS=1,BUSY_COUNTS_INPUT=1"
+  make model MODEL_RUNS=messages-readings:messages,BUSY_COUNTS_INPUT=1
 
 Most of a passing run is spent on the liveness proof. Compiling each
-verifier takes about a minute more. ``messages-readings`` took 195 s in an
-earlier run on the shared machine, so it is close to the five-minute limit.
+verifier takes about a minute more. The run time varies by a third on the
+shared machine, so ``messages-readings`` is close to the five-minute limit.
 A larger input or a second session would need the limit raised or the model
 cut down.
 
 The model leaves out, to stay small:
 
 * The assignment buffer. Entries reach the link as they are sent.
-* A deeper input. Two descriptors and two requests in flight are the
+* A deeper input. The design keeps four requests in flight. Two are the
   fewest at which a refusal can meet a later request.
+* Other sessions. A refusal of the input also refuses its later requests
+  for other sessions, which one session cannot show.
 * The choice among links with room. Any link with room beyond the reserve
   may take a numbered descriptor, not only the one with the most free
   slots.
@@ -196,8 +196,6 @@ and the RTL should do the same.
   deadlocks (counterexample C1). Since an oversize MPDU is numbered before
   it is returned, no such retry arises, and the rule matters only when that
   numbering fails.
-* Refused descriptors still at the input count as unnumbered, and the home
-  link is the link that the first of them reaches.
 * A descriptor that passed the input check before a disable is steered with
   the link mask it was checked with, so a numbered one still reaches a link.
 * A requester still owed refusals is refused rather than discarded by a
@@ -311,6 +309,7 @@ OFFERED slot resent       messages   one owner per MPDU
 input ignores the count   messages   number granted ahead of an earlier descriptor
 input refusal not sticky  messages   number granted ahead of an earlier descriptor
 over-limit unnumbered     messages   every retry has a number
+input does not drain      messages   number granted ahead of an earlier descriptor
 no forward                bank       row lost or gained an update
 forward without compare   bank       WALK count differs from acceptance order
 short schedule            bank       write and read on one edge
@@ -318,11 +317,12 @@ no forward                allocator  sequence row lost or gained an update
 short schedule            allocator  write and read on one edge
 ========================= ========== =================================================
 
-The message model as written fails on findings F1 and F2 before any fault
-can show, so its faults run with ``INPUT_DRAINS`` and ``BUSY_COUNTS_INPUT``
-set. The three new faults are an input that asks for a number while the
-session's count is not zero, an input whose refusals are not sticky, and an
-over-limit MPDU returned to the retry queue without a number. The first two
+The message model as written fails on finding F2 before any fault can
+show, so its faults run with ``BUSY_COUNTS_INPUT`` set. The four new faults
+are an input that asks for a number while the session's count is not zero,
+an input whose refusals are not sticky, an over-limit MPDU returned to the
+retry queue without a number, and an input that sends its first-marked
+request while earlier ones are in flight (finding F1). All but the third
 let a later descriptor be numbered while an earlier one waits for its
 number. The third is caught as soon as the entry leaves its link.
 
@@ -335,11 +335,15 @@ delays ``ws``, so we list no test for it.
 Findings
 --------
 
-Both are traces of the model as the specification is written, with no
-fault seeded.
+Both are traces of the model with no fault seeded. F1 was found against an
+earlier text of the specification, which did not say when the input may
+send its first-marked request. The specification now has the input wait
+for its requests in flight first, the model follows it, and
+``FAULT_INPUT_NO_DRAIN`` brings the trace back. F2 stands against the
+current text.
 
 F1. First-marked input request ahead of its own refusal (order)
-  Run ``messages-enabled``.
+  Fault ``FAULT_INPUT_NO_DRAIN``, window 2.
 
   1. Numbers ``n`` and ``n+1`` are granted to earlier descriptors and
      acknowledged, but no walk has run, so the window is full.
@@ -360,12 +364,12 @@ F1. First-marked input request ahead of its own refusal (order)
      numbered after C.
 
   The count covers refused descriptors only, and a request in flight is
-  not refused until it is answered. With ``INPUT_DRAINS`` set (no new
-  request after a refusal until the input's requests in flight are
-  answered) the run passes (``messages-drains``).
+  not refused until it is answered. When the input takes no descriptor
+  after a refusal until its requests in flight are answered, C's request
+  follows B's answer, finds the count at 1 and is not made.
 
 F2. Input request in flight across a disable and an enable (data)
-  Run ``messages``.
+  Run ``messages``, window 2.
 
   1. The session is enabled. Descriptor A arrives, and the input asks for
      its number.
@@ -379,8 +383,10 @@ F2. Input request in flight across a disable and an enable (data)
 
   The busy definition counts MPDUs without a number in a link or on their
   way there, and the count does not include a descriptor whose request is
-  in flight. With ``BUSY_COUNTS_INPUT`` and ``INPUT_DRAINS`` set, the run
-  with disable passes (``messages-readings``). In the RTL the disable, the
+  in flight. The discard that the input gets from a disabled session does
+  not help, because the request meets the session after the enable. With
+  ``BUSY_COUNTS_INPUT`` set, the run with disable passes
+  (``messages-readings``). In the RTL the disable, the
   status read and the enable pass through APB and the clock crossing,
   which may take longer than any answer. The model has no timing, so it
   cannot show that.
