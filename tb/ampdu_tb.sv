@@ -1987,7 +1987,7 @@ module ampdu_tb;
   // is busy must be resent on link 1. Steering by free slots puts about half the MPDUs on link 0, so the run
   // offers 320 to give link 1 enough failures. Then both links build short A-MPDUs until their queues run deep.
   task automatic test_airtime();
-    watchdog_cycles = 13000;
+    watchdog_cycles = 20000;
     set_retry_limit(10);
     setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
     qm_sessions = '{40};
@@ -2007,6 +2007,7 @@ module ampdu_tb;
     end
 
     deep_queues();
+    full_slot_table();
     end_of_run_accounting();
   endtask
 
@@ -2035,6 +2036,50 @@ module ampdu_tb;
     end
     write_link_state(0, DEEP_SESSION, 1000000, 64);
     write_link_state(1, DEEP_SESSION, 1000000, 64);
+    drain(5000);
+  endtask
+
+  // Lowest-free-first allocation reaches the upper slots only when a link is full. Session 127, on link 0 alone,
+  // fills the 448 slots that new MPDUs may take while its first report is held. Three reports then fail whole
+  // A-MPDUs, so that their retries come back into the 64 slots kept back while the input refills the freed
+  // ones, and every slot of the table holds a failed MPDU at some point. Session 127 is also the highest
+  // session number, which the round robin reaches only by its wrap.
+  localparam int FULL_SESSION = 127;
+  localparam int FULL_DESCRIPTORS = 600;
+  localparam int FULL_FAILED_ROUNDS = 3;
+
+  task automatic full_slot_table();
+    longint start;
+    setup_session(FULL_SESSION, 4'b0001, 600, 1024, 1000000, 64);
+    qm_sessions = '{FULL_SESSION};
+    qm_len_min = 40;
+    qm_len_max = 100;
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    loss_pct = '{0, 0, 0, 0};
+    report_hold = 4'b0001;
+    start_traffic(FULL_DESCRIPTORS);
+    start = cycle;
+    while (model.sessions[FULL_SESSION].live < SLOTS - 2 * MAX_AMPDU_MPDUS && cycle < start + 2000) begin
+      @(negedge clk);
+    end
+    wait_cycles(SETTLE_CYCLES);
+    $display("airtime: %0d MPDUs of session %0d held on link 0 with its report held", model.sessions[FULL_SESSION].live,
+             FULL_SESSION);
+    if (model.sessions[FULL_SESSION].live < SLOTS - 2 * MAX_AMPDU_MPDUS) begin
+      fail($sformatf("link 0 took only %0d MPDUs of session %0d", model.sessions[FULL_SESSION].live, FULL_SESSION));
+    end
+
+    // Each failed A-MPDU leaves through rty one entry at a time before its retries come back
+    loss_pct[0] = 100;
+    for (int round = 0; round < FULL_FAILED_ROUNDS; round++) begin
+      release_report(0, 400);
+      wait_outstanding(0, 1000);
+      wait_cycles(SETTLE_CYCLES);
+    end
+    // Without failures every later pull comes back empty, and the round robin wraps to session 127
+    loss_pct[0] = 0;
+    report_hold = '0;
     drain(5000);
   endtask
 
