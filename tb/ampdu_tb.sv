@@ -2724,9 +2724,9 @@ module ampdu_tb;
   endtask
 
   // RUN: ONE SESSION SPREAD OVER FOUR LINKS
-  // Session 80 on all four links with a window of 1,024. The queue manager offers a descriptor whenever the
+  // Session 79 on all four links with a window of 1,024. The queue manager offers a descriptor whenever the
   // input can take one, faster than the four links can send with a count limit of 8 and 40 to 50 cycles of air
-  // time, so every link keeps a full A-MPDU queued. Session 81 then fills its window of 256 while every report
+  // time, so every link keeps a full A-MPDU queued. Session 78 then fills its window of 256 while every report
   // is held. Its later descriptors are refused at the input and must all wait on one link. Once they have
   // left, its traffic must spread again.
   //
@@ -2734,8 +2734,8 @@ module ampdu_tb;
   // beat. With every link kept full, a link's turn lasts between SPREAD_COUNT + air_min and SPREAD_COUNT +
   // air_max + SPREAD_TURN_CYCLES, the latter for its report, resolution, pull and the way to the port. The
   // slowest link therefore carries at least (8 + 40) / ((8 + 40) + 3 (8 + 50 + 74)) = 10.8% of the MPDUs.
-  localparam int SPREAD_SESSION = 80;
-  localparam int SPREAD_REFUSED_SESSION = 81;
+  localparam int SPREAD_SESSION = 79;
+  localparam int SPREAD_REFUSED_SESSION = 78;
   localparam int SPREAD_COUNT = 8;
   localparam int SPREAD_AIR_MIN = 40;
   localparam int SPREAD_AIR_MAX = 50;
