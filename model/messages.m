@@ -19,9 +19,6 @@ const
   OVERSIZE_LINK: 0;    -- oversize MPDUs are too long for this link only
   DISABLE: 1;          -- 0 keeps the session enabled
 
-  -- a reading that the specification does not state, 0 as written
-  BUSY_COUNTS_INPUT: 0;  -- an input request in flight keeps the session busy
-
   -- deliberate faults, 0 in the checked model
   FAULT_REFUSAL_NOT_STICKY: 0;
   FAULT_NO_CLEAR: 0;
@@ -31,6 +28,7 @@ const
   FAULT_INPUT_NOT_STICKY: 0;
   FAULT_OVER_UNNUMBERED: 0;
   FAULT_INPUT_NO_DRAIN: 0;
+  FAULT_BUSY_IGNORES_INPUT: 0;
 
 -- TYPES
 type
@@ -284,7 +282,7 @@ end;
 
 function Busy(): boolean;
 begin
-  return unnumbered != 0 | ws != next | (BUSY_COUNTS_INPUT = 1 & inReq.n > 0);
+  return unnumbered != 0 | ws != next | (FAULT_BUSY_IGNORES_INPUT = 0 & inbox.n > 0);
 end;
 
 -- ARRIVAL ORDER

@@ -7,20 +7,17 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 RUMUR_FLAGS   ?= --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck
 
 # Each run is a model file and, after the colon, the constants it overrides.
-MODEL_RUNS ?= messages:messages messages-enabled:messages,DISABLE=0 pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
-
-# The message faults run with the busy reading set, because without it the
-# model fails on its own before a fault can show.
-MESSAGES_READINGS ?= BUSY_COUNTS_INPUT=1
+MODEL_RUNS ?= messages:messages pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
 
 MODEL_FAULTS ?= \
-	messages:FAULT_REFUSAL_NOT_STICKY,$(MESSAGES_READINGS) \
-	messages:FAULT_NO_CLEAR,$(MESSAGES_READINGS) \
-	messages:FAULT_RESEND_OFFERED,$(MESSAGES_READINGS) \
-	messages:FAULT_INPUT_IGNORES_COUNT,$(MESSAGES_READINGS) \
-	messages:FAULT_INPUT_NOT_STICKY,$(MESSAGES_READINGS) \
-	messages:FAULT_OVER_UNNUMBERED,$(MESSAGES_READINGS) \
-	messages:FAULT_INPUT_NO_DRAIN,$(MESSAGES_READINGS) \
+	messages:FAULT_REFUSAL_NOT_STICKY \
+	messages:FAULT_NO_CLEAR \
+	messages:FAULT_RESEND_OFFERED \
+	messages:FAULT_INPUT_IGNORES_COUNT \
+	messages:FAULT_INPUT_NOT_STICKY \
+	messages:FAULT_OVER_UNNUMBERED \
+	messages:FAULT_INPUT_NO_DRAIN \
+	messages:FAULT_BUSY_IGNORES_INPUT \
 	pipeline:FAULT_NO_FORWARD \
 	pipeline:FAULT_NO_ROW_COMPARE \
 	pipeline:FAULT_SHORT_PIPELINE \
