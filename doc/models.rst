@@ -48,10 +48,11 @@ at the input is dropped, and a discarded entry in a link is freed unsent.
 The retry queue drops entries of the session with a SET as they arrive and
 whenever a pull's scan passes them, which the model allows at any time.
 Numbered MPDUs in the links are sent and resolved as before, and walks go
-on. The session is enabled again only when it is not busy, that is when the
-count is zero and ``ws = next``. The enable clears the rows and writes the
-sequence row with any start number. Every MPDU still in circulation at the
-enable is marked as belonging to the old use.
+on. The session is enabled again only when it is not busy, that is when no
+descriptor waits at the input, the count is zero and ``ws = next``. The
+enable clears the rows and writes the sequence row with any start number.
+Every MPDU still in circulation at the enable is marked as belonging to the
+old use.
 
 A message that the receiving state does not expect stops the run: a grant
 with no request outstanding, a grant after a refusal in one A-MPDU, a retry
@@ -101,31 +102,12 @@ rty buffer                    1 entry
 Start number                  any of the 4
 ============================= ============================================
 
-With ``BUSY_COUNTS_INPUT`` set, a request of the input in flight keeps the
-session busy. The specification does not say so, and the setting is 0 in
-``make model``. The ``messages`` run includes disable and fails on finding
-F2. The ``messages-enabled`` run leaves disable out (``DISABLE`` 0) and
-passes. ``messages-readings`` is the run with disable and the setting.
-
-==================================== ========== ========= ======
-Run                                  States     Time      Result
-==================================== ========== ========= ======
-``messages``                         see below  under 1 s F2
-``messages-enabled``                 1,131,908  62 s      pass
-``messages-readings``                2,574,019  155 s     pass
-==================================== ========== ========= ======
-
-A failing run stops at the first violation that one of its threads
-reaches, so its state count changes from run to run. We saw between 92
-and 355 states for F2. The last run is made with::
-
-  make model MODEL_RUNS=messages-readings:messages,BUSY_COUNTS_INPUT=1
-
-Most of a passing run is spent on the liveness proof. Compiling each
-verifier takes about a minute more. The run time varies by a third on the
-shared machine, so ``messages-readings`` is close to the five-minute limit.
-A larger input or a second session would need the limit raised or the model
-cut down.
+The run explores 2,574,019 states in 158 s, most of it spent on the
+liveness proof, and compiling the verifier takes about a minute more.
+Without disable (``DISABLE`` 0) it explores 1,131,908 states in about a
+minute. The run time varies by a third on the shared machine, so the run is
+within a factor of two of the five-minute limit. A larger input or a second
+session would need the limit raised or the model cut down.
 
 The model leaves out, to stay small:
 
@@ -228,7 +210,7 @@ Counterexamples
 ---------------
 
 Each of these becomes a bench test. C1 was found in the model as first
-written. C2 to C11 are the traces of the seeded faults that
+written. C2 to C13 are the traces of the seeded faults that
 ``make model-faults`` runs.
 
 C1. Unnumbered retry ahead of the window-start MPDU (deadlock)
@@ -300,6 +282,15 @@ C11. Over-limit MPDU returned unnumbered (order)
   on the other link after newer descriptors. The test sends an over-limit
   MPDU to a full window and checks that it has a number in the retry queue.
 
+C12. Input request marked first while earlier ones are in flight (order)
+  The trace of finding F1. The test refuses one input request while the
+  next is in flight, frees the window and sends a third descriptor.
+
+C13. Busy bit without the input (data)
+  The trace of finding F2. The test disables a session while a descriptor
+  waits for its number and checks that an enable is refused until the
+  answer has come back.
+
 ========================= ========== =================================================
 Seeded fault              Model      Caught by
 ========================= ========== =================================================
@@ -310,6 +301,7 @@ input ignores the count   messages   number granted ahead of an earlier descript
 input refusal not sticky  messages   number granted ahead of an earlier descriptor
 over-limit unnumbered     messages   every retry has a number
 input does not drain      messages   number granted ahead of an earlier descriptor
+busy ignores the input    messages   MPDU of an earlier use numbered in the new one
 no forward                bank       row lost or gained an update
 forward without compare   bank       WALK count differs from acceptance order
 short schedule            bank       write and read on one edge
@@ -317,14 +309,6 @@ no forward                allocator  sequence row lost or gained an update
 short schedule            allocator  write and read on one edge
 ========================= ========== =================================================
 
-The message model as written fails on finding F2 before any fault can
-show, so its faults run with ``BUSY_COUNTS_INPUT`` set. The four new faults
-are an input that asks for a number while the session's count is not zero,
-an input whose refusals are not sticky, an over-limit MPDU returned to the
-retry queue without a number, and an input that sends its first-marked
-request while earlier ones are in flight (finding F1). All but the third
-let a later descriptor be numbered while an earlier one waits for its
-number. The third is caught as soon as the entry leaves its link.
 
 We also dropped the follow-on walk of the next row, and the message model
 does not catch it. A walk that stops at a row's end has always moved
@@ -335,12 +319,14 @@ delays ``ws``, so we list no test for it.
 Findings
 --------
 
-Both are traces of the model with no fault seeded. F1 was found against an
-earlier text of the specification, which did not say when the input may
-send its first-marked request. The specification now has the input wait
-for its requests in flight first, the model follows it, and
-``FAULT_INPUT_NO_DRAIN`` brings the trace back. F2 stands against the
-current text.
+Both were found with no fault seeded, against earlier texts of the
+specification. F1 came from a text that did not say when the input may send
+its first-marked request, and F2 from one whose busy bit left out
+descriptors at the input. The specification now has the input wait for its
+requests in flight after a refusal, and keeps a session busy while a
+descriptor waits at the input. The model follows both, and
+``FAULT_INPUT_NO_DRAIN`` and ``FAULT_BUSY_IGNORES_INPUT`` bring the traces
+back (C12 and C13).
 
 F1. First-marked input request ahead of its own refusal (order)
   Fault ``FAULT_INPUT_NO_DRAIN``, window 2.
@@ -369,7 +355,7 @@ F1. First-marked input request ahead of its own refusal (order)
   follows B's answer, finds the count at 1 and is not made.
 
 F2. Input request in flight across a disable and an enable (data)
-  Run ``messages``, window 2.
+  Fault ``FAULT_BUSY_IGNORES_INPUT``, window 2.
 
   1. The session is enabled. Descriptor A arrives, and the input asks for
      its number.
@@ -381,12 +367,10 @@ F2. Input request in flight across a disable and an enable (data)
      A was accepted in the old use, yet it takes a number and, once
      acknowledged, a scoreboard bit of the new one.
 
-  The busy definition counts MPDUs without a number in a link or on their
-  way there, and the count does not include a descriptor whose request is
+  The busy bit then counted MPDUs without a number in a link or on their
+  way there, and the count did not include a descriptor whose request was
   in flight. The discard that the input gets from a disabled session does
-  not help, because the request meets the session after the enable. With
-  ``BUSY_COUNTS_INPUT`` set, the run with disable passes
-  (``messages-readings``). In the RTL the disable, the
-  status read and the enable pass through APB and the clock crossing,
-  which may take longer than any answer. The model has no timing, so it
-  cannot show that.
+  not help, because the request meets the session after the enable. In the
+  RTL the disable, the status read and the enable pass through APB and the
+  clock crossing, which may take longer than any answer, but the model has
+  no timing to show it.
