@@ -309,6 +309,9 @@ no forward                allocator  sequence row lost or gained an update
 short schedule            allocator  write and read on one edge
 ========================= ========== =================================================
 
+A run stops at the first violation that one of its four threads reaches,
+so the two bank faults without a forward are caught by either of the bank's
+first two checks from one run to the next.
 
 We also dropped the follow-on walk of the next row, and the message model
 does not catch it. A walk that stops at a row's end has always moved
