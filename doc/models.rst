@@ -310,7 +310,7 @@ short schedule            allocator  write and read on one edge
 ========================= ========== =================================================
 
 A run stops at the first violation that one of its four threads reaches,
-so the two bank faults without a forward are caught by either of the bank's
+so the bank's first two faults are each caught by either of the bank's
 first two checks from one run to the next.
 
 We also dropped the follow-on walk of the next row, and the message model
