@@ -2042,8 +2042,7 @@ module ampdu_tb;
   // Lowest-free-first allocation reaches the upper slots only when a link is full. Session 127, on link 0 alone,
   // fills the 448 slots that new MPDUs may take while its first report is held. Three reports then fail whole
   // A-MPDUs, so that their retries come back into the 64 slots kept back while the input refills the freed
-  // ones, and every slot of the table holds a failed MPDU at some point. Session 127 is also the highest
-  // session number, which the round robin reaches only by its wrap.
+  // ones. Session 127 is also the highest session number, which the round robin reaches only by its wrap.
   localparam int FULL_SESSION = 127;
   localparam int FULL_DESCRIPTORS = 600;
   localparam int FULL_FAILED_ROUNDS = 3;
@@ -2077,10 +2076,12 @@ module ampdu_tb;
       wait_outstanding(0, 1000);
       wait_cycles(SETTLE_CYCLES);
     end
-    // Without failures every later pull comes back empty, and the round robin wraps to session 127
-    loss_pct[0] = 0;
+    // Every later MPDU fails once and is dropped at a retry limit of 1, so that every slot holds a failed MPDU
+    // once. Every later pull comes back empty, and the round robin wraps to session 127.
+    set_retry_limit(1);
+    loss_pct[0] = 100;
     report_hold = '0;
-    drain(5000);
+    drain(6000);
   endtask
 
   // RUN: REPORT CASES
