@@ -2121,6 +2121,7 @@ module ampdu_tb;
   // RUN: A-MPDU LIMITS AND STALLS
   // Count limits 0, 1, 3, 5, 64, 100 and 127, length limits from 200 bytes to the largest, MPDUs of 1 to 11,454
   // bytes, invalid descriptors, and a MAC that takes MPDUs and report beats with random gaps and long stalls.
+  // Sessions 72 and 73 have windows of 6 and 4, so that their links number refused MPDUs while the MAC stalls.
   task automatic test_limits();
     watchdog_cycles = 7000;
     set_irq_enable(4'hF);
@@ -2133,10 +2134,10 @@ module ampdu_tb;
     enable_session(71, 1000, 512, 4'b1100);
     write_link_state(0, 72, 11458, 64);
     write_link_state(2, 72, 4000, 127);
-    enable_session(72, 2047, 1024, 4'b0101);
+    enable_session(72, 2047, 6, 4'b0101);
     write_link_state(1, 73, 1000000, 5);
     write_link_state(3, 73, 24'hFFFFFF, 64);
-    enable_session(73, 4095, 1024, 4'b1010);
+    enable_session(73, 4095, 4, 4'b1010);
     qm_sessions = '{70, 71, 72, 73};
     qm_bad_pct = 5;
     qm_bad_sid = 74;
