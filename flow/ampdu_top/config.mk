@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y    = 2
 # Every port gets a buffer, the link ports' in the rows under the
 # partitions.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 
