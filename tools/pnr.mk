@@ -103,7 +103,8 @@ link-place: $(LINK_WORK)/3_place.def
 # The stock flow does not follow the hooks, so a stage whose inputs changed
 # is cleared before it runs.
 FLOORPLAN_HOOKS = $(addprefix $(PNR_ROOT)/flow/scripts/,floorplan_common.tcl outline.tcl scan_swap.tcl wire_rc.tcl)
-PLACE_HOOKS     = $(addprefix $(PNR_ROOT)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl link_hold_room.tcl drop_blockages.tcl)
+PLACE_HOOKS     = $(addprefix $(PNR_ROOT)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl link_hold_room.tcl drop_blockages.tcl \
+                    port_buffers.tcl)
 CTS_HOOKS       = $(addprefix $(PNR_ROOT)/flow/scripts/,cts_detach_srams.tcl cts_attach_srams.tcl post_cts.tcl \
                     link_flow_constraints.tcl)
 FINISH_HOOKS    = $(PNR_ROOT)/flow/scripts/final_corners.tcl
