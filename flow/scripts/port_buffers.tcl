@@ -1,6 +1,7 @@
 # The flow's buffer_ports passed over three APB address ports whose loads sit
-# on one gate, two of them on a single net, so every input port that drives
-# anything other than a buffer gets one here.
+# on one gate, two of them on a single net, and timing repair removed the
+# buffers that they were then given. Every input port that drives anything
+# other than a buffer gets one here, kept from later repair.
 set block [ord::get_db_block]
 set buffer_master BUFx3_ASAP7_75t_R
 set added {}
@@ -28,8 +29,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  insert_buffer -net [$net getName] -buffer_cell $buffer_master \
-    -buffer_name port_buffer -net_name port_buffer_net
+  # Timing repair after the clock tree took such buffers out again, so they are kept from it.
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_master \
+    -buffer_name port_buffer -net_name port_buffer_net]
+  set_dont_touch $buffer
   lappend added [$bterm getName]
 }
 
