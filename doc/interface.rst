@@ -137,7 +137,7 @@ Address   Name                Domain Access Reset    Fields
 0x04C     PERF_GRANT_LAT_MAX  core   RO     0        longest uncontended link grant, request to grant flop
 0x050     PERF_BANK_OPS       core   RO     0        operations accepted by the four banks
 0x054     PERF_BANK_BUSY      core   RO     0        cycles with an operation waiting, summed over banks
-0x058     PERF_BA_RESOLVE_MAX core   RO     0        longest report resolution, cycles
+0x058     PERF_BA_RESOLVE_MAX core   RO     0        longest report resolution, cycles, up to 1,023
 0x400-    LINK_STATE          core   RW     -        address 0x400 + 0x200 K + 4 s: link K, session s;
 0xBFC                                                [23:0] A-MPDU length limit, [30:24] MPDU count limit
 ========= =================== ====== ====== ======== ====================================================
