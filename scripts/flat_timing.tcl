@@ -89,7 +89,10 @@ foreach line [split $annotation "\n"] {
     }
     set net [get_nets -quiet -of_objects $pin]
     set others 1
-    if {$pin ne "" && $net ne ""} {
+    if {$pin ne "" && $net eq ""} {
+      # A pin with no net at all, such as an adder's unused carry
+      set others 0
+    } elseif {$pin ne "" && $net ne ""} {
       set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
     }
     if {$others > 0} {
