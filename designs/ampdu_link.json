@@ -19,7 +19,7 @@
         "data"     : [],
         "seconds"  : 40,
         "instance" : "dut.u_link0",
-        "plusargs" : ["+test=workload","+test=reset_core","+test=reset_apb","+test=merge","+test=window","+test=retry_pressure","+test=reuse","+test=oversize","+test=airtime","+test=reports","+test=limits","+test=order","+test=disable","+test=refusal_pressure","+test=oversize_number","+test=reset_short","+test=spread"]
+        "plusargs" : ["+test=workload","+test=reset_core","+test=reset_apb_short","+test=merge","+test=window_refusal","+test=retry_pressure","+test=reuse_disable","+test=oversize","+test=airtime","+test=reports","+test=limits","+test=order_spread"]
     },
     "spec"     : "doc/spec.rst",
     "model"    : "tb/ampdu_ref_pkg.sv",

@@ -1,6 +1,6 @@
 package require json::write
 
-set bench_runs {workload reset_core reset_apb merge window retry_pressure reuse oversize airtime reports limits order disable refusal_pressure oversize_number reset_short spread}
+set bench_runs {workload reset_core reset_apb_short merge window_refusal retry_pressure reuse_disable oversize airtime reports limits order_spread}
 
 proc read_text {path} {
     set channel [open $path r]
