@@ -6,8 +6,8 @@ POPPY_FLAGS   := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(
 
 SIM_FILES     := $(SIM_ROOT)/tb/files.f
 SIM_SOURCES   := $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_FILES)))
-SIM_RUNS      := workload reset_core reset_apb merge window retry_pressure reuse oversize airtime reports limits \
-                 order disable refusal_pressure oversize_number reset_short spread
+SIM_RUNS      := workload reset_core reset_apb_short merge window_refusal retry_pressure reuse_disable oversize \
+                 airtime reports limits order_spread
 SIM_PERIOD    := +period_ns=1.25
 SIM_SEED      ?= 1
 
