@@ -331,9 +331,18 @@ module desc_ingress import ampdu_pkg::*; (
   assign desc_drop = drop_q;
 
 `ifndef SYNTHESIS
+  // Checked only once a reset has been seen, since the flops start from any state
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every answer belongs to a request still outstanding
   always_ff @(posedge clk) begin
-    if (rst_n && gnt_valid) begin
+    if (reset_seen && rst_n && gnt_valid) begin
       assert (outstanding != '0 && entry_waiting[answer_pointer])
         else $error("number answer with no request outstanding at the descriptor input");
     end

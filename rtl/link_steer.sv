@@ -306,9 +306,18 @@ module link_steer import ampdu_pkg::*; (
   assign new_push = fire ? winner : '0;
 
 `ifndef SYNTHESIS
+  // Checked only once a reset has been seen, since the flops start from any state
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A numbered descriptor never passes an earlier one of its session that is still without a number
   always_ff @(posedge clk) begin
-    if (rst_n && fire && desc_numbered) begin
+    if (reset_seen && rst_n && fire && desc_numbered) begin
       assert (head_count == '0)
         else $error("numbered descriptor of session %0d steered while %0d of its MPDUs have no number",
                     desc_sid, head_count);
