@@ -31,6 +31,8 @@ pnr_port_buffers, rerun           ampdu_link GDS, views     +28.1     0         
 pnr_port_buffers                  ampdu_top  GDS            +22.7     0          +8.7    16 edges      0              51.8%
 pnr_link_grid, M5 at 2.16 um      ampdu_link GDS, views     +34.7     0          +9.0    0             0              51.6%
 pnr_link_grid                     ampdu_top  GDS            +35.1     0          +10.3   14 edges      0              51.8%
+frozen RTL, db3cb18               ampdu_link GDS, views     +48.8     0          +12.9   1 edge        0              51.9%
+frozen RTL, port buffers 95737e2  ampdu_top  GDS            +72.4     0          +10.2   24 edges      0              52.8%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such

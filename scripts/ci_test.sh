@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 cd "$(dirname "$0")/.." || exit 2
 
-# Checks that the sign-off command runs on the sources. Mutants run as steps of their own, since the
-# bench passes on the RTL; MUTANTS=0 leaves them out of a run by hand.
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+# Checks that the sign-off command runs on the sources, coverage included since the RTL freeze. Mutants
+# run as steps of their own; MUTANTS=0 leaves them out of a run by hand.
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage}
 MUTANTS=${MUTANTS:-1}
 
 step_dir=build/ci/steps
