@@ -13,36 +13,50 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS, and the partition has had
-one whole sign-off run (SIGNOFF FAIL, 23 checks passed). The top has had
-two partial runs: its logic, placement, grid and timing checks pass, and
-its DRC, LVS and IR checks are not judged yet (`runs/signoff_ampdu_top.rst`). Layout figures
-are from the runs table (`runs/runs.rst`), rows "pnr_port_buffers",
-unless another run is named. The commit of each run is in its record.
+Not signed off. The RTL is frozen at commit bc23b58 (its last change gates
+two simulation assertions, so the netlists are those of db3cb18). Later RTL
+changes need a reason from a report, a review or a failing test. Both levels
+are routed to GDS from that RTL, and the figures below come from the layout
+of commit 95737e2 and its sign-off runs (`runs/frozen_rtl.rst`), unless
+another run is named. The partition's whole run ended in SIGNOFF FAIL with
+25 checks passed: its gate-level runs failed on a simulation assertion that
+was checked before the first reset, which bc23b58 mends, and its mutants
+and record are open. The top's whole run is in `runs/signoff_ampdu_top.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off slack check: partition +47.4 ps, top +45.1 ps (last routed runs) | runs/runs.rst, runs/pnr_link_grid.rst |
-| Hold at FF | slack at least 0 | sign-off slack check: partition +10.6 ps, top +10.1 ps | same |
-| Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: the top's slack check passes with these budgets | runs/signoff_ampdu_top.rst |
-| Utilization, partition | 54% | 51.8% routed | runs/runs.rst |
-| Outline | about 2:1 | 602.208 x 301.320 um top, 136.080 x 144.990 um partition | runs/pnr_first_route.rst |
-| Routing layers | M1-M6 partition, M1-M7 top | as specified, checked by scripts/check_floorplan.tcl | CI |
-| Router DRC | 0 | 0 at both levels; sign-off DRC of the partition passes | runs/runs.rst |
-| Off-list instances | 0 | 0 at both levels, routed | runs/vt_report.rst |
-| SLVT share | at most 28% | 1.69% partition, 1.81% top, routed | runs/vt_report.rst |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.335% VDD, 0.341% VSS after halving the M5 strap pitch (was 0.525%); top not yet judged | runs/pnr_link_grid.rst |
-| Cells | 24,000 + 16,000 estimated | 44,462 partition, 44,248 top, routed | runs/vt_report.rst |
-| Grant interval | at most 2.0 cycles | 1.67 | bench `workload`, partition sign-off |
+| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off: partition +55.5 ps, top +86.9 ps | runs/frozen_rtl.rst |
+| Hold at FF | slack at least 0 | sign-off: partition +12.9 ps, top +10.2 ps | same |
+| Flat timing across the levels | slack at least 0 | passes in both modes at every corner; worst hold 10.3 ps, boundary skew 16.6 ps | runs/frozen_rtl.rst, runs/flat_timing.rst |
+| Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | runs/frozen_rtl.rst |
+| Utilization, partition | 54% | 51.9% routed | runs/frozen_rtl.rst |
+| Channels between partitions | at most 12 um | 10.368 um | scripts/check_floorplan.tcl after routing |
+| Outline | about 2:1, fixed at RTL freeze | 600.480 x 300.240 um top, 135.648 x 144.720 um partition; at 54% the areas give 590.112 x 295.056 and 133.056 x 142.020 | runs/frozen_rtl.rst |
+| Routing layers | M1-M6 partition, M1-M7 top | as specified, checked by scripts/check_floorplan.tcl | CI and own checks |
+| Router and sign-off DRC | 0 | 0 at both levels | runs/frozen_rtl.rst |
+| Off-list instances | 0 | 0 at both levels, routed netlists | `make vt-report-final` |
+| SLVT share | at most 28% | 0.81% partition, 3.20% top, routed | same |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top in its sign-off record | runs/frozen_rtl.rst |
+| Cells | 24,000 + 16,000 estimated | 44,035 partition, 54,843 top, placed | runs/frozen_rtl.rst |
+| Grant interval | at most 2.0 cycles | 1.924 | bench `workload`, partition sign-off |
 | Grant latency | at most 8 cycles | 6 | same |
-| Bank update interval | at most 2.0 cycles | 1.724 | same |
+| Bank update interval | at most 2.0 cycles | 1.635 | same |
 | Block-ack resolution | at most 26 cycles | 14 | same |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 17 of 30; top 20 of 30 and 15 of 20 (open) | runs/signoff_ampdu_link.rst |
-| Coverage | 90% lines and branches | partition passes; top 98.1% lines, 96.8% branches | partition sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 22 of 30 and 17 of 20 (open); top in its sign-off record | runs/frozen_rtl.rst |
+| Coverage | 90% lines and branches | partition passes; top in its sign-off record | same |
+| Scan shift through every chain | all 20 chains | all pass at their stitched lengths | runs/scan_shift.rst |
 
 Open items, each with its figure, are in `signoff/pending`. Known
 weaknesses that no check measures yet:
 
+- Numbering at the input keeps the allocator busy under load, so the grant
+  interval reads 1.924 cycles against its limit of 2.0. A walk result that
+  has to be forced into the pipeline takes a grant's slot.
+- After a refusal, the input's requests already in flight for other
+  sessions are refused too. Those descriptors go unnumbered to a home link
+  and are numbered when it builds.
+- A session whose window is full waits on its home link until every
+  unnumbered MPDU has a number, so it does not spread while it is refused.
 - Resolution in the worst case. If every link of a session holds own
   numbers up to the last bitmap beat and their final rows meet in one bank,
   the resolver and bank pipelines alone take about 22 cycles, bank
@@ -50,17 +64,23 @@ weaknesses that no check measures yet:
   credits. The bench's runs measure 14, and 24 in the hardest case seen.
 - The retry queue counts places between its head and tail, including
   places already handed out, so it can stop taking entries with fewer than
-  256 held. A pull that scans a full queue can take 256 to 512 cycles.
+  256 held. A pull that scans a full queue can take 256 to 512 cycles. The
+  bench's retry pressure run reaches its goal of 300 waiting MPDUs with
+  little margin, because the retries-first rule stops new MPDUs once every
+  pull hands back retries.
+- The message model leaves out the input's third and fourth requests in
+  flight, the most-free-slots choice and a second session
+  (`doc/models.rst`).
+- The DRC deck runs on a sample of windows at each level.
 - `BA_BITS_PER_CYCLE` stays at 64: no value from 32 to 128 brings the
   partition near its 24,000-cell estimate (see `doc/plan.rst`).
-- The first whole sign-off runs raced with layout runs that rewrote the
-  GDS they read, so their DRC items were run again on their own.
 
 ## Building and testing
 
 The test command is `make test`. It runs the project's script tests,
-sign-off's function checks on both levels, the partition through global
-placement with its checks, the equivalence check and sign-off's early checks.
+sign-off's function checks on both levels (lock, design, bench, coverage and
+mutants), the partition through global placement with its checks, the
+equivalence check and sign-off's early checks.
 
 | Command | What it does |
 |---|---|
@@ -68,7 +88,9 @@ placement with its checks, the equivalence check and sign-off's early checks.
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make -f tools/pnr.mk link-place top-place` | placement of both levels |
 | `make -f tools/sim.mk sim` | every bench run in Verilator and the simulator |
-| `make model` | the two Murphi protocol models (outside CI) |
+| `make` | synthesis, layout of both levels and the hand-off views in `build/handoff/` |
+| `make signoff` | every level to GDS, the sign-off command on each, then the project's own checks (`scripts/own_checks.sh`) |
+| `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the EDA tools listed with their versions in `tools/README.rst`.
