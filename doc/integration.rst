@@ -33,6 +33,13 @@ Bring-up sequence
 Link state is not cleared by a reset, but sessions are disabled by a core
 reset, so software repeats steps 3 and 4 after it.
 
+To hand a session to a new client, write ``SESS_CMD`` with the enable bit
+clear, then poll ``SESS_STATUS`` (select the session by writing its number)
+until the busy bit reads 0, and enable it again. An enable of a busy or
+enabled session ends with ``apb_pslverr`` and changes nothing. The
+descriptors and unnumbered MPDUs that the disable drops are counted in
+``DESC_DROPS``, and its dropped retries in ``RETRY_DROPS``.
+
 Ports and floorplan
 -------------------
 
@@ -59,6 +66,7 @@ Hand-off views
 --------------
 
 The hand-off views are the GDS, LEF, Liberty (slow, typical and fast),
-netlist, SPEF and SDC of each level, built into ``build/`` and never
-committed. The README's status says which of them the current flow
-produces.
+netlist, SPEF and SDC of each level. ``make`` builds them into
+``build/handoff/LEVEL/``, with the commit they come from in
+``build/handoff/commit.txt``. They are never committed. The partition's
+Liberty views are written one corner at a time from its routed database.
