@@ -24,6 +24,14 @@ HANDOFF_DIR := build/handoff
 LINK_BASE := build/flow/ampdu_link/results/asap7/ampdu_link/base
 TOP_BASE := build/flow/ampdu_top/results/asap7/ampdu_top/base
 
+# The top's bump model for sign-off, as the floorplan wrote it
+.PHONY: bump-model
+bump-model: top-floorplan
+	{ echo "# Generated: the bump model's source points, written by flow/scripts/top_bumps.tcl into the top's"; \
+	  echo "# layout results and copied here by 'make bump-model'. Regenerate it whenever the top's outline changes."; \
+	  cat $(TOP_BASE)/power_sources.toml; } > signoff/ampdu_top_bumps.toml
+	git diff --stat -- signoff/ampdu_top_bumps.toml
+
 .PHONY: handoff
 handoff: layout
 	rm -rf $(HANDOFF_DIR)

@@ -1,6 +1,5 @@
-# The bump model, source points on the M9 straps under each pad, is written by
-# the floorplan (flow/scripts/top_bumps.tcl) from the outline.
-include = ["signoff/ampdu_top.limits.toml", "build/flow/ampdu_top/results/asap7/ampdu_top/base/power_sources.toml"]
+# The bump model, source points on the M9 straps under each pad, comes from the floorplan.
+include = ["signoff/ampdu_top.limits.toml", "signoff/ampdu_top_bumps.toml"]
 design = "designs/ampdu_top.json"
 
 # The partition's views; an early run can point them at a placed partition with -D.
