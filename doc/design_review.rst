@@ -123,3 +123,71 @@ now carry its fix. The last column names the test or run that covers it.
        strip.
      - Global-route overflow and congestion map at the first top placement,
        and a detailed-routing trial of the rotated pins.
+
+A second reading of the plan against the requirements gave six more cases.
+Each was turned into a directed run or a check and run on the design as it
+stood. Where the design already handled a case, it was left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A session on links 0 and 1. Descriptor A goes to link 0, which has
+       an A-MPDU outstanding and waits without a number. B goes to idle
+       link 1 and is numbered first, so the receiver delivers B before A.
+     - serious
+     - The input numbers each descriptor before steering it. A refused one
+       goes unnumbered to the session's home link, which takes every later
+       descriptor of the session until all of them have numbers.
+     - Bench runs ``order`` and ``spread``, and the bench's order check in
+       every run.
+   * - R15
+     - A session is disabled and enabled again for a new client while its
+       old MPDUs are queued, retried or outstanding. The old report sets a
+       bit in the new scoreboard rows, and old MPDUs go out as new traffic.
+     - serious
+     - Disable drains the session. Unnumbered MPDUs are discarded at their
+       number request, retries of a disabled session are dropped with a
+       SET, and an enable of a busy session is refused (``SESS_STATUS``).
+     - Bench run ``disable``.
+   * - R16
+     - One session on four links with a full window. Refused requests take
+       every allocator slot, so the walk result never reaches the window
+       start.
+     - serious
+     - Already handled. Every operation on a session's row, a refusal
+       included, takes in its waiting walk result, and a result that has
+       to go ahead is forced after 32 slots.
+     - Bench run ``refusal_pressure``.
+   * - R17
+     - An over-limit new MPDU is returned without a number and is resent
+       as a retry with whatever the number field holds.
+     - serious
+     - The design never resent an unnumbered entry as a retry. To keep the
+       session's number order, the builder now numbers an over-limit MPDU
+       before returning it, so every retry queue entry has a number and
+       every drop sets its bit.
+     - Bench runs ``oversize`` and ``oversize_number``.
+   * - R18
+     - A core reset of four cycles falls between two ``pclk`` edges while
+       an APB write waits in the crossing. The APB half keeps its request
+       and the core performs it after the reset.
+     - serious
+     - Already handled. The core half answers every request that it sees
+       in reset or sweep with an error and takes the APB half's toggle, so
+       no old request is carried out.
+     - Bench run ``reset_short``.
+   * - R19
+     - The top's IR analysis applies only the top's own SRAM power and
+       leaves out the four partitions, about 24 mW each.
+     - serious
+     - Already handled by sign-off, which counts each partition with the
+       power of its own whole run (24.6 mW) in the top's power and drop.
+       The top also reads the bump model's source points.
+     - Sign-off ``power`` and ``ir`` checks of the top.
