@@ -51,3 +51,47 @@ miss) was rewriting the partition's GDS at the time. They stay open.
 
 Not run at the top: bench, coverage, mutants (CI runs bench and mutants
 on every landing), gatesim, and flat timing across the levels.
+
+Whole run of the frozen RTL
+---------------------------
+
+``signoff run signoff/ampdu_top.toml``, whole, from a checkout of commit
+bc23b58, on the top of commit 95737e2 with the partition's routed views.
+The pending list of that checkout still held rows for the top's gatesim,
+power, IR and mutants, which this run found passing, so it reported them as
+rows to remove, and they were removed::
+
+    PASS  bench        16 of 16 items passed, 202 s
+    PASS  coverage     3 of 3 items passed, 302 s
+    PASS  slack        36 of 36 items passed, 267 s
+    PASS  electrical   13 of 13 items passed, 262 s
+    FAIL  gatesim      24 of 25 items passed, 663 s
+            fail pending/*: nothing fails under the pending row ampdu_top:gatesim: remove the row
+    FAIL  power        4 of 5 items passed, 832 s
+            note: each ampdu_link counts with the 24.6 mW of its own run
+    FAIL  ir           2 of 3 items passed, 1531 s
+            note: static, with ideal supplies: VDD at the 332 points of power.sources; VSS at the 328 points of power.sources
+    FAIL  mutants      2 of 3 items passed, 2069 s
+            fail pending/*: nothing fails under the pending row ampdu_top:mutants: remove the row
+    PASS  lvs          7 of 7 items passed, 1325 s
+    PASS  routing      6 of 6 items passed, 1499 s
+
+The power check counts each partition with the power of its own whole run,
+so the top's drop includes the partitions' current (design review R19).
+The drop is 1.26% on VDD and 1.70% on VSS, against the top's share of
+2.5%. The top's mutants catch 26 of 30 over all modules and 14 of 20 in
+control. Its survivors are a saturating counter's bit 21 (about two
+million drops), the order of one bank's arbiter (free by the
+specification), the resolution timer's saturation, a resolver row for own
+numbers below the start number, and two in control logic.
+
+``levels`` fails, since the partition's whole run has not passed (its
+mutants are open), and ``record`` is taken from a placement and slack run
+with ``--record``. The DRC check of this whole run had not ended when the
+record was written. It passed in an earlier run on the same GDS
+(``--only`` every logic, layout, deck and timing check), on 379 of the
+die's 1,891 windows::
+
+    PASS  drc          3 of 3 items passed, 3225 s
+    PASS  electrical   13 of 13 items passed, 461 s
+    PASS  slack        36 of 36 items passed, 463 s

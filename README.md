@@ -21,7 +21,7 @@ of commit 95737e2 and its sign-off runs (`runs/frozen_rtl.rst`), unless
 another run is named. The partition's whole run ended in SIGNOFF FAIL with
 25 checks passed: its gate-level runs failed on a simulation assertion that
 was checked before the first reset, which bc23b58 mends, and its mutants
-and record are open. The top's whole run is in `runs/signoff_ampdu_top.rst`.
+and record were open. The top's whole run passes every check but `levels`, which waits for a passing partition run, and its DRC, which ran in a separate run on the same GDS (`runs/signoff_ampdu_top.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,14 +36,14 @@ and record are open. The top's whole run is in `runs/signoff_ampdu_top.rst`.
 | Router and sign-off DRC | 0 | 0 at both levels | runs/frozen_rtl.rst |
 | Off-list instances | 0 | 0 at both levels, routed netlists | `make vt-report-final` |
 | SLVT share | at most 28% | 0.81% partition, 3.20% top, routed | same |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top in its sign-off record | runs/frozen_rtl.rst |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.26% VDD and 1.70% VSS, with each partition's 24.6 mW and the bump model | runs/frozen_rtl.rst, runs/signoff_ampdu_top.rst |
 | Cells | 24,000 + 16,000 estimated | 44,035 partition, 54,843 top, placed | runs/frozen_rtl.rst |
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload`, partition sign-off |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.635 | same |
 | Block-ack resolution | at most 26 cycles | 14 | same |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 22 of 30 and 17 of 20 (open); top in its sign-off record | runs/frozen_rtl.rst |
-| Coverage | 90% lines and branches | partition passes; top in its sign-off record | same |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 22 of 30 and 17 of 20 (open); top 26 of 30 and 14 of 20 | runs/frozen_rtl.rst, runs/signoff_ampdu_top.rst |
+| Coverage | 90% lines and branches | both levels pass | runs/frozen_rtl.rst, runs/signoff_ampdu_top.rst |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | runs/scan_shift.rst |
 
 Open items, each with its figure, are in `signoff/pending`. Known
