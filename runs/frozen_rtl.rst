@@ -79,8 +79,8 @@ Setup WNS, flow's final report (ps)       +48.8             +72.4
 Global-route overflow                     1 edge            24 edges
 Router and sign-off DRC violations        0                 0
 SLVT share, routed netlist                0.81%             3.20%
-Power, sign-off workload (mW)             24.6              see below
-Static IR drop (sign-off)                 0.341%            see below
+Power, sign-off workload (mW)             24.6              not read
+Static IR drop (sign-off)                 0.341%            1.26%, 1.70%
 ========================================= ================= =================
 
 Each overflowing gcell edge still had free tracks, and detailed routing
@@ -100,7 +100,8 @@ corner, the top's 506.3 to 530.5 ps, and the worst skew on a boundary path is
 Not settled
 -----------
 
-* The top's whole run is recorded in the sign-off record of the top.
+* The top's whole run is recorded in the sign-off record of the top. Its
+  power total was not read from the run.
 * Partition mutants stay open (``signoff/pending``).
 * The DRC deck covers a sample of windows at each level (42 of 210 for the
   partition, 379 of 1,891 for the top in an earlier run), so the rest of each
