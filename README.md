@@ -20,8 +20,9 @@ are routed to GDS from that RTL, and the figures below come from the layout
 of commit 95737e2 and its sign-off runs (`runs/frozen_rtl.rst`), unless
 another run is named. The partition's whole run ended in SIGNOFF FAIL with
 25 checks passed: its gate-level runs failed on a simulation assertion that
-was checked before the first reset, which bc23b58 mends, and its mutants
-and record were open. The top's whole run passes every check but `levels`, which waits for a passing partition run, and its DRC, which ran in a separate run on the same GDS (`runs/signoff_ampdu_top.rst`).
+was checked before the first reset, which bc23b58 mends (they then pass,
+24 of 24, in a run of their own), and its mutants are open. The area and
+slack figures of both levels are recorded in `runs/signoff.csv`. The top's whole run passes every check but `levels`, which waits for a passing partition run, and its DRC, which ran in a separate run on the same GDS (`runs/signoff_ampdu_top.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
