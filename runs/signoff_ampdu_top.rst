@@ -87,11 +87,11 @@ numbers below the start number, and two in control logic.
 
 ``levels`` fails, since the partition's whole run has not passed (its
 mutants are open), and ``record`` is taken from a placement and slack run
-with ``--record``. The DRC check of this whole run had not ended when the
-record was written. It passed in an earlier run on the same GDS
-(``--only`` every logic, layout, deck and timing check), on 379 of the
-die's 1,891 windows::
+with ``--record``. The run ended::
 
-    PASS  drc          3 of 3 items passed, 3225 s
-    PASS  electrical   13 of 13 items passed, 461 s
-    PASS  slack        36 of 36 items passed, 463 s
+    PASS  drc          3 of 3 items passed, 3355 s
+            note: the deck ran on 379 of the die's 1891 windows; --seed draws others
+    SIGNOFF FAIL ampdu_top (not signed off): 24 passed; failed: mutants, gatesim, power, ir;
+    open: levels, record
+
+The four failures are the stale pending rows named above, which are gone.

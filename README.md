@@ -22,7 +22,7 @@ another run is named. The partition's whole run ended in SIGNOFF FAIL with
 25 checks passed: its gate-level runs failed on a simulation assertion that
 was checked before the first reset, which bc23b58 mends (they then pass,
 24 of 24, in a run of their own), and its mutants are open. The area and
-slack figures of both levels are recorded in `runs/signoff.csv`. The top's whole run passes every check but `levels`, which waits for a passing partition run, and its DRC, which ran in a separate run on the same GDS (`runs/signoff_ampdu_top.rst`).
+slack figures of both levels are recorded in `runs/signoff.csv`. The top's whole run passes every check (DRC on 379 of 1,891 windows) except `levels`, which waits for a passing partition run, and four pending rows that the run found stale and that are now removed (`runs/signoff_ampdu_top.rst`). The CI sequence passed on a clean clone of commit 2eab4c1 in 40 minutes (16 steps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
