@@ -26,8 +26,8 @@ session's link state on each link of the mask.
    session's mask and assigns it to that link as a new slot entry. The entry
    carries its number, or none when the request was refused or the session
    still had MPDUs without a number.
-2. The link keeps the entry in one of its 512 slots, queued behind the other
-   entries of its session.
+2. The link keeps the entry in one of its 512 slots, free slots being taken
+   lowest-numbered first, queued behind the other entries of its session.
 3. A link that has no A-MPDU outstanding is free. A free link first pulls
    the retry queue, which hands it the oldest failed MPDUs of one of its
    sessions. It then builds one A-MPDU of that session: the retries first,

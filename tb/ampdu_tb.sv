@@ -241,6 +241,10 @@ module ampdu_tb;
   int beat_gap_pct = 0;
   int ssn_back_pct = 0;
   int ssn_random_pct = 0;
+  int ssn_wrap_pct = 0;                     // 1,024-bit bitmap whose last word reaches an own number
+  int wrap_reports = 0;
+  bit nack_once [int unsigned];             // handles that fail in the next report that carries them
+  int ssn_ahead [NUM_LINKS] = '{default: 0}; // next report starts this far above its lowest own number
   int size_weight [4] = '{1, 1, 1, 1};
   logic [NUM_LINKS-1:0] sync_mask = '0;
   int fail_start_left [NUM_SESSIONS] = '{default: 0};
@@ -678,6 +682,26 @@ module ampdu_tb;
     end
   endfunction
 
+  // A start number o below n - 1,024 for an own number n, with o from 1 to the rest of n's 64-bit word, so
+  // that n sits in the bitmap's last word and below the start in the start's own word. n's place in its word
+  // runs from 0 to 7 over successive reports, taking the highest own number with that place.
+  function automatic int wrap_start(link_model lm, int stream);
+    int place;
+    int pick;
+    place = wrap_reports % 8;
+    wrap_reports++;
+    pick = -1;
+    foreach (lm.out[i]) begin
+      if (lm.out[i].seq % 64 == place && (pick < 0 || seq_distance(pick, lm.out[i].seq) < SEQ_SPACE / 2)) begin
+        pick = lm.out[i].seq;
+      end
+    end
+    if (pick < 0) begin
+      pick = lm.out[range(stream, 0, lm.out.size() - 1)].seq;
+    end
+    return (pick + range(stream, 1, (63 - pick % 64) > 1 ? 63 - pick % 64 : 1) - 1024 + SEQ_SPACE) % SEQ_SPACE;
+  endfunction
+
   // The report for the link's outstanding A-MPDU
   function automatic void make_report(int link);
     link_model lm;
@@ -714,7 +738,16 @@ module ampdu_tb;
       end
     end
     ssn = low_seq;
-    if (chance(stream, ssn_random_pct)) begin
+    if (ssn_ahead[link] > 0) begin
+      size_code = BA_SIZE_1024;
+      size = 1024;
+      ssn = (low_seq + ssn_ahead[link]) % SEQ_SPACE;
+      ssn_ahead[link] = 0;
+    end else if (chance(stream, ssn_wrap_pct)) begin
+      size_code = BA_SIZE_1024;
+      size = 1024;
+      ssn = wrap_start(lm, stream);
+    end else if (chance(stream, ssn_random_pct)) begin
       ssn = range(stream, 0, SEQ_SPACE - 1);
     end else if (chance(stream, ssn_back_pct)) begin
       ssn = (low_seq - range(stream, 1, 48) + SEQ_SPACE) % SEQ_SPACE;
@@ -736,6 +769,12 @@ module ampdu_tb;
           fail_start_left[lm.out_sid]--;
         end
         bitmap[distance] = acknowledged;
+      end
+      if (nack_once.exists(lm.out[i].handle)) begin
+        if (distance < size) begin
+          bitmap[distance] = 1'b0;
+        end
+        nack_once.delete(lm.out[i].handle);
       end
     end
 
@@ -1232,6 +1271,9 @@ module ampdu_tb;
     beat_gap_pct = 0;
     ssn_back_pct = 0;
     ssn_random_pct = 0;
+    ssn_wrap_pct = 0;
+    nack_once.delete();
+    ssn_ahead = '{default: 0};
     size_weight = '{1, 1, 1, 1};
     sync_mask = '0;
     qm_gap_pct = 0;
@@ -1988,7 +2030,7 @@ module ampdu_tb;
   // is busy must be resent on link 1. Steering by free slots puts about half the MPDUs on link 0, so the run
   // offers 320 to give link 1 enough failures. Then both links build short A-MPDUs until their queues run deep.
   task automatic test_airtime();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     set_retry_limit(10);
     setup_session(40, 4'b0011, 2222, 1024, 1000000, 64);
     qm_sessions = '{40};
@@ -2009,6 +2051,8 @@ module ampdu_tb;
 
     deep_queues();
     full_slot_table();
+    failed_slot_block();
+    stale_tail();
     end_of_run_accounting();
   endtask
 
@@ -2085,11 +2129,114 @@ module ampdu_tb;
     drain(6000);
   endtask
 
+  // Lowest-free-first allocation puts the k-th MPDU that reaches a quiet, empty link in about slot k. Session
+  // 126 fills link 0 while its first A-MPDU, of one MPDU, waits for its held report. Four MPDUs from arrival
+  // 433 on then fail once and all others succeed, so that the only failed MPDUs lie in the lower half of the
+  // aligned group of slots 432 to 447, for an allocation up to one slot early or three late.
+  localparam int BLOCK_SESSION = 126;
+  localparam int BLOCK_FIRST_FAILED = 433;
+  localparam int BLOCK_FAILED = 4;
+
+  task automatic failed_slot_block();
+    int unsigned handles [$];
+    int fill;
+    longint start;
+    fill = SLOTS - MAX_AMPDU_MPDUS;
+    set_retry_limit(4);
+    setup_session(BLOCK_SESSION, 4'b0001, 3000, 1024, 1000000, 64);
+    loss_pct = '{0, 0, 0, 0};
+    report_hold = 4'b0001;
+    handles.push_back(send_descriptor(BLOCK_SESSION, 60));
+    wait_outstanding(0, 400);
+    for (int i = 1; i < fill; i++) begin
+      handles.push_back(send_descriptor(BLOCK_SESSION, 60));
+    end
+    start = cycle;
+    while (model.sessions[BLOCK_SESSION].live < fill && cycle < start + 2000) begin
+      @(negedge clk);
+    end
+    if (model.sessions[BLOCK_SESSION].live < fill) begin
+      fail($sformatf("link 0 took only %0d of %0d MPDUs of session %0d", model.sessions[BLOCK_SESSION].live, fill,
+                     BLOCK_SESSION));
+    end
+    for (int i = BLOCK_FIRST_FAILED; i < BLOCK_FIRST_FAILED + BLOCK_FAILED; i++) begin
+      nack_once[handles[i]] = 1'b1;
+    end
+    report_hold = '0;
+    drain(4000);
+    if (nack_once.size() != 0) begin
+      fail($sformatf("%0d MPDUs meant to fail once were never reported", nack_once.size()));
+    end
+  endtask
+
+  // A session's tail pointer stays behind when its queue empties. Sessions 120 to 124 each get one MPDU, at
+  // arrivals 210 to 214 on a quiet link 0, between MPDUs of session 119. Each of them leaves its slot as a
+  // stale tail, the slots are freed and then taken by session 119 ahead of more of its MPDUs, and only then
+  // does each of them get its next MPDU. The queue of 119 must go on in order.
+  localparam int TAIL_OLD_SESSION = 119;
+  localparam int TAIL_FIRST_SESSION = 120;
+  localparam int TAIL_SESSIONS = 5;
+  localparam int TAIL_FIRST_ARRIVAL = 210;
+
+  task automatic stale_tail();
+    int unsigned singles [TAIL_SESSIONS];
+    bit all_acked;
+    setup_session(TAIL_OLD_SESSION, 4'b0001, 1000, 1024, 1000000, 64);
+    for (int i = 0; i < TAIL_SESSIONS; i++) begin
+      setup_session(TAIL_FIRST_SESSION + i, 4'b0001, 2000 + 100 * i, 1024, 1000000, 64);
+    end
+    loss_pct = '{0, 0, 0, 0};
+    report_hold = 4'b0001;
+    send_descriptor(TAIL_OLD_SESSION, 60);
+    wait_outstanding(0, 400);
+    for (int i = 1; i < TAIL_FIRST_ARRIVAL; i++) begin
+      send_descriptor(TAIL_OLD_SESSION, 60);
+    end
+    for (int i = 0; i < TAIL_SESSIONS; i++) begin
+      singles[i] = send_descriptor(TAIL_FIRST_SESSION + i, 60);
+    end
+    for (int i = 0; i < 20; i++) begin
+      send_descriptor(TAIL_OLD_SESSION, 60);
+    end
+    wait_directed_taken(1000);
+
+    // One report at a time until each single MPDU is acknowledged. The next A-MPDU, of 119, then holds slots
+    // below the freed ones.
+    for (int round = 0; round < 2 * TAIL_SESSIONS; round++) begin
+      all_acked = 1'b1;
+      foreach (singles[i]) begin
+        if (record_of(singles[i]) == null || record_of(singles[i]).state != MPDU_ACKED) begin
+          all_acked = 1'b0;
+        end
+      end
+      if (all_acked) begin
+        break;
+      end
+      release_report(0, 400);
+      wait_outstanding(0, 400);
+    end
+    if (!all_acked) begin
+      fail("the single MPDUs of sessions 120 to 124 were not all acknowledged");
+    end
+
+    // Session 119 takes the freed slots, each ahead of another MPDU of its own
+    for (int i = 0; i < TAIL_SESSIONS + 2; i++) begin
+      send_descriptor(TAIL_OLD_SESSION, 60);
+    end
+    wait_directed_taken(200);
+    for (int i = 0; i < TAIL_SESSIONS; i++) begin
+      send_descriptor(TAIL_FIRST_SESSION + i, 60);
+    end
+    wait_directed_taken(200);
+    report_hold = '0;
+    drain(5000);
+  endtask
+
   // RUN: REPORT CASES
   // Reports with nothing outstanding, for other sessions, cut short or too long, "no block ack", every bitmap
   // size, shifted starting numbers and bits for MPDUs of other links, against small windows.
   task automatic test_reports();
-    watchdog_cycles = 6000;
+    watchdog_cycles = 14000;
     set_irq_enable(4'h2);
     spurious_reports_at_start();
     wait_cycles(40);
@@ -2116,6 +2263,23 @@ module ampdu_tb;
     end
     run_traffic(160, 5000);
     drain(4000);
+
+    // Bitmaps of 1,024 whose start lies just above an own number, in that number's 64-bit word
+    setup_session(53, 4'b0001, 700, 1024, 1000000, 64);
+    qm_sessions = '{53};
+    noba_pct = 0;
+    wrong_pct = 0;
+    spurious_pct = 0;
+    trunc_pct = 0;
+    extend_pct = 0;
+    noise_pct = 0;
+    ssn_back_pct = 0;
+    ssn_random_pct = 0;
+    ssn_wrap_pct = 100;
+    loss_pct[0] = 5;
+    run_traffic(400, 3000);
+    drain(6000);
+    $display("reports: %0d reports ended just past an own number", wrap_reports);
     end_of_run_accounting();
   endtask
 
@@ -2190,6 +2354,18 @@ module ampdu_tb;
     if (!awaiting[link]) begin
       fail($sformatf("link %0d has no A-MPDU outstanding after %0d cycles", link, limit_cycles));
     end
+  endtask
+
+  task automatic wait_directed_taken(int limit_cycles);
+    longint start;
+    start = cycle;
+    while ((qm_directed.size() > 0 || qm_desc_valid) && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    if (qm_directed.size() > 0 || qm_desc_valid) begin
+      fail($sformatf("%0d directed descriptors still waiting after %0d cycles", qm_directed.size(), limit_cycles));
+    end
+    wait_cycles(SETTLE_CYCLES);
   endtask
 
   // Lets the held report of one link go and holds the next one again
@@ -2611,6 +2787,71 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // Two long MPDUs of session 62 fit link 0 alone. They wait in the retry queue while session 63 holds link 0
+  // with its report and 300 queued MPDUs, and links 1 to 3 send the 940 short MPDUs numbered between them. Link 0 then sends both in one A-MPDU, and its report starts 80 numbers above the first one, so that
+  // the second one lies in the 14th word of the 1,024-bit bitmap and the first one below its start.
+  localparam int SPAN_SESSION = 62;
+  localparam int SPAN_BLOCKER = 63;
+  localparam int SPAN_BLOCKER_MPDUS = 300;
+  localparam int SPAN_SHORT = 940;
+  localparam int SPAN_REPORT_AHEAD = 80;
+
+  task automatic test_retry_span();
+    int unsigned first_long;
+    int unsigned last_long;
+    bit both;
+    longint start;
+    watchdog_cycles = 9000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    write_link_state(0, SPAN_BLOCKER, 100000, 64);
+    enable_session(SPAN_BLOCKER, 0, 1024, 4'b0001);
+    write_link_state(0, SPAN_SESSION, 100000, 64);
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      write_link_state(k, SPAN_SESSION, 4100, 64);
+    end
+    enable_session(SPAN_SESSION, 3000, 1024, 4'b1111);
+    size_weight = '{0, 0, 0, 1};
+    report_hold = 4'b0001;
+    for (int i = 0; i < SPAN_BLOCKER_MPDUS; i++) begin
+      send_descriptor(SPAN_BLOCKER, 60);
+    end
+    wait_directed_taken(1000);
+
+    first_long = send_descriptor(SPAN_SESSION, 5000);
+    for (int i = 0; i < SPAN_SHORT; i++) begin
+      send_descriptor(SPAN_SESSION, 60);
+    end
+    last_long = send_descriptor(SPAN_SESSION, 5000);
+    wait_directed_taken(4000);
+    start = cycle;
+    while (model.sessions[SPAN_SESSION].live > 2 && cycle < start + 3000) begin
+      @(negedge clk);
+    end
+    wait_cycles(SETTLE_CYCLES);
+    expect_unsent(first_long, "first long MPDU", "while link 0 was held");
+    expect_unsent(last_long, "last long MPDU", "while link 0 was held");
+
+    // Link 0 frees and takes both retries of session 62
+    release_report(0, 400);
+    ssn_ahead[0] = SPAN_REPORT_AHEAD;
+    wait_outstanding(0, 400);
+    both = 1'b0;
+    foreach (model.links[0].out[i]) begin
+      if (model.links[0].out[i].handle == last_long) begin
+        both = 1'b1;
+      end
+    end
+    if (model.links[0].out_sid != SPAN_SESSION || !both) begin
+      fail($sformatf("link 0 sent session %0d after its held report, expected both long MPDUs of session %0d",
+                     model.links[0].out_sid, SPAN_SESSION));
+    end
+    report_hold = '0;
+    drain(4000);
+    end_of_run_accounting();
+  endtask
+
   // RUN: SHORT CORE RESET DURING A CORE ACCESS
   // A RETRY_LIMIT write waits in the crossing when rst_n goes low for four clk cycles. The pulse starts at
   // several points after the rising pclk edge that takes the request: before the core can have seen it, while
@@ -2987,6 +3228,8 @@ module ampdu_tb;
         test_oversize();
         next_phase("oversize_number");
         test_oversize_number();
+        next_phase("retry_span");
+        test_retry_span();
       end
       "airtime": test_airtime();
       "reports": test_reports();
