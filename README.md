@@ -43,7 +43,7 @@ slack figures of both levels are recorded in `runs/signoff.csv`. The top's whole
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.635 | same |
 | Block-ack resolution | at most 26 cycles | 14 | same |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 22 of 30 and 17 of 20 (open); top 26 of 30 and 14 of 20 | runs/frozen_rtl.rst, runs/signoff_ampdu_top.rst |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | runs/bench_mutants.rst (commit 7f64018) |
 | Coverage | 90% lines and branches | both levels pass | runs/frozen_rtl.rst, runs/signoff_ampdu_top.rst |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | runs/scan_shift.rst |
 
