@@ -1,10 +1,21 @@
 name,figure,value
+ampdu_link,bench_ba_resolve_cycles,14
+ampdu_link,bench_bank_update_interval_cycles,1.635
+ampdu_link,bench_cycles,4775
+ampdu_link,bench_grant_interval_cycles,1.924
+ampdu_link,bench_grant_latency_cycles,6
 ampdu_link,cell_area_um2,8042.36
 ampdu_link,core_area_um2,19030
 ampdu_link,die_area_um2,19631
+ampdu_link,excepted_endpoints,0
+ampdu_link,exceptions,4
 ampdu_link,hold_slack_ns,0.012904
 ampdu_link,period_ns,1.25
+ampdu_link,power_mw,24.6005
 ampdu_link,setup_slack_ns,0.055523
+ampdu_link,synth_cells,35753
+ampdu_link,timed_endpoints,53002
+ampdu_link,wire_length_um,310359
 ampdu_top,cell_area_um2,8561.16
 ampdu_top,core_area_um2,178347
 ampdu_top,die_area_um2,180288
