@@ -102,7 +102,9 @@ Not settled
 
 * The top's whole run is recorded in the sign-off record of the top. Its
   power total was not read from the run.
-* Partition mutants stay open (``signoff/pending``).
+* Partition mutants stayed open here. Four directed bench cases later
+  raised them to 26 of 30, and both levels' whole runs then passed
+  (``runs/bench_mutants.rst``, ``runs/signoff_whole.rst``).
 * The DRC deck covers a sample of windows at each level (42 of 210 for the
   partition, 379 of 1,891 for the top in an earlier run), so the rest of each
   die is not checked by it.

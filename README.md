@@ -13,20 +13,28 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
-Not signed off. The RTL is frozen at commit bc23b58 (its last change gates
-two simulation assertions, so the netlists are those of db3cb18). Later RTL
-changes need a reason from a report, a review or a failing test. Both levels
-are routed to GDS from that RTL, and the figures below come from the layout
-of commit 95737e2 and its sign-off runs (`runs/frozen_rtl.rst`), unless
-another run is named. The partition's whole run ended in SIGNOFF FAIL with
-25 checks passed: its gate-level runs failed on a simulation assertion that
-was checked before the first reset, which bc23b58 mends (they then pass,
-24 of 24, in a run of their own), and its mutants are open. The area and
-slack figures of both levels are recorded in `runs/signoff.csv`. The top's whole run passes every check (DRC on 379 of 1,891 windows) except `levels`, which waits for a passing partition run, and four pending rows that the run found stale and that are now removed (`runs/signoff_ampdu_top.rst`). The CI sequence passed on a clean clone of commit 2eab4c1 in 40 minutes (16 steps).
+Both levels pass sign-off. The whole `signoff run` of the partition
+(commit a8636b9) and of the top (commit 258a89a) each ended in SIGNOFF PASS
+(`runs/signoff_whole.rst`), with the top's `levels` check reading the
+partition's pass. The runs judged the layout that a clean build of the
+frozen RTL made (commit 95737e2, `runs/frozen_rtl.rst`), and the figures
+below come from those runs unless another run is named. The RTL is frozen
+at commit bc23b58 (its last change gates two simulation assertions, so the
+netlists are those of db3cb18). Later RTL changes need a reason from a
+report, a review or a failing test. `signoff/pending` is empty.
+
+What these runs leave out is listed in `runs/signoff_whole.rst`: the DRC
+deck covers a sample of windows at each level, and the SRAMs have a typical
+view only, so their timing is derated and their power and IR drop are
+estimates. `make signoff` has not been run in one sitting from a clean
+checkout since the layout was built. The project's own checks
+(`scripts/own_checks.sh`: floorplan, Vt mix, four-state reset, scan shift,
+flat timing, and each of them on a bad input) passed, 11 of 11, on this
+layout at commit 0103185.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off: partition +55.5 ps, top +86.9 ps | runs/frozen_rtl.rst |
+| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off: partition +55.5 ps, top +86.9 ps | runs/signoff_whole.rst |
 | Hold at FF | slack at least 0 | sign-off: partition +12.9 ps, top +10.2 ps | same |
 | Flat timing across the levels | slack at least 0 | passes in both modes at every corner; worst hold 10.3 ps, boundary skew 16.6 ps | runs/frozen_rtl.rst, runs/flat_timing.rst |
 | Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | runs/frozen_rtl.rst |
@@ -34,17 +42,17 @@ slack figures of both levels are recorded in `runs/signoff.csv`. The top's whole
 | Channels between partitions | at most 12 um | 10.368 um | scripts/check_floorplan.tcl after routing |
 | Outline | about 2:1, fixed at RTL freeze | 600.480 x 300.240 um top, 135.648 x 144.720 um partition; at 54% the areas give 590.112 x 295.056 and 133.056 x 142.020 | runs/frozen_rtl.rst |
 | Routing layers | M1-M6 partition, M1-M7 top | as specified, checked by scripts/check_floorplan.tcl | CI and own checks |
-| Router and sign-off DRC | 0 | 0 at both levels | runs/frozen_rtl.rst |
+| Router and sign-off DRC | 0 | 0 at both levels, on 42 of 210 and 379 of 1,891 windows | runs/frozen_rtl.rst, runs/signoff_whole.rst |
 | Off-list instances | 0 | 0 at both levels, routed netlists | `make vt-report-final` |
 | SLVT share | at most 28% | 0.81% partition, 3.20% top, routed | same |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.26% VDD and 1.70% VSS, with each partition's 24.6 mW and the bump model | runs/frozen_rtl.rst, runs/signoff_ampdu_top.rst |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.26% VDD and 1.70% VSS, with each partition's 24.6 mW and the bump model | runs/signoff_whole.rst |
 | Cells | 24,000 + 16,000 estimated | 44,035 partition, 54,843 top, placed | runs/frozen_rtl.rst |
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload`, partition sign-off |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.635 | same |
 | Block-ack resolution | at most 26 cycles | 14 | same |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | runs/bench_mutants.rst (commit 7f64018) |
-| Coverage | 90% lines and branches | both levels pass | runs/frozen_rtl.rst, runs/signoff_ampdu_top.rst |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.1% | runs/signoff_whole.rst |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | runs/scan_shift.rst |
 
 Open items, each with its figure, are in `signoff/pending`. Known
@@ -73,6 +81,11 @@ weaknesses that no check measures yet:
   flight, the most-free-slots choice and a second session
   (`doc/models.rst`).
 - The DRC deck runs on a sample of windows at each level.
+- Mutants meet their bars with no margin: 26 of 30 at both levels, and 14
+  of 20 in control at the top. Four partition survivors remain, one of
+  which (the scoreboard credit count) needs a report with five or more row
+  updates against contended banks, which no run reaches
+  (`runs/bench_mutants.rst`).
 - `BA_BITS_PER_CYCLE` stays at 64: no value from 32 to 128 brings the
   partition near its 24,000-cell estimate (see `doc/plan.rst`).
 
