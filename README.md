@@ -30,7 +30,8 @@ estimates. `make signoff` has not been run in one sitting from a clean
 checkout since the layout was built. The project's own checks
 (`scripts/own_checks.sh`: floorplan, Vt mix, four-state reset, scan shift,
 flat timing, and each of them on a bad input) passed, 11 of 11, on this
-layout at commit 0103185.
+layout at commit 0103185. The CI sequence (`make test`, 16 steps) passed on
+a clean clone of commit 0103185 with an empty home folder in 24 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
