@@ -56,8 +56,8 @@ a clean clone of commit 0103185 with an empty home folder in 24 minutes.
 | Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.1% | runs/signoff_whole.rst |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | runs/scan_shift.rst |
 
-Open items, each with its figure, are in `signoff/pending`. Known
-weaknesses that no check measures yet:
+Open items go in `signoff/pending` with their figures, and there are none
+now. Known weaknesses that no check measures yet:
 
 - Numbering at the input keeps the allocator busy under load, so the grant
   interval reads 1.924 cycles against its limit of 2.0. A walk result that
