@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 120.528 x 156.600 um at 54% of the core, with about 1% of room
+[[goal]]
+figure = "die_area_um2"
+max = 19100

@@ -76,3 +76,9 @@ max = 2.0
 [[goal]]
 figure = "bench_ba_resolve_cycles"
 max = 26  # at 64 bitmap bits a cycle
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 540.000 x 270.000 um, 2:1, with about 1% of room
+[[goal]]
+figure = "die_area_um2"
+max = 147500
