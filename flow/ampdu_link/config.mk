@@ -25,8 +25,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
 
 # FLOORPLAN
-# The outline follows from the synthesized area (outline.tcl), and the
-# flops become scan flops once it is drawn.
+# The outline frozen with the RTL, derived in the plan. outline.tcl checks
+# that it holds the SRAM column, and the flops become scan flops once it is
+# drawn.
+export DIE_AREA            = 0 0 120.528 156.600
+export CORE_AREA           = 1.08 1.08 119.448 155.520
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/outline.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/link_macros.tcl

@@ -30,6 +30,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LINK_VIEWS)/ampdu_l
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
 
 # FLOORPLAN
+# The outline frozen with the RTL, derived in the plan. outline.tcl checks
+# that the partition row and the north strip fit it.
+export DIE_AREA             = 0 0 540.000 270.000
+export CORE_AREA            = 1.08 1.08 538.920 268.920
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scripts/outline.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/scripts/top_macros.tcl

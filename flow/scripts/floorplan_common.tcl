@@ -4,17 +4,15 @@ set ::floorplan_x_grid 0.432              ;# common multiple of the site and the
 set ::floorplan_row 0.27
 
 # Partition
-set ::link_growth 1.35                    ;# scan, clock tree, hold buffers and repair
-set ::link_utilization 0.54
-set ::link_aspect [expr {112.0 / 105.0}]  ;# core height over width, with the taller strip
 set ::link_macro_gap 3.24                 ;# between stacked SRAMs, closed to rows
 
 # Top
 set ::top_column 24.0                     ;# west column for the descriptor input
 set ::top_channel 10.368                  ;# between partitions, 24 x 0.432
-set ::top_strip 120.0                     ;# least height of the north strip, banks upright
+set ::top_strip 108.0                     ;# least height of the north strip, banks upright
 set ::top_port_rows 3.24                  ;# under the partitions, 4 rows of port buffers past the 2 um row halo
-set ::top_aspect 2.0                      ;# die width over height
+set ::top_aspect_min 1.9                  ;# die width over height, about 2:1
+set ::top_aspect_max 2.1
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
