@@ -71,9 +71,28 @@ proc masters_of {pattern} {
   return $found
 }
 
+# OUTLINE
+# The die stands on the 0.432 um x grid and on whole rows. The top is about 2:1, held between 1.9
+# and 2.1.
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {$die_width / $die_height}]
+set faults {}
+foreach {name value grid} [list width $die_width 0.432 height $die_height 0.27] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+    lappend faults [format "die %s %.3f um is off the %.3f um grid" $name $value $grid]
+  }
+}
+if {$level eq "ampdu_top" && ($aspect < 1.9 || $aspect > 2.1)} {
+  lappend faults [format "aspect %.3f is outside 1.9 to 2.1" $aspect]
+}
+report_result outline $faults [format "die %.3f x %.3f um, %.0f um2, aspect %.3f" $die_width $die_height \
+  [expr {$die_width * $die_height}] $aspect]
+
 # UTILIZATION
-# Cells, taps and macros over the core. Fill and decap do not count. The partition is held to the
-# specification's 54%; the top has no target of its own.
+# Cells, taps and macros over the core. Fill and decap do not count. The partition's target is the
+# specification's 54%, held between 53% and 55% once routed, since repair and hold buffers move it
+# by up to a point; a placed partition is held to the ceiling alone. The top has no target of its own.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -84,13 +103,23 @@ foreach inst [$block getInsts] {
   }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set faults {}
-if {$level eq "ampdu_link" && $utilization > 54.0} {
-  lappend faults [format "%.1f%% is over 54%%" $utilization]
+if {$level eq "ampdu_link" && $utilization > 55.0} {
+  lappend faults [format "%.2f%% is over 55%%" $utilization]
 }
-report_result utilization $faults [format "%.1f%% of a core of %.0f um2" $utilization \
-  [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
+if {$level eq "ampdu_link" && $routed && $utilization < 53.0} {
+  lappend faults [format "%.2f%% is under 53%%" $utilization]
+}
+report_result utilization $faults [format "%.2f%% of a core of %.0f um2, %s" $utilization \
+  [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}] [expr {$routed ? "routed" : "not routed"}]]
 
 # CHANNELS
 # Plain channels between neighbouring partitions are at most 12 um wide.
@@ -230,6 +259,78 @@ foreach name $order {
 }
 report_result pins $faults "$counts, [llength $order] south pins in order"
 
+# PINS ON TRACK
+# Pins on the south and north edges stand on a vertical track of their layer, and pins on the west
+# edge on a horizontal one. At the top, so does every pin of each placed partition, so that the
+# partition's pins and the top ports under them share a track.
+proc track_set {layer_name direction} {
+  set layer [$::tech findLayer $layer_name]
+  set grid [$::block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    return {}
+  }
+  set positions {}
+  foreach value [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
+    dict set positions $value 1
+  }
+  return $positions
+}
+set tracks {}
+proc on_track {layer_name direction value} {
+  set key "$layer_name $direction"
+  if {![dict exists $::tracks $key]} {
+    dict set ::tracks $key [track_set $layer_name $direction]
+  }
+  return [dict exists [dict get $::tracks $key] $value]
+}
+
+set faults {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side [side_of $bterm]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer_name [[$box getTechLayer] getName]
+      if {$side in {south north}} {
+        set value [expr {([$box xMin] + [$box xMax]) / 2}]
+        set direction x
+      } else {
+        set value [expr {([$box yMin] + [$box yMax]) / 2}]
+        set direction y
+      }
+      incr checked
+      if {![on_track $layer_name $direction $value]} {
+        lappend faults "[$bterm getName] on $layer_name at $direction = [um $value] is off track"
+      }
+    }
+  }
+}
+foreach inst [masters_of ampdu_link] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    set box [$iterm getBBox]
+    set value [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach layer_name [lsort -unique $layers] {
+      incr checked
+      if {![on_track $layer_name x $value]} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] on $layer_name at x = [um $value] is off the top's track"
+      }
+    }
+  }
+}
+report_result pin-tracks $faults "$checked pin shapes on their layer's tracks"
+
 # MACRO ORIENTATION
 # Partition: the three SRAMs in a column on the west edge of the core, mirrored (MY) so that their pins
 # face the logic, link state at the head. Top: partitions R0 in a row on the south edge, link 0 west;
@@ -257,10 +358,10 @@ if {$level eq "ampdu_link"} {
 } else {
   set links {}
   foreach inst [masters_of ampdu_link] {
-    # The port buffer under the pin stands between the partition and the top port.
+    # The port buffer under the pin and any hold buffers stand between the partition and the top port.
     set link ""
     set net [[$inst findITerm mpdu_valid] getNet]
-    for {set hop 0} {$hop < 4 && $net ne "NULL" && $link eq ""} {incr hop} {
+    for {set hop 0} {$hop < 16 && $net ne "NULL" && $link eq ""} {incr hop} {
       foreach bterm [$net getBTerms] {
         regexp {^mpdu([0-9])_valid$} [$bterm getName] -> link
       }

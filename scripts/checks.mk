@@ -35,7 +35,7 @@ check_floorplan = LEF_FILES="$(3)" DEF_FILE=$(1) FLOW_CONFIG=$(2) PIN_ORDER=$(CH
   $(OPENROAD) -no_init -exit $(CHECK_ROOT)/scripts/check_floorplan.tcl > $(4) 2>&1
 
 .PHONY: check-place-link check-place-top check-floorplan-link check-floorplan-top \
-        test-check-place test-check-floorplan
+        test-check-place test-check-floorplan test-check-floorplan-top
 
 # PLACED LEVELS
 # The functional constraints only. Under the shift mode's scan_en = 1, OpenROAD's timer drops the
@@ -72,12 +72,52 @@ test-check-place: $(CHECK_LINK_DEF)
 	grep -A2 '^check_place: FAIL sdc' $(CHECK_DIR)/bad/place.log
 	grep -q "port 'no_such_port' not found" $(CHECK_DIR)/bad/place.log
 
-# The link state SRAM is turned R0, with its pins away from the logic.
+# floorplan_expect_fail(case, def, config, lefs, section, message): the check must fail on the
+# broken input, in the named section and with the named fault.
+floorplan_expect_fail = \
+  echo "check_floorplan on $(2), which must fail in $(5)"; \
+  if $(call check_floorplan,$(2),$(3),$(4),$(CHECK_DIR)/bad/$(1).log); then \
+    echo "test-check-floorplan: $(1) passed, but must fail"; exit 1; \
+  fi; \
+  grep -A1 '^check_floorplan: FAIL $(5):' $(CHECK_DIR)/bad/$(1).log || \
+    { echo "test-check-floorplan: $(1) failed, but not in $(5)"; grep FAIL $(CHECK_DIR)/bad/$(1).log; exit 1; }; \
+  grep -q '$(6)' $(CHECK_DIR)/bad/$(1).log || \
+    { echo "test-check-floorplan: $(1) failed without '$(6)'"; exit 1; }
+
+# The link state SRAM turned R0, with its pins away from the logic; the north rows cut off, so the
+# same cells fill a smaller core; 30 rows more and one routed wire, so a routed partition fills too
+# little of it; and one south pin half a track east.
 test-check-floorplan: $(CHECK_LINK_DEF)
 	@mkdir -p $(CHECK_DIR)/bad
-	sed 's/\(fakeram7_128x64 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' $< > $(CHECK_DIR)/bad/ampdu_link.def
-	@echo "check_floorplan on $(CHECK_DIR)/bad/ampdu_link.def, which must fail"
-	@! $(call check_floorplan,$(CHECK_DIR)/bad/ampdu_link.def,$(CHECK_ROOT)/flow/ampdu_link/config.mk,$(CHECK_LINK_LEFS),$(CHECK_DIR)/bad/floorplan.log)
-	grep -A1 '^check_floorplan: FAIL macros' $(CHECK_DIR)/bad/floorplan.log
-	grep -q 'u_link_state.*is R0, planned MY' $(CHECK_DIR)/bad/floorplan.log
+	sed 's/\(fakeram7_128x64 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' $< > $(CHECK_DIR)/bad/turned_sram.def
+	awk '$$1 == "ROW" && $$5 > 143000 { next } { print }' $< > $(CHECK_DIR)/bad/small_core.def
+	awk 'NR == FNR { if ($$1 == "ROW" && $$5 >= top) { top = $$5; last = $$0 } next } \
+	  /^DIEAREA/ { print "DIEAREA ( 0 0 ) ( " $$7 " " $$8 + 8100 " ) ;"; next } \
+	  $$1 == "ROW" { rows = 1; print; next } \
+	  rows && $$1 != "ROW" { split(last, row, " "); \
+	    for (index_ = 1; index_ <= 30; index_++) { \
+	      printf "ROW ROW_EXTRA_%d %s %d %d %s DO %s BY 1 STEP %s 0 ;\n", index_, row[3], row[4], \
+	        row[5] + 270 * index_, (index_ % 2 ? "FS" : "N"), row[8], row[12] }; rows = 0 } \
+	  /^NETS/ { nets = 1 } \
+	  nets && !wired && /\+ USE SIGNAL ;$$/ { sub(/\+ USE SIGNAL ;$$/, "+ USE SIGNAL + ROUTED M2 ( 10000 10000 ) ( 12000 * ) ;"); wired = 1 } \
+	  { print }' $< $< > $(CHECK_DIR)/bad/large_core.def
+	grep -q ROW_EXTRA_30 $(CHECK_DIR)/bad/large_core.def
+	grep -q '+ ROUTED M2' $(CHECK_DIR)/bad/large_core.def
+	awk '/^    - mpdu_valid / { pin = 1 } pin && /\+ (FIXED|PLACED) \(/ { $$4 = $$4 + 24; pin = 0 } { print }' $< \
+	  > $(CHECK_DIR)/bad/pin_off_track.def
+	! cmp -s $< $(CHECK_DIR)/bad/pin_off_track.def
+	@$(call floorplan_expect_fail,turned_sram,$(CHECK_DIR)/bad/turned_sram.def,$(CHECK_ROOT)/flow/ampdu_link/config.mk,$(CHECK_LINK_LEFS),macros,u_link_state.*is R0, planned MY)
+	@$(call floorplan_expect_fail,small_core,$(CHECK_DIR)/bad/small_core.def,$(CHECK_ROOT)/flow/ampdu_link/config.mk,$(CHECK_LINK_LEFS),utilization,is over 55%)
+	@$(call floorplan_expect_fail,large_core,$(CHECK_DIR)/bad/large_core.def,$(CHECK_ROOT)/flow/ampdu_link/config.mk,$(CHECK_LINK_LEFS),utilization,is under 53%)
+	@$(call floorplan_expect_fail,pin_off_track,$(CHECK_DIR)/bad/pin_off_track.def,$(CHECK_ROOT)/flow/ampdu_link/config.mk,$(CHECK_LINK_LEFS),pin-tracks,mpdu_valid on M5 .* is off track)
+
+# The top 30 um taller than 2:1 allows, and link 1 half a track east of its place.
+test-check-floorplan-top: $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECK_DIR)/bad
+	awk '/^DIEAREA/ { print "DIEAREA ( 0 0 ) ( " $$7 " " $$8 + 29970 " ) ;"; next } { print }' $< \
+	  > $(CHECK_DIR)/bad/tall_top.def
+	awk '/^    - u_link1 ampdu_link / { $$7 = $$7 + 24 } { print }' $< > $(CHECK_DIR)/bad/link_off_track.def
+	! cmp -s $< $(CHECK_DIR)/bad/link_off_track.def
+	@$(call floorplan_expect_fail,tall_top,$(CHECK_DIR)/bad/tall_top.def,$(CHECK_ROOT)/flow/ampdu_top/config.mk,$(CHECK_TOP_LEFS),outline,aspect 1.800 is outside 1.9 to 2.1)
+	@$(call floorplan_expect_fail,link_off_track,$(CHECK_DIR)/bad/link_off_track.def,$(CHECK_ROOT)/flow/ampdu_top/config.mk,$(CHECK_TOP_LEFS),pin-tracks,u_link1/.* is off the top.s track)
 endif

@@ -44,6 +44,7 @@ run_check flat-timing make --no-print-directory flat-timing
 
 # EACH CHECK ON A BAD INPUT
 run_check bad-floorplan make --no-print-directory test-check-floorplan
+run_check bad-floorplan-top make --no-print-directory test-check-floorplan-top CHECK_TOP_DEF=$PWD/$final_top
 run_check bad-vt-report make --no-print-directory test-vt-report
 run_check bad-xcheck make --no-print-directory xcheck-negative
 run_check bad-scan-shift make --no-print-directory test-scan-shift
