@@ -23,11 +23,6 @@ TOP_RESULTS   := $(TOP_WORK)/results/asap7/ampdu_top/base
 # DFFHQx4 and DFFLQx4 have no scan twin and are barred as well.
 pnr_dont_use = $(strip $(shell cat $(CELL_LIST)) DFFHQx4_* DFFLQx4_*)
 
-# A frozen outline for a level, as "DIE_AREA=... CORE_AREA=..."; empty, the
-# floorplan sizes it from the synthesized area.
-LINK_OUTLINE  ?=
-TOP_OUTLINE   ?=
-
 # Settings of laypnr's own for one level, given to the stock flow as hooks
 ampdu_top_PNR_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/pnr_block_wires.tcl
 
@@ -112,7 +107,7 @@ FINISH_HOOKS    = $(PNR_ROOT)/flow/scripts/final_corners.tcl
 $(LINK_RESULTS)/2_floorplan.odb: $(LINK_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_link/config.mk \
     $(addprefix $(PNR_ROOT)/flow/scripts/,link_macros.tcl link_pins.tcl link_pdn.tcl)
 	rm -f $(LINK_RESULTS)/1_synth.* $(LINK_RESULTS)/2_* $(LINK_RESULTS)/3_*
-	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) $(LINK_OUTLINE) floorplan
+	$(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) floorplan
 
 $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(LINK_RESULTS)/3_*
@@ -165,7 +160,7 @@ top-place: $(TOP_WORK)/3_place.def
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_top/config.mk \
     $(addprefix $(PNR_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl top_bumps.tcl)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
-	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) $(TOP_OUTLINE) floorplan
+	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	rm -f $(TOP_RESULTS)/3_*
