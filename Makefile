@@ -4,13 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include scripts/cells.mk
-include tools/synth.mk
-include tools/pnr.mk
-include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
-include tools/eqcheck.mk
-include tools/installed.mk
+include tools/tools.mk
 
 .PHONY: all test layout signoff signoff-link signoff-top
 

@@ -13,16 +13,8 @@ failed=0
 failed_steps=()
 results=()
 
-# Make includes that the top Makefile does not read yet are named on the command line.
 make_all() {
-  local files=(-f Makefile)
-  local include
-  for include in scripts/checks.mk tools/*.mk; do
-    if ! grep -qx "include $include" Makefile; then
-      files+=(-f "$include")
-    fi
-  done
-  make --no-print-directory "${files[@]}" "$@"
+  make --no-print-directory "$@"
 }
 
 # A step passes on exit 0 alone. Its log stays in build/ci/steps, and its tail goes to the output.
