@@ -15,7 +15,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 # The SRAM macros have a typical view only, so they are derated by 10% instead of 5%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-# The SRAM macros have a typical view only, so they are derated by 10% instead of 5%.
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # TEST CONTROLS
