@@ -191,3 +191,38 @@ stood. Where the design already handled a case, it was left alone.
        power of its own whole run (24.6 mW) in the top's power and drop.
        The top also reads the bump model's source points.
      - Sign-off ``power`` and ``ir`` checks of the top.
+
+The frozen outline was given, with the requirements and the floorplan
+scripts, for a review of its budgets. Both faults below were reproduced by
+computing the outline as the scripts snap it, and the plan carries their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A partition 120.6 um wide gives a row pitch of 130.968 um, half an
+       M5 track off the top's grid for links 1 and 3, so their 394 south
+       pins and the top ports under them sit off track. Snapped as the
+       scripts snap, the first figures also broke both area ceilings.
+     - serious
+     - The outline is given on its grids: partition 120.528 x 156.600 um
+       (row pitch 130.896 um, 2,727 M5 tracks), top 540.000 x 270.000 um,
+       with the locked ceilings about 1% above them.
+     - Floorplan check (``outline`` and ``pin-tracks``) after routing, and
+       the die area goals in the whole sign-off runs.
+   * - O2
+     - At the frozen outline the routed partition fills 53.996% of its
+       core, and a check that fails anything over 54.0% then fails on nine
+       more buffers. Routed utilization moved by 0.1 to 1 point between
+       earlier runs.
+     - serious
+     - 54% is a target held between 53% and 55% after routing, and the
+       check enforces that band. Each bound is seen to fail on a bad input.
+     - Floorplan check (``utilization``) in ``make signoff``, and its bad
+       inputs ``small_core`` and ``large_core``.

@@ -70,18 +70,50 @@ Both levels stay within sign-off's size bar of 1.5 times the planned
 Floorplan
 ---------
 
-The partition core is sized for 1.35 times the synthesized cell area plus
-the three SRAMs at 54% utilization, with utilization taken over the core
-(cells, taps and macros). The first placement gave a die of
-136.944 x 146.070 um and 48.9% before the clock tree, scan-enable growth
-and hold repair (runs record "First placement").
+The outline was frozen with the RTL and is set in each level's flow
+settings as fixed values. It no longer follows the synthesized area, so a
+netlist that grows shows up as utilization.
 
-The top's width is set by the partition row (four partitions, three 10 um
-channels, a west column and the core margins), and its height by the
-partition and a north strip of at least 120 um. The first placement gave
-605.664 x 302.940 um, 2:1. The banks stand upright in facing pairs,
-because the turned banks of the first arrangement left no router access to
-their pins (runs record "Routing trial of the turned scoreboard banks").
+================ ======================== ======================== ===========
+Level            Die (um)                 Core (um)                Area (um2)
+================ ======================== ======================== ===========
+``ampdu_link``   120.528 x 156.600        118.368 x 154.440        18,875
+``ampdu_top``    540.000 x 270.000        537.840 x 267.840        145,800
+================ ======================== ======================== ===========
+
+We derived the partition from the routed area of the frozen RTL on the
+first outline. Its cells, taps and SRAMs took 9,871 um2, so 54% needs
+18,280 um2 of core. The first outline (135.648 x 144.720 um) kept the
+partition nearly square, and the top's 2:1 then followed from the width of
+the partition row. That gave the top 300 um of height and left about two
+thirds of the north strip empty. The partitions now take that height
+instead.
+
+* Partition width. The core is 274 steps of the 0.432 um x grid and the
+  die 279, with the 1.08 um margin on each side. With the 10.368 um
+  channel the row pitch is 130.896 um, which is 2,727 M5 tracks, so the
+  pins of every copy stay on the top's tracks.
+* Partition height. 18,280 um2 over 118.368 um gives 154.4 um, rounded to
+  572 rows (154.440 um). The SRAM column needs 112.08 um of it.
+* Top width. The margin, the 24 um west column snapped to the grid
+  (partitions from x = 25.488 um), four partitions and three channels end
+  at 538.704 um, and the die is rounded up to 540.000 um.
+* Top height. The margin, 3.24 um of port buffer rows, the partition, a
+  north strip of 108.0 um and the margin give 270.000 um, so the top is
+  exactly 2:1. The strip holds the upright banks (84 um plus their halo)
+  along its north edge, with about 18.7 um of rows below them.
+
+Every figure is on its grid (0.432 um in x, 0.27 um rows). The locked
+ceilings on the die area are about 1% above these outlines (19,100 and
+147,500 um2). Utilization is a target of 54% for each partition, held
+between 53% and 55% after routing by the floorplan check, and the top's
+aspect is held between 1.9 and 2.1. The floorplan check also holds every
+edge pin on a track of its layer, and at the top every pin of each placed
+partition on the top's tracks.
+
+The banks stand upright in facing pairs, because the turned banks of the
+first arrangement left no router access to their pins (runs record
+"Routing trial of the turned scoreboard banks").
 
 Power
 -----

@@ -376,7 +376,7 @@ Floorplan and clocking
 The four partitions sit in a row on the south edge of the top, link 0 at
 the west, each under its own link's pins, with channels of 10 um. Each
 partition holds its three SRAMs in a column on its west edge with their
-pins facing the logic. A north strip at least 120 um tall holds the four
+pins facing the logic. A north strip of 108 um holds the four
 scoreboard banks upright in two facing pairs (MY west, R0 east), each pair
 over the channel between two partitions, with the merge stages and hold
 buffers in the 20 um between their pins. The sequence and retry SRAMs stand
@@ -387,9 +387,9 @@ plan's fallback is used. APB, clocks and resets enter on the west edge, and
 the scan ports on the north edge. Partitions route on M1 to M6 and the top
 on M1 to M7. M8 and M9 carry power only.
 
-The partition core is sized for 1.35 times its synthesized cell area plus
-its SRAMs at 54% utilization, near square. The top's width is that of the
-partition row. The outline is fixed at RTL freeze from the measured areas.
+The outline is fixed: the partition die is 120.528 x 156.600 um (core
+118.368 x 154.440 um, 54% used after routing) and the top die 540.000 x
+270.000 um. The plan derives both from the routed area of the frozen RTL.
 
 The top's clock tree drives each partition's clock pin early by that
 partition's own insertion delay, so that the port registers on both sides
