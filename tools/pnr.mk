@@ -34,7 +34,7 @@ ORFS_LEVEL = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
   -o $(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 
 .PHONY: pin-order link-floorplan link-place link-cts link-grt link-route link-final link-views \
-  top-floorplan top-place top-cts top-grt top-route top-final top-route-trial pnr-pictures pnr-figures \
+  top-floorplan top-place top-cts top-grt top-route top-final top-views top-route-trial pnr-pictures pnr-figures \
   route-pictures pnr-force
 
 # PIN ORDER
@@ -118,41 +118,6 @@ link-grt: link-cts $(LINK_WORK)/5_1_grt.def
 link-route: link-grt $(LINK_WORK)/5_route.def
 link-final: link-route $(LINK_RESULTS)/6_final.gds
 
-# Each timing view is written in a session with its corner alone, so that
-# no other corner's clock-to-output leaks into it, and from the level's
-# constraints without set_driving_cell, which would otherwise add the clock
-# port's driver to every arc of the view. Views come from the routed
-# partition with its extracted parasitics; LINK_VIEW_SOURCE=3_place gives
-# early views of the placed one. The top's flow reads the slow and fast
-# views, sign-off all three.
-LINK_VIEW_SOURCE ?= 6_final
-LINK_VIEW_STEM    = $(LINK_RESULTS)/$(LINK_VIEW_SOURCE)_views
-LINK_VIEW_INPUT   = $(if $(filter 6_final,$(LINK_VIEW_SOURCE)),$(LINK_RESULTS)/6_final.gds,\
-                      $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb)
-LINK_VIEWS = $(LINK_RESULTS)/ampdu_link.lef \
-  $(foreach corner,slow typical fast,$(LINK_RESULTS)/ampdu_link_$(corner).lib)
-
-link-views: $(LINK_VIEWS)
-
-# The stage that the views were written from. A change of source redoes the
-# views, so that early views of the placed partition never stand in for
-# the routed ones.
-$(LINK_RESULTS)/views_source.txt: pnr-force
-	echo $(LINK_VIEW_SOURCE) | cmp -s - $@ || echo $(LINK_VIEW_SOURCE) > $@
-
-$(LINK_VIEWS) &: $(LINK_VIEW_INPUT) $(LINK_RESULTS)/views_source.txt $(LINK_SDC) \
-    $(PNR_ROOT)/flow/ampdu_link/config.mk
-	cp $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb $(LINK_VIEW_STEM).odb
-	if [ -f $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef ]; then \
-	  cp $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).spef $(LINK_VIEW_STEM).spef; fi
-	{ $(if $(filter 3_place,$(LINK_VIEW_SOURCE)),,echo 'set ::clock_tree_built 1';) \
-	  grep -v '^set_driving_cell' $(LINK_SDC); } > $(LINK_VIEW_STEM).sdc
-	for corner in slow typical fast; do \
-	  $(call ORFS_LEVEL,ampdu_link,$(LINK_WORK)) ABSTRACT_SOURCE=$(notdir $(LINK_VIEW_STEM)) CORNERS=$$corner \
-	    do-generate_abstract || exit 1; \
-	done
-	rm -f $(LINK_VIEW_STEM).odb $(LINK_VIEW_STEM).spef $(LINK_VIEW_STEM).sdc
-
 # TOP
 top-floorplan: $(TOP_WORK)/2_floorplan.def
 top-place: $(TOP_WORK)/3_place.def
@@ -177,6 +142,58 @@ $(TOP_RESULTS)/5_1_grt.odb: $(PNR_ROOT)/tools/pnr_block_wires.tcl
 
 $(eval $(call LATER_STAGES,ampdu_link,$(LINK_RESULTS),$(LINK_WORK)))
 $(eval $(call LATER_STAGES,ampdu_top,$(TOP_RESULTS),$(TOP_WORK)))
+
+# ABSTRACT AND TIMING VIEWS
+# Each timing view is written in a session with its corner alone, so that
+# no other corner's clock-to-output leaks into it, and from the level's
+# constraints without set_driving_cell, which would otherwise add the clock
+# port's driver to every arc of the view. Views come from the routed level
+# with its extracted parasitics; LINK_VIEW_SOURCE=3_place gives early views
+# of the placed partition. The top's flow reads the partition's slow and
+# fast views, sign-off all three.
+
+# write_views(level, results, work, source, sdc): the stock flow's abstract
+# step on a copy of one stage, once for each corner, each log kept
+define write_views
+cp $(2)/$(4).odb $(2)/$(4)_views.odb
+if [ -f $(2)/$(4).spef ]; then cp $(2)/$(4).spef $(2)/$(4)_views.spef; fi
+{ $(if $(filter 3_place,$(4)),,echo 'set ::clock_tree_built 1';) \
+  grep -v '^set_driving_cell' $(5); } > $(2)/$(4)_views.sdc
+for corner in slow typical fast; do \
+  $(call ORFS_LEVEL,$(1),$(3)) ABSTRACT_SOURCE=$(4)_views CORNERS=$$corner \
+    do-generate_abstract || exit 1; \
+  cp $(3)/logs/asap7/$(1)/base/generate_abstract.log $(3)/logs/asap7/$(1)/base/generate_abstract_$$corner.log; \
+done
+rm -f $(2)/$(4)_views.odb $(2)/$(4)_views.spef $(2)/$(4)_views.sdc
+endef
+
+# Partition
+LINK_VIEW_SOURCE ?= 6_final
+LINK_VIEW_INPUT   = $(if $(filter 6_final,$(LINK_VIEW_SOURCE)),$(LINK_RESULTS)/6_final.gds,\
+                      $(LINK_RESULTS)/$(LINK_VIEW_SOURCE).odb)
+LINK_VIEWS = $(LINK_RESULTS)/ampdu_link.lef \
+  $(foreach corner,slow typical fast,$(LINK_RESULTS)/ampdu_link_$(corner).lib)
+
+link-views: $(LINK_VIEWS)
+
+# The stage that the views were written from. A change of source redoes the
+# views, so that early views of the placed partition never stand in for
+# the routed ones.
+$(LINK_RESULTS)/views_source.txt: pnr-force
+	echo $(LINK_VIEW_SOURCE) | cmp -s - $@ || echo $(LINK_VIEW_SOURCE) > $@
+
+$(LINK_VIEWS) &: $(LINK_VIEW_INPUT) $(LINK_RESULTS)/views_source.txt $(LINK_SDC) \
+    $(PNR_ROOT)/flow/ampdu_link/config.mk
+	$(call write_views,ampdu_link,$(LINK_RESULTS),$(LINK_WORK),$(LINK_VIEW_SOURCE),$(LINK_SDC))
+
+# Top
+TOP_VIEWS = $(TOP_RESULTS)/ampdu_top.lef \
+  $(foreach corner,slow typical fast,$(TOP_RESULTS)/ampdu_top_$(corner).lib)
+
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(LINK_VIEWS) $(TOP_SDC) $(PNR_ROOT)/flow/ampdu_top/config.mk
+	$(call write_views,ampdu_top,$(TOP_RESULTS),$(TOP_WORK),6_final,$(TOP_SDC))
 
 # Global route of the placed top, and a detailed route of the nets on the
 # turned bank pins
