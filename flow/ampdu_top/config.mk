@@ -25,6 +25,7 @@ export ADDITIONAL_GDS  = $(LINK_VIEWS)/6_final.gds
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LINK_VIEWS)/ampdu_link_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LINK_VIEWS)/ampdu_link_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LINK_VIEWS)/ampdu_link_typical.lib
 
 # Clock wires are estimated on M5, and M8 and M9 get a resistance.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/wire_rc.tcl
