@@ -15,7 +15,7 @@ all: celllist synth layout handoff
 
 layout: link-final link-views top-final
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, copied from the layout flow's results
+# GDS, LEF, Liberty, netlist, SPEF, SDC and routed database of each level, copied from the layout flow's results
 HANDOFF_DIR := build/handoff
 LINK_BASE := build/flow/ampdu_link/results/asap7/ampdu_link/base
 TOP_BASE := build/flow/ampdu_top/results/asap7/ampdu_top/base
@@ -29,21 +29,55 @@ bump-model: top-floorplan
 	git diff --stat -- signoff/ampdu_top_bumps.toml
 
 .PHONY: handoff
-handoff: layout
+handoff: layout top-views
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/ampdu_link $(HANDOFF_DIR)/ampdu_top
-	cp $(LINK_BASE)/6_final.gds $(HANDOFF_DIR)/ampdu_link/ampdu_link.gds
-	cp $(LINK_BASE)/ampdu_link.lef $(LINK_BASE)/ampdu_link_slow.lib $(LINK_BASE)/ampdu_link_typical.lib \
-	  $(LINK_BASE)/ampdu_link_fast.lib $(HANDOFF_DIR)/ampdu_link/
-	cp $(LINK_BASE)/6_final.v $(HANDOFF_DIR)/ampdu_link/ampdu_link.v
-	cp $(LINK_BASE)/6_final.spef $(HANDOFF_DIR)/ampdu_link/ampdu_link.spef
-	cp constraints/ampdu_link.sdc constraints/ampdu_link_shift.sdc $(HANDOFF_DIR)/ampdu_link/
-	cp $(TOP_BASE)/6_final.gds $(HANDOFF_DIR)/ampdu_top/ampdu_top.gds
-	cp $(TOP_BASE)/6_final.v $(HANDOFF_DIR)/ampdu_top/ampdu_top.v
-	cp $(TOP_BASE)/6_final.spef $(HANDOFF_DIR)/ampdu_top/ampdu_top.spef
-	cp constraints/ampdu_top.sdc constraints/ampdu_top_shift.sdc $(HANDOFF_DIR)/ampdu_top/
-	git rev-parse --short HEAD > $(HANDOFF_DIR)/commit.txt
+	$(call copy_level_views,ampdu_link,$(LINK_BASE))
+	$(call copy_level_views,ampdu_top,$(TOP_BASE))
+	{ git rev-parse HEAD; git diff --quiet HEAD -- || echo "with uncommitted changes"; } > $(HANDOFF_DIR)/commit.txt
 	ls -l $(HANDOFF_DIR)/*
+	bash scripts/check_handoff.sh $(HANDOFF_DIR)
+
+# One level's views under the names that the check lists. Each copy goes on
+# past a missing source, so that the check names every missing view at once.
+define copy_level_views
+mkdir -p $(HANDOFF_DIR)/$(1)
+-cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+-cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF_DIR)/$(1)/
+-cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+-cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+-cp constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+-cp $(2)/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).odb
+-cp $(2)/6_final.def $(HANDOFF_DIR)/$(1)/$(1).def
+endef
+
+# HAND-OFF CHECK ON A BROKEN COPY
+# The check must pass the hand-off, then fail on a copy with one view deleted
+# and one emptied, and name both. The copy is hard-linked, so the emptied view
+# is replaced by a new file, since truncating it would empty the hand-off's
+# own view too.
+HANDOFF_TEST_DIR := build/handoff_test
+
+.PHONY: test-check-handoff
+test-check-handoff:
+	test -s $(HANDOFF_DIR)/commit.txt || { echo "test-check-handoff: no hand-off in $(HANDOFF_DIR), run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_TEST_DIR)
+	cp -al $(HANDOFF_DIR) $(HANDOFF_TEST_DIR)
+	bash scripts/check_handoff.sh $(HANDOFF_TEST_DIR)
+
+	rm $(HANDOFF_TEST_DIR)/ampdu_top/ampdu_top_fast.lib
+	rm $(HANDOFF_TEST_DIR)/ampdu_link/ampdu_link.lef
+	touch $(HANDOFF_TEST_DIR)/ampdu_link/ampdu_link.lef
+	if bash scripts/check_handoff.sh $(HANDOFF_TEST_DIR) > $(HANDOFF_TEST_DIR).log 2>&1; then \
+	  cat $(HANDOFF_TEST_DIR).log; echo "test-check-handoff: FAIL, the check passed the broken copy"; exit 1; fi
+	cat $(HANDOFF_TEST_DIR).log
+	grep -q 'missing ampdu_top/ampdu_top_fast.lib' $(HANDOFF_TEST_DIR).log || \
+	  { echo "test-check-handoff: FAIL, the deleted view is not named"; exit 1; }
+	grep -q 'empty ampdu_link/ampdu_link.lef' $(HANDOFF_TEST_DIR).log || \
+	  { echo "test-check-handoff: FAIL, the emptied view is not named"; exit 1; }
+	grep -q 'FAIL, 2 of' $(HANDOFF_TEST_DIR).log || \
+	  { echo "test-check-handoff: FAIL, the check counts other faults too"; exit 1; }
+	rm -rf $(HANDOFF_TEST_DIR) $(HANDOFF_TEST_DIR).log
+	@echo "test-check-handoff: PASS, the check failed on the broken copy and named both views"
 
 # SIGN-OFF
 # The partition is judged whole first, since the top's levels check reads its verdict. The
