@@ -244,7 +244,7 @@ module ampdu_tb;
   int ssn_wrap_pct = 0;                     // 1,024-bit bitmap whose last word reaches an own number
   int wrap_reports = 0;
   bit nack_once [int unsigned];             // handles that fail in the next report that carries them
-  int ssn_ahead [NUM_LINKS] = '{default: 0}; // next report starts this far above its lowest own number
+  int ssn_ahead [NUM_LINKS] = '{default: 0}; // next report's start minus its lowest own number, if not 0
   int size_weight [4] = '{1, 1, 1, 1};
   logic [NUM_LINKS-1:0] sync_mask = '0;
   int fail_start_left [NUM_SESSIONS] = '{default: 0};
@@ -738,10 +738,10 @@ module ampdu_tb;
       end
     end
     ssn = low_seq;
-    if (ssn_ahead[link] > 0) begin
+    if (ssn_ahead[link] != 0) begin
       size_code = BA_SIZE_1024;
       size = 1024;
-      ssn = (low_seq + ssn_ahead[link]) % SEQ_SPACE;
+      ssn = (low_seq + ssn_ahead[link] + SEQ_SPACE) % SEQ_SPACE;
       ssn_ahead[link] = 0;
     end else if (chance(stream, ssn_wrap_pct)) begin
       size_code = BA_SIZE_1024;
@@ -1643,6 +1643,92 @@ module ampdu_tb;
     end
   endtask
 
+  // RUN: ROW UPDATES WITH EVERY CREDIT OUT
+  // Session 100 takes 5,000-byte MPDUs on link 0 alone. Those at numbers 0, 128 and so on up to 896 wait in the
+  // retry queue while links 1 to 3 send the short MPDUs between them. Link 0 meanwhile holds numbers 127 and 128
+  // of session 101, and its report fails 127, so that link 0 is the last link served by bank 1 while the window of
+  // 101 stays in bank 0. Link 0 then resends the eight long MPDUs, and its report starts at 128, which leaves seven
+  // rows to update from bank 1 on. Links 1 to 3 report one MPDU each in bank 1 in the same cycle, and the merge of
+  // the first starts a walk there. The round robin of bank 1 puts those four operations ahead of link 0, which
+  // then has all four credits out with rows ready. Every update must reach the scoreboard, so the window of
+  // session 100 must close.
+  localparam int CREDIT_SESSION = 100;
+  localparam int CREDIT_BLOCKER = 101;
+  localparam int CREDIT_SINGLE = 102;        // plus the link number minus one
+  localparam int CREDIT_ROWS = 8;
+  localparam int CREDIT_BLOCKER_MPDUS = 200;
+
+  task automatic test_row_credits();
+    int unsigned blocker [3];
+    longint start;
+
+    watchdog_cycles = 15000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    size_weight = '{0, 0, 0, 1};
+    write_link_state(0, CREDIT_SESSION, 100000, 64);
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      write_link_state(k, CREDIT_SESSION, 4100, 64);
+    end
+    enable_session(CREDIT_SESSION, 0, 1024, 4'b1111);
+    setup_session(CREDIT_BLOCKER, 4'b0001, 126, 1024, 100000, 64);
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      setup_session(CREDIT_SINGLE + k - 1, 4'b0001 << k, 191, 1024, 100000, 64);
+    end
+
+    // Numbers 127 and 128 of session 101 in one A-MPDU on link 0
+    report_hold = 4'b0001;
+    blocker[0] = send_descriptor(CREDIT_BLOCKER, 60);
+    wait_outstanding(0, 200);
+    blocker[1] = send_descriptor(CREDIT_BLOCKER, 60);
+    blocker[2] = send_descriptor(CREDIT_BLOCKER, 60);
+    wait_directed_taken(200);
+    release_report(0, 400);
+    wait_outstanding(0, 400);
+    for (int i = 0; i < CREDIT_BLOCKER_MPDUS; i++) begin
+      send_descriptor(CREDIT_BLOCKER, 60);
+    end
+    wait_directed_taken(1000);
+
+    // Long MPDUs every 128 numbers, the short ones between them on links 1 to 3
+    for (int i = 0; i <= 128 * (CREDIT_ROWS - 1); i++) begin
+      send_descriptor(CREDIT_SESSION, (i % 128 == 0) ? 5000 : 60);
+    end
+    wait_directed_taken(4000);
+    start = cycle;
+    while (model.sessions[CREDIT_SESSION].live > CREDIT_ROWS && cycle < start + 4000) begin
+      @(negedge clk);
+    end
+    wait_cycles(SETTLE_CYCLES);
+
+    // Number 191 of sessions 102 to 104, one on each of links 1 to 3
+    report_hold = '1;
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      send_descriptor(CREDIT_SINGLE + k - 1, 60);
+      wait_outstanding(k, 200);
+    end
+
+    nack_once[blocker[1]] = 1'b1;
+    release_report(0, 400);
+    wait_outstanding(0, 400);
+    if (model.links[0].out_sid != CREDIT_SESSION || model.links[0].out.size() != CREDIT_ROWS) begin
+      fail($sformatf("row_credits setup not reached: link 0 sent %0d MPDUs of session %0d after its held report",
+                     model.links[0].out.size(), model.links[0].out_sid));
+    end
+
+    // All four reports in one cycle, link 0's from number 128 and the others from 127
+    ssn_ahead[0] = 128;
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      ssn_ahead[k] = -64;
+    end
+    sync_mask = 4'hF;
+    report_hold = '0;
+    drain(6000);
+    check_sess_status(CREDIT_SESSION, 1'b1, 1'b0, "once all its MPDUs were acknowledged");
+    end_of_run_accounting();
+  endtask
+
   // RUN: FULL WINDOW AND SMALL WINDOWS
   // A window of 64 fills while its start MPDU fails, which must not deadlock. Then a window of two with one slow
   // link keeps the window full, and grant latency is read back.
@@ -2323,6 +2409,44 @@ module ampdu_tb;
     perf_clear();
     run_traffic(90, 8000);
     drain(5000);
+    end_of_run_accounting();
+  endtask
+
+  // RUN: ROUND ROBIN PAST AN EMPTY QUEUE
+  // Sessions 108 and 109 use link 0 alone with a count limit of four. Session 108 sends one MPDU and then seven
+  // queued together, and later two more, which take slots 0 and 1. Its queue is then empty, after having held
+  // slots that session 109 takes next. Session 109 then sends twelve MPDUs, so that after its first A-MPDU the
+  // round robin must come back to it past the empty queue of 108. Only MPDUs of 109 may leave.
+  localparam int WRAP_EMPTY_SESSION = 108;
+  localparam int WRAP_SESSION = 109;
+
+  task automatic test_round_robin();
+    watchdog_cycles = 6000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    setup_session(WRAP_EMPTY_SESSION, 4'b0001, 0, 1024, 100000, 4);
+    setup_session(WRAP_SESSION, 4'b0001, 0, 1024, 100000, 4);
+
+    report_hold = 4'b0001;
+    send_descriptor(WRAP_EMPTY_SESSION, 100);
+    wait_outstanding(0, 200);
+    for (int i = 0; i < 7; i++) begin
+      send_descriptor(WRAP_EMPTY_SESSION, 100);
+    end
+    wait_directed_taken(200);
+    report_hold = '0;
+    drain(1000);
+    for (int i = 0; i < 2; i++) begin
+      send_descriptor(WRAP_EMPTY_SESSION, 100);
+    end
+    drain(1000);
+
+    for (int i = 0; i < 12; i++) begin
+      send_descriptor(WRAP_SESSION, 100);
+    end
+    drain(2000);
+    $display("round_robin: %0d A-MPDUs on link 0", model.links[0].ampdus);
     end_of_run_accounting();
   endtask
 
@@ -3212,7 +3336,11 @@ module ampdu_tb;
         next_phase("reset_short");
         test_reset_short();
       end
-      "merge": test_merge();
+      "merge": begin
+        test_merge();
+        next_phase("row_credits");
+        test_row_credits();
+      end
       "window_refusal": begin
         test_window();
         next_phase("refusal_pressure");
@@ -3233,7 +3361,11 @@ module ampdu_tb;
       end
       "airtime": test_airtime();
       "reports": test_reports();
-      "limits": test_limits();
+      "limits": begin
+        test_limits();
+        next_phase("round_robin");
+        test_round_robin();
+      end
       "order_spread": begin
         test_order();
         next_phase("spread");
