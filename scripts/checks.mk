@@ -120,4 +120,16 @@ test-check-floorplan-top: $(CHECK_TOP_DEF)
 	! cmp -s $< $(CHECK_DIR)/bad/link_off_track.def
 	@$(call floorplan_expect_fail,tall_top,$(CHECK_DIR)/bad/tall_top.def,$(CHECK_ROOT)/flow/ampdu_top/config.mk,$(CHECK_TOP_LEFS),outline,aspect 1.800 is outside 1.9 to 2.1)
 	@$(call floorplan_expect_fail,link_off_track,$(CHECK_DIR)/bad/link_off_track.def,$(CHECK_ROOT)/flow/ampdu_top/config.mk,$(CHECK_TOP_LEFS),pin-tracks,u_link1/.* is off the top.s track)
+
+# PIN TABLE
+# Pin groups of both routed levels, for the integration notes
+PIN_TABLE_LINK_DEF ?= $(CHECK_VIEWS)/6_final.def
+PIN_TABLE_TOP_DEF  ?= $(CHECK_FLOW)/ampdu_top/results/asap7/ampdu_top/base/6_final.def
+
+.PHONY: pin-table
+pin-table: $(PIN_TABLE_LINK_DEF) $(PIN_TABLE_TOP_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@cd $(CHECK_ROOT) && LEF_FILES="$(CHECK_TOP_LEFS)" DEF_FILES="$^" PIN_TABLE=doc/pin_table.rst \
+	  $(OPENROAD) -no_init -exit scripts/pin_table.tcl > $(CHECK_DIR)/pin_table.log 2>&1; \
+	  status=$$?; grep -i '^pin_table\|error' $(CHECK_DIR)/pin_table.log; exit $$status
 endif

@@ -1,0 +1,162 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+
+set output $::env(PIN_TABLE)
+set here [pwd]
+
+proc relative {path} {
+  if {[string first "$::here/" $path] == 0} {
+    return [string range $path [string length "$::here/"] end]
+  }
+  return $path
+}
+
+proc um {value} {
+  format %.3f [expr {double($value) / $::dbu}]
+}
+
+# Edge of a pin and its position along that edge, from the first shape
+proc place_of {bterm} {
+  set die [$::block getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set layer [[$box getTechLayer] getName]
+      if {[$box yMin] == [$die yMin]} { return [list south $x $layer] }
+      if {[$box yMax] == [$die yMax]} { return [list north $x $layer] }
+      if {[$box xMin] == [$die xMin]} { return [list west $y $layer] }
+      if {[$box xMax] == [$die xMax]} { return [list east $y $layer] }
+      return [list inside $x $layer]
+    }
+  }
+  return [list unplaced 0 -]
+}
+
+# Steps between neighbouring pins of a group
+proc pitch_of {positions} {
+  set steps {}
+  foreach previous [lrange $positions 0 end-1] next [lrange $positions 1 end] {
+    lappend steps [expr {$next - $previous}]
+  }
+  if {[llength $steps] == 0} {
+    return "-"
+  }
+  set least [tcl::mathfunc::min {*}$steps]
+  set most [tcl::mathfunc::max {*}$steps]
+  if {$least == $most} {
+    return [um $least]
+  }
+  return "[um $least] to [um $most]"
+}
+
+proc bit_order {bits} {
+  if {[llength $bits] < 2} {
+    return "-"
+  }
+  if {$bits eq [lsort -integer -increasing $bits] || $bits eq [lsort -integer -decreasing $bits]} {
+    return "[lindex $bits 0] to [lindex $bits end]"
+  }
+  return mixed
+}
+
+# A simple reStructuredText table, header row first
+proc write_table {channel title rows} {
+  set widths [lmap cell [lindex $rows 0] {expr 0}]
+  foreach row $rows {
+    set column 0
+    foreach cell $row {
+      lset widths $column [expr {max([lindex $widths $column], [string length $cell])}]
+      incr column
+    }
+  }
+  set rule "   [join [lmap width $widths {string repeat = $width}] { }]"
+  set lines [lmap row $rows {
+    string trimright "   [join [lmap cell $row width $widths {format %-*s $width $cell}] { }]"
+  }]
+  puts $channel ".. table:: $title\n"
+  puts $channel [join [list $rule [lindex $lines 0] $rule {*}[lrange $lines 1 end] $rule] "\n"]
+  puts $channel ""
+}
+
+set sections {}
+set sources {}
+foreach def $::env(DEF_FILES) {
+  read_def $def
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set level [$block getName]
+  lappend sources [relative $def]
+
+  # PIN GROUPS
+  # A group is a run of one port's pins along an edge with no other pin between them, so a bus that
+  # another pin interrupts is listed in parts. Supply pins are left to the notes.
+  set edges {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set bit ""
+    regexp {^(.*)\[([0-9]+)\]$} $name -> name bit
+    lassign [place_of $bterm] edge position layer
+    set direction [string map {INPUT in OUTPUT out INOUT inout} [$bterm getIoType]]
+    dict lappend edges $edge [list $position [list $name $direction $layer] $bit]
+  }
+
+  set runs {}
+  dict for {edge pins} $edges {
+    set previous ""
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin position key bit
+      if {$key ne $previous} {
+        lappend runs [list $edge $key {} {}]
+        set previous $key
+      }
+      set run [lindex $runs end]
+      lset runs end 2 [concat [lindex $run 2] $position]
+      lset runs end 3 [concat [lindex $run 3] $bit]
+    }
+  }
+
+  set entries {}
+  foreach run $runs {
+    lassign $run edge key positions bits
+    lassign $key name direction layer
+    if {[llength $bits] == 1} {
+      append name "\[$bits\]"
+    } elseif {[llength $bits] > 1} {
+      set sorted [lsort -integer $bits]
+      append name "\[[lindex $sorted end]:[lindex $sorted 0]\]"
+    }
+    lappend entries [list $edge [lindex $positions 0] $name $direction $layer [llength $positions] \
+      [um [lindex $positions 0]] [um [lindex $positions end]] [pitch_of $positions] [bit_order $bits]]
+  }
+
+  # Edges clockwise from the west, groups along each edge
+  set rows [list {Edge Group Dir Layer Pins "From (um)" "To (um)" "Pitch (um)" "Bit order"}]
+  set total 0
+  foreach edge {west north east south inside unplaced} {
+    foreach entry [lsort -integer -index 1 [lsearch -all -inline -index 0 $entries $edge]] {
+      lappend rows [lreplace $entry 1 1]
+      incr total [lindex $entry 5]
+    }
+  }
+  set die [$block getDieArea]
+  set title [format "\`\`%s\`\`, die %s x %s um, %d signal pins" $level [um [$die dx]] [um [$die dy]] $total]
+  lappend sections [list $title $rows]
+
+  odb::dbChip_destroy [[ord::get_db] getChip]
+}
+
+# TABLE FILE
+set channel [open $output.tmp w]
+puts $channel ".. Generated by scripts/pin_table.tcl from [join $sources { and }]; do not edit"
+puts $channel ""
+foreach section $sections {
+  write_table $channel {*}$section
+}
+close $channel
+file rename -force $output.tmp $output
+puts "pin_table: wrote $output"
