@@ -54,18 +54,37 @@ written into its constraints as a 700 ps port delay.
 Sizes
 -----
 
-The first synthesis at 64 bitmap bits a cycle gave 44,867 cells for the
-partition and 37,409 for the top against estimates of 24,000 and 16,000
-(runs record "First synthesis"). The slot table's per-slot registers set
-the partition size (about 9,000 of its 12,600 registers), and the bitmap
-width moved it by under 10% between 32 and 128 bits, with 64 giving the
-fewest cells in that trial. ``BA_BITS_PER_CYCLE`` therefore stays at 64,
-which also keeps the 26-cycle resolution target. A later trial on changed
-RTL gave 32 bits 6.5% fewer cells, which is still far from 24,000 and
-would miss the resolution target by six cycles or more.
+The requirements estimate 24,000 cells for the partition and 16,000 for
+the top. The measured sizes are far above both, and the plan is corrected
+to them rather than the design being padded or cut.
 
-Both levels stay within sign-off's size bar of 1.5 times the planned
-``cells`` (72,000 and 48,000).
+================ ========== ======================== ==========================
+Level            Estimate   Synthesized (frozen RTL) Placed (frozen outline)
+================ ========== ======================== ==========================
+``ampdu_link``   24,000     35,753                   44,656
+``ampdu_top``    16,000     41,018                   54,001
+all levels       112,000    184,030                  232,625
+================ ========== ======================== ==========================
+
+Synthesized counts are sign-off's ``size`` figures of the frozen RTL's
+netlists (db3cb18). Placed counts are sign-off's ``placement`` figures of
+the layout at the frozen outline (runs record "Both levels at the frozen
+outline"), and include scan, the clock tree, hold buffers and repair.
+
+The sizing parameter cannot close the gap. The slot table's per-slot
+registers set the partition size (about 9,000 of its 12,340 registers),
+and ``BA_BITS_PER_CYCLE`` moved the partition by under 10% between 32 and
+128 bits in the first synthesis (44,867 cells at 64, the fewest of that
+trial; runs record "First synthesis"). A later trial on changed RTL gave
+32 bits 6.5% fewer cells, still far from 24,000, and 32 bits would miss
+the 26-cycle resolution target by six cycles or more. The parameter
+therefore stays at 64. The top's own cells are mostly the crossbar's
+slots, the bank pipelines and the link steering, none of which the
+parameter touches.
+
+Sign-off's size check holds the synthesized cells, buffers and ties aside,
+to 1.5 times the locked ``cells`` figures (twice the estimates): 35,747 of
+at most 72,000 for the partition and 41,013 of at most 48,000 for the top.
 
 Floorplan
 ---------
