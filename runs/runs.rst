@@ -33,9 +33,14 @@ pnr_link_grid, M5 at 2.16 um      ampdu_link GDS, views     +34.7     0         
 pnr_link_grid                     ampdu_top  GDS            +35.1     0          +10.3   14 edges      0              51.8%
 frozen RTL, db3cb18               ampdu_link GDS, views     +48.8     0          +12.9   1 edge        0              51.9%
 frozen RTL, port buffers 95737e2  ampdu_top  GDS            +72.4     0          +10.2   24 edges      0              52.8%
+frozen outline, d511dee           ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
+frozen outline, d511dee           ampdu_top  GDS, views     +12.7     0          +9.8    1,606 edges   0              63.2%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such
-edge still had free tracks, except in the bank pin trial and the first
-south port run. DRC counts the router's violations, on the bank nets alone
+edge still had free tracks, except in the bank pin trial, the first south
+port run and the top at the frozen outline, where edges of the north strip
+were up to three tracks short and the detailed router still finished clean
+(``pnr_frozen_outline``). The top's area at the frozen outline counts the
+partitions with its own cells and SRAMs over its core. DRC counts the router's violations, on the bank nets alone
 in the routing trials.
