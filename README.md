@@ -9,52 +9,56 @@ partitions (`ampdu_link`) sit under a top (`ampdu_top`) that holds the
 sequence allocator, the window scoreboard in four banks, the crossbar, the
 retry queue and the APB registers. It uses 18 SRAM macros.
 
-![Top level after routing](runs/ampdu_top_route.png)
+<img src="runs/ampdu_top_route.png" width="560" alt="The routed top at the frozen outline, 540 x 270 um: four partitions along the south edge, the scoreboard banks in facing pairs along the north edge">
 
 ## Status
 
-Both levels pass sign-off. The whole `signoff run` of the partition
-(commit a8636b9) and of the top (commit 258a89a) each ended in SIGNOFF PASS
-(`runs/signoff_whole.rst`), with the top's `levels` check reading the
-partition's pass. The runs judged the layout that a clean build of the
-frozen RTL made (commit 95737e2, `runs/frozen_rtl.rst`), and the figures
-below come from those runs unless another run is named. The RTL is frozen
-at commit bc23b58 (its last change gates two simulation assertions, so the
-netlists are those of db3cb18). Later RTL changes need a reason from a
-report, a review or a failing test. `signoff/pending` is empty.
+Both levels pass sign-off at the frozen outline (partition 120.528 x
+156.600 um, top 540.000 x 270.000 um). The whole `signoff run` of the
+partition (commit 091b73c) and of the top (commit d0de4f2) each ended in
+SIGNOFF PASS, the die area goals included, and the top's `levels` check
+read the partition's pass (`runs/signoff_whole.rst`). Both runs judged the
+layout built at commit d511dee, whose layout inputs are unchanged since
+(`runs/pnr_frozen_outline.rst`), and the figures below come from those runs
+unless another run is named. The RTL is frozen at commit bc23b58, and the
+netlists are those of db3cb18. `signoff/pending` is empty.
 
-What these runs leave out is listed in `runs/signoff_whole.rst`: the DRC
-deck covers a sample of windows at each level, and the SRAMs have a typical
-view only, so their timing is derated and their power and IR drop are
-estimates. `make signoff` has not been run in one sitting from a clean
-checkout since the layout was built. The project's own checks
-(`scripts/own_checks.sh`: floorplan, Vt mix, four-state reset, scan shift,
-flat timing, and each of them on a bad input) passed, 11 of 11, on this
-layout at commit 0103185. The CI sequence (`make test`, 16 steps) passed on
-a clean clone of commit 0103185 with an empty home folder in 24 minutes.
+The project's own checks (`scripts/own_checks.sh`: floorplan with
+utilization, aspect and pins on track, Vt mix, four-state reset, scan shift
+through all 20 chains, flat timing in both modes at three corners, and each
+of them on a bad input) passed, 12 of 12, on the same layout at commit
+091b73c. The DRC deck ran again with other `--seed` values, four more runs at the
+partition and two at the top, all clean, covering at least 120 of the
+partition's 208 windows and 463 of the top's 1,458 in all
+(`runs/signoff_whole.rst`). What these runs leave out: the rest of
+each die's windows, and the SRAMs' timing, power and IR drop, which rest on
+a typical view only and are estimates. The CI sequence (`make test`, 16
+steps) passed on a clean clone of commit 407fd89 with an empty home folder
+in 45 minutes, on a machine that other runs loaded. `make signoff` has not
+yet been run in one sitting from a clean checkout at the frozen outline.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | sign-off: partition +55.5 ps, top +86.9 ps | runs/signoff_whole.rst |
-| Hold at FF | slack at least 0 | sign-off: partition +12.9 ps, top +10.2 ps | same |
-| Flat timing across the levels | slack at least 0 | passes in both modes at every corner; worst hold 10.3 ps, boundary skew 16.6 ps | runs/frozen_rtl.rst, runs/flat_timing.rst |
-| Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | runs/frozen_rtl.rst |
-| Utilization, partition | 54% | 51.9% routed | runs/frozen_rtl.rst |
-| Channels between partitions | at most 12 um | 10.368 um | scripts/check_floorplan.tcl after routing |
-| Outline | about 2:1, fixed at RTL freeze | 600.480 x 300.240 um top, 135.648 x 144.720 um partition; at 54% the areas give 590.112 x 295.056 and 133.056 x 142.020 | runs/frozen_rtl.rst |
-| Routing layers | M1-M6 partition, M1-M7 top | as specified, checked by scripts/check_floorplan.tcl | CI and own checks |
-| Router and sign-off DRC | 0 | 0 at both levels, on 42 of 210 and 379 of 1,891 windows | runs/frozen_rtl.rst, runs/signoff_whole.rst |
-| Off-list instances | 0 | 0 at both levels, routed netlists | `make vt-report-final` |
-| SLVT share | at most 28% | 0.81% partition, 3.20% top, routed | same |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.26% VDD and 1.70% VSS, with each partition's 24.6 mW and the bump model | runs/signoff_whole.rst |
-| Cells | 24,000 + 16,000 estimated | 44,035 partition, 54,843 top, placed | runs/frozen_rtl.rst |
+| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +24.8 ps | whole sign-off, 091b73c and d0de4f2 |
+| Hold at FF | slack at least 0 | partition +5.4 ps, top +9.6 ps | same |
+| Flat timing across the levels | slack at least 0 | passes in both modes at every corner; worst hold 4.4 ps, boundary skew 69 ps at SS | own checks, 091b73c |
+| Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | whole sign-off |
+| Outline | about 2:1, fixed at RTL freeze | top 540.000 x 270.000 um (2.0:1, 145,800 of at most 147,500 um2); partition 120.528 x 156.600 um (18,875 of at most 19,100 um2) | whole sign-off, goals |
+| Utilization, partition | 54%, held between 53% and 55% | 53.97% routed | whole sign-off, placement; own checks |
+| Channels between partitions | at most 12 um | 10.368 um | own checks, floorplan |
+| Routing layers | M1-M6 partition, M1-M7 top | as specified | own checks, floorplan |
+| Router and sign-off DRC | 0 | 0 at both levels; at least 120 of 208 windows (partition, five runs) and 463 of 1,458 (top, three runs) | `runs/signoff_whole.rst` |
+| Off-list instances | 0 | 0 at both levels, routed netlists | `runs/vt_report.rst`, 091b73c |
+| SLVT share | at most 28% | 2.59% partition, 2.36% top, routed | same |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.41% VDD and 1.68% VSS, with each partition's 24.45 mW and the bump model | whole sign-off |
+| Cells | 24,000 + 16,000 estimated | 44,656 partition, 54,001 top, placed; 232,625 in all | whole sign-off, placement |
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload`, partition sign-off |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.635 | same |
-| Block-ack resolution | at most 26 cycles | 14 | same |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | runs/bench_mutants.rst (commit 7f64018) |
-| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.1% | runs/signoff_whole.rst |
-| Scan shift through every chain | all 20 chains | all pass at their stitched lengths | runs/scan_shift.rst |
+| Block-ack resolution | at most 26 cycles | 14 in the workload, 26 in the hardest directed case | same; `runs/bench_mutants.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | whole sign-off |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.1% | whole sign-off |
+| Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks, 091b73c |
 
 Open items go in `signoff/pending` with their figures, and there are none
 now. Known weaknesses that no check measures yet:
@@ -71,7 +75,9 @@ now. Known weaknesses that no check measures yet:
   numbers up to the last bitmap beat and their final rows meet in one bank,
   the resolver and bank pipelines alone take about 22 cycles, bank
   serialization adds about 6, and a link with many rows can wait for
-  credits. The bench's runs measure 14, and 24 in the hardest case seen.
+  credits. The workload measures 14, and the bench's `row_credits` phase,
+  which holds a link with every credit out behind a walk, reaches 26, the
+  limit.
 - The retry queue counts places between its head and tail, including
   places already handed out, so it can stop taking entries with fewer than
   256 held. A pull that scans a full queue can take 256 to 512 cycles. The
@@ -82,13 +88,20 @@ now. Known weaknesses that no check measures yet:
   flight, the most-free-slots choice and a second session
   (`doc/models.rst`).
 - The DRC deck runs on a sample of windows at each level.
-- Mutants meet their bars with no margin: 26 of 30 at both levels, and 14
-  of 20 in control at the top. Four partition survivors remain, one of
-  which (the scoreboard credit count) needs a report with five or more row
-  updates against contended banks, which no run reaches
+- The top's mutants meet their bars with no margin (26 of 30, and 14 of 20
+  in control). The partition's two survivors are argued equivalent by
+  reading (14) or left free by the specification (29)
   (`runs/bench_mutants.rst`).
+- Hold margins are thin: +5.4 ps at the partition's north inputs in its own
+  run and +4.4 ps on a functional-mode scan input in flat timing. The top
+  drives each partition's clock pin early by the partition's insertion
+  delay, which includes its SRAM clock pins, so the partition's boundary
+  flops run up to 69 ps ahead of the top's at SS (`runs/pnr_frozen_outline.rst`).
+- At the frozen outline the top's north strip is 108 um tall, and global
+  routing reports 1,606 gcell edges up to three tracks short there. The
+  detailed router finishes clean.
 - `BA_BITS_PER_CYCLE` stays at 64: no value from 32 to 128 brings the
-  partition near its 24,000-cell estimate (see `doc/plan.rst`).
+  partition near its 24,000-cell estimate (`doc/plan.rst`).
 
 ## Building and testing
 
@@ -101,11 +114,17 @@ equivalence check and sign-off's early checks.
 |---|---|
 | `make test` | the CI sequence above |
 | `make synth` | synthesis of both levels into `build/synth/` |
-| `make -f tools/pnr.mk link-place top-place` | placement of both levels |
-| `make -f tools/sim.mk sim` | every bench run in Verilator and the simulator |
-| `make` | synthesis, layout of both levels and the hand-off views in `build/handoff/` |
+| `make link-place top-place` | placement of both levels |
+| `make sim` | every bench run in Verilator and the simulator |
+| `make` | synthesis, layout of both levels and the hand-off views in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode and the routed database of each level) |
 | `make signoff` | every level to GDS, the sign-off command on each, then the project's own checks (`scripts/own_checks.sh`) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+
+The routed databases and GDS of both levels land in
+`build/flow/LEVEL/results/asap7/LEVEL/base/` (`6_final.odb`, `6_final.def`,
+`6_final.gds`), and `make handoff` copies them with the other views into
+`build/handoff/LEVEL/`, ending with a check that stops on a missing or empty
+view. `make pin-table` regenerates the pin table of the integration notes.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the EDA tools listed with their versions in `tools/README.rst`.
