@@ -35,6 +35,8 @@ frozen RTL, db3cb18               ampdu_link GDS, views     +48.8     0         
 frozen RTL, port buffers 95737e2  ampdu_top  GDS            +72.4     0          +10.2   24 edges      0              52.8%
 frozen outline, d511dee           ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
 frozen outline, d511dee           ampdu_top  GDS, views     +12.7     0          +9.8    1,606 edges   0              63.2%
+release 1.0, ddac425, clean      ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
+release 1.0, ddac425, clean      ampdu_top  GDS, views     +12.7     0          +9.8    1,606 edges   0              63.2%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such

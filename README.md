@@ -13,14 +13,36 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
+**Release 1.0 is commit ddac425.** From a clean checkout of it, with an
+empty build folder, `make signoff` ran in one sitting in 3,993 s and ended
+in SIGNOFF PASS at both levels (`ampdu_link`: 29 passed; `ampdu_top`: 30
+passed, `levels` and `record` included) with the project's own checks
+passing 12 of 12. Every figure it recorded equals the committed
+`runs/signoff.csv`, and `make` then built the hand-off views, whose check
+passed (`runs/release_1_0.rst`). Nothing is pending, so nothing is left
+unsigned. The figures below are those of release 1.0.
+
+Closed with this release:
+
+- both levels laid out and signed off at the frozen outline, with the die
+  area goals, the utilization band of 53% to 55% and pins on track;
+- the hand-off views of both levels (GDS, LEF, Liberty at three corners,
+  netlist, SPEF, SDC by mode, routed database), built by `make`;
+- the integration notes (`doc/integration.rst`) and the Vt and off-list
+  report of the release layout (`runs/vt_report.rst`);
+- the partition's mutants raised to 28 of 30 by two more directed bench
+  phases.
+
+Open: nothing in `signoff/pending`; the weaknesses listed below the table.
+
 Both levels pass sign-off at the frozen outline (partition 120.528 x
 156.600 um, top 540.000 x 270.000 um). The whole `signoff run` of the
 partition (commit 091b73c) and of the top (commit d0de4f2) each ended in
 SIGNOFF PASS, the die area goals included, and the top's `levels` check
 read the partition's pass (`runs/signoff_whole.rst`). Both runs judged the
 layout built at commit d511dee, whose layout inputs are unchanged since
-(`runs/pnr_frozen_outline.rst`), and the figures below come from those runs
-unless another run is named. The RTL is frozen at commit bc23b58, and the
+(`runs/pnr_frozen_outline.rst`), and the release run repeated their
+figures exactly. The RTL is frozen at commit bc23b58, and the
 netlists are those of db3cb18. `signoff/pending` is empty.
 
 The project's own checks (`scripts/own_checks.sh`: floorplan with
@@ -34,8 +56,8 @@ partition's 208 windows and 463 of the top's 1,458 in all
 each die's windows, and the SRAMs' timing, power and IR drop, which rest on
 a typical view only and are estimates. The CI sequence (`make test`, 16
 steps) passed on a clean clone of commit 407fd89 with an empty home folder
-in 45 minutes, on a machine that other runs loaded. `make signoff` has not
-yet been run in one sitting from a clean checkout at the frozen outline.
+in 45 minutes, on a machine that other runs loaded. The commits between
+407fd89 and ddac425 change only `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
