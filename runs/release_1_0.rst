@@ -65,3 +65,8 @@ Not done in this run
   which this run reproduced.
 * The SRAMs' timing, power and IR drop rest on a typical view and are
   estimates.
+* Commits after ddac425 change documents and records only: the
+  integration notes (their weakness list brought in line with the
+  README's, and a note on the crossing bounds that the top's views leave
+  out), the README and ``runs/``. No source, script, constraint or test
+  changed after the release commit.
