@@ -70,7 +70,7 @@ in 45 minutes, on a machine that other runs loaded. The commits between
 | Channels between partitions | at most 12 um | 10.368 um | own checks, floorplan |
 | Routing layers | M1-M6 partition, M1-M7 top | as specified | own checks, floorplan |
 | Router and sign-off DRC | 0 | 0 at both levels; at least 120 of 208 windows (partition, five runs) and 463 of 1,458 (top, three runs) | `runs/signoff_whole.rst` |
-| Off-list instances | 0 | 0 at both levels, routed netlists | `runs/vt_report.rst`, 091b73c |
+| Off-list instances | 0 | 0 at both levels, routed netlists | `runs/vt_report.rst`, release ddac425 |
 | SLVT share | at most 28% | 2.59% partition, 2.36% top, routed | same |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.41% VDD and 1.68% VSS, with each partition's 24.45 mW and the bump model | whole sign-off |
 | Cells | 24,000 + 16,000 estimated | 44,656 partition, 54,001 top, placed; 232,625 in all | whole sign-off, placement |
