@@ -122,6 +122,10 @@ now. Known weaknesses that no check measures yet:
 - At the frozen outline the top's north strip is 108 um tall, and global
   routing reports 1,606 gcell edges up to three tracks short there. The
   detailed router finishes clean.
+- The bump model places its east column of bumps on the die edge, where
+  the four VSS sites meet no strap, so the top's VSS drop is judged with 45
+  VSS bumps against 49 VDD bumps. That errs on the high side, but the chip's
+  own bump plan must be checked again (`doc/integration.rst`, Power).
 - `BA_BITS_PER_CYCLE` stays at 64: no value from 32 to 128 brings the
   partition near its 24,000-cell estimate (`doc/plan.rst`).
 
