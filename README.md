@@ -56,7 +56,8 @@ partition's 208 windows and 463 of the top's 1,458 in all
 each die's windows, and the SRAMs' timing, power and IR drop, which rest on
 a typical view only and are estimates. The CI sequence (`make test`, 16
 steps) passed on a clean clone of commit 407fd89 with an empty home folder
-in 45 minutes, on a machine that other runs loaded. The commits between
+in 45 minutes, on a machine that other runs loaded, and again on commit
+9144350, after the release records, in 23 minutes. The commits between
 407fd89 and ddac425 change only `runs/`.
 
 | Target | Specification | Measured | Run, commit |
