@@ -35,7 +35,7 @@ check_floorplan = LEF_FILES="$(3)" DEF_FILE=$(1) FLOW_CONFIG=$(2) PIN_ORDER=$(CH
   $(OPENROAD) -no_init -exit $(CHECK_ROOT)/scripts/check_floorplan.tcl > $(4) 2>&1
 
 .PHONY: check-place-link check-place-top check-floorplan-link check-floorplan-top \
-        test-check-place test-check-floorplan test-check-floorplan-top
+        test-check-place test-check-floorplan test-check-floorplan-top test-bump-model
 
 # PLACED LEVELS
 # The functional constraints only. Under the shift mode's scan_en = 1, OpenROAD's timer drops the
@@ -120,6 +120,20 @@ test-check-floorplan-top: $(CHECK_TOP_DEF)
 	! cmp -s $< $(CHECK_DIR)/bad/link_off_track.def
 	@$(call floorplan_expect_fail,tall_top,$(CHECK_DIR)/bad/tall_top.def,$(CHECK_ROOT)/flow/ampdu_top/config.mk,$(CHECK_TOP_LEFS),outline,aspect 1.800 is outside 1.9 to 2.1)
 	@$(call floorplan_expect_fail,link_off_track,$(CHECK_DIR)/bad/link_off_track.def,$(CHECK_ROOT)/flow/ampdu_top/config.mk,$(CHECK_TOP_LEFS),pin-tracks,u_link1/.* is off the top.s track)
+
+# BUMP MODEL ON A BROKEN GRID
+# The top's grid without its M9 VSS straps near the east edge, so that the
+# VSS bumps of the east column meet no strap of their net. The generator
+# must stop there.
+test-bump-model: $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECK_DIR)/bad/bumps
+	@if LEF_FILES="$(CHECK_TOP_LEFS)" DEF_FILE=$< CHECK_ROOT=$(CHECK_ROOT) RESULTS_DIR=$(CHECK_DIR)/bad/bumps \
+	    $(OPENROAD) -no_init -exit $(CHECK_ROOT)/scripts/broken_strap.tcl > $(CHECK_DIR)/bad/bumps.log 2>&1; then \
+	  echo "test-bump-model: the bump model was written, but must fail"; exit 1; \
+	fi; \
+	grep 'broken_strap:' $(CHECK_DIR)/bad/bumps.log; \
+	grep 'VSS bump at (530.0, ' $(CHECK_DIR)/bad/bumps.log > /dev/null && grep -o 'top_bumps: [0-9]* bumps meet no M9 strap of their net' $(CHECK_DIR)/bad/bumps.log || \
+	  { echo "test-bump-model: failed for another reason"; tail -3 $(CHECK_DIR)/bad/bumps.log; exit 1; }
 
 # PIN TABLE
 # Pin groups of both routed levels, for the integration notes

@@ -49,6 +49,7 @@ run_check bad-vt-report make --no-print-directory test-vt-report
 run_check bad-xcheck make --no-print-directory xcheck-negative
 run_check bad-scan-shift make --no-print-directory test-scan-shift
 run_check bad-flat-timing make --no-print-directory test-flat-timing
+run_check bad-bump-model make --no-print-directory test-bump-model CHECK_TOP_DEF=$PWD/$final_top
 
 echo
 printf '  %s\n' "${results[@]}"

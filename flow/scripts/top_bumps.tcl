@@ -4,8 +4,10 @@ set die [$block getDieArea]
 
 # BUMPS AS SOURCE POINTS
 # Bumps stand at a 40 um pitch, VDD and VSS alternating like a chessboard,
-# each on a pad of 16 um. A bump feeds the M9 straps of its net that lie
-# under its pad, so each such strap gets three source points across the
+# each on a pad of 16 um. The array is centred on the die with an even
+# number of columns, so that every row holds as many VDD as VSS bumps and
+# no pad overhangs the die edge. A bump feeds the M9 straps of its net that
+# lie under its pad, so each such strap gets three source points across the
 # pad. The points go to a TOML fragment for the sign-off power settings.
 set pitch 40.0
 set pad 16.0
@@ -26,12 +28,19 @@ foreach net_name {VDD VSS} {
 
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
+set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+set columns [expr {$columns - $columns % 2}]
+set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
+set x_first [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
+set y_first [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
+
 set points {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
-for {set row 0} {($row + 0.5) * $pitch <= $die_height} {incr row} {
-  set y [expr {($row + 0.5) * $pitch}]
-  for {set column 0} {($column + 0.5) * $pitch <= $die_width} {incr column} {
-    set x [expr {($column + 0.5) * $pitch}]
+set missing {}
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$y_first + $row * $pitch}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$x_first + $column * $pitch}]
     set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
     set found 0
     foreach strap [dict get $straps $net_name] {
@@ -49,8 +58,19 @@ for {set row 0} {($row + 0.5) * $pitch <= $die_height} {incr row} {
     }
     if {$found} {
       dict incr bumps $net_name
+    } else {
+      lappend missing [format "%s bump at (%.1f, %.1f)" $net_name $x $y]
     }
   }
+}
+
+# A bump that meets no strap of its net would drop out of the analysis
+# unseen, and its rail would be judged with fewer bumps than the other.
+if {[llength $missing]} {
+  utl::error FLW 985 "top_bumps: [llength $missing] bumps meet no M9 strap of their net: [join $missing {, }]"
+}
+if {[dict get $bumps VDD] != [dict get $bumps VSS]} {
+  utl::error FLW 986 "top_bumps: [dict get $bumps VDD] VDD against [dict get $bumps VSS] VSS bumps"
 }
 
 set out_file [file join $::env(RESULTS_DIR) power_sources.toml]
