@@ -141,10 +141,48 @@ foreach {delay check} {max setup min hold} {
   }
 }
 
-with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+# UNCONSTRAINED ENDPOINTS
+with_output_to_variable unconstrained_text { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
-set unconstrained_list $text
+regexp {There are (\d+) unconstrained endpoints} $unconstrained_text -> unconstrained
+set unconstrained_names {}
+foreach line [split $unconstrained_text "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend unconstrained_names $name
+  }
+}
+
+# Endpoints allowed to stay unconstrained, each pattern with its reason.
+# The unread inputs are those that the top's sign-off settings allow by
+# name. Every pattern must still match, so that a stale entry is noticed.
+set allowed_unconstrained {
+  {^apb_penable$}
+    "unread input, the slave answers in the cycle after the setup phase"
+  {^apb_pstrb\[[0-3]\]$}
+    "unread inputs, every register write is whole"
+  {^qm_desc_data\[(7|2[2-9]|3[01]|5[4-9]|[6-9][0-9]|1[01][0-9]|12[0-7])\]$}
+    "unread inputs, reserved bits of the queue manager's descriptor"
+  {^u_reset_sync\.u_(core|apb)_(clk|pclk)\.stage1[^/]*/D$}
+    "first stage of a reset synchronizer, fed only by rst_n or presetn, which have no input delay and a set_max_delay bound instead"
+}
+set allowed_count [dict create]
+dict for {pattern reason} $allowed_unconstrained {
+  dict set allowed_count $pattern 0
+}
+set unlisted {}
+foreach name $unconstrained_names {
+  set listed 0
+  dict for {pattern reason} $allowed_unconstrained {
+    if {[regexp $pattern $name]} {
+      dict incr allowed_count $pattern
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    lappend unlisted $name
+  }
+}
+set stale [dict keys [dict filter $allowed_count value 0]]
 
 # BOUNDARY PINS
 # The north pins of each copy, which every port takes but clk and the
@@ -244,6 +282,11 @@ set worst_pair [lindex [lsort -real -decreasing -index 0 [lmap pair $pairs {
 }]] 0]
 lassign $worst_pair magnitude skew skew_launch skew_capture skew_launch_latency skew_capture_latency
 
+# Both levels' clock trees are built to a skew of 30 ps (CTS_ARGS
+# -max_skew in each level's flow settings), and the boundary is held to the
+# same figure.
+set skew_bound 30
+
 # VERDICT
 set problems {}
 if {[llength $unannotated]} {
@@ -262,6 +305,18 @@ dict for {key found} $worst {
   if {[lindex $found 0] < 0} {
     lappend problems "negative boundary slack ($key)"
   }
+}
+if {$magnitude > $skew_bound} {
+  lappend problems [format "boundary skew %.2f ps beyond the %d ps bound" $skew $skew_bound]
+}
+if {[llength $unconstrained_names] != $unconstrained} {
+  lappend problems "$unconstrained unconstrained endpoints counted, [llength $unconstrained_names] listed"
+}
+if {[llength $unlisted]} {
+  lappend problems "[llength $unlisted] unconstrained endpoints not allowed ([join [lrange $unlisted 0 2] {, }][expr {[llength $unlisted] > 3 ? ", ..." : ""}])"
+}
+foreach pattern $stale {
+  lappend problems "allowed unconstrained pattern matches nothing ($pattern)"
 }
 set status [expr {[llength $problems] ? "fail" : "pass"}]
 
@@ -346,6 +401,7 @@ foreach partition $partitions {
 puts $report ""
 puts $report [format "Worst skew (launch - capture): %.2f, %s (%.2f) to %s (%.2f)" $skew \
   [get_full_name $skew_launch] $skew_launch_latency [get_full_name $skew_capture] $skew_capture_latency]
+puts $report [format "Skew bound: %d, %s" $skew_bound [expr {$magnitude > $skew_bound ? "exceeded" : "met"}]]
 puts $report ""
 
 puts $report "CLOCKS"
@@ -354,8 +410,16 @@ puts $report $text
 with_output_to_variable text { report_clock_skew -digits 2 }
 puts $report $text
 
-puts $report "UNCONSTRAINED ENDPOINTS: $unconstrained"
-puts $report $unconstrained_list
+puts $report "UNCONSTRAINED ENDPOINTS: $unconstrained, [llength $unlisted] of them not allowed"
+puts $report [format "%8s  %-72s  %s" matched pattern reason]
+dict for {pattern reason} $allowed_unconstrained {
+  puts $report [format "%8d  %-72s  %s" [dict get $allowed_count $pattern] $pattern $reason]
+}
+puts $report ""
+puts $report "Not allowed: [llength $unlisted]"
+foreach name $unlisted { puts $report "  $name" }
+puts $report ""
+puts $report $unconstrained_text
 close $report
 file rename -force $report_file.tmp $report_file
 
@@ -389,9 +453,12 @@ foreach partition $partitions {
   }
 }
 puts $summary [format "boundary_skew_worst_ps %.2f" $skew]
+puts $summary "boundary_skew_bound_ps $skew_bound"
 puts $summary "boundary_skew_launch [get_full_name $skew_launch]"
 puts $summary "boundary_skew_capture [get_full_name $skew_capture]"
 puts $summary "unconstrained_endpoints $unconstrained"
+puts $summary "unconstrained_not_allowed [llength $unlisted]"
+puts $summary "unconstrained_stale_patterns [llength $stale]"
 puts $summary "unannotated_loaded_drivers [llength $unannotated]"
 puts $summary "unannotated_unloaded_drivers [llength $dangling]"
 puts $summary "partially_annotated_drivers $partial"

@@ -49,7 +49,7 @@ proc copies {pairs check} {
 }
 
 set columns {mode corner status setup_wns setup_tns hold_wns hold_tns link_setup link_hold in_setup in_hold
-             out_setup out_hold latency_inside latency_top skew unconstrained runtime_s memory_mb}
+             out_setup out_hold latency_inside latency_top skew skew_bound unconstrained not_allowed runtime_s memory_mb}
 set rows [list $columns]
 set failed 0
 foreach mode $modes {
@@ -73,7 +73,8 @@ foreach mode $modes {
       [value $summary boundary_in_setup_ps] [value $summary boundary_in_hold_ps] \
       [value $summary boundary_out_setup_ps] [value $summary boundary_out_hold_ps] \
       [span $summary inside] [span $summary top] [value $summary boundary_skew_worst_ps] \
-      [value $summary unconstrained_endpoints] [value $usage runtime_s] $memory]
+      [value $summary boundary_skew_bound_ps] [value $summary unconstrained_endpoints] \
+      [value $summary unconstrained_not_allowed] [value $usage runtime_s] $memory]
   }
 }
 
