@@ -139,6 +139,7 @@ top-final: top-route $(TOP_RESULTS)/6_final.gds
 # The top's GDS takes in the routed partition's.
 $(TOP_RESULTS)/6_final.gds: $(LINK_RESULTS)/6_final.gds
 $(TOP_RESULTS)/5_1_grt.odb: $(PNR_ROOT)/tools/pnr_block_wires.tcl
+$(TOP_RESULTS)/5_route.odb: $(PNR_ROOT)/flow/scripts/top_clock_balance.tcl
 
 $(eval $(call LATER_STAGES,ampdu_link,$(LINK_RESULTS),$(LINK_WORK)))
 $(eval $(call LATER_STAGES,ampdu_top,$(TOP_RESULTS),$(TOP_WORK)))
@@ -152,8 +153,35 @@ $(eval $(call LATER_STAGES,ampdu_top,$(TOP_RESULTS),$(TOP_WORK)))
 # of the placed partition. The top's flow reads the partition's slow and
 # fast views, sign-off all three.
 
+# The flow's own library lists of a level, asked of its make
+flow_list = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(PNR_ROOT)/build/flow/lists print-$(2) | sed -n 's/^$(2): //p')
+view_libs_slow    = $(call flow_list,$(1),WC_NLDM_LIB_FILES) $(call flow_list,$(1),SRAM_LIBS)
+view_libs_typical = $(call flow_list,$(1),TC_NLDM_LIB_FILES) $(call flow_list,$(1),SRAM_LIBS)
+view_libs_fast    = $(call flow_list,$(1),BC_NLDM_LIB_FILES) $(call flow_list,$(1),SRAM_LIBS)
+
+# view_insertion(level, results, source): the partition view of each corner
+# gets the clock insertion of its port registers, each corner in a session
+# with its own libraries alone (flow/scripts/view_insertion.tcl)
+define view_insertion
+for corner in slow typical fast; do \
+  case $$corner in \
+    slow) libs="$(call view_libs_slow,$(1))" ;; \
+    typical) libs="$(call view_libs_typical,$(1))" ;; \
+    fast) libs="$(call view_libs_fast,$(1))" ;; \
+  esac; \
+  VIEW_LIBS="$$libs" VIEW_ODB=$(2)/$(3)_views.odb VIEW_SDC=$(2)/$(3)_views.sdc \
+    VIEW_SPEF=$(if $(filter 3_place,$(3)),,$(2)/$(3)_views.spef) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    VIEW_LIB=$(2)/$(1)_$$corner.lib VIEW_FIGURES=$(2)/$(1)_$${corner}_insertion.txt \
+    $(LAYPNR) -threads 4 -no_init -exit $(PNR_ROOT)/flow/scripts/view_insertion.tcl \
+    > $(2)/$(1)_$${corner}_insertion.log 2>&1 || { tail -3 $(2)/$(1)_$${corner}_insertion.log; exit 1; }; \
+  grep '^view_insertion:' $(2)/$(1)_$${corner}_insertion.log; \
+done
+endef
+
 # write_views(level, results, work, source, sdc): the stock flow's abstract
-# step on a copy of one stage, once for each corner, each log kept
+# step on a copy of one stage, once for each corner, each log kept. The
+# partition's views then get its port registers' clock insertion.
 define write_views
 cp $(2)/$(4).odb $(2)/$(4)_views.odb
 if [ -f $(2)/$(4).spef ]; then cp $(2)/$(4).spef $(2)/$(4)_views.spef; fi
@@ -164,6 +192,7 @@ for corner in slow typical fast; do \
     do-generate_abstract || exit 1; \
   cp $(3)/logs/asap7/$(1)/base/generate_abstract.log $(3)/logs/asap7/$(1)/base/generate_abstract_$$corner.log; \
 done
+$(if $(filter ampdu_link,$(1)),$(call view_insertion,$(1),$(2),$(4)))
 rm -f $(2)/$(4)_views.odb $(2)/$(4)_views.spef $(2)/$(4)_views.sdc
 endef
 
@@ -183,7 +212,7 @@ $(LINK_RESULTS)/views_source.txt: pnr-force
 	echo $(LINK_VIEW_SOURCE) | cmp -s - $@ || echo $(LINK_VIEW_SOURCE) > $@
 
 $(LINK_VIEWS) &: $(LINK_VIEW_INPUT) $(LINK_RESULTS)/views_source.txt $(LINK_SDC) \
-    $(PNR_ROOT)/flow/ampdu_link/config.mk
+    $(PNR_ROOT)/flow/ampdu_link/config.mk $(PNR_ROOT)/flow/scripts/view_insertion.tcl
 	$(call write_views,ampdu_link,$(LINK_RESULTS),$(LINK_WORK),$(LINK_VIEW_SOURCE),$(LINK_SDC))
 
 # Top
@@ -266,7 +295,9 @@ PICTURE_TOP_LEFS = $(PICTURE_LINK_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(LINK_
 # The top and four copies of the routed partition as one netlist, each
 # mode and corner in a laypnr session of its own with one corner's
 # libraries, as sign-off times them.
-FLAT_DIR      := $(PNR_ROOT)/build/flat_timing
+FLAT_DIR      ?= $(PNR_ROOT)/build/flat_timing
+FLAT_TOP_RESULTS  ?= $(TOP_RESULTS)
+FLAT_LINK_RESULTS ?= $(LINK_RESULTS)
 FLAT_MODES    ?= func shift
 FLAT_CORNERS  ?= slow typical fast
 FLAT_THREADS  ?= 4
@@ -285,8 +316,8 @@ flat_srams         = $(call flat_flow_list,SRAM_LIBS)
 flat_run = rm -rf $(4) && mkdir -p $(4) && \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) \
   FLAT_CELL_LIBS="$(flat_cells_$(2))" FLAT_SRAM_LIBS="$(flat_srams)" \
-  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-  FLAT_LINK_NETLIST=$(LINK_RESULTS)/6_final.v FLAT_LINK_SPEF=$(5) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+  FLAT_LINK_NETLIST=$(FLAT_LINK_RESULTS)/6_final.v FLAT_LINK_SPEF=$(5) \
   /usr/bin/time -o $(4)/time.txt -f 'runtime_s %e\npeak_rss_kb %M' \
   $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit $(PNR_ROOT)/scripts/flat_timing.tcl > $(4)/log.txt 2>&1
 
@@ -300,7 +331,7 @@ flat-timing:
 	status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  echo "flat-timing: $(mode) $(corner)"; \
-	  $(call flat_run,$(mode),$(corner),$(FLAT_SDC_$(mode)),$(FLAT_DIR)/$(mode)/$(corner),$(LINK_RESULTS)/6_final.spef) \
+	  $(call flat_run,$(mode),$(corner),$(FLAT_SDC_$(mode)),$(FLAT_DIR)/$(mode)/$(corner),$(FLAT_LINK_RESULTS)/6_final.spef) \
 	    || { status=1; tail -3 $(FLAT_DIR)/$(mode)/$(corner)/log.txt; };)) \
 	tclsh $(PNR_ROOT)/scripts/flat_timing_table.tcl $(FLAT_DIR) "$(FLAT_MODES)" "$(FLAT_CORNERS)" \
 	  > $(FLAT_DIR)/summary.txt || status=1; \
@@ -309,32 +340,60 @@ flat-timing:
 
 # BROKEN INPUTS
 # Each case must stop the script, and for its own reason: a clock period
-# cut below the paths, a partition SPEF that holds one net, and a SPEF
-# that is not there.
+# cut below the paths, a partition SPEF that holds one net, a SPEF that is
+# not there, a late clock in one copy, and a descriptor bit without its
+# input delay.
 FLAT_TEST_DIR := $(FLAT_DIR)/test
 
-# flat_expect_fail(case, reason, mode, sdc, partition spef)
+# flat_expect_fail(case, reason, mode, corner, sdc, partition spef, check):
+# the reason must match the whole FAIL line, and the check, a command, must
+# hold as well where one is given
 flat_expect_fail = \
-  if $(call flat_run,$(3),fast,$(4),$(FLAT_TEST_DIR)/$(1),$(5)); then \
+  if $(call flat_run,$(3),$(4),$(strip $(5)),$(FLAT_TEST_DIR)/$(1),$(strip $(6))); then \
     echo "test-flat-timing: $(1) passed, but must fail"; failed=$$((failed + 1)); \
-  elif grep -q 'flat_timing: FAIL.*$(2)' $(FLAT_TEST_DIR)/$(1)/log.txt; then \
-    echo "test-flat-timing: $(1) failed as it must: $$(grep 'flat_timing: FAIL' $(FLAT_TEST_DIR)/$(1)/log.txt)"; \
-    passed=$$((passed + 1)); \
-  else \
+  elif ! grep -q '^flat_timing: FAIL $(2)$$' $(FLAT_TEST_DIR)/$(1)/log.txt; then \
     echo "test-flat-timing: $(1) failed for another reason"; tail -5 $(FLAT_TEST_DIR)/$(1)/log.txt; \
     failed=$$((failed + 1)); \
+  elif ! $(or $(7),true); then \
+    echo "test-flat-timing: $(1) failed as it must, but its broken input did not show"; \
+    failed=$$((failed + 1)); \
+  else \
+    echo "test-flat-timing: $(1) failed as it must: $$(grep 'flat_timing: FAIL' $(FLAT_TEST_DIR)/$(1)/log.txt)"; \
+    passed=$$((passed + 1)); \
   fi
+
+# The wire from the top's clock tree into u_link0's takes 100 ps, so that
+# the copy's flops are clocked some 90 ps late. The case runs at the slow
+# corner, which has the most hold slack on paths into the partition.
+flat_late_clock = set_assigned_delay -net \
+  -from [get_pins -of_objects [get_nets -of_objects [get_pins u_link0/clk]] -filter "direction == output"] \
+  -to [get_pins -of_objects [get_nets u_link0/clk] -filter "direction == input"] 100
+
+# The skew may fail on a layout of its own, so the case also requires
+# u_link0's boundary flops to be clocked at least 50 ps after u_link1's.
+flat_late_clock_seen = awk '/^latency_u_link0_inside_min_ps/ { late = $$2 } \
+  /^latency_u_link1_inside_max_ps/ { early = $$2 } END { exit !(late - early >= 50) }' \
+  $(FLAT_TEST_DIR)/late_clock/summary.txt
 
 test-flat-timing:
 	mkdir -p $(FLAT_TEST_DIR)
 	sed 's/^create_clock -name clk -period 1250 /create_clock -name clk -period 700 /' $(FLAT_SDC_func) \
 	  > $(FLAT_TEST_DIR)/short_period.sdc
 	grep -q -- '-period 700 ' $(FLAT_TEST_DIR)/short_period.sdc
-	awk '/^\*D_NET/ { nets++ } nets < 2' $(LINK_RESULTS)/6_final.spef > $(FLAT_TEST_DIR)/one_net.spef
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(FLAT_LINK_RESULTS)/6_final.spef > $(FLAT_TEST_DIR)/one_net.spef
 	rm -f $(FLAT_TEST_DIR)/absent.spef
+	{ cat $(FLAT_SDC_func); echo '$(flat_late_clock)'; } > $(FLAT_TEST_DIR)/late_clock.sdc
+	{ cat $(FLAT_SDC_func); echo 'unset_input_delay -clock clk [get_ports {qm_desc_data[0]}]'; } \
+	  > $(FLAT_TEST_DIR)/open_input.sdc
 	passed=0; failed=0; \
-	$(call flat_expect_fail,short_period,negative setup slack,func,$(FLAT_TEST_DIR)/short_period.sdc,$(LINK_RESULTS)/6_final.spef); \
-	$(call flat_expect_fail,one_net,loaded drivers without parasitics,func,$(FLAT_SDC_func),$(FLAT_TEST_DIR)/one_net.spef); \
-	$(call flat_expect_fail,missing_spef,missing input,func,$(FLAT_SDC_func),$(FLAT_TEST_DIR)/absent.spef); \
+	$(call flat_expect_fail,short_period,.*negative setup slack.*,func,fast,$(FLAT_TEST_DIR)/short_period.sdc,\
+	  $(FLAT_LINK_RESULTS)/6_final.spef); \
+	$(call flat_expect_fail,one_net,.*loaded drivers without parasitics.*,func,fast,$(FLAT_SDC_func),\
+	  $(FLAT_TEST_DIR)/one_net.spef); \
+	$(call flat_expect_fail,missing_spef,missing input .*,func,fast,$(FLAT_SDC_func),$(FLAT_TEST_DIR)/absent.spef); \
+	$(call flat_expect_fail,late_clock,boundary skew -\?[0-9.]* ps beyond the 30 ps bound,func,slow,\
+	  $(FLAT_TEST_DIR)/late_clock.sdc,$(FLAT_LINK_RESULTS)/6_final.spef,$(flat_late_clock_seen)); \
+	$(call flat_expect_fail,open_input,.*1 unconstrained endpoints not allowed .*skid_fields\[0\].*,func,fast,\
+	  $(FLAT_TEST_DIR)/open_input.sdc,$(FLAT_LINK_RESULTS)/6_final.spef); \
 	echo "test-flat-timing: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
