@@ -53,11 +53,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 
+# The shared units gathered between links 1 and 2 at the foot of the north
+# strip, and the global route overflowed there on 1,606 gcell edges. The
+# placer swells cells where the routes it foresees fill more than 60% of
+# the tracks, against its stock 100%, which spreads the heap up the strip.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.6
+
 # CLOCK TREE
 # As in the partition. Each partition's clock pin is a sink whose view
-# states the partition's own insertion delay, which the tree builder takes
-# into account, so the pin is driven that much earlier than the top's
-# registers.
+# states the insertion delay of the partition's port registers, which the
+# tree builder takes into account, so the pin is driven that much earlier
+# than the top's registers.
 export CTS_ARGS            = -max_skew 30 -max_slew 60 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/scripts/cts_detach_srams.tcl
@@ -70,9 +76,14 @@ export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
 
 # ROUTING
-# M8 and M9 carry power only.
+# M8 and M9 carry power only, and M6 keeps less back for detailed routing
+# than the other layers (top_fastroute.tcl). Once routed, each partition's
+# clock pin is brought level with the top's registers that it exchanges
+# data with (top_clock_balance.tcl).
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/scripts/top_fastroute.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_clock_balance.tcl
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_corners.tcl
