@@ -79,7 +79,7 @@ $(2)/4_cts.odb: $(2)/3_place.odb $(CTS_HOOKS)
 	$$(call ORFS_LEVEL,$(1),$(3)) cts
 
 $(2)/5_1_grt.odb: $(2)/4_cts.odb
-	rm -f $(2)/5_* $(2)/6_*
+	rm -f $(2)/5_* $(2)/6_* $(3)/reports/asap7/$(1)/base/congestion*.rpt
 	$$(call ORFS_LEVEL,$(1),$(3)) grt
 
 $(2)/5_route.odb: $(2)/5_1_grt.odb
@@ -123,7 +123,7 @@ top-floorplan: $(TOP_WORK)/2_floorplan.def
 top-place: $(TOP_WORK)/3_place.def
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_INPUTS) $(FLOORPLAN_HOOKS) $(PNR_ROOT)/flow/ampdu_top/config.mk \
-    $(addprefix $(PNR_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl top_bumps.tcl)
+    $(addprefix $(PNR_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl top_bumps.tcl top_fastroute.tcl)
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(call ORFS_LEVEL,ampdu_top,$(TOP_WORK)) floorplan
 
@@ -164,7 +164,7 @@ view_libs_fast    = $(call flow_list,$(1),BC_NLDM_LIB_FILES) $(call flow_list,$(
 # gets the clock insertion of its port registers, each corner in a session
 # with its own libraries alone (flow/scripts/view_insertion.tcl)
 define view_insertion
-for corner in slow typical fast; do \
+@for corner in slow typical fast; do \
   case $$corner in \
     slow) libs="$(call view_libs_slow,$(1))" ;; \
     typical) libs="$(call view_libs_typical,$(1))" ;; \
@@ -284,6 +284,21 @@ $(PNR_RUNS)/ampdu_top_route.png: $(TOP_RESULTS)/6_final.gds $(PNR_ROOT)/flow/scr
 	  $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
 	convert $@.full.png -resize '1000x>' -colors 64 $@
 	rm $@.full.png
+
+# Global route of the top with every gcell edge over its capacity marked,
+# from the last congestion report of the route stage; without one the
+# route had no overflow. CONGESTION_DEF and CONGESTION_REPORT can name an
+# earlier run's files.
+CONGESTION_DEF    ?= $(TOP_WORK)/5_1_grt.def
+CONGESTION_REPORT ?= $(wildcard $(TOP_WORK)/reports/asap7/ampdu_top/base/congestion_post_recover_power.rpt)
+CONGESTION_IMAGE  ?= $(PNR_RUNS)/ampdu_top_congestion.png
+
+.PHONY: congestion-picture
+congestion-picture: $(CONGESTION_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(CONGESTION_DEF) IMAGE_FILE=$(CONGESTION_IMAGE).full.png LEF_FILES="$(PICTURE_TOP_LEFS)" \
+	  MARKER_FILE="$(CONGESTION_REPORT)" $(OPENROAD_GUI) -no_init -exit $(PNR_ROOT)/flow/scripts/picture.tcl
+	convert $(CONGESTION_IMAGE).full.png -resize '1000x>' -colors 64 $(CONGESTION_IMAGE)
+	rm $(CONGESTION_IMAGE).full.png
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_CELL_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
