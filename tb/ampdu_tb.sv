@@ -245,6 +245,8 @@ module ampdu_tb;
   int wrap_reports = 0;
   bit nack_once [int unsigned];             // handles that fail in the next report that carries them
   int ssn_ahead [NUM_LINKS] = '{default: 0}; // next report's start minus its lowest own number, if not 0
+  int foreign_ack [NUM_LINKS] = '{default: -1}; // number that the next report also marks, whoever holds it
+  int header_pause [NUM_LINKS] = '{default: 0}; // cycles between the next report's header and its first bitmap beat
   int size_weight [4] = '{1, 1, 1, 1};
   logic [NUM_LINKS-1:0] sync_mask = '0;
   int fail_start_left [NUM_SESSIONS] = '{default: 0};
@@ -465,6 +467,22 @@ module ampdu_tb;
     if (busy) begin
       fail($sformatf("session %0d still busy %0d cycles after its disable", sid, limit_cycles));
       dump_state();
+    end
+  endtask
+
+  // Drops and walks go on after the bench's model has closed a window, so the session is polled until its
+  // window start has reached next
+  task automatic wait_window_closed(input int sid, input int limit_cycles);
+    bit enabled;
+    bit busy;
+    longint start;
+    start = cycle;
+    do begin
+      read_sess_status(sid, enabled, busy);
+    end while (busy && cycle < start + limit_cycles);
+    if (busy) begin
+      fail($sformatf("session %0d still busy %0d cycles after the bench saw its last MPDU resolved", sid,
+                     limit_cycles));
     end
   endtask
 
@@ -777,6 +795,13 @@ module ampdu_tb;
         nack_once.delete(lm.out[i].handle);
       end
     end
+    if (foreign_ack[link] >= 0) begin
+      distance = seq_distance(ssn, foreign_ack[link]);
+      if (distance < size) begin
+        bitmap[distance] = 1'b1;
+      end
+      foreign_ack[link] = -1;
+    end
 
     tx_beats[link].push_back(report_header(lm.out_sid, ssn, size_code, 1'b0));
     keep = size / 64;
@@ -807,6 +832,14 @@ module ampdu_tb;
         ba_valid[link] = 1'b0;
         ba_last[link] = 1'b0;
         return;
+      end
+      if (just_taken && index == 1 && header_pause[link] > 0) begin
+        ba_valid[link] = 1'b0;
+        ba_last[link] = 1'b0;
+        repeat (header_pause[link]) @(negedge clk);
+        header_pause[link] = 0;
+        just_taken = 1'b0;
+        continue;
       end
       if (just_taken && chance(stream, beat_gap_pct)) begin
         ba_valid[link] = 1'b0;
@@ -1274,6 +1307,8 @@ module ampdu_tb;
     ssn_wrap_pct = 0;
     nack_once.delete();
     ssn_ahead = '{default: 0};
+    foreign_ack = '{default: -1};
+    header_pause = '{default: 0};
     size_weight = '{1, 1, 1, 1};
     sync_mask = '0;
     qm_gap_pct = 0;
@@ -1729,6 +1764,84 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: LAST BITMAP WORD BACK IN THE START ROW
+  // Session 96 starts at number 228, 36 into the fourth 64-bit word, which is the second word of row 1. Its
+  // 5,000-byte MPDUs at arrivals 0, 200, 934 and 1,008 fit link 0 alone and wait in the retry queue, as in
+  // row_credits, while links 1 to 3 send the short MPDUs between them. Link 0 then sends the four in one A-MPDU,
+  // and its 1,024-bit report starts at the first one and fails it. The resolver steps from word 3 round to word
+  // 2 and acknowledges 1,162 in row 1 on the last step. Number 1,236 lies in word 3 below the start, so its bit
+  // comes from the last word of the bitmap one cycle later, also in row 1, while 428 acknowledged in row 3 waits
+  // to be sent. Row 1 must go out with both bits, or the window stops at 1,236.
+  localparam int WRAP_ROW_SESSION = 96;
+  localparam int WRAP_ROW_BLOCKER = 97;
+  localparam int WRAP_ROW_START = 228;
+  localparam int WRAP_ROW_BLOCKER_MPDUS = 300;
+  localparam int WRAP_ROW_LONG [4] = '{0, 200, 934, 1008};   // arrivals, numbers less the start
+
+  task automatic test_wrap_row();
+    int unsigned long_handle [4];
+    int next_long;
+    bit carried;
+    longint start;
+
+    watchdog_cycles = 12000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    size_weight = '{0, 0, 0, 1};
+    write_link_state(0, WRAP_ROW_BLOCKER, 100000, 64);
+    enable_session(WRAP_ROW_BLOCKER, 0, 1024, 4'b0001);
+    write_link_state(0, WRAP_ROW_SESSION, 100000, 64);
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      write_link_state(k, WRAP_ROW_SESSION, 4100, 64);
+    end
+    enable_session(WRAP_ROW_SESSION, WRAP_ROW_START, 1024, 4'b1111);
+
+    // Link 0 held by session 97
+    report_hold = 4'b0001;
+    for (int i = 0; i < WRAP_ROW_BLOCKER_MPDUS; i++) begin
+      send_descriptor(WRAP_ROW_BLOCKER, 60);
+    end
+    wait_directed_taken(1000);
+
+    next_long = 0;
+    for (int i = 0; i <= WRAP_ROW_LONG[3]; i++) begin
+      if (i == WRAP_ROW_LONG[next_long]) begin
+        long_handle[next_long] = send_descriptor(WRAP_ROW_SESSION, 5000);
+        next_long++;
+      end else begin
+        send_descriptor(WRAP_ROW_SESSION, 60);
+      end
+    end
+    wait_directed_taken(4000);
+    start = cycle;
+    while (model.sessions[WRAP_ROW_SESSION].live > 4 && cycle < start + 3000) begin
+      @(negedge clk);
+    end
+    wait_cycles(SETTLE_CYCLES);
+    foreach (long_handle[i]) begin
+      expect_unsent(long_handle[i], $sformatf("long MPDU %0d", i), "while link 0 was held");
+    end
+
+    // Link 0 takes the four retries
+    nack_once[long_handle[0]] = 1'b1;
+    release_report(0, 400);
+    wait_outstanding(0, 400);
+    carried = model.links[0].out_sid == WRAP_ROW_SESSION && model.links[0].out.size() == 4;
+    foreach (long_handle[i]) begin
+      carried &= record_of(long_handle[i]) != null && record_of(long_handle[i]).state == MPDU_OUTSTANDING;
+    end
+    if (!carried) begin
+      fail($sformatf("wrap_row setup not reached: link 0 sent %0d MPDUs of session %0d after its held report",
+                     model.links[0].out.size(), model.links[0].out_sid));
+    end
+
+    report_hold = '0;
+    drain(4000);
+    check_sess_status(WRAP_ROW_SESSION, 1'b1, 1'b0, "once all its MPDUs were acknowledged");
+    end_of_run_accounting();
+  endtask
+
   // RUN: FULL WINDOW AND SMALL WINDOWS
   // A window of 64 fills while its start MPDU fails, which must not deadlock. Then a window of two with one slow
   // link keeps the window full, and grant latency is read back.
@@ -1843,6 +1956,105 @@ module ampdu_tb;
     end
     wait_offered(PRESSURE_DESCRIPTORS, 4000);
     drain(8000);
+    end_of_run_accounting();
+  endtask
+
+  // RUN: DROPS INTO ONE BANK WHILE THE LINKS REPORT
+  // With a retry limit of 1, each link fails an A-MPDU of 64 MPDUs of session 116 plus its number, numbered from
+  // 1, so that 256 SETs reach bank 0 as fast as the retry queue can drop them. Each link then sends eight MPDUs
+  // of session 112 plus its number, whose acknowledged numbers also lie in bank 0, and the four reports come in
+  // the same cycle, in the middle of the drops. They must still resolve within the 26 cycles of
+  // ba_resolve_cycles.
+  // Each link's acknowledged session is numbered below its failing one, so that the round robin comes back to it
+  localparam int BURST_SESSION = 112;          // plus the link number
+  localparam int BURST_FAILING = 116;          // plus the link number
+  localparam int BURST_MPDUS = 64;
+  localparam int BURST_ACKED = 8;
+
+  task automatic test_drop_burst();
+    logic [31:0] resolve;
+    longint start;
+    bit acked;
+
+    watchdog_cycles = 6000;
+    set_retry_limit(1);
+    air_min = '{5, 5, 5, 5};
+    air_max = '{10, 10, 10, 10};
+    loss_pct = '{0, 0, 0, 0};
+    size_weight = '{1, 0, 0, 0};
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      setup_session(BURST_SESSION + k, 4'b0001 << k, 0, 1024, 100000, 64);
+      setup_session(BURST_FAILING + k, 4'b0001 << k, 0, 1024, 100000, 64);
+    end
+
+    // One MPDU out on each link, then the failing A-MPDU and the eight behind it
+    report_hold = '1;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      send_descriptor(BURST_SESSION + k, 100);
+      wait_outstanding(k, 200);
+    end
+    for (int i = 0; i < BURST_MPDUS; i++) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        nack_once[send_descriptor(BURST_FAILING + k, 100)] = 1'b1;
+      end
+    end
+    for (int i = 0; i < BURST_ACKED; i++) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        send_descriptor(BURST_SESSION + k, 100);
+      end
+    end
+    wait_directed_taken(1000);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      release_report(k, 400);
+      wait_outstanding(k, 400);
+      if (model.links[k].out_sid != BURST_FAILING + k || model.links[k].out.size() != BURST_MPDUS) begin
+        fail($sformatf("drop_burst setup not reached: link %0d sent %0d MPDUs of session %0d", k,
+                       model.links[k].out.size(), model.links[k].out_sid));
+      end
+    end
+    wait_cycles(SETTLE_CYCLES);
+
+    // All four fail together, and the next four reports wait for each other
+    report_hold = '0;
+    start = cycle;
+    while ((awaiting[0] || awaiting[1] || awaiting[2] || awaiting[3]) && cycle < start + 200) begin
+      @(negedge clk);
+    end
+    sync_mask = 4'hF;
+    do begin
+      @(negedge clk);
+      acked = 1'b1;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        acked &= model.sessions[BURST_SESSION + k].live == 0;
+      end
+    end while (!acked && cycle < start + 1000);
+    sync_mask = '0;
+    if (!acked) begin
+      fail("the MPDUs sent after the failing A-MPDUs were not acknowledged within 1000 cycles");
+    end
+    $display("drop_burst: sessions %0d to %0d acknowledged %0d cycles after the drops began", BURST_SESSION,
+             BURST_SESSION + NUM_LINKS - 1, cycle - start);
+    drain(3000);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      wait_window_closed(BURST_SESSION + k, 2000);
+      wait_window_closed(BURST_FAILING + k, 2000);
+    end
+    apb_read(REG_PERF_BA_RESOLVE_MAX, resolve);
+    $display("drop_burst: longest resolution %0d cycles", resolve);
+    if (resolve == 0 || resolve > 26) begin
+      fail($sformatf("PERF_BA_RESOLVE_MAX %0d with drops into the same bank, target at most 26", resolve));
+    end
+    end_of_run_accounting();
+  endtask
+
+  // RUN: FULL SLOT TABLE ON LINK 2
+  // The full slot table of the airtime run, on link 2. Each failed entry must free its own slot when the top
+  // takes it, or the retries find no room in the 64 slots kept back.
+  task automatic test_full_table();
+    watchdog_cycles = 9000;
+    set_retry_limit(10);
+    full_slot_table(2);
+    wait_window_closed(FULL_SESSION, 2000);
     end_of_run_accounting();
   endtask
 
@@ -2136,7 +2348,7 @@ module ampdu_tb;
     end
 
     deep_queues();
-    full_slot_table();
+    full_slot_table(0);
     failed_slot_block();
     stale_tail();
     end_of_run_accounting();
@@ -2170,7 +2382,7 @@ module ampdu_tb;
     drain(5000);
   endtask
 
-  // Lowest-free-first allocation reaches the upper slots only when a link is full. Session 127, on link 0 alone,
+  // Lowest-free-first allocation reaches the upper slots only when a link is full. Session 127, on one link alone,
   // fills the 448 slots that new MPDUs may take while its first report is held. Three reports then fail whole
   // A-MPDUs, so that their retries come back into the 64 slots kept back while the input refills the freed
   // ones. Session 127 is also the highest session number, which the round robin reaches only by its wrap.
@@ -2178,39 +2390,40 @@ module ampdu_tb;
   localparam int FULL_DESCRIPTORS = 600;
   localparam int FULL_FAILED_ROUNDS = 3;
 
-  task automatic full_slot_table();
+  task automatic full_slot_table(int link);
     longint start;
-    setup_session(FULL_SESSION, 4'b0001, 600, 1024, 1000000, 64);
+    setup_session(FULL_SESSION, 4'b0001 << link, 600, 1024, 1000000, 64);
     qm_sessions = '{FULL_SESSION};
     qm_len_min = 40;
     qm_len_max = 100;
     air_min = '{20, 20, 20, 20};
     air_max = '{30, 30, 30, 30};
     loss_pct = '{0, 0, 0, 0};
-    report_hold = 4'b0001;
+    report_hold = 4'b0001 << link;
     start_traffic(FULL_DESCRIPTORS);
     start = cycle;
     while (model.sessions[FULL_SESSION].live < SLOTS - 2 * MAX_AMPDU_MPDUS && cycle < start + 2000) begin
       @(negedge clk);
     end
     wait_cycles(SETTLE_CYCLES);
-    $display("airtime: %0d MPDUs of session %0d held on link 0 with its report held", model.sessions[FULL_SESSION].live,
-             FULL_SESSION);
+    $display("%s: %0d MPDUs of session %0d held on link %0d with its report held", test_name,
+             model.sessions[FULL_SESSION].live, FULL_SESSION, link);
     if (model.sessions[FULL_SESSION].live < SLOTS - 2 * MAX_AMPDU_MPDUS) begin
-      fail($sformatf("link 0 took only %0d MPDUs of session %0d", model.sessions[FULL_SESSION].live, FULL_SESSION));
+      fail($sformatf("link %0d took only %0d MPDUs of session %0d", link, model.sessions[FULL_SESSION].live,
+                     FULL_SESSION));
     end
 
     // Each failed A-MPDU leaves through rty one entry at a time before its retries come back
-    loss_pct[0] = 100;
+    loss_pct[link] = 100;
     for (int round = 0; round < FULL_FAILED_ROUNDS; round++) begin
-      release_report(0, 400);
-      wait_outstanding(0, 1000);
+      release_report(link, 400);
+      wait_outstanding(link, 1000);
       wait_cycles(SETTLE_CYCLES);
     end
     // Every later MPDU fails once and is dropped at a retry limit of 1, so that every slot holds a failed MPDU
     // once. Every later pull comes back empty, and the round robin wraps to session 127.
     set_retry_limit(1);
-    loss_pct[0] = 100;
+    loss_pct[link] = 100;
     report_hold = '0;
     drain(6000);
   endtask
@@ -2369,6 +2582,86 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: REPORTS THAT MARK NUMBERS NOT SENT
+  // Sessions 80 to 83 each use one link, with starts in the 15th 64-bit word of the number map. The report for
+  // each session's first MPDU starts 64 numbers above it, so that the MPDU fails, and marks that number, which
+  // nothing holds yet and which is the session's next number once 63 more MPDUs are acknowledged. A bit set for
+  // it would carry the window start past next.
+  localparam int STRAY_FIRST_SESSION = 80;
+  localparam int STRAY_STARTS [NUM_LINKS] = '{900, 1941, 2982, 4023};
+  localparam int STRAY_AHEAD = 64;
+
+  task automatic test_stray_bits();
+    int sid;
+
+    watchdog_cycles = 6000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      setup_session(STRAY_FIRST_SESSION + k, 4'b0001 << k, STRAY_STARTS[k], 1024, 100000, 64);
+    end
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      ssn_ahead[k] = STRAY_AHEAD;
+      foreign_ack[k] = (STRAY_STARTS[k] + STRAY_AHEAD) % SEQ_SPACE;
+      send_descriptor(STRAY_FIRST_SESSION + k, 200);
+    end
+    drain(2000);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      sid = STRAY_FIRST_SESSION + k;
+      if (foreign_ack[k] >= 0 || model.sessions[sid].window_start != 1) begin
+        fail($sformatf("stray_bits setup not reached on link %0d: marked number left %0d, window start plus %0d", k,
+                       foreign_ack[k], model.sessions[sid].window_start));
+      end
+    end
+
+    for (int i = 1; i < STRAY_AHEAD; i++) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        send_descriptor(STRAY_FIRST_SESSION + k, 200);
+      end
+    end
+    drain(3000);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      check_sess_status(STRAY_FIRST_SESSION + k, 1'b1, 1'b0, "with every number acknowledged");
+    end
+    end_of_run_accounting();
+  endtask
+
+  // RUN: REPORTS LONGER THAN THE RESOLUTION COUNTER
+  // On each link in turn, the MAC holds back a report's bitmap for 1,040 cycles after its header, so that
+  // PERF_BA_RESOLVE_MAX must read its maximum.
+  localparam int SLOW_FIRST_SESSION = 84;
+  localparam int SLOW_PAUSE = 1040;
+  localparam int RESOLVE_MAX_VALUE = 1023;
+
+  task automatic test_slow_reports();
+    longint start;
+
+    watchdog_cycles = 8000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      setup_session(SLOW_FIRST_SESSION + k, 4'b0001 << k, 1000 * k, 1024, 100000, 64);
+    end
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      perf_clear();
+      header_pause[k] = SLOW_PAUSE;
+      send_descriptor(SLOW_FIRST_SESSION + k, 300);
+      wait_outstanding(k, 200);
+      start = cycle;
+      while (awaiting[k] && cycle < start + 2 * SLOW_PAUSE) begin
+        @(negedge clk);
+      end
+      wait_cycles(40);
+      apb_check(REG_PERF_BA_RESOLVE_MAX, 32'(RESOLVE_MAX_VALUE),
+                $sformatf("PERF_BA_RESOLVE_MAX after a report on link %0d held %0d cycles after its header", k,
+                          SLOW_PAUSE));
+    end
+    drain(1000);
+    end_of_run_accounting();
+  endtask
+
   // RUN: A-MPDU LIMITS AND STALLS
   // Count limits 0, 1, 3, 5, 64, 100 and 127, length limits from 200 bytes to the largest, MPDUs of 1 to 11,454
   // bytes, invalid descriptors, and a MAC that takes MPDUs and report beats with random gaps and long stalls.
@@ -2447,6 +2740,40 @@ module ampdu_tb;
     end
     drain(2000);
     $display("round_robin: %0d A-MPDUs on link 0", model.links[0].ampdus);
+    end_of_run_accounting();
+  endtask
+
+  // RUN: ONE-MPDU A-MPDUS HIGH IN THE SLOT TABLE
+  // Session 110 fills slots up to about 240 of a quiet link 0 behind its held first report. Session 111, with a
+  // count limit of 1, then queues ten MPDUs, which take the next slots. Each of them fails once, alone in its
+  // A-MPDU, so that its retry is picked straight after a retirement pass of one entry and must be offered once.
+  localparam int SINGLE_FILL_SESSION = 110;
+  localparam int SINGLE_SESSION = 111;
+  localparam int SINGLE_FILL = 240;
+  localparam int SINGLE_MPDUS = 10;
+
+  task automatic test_single_failures();
+    watchdog_cycles = 6000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    setup_session(SINGLE_FILL_SESSION, 4'b0001, 0, 1024, 100000, 64);
+    setup_session(SINGLE_SESSION, 4'b0001, 0, 1024, 100000, 1);
+    report_hold = 4'b0001;
+    send_descriptor(SINGLE_FILL_SESSION, 60);
+    wait_outstanding(0, 200);
+    for (int i = 1; i < SINGLE_FILL; i++) begin
+      send_descriptor(SINGLE_FILL_SESSION, 60);
+    end
+    for (int i = 0; i < SINGLE_MPDUS; i++) begin
+      nack_once[send_descriptor(SINGLE_SESSION, 60)] = 1'b1;
+    end
+    wait_directed_taken(1000);
+    report_hold = '0;
+    drain(4000);
+    if (nack_once.size() != 0) begin
+      fail($sformatf("%0d MPDUs meant to fail once were never reported", nack_once.size()));
+    end
     end_of_run_accounting();
   endtask
 
@@ -2720,6 +3047,47 @@ module ampdu_tb;
     report_hold = '0;
     drain(2000);
     check_sess_status(DISABLE_SESSION, 1'b1, 1'b0, "after the new use drained");
+    end_of_run_accounting();
+  endtask
+
+  // RUN: SESSION NUMBERS ON EVERY LINK
+  // Sessions 2, 57 and 106, which no other run uses, share all four links with windows of 32, so that the input
+  // is refused and steers some MPDUs to one link without a number. Each session must reach every link and
+  // read not busy once its traffic has drained.
+  localparam int NUMBERED_SESSIONS [3] = '{2, 57, 106};
+
+  task automatic test_session_numbers();
+    int used [int];
+    mpdu_record record;
+
+    watchdog_cycles = 6000;
+    foreach (NUMBERED_SESSIONS[i]) begin
+      setup_session(NUMBERED_SESSIONS[i], 4'b1111, 1500 * i + 7, 32, 100000, 16);
+      qm_sessions.push_back(NUMBERED_SESSIONS[i]);
+    end
+    qm_len_min = 60;
+    qm_len_max = 400;
+    air_min = '{20, 20, 20, 20};
+    air_max = '{60, 60, 60, 60};
+    loss_pct = '{5, 5, 5, 5};
+    run_traffic(300, 3000);
+    drain(4000);
+
+    foreach (model.records[handle]) begin
+      record = model.records[handle];
+      if (record.link >= 0) begin
+        used[record.sid] = used.exists(record.sid) ? (used[record.sid] | (1 << record.link)) : (1 << record.link);
+      end
+    end
+    foreach (NUMBERED_SESSIONS[i]) begin
+      if (!used.exists(NUMBERED_SESSIONS[i]) || used[NUMBERED_SESSIONS[i]] != 4'hF) begin
+        fail($sformatf("session %0d sent on links %b, expected all four", NUMBERED_SESSIONS[i],
+                       4'(used.exists(NUMBERED_SESSIONS[i]) ? used[NUMBERED_SESSIONS[i]] : 0)));
+      end
+    end
+    foreach (NUMBERED_SESSIONS[i]) begin
+      check_sess_status(NUMBERED_SESSIONS[i], 1'b1, 1'b0, "after its traffic drained");
+    end
     end_of_run_accounting();
   endtask
 
@@ -3340,17 +3708,27 @@ module ampdu_tb;
         test_merge();
         next_phase("row_credits");
         test_row_credits();
+        next_phase("wrap_row");
+        test_wrap_row();
       end
       "window_refusal": begin
         test_window();
         next_phase("refusal_pressure");
         test_refusal_pressure();
       end
-      "retry_pressure": test_retry_pressure();
+      "retry_pressure": begin
+        test_retry_pressure();
+        next_phase("drop_burst");
+        test_drop_burst();
+        next_phase("full_table");
+        test_full_table();
+      end
       "reuse_disable": begin
         test_reuse();
         next_phase("disable");
         test_disable();
+        next_phase("session_numbers");
+        test_session_numbers();
       end
       "oversize": begin
         test_oversize();
@@ -3360,11 +3738,19 @@ module ampdu_tb;
         test_retry_span();
       end
       "airtime": test_airtime();
-      "reports": test_reports();
+      "reports": begin
+        test_reports();
+        next_phase("stray_bits");
+        test_stray_bits();
+        next_phase("slow_reports");
+        test_slow_reports();
+      end
       "limits": begin
         test_limits();
         next_phase("round_robin");
         test_round_robin();
+        next_phase("single_failures");
+        test_single_failures();
       end
       "order_spread": begin
         test_order();
