@@ -1,11 +1,12 @@
 # CLOCK INSERTION OF A PARTITION VIEW
 # The abstract step states as the clock pin's insertion delay the earliest
 # and the latest of all clock sinks, clock gates and SRAMs included. The
-# top's tree balances the pin to the latest, so the port registers, which
-# talk to the top's registers, were clocked well before them. The view is
-# given the port registers' own insertion instead: the mean early and the
-# mean late arrival at the registers that capture from an input port or
-# launch to an output port, at each input slew of the table.
+# top's tree balances the pin to the latest, which the SRAMs and the last
+# registers set, so the port registers, which talk to the top's registers,
+# were clocked ahead of them. The view is given the port registers' own
+# insertion instead: the mean early and the mean late arrival at the
+# registers that capture from an input port or launch to an output port, at
+# each input slew of the table.
 foreach name {VIEW_LIBS VIEW_ODB VIEW_SDC VIEW_LIB VIEW_FIGURES} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "view_insertion: FAIL $name is not set"
@@ -20,19 +21,18 @@ foreach file [concat $::env(VIEW_LIBS) $::env(VIEW_ODB) $spef $::env(VIEW_SDC) $
   }
 }
 
+# Early views of the placed level, before its tree, keep the abstract's
+# figures, which are 0 for ideal clocks.
+if {$spef eq ""} {
+  puts "view_insertion: no extracted parasitics, so $::env(VIEW_LIB) keeps the placed level's figures"
+  exit 0
+}
+
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-
-# Extracted parasitics of the routed level, or estimates for early views of
-# the placed one
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
