@@ -370,3 +370,18 @@ for {set round 1} {$round <= 3} {incr round} {
 # touched, and the router keeps their global routes for this.
 detailed_route {*}$::all_args
 
+# RESULT
+# Measured once more on the wiring that the stage keeps. The stage stops
+# where a partition is still more than 10 ps off level at either corner,
+# which no choice of the rounds could mend, such as a partition that comes
+# late behind a driver that no smaller size can speed up.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set worst 0.0
+foreach instance $partitions {
+  lassign [report_offsets $instance final [dict get $::balance_partners $instance]] slow fast
+  set worst [expr {max($worst, abs($slow), abs($fast))}]
+}
+if {$worst > 10.0} {
+  utl::error FLW 995 [format "top_clock_balance: a partition is %.1f ps off level, over the 10 ps bound" $worst]
+}
+

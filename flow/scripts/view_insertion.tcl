@@ -40,9 +40,13 @@ set_clock_latency -source 0 [all_clocks]
 
 # PORT REGISTERS
 # The first registers behind every data port, as the paths from and to the
-# ports find them. Clock, reset and test ports are left out, and so are
-# clock gates and SRAMs, which the top's registers never meet.
-set skipped {clk rst_n scan_en test_mode}
+# ports find them, grouped by the clock of each register. Clock, reset and
+# test ports are left out, and so are clock gates and SRAMs, which the
+# registers outside never meet.
+set skipped {rst_n presetn scan_en test_mode}
+foreach clock [all_clocks] {
+  lappend skipped [get_full_name [get_property $clock sources]]
+}
 set registers [dict create]
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -51,42 +55,39 @@ foreach port [get_ports *] {
   }
   if {[get_property $port direction] eq "input"} {
     set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-    set key endpoint_clock_pin
   } else {
     set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-    set key startpoint
   }
   foreach path $paths {
-    if {$key eq "startpoint"} {
+    if {[get_property $port direction] eq "input"} {
+      set pin [get_property $path endpoint_clock_pin]
+      set clock [get_property $path endpoint_clock]
+    } else {
       set start [get_property $path startpoint]
       if {[get_property $start is_port]} {
         continue
       }
       set pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
-    } else {
-      set pin [get_property $path endpoint_clock_pin]
+      set clock [get_property $path startpoint_clock]
     }
-    if {[llength $pin] != 1 || [get_property $pin is_port] || ![get_property $pin is_register_clock]} {
+    if {[llength $pin] != 1 || $clock eq "" || [get_property $pin is_port] || ![get_property $pin is_register_clock]} {
       continue
     }
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $master] || [string match fakeram* $master]} {
       continue
     }
-    dict set registers [get_full_name $pin] $pin
+    dict set registers [get_full_name $clock] [get_full_name $pin] $pin
   }
 }
-set count [dict size $registers]
-if {$count == 0} {
+if {[dict size $registers] == 0} {
   puts "view_insertion: FAIL no port registers found"
   exit 1
 }
 
 # Mean early and late latency at the port registers for one edge. The
 # arrival of a falling edge counts from the clock's fall, at half the
-# period since the constraints give clk no waveform of its own.
-set rise_edge 0.0
-set fall_edge [expr {[get_property [get_clocks clk] period] / 2.0}]
+# period since the constraints give the clocks no waveform of their own.
 proc mean_latency {registers edge offset} {
   set early 0.0
   set late 0.0
@@ -99,69 +100,77 @@ proc mean_latency {registers edge offset} {
 }
 
 # TABLES BY INPUT SLEW
+# Each clock pin of the view whose clock has port registers gets the slews
+# of its own table.
 set lines [split [read [set channel [open $::env(VIEW_LIB)]]] "\n"]
 close $channel
-set template ""
-set in_clock 0
-foreach line $lines {
-  if {[regexp {^\s*pin\("clk"\)} $line]} {
-    set in_clock 1
+
+proc table_slews {lines pin_name} {
+  set template ""
+  set state 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("(\w+)"\)} $line -> name]} {
+      set state [expr {$name eq $pin_name}]
+    }
+    if {$state == 1 && [regexp {timing_type : (min|max)_clock_tree_path} $line]} {
+      set state 2
+    }
+    if {$state == 2 && [regexp {cell_rise\((\w+)\)} $line -> template]} {
+      break
+    }
   }
-  if {$in_clock && [regexp {timing_type : (min|max)_clock_tree_path} $line]} {
-    set in_clock 2
+  if {$template eq ""} {
+    return {}
   }
-  if {$in_clock == 2 && [regexp {cell_rise\((\w+)\)} $line -> template]} {
-    break
+  set inside 0
+  foreach line $lines {
+    if {[regexp "lu_table_template\\($template\\)" $line]} {
+      set inside 1
+    }
+    if {$inside && [regexp {index_1\("([^"]+)"\)} $line -> values]} {
+      return [split $values ,]
+    }
   }
-}
-if {$template eq ""} {
-  puts "view_insertion: FAIL no clock tree path table on pin clk in $::env(VIEW_LIB)"
-  exit 1
-}
-set slews {}
-set in_template 0
-foreach line $lines {
-  if {[regexp "lu_table_template\\($template\\)" $line]} {
-    set in_template 1
-  }
-  if {$in_template && [regexp {index_1\("([^"]+)"\)} $line -> values]} {
-    set slews [split $values ,]
-    break
-  }
-}
-if {![llength $slews]} {
-  puts "view_insertion: FAIL no index of template $template"
-  exit 1
+  return {}
 }
 
 set figures [dict create]
-foreach slew $slews {
-  set_input_transition $slew [get_ports clk]
-  foreach edge {rise fall} offset [list $rise_edge $fall_edge] {
-    lassign [mean_latency $registers $edge $offset] early late
-    dict lappend figures min,$edge [format %.2f $early]
-    dict lappend figures max,$edge [format %.2f $late]
+dict for {clock clock_registers} $registers {
+  set slews [table_slews $lines $clock]
+  if {![llength $slews]} {
+    puts "view_insertion: FAIL no clock tree path table with an index on pin $clock in $::env(VIEW_LIB)"
+    exit 1
   }
+  set fall_edge [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  foreach slew $slews {
+    set_input_transition $slew [get_ports $clock]
+    foreach edge {rise fall} offset [list 0.0 $fall_edge] {
+      lassign [mean_latency $clock_registers $edge $offset] early late
+      dict lappend figures $clock,min,$edge [format %.2f $early]
+      dict lappend figures $clock,max,$edge [format %.2f $late]
+    }
+  }
+  dict set figures $clock,slews $slews
 }
 
 # NEW TABLES
-# Only the values of the two clock tree path groups of pin clk change.
+# Only the values of the two clock tree path groups of each such pin change.
 set out {}
-set in_clock 0
+set pin_name ""
 set group ""
 set replaced 0
 foreach line $lines {
   if {[regexp {^\s*pin\("(\w+)"\)} $line -> pin_name]} {
-    set in_clock [expr {$pin_name eq "clk"}]
+    set group ""
   }
-  if {$in_clock && [regexp {timing_type : (min|max)_clock_tree_path} $line -> bound]} {
+  if {[dict exists $registers $pin_name] && [regexp {timing_type : (min|max)_clock_tree_path} $line -> bound]} {
     set group $bound
   }
   if {$group ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
     set current $edge
   }
   if {$group ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
-    set line "${indent}values(\"[join [dict get $figures $group,$current] ,]\");"
+    set line "${indent}values(\"[join [dict get $figures $pin_name,$group,$current] ,]\");"
     incr replaced
     if {$current eq "fall"} {
       set group ""
@@ -169,8 +178,8 @@ foreach line $lines {
   }
   lappend out $line
 }
-if {$replaced != 4} {
-  puts "view_insertion: FAIL replaced $replaced tables, expected 4"
+if {$replaced != 4 * [dict size $registers]} {
+  puts "view_insertion: FAIL replaced $replaced tables, expected [expr {4 * [dict size $registers]}]"
   exit 1
 }
 set channel [open $::env(VIEW_LIB).tmp w]
@@ -180,10 +189,14 @@ file rename -force $::env(VIEW_LIB).tmp $::env(VIEW_LIB)
 
 # FIGURES
 set channel [open $::env(VIEW_FIGURES) w]
-puts $channel "port_registers $count"
-puts $channel "input_slew_ps [join $slews { }]"
-dict for {key values} $figures {
-  puts $channel "[string map {, _} $key]_ps [join $values { }]"
+dict for {clock clock_registers} $registers {
+  puts $channel "${clock}_port_registers [dict size $clock_registers]"
+  puts $channel "${clock}_input_slew_ps [join [dict get $figures $clock,slews] { }]"
+  foreach key {min,rise max,rise min,fall max,fall} {
+    puts $channel "${clock}_[string map {, _} $key]_ps [join [dict get $figures $clock,$key] { }]"
+  }
 }
 close $channel
-puts "view_insertion: $count port registers, late rise [lindex [dict get $figures max,rise] 0] to [lindex [dict get $figures max,rise] end] ps, written into $::env(VIEW_LIB)"
+dict for {clock clock_registers} $registers {
+  puts "view_insertion: $clock, [dict size $clock_registers] port registers, late rise [lindex [dict get $figures $clock,max,rise] 0] to [lindex [dict get $figures $clock,max,rise] end] ps, written into $::env(VIEW_LIB)"
+}
