@@ -156,13 +156,14 @@ $(eval $(call LATER_STAGES,ampdu_top,$(TOP_RESULTS),$(TOP_WORK)))
 # The flow's own library lists of a level, asked of its make
 flow_list = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(PNR_ROOT)/build/flow/lists print-$(2) | sed -n 's/^$(2): //p')
-view_libs_slow    = $(call flow_list,$(1),WC_NLDM_LIB_FILES) $(call flow_list,$(1),SRAM_LIBS)
-view_libs_typical = $(call flow_list,$(1),TC_NLDM_LIB_FILES) $(call flow_list,$(1),SRAM_LIBS)
-view_libs_fast    = $(call flow_list,$(1),BC_NLDM_LIB_FILES) $(call flow_list,$(1),SRAM_LIBS)
+view_libs_slow    = $(call flow_list,$(1),SLOW_LIB_FILES)
+view_libs_typical = $(call flow_list,$(1),TYPICAL_LIB_FILES)
+view_libs_fast    = $(call flow_list,$(1),FAST_LIB_FILES)
 
-# view_insertion(level, results, source): the partition view of each corner
-# gets the clock insertion of its port registers, each corner in a session
-# with its own libraries alone (flow/scripts/view_insertion.tcl)
+# view_insertion(level, results, source): the view of each corner gets the
+# clock insertion of the level's port registers on each clock pin, each
+# corner in a session with its own libraries alone
+# (flow/scripts/view_insertion.tcl)
 define view_insertion
 @for corner in slow typical fast; do \
   case $$corner in \
@@ -181,7 +182,7 @@ endef
 
 # write_views(level, results, work, source, sdc): the stock flow's abstract
 # step on a copy of one stage, once for each corner, each log kept. The
-# partition's views then get its port registers' clock insertion.
+# views then get the port registers' clock insertion.
 define write_views
 cp $(2)/$(4).odb $(2)/$(4)_views.odb
 if [ -f $(2)/$(4).spef ]; then cp $(2)/$(4).spef $(2)/$(4)_views.spef; fi
@@ -192,7 +193,7 @@ for corner in slow typical fast; do \
     do-generate_abstract || exit 1; \
   cp $(3)/logs/asap7/$(1)/base/generate_abstract.log $(3)/logs/asap7/$(1)/base/generate_abstract_$$corner.log; \
 done
-$(if $(filter ampdu_link,$(1)),$(call view_insertion,$(1),$(2),$(4)))
+$(call view_insertion,$(1),$(2),$(4))
 rm -f $(2)/$(4)_views.odb $(2)/$(4)_views.spef $(2)/$(4)_views.sdc
 endef
 
@@ -221,7 +222,8 @@ TOP_VIEWS = $(TOP_RESULTS)/ampdu_top.lef \
 
 top-views: $(TOP_VIEWS)
 
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(LINK_VIEWS) $(TOP_SDC) $(PNR_ROOT)/flow/ampdu_top/config.mk
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(LINK_VIEWS) $(TOP_SDC) $(PNR_ROOT)/flow/ampdu_top/config.mk \
+    $(PNR_ROOT)/flow/scripts/view_insertion.tcl
 	$(call write_views,ampdu_top,$(TOP_RESULTS),$(TOP_WORK),6_final,$(TOP_SDC))
 
 # Global route of the placed top, and a detailed route of the nets on the
