@@ -226,3 +226,71 @@ computing the outline as the scripts snap it, and the plan carries their fix.
        check enforces that band. Each bound is seen to fail on a bad input.
      - Floorplan check (``utilization``) in ``make signoff``, and its bad
        inputs ``small_core`` and ``large_core``.
+
+Review of the boundary clock and the north strip
+------------------------------------------------
+
+The changes of release 1.1 to the clocking at the partition boundary and to
+the routing room of the north strip were given, with the requirements, the
+plan, the flow scripts and their run records, to one reviewer who had no
+part in them. The reviewer read the scripts and the layout's logs and ran
+nothing. The findings below were checked against the files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With M6 keeping a tenth back, the top's global route counts no
+       overflow, but its tightest area stands at 117% of what detailed
+       routing can fill (107% in release 1.0), and the route stage reads
+       the same global routes as 7 tracks over. The count hides the
+       congestion along the banks.
+     - moderate
+     - None beyond the placement change, whose trials left 7 to 45 edges
+       along the banks. The figures are in the run record and the README
+       lists the weakness.
+     - Detailed routing with no violation, and three DRC runs of the top
+       (the whole run and two more seeds).
+   * - C2
+     - Only the partition's views stated the port registers' insertion.
+       The top's view still gave all sinks (477.2 ps at SS against 459.3 ps
+       at its port registers), so a chip tree balanced to it would clock
+       the top's port registers about 18 ps ahead of the chip's.
+     - moderate
+     - The views of both levels state the port registers' insertion on
+       each clock pin (``clk`` and ``pclk`` at the top).
+     - The hand-off views built by ``make``, and the clock table of the
+       integration notes.
+   * - C3
+     - The balancing step neither measured the wiring that it finally kept
+       (its last trials were rewired without a new extraction) nor failed:
+       a partition left late behind a driver that no size could speed up
+       would pass the stage, and only flat timing outside CI would catch
+       it.
+     - moderate
+     - The step extracts once more after its last route, reports each
+       partition at both corners, and stops the stage beyond 10 ps.
+     - The route stage's log, and flat timing with its 30 ps bound in the
+       own checks.
+   * - C4
+     - The 30 ps bound on boundary skew is not part of the port budget
+       split: the top's 700 ps and the partition's 512 ps with 38 ps of
+       uncertainty fill the period, so a pair 25 ps apart could pass the
+       bound and miss setup.
+     - minor
+     - None. Boundary setup keeps at least 380 ps at SS, and flat timing
+       also fails on any negative slack, so the bound never stands alone.
+     - Flat timing (slack and skew) in the own checks.
+   * - C5
+     - The clock record gave 46.6 ps as the boundary's hold at FF, which
+       holds from the top into the partitions only.
+     - minor
+     - The record gives all three: 46.6 ps into the partitions, 34.4 ps
+       out of them and 30.6 ps on the scan ports.
+     - Runs record "Clock at the partition boundary".

@@ -134,6 +134,15 @@ The banks stand upright in facing pairs, because the turned banks of the
 first arrangement left no router access to their pins (runs record
 "Routing trial of the turned scoreboard banks").
 
+The top's own cells gather between links 1 and 2, where all four links'
+buses meet the banks and the allocator. Left to the stock placement they
+crowded the foot of the north strip and overflowed the global route there.
+The top's placer therefore aims its routability at 60% of the tracks, and
+M6, whose power straps already take about a fifth of its tracks in the
+strip, keeps a tenth back for detailed routing in place of the kit's
+quarter. The global route then ends with no overflow (runs record "Routing
+room in the north strip").
+
 Power
 -----
 
@@ -144,6 +153,44 @@ straps under its pad. The 3% static drop per rail is shared as 0.5%
 inside a partition and 2.5% at the top, because the banks' 32 mW dominate
 the top. SRAM power for the drop analysis is 8 mW per 256x128, 5 mW per
 256x64 and 3 mW per 128x64 at SS.
+
+Clock trees
+-----------
+
+Each level builds its own tree to a skew of 30 ps, and the boundary between
+the two is held to the same 30 ps in flat timing. The partition's tree
+starts at its ``clk`` pin. Its SRAM clock pins hang on the register tree
+beside their nearest registers, so they stand about 13 ps after the
+register mean at the slow corner, and take no part in the boundary.
+
+The top's tree drives each partition pin early by the insertion that the
+partition's view states. The stock abstract stated the earliest and latest
+of all clock sinks, clock gates and SRAMs included. The views now state the
+mean early and mean late insertion of the partition's 584 port registers,
+the registers that capture from an input port or launch to an output port,
+at each input slew of the table (``flow/scripts/view_insertion.tcl``).
+At the slow corner and an ideal edge that is 187 and 223 ps, against 191
+and 230 ps for all sinks.
+
+That alone left the port registers 10 to 27 ps ahead of their partners at
+the slow corner in a trial, because the tree builder balances on placement estimates,
+and the routed branches down to the partition pins come out faster against
+the short leaves at the top's registers than estimated. The corners also
+disagree, since the partition's insertion is mostly cells and the top's
+branch to it mostly wire: a partition level at the slow corner is about
+15 ps late at the fast one. The routed top is therefore balanced once more
+(``flow/scripts/top_clock_balance.tcl``). For each partition it compares
+the pin's arrival plus the view's insertion with the middle of the arrival
+range of the top registers that exchange data with that partition, late at
+the slow corner and early at the fast one. It times on the extracted top
+each clock buffer that could stand in front of the pin and each size of
+the pin's driver, keeps the choice that leaves the larger of the two
+offsets smallest, routes the changed nets and measures again, for up to
+three rounds. In release 1.1 it resized the two drivers of the partition
+pins in one round, and left every partition within 5.5 ps of level at both
+corners. Flat timing then reads 10.7, 11.3 and 13.4 ps of boundary skew at
+the slow, typical and fast corners (runs record "Clock at the partition
+boundary").
 
 Scan
 ----

@@ -391,10 +391,11 @@ The outline is fixed: the partition die is 120.528 x 156.600 um (core
 118.368 x 154.440 um, 54% used after routing) and the top die 540.000 x
 270.000 um. The plan derives both from the routed area of the frozen RTL.
 
-The top's clock tree drives each partition's clock pin early by that
-partition's own insertion delay, so that the port registers on both sides
-of the boundary see about the same clock arrival. SRAM clock pins hang on
-the register tree.
+The top's clock tree drives each partition's clock pin early by the
+insertion delay of the partition's port registers, so that the port
+registers on both sides of the boundary see about the same clock arrival,
+within the 30 ps to which each level builds its own tree. SRAM clock pins
+hang on the register tree.
 
 Limits and throughput
 ---------------------

@@ -35,14 +35,19 @@ frozen RTL, db3cb18               ampdu_link GDS, views     +48.8     0         
 frozen RTL, port buffers 95737e2  ampdu_top  GDS            +72.4     0          +10.2   24 edges      0              52.8%
 frozen outline, d511dee           ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
 frozen outline, d511dee           ampdu_top  GDS, views     +12.7     0          +9.8    1,606 edges   0              63.2%
-release 1.0, ddac425, clean      ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
-release 1.0, ddac425, clean      ampdu_top  GDS, views     +12.7     0          +9.8    1,606 edges   0              63.2%
+release 1.0, ddac425, clean       ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
+release 1.0, ddac425, clean       ampdu_top  GDS, views     +12.7     0          +9.8    1,606 edges   0              63.2%
+north strip, aim 0.6, M6 10%      ampdu_top  global route   +33.6     0          open    0             not run        trial
+boundary clock, be090c5           ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
+boundary clock, be090c5           ampdu_top  GDS, views     +73.8     0          +7.5    0             0              63.2%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such
 edge still had free tracks, except in the bank pin trial, the first south
 port run and the top at the frozen outline, where edges of the north strip
 were up to three tracks short and the detailed router still finished clean
-(``pnr_frozen_outline``). The top's area at the frozen outline counts the
+(``pnr_frozen_outline``). Release 1.1 has no overflow at the top
+(``pnr_north_strip``, ``clock_boundary``). The partition's layout did not
+change for it, only its views. The top's area at the frozen outline counts the
 partitions with its own cells and SRAMs over its core. DRC counts the router's violations, on the bank nets alone
 in the routing trials.
