@@ -131,6 +131,16 @@ must::
     late_clock failed as it must: flat_timing: FAIL boundary skew -102.11 ps beyond the 30 ps bound
     open_input failed as it must: flat_timing: FAIL 1 unconstrained endpoints not allowed (u_dispatch.u_desc_ingress.skid_fields[0]$_DFF_P_/D)
 
+The balancing step's own bound was seen to stop the stage once, on a copy
+of the routed top's global route into which ``tests/cases/late_partition_clock.tcl``
+(given to the route stage as its pre-route hook) put four RVT buffers in
+front of ``u_link0``'s clock pin. No choice of the step could make the
+partition earlier again::
+
+    top_clock_balance: round 2 stops, worst 91.4 ps now and 91.4 ps at best
+    top_clock_balance: u_link0 final, slow: port registers 579.8 ps, partners 481.2 to 495.6 ps, early by -91.4 ps; fast: ... early by -48.3 ps
+    [ERROR FLW-0995] top_clock_balance: a partition is 91.4 ps off level, over the 10 ps bound
+
 ``late_clock`` delays the wire into ``u_link0``'s clock tree by 100 ps, and
 ``open_input`` takes the input delay off ``qm_desc_data[0]``. The three
 earlier cases (a 700 ps clock, a partition SPEF of one net, a missing SPEF)
