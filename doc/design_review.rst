@@ -276,8 +276,9 @@ nothing. The findings below were checked against the files.
      - moderate
      - The step extracts once more after its last route, reports each
        partition at both corners, and stops the stage beyond 10 ps.
-     - The route stage's log, and flat timing with its 30 ps bound in the
-       own checks.
+     - The route stage's log, its bad input
+       (``tests/cases/late_partition_clock.tcl``, seen to stop the stage),
+       and flat timing with its 30 ps bound in the own checks.
    * - C4
      - The 30 ps bound on boundary skew is not part of the port budget
        split: the top's 700 ps and the partition's 512 ps with 38 ps of
