@@ -59,17 +59,18 @@ the top. The measured sizes are far above both, and the plan is corrected
 to them rather than the design being padded or cut.
 
 ================ ========== ======================== ==========================
-Level            Estimate   Synthesized (frozen RTL) Placed (frozen outline)
+Level            Estimate   Synthesized (frozen RTL) Placed (release 1.1)
 ================ ========== ======================== ==========================
 ``ampdu_link``   24,000     35,753                   44,656
-``ampdu_top``    16,000     41,018                   54,001
-all levels       112,000    184,030                  232,625
+``ampdu_top``    16,000     41,018                   53,839
+all levels       112,000    184,030                  232,463
 ================ ========== ======================== ==========================
 
 Synthesized counts are sign-off's ``size`` figures of the frozen RTL's
 netlists (db3cb18). Placed counts are sign-off's ``placement`` figures of
-the layout at the frozen outline (runs record "Both levels at the frozen
-outline"), and include scan, the clock tree, hold buffers and repair.
+the layout of release 1.1, whose partition is that of the frozen outline
+(runs record "Both levels at the frozen outline"), and include scan, the
+clock tree, hold buffers and repair.
 
 The sizing parameter cannot close the gap. The slot table's per-slot
 registers set the partition size (about 9,000 of its 12,340 registers),

@@ -36,16 +36,24 @@ Fix
 Results
 -------
 
-Sign-off's ``ir`` check, static, at the workload's power:
+Sign-off's ``ir`` check, static, at the workload's 157 mW, on the layout
+of each release:
 
 =========================== =================== =================== ==================
 Run                         Bumps (VDD / VSS)   VDD drop            VSS drop
 =========================== =================== =================== ==================
 release 1.0, whole run      49 / 45             1.413%              1.680%
-release 1.0 layout, new
-model, ``--only ir``        49 / 49             1.680%              1.370%
+release 1.1, whole run      49 / 49             1.701%              1.387%
 =========================== =================== =================== ==================
 
-The ``--only ir`` run had no power check beside it and analysed 59.1 mW,
-where the whole run of release 1.0 analysed the workload's 157 mW, so its
-two figures compare with each other only. The whole runs of release 1.1 are in the runs record "Release 1.1".
+The worst point of both rails is still the sequence SRAM at the north edge
+(272.744, 257.04 um). The worst drop moved from VSS to VDD because the
+nearest VDD bump to it is now at (250, 255) um, 22.7 um away where it was
+12.7 um, and the nearest VSS bump at (290, 255) um, 17.3 um away where it
+was 27.3 um. Both rails stay under the top's share of
+2.5%, and with the partition's 0.341% the two levels add up to at most
+2.04% of the 3% per rail.
+
+An earlier ``--only ir`` run of the release 1.0 layout with the new model
+(1.68% VDD, 1.37% VSS) had no power check beside it and analysed 59.1 mW,
+so it compares with nothing else.

@@ -21,16 +21,16 @@ ampdu_top,bench_bank_update_interval_cycles,1.635
 ampdu_top,bench_cycles,4775
 ampdu_top,bench_grant_interval_cycles,1.924
 ampdu_top,bench_grant_latency_cycles,6
-ampdu_top,cell_area_um2,8469.29
+ampdu_top,cell_area_um2,8488.36
 ampdu_top,core_area_um2,144055
 ampdu_top,die_area_um2,145800
 ampdu_top,excepted_endpoints,484
 ampdu_top,exceptions,20
-ampdu_top,hold_slack_ns,0.009579
+ampdu_top,hold_slack_ns,0.00814
 ampdu_top,max_delays_ns,1.25
 ampdu_top,period_ns,1.25
-ampdu_top,power_mw,156.901
-ampdu_top,setup_slack_ns,0.024769
+ampdu_top,power_mw,157.248
+ampdu_top,setup_slack_ns,0.079512
 ampdu_top,synth_cells,41018
 ampdu_top,timed_endpoints,51174
-ampdu_top,wire_length_um,691009
+ampdu_top,wire_length_um,732851

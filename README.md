@@ -9,79 +9,73 @@ partitions (`ampdu_link`) sit under a top (`ampdu_top`) that holds the
 sequence allocator, the window scoreboard in four banks, the crossbar, the
 retry queue and the APB registers. It uses 18 SRAM macros.
 
-<img src="runs/ampdu_top_route.png" width="560" alt="The routed top at the frozen outline, 540 x 270 um: four partitions along the south edge, the scoreboard banks in facing pairs along the north edge">
+<img src="runs/ampdu_top_route.png" width="560" alt="The routed top of release 1.1, 540 x 270 um: four partitions along the south edge, the scoreboard banks in facing pairs along the north edge, the shared logic spread across the strip between them">
 
 ## Status
 
-**Release 1.0 is commit ddac425.** From a clean checkout of it, with an
-empty build folder, `make signoff` ran in one sitting in 3,993 s and ended
-in SIGNOFF PASS at both levels (`ampdu_link`: 29 passed; `ampdu_top`: 30
-passed, `levels` and `record` included) with the project's own checks
-passing 12 of 12. Every figure it recorded equals the committed
-`runs/signoff.csv`, and `make` then built the hand-off views, whose check
-passed (`runs/release_1_0.rst`). Nothing is pending, so nothing is left
-unsigned. The figures below are those of release 1.0.
+**Release 1.1.** Both levels pass whole sign-off runs at the layout of
+this release, and the project's own checks pass 13 of 13. Its
+clean-checkout `make signoff` is recorded in `runs/release_1_1.rst` once it
+has run. Nothing is pending. The figures below are those of release 1.1.
+Release 1.0 (commit ddac425) stays buildable from its own commit.
 
-Closed with this release:
+What changed from release 1.0, with the RTL still frozen at bc23b58:
 
-- both levels laid out and signed off at the frozen outline, with the die
-  area goals, the utilization band of 53% to 55% and pins on track;
-- the hand-off views of both levels (GDS, LEF, Liberty at three corners,
-  netlist, SPEF, SDC by mode, routed database), built by `make`;
-- the integration notes (`doc/integration.rst`) and the Vt and off-list
-  report of the release layout (`runs/vt_report.rst`);
-- the partition's mutants raised to 28 of 30 by two more directed bench
-  phases.
+- The clock at the partition boundary. The partition's views state the
+  insertion delay of its port registers, and the routed top brings each
+  partition pin level with the top registers that it exchanges data with.
+  The flat-timing script holds the boundary skew to 30 ps and keeps a list
+  of the unconstrained endpoints that it allows, each with its reason.
+  Boundary skew fell from 69 / 50 / 40 ps to 11 / 11 / 13 ps at SS / TT /
+  FF, and the worst flat hold rose from 4.4 to 7.5 ps
+  (`runs/clock_boundary.rst`).
+- Routing room in the north strip. The top's placer aims its routability
+  at 60% of the tracks and M6 keeps a tenth back for detailed routing, so
+  the global route ends with no overflow, against 1,153 gcell edges, and
+  setup at global route went from -17.7 to +51.8 ps
+  (`runs/pnr_north_strip.rst`).
+- The bump model is a centred array of 49 VDD and 49 VSS bumps, each on
+  straps of its own net, and its generator stops on a bump without one
+  (`runs/bump_model.rst`).
+- The bench's seven new directed phases catch eight of the top's ten
+  surviving mutants and one of the partition's: top 29 of 30 and 19 of 20,
+  partition 28 of 30 and 18 of 20 (`runs/bench_mutants.rst`).
 
-Open: nothing in `signoff/pending`; the weaknesses listed below the table.
-
-Both levels pass sign-off at the frozen outline (partition 120.528 x
-156.600 um, top 540.000 x 270.000 um). The whole `signoff run` of the
-partition (commit 091b73c) and of the top (commit d0de4f2) each ended in
-SIGNOFF PASS, the die area goals included, and the top's `levels` check
-read the partition's pass (`runs/signoff_whole.rst`). Both runs judged the
-layout built at commit d511dee, whose layout inputs are unchanged since
-(`runs/pnr_frozen_outline.rst`), and the release run repeated their
-figures exactly. The RTL is frozen at commit bc23b58, and the
-netlists are those of db3cb18. `signoff/pending` is empty.
-
-The project's own checks (`scripts/own_checks.sh`: floorplan with
-utilization, aspect and pins on track, Vt mix, four-state reset, scan shift
-through all 20 chains, flat timing in both modes at three corners, and each
-of them on a bad input) passed, 12 of 12, on the same layout at commit
-091b73c. The DRC deck ran again with other `--seed` values, four more runs at the
-partition and two at the top, all clean, covering at least 120 of the
-partition's 208 windows and 463 of the top's 1,458 in all
-(`runs/signoff_whole.rst`). What these runs leave out: the rest of
-each die's windows, and the SRAMs' timing, power and IR drop, which rest on
-a typical view only and are estimates. The CI sequence (`make test`, 16
-steps) passed on a clean clone of commit 407fd89 with an empty home folder
-in 45 minutes, on a machine that other runs loaded, and again on commit
-9144350, after the release records, in 23 minutes. The commits between
-407fd89 and ddac425 change only `runs/`.
+The whole `signoff run` of the partition and then of the top, each with
+`--record`, ended in SIGNOFF PASS (partition 28 passed, top 29 passed;
+`runs/signoff_release_1_1.rst`), and the top's `levels`
+check read the partition's pass. Both judged the layout built by `make` at
+be090c5; the partition's layout is that of release 1.0, with new views. The
+own checks passed 13 of 13 on the same layout, and two more DRC `--seed`
+runs of the top passed, 292 windows each. What these runs leave out: the
+rest of each die's DRC windows, and the SRAMs' timing, power and IR drop,
+which rest on a typical view only and are estimates. The CI sequence
+(`make test`, 16 steps) passed on a clean clone of commit 0ef67fe with an
+empty home folder in 39 minutes, on a loaded machine.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +24.8 ps | whole sign-off, 091b73c and d0de4f2 |
-| Hold at FF | slack at least 0 | partition +5.4 ps, top +9.6 ps | same |
-| Flat timing across the levels | slack at least 0 | passes in both modes at every corner; worst hold 4.4 ps, boundary skew 69 ps at SS | own checks, 091b73c |
+| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +79.5 ps | whole sign-off, release 1.1 layout |
+| Hold at FF | slack at least 0 | partition +5.4 ps, top +8.1 ps | same |
+| Flat timing across the levels | slack at least 0, boundary skew at most 30 ps | passes in both modes at every corner; worst hold 7.5 ps, boundary skew 10.7 / 11.3 / 13.4 ps at SS / TT / FF | own checks |
 | Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | whole sign-off |
 | Outline | about 2:1, fixed at RTL freeze | top 540.000 x 270.000 um (2.0:1, 145,800 of at most 147,500 um2); partition 120.528 x 156.600 um (18,875 of at most 19,100 um2) | whole sign-off, goals |
 | Utilization, partition | 54%, held between 53% and 55% | 53.97% routed | whole sign-off, placement; own checks |
 | Channels between partitions | at most 12 um | 10.368 um | own checks, floorplan |
 | Routing layers | M1-M6 partition, M1-M7 top | as specified | own checks, floorplan |
-| Router and sign-off DRC | 0 | 0 at both levels; at least 120 of 208 windows (partition, five runs) and 463 of 1,458 (top, three runs) | `runs/signoff_whole.rst` |
-| Off-list instances | 0 | 0 at both levels, routed netlists | `runs/vt_report.rst`, release ddac425 |
-| SLVT share | at most 28% | 2.59% partition, 2.36% top, routed | same |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.41% VDD and 1.68% VSS, with each partition's 24.45 mW and the bump model | whole sign-off |
-| Cells | 24,000 + 16,000 estimated | 44,656 partition, 54,001 top, placed; 232,625 in all | whole sign-off, placement |
+| Global route of the top | no overflow before detailed routing | 0 gcell edges | `runs/pnr_north_strip.rst` |
+| Router and sign-off DRC | 0 | 0 at both levels; top 292 windows in each of three runs | whole sign-off, DRC seeds |
+| Off-list instances | 0 | 0 at both levels, routed netlists | `runs/vt_report.rst` |
+| SLVT share | at most 28% | 2.59% partition, 2.83% top, routed | same |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.70% VDD and 1.39% VSS, with each partition's 24.45 mW and the bump model | whole sign-off |
+| Cells | 24,000 + 16,000 estimated | 44,656 partition, 53,839 top, placed; 232,463 in all | whole sign-off, placement |
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload`, partition sign-off |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.635 | same |
 | Block-ack resolution | at most 26 cycles | 14 in the workload, 26 in the hardest directed case | same; `runs/bench_mutants.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 17 of 20; top 26 of 30 and 14 of 20 | whole sign-off |
-| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.1% | whole sign-off |
-| Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks, 091b73c |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | whole sign-off |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.4% and 98.3% | whole sign-off |
+| Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
 
 Open items go in `signoff/pending` with their figures, and there are none
 now. Known weaknesses that no check measures yet:
@@ -111,22 +105,22 @@ now. Known weaknesses that no check measures yet:
   flight, the most-free-slots choice and a second session
   (`doc/models.rst`).
 - The DRC deck runs on a sample of windows at each level.
-- The top's mutants meet their bars with no margin (26 of 30, and 14 of 20
-  in control). The partition's two survivors are argued equivalent by
-  reading (14) or left free by the specification (29)
-  (`runs/bench_mutants.rst`).
-- Hold margins are thin: +5.4 ps at the partition's north inputs in its own
-  run and +4.4 ps on a functional-mode scan input in flat timing. The top
-  drives each partition's clock pin early by the partition's insertion
-  delay, which includes its SRAM clock pins, so the partition's boundary
-  flops run up to 69 ps ahead of the top's at SS (`runs/pnr_frozen_outline.rst`).
-- At the frozen outline the top's north strip is 108 um tall, and global
-  routing reports 1,606 gcell edges up to three tracks short there. The
-  detailed router finishes clean.
-- The bump model places its east column of bumps on the die edge, where
-  the four VSS sites meet no strap, so the top's VSS drop is judged with 45
-  VSS bumps against 49 VDD bumps. That errs on the high side, but the chip's
-  own bump plan must be checked again (`doc/integration.rst`, Power).
+- Five mutants survive: top 23 (out of reach of any run), top 100 and
+  partition 14, 93 and 106 (argued equivalent by reading, not proved), and
+  partition 29 (left free by the specification). Several new bench phases
+  reach only the session, link, row or slot that the draw named, and two
+  depend on timing that the bench cannot see (`runs/bench_mutants.rst`).
+- The partition keeps +5.4 ps of hold on its north inputs in its own run,
+  against its port budgets; in flat timing the same paths have 46.6 ps.
+- The top's clock balance compares the port registers' mean with the middle
+  of their partners' range, and only flat timing judges the worst pair.
+  The slow and fast corners disagree by 10 to 15 ps at each partition pin,
+  which the step splits between them.
+- M6 keeps a tenth back for detailed routing at the top, against the kit's
+  quarter, on the evidence of the congestion map. The global route counts
+  no overflow, but its tightest area along the banks stands at 117% of what
+  detailed routing can fill. The detailed router and three DRC runs found
+  nothing, and no study of the router's need was made.
 - `BA_BITS_PER_CYCLE` stays at 64: no value from 32 to 128 brings the
   partition near its 24,000-cell estimate (`doc/plan.rst`).
 
