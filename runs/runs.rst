@@ -40,6 +40,8 @@ release 1.0, ddac425, clean       ampdu_top  GDS, views     +12.7     0         
 north strip, aim 0.6, M6 10%      ampdu_top  global route   +33.6     0          open    0             not run        trial
 boundary clock, be090c5           ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
 boundary clock, be090c5           ampdu_top  GDS, views     +73.8     0          +7.5    0             0              63.2%
+release 1.1, 640ee05, clean       ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
+release 1.1, 640ee05, clean       ampdu_top  GDS, views     +73.8     0          +7.5    0             0              63.2%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such

@@ -13,11 +13,17 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
-**Release 1.1.** Both levels pass whole sign-off runs at the layout of
-this release, and the project's own checks pass 13 of 13. Its
-clean-checkout `make signoff` is recorded in `runs/release_1_1.rst` once it
-has run. Nothing is pending. The figures below are those of release 1.1.
-Release 1.0 (commit ddac425) stays buildable from its own commit.
+**Release 1.1 is commit 640ee05.** From a clean checkout of it, with an
+empty build folder, `make signoff` ran in one sitting in 2,939 s and ended
+in SIGNOFF PASS at both levels (`ampdu_link`: 29 passed; `ampdu_top`: 30
+passed, `levels` and `record` included) with the project's own checks
+passing 13 of 13. Every figure it recorded equals the committed
+`runs/signoff.csv`, the routed DEFs equal those that the whole runs judged,
+and `make` then built the hand-off views, whose check passed
+(`runs/release_1_1.rst`). Nothing is pending, so nothing is left unsigned.
+The figures below are those of release 1.1. Release 1.0 (commit ddac425)
+stays buildable from its own commit. The commits after 640ee05 change only
+the README and `runs/`.
 
 What changed from release 1.0, with the RTL still frozen at bc23b58:
 
@@ -50,8 +56,9 @@ own checks passed 13 of 13 on the same layout, and two more DRC `--seed`
 runs of the top passed, 292 windows each. What these runs leave out: the
 rest of each die's DRC windows, and the SRAMs' timing, power and IR drop,
 which rest on a typical view only and are estimates. The CI sequence
-(`make test`, 16 steps) passed on a clean clone of commit 0ef67fe with an
-empty home folder in 39 minutes, on a loaded machine.
+(`make test`, 16 steps) passed on clean clones with an empty home folder,
+of commit 0ef67fe in 39 minutes and of 86fd0b0, after the last change to
+the scripts, in 33 minutes, both on a loaded machine.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -140,6 +147,9 @@ equivalence check and sign-off's early checks.
 | `make` | synthesis, layout of both levels and the hand-off views in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode and the routed database of each level) |
 | `make signoff` | every level to GDS, the sign-off command on each, then the project's own checks (`scripts/own_checks.sh`) |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make flat-timing` | the top with four copies of the routed partition, timed flat in both modes at three corners, with the 30 ps bound on boundary skew |
+| `make congestion-picture` | the top's global route with every gcell edge over capacity marked (`runs/ampdu_top_congestion.png`) |
+| `make bump-model` | the top's bump model for the IR drop check, regenerated from the floorplan into `signoff/ampdu_top_bumps.toml` |
 
 The routed databases and GDS of both levels land in
 `build/flow/LEVEL/results/asap7/LEVEL/base/` (`6_final.odb`, `6_final.def`,
