@@ -58,7 +58,8 @@ rest of each die's DRC windows, and the SRAMs' timing, power and IR drop,
 which rest on a typical view only and are estimates. The CI sequence
 (`make test`, 16 steps) passed on clean clones with an empty home folder,
 of commit 0ef67fe in 39 minutes and of 86fd0b0, after the last change to
-the scripts, in 33 minutes, both on a loaded machine.
+the scripts, in 33 minutes, both on a loaded machine, and of d173778, with
+the release records, in 22 minutes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
