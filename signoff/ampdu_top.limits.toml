@@ -77,6 +77,12 @@ max = 2.0
 figure = "bench_ba_resolve_cycles"
 max = 26  # at 64 bitmap bits a cycle
 
+# BLOCK-ACK RESOLUTION, THE LONGEST OVER EVERY RUN
+# Each run prints its own longest resolution as FIGURE ba_resolve_cycles.
+[[goal]]
+figure = "bench_max_ba_resolve_cycles"
+max = 26
+
 # OUTLINE, FIXED AT RTL FREEZE
 # 540.000 x 270.000 um, 2:1, with about 1% of room
 [[goal]]
