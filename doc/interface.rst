@@ -231,6 +231,10 @@ Case                                                  Outcome
 ===================================================== ===========================================================
 Updates to one row from different links, back to back Both merge, no stall, one every two cycles at the bank.
                                                       The order between them is free, the row is their OR.
+Updates to one row from different links, same cycle   Accepted together as one MERGE, each link's credit
+                                                      returns in the same cycle.
+Link updates and an allocator or SET operation, one   The link updates are accepted first. The other waits for a
+bank                                                  cycle in which no link update waits for that bank.
 Number requests of input and links, same cycle        Round robin among the five requesters. While a link can
                                                       be granted a number of a session, every request of the
                                                       input for that session is refused, so the session's

@@ -266,8 +266,13 @@ take a batch of retries.
 Scoreboard banks and the allocator pipeline
 -------------------------------------------
 
-A bank accepts four operations through the crossbar, which arbitrates round
-robin among the four links, the allocator and the retry queue for each bank.
+A bank accepts four operations through the crossbar, which arbitrates each
+bank in every second cycle. Row updates of the links go first, round robin
+among the links whose oldest update names a row of the bank. Every other link
+whose oldest update names the same row is accepted in the same cycle, and the
+bank takes one MERGE with the OR of their masks. The allocator and the retry
+queue take their turn, round robin between them, in a cycle in which no link
+update waits for the bank.
 
 ========= ===================================================================
 Operation Effect

@@ -134,31 +134,60 @@ module sb_xbar import ampdu_pkg::*; (
   end
 
   // BANK ARBITERS
+  // Row updates of the links go ahead of the allocator and the SET port. The round robin picks one source, and
+  // every other link whose head names the same scoreboard row as the picked link is accepted with it, its mask
+  // ORed into the one MERGE. The heads are compared pairwise beside the arbiter, to keep the grant path short.
   logic [NUM_BANKS-1:0][SOURCES-1:0] request;
+  logic [NUM_BANKS-1:0][SOURCES-1:0] offered;
+  logic [NUM_BANKS-1:0][SOURCES-1:0] winner;
   logic [NUM_BANKS-1:0][SOURCES-1:0] grant;
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0] same_row;
   logic arbitrate;
 
   // Accept only in odd cycles, so that every bank reads in the even one after
   assign arbitrate = phase_odd && !sweeping;
 
+  always_comb begin
+    for (int first = 0; first < NUM_LINKS; first++) begin
+      for (int second = 0; second < NUM_LINKS; second++) begin
+        same_row[first][second] = {head_sid[first], head_row[first]} == {head_sid[second], head_row[second]};
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    logic [NUM_LINKS-1:0] joined;
+
     for (genvar link = 0; link < NUM_LINKS; link++) begin : g_request
       assign request[bank][link] = head_valid[link] && (head_row[link][1:0] == bank);
     end
     assign request[bank][SOURCE_ALLOC] = alloc_valid && (alloc_bank == bank);
     assign request[bank][SOURCE_SET] = set_pending && (set_pending_seq[8:7] == bank);
+    assign offered[bank] = (request[bank][NUM_LINKS-1:0] != '0) ? {2'b00, request[bank][NUM_LINKS-1:0]}
+                                                                 : request[bank];
 
     sb_rr_arbiter #(.N(SOURCES)) u_arbiter (
       .clk(clk),
       .rst_n(rst_n),
       .enable(arbitrate),
-      .request(request[bank]),
-      .grant(grant[bank])
+      .request(offered[bank]),
+      .grant(winner[bank])
     );
+
+    always_comb begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        joined[link] = 1'b0;
+        for (int picked = 0; picked < NUM_LINKS; picked++) begin
+          joined[link] = joined[link] | (winner[bank][picked] && same_row[picked][link]);
+        end
+      end
+    end
+
+    assign grant[bank] = {winner[bank][SOURCES-1:NUM_LINKS], joined & request[bank][NUM_LINKS-1:0]};
 
     // Operation mux
     always_comb begin
-      bank_valid[bank] = (grant[bank] != '0);
+      bank_valid[bank] = (winner[bank] != '0);
       bank_code[bank] = SB_MERGE;
       bank_row[bank] = '0;
       bank_mask[bank] = '0;
