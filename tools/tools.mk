@@ -5,4 +5,6 @@ include $(TOOLS_DIR)/synth.mk
 include $(TOOLS_DIR)/pnr.mk
 include $(TOOLS_DIR)/sim.mk
 include $(TOOLS_DIR)/eqcheck.mk
+include $(TOOLS_DIR)/eco_patch.mk
+include $(TOOLS_DIR)/eco.mk
 include $(TOOLS_DIR)/installed.mk
