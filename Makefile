@@ -79,6 +79,26 @@ test-check-handoff:
 	rm -rf $(HANDOFF_TEST_DIR) $(HANDOFF_TEST_DIR).log
 	@echo "test-check-handoff: PASS, the check failed on the broken copy and named both views"
 
+# RELEASE 1.1
+# The functional ECO of release 1.2 starts from release 1.1's routed top, which is rebuilt here from the
+# release commit's own sources, with a build folder of its own. The layout flow repeats exactly at the
+# same core count, so the routed DEFs equal those that release 1.1 signed off.
+RELEASE_1_1_COMMIT := 640ee0541664eb5b6c9f40d3543394a57a078d92
+RELEASE_1_1_DIR    := $(CURDIR)/build/release_1_1
+RELEASE_1_1_TOP    := $(RELEASE_1_1_DIR)/src/build/flow/ampdu_top/results/asap7/ampdu_top/base
+
+.PHONY: release-1-1
+release-1-1: $(RELEASE_1_1_TOP)/6_final.odb
+
+$(RELEASE_1_1_DIR)/src/Makefile:
+	rm -rf $(RELEASE_1_1_DIR)/src && mkdir -p $(RELEASE_1_1_DIR)/src/build
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)/src
+
+$(RELEASE_1_1_TOP)/6_final.odb $(RELEASE_1_1_TOP)/6_final.v $(RELEASE_1_1_TOP)/6_final.def $(RELEASE_1_1_TOP)/5_route.odb &: $(RELEASE_1_1_DIR)/src/Makefile
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/src celllist synth layout PNR_CORES=8 \
+	  > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	md5sum $(RELEASE_1_1_TOP)/6_final.def $(RELEASE_1_1_DIR)/src/build/flow/ampdu_link/results/asap7/ampdu_link/base/6_final.def
+
 # SIGN-OFF
 # The partition is judged whole first, since the top's levels check reads its verdict. The
 # project's own checks follow on the same layout.

@@ -135,3 +135,12 @@ reason = "every register write is whole, so the byte strobes are ignored as the 
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave answers in the cycle after the setup phase, which is the access phase for any master that follows the APB protocol, so penable adds no information"
+
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# The crossbar change of release 1.2 was tried as a functional ECO of release 1.1's routed top and left
+# setup 444 ps or more short (runs/eco_block_ack.rst), so the top was laid out again from its frozen
+# floorplan scripts. Ports, pin shapes, pin order and outline must be those of the released layout. The
+# placement is new and is not compared.
+[frozen]
+start = "build/release_1_1/src/build/flow/ampdu_top/results/asap7/ampdu_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
