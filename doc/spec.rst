@@ -267,7 +267,9 @@ Scoreboard banks and the allocator pipeline
 -------------------------------------------
 
 A bank accepts four operations through the crossbar, which arbitrates each
-bank in every second cycle. Row updates of the links go first, round robin
+bank in every second cycle, banks 0 and 2 in one phase and banks 1 and 3 in
+the other, so that a link's updates to consecutive rows, which lie
+in consecutive banks, can leave in consecutive cycles. Row updates of the links go first, round robin
 among the links whose oldest update names a row of the bank. Every other link
 whose oldest update names the same row is accepted in the same cycle, and the
 bank takes one MERGE with the OR of their masks. The allocator and the retry
@@ -284,8 +286,8 @@ WALK      counts consecutive set bits of a row from a start bit, clears them,
 CLEAR     writes a zero row
 ========= ===================================================================
 
-The SRAM is single-ported. Reads take even cycles and writes odd cycles. An
-operation is read in cycle t, its data is captured at t+1, the merged row is
+The SRAM is single-ported. Each bank reads in the cycles after its
+acceptance cycles and writes in the others. An operation is read in cycle t, its data is captured at t+1, the merged row is
 registered in the write-data flop at t+2 and written at t+3. The next
 operation is read at t+2, before that write, so when both name the same row
 its merge selects the write-data flop in place of its captured data. The

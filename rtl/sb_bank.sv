@@ -1,4 +1,4 @@
-// One scoreboard bank: a 256x128 SRAM behind a read-even, write-odd merge pipeline.
+// One scoreboard bank: a 256x128 SRAM behind a merge pipeline that reads and writes in alternate cycles.
 module sb_bank import ampdu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -8,7 +8,7 @@ module sb_bank import ampdu_pkg::*; (
   input  logic sweep,
   input  logic [7:0] sweep_row,
 
-  // OPERATION FROM THE CROSSBAR, ACCEPTED IN AN ODD CYCLE
+  // OPERATION FROM THE CROSSBAR, ACCEPTED EVERY SECOND CYCLE
   input  logic op_valid,
   input  logic [1:0] op_code,
   input  logic [7:0] op_row,                // {sid, n[9]}
@@ -48,7 +48,7 @@ module sb_bank import ampdu_pkg::*; (
     return index;
   endfunction
 
-  // STAGE 1, READ (EVEN CYCLE)
+  // STAGE 1, READ
   logic s1_valid;
   logic [1:0] s1_code;
   logic [7:0] s1_row;
@@ -80,7 +80,7 @@ module sb_bank import ampdu_pkg::*; (
     s1_mask <= op_mask;
   end
 
-  // STAGE 2, READ DATA ARRIVES (ODD CYCLE)
+  // STAGE 2, READ DATA ARRIVES
   logic s2_valid;
   logic [1:0] s2_code;
   logic [7:0] s2_row;
@@ -118,7 +118,7 @@ module sb_bank import ampdu_pkg::*; (
     s2_mask <= s1_mask_full;
   end
 
-  // STAGE 3, CAPTURE AND MERGE (EVEN CYCLE)
+  // STAGE 3, CAPTURE AND MERGE
   logic s3_valid;
   logic [1:0] s3_code;
   logic [7:0] s3_row;
@@ -171,7 +171,7 @@ module sb_bank import ampdu_pkg::*; (
     endcase
   end
 
-  // STAGE 4, WRITE (ODD CYCLE)
+  // STAGE 4, WRITE
   logic s4_valid;
   logic s4_walk;
   logic [6:0] s4_bit;

@@ -142,10 +142,7 @@ module sb_xbar import ampdu_pkg::*; (
   logic [NUM_BANKS-1:0][SOURCES-1:0] winner;
   logic [NUM_BANKS-1:0][SOURCES-1:0] grant;
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] same_row;
-  logic arbitrate;
-
-  // Accept only in odd cycles, so that every bank reads in the even one after
-  assign arbitrate = phase_odd && !sweeping;
+  logic [NUM_BANKS-1:0] arbitrate;
 
   always_comb begin
     for (int first = 0; first < NUM_LINKS; first++) begin
@@ -166,10 +163,14 @@ module sb_xbar import ampdu_pkg::*; (
     assign offered[bank] = (request[bank][NUM_LINKS-1:0] != '0) ? {2'b00, request[bank][NUM_LINKS-1:0]}
                                                                  : request[bank];
 
+    // Banks 0 and 2 accept in odd cycles and banks 1 and 3 in even ones, each every second cycle, so that
+    // a link's updates to consecutive rows, which go to consecutive banks, can leave in consecutive cycles.
+    assign arbitrate[bank] = (phase_odd ^ (bank % 2 == 1)) && !sweeping;
+
     sb_rr_arbiter #(.N(SOURCES)) u_arbiter (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(arbitrate),
+      .enable(arbitrate[bank]),
       .request(offered[bank]),
       .grant(winner[bank])
     );
