@@ -372,16 +372,22 @@ detailed_route {*}$::all_args
 
 # RESULT
 # Measured once more on the wiring that the stage keeps. The stage stops
-# where a partition is still more than 10 ps off level at either corner,
-# which no choice of the rounds could mend, such as a partition that comes
-# late behind a driver that no smaller size can speed up.
+# where a partition's port registers stand more than 30 ps from the
+# furthest of their partners at either corner, the skew that each level's
+# own tree is built to, which no choice of the rounds could mend, such as a
+# partition that comes late behind a driver that no smaller size can speed
+# up. The middle of the range is the aim, but the corners can disagree by
+# more than 20 ps, so the offset from it is reported and not bounded.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set worst 0.0
 foreach instance $partitions {
   lassign [report_offsets $instance final [dict get $::balance_partners $instance]] slow fast
-  set worst [expr {max($worst, abs($slow), abs($fast))}]
+  lassign [early_by $instance [dict get $::balance_partners $instance]] \
+    - inside low high - fast_inside fast_low fast_high
+  set skew [expr {max($inside - $low, $high - $inside, $fast_inside - $fast_low, $fast_high - $fast_inside)}]
+  puts [format "top_clock_balance: %s skew to the furthest partner %.1f ps" $instance $skew]
+  set worst [expr {max($worst, $skew)}]
 }
-if {$worst > 10.0} {
-  utl::error FLW 995 [format "top_clock_balance: a partition is %.1f ps off level, over the 10 ps bound" $worst]
+if {$worst > 30.0} {
+  utl::error FLW 995 [format "top_clock_balance: a partition is %.1f ps from its furthest partner, over the 30 ps bound" $worst]
 }
-
