@@ -193,6 +193,74 @@ corners. Flat timing then reads 10.7, 11.3 and 13.4 ps of boundary skew at
 the slow, typical and fast corners (runs record "Clock at the partition
 boundary").
 
+Block-ack resolution
+--------------------
+
+The specification allows 26 cycles for a 1,024-bit report, from its first
+beat accepted on ``ba`` to its last row update accepted by its bank, also
+when every link of one session reports in the same cycle. We count from the
+cycle in which the header is accepted at the partition's pins (cycle 0),
+with the beats back to back, 64 bitmap bits a cycle.
+
+============================================== ===== ================================
+Stage                                          Cycle Note
+============================================== ===== ================================
+Header in the partition's port registers       1     the top's resolution timer starts
+Bitmap beat ``j`` resolved by step ``j``       j+2   16 steps, the last in cycle 17
+Last row ready and sent, credit in hand        18    19 when the row waits for the
+                                                     wrap chunk or another held row
+Update in the partition's output registers     19
+Update at the head of the link's buffer        20    written at the end of cycle 19
+Accepted by its bank                           20-21 a bank accepts every second
+                                                     cycle, in a phase of its own
+============================================== ===== ================================
+
+An update that meets nothing is accepted 20 to 22 cycles after the header,
+so at most two operations can stand ahead of the last one in its bank.
+
+What competes is the bank. Each bank takes one operation every two cycles.
+A link sends at most one row every two cycles, and its consecutive rows lie
+in consecutive banks. Every link of a session that holds own numbers up to
+its last beat sends its last row in cycle 18 or 19, and those rows meet in
+one bank when their start numbers put them there. In release 1.1 the
+crossbar accepted one link's update per bank, round robin with the
+allocator's walks and the retry queue's SETs, and all banks in the same
+phase. Four last updates in one bank were then accepted in cycles 21, 23,
+25 and 27, a walk and a SET ahead of them added four cycles, and a link
+whose earlier updates waited behind another link's in a bank reached its
+last row later still. The directed runs measured 29 cycles with the four
+last rows in one row of a bank, 29 with two rows of one bank, 31 with drops
+and a walk at that bank, and 35 with a link's credits out
+(runs record "Block-ack resolution in the worst case").
+
+We weighed five ways:
+
+* Serving the last rows ahead of walks and SETs. Four updates still need
+  eight cycles at one bank.
+* More credits. They add no bank time, and a link's updates leave its
+  buffer in order.
+* A shorter resolver pipeline, the last row one cycle earlier. It saves
+  one cycle, changes the partition and its views, and four updates still
+  need eight cycles.
+* A bank that accepts every cycle. The SRAM is single-ported and every
+  operation reads and writes.
+* Joining updates to one row in the crossbar, with the links ahead of the
+  allocator and the SET port, and the banks' phases staggered. This was
+  taken.
+
+A session has two rows in each bank, so the last updates of its links are
+at most two operations once updates to one row join. With the links ahead,
+walks and SETs never stand before them, and they wait only in a cycle in
+which no link update waits for that bank. With banks 0 and 2 in one phase
+and banks 1 and 3 in the other, a link's updates to consecutive rows leave
+in consecutive cycles, so a link held back once at a busy bank catches up
+at the next instead of falling two cycles behind for the rest of its
+report. The cost is a 4x4 comparison of the buffer heads and a shorter
+turn for the allocator at a bank that link updates keep busy. The
+directed runs measure 22 to 24 cycles for the cases above, and the sweep
+of every start alignment of four links (``make resolve-sweep``) finds no
+case over 26.
+
 Scan
 ----
 

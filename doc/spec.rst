@@ -180,8 +180,9 @@ sent are not set.
 
 Resolution time is counted from the report's first beat accepted on ``ba``
 to its last row update accepted by its bank. With 64 bits a cycle it is at
-most 26 cycles for a 1,024-bit report, also when every link of one session
-reports in the same cycle.
+most 26 cycles for a 1,024-bit report whose beats come back to back, also
+when every link of one session reports in the same cycle. Cycles in which
+the MAC holds a beat back add to it.
 
 Acknowledged slots are freed. Failed slots stay in state RETRY with their
 entry, so that resolution never waits for the retry queue. A RETRY slot is

@@ -23,6 +23,7 @@ module ampdu_tb;
 
   // RUN SELECTION
   string test_name = "workload";
+  string phase_name = "workload";
   int unsigned seed = 1;
   real clk_period_ns = 1.25;
   longint watchdog_cycles = 20000;         // from the start of the current phase
@@ -175,6 +176,8 @@ module ampdu_tb;
   ampdu_model model;
   int error_count = 0;
   bit finishing = 1'b0;
+  bit beats_paced = 1'b0;                   // the MAC held report beats back since the register was cleared
+  int resolve_longest = 0;                  // PERF_BA_RESOLVE_MAX over the run
 
   function automatic void fail(string message);
     error_count++;
@@ -192,13 +195,20 @@ module ampdu_tb;
     end
   endfunction
 
-  task automatic finish_run();
+  // The watchdog calls this while another process may be driving APB, so it leaves the last read out
+  task automatic finish_run(input bit read_resolve = 1'b1);
+    longint run_cycles;
     if (finishing) begin
       return;
     end
     finishing = 1'b1;
+    run_cycles = cycle;
+    if (read_resolve) begin
+      note_resolve();
+    end
     flush_model_errors();
-    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE cycles %0d", run_cycles);
+    $display("FIGURE ba_resolve_cycles %0d", resolve_longest);
     if (model != null) begin
       $display("run %s: %0d descriptors accepted, %0d MPDUs acknowledged, %0d failures, %0d resends, %0d reports",
                test_name, model.accepted, model.acked, model.failures, model.resends, model.reports_resolved);
@@ -247,6 +257,8 @@ module ampdu_tb;
   int ssn_ahead [NUM_LINKS] = '{default: 0}; // next report's start minus its lowest own number, if not 0
   int foreign_ack [NUM_LINKS] = '{default: -1}; // number that the next report also marks, whoever holds it
   int header_pause [NUM_LINKS] = '{default: 0}; // cycles between the next report's header and its first bitmap beat
+  int fixed_ssn [NUM_LINKS] = '{default: -1};    // start number of the next report, 1,024 bits, if not -1
+  bit fit_reports = 1'b0;                   // smallest bitmap that reaches every own number from the lowest
   int size_weight [4] = '{1, 1, 1, 1};
   logic [NUM_LINKS-1:0] sync_mask = '0;
   int fail_start_left [NUM_SESSIONS] = '{default: 0};
@@ -277,6 +289,12 @@ module ampdu_tb;
   int mpdus_seen [NUM_LINKS] = '{default: 0};
   int reports_seen [NUM_LINKS] = '{default: 0};
   int synchronized_reports = 0;
+  longint report_first_cycle [NUM_LINKS] = '{default: -1};  // first beat of the latest report taken
+  longint report_last_cycle [NUM_LINKS] = '{default: -1};
+  longint last_activity [NUM_LINKS] = '{default: 0};       // last MPDU offered or report beat taken
+  int last_report_mpdus [NUM_LINKS] = '{default: 0};        // MPDUs that the latest resolved report covered
+  int hold_from_arrival [NUM_LINKS] = '{default: -1};       // hold the report of the first A-MPDU with this arrival or later
+  bit reports_since_reset = 1'b0;
   int mpdus_in_apb_reset = 0;
   int preferred_marked = 0;
 
@@ -291,12 +309,12 @@ module ampdu_tb;
       if (model != null && model.live > 0 && cycle - last_progress > STALL_CYCLES) begin
         fail($sformatf("no transfer for %0d cycles with %0d MPDUs live", STALL_CYCLES, model.live));
         dump_state();
-        finish_run();
+        finish_run(1'b0);
       end
     end
     fail($sformatf("watchdog: run %s passed %0d cycles in one phase", test_name, watchdog_cycles));
     dump_state();
-    finish_run();
+    finish_run(1'b0);
   endtask
 
   // APB DRIVER
@@ -523,8 +541,32 @@ module ampdu_tb;
   endtask
 
   task automatic perf_clear();
+    note_resolve();
     apb_write(REG_PERF_CTRL, 32'h1);
     model.clear_perf();
+    beats_paced = 1'b0;
+  endtask
+
+  // Keeps the longest resolution of the run. Until a report beat has been taken since the last core reset the
+  // register can only read 0, so no access is made, which leaves the timing of a run's traffic as it was. The
+  // main random stream is put back after the read, so the traffic that follows does not change either.
+  task automatic note_resolve();
+    logic [31:0] data;
+    longint unsigned stream_state;
+    if (!reports_since_reset || in_core_reset || apb_busy) begin
+      return;
+    end
+    stream_state = rng_state[RNG_MAIN];
+    apb_read(REG_PERF_BA_RESOLVE_MAX, data);
+    rng_state[RNG_MAIN] = stream_state;
+    // The specification's bound is for beats that come back to back. A reading that covers a report whose
+    // beats the MAC held back is printed and left out of the figure.
+    if (beats_paced) begin
+      $display("ba_resolve in phase %s, with report beats held back by the MAC, not in the figure: %0d cycles",
+               phase_name, data);
+    end else if (int'(data) > resolve_longest) begin
+      resolve_longest = int'(data);
+    end
   endtask
 
   task automatic check_counters(input string when);
@@ -756,7 +798,26 @@ module ampdu_tb;
       end
     end
     ssn = low_seq;
-    if (ssn_ahead[link] != 0) begin
+    if (fixed_ssn[link] >= 0) begin
+      size_code = BA_SIZE_1024;
+      size = 1024;
+      ssn = fixed_ssn[link];
+      fixed_ssn[link] = -1;
+    end else if (fit_reports) begin
+      foreach (lm.out[i]) begin
+        distance = seq_distance(session.seq_of(session.window_start), lm.out[i].seq);
+        if (distance < seq_distance(session.seq_of(session.window_start), ssn)) begin
+          ssn = lm.out[i].seq;
+        end
+      end
+      size_code = BA_SIZE_64;
+      foreach (lm.out[i]) begin
+        while (size_code != BA_SIZE_1024 && seq_distance(ssn, lm.out[i].seq) >= bitmap_bits(size_code)) begin
+          size_code++;
+        end
+      end
+      size = bitmap_bits(size_code);
+    end else if (ssn_ahead[link] != 0) begin
       size_code = BA_SIZE_1024;
       size = 1024;
       ssn = (low_seq + ssn_ahead[link] + SEQ_SPACE) % SEQ_SPACE;
@@ -834,6 +895,7 @@ module ampdu_tb;
         return;
       end
       if (just_taken && index == 1 && header_pause[link] > 0) begin
+        beats_paced = 1'b1;
         ba_valid[link] = 1'b0;
         ba_last[link] = 1'b0;
         repeat (header_pause[link]) @(negedge clk);
@@ -842,6 +904,7 @@ module ampdu_tb;
         continue;
       end
       if (just_taken && chance(stream, beat_gap_pct)) begin
+        beats_paced = 1'b1;
         ba_valid[link] = 1'b0;
         ba_last[link] = 1'b0;
         just_taken = 1'b0;
@@ -960,6 +1023,9 @@ module ampdu_tb;
     end
     held_valid[link] = (mpdu_valid[link] === 1'b1) && !mpdu_ready[link];
     held_data[link] = mpdu_data[link];
+    if (mpdu_valid[link] === 1'b1) begin
+      last_activity[link] = cycle;
+    end
 
     if (mpdu_valid[link] === 1'b1 && mpdu_ready[link]) begin
       if ($isunknown(mpdu_data[link])) begin
@@ -975,14 +1041,31 @@ module ampdu_tb;
         awaiting[link] = 1'b1;
         outstanding_offer_seen[link] = 1'b0;
         ampdu_done_cycle[link] = cycle;
+        if (hold_from_arrival[link] >= 0) begin
+          foreach (model.links[link].out[i]) begin
+            if (model.links[link].out[i].arrival >= hold_from_arrival[link]) begin
+              report_hold[link] = 1'b1;
+            end
+          end
+          if (report_hold[link]) begin
+            hold_from_arrival[link] = -1;
+          end
+        end
       end
     end
 
     if (ba_valid[link] && ba_ready[link] === 1'b1) begin
+      if (beats_rx[link].size() == 0) begin
+        report_first_cycle[link] = cycle;
+      end
       beats_rx[link].push_back(ba_data[link]);
       ba_taken[link]++;
       last_progress = cycle;
+      last_activity[link] = cycle;
+      reports_since_reset = 1'b1;
       if (ba_last[link]) begin
+        report_last_cycle[link] = cycle;
+        last_report_mpdus[link] = model.links[link].out.size();
         result = model.report(link, beats_rx[link]);
         beats_rx[link].delete();
         reports_seen[link]++;
@@ -1251,6 +1334,7 @@ module ampdu_tb;
   task automatic core_reset_begin();
     rst_n = 1'b0;
     in_core_reset = 1'b1;
+    reports_since_reset = 1'b0;
     core_epoch++;
     qm_enable = 1'b0;
     qm_desc_valid = 1'b0;
@@ -1309,6 +1393,9 @@ module ampdu_tb;
     ssn_ahead = '{default: 0};
     foreign_ack = '{default: -1};
     header_pause = '{default: 0};
+    fixed_ssn = '{default: -1};
+    fit_reports = 1'b0;
+    hold_from_arrival = '{default: -1};
     size_weight = '{1, 1, 1, 1};
     sync_mask = '0;
     qm_gap_pct = 0;
@@ -1410,7 +1497,6 @@ module ampdu_tb;
     $display("FIGURE grant_interval_cycles %0.3f", grant_interval);
     $display("FIGURE grant_latency_cycles %0d", grant_latency);
     $display("FIGURE bank_update_interval_cycles %0.3f", bank_interval);
-    $display("FIGURE ba_resolve_cycles %0d", resolve);
     if (answers == 0 || grant_interval > 2.0) begin
       fail($sformatf("grant_interval_cycles %0.3f misses its target of 2.0", grant_interval));
     end
@@ -1473,6 +1559,7 @@ module ampdu_tb;
     link_state_before = model.link_state_value(3, 13);
 
     // A core access in flight when rst_n falls
+    note_resolve();
     fork
       apb_transfer(1'b0, link_state_addr(3, 13), '0, 1'b0, data, error, waits, completed);
       begin
@@ -1840,6 +1927,380 @@ module ampdu_tb;
     drain(4000);
     check_sess_status(WRAP_ROW_SESSION, 1'b1, 1'b0, "once all its MPDUs were acknowledged");
     end_of_run_accounting();
+  endtask
+
+  // RUN: FOUR 1,024-BIT REPORTS ENDING IN ONE BANK
+  // Session 64 uses all four links with a window of 1,024. It takes MPDUs of 11,040, 1,376 and 168 bytes, in
+  // that order, once in each of the eight rows of the window, and one-byte MPDUs between them. Links 0, 2 and 3
+  // are held by session 65 with fewer free slots than link 1, whose limit of 171 bytes fits only the one-byte
+  // MPDUs, so link 1 returns the 24 long ones to the retry queue. Links 2, 3 and 0 are then freed in that order
+  // with limits of 1,376, 11,040 and 100,000 bytes and eight MPDUs. Each is handed every long MPDU still
+  // queued, keeps the eight of one length, one in every row, and returns the longer ones. Link 1 keeps one-byte
+  // MPDUs that came after the last long ones. The four reports are then released in the same cycle, each with
+  // an own number of every link in its last 64-bit word.
+  //
+  // From 2,173 the long MPDUs lie at 2,173 and at the start of rows 1 to 7, and a report from 1,984 ends with
+  // the word 2,944 to 3,007, in row 7. From 2,557, in row 3, they lie at the start of rows 4 to 7 and 0 to 3,
+  // link 0 also keeps the first number, and a report from 2,496 starts and ends in row 3, the row of the
+  // window start.
+  localparam int WORST_SESSION = 64;
+  localparam int WORST_HOLDER = 65;
+  localparam int WORST_BURST_SESSION = 66;
+  localparam int WORST_START = 2173;
+  localparam int WORST_HIGH_SSN = 1984;             // last word in row 7
+  localparam int WORST_LOW_SSN = 1472;              // last word 2,432 to 2,495, in row 3
+  localparam int WORST_WRAP_START = 2557;
+  localparam int WORST_WRAP_SSN = 2496;
+  localparam int WORST_TAIL = 8;                    // one-byte MPDUs after the last long ones
+  localparam int WORST_RETURNER = 1;
+  localparam int WORST_RETURNER_LIMIT = 171;        // below the shortest long MPDU with its delimiter
+  localparam int WORST_KEEPERS [3] = '{2, 3, 0};    // freed in this order
+  localparam int WORST_LONG_BYTES [3] = '{168, 1376, 11040};
+  localparam int WORST_KEEPER_LIMITS [3] = '{1376, 11040, 100000};
+  localparam int WORST_KEEPER_COUNT = 8;
+  localparam int WORST_HELD = 12;                   // slots taken on each held link
+  localparam int WORST_ROOM_MPDUS = 12;             // freed by a report of link 1 ahead of the long MPDUs
+  localparam int WORST_ROOM_CYCLES = 60;
+  localparam int WORST_IDLE_CYCLES = 200;
+  localparam int WORST_SETTLE_CYCLES = 200;         // from the last beats to the PERF read
+  localparam int WORST_BURST_START = 383;           // then 384 to 446, row 3 in bank 3
+  localparam int WORST_BURST_MPDUS = 63;
+  localparam int RESOLVE_TARGET = 26;
+
+  int unsigned worst_long [3][8];                   // handles by keeper and row
+  int unsigned worst_extra;
+  int worst_rows [NUM_LINKS];                       // rows with own numbers that the reports cover
+  longint burst_failed_cycle;
+  int burst_drops_after;                            // RETRY_DROPS once the four reports were taken
+
+  function automatic int sb_row(int seq);
+    return (seq / 128) % 8;
+  endfunction
+
+  task automatic wait_directed_sent(int limit_cycles);
+    longint start;
+    start = cycle;
+    while ((qm_directed.size() > 0 || qm_desc_valid) && cycle < start + limit_cycles) begin
+      @(negedge clk);
+    end
+    if (qm_directed.size() > 0 || qm_desc_valid) begin
+      fail($sformatf("%0d directed descriptors still waiting after %0d cycles", qm_directed.size(), limit_cycles));
+    end
+  endtask
+
+  // Link 1 has the most free slots just after a report of several of its MPDUs has been resolved, or when it
+  // has had nothing to send for a while
+  task automatic wait_returner_room(int limit_cycles);
+    longint start;
+    int seen;
+    start = cycle;
+    seen = reports_seen[WORST_RETURNER];
+    while (cycle < start + limit_cycles) begin
+      if (reports_seen[WORST_RETURNER] != seen) begin
+        seen = reports_seen[WORST_RETURNER];
+        if (last_report_mpdus[WORST_RETURNER] >= WORST_ROOM_MPDUS) begin
+          wait_cycles(WORST_ROOM_CYCLES);
+          return;
+        end
+      end
+      if (!awaiting[WORST_RETURNER] && !mac_busy[WORST_RETURNER] &&
+          cycle - last_activity[WORST_RETURNER] >= WORST_IDLE_CYCLES) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("link %0d neither resolved a report nor went idle in %0d cycles", WORST_RETURNER, limit_cycles));
+  endtask
+
+  // Leaves every link with an A-MPDU of session 64 outstanding and its report held. The long MPDUs of the first
+  // row come at first_long and those of the others at the start of the following rows. With extra set, link 0
+  // also keeps an MPDU of 11,040 bytes at start, which holds the window start in its row. With burst set, link 0
+  // is held by 63 MPDUs of session 66 from burst_start plus one, and the report that frees it fails them all at
+  // a retry limit of 1.
+  task automatic worst_case_build(input int start, input int first_long, input bit extra, input bit burst,
+                                  input int burst_start);
+    int link;
+    int number;
+    int long_at;
+    bit kept;
+    longint since;
+    logic [NUM_LINKS-1:0] held;
+
+    watchdog_cycles = 15000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{1, 1, 1, 1};
+    air_max = '{2, 2, 2, 2};
+    fit_reports = 1'b1;
+    report_hold = '1;
+    report_hold[WORST_RETURNER] = 1'b0;
+    foreach (WORST_KEEPERS[i]) begin
+      write_link_state(WORST_KEEPERS[i], WORST_SESSION, WORST_KEEPER_LIMITS[i],
+                       WORST_KEEPER_COUNT + ((WORST_KEEPERS[i] == 0) ? int'(extra) : 0));
+    end
+    write_link_state(WORST_RETURNER, WORST_SESSION, WORST_RETURNER_LIMIT, 64);
+    enable_session(WORST_SESSION, start, 1024, 4'b1111);
+
+    // Links 0, 2 and 3 held
+    held = burst ? 4'b1100 : 4'b1101;
+    if (burst) begin
+      setup_session(WORST_BURST_SESSION, 4'b0001, burst_start, 1024, 100000, 64);
+      send_descriptor(WORST_BURST_SESSION, 60);
+      wait_outstanding(0, 200);
+      for (int i = 0; i < WORST_BURST_MPDUS; i++) begin
+        send_descriptor(WORST_BURST_SESSION, 60);
+      end
+      wait_directed_sent(400);
+      release_report(0, 400);
+      wait_outstanding(0, 400);
+      if (model.links[0].out.size() != WORST_BURST_MPDUS ||
+          sb_row(model.links[0].out[0].seq) != sb_row(burst_start + WORST_BURST_MPDUS)) begin
+        fail($sformatf("%s setup not reached: link 0 holds %0d MPDUs of session %0d from number %0d", phase_name,
+                       model.links[0].out.size(), model.links[0].out_sid, model.links[0].out[0].seq));
+      end
+    end
+    setup_session(WORST_HOLDER, int'(held), 0, 1024, 100000, 64);
+    for (int i = 0; i < WORST_HELD * $countones(held); i++) begin
+      send_descriptor(WORST_HOLDER, 60);
+    end
+    wait_directed_sent(400);
+    foreach (WORST_KEEPERS[i]) begin
+      wait_outstanding(WORST_KEEPERS[i], 200);
+    end
+
+    // Long MPDUs to link 1
+    number = start;
+    if (extra) begin
+      worst_extra = send_descriptor(WORST_SESSION, WORST_LONG_BYTES[2]);
+      number++;
+    end
+    for (int row = 0; row < 8; row++) begin
+      long_at = (row == 0) ? first_long : (first_long / 128 + row) * 128;
+      if (row == 0 || number < long_at) begin
+        while (number < long_at) begin
+          send_descriptor(WORST_SESSION, 1);
+          number++;
+        end
+        wait_directed_sent(2000);
+        wait_returner_room(3000);
+      end
+      for (int i = 2; i >= 0; i--) begin
+        worst_long[i][row] = send_descriptor(WORST_SESSION, WORST_LONG_BYTES[i]);
+      end
+      number += 3;
+    end
+
+    // Link 1 held once it has sent an MPDU from after the last long ones
+    hold_from_arrival[WORST_RETURNER] = number - start;
+    for (int n = 0; n < WORST_TAIL; n++) begin
+      send_descriptor(WORST_SESSION, 1);
+    end
+    wait_directed_sent(1000);
+    since = cycle;
+    while (!(report_hold[WORST_RETURNER] && awaiting[WORST_RETURNER]) && cycle < since + 4000) begin
+      @(negedge clk);
+    end
+    if (!(report_hold[WORST_RETURNER] && awaiting[WORST_RETURNER])) begin
+      fail($sformatf("%s setup not reached: link 1 sent none of the MPDUs after the last long ones", phase_name));
+    end
+    foreach (worst_long[i, row]) begin
+      expect_unsent(worst_long[i][row], $sformatf("long MPDU %0d of row %0d", i, row), "before its link was freed");
+    end
+
+    // Keepers in turn
+    foreach (WORST_KEEPERS[i]) begin
+      link = WORST_KEEPERS[i];
+      if (burst && link == 0) begin
+        set_retry_limit(1);
+        loss_pct[link] = 100;
+      end
+      release_report(link, 400);
+      loss_pct[link] = 0;
+      if (burst && link == 0) begin
+        burst_failed_cycle = report_last_cycle[link];
+      end
+      wait_outstanding(link, 400);
+      kept = model.links[link].out_sid == WORST_SESSION &&
+             model.links[link].out.size() == WORST_KEEPER_COUNT + ((link == 0) ? int'(extra) : 0);
+      for (int row = 0; row < 8; row++) begin
+        kept &= record_of(worst_long[i][row]) != null && record_of(worst_long[i][row]).state == MPDU_OUTSTANDING &&
+                record_of(worst_long[i][row]).link == link;
+      end
+      if (extra && link == 0) begin
+        kept &= record_of(worst_extra) != null && record_of(worst_extra).link == link;
+      end
+      if (!kept) begin
+        fail($sformatf("%s setup not reached: link %0d sent %0d MPDUs of session %0d, not its long ones of %0d bytes",
+                       phase_name, link, model.links[link].out.size(), model.links[link].out_sid,
+                       WORST_LONG_BYTES[i]));
+      end
+    end
+  endtask
+
+  // Releases the four held reports in one cycle, with the given start numbers, and reads the longest
+  // resolution. Every link must hold an own number in the last 64-bit word of its report, in the given row.
+  task automatic worst_case_reports(input int ssn [NUM_LINKS], input int final_row [NUM_LINKS]);
+    int top [NUM_LINKS];
+    bit row_used [8];
+    int distance;
+    int resolved_before;
+    longint start;
+    logic [31:0] resolve;
+    logic [31:0] drops;
+    bit together;
+
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      worst_rows[k] = 0;
+      top[k] = -1;
+      row_used = '{default: 1'b0};
+      foreach (model.links[k].out[i]) begin
+        distance = seq_distance(ssn[k], model.links[k].out[i].seq);
+        if (distance < 1024) begin
+          row_used[sb_row(model.links[k].out[i].seq)] = 1'b1;
+          if (top[k] < 0 || distance > seq_distance(ssn[k], top[k])) begin
+            top[k] = model.links[k].out[i].seq;
+          end
+        end
+      end
+      foreach (row_used[r]) begin
+        worst_rows[k] += row_used[r];
+      end
+      if (!awaiting[k] || model.links[k].out_sid != WORST_SESSION || top[k] < 0 ||
+          seq_distance(ssn[k], top[k]) < 960 || sb_row(top[k]) != final_row[k]) begin
+        fail($sformatf("%s setup not reached: link %0d has no own number in the last word of a report from %0d in row %0d",
+                       phase_name, k, ssn[k], final_row[k]));
+      end
+    end
+    apb_read(REG_PERF_BA_RESOLVE_MAX, resolve);
+    $display("%s: longest resolution %0d cycles before the four reports, window start %0d", phase_name, resolve,
+             model.sessions[WORST_SESSION].seq_of(model.sessions[WORST_SESSION].window_start));
+
+    // All four in one cycle
+    fixed_ssn = ssn;
+    sync_mask = 4'hF;
+    resolved_before = model.reports_resolved;
+    report_hold = '0;
+    start = cycle;
+    while (model.reports_resolved < resolved_before + NUM_LINKS && cycle < start + 1000) begin
+      @(negedge clk);
+    end
+    report_hold = '1;
+    sync_mask = '0;
+    if (model.retry_limit == 1) begin
+      apb_read(REG_RETRY_DROPS, drops);
+      burst_drops_after = int'(drops);
+    end
+    together = model.reports_resolved == resolved_before + NUM_LINKS;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      together &= report_first_cycle[k] == report_first_cycle[0] && report_last_cycle[k] == report_first_cycle[k] + 16;
+    end
+    if (!together) begin
+      fail($sformatf("%s setup not reached: report beats taken from cycles %0d %0d %0d %0d to %0d %0d %0d %0d",
+                     phase_name, report_first_cycle[0], report_first_cycle[1], report_first_cycle[2],
+                     report_first_cycle[3], report_last_cycle[0], report_last_cycle[1], report_last_cycle[2],
+                     report_last_cycle[3]));
+    end
+    $display("%s: reports from %0d %0d %0d %0d taken from cycle %0d, own rows %0d %0d %0d %0d, last words in rows %0d %0d %0d %0d",
+             phase_name, ssn[0], ssn[1], ssn[2], ssn[3], report_first_cycle[0], worst_rows[0], worst_rows[1],
+             worst_rows[2], worst_rows[3],
+             sb_row(top[0]), sb_row(top[1]), sb_row(top[2]), sb_row(top[3]));
+
+    wait_cycles(WORST_SETTLE_CYCLES);
+    apb_read(REG_PERF_BA_RESOLVE_MAX, resolve);
+    $display("ba_resolve phase %s: %0d cycles", phase_name, resolve);
+    if (resolve > RESOLVE_TARGET) begin
+      fail($sformatf("PERF_BA_RESOLVE_MAX %0d in phase %s, target at most %0d", resolve, phase_name, RESOLVE_TARGET));
+    end
+  endtask
+
+  // Normal limits again, and every MPDU of the phase must be acknowledged or dropped
+  task automatic worst_case_drain();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      write_link_state(k, WORST_SESSION, 100000, 64);
+    end
+    report_hold = '0;
+    drain(4000);
+    wait_window_closed(WORST_SESSION, 2000);
+    if (model.sessions[WORST_BURST_SESSION].used) begin
+      wait_window_closed(WORST_BURST_SESSION, 2000);
+    end
+    end_of_run_accounting();
+  endtask
+
+  // Drops of session 66 in a burst. Its 63 MPDUs lie in row 3 of bank 3, the bank of the final rows, and so does
+  // its window start, which each drop's walk reads. The drops take two cycles each at the bank, and some must
+  // still be under way once the four reports have been taken. In lockstep the four links meet in every bank,
+  // so each is served about once in eight cycles while it has a row to send every two, and its four update
+  // credits are out before its final rows are ready.
+  task automatic burst_check(longint first_report);
+    int beyond_credits;
+    beyond_credits = 0;
+    foreach (worst_rows[k]) begin
+      beyond_credits += worst_rows[k] > CHANNEL_CREDITS;
+    end
+    $display("%s: four reports %0d cycles after link 0's report failed %0d MPDUs of session %0d, %0d dropped once the reports were taken",
+             phase_name, first_report - burst_failed_cycle, model.retry_drops, WORST_BURST_SESSION, burst_drops_after);
+    if (model.retry_drops != WORST_BURST_MPDUS || burst_drops_after >= WORST_BURST_MPDUS) begin
+      fail($sformatf("%s setup not reached: %0d of %0d drops done once the four reports were taken", phase_name,
+                     burst_drops_after, model.retry_drops));
+    end
+    if (beyond_credits < 3) begin
+      fail($sformatf("%s setup not reached: only %0d links with more rows than update credits", phase_name,
+                     beyond_credits));
+    end
+  endtask
+
+  // These phases come last in their runs. In same_row every final row is row 7. In split_rows links 0 and 1 end
+  // in row 7, and links 2 and 3, whose reports start 512 lower, in row 3. Those two fail the long MPDUs of rows 4
+  // to 7, which are resent afterwards. The drops phase repeats same_row during the drops of session 66. In wrap
+  // the reports start and end in row 3, which holds the window start, so the walks that follow the merges of the
+  // first reports, like those of the drops, read bank 3 while the last final rows wait there. Each link sends
+  // row 3 last, with both of its words, and row 7 goes to bank 3 as well.
+  typedef enum int {
+    WORST_SAME_ROW,
+    WORST_SPLIT_ROWS,
+    WORST_DROPS,
+    WORST_WRAP
+  } worst_case_e;
+
+  worst_case_e worst_cases [$];
+
+  function automatic string worst_case_name(worst_case_e kind);
+    case (kind)
+      WORST_SAME_ROW: return "worst_same_row";
+      WORST_SPLIT_ROWS: return "worst_split_rows";
+      WORST_DROPS: return "worst_drops";
+      default: return "worst_wrap";
+    endcase
+  endfunction
+
+  task automatic test_worst_case(worst_case_e kind);
+    bit wrap;
+    bit burst;
+    int ssn [NUM_LINKS];
+    int final_row [NUM_LINKS];
+
+    wrap = kind == WORST_WRAP;
+    burst = kind inside {WORST_DROPS, WORST_WRAP};
+    ssn = '{default: wrap ? WORST_WRAP_SSN : WORST_HIGH_SSN};
+    final_row = '{default: wrap ? 3 : 7};
+    if (kind == WORST_SPLIT_ROWS) begin
+      ssn[2] = WORST_LOW_SSN;
+      ssn[3] = WORST_LOW_SSN;
+      final_row[2] = 3;
+      final_row[3] = 3;
+    end
+
+    worst_case_build(wrap ? WORST_WRAP_START : WORST_START, wrap ? WORST_WRAP_START + 3 : WORST_START, wrap, burst,
+                     WORST_BURST_START);
+    if (wrap && sb_row(model.sessions[WORST_SESSION].seq_of(model.sessions[WORST_SESSION].window_start)) != 3) begin
+      fail($sformatf("%s setup not reached: window start %0d not in row 3", phase_name,
+                     model.sessions[WORST_SESSION].seq_of(model.sessions[WORST_SESSION].window_start)));
+    end
+    worst_case_reports(ssn, final_row);
+    if (burst) begin
+      burst_check(report_first_cycle[0]);
+    end
+    worst_case_drain();
   endtask
 
   // RUN: FULL WINDOW AND SMALL WINDOWS
@@ -2562,6 +3023,8 @@ module ampdu_tb;
     end
     run_traffic(160, 5000);
     drain(4000);
+    beat_gap_pct = 0;
+    perf_clear();
 
     // Bitmaps of 1,024 whose start lies just above an own number, in that number's 64-bit word
     setup_session(53, 4'b0001, 700, 1024, 1000000, 64);
@@ -2658,6 +3121,7 @@ module ampdu_tb;
                 $sformatf("PERF_BA_RESOLVE_MAX after a report on link %0d held %0d cycles after its header", k,
                           SLOW_PAUSE));
     end
+    perf_clear();
     drain(1000);
     end_of_run_accounting();
   endtask
@@ -3377,6 +3841,7 @@ module ampdu_tb;
     logic [31:0] status;
     string placement;
 
+    note_resolve();
     fork
       apb_transfer(1'b1, REG_RETRY_LIMIT, value, 1'b0, data, error, waits, completed);
       begin
@@ -3630,6 +4095,8 @@ module ampdu_tb;
   // PHASES OF A MERGED RUN
   // Both resets between phases, with a fresh model, so that every phase starts as its own run did
   task automatic next_phase(input string phase);
+    note_resolve();
+    beats_paced = 1'b0;
     flush_model_errors();
     $display("phase done at cycle %0d: %0d descriptors accepted, %0d MPDUs acknowledged, %0d failures, %0d resends",
              cycle, model.accepted, model.acked, model.failures, model.resends);
@@ -3658,10 +4125,14 @@ module ampdu_tb;
     core_reset_release();
     perf_clear();
     phase_start = cycle;
+    phase_name = phase;
     $display("phase %s from cycle %0d", phase, cycle);
   endtask
 
   // MAIN
+  logic [11:0] run_go = '0;             // the run that the main block starts
+  bit run_done = 1'b0;
+
   initial begin
     string seed_text;
     model = new();
@@ -3671,6 +4142,7 @@ module ampdu_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    phase_name = test_name;
     if ($value$plusargs("seed=%d", seed)) begin
       seed_text = $sformatf(" seed %0d", seed);
     end else begin
@@ -3697,69 +4169,136 @@ module ampdu_tb;
     end
 
     case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_apb_short": begin
-        test_reset_apb();
-        next_phase("reset_short");
-        test_reset_short();
-      end
-      "merge": begin
-        test_merge();
-        next_phase("row_credits");
-        test_row_credits();
-        next_phase("wrap_row");
-        test_wrap_row();
-      end
-      "window_refusal": begin
-        test_window();
-        next_phase("refusal_pressure");
-        test_refusal_pressure();
-      end
-      "retry_pressure": begin
-        test_retry_pressure();
-        next_phase("drop_burst");
-        test_drop_burst();
-        next_phase("full_table");
-        test_full_table();
-      end
-      "reuse_disable": begin
-        test_reuse();
-        next_phase("disable");
-        test_disable();
-        next_phase("session_numbers");
-        test_session_numbers();
-      end
-      "oversize": begin
-        test_oversize();
-        next_phase("oversize_number");
-        test_oversize_number();
-        next_phase("retry_span");
-        test_retry_span();
-      end
-      "airtime": test_airtime();
-      "reports": begin
-        test_reports();
-        next_phase("stray_bits");
-        test_stray_bits();
-        next_phase("slow_reports");
-        test_slow_reports();
-      end
-      "limits": begin
-        test_limits();
-        next_phase("round_robin");
-        test_round_robin();
-        next_phase("single_failures");
-        test_single_failures();
-      end
-      "order_spread": begin
-        test_order();
-        next_phase("spread");
-        test_spread();
-      end
+      "workload": run_go[0] = 1'b1;
+      "reset_core": run_go[1] = 1'b1;
+      "reset_apb_short": run_go[2] = 1'b1;
+      "merge": run_go[3] = 1'b1;
+      "window_refusal": run_go[4] = 1'b1;
+      "retry_pressure": run_go[5] = 1'b1;
+      "reuse_disable": run_go[6] = 1'b1;
+      "oversize": run_go[7] = 1'b1;
+      "airtime": run_go[8] = 1'b1;
+      "reports": run_go[9] = 1'b1;
+      "limits": run_go[10] = 1'b1;
+      "order_spread": run_go[11] = 1'b1;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    wait (run_done);
+
+    // Worst cases from one call, as each call adds a copy of the phase to the compiled bench
+    foreach (worst_cases[i]) begin
+      next_phase(worst_case_name(worst_cases[i]));
+      test_worst_case(worst_cases[i]);
+    end
     finish_run();
+  end
+
+  // RUNS
+  // Each run is an initial block of its own, started by the main block, which keeps the code that the
+  // simulator generates for any one block small enough to compile in minutes.
+  initial begin
+    wait (run_go[0]);
+    test_workload();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[1]);
+    test_reset_core();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[2]);
+    test_reset_apb();
+    next_phase("reset_short");
+    test_reset_short();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[3]);
+    test_merge();
+    next_phase("row_credits");
+    test_row_credits();
+    next_phase("wrap_row");
+    test_wrap_row();
+    worst_cases = '{WORST_SAME_ROW, WORST_SPLIT_ROWS};
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[4]);
+    test_window();
+    next_phase("refusal_pressure");
+    test_refusal_pressure();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[5]);
+    test_retry_pressure();
+    next_phase("drop_burst");
+    test_drop_burst();
+    next_phase("full_table");
+    test_full_table();
+    worst_cases = '{WORST_DROPS};
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[6]);
+    test_reuse();
+    next_phase("disable");
+    test_disable();
+    next_phase("session_numbers");
+    test_session_numbers();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[7]);
+    test_oversize();
+    next_phase("oversize_number");
+    test_oversize_number();
+    next_phase("retry_span");
+    test_retry_span();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[8]);
+    test_airtime();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[9]);
+    test_reports();
+    next_phase("stray_bits");
+    test_stray_bits();
+    next_phase("slow_reports");
+    test_slow_reports();
+    worst_cases = '{WORST_WRAP};
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[10]);
+    test_limits();
+    next_phase("round_robin");
+    test_round_robin();
+    next_phase("single_failures");
+    test_single_failures();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_go[11]);
+    test_order();
+    next_phase("spread");
+    test_spread();
+    run_done = 1'b1;
   end
 
 endmodule
