@@ -4130,9 +4130,6 @@ module ampdu_tb;
   endtask
 
   // MAIN
-  logic [11:0] run_go = '0;             // the run that the main block starts
-  bit run_done = 1'b0;
-
   initial begin
     string seed_text;
     model = new();
@@ -4169,21 +4166,71 @@ module ampdu_tb;
     end
 
     case (test_name)
-      "workload": run_go[0] = 1'b1;
-      "reset_core": run_go[1] = 1'b1;
-      "reset_apb_short": run_go[2] = 1'b1;
-      "merge": run_go[3] = 1'b1;
-      "window_refusal": run_go[4] = 1'b1;
-      "retry_pressure": run_go[5] = 1'b1;
-      "reuse_disable": run_go[6] = 1'b1;
-      "oversize": run_go[7] = 1'b1;
-      "airtime": run_go[8] = 1'b1;
-      "reports": run_go[9] = 1'b1;
-      "limits": run_go[10] = 1'b1;
-      "order_spread": run_go[11] = 1'b1;
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_apb_short": begin
+        test_reset_apb();
+        next_phase("reset_short");
+        test_reset_short();
+      end
+      "merge": begin
+        test_merge();
+        next_phase("row_credits");
+        test_row_credits();
+        next_phase("wrap_row");
+        test_wrap_row();
+        worst_cases = '{WORST_SAME_ROW, WORST_SPLIT_ROWS};
+      end
+      "window_refusal": begin
+        test_window();
+        next_phase("refusal_pressure");
+        test_refusal_pressure();
+      end
+      "retry_pressure": begin
+        test_retry_pressure();
+        next_phase("drop_burst");
+        test_drop_burst();
+        next_phase("full_table");
+        test_full_table();
+        worst_cases = '{WORST_DROPS};
+      end
+      "reuse_disable": begin
+        test_reuse();
+        next_phase("disable");
+        test_disable();
+        next_phase("session_numbers");
+        test_session_numbers();
+      end
+      "oversize": begin
+        test_oversize();
+        next_phase("oversize_number");
+        test_oversize_number();
+        next_phase("retry_span");
+        test_retry_span();
+      end
+      "airtime": test_airtime();
+      "reports": begin
+        test_reports();
+        next_phase("stray_bits");
+        test_stray_bits();
+        next_phase("slow_reports");
+        test_slow_reports();
+        worst_cases = '{WORST_WRAP};
+      end
+      "limits": begin
+        test_limits();
+        next_phase("round_robin");
+        test_round_robin();
+        next_phase("single_failures");
+        test_single_failures();
+      end
+      "order_spread": begin
+        test_order();
+        next_phase("spread");
+        test_spread();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
-    wait (run_done);
 
     // Worst cases from one call, as each call adds a copy of the phase to the compiled bench
     foreach (worst_cases[i]) begin
@@ -4191,114 +4238,6 @@ module ampdu_tb;
       test_worst_case(worst_cases[i]);
     end
     finish_run();
-  end
-
-  // RUNS
-  // Each run is an initial block of its own, started by the main block, which keeps the code that the
-  // simulator generates for any one block small enough to compile in minutes.
-  initial begin
-    wait (run_go[0]);
-    test_workload();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[1]);
-    test_reset_core();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[2]);
-    test_reset_apb();
-    next_phase("reset_short");
-    test_reset_short();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[3]);
-    test_merge();
-    next_phase("row_credits");
-    test_row_credits();
-    next_phase("wrap_row");
-    test_wrap_row();
-    worst_cases = '{WORST_SAME_ROW, WORST_SPLIT_ROWS};
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[4]);
-    test_window();
-    next_phase("refusal_pressure");
-    test_refusal_pressure();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[5]);
-    test_retry_pressure();
-    next_phase("drop_burst");
-    test_drop_burst();
-    next_phase("full_table");
-    test_full_table();
-    worst_cases = '{WORST_DROPS};
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[6]);
-    test_reuse();
-    next_phase("disable");
-    test_disable();
-    next_phase("session_numbers");
-    test_session_numbers();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[7]);
-    test_oversize();
-    next_phase("oversize_number");
-    test_oversize_number();
-    next_phase("retry_span");
-    test_retry_span();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[8]);
-    test_airtime();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[9]);
-    test_reports();
-    next_phase("stray_bits");
-    test_stray_bits();
-    next_phase("slow_reports");
-    test_slow_reports();
-    worst_cases = '{WORST_WRAP};
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[10]);
-    test_limits();
-    next_phase("round_robin");
-    test_round_robin();
-    next_phase("single_failures");
-    test_single_failures();
-    run_done = 1'b1;
-  end
-
-  initial begin
-    wait (run_go[11]);
-    test_order();
-    next_phase("spread");
-    test_spread();
-    run_done = 1'b1;
   end
 
 endmodule
