@@ -111,7 +111,8 @@ own-checks: layout
 signoff-link: link-final link-views
 	signoff run signoff/ampdu_link.toml --out build/signoff/ampdu_link
 
-signoff-top: top-final
+# The top's [frozen] check compares it with release 1.1's routed top.
+signoff-top: top-final $(RELEASE_1_1_TOP)/6_final.def
 	signoff run signoff/ampdu_top.toml --out build/signoff/ampdu_top
 
 # CI TEST

@@ -89,9 +89,16 @@ now carry its fix. The last column names the test or run that covers it.
      - serious
      - A session's rows are spread over the four banks (bank ``n[8:7]``,
        row ``{s, n[9]}``). The target is measured with every link of a
-       session reporting at once.
-     - ``ba_resolve_cycles`` in ``workload``. Bench run
-       ``merge`` (four links reporting 1,024 bits at once).
+       session reporting at once. In release 1.2 the count of the worst
+       case showed four links' last rows still meeting in one bank (29 to
+       35 cycles in the directed runs). The crossbar now takes link
+       updates ahead of the allocator and the SET port, joins updates to
+       one row into one MERGE, and runs banks 0 and 2 and banks 1 and 3 in
+       opposite phases (22 to 24 cycles).
+     - ``ba_resolve_cycles`` of every run, held to 26 over all of them.
+       Bench runs ``merge``, ``retry_pressure`` and ``reports`` (phases
+       ``worst_same_row``, ``worst_split_rows``, ``worst_drops`` and
+       ``worst_wrap``), and the unit sweep ``make resolve-sweep``.
    * - R10
      - Retries go at once to any link with a free slot, such as a 2.4 GHz
        link in the middle of a 5 ms PPDU, while the 6 GHz link frees first.

@@ -138,7 +138,7 @@ reason = "the slave answers in the cycle after the setup phase, which is the acc
 
 # RELEASE 1.2 AGAINST RELEASE 1.1
 # The crossbar change of release 1.2 was tried as a functional ECO of release 1.1's routed top and left
-# setup 444 ps or more short (runs/eco_block_ack.rst), so the top was laid out again from its frozen
+# setup 429 ps or more short (runs/eco_block_ack.rst), so the top was laid out again from its frozen
 # floorplan scripts. Ports, pin shapes, pin order and outline must be those of the released layout. The
 # placement is new and is not compared.
 [frozen]
