@@ -257,9 +257,17 @@ in consecutive cycles, so a link held back once at a busy bank catches up
 at the next instead of falling two cycles behind for the rest of its
 report. The cost is a 4x4 comparison of the buffer heads and a shorter
 turn for the allocator at a bank that link updates keep busy. The
-directed runs measure 22 to 24 cycles for the cases above, and the sweep
-of every start alignment of four links (``make resolve-sweep``) finds no
-case over 26.
+directed runs measure 22 to 24 cycles for the cases above.
+
+The bound is not yet met by construction. A unit sweep of the resolvers,
+the crossbar and the banks over every start chunk of four links
+(``make resolve-sweep``, runs record "Block-ack resolution in the worst
+case") finds 20 of 131,072 alignments at 27 cycles, and up to 29 with the
+window start in the last rows or start numbers inside a chunk, against
+24,355 alignments over 26 and a longest of 34 for release 1.1's crossbar.
+Those cases were not traced one by one, and the sweep prints the start
+chunks, offsets, phase and arbiter states of the longest of each class.
+The target stays open in ``signoff/pending`` with this figure.
 
 Scan
 ----

@@ -134,11 +134,63 @@ sign-off's Verilator options (``--output-split-cfuncs``) lost the
 synchronisation of its forks across the split functions and the build
 failed, so the bench keeps one main block.
 
+Sweep of every alignment
+------------------------
+
+``make resolve-sweep`` (``tests/resolve_sweep``) builds the four resolvers,
+each behind the partition's port and credit registers, with the top's
+report-start register and the whole scoreboard system, and drives their
+A-MPDU records directly. Each case gives every link own numbers in every
+64-bit chunk of a 1,024-number window and accepts four 1,024-bit headers in
+one cycle, beats back to back. The classes: ``plain`` sweeps every start
+chunk of the four links (16^4) in both phases; ``window`` puts the
+session's window start in the links' last rows; ``arbiter`` presets the
+bank arbiters; ``offset`` and ``woffset`` start inside a chunk; ``traffic``
+adds SETs and a walk at the last rows' bank; ``credit`` and ``all`` hold a
+link's updates in the harness until its credits are out, a delay that the
+real link cannot make, so their figures are bounds and not cases. The
+crossbar of each commit was compiled in place of the working one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 (640ee05)
+     - Joined, links first (01bb788)
+     - Staggered phases (89e1f55)
+   * - plain
+     - 24,355 over 26, longest 34
+     - 1,660 over, longest 30
+     - 20 over, longest 27
+   * - all classes
+     - 188,276 over, longest 47
+     - 51,227 over, longest 39
+     - 21,286 over, longest 34
+
+On the crossbar of 89e1f55, by class (cases over 26 of all, longest)::
+
+    plain      131072       20       27
+    window     131072       23       28
+    arbiter     65536     4628       28
+    offset      16384      152       28
+    woffset     16384       70       29
+    traffic     65536        9       27
+    credit       8192     8192       34
+    all          8192     8192       34
+    longest plain: 27 cycles, plain case 88756: chunks 4 11 10 5, offsets 0 0 0 0, base 2048, phase_odd 1, ...
+    longest woffset: 29 cycles, woffset case 13085: window chunks 4 0 -2 6, offsets 9 59 52 2, base 3072, ...
+
+So the change removes almost all of the plain cases and cuts the longest
+real case from 34 to 29 cycles, but 27 to 29 cycles remain at some
+alignments, and the promise is not met in every one. The target stays in
+``signoff/pending`` with this figure. The cases were not traced one by one.
+The sweep took 154 s on four processes.
+
 Not covered
 -----------
 
-* The phases reach the drawn cases only. The unit sweep (below) covers
-  every start alignment of four links at chunk granularity.
+* The bench's phases reach the drawn cases only, and none of the sweep's
+  27 to 29-cycle alignments is built in the bench yet.
 * Credits out and the timing of drops are not visible at the ports. The
   bench checks what it can see: rows beyond the credits, and
   ``RETRY_DROPS`` below 63 when the reports are taken.

@@ -9,128 +9,115 @@ partitions (`ampdu_link`) sit under a top (`ampdu_top`) that holds the
 sequence allocator, the window scoreboard in four banks, the crossbar, the
 retry queue and the APB registers. It uses 18 SRAM macros.
 
-<img src="runs/ampdu_top_route.png" width="560" alt="The routed top of release 1.1, 540 x 270 um: four partitions along the south edge, the scoreboard banks in facing pairs along the north edge, the shared logic spread across the strip between them">
+<img src="runs/ampdu_top_route.png" width="560" alt="The routed top of the release 1.2 layout, 540 x 270 um: four partitions along the south edge, the scoreboard banks in facing pairs along the north edge, the shared logic spread across the strip between them">
 
 ## Status
 
-**Release 1.1 is commit 640ee05.** From a clean checkout of it, with an
-empty build folder, `make signoff` ran in one sitting in 2,939 s and ended
-in SIGNOFF PASS at both levels (`ampdu_link`: 29 passed; `ampdu_top`: 30
-passed, `levels` and `record` included) with the project's own checks
-passing 13 of 13. Every figure it recorded equals the committed
-`runs/signoff.csv`, the routed DEFs equal those that the whole runs judged,
-and `make` then built the hand-off views, whose check passed
-(`runs/release_1_1.rst`). Nothing is pending, so nothing is left unsigned.
-The figures below are those of release 1.1. Release 1.0 (commit ddac425)
-stays buildable from its own commit. The commits after 640ee05 change only
-the README and `runs/`.
+**Release 1.1 (commit 640ee05) is the signed-off release.** Release 1.0
+(ddac425) and 1.1 both stay buildable from their own commits. Release 1.2
+is in work on `main`: its RTL, layout and whole sign-off runs are done, and
+the clean-checkout `make signoff` of a release commit has not been run yet,
+so no commit is named release 1.2.
 
-What changed from release 1.0, with the RTL still frozen at bc23b58:
+What release 1.2 changes, for block-ack resolution in the worst case:
 
-- The clock at the partition boundary. The partition's views state the
-  insertion delay of its port registers, and the routed top brings each
-  partition pin level with the top registers that it exchanges data with.
-  The flat-timing script holds the boundary skew to 30 ps and keeps a list
-  of the unconstrained endpoints that it allows, each with its reason.
-  Boundary skew fell from 69 / 50 / 40 ps to 11 / 11 / 13 ps at SS / TT /
-  FF, and the worst flat hold rose from 4.4 to 7.5 ps
-  (`runs/clock_boundary.rst`).
-- Routing room in the north strip. The top's placer aims its routability
-  at 60% of the tracks and M6 keeps a tenth back for detailed routing, so
-  the global route ends with no overflow, against 1,153 gcell edges, and
-  setup at global route went from -17.7 to +51.8 ps
-  (`runs/pnr_north_strip.rst`).
-- The bump model is a centred array of 49 VDD and 49 VSS bumps, each on
-  straps of its own net, and its generator stops on a bump without one
-  (`runs/bump_model.rst`).
-- The bench's seven new directed phases catch eight of the top's ten
-  surviving mutants and one of the partition's: top 29 of 30 and 19 of 20,
-  partition 28 of 30 and 18 of 20 (`runs/bench_mutants.rst`).
+- The count (`doc/plan.rst`, Block-ack resolution) and four directed bench
+  phases showed that release 1.1 broke the 26-cycle promise when every link
+  of a session holds own numbers up to its last bitmap beat: 29, 29, 31 and
+  35 cycles (`runs/ba_resolve_worst.rst`). Every bench run now prints its
+  longest resolution, and the locked goal holds the longest over all runs
+  to 26.
+- The crossbar takes link updates ahead of the allocator and the SET port,
+  joins updates of several links to one row into one MERGE, and runs banks
+  0 and 2 and banks 1 and 3 in opposite phases. The four phases now measure
+  22 to 24 cycles. The workload's figures stay within their goals, and its
+  bank update interval fell from 1.635 to 1.433 cycles.
+- A unit sweep over every start alignment of four links still finds 27 to
+  29 cycles at a few alignments (20 of 131,072 in the plain class, against
+  24,355 for release 1.1). The target is open in `signoff/pending`.
+- The change was tried as a functional ECO of release 1.1's routed top.
+  The scripted stage (`make top-eco`) builds a patch that the equivalence
+  checker proves against the new netlist, but the patch adds 2,217 cells
+  and three attempts left setup 429 to 447 ps short, so the top was laid
+  out again from its frozen floorplan scripts. Its ports, pins, pin order
+  and outline equal release 1.1's (`[frozen]`), and the partition is
+  unchanged (`runs/eco_block_ack.rst`).
+- The top's clock balancing step now bounds the skew from each partition's
+  port registers to their furthest partner at 30 ps, since the corners
+  disagree by up to 22 ps at the new layout's partition pins.
 
-The whole `signoff run` of the partition and then of the top, each with
-`--record`, ended in SIGNOFF PASS (partition 28 passed, top 29 passed;
-`runs/signoff_release_1_1.rst`), and the top's `levels`
-check read the partition's pass. Both judged the layout built by `make` at
-be090c5; the partition's layout is that of release 1.0, with new views. The
-own checks passed 13 of 13 on the same layout, and two more DRC `--seed`
-runs of the top passed, 292 windows each. What these runs leave out: the
-rest of each die's DRC windows, and the SRAMs' timing, power and IR drop,
-which rest on a typical view only and are estimates. The CI sequence
-(`make test`, 16 steps) passed on clean clones with an empty home folder,
-of commit 0ef67fe in 39 minutes and of 86fd0b0, after the last change to
-the scripts, in 33 minutes, both on a loaded machine, and of d173778, with
-the release records, in 22 minutes.
+Sign-off of the release 1.2 layout, built by `make` at 89e1f55: the top's
+whole run with `--record` passed 29 checks and failed `levels`, because the
+partition had not yet been judged on the new RTL; the partition's and the
+top's whole runs follow in `runs/signoff_release_1_2.rst`. The own checks
+passed 13 of 13, flat timing passes in both modes at every corner with
+boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF, and two more DRC
+`--seed` runs of the top are recorded there.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +79.5 ps | whole sign-off, release 1.1 layout |
-| Hold at FF | slack at least 0 | partition +5.4 ps, top +8.1 ps | same |
-| Flat timing across the levels | slack at least 0, boundary skew at most 30 ps | passes in both modes at every corner; worst hold 7.5 ps, boundary skew 10.7 / 11.3 / 13.4 ps at SS / TT / FF | own checks |
+| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +70.3 ps | whole sign-off, 89e1f55 |
+| Hold at FF | slack at least 0 | partition +5.4 ps, top +8.3 ps | same |
+| Flat timing across the levels | slack at least 0, boundary skew at most 30 ps | passes in both modes at every corner; worst hold 8.3 ps, boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF | own checks, 89e1f55 |
 | Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | whole sign-off |
 | Outline | about 2:1, fixed at RTL freeze | top 540.000 x 270.000 um (2.0:1, 145,800 of at most 147,500 um2); partition 120.528 x 156.600 um (18,875 of at most 19,100 um2) | whole sign-off, goals |
 | Utilization, partition | 54%, held between 53% and 55% | 53.97% routed | whole sign-off, placement; own checks |
 | Channels between partitions | at most 12 um | 10.368 um | own checks, floorplan |
 | Routing layers | M1-M6 partition, M1-M7 top | as specified | own checks, floorplan |
-| Global route of the top | no overflow before detailed routing | 0 gcell edges | `runs/pnr_north_strip.rst` |
-| Router and sign-off DRC | 0 | 0 at both levels; top 292 windows in each of three runs | whole sign-off, DRC seeds |
-| Off-list instances | 0 | 0 at both levels, routed netlists | `runs/vt_report.rst` |
-| SLVT share | at most 28% | 2.59% partition, 2.83% top, routed | same |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.70% VDD and 1.39% VSS, with each partition's 24.45 mW and the bump model | whole sign-off |
-| Cells | 24,000 + 16,000 estimated | 44,656 partition, 53,839 top, placed; 232,463 in all | whole sign-off, placement |
-| Grant interval | at most 2.0 cycles | 1.924 | bench `workload`, partition sign-off |
+| Router and sign-off DRC | 0 | 0 at both levels; top 292 windows in each run | whole sign-off, DRC seeds |
+| Off-list instances | 0 | 0 at both levels, routed netlists | own checks, Vt report |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.70% | whole sign-off |
+| Cells | 24,000 + 16,000 estimated | 44,656 partition, 52,630 top, placed | whole sign-off, placement |
+| Grant interval | at most 2.0 cycles | 1.924 | bench `workload` |
 | Grant latency | at most 8 cycles | 6 | same |
-| Bank update interval | at most 2.0 cycles | 1.635 | same |
-| Block-ack resolution | at most 26 cycles | 14 in the workload, 26 in the hardest directed case | same; `runs/bench_mutants.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | whole sign-off |
-| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.4% and 98.3% | whole sign-off |
+| Bank update interval | at most 2.0 cycles | 1.433 | same |
+| Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; 27 to 29 at a few alignments of the unit sweep (open) | bench; `runs/ba_resolve_worst.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | top 28 of 30 and 19 of 20 | whole sign-off |
+| Coverage | 90% lines and branches | top 99.4% and 98.3% | whole sign-off |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
 
-Open items go in `signoff/pending` with their figures, and there are none
-now. Known weaknesses that no check measures yet:
+Open items go in `signoff/pending` with their figures. Known weaknesses:
 
+- Block-ack resolution reaches 27 to 29 cycles at a few start alignments
+  of the unit sweep, which no bench phase builds yet. The cases were not
+  traced one by one.
+- The bench's twelve runs take about 54 s together in Verilator against
+  the 40 s guidance, the longest 9.1 s, and its main block compiles to one
+  C++ function whose build takes about 20 minutes with the make target's
+  options.
+- Three bench phases hold report beats back on purpose (`slow_reports`,
+  the random reports of `reports` and `limits`). Their readings of the
+  resolution register are printed and left out of each run's figure,
+  since the 26-cycle bound is for beats back to back.
+- Mutant 28 survives at the top: bit 5 of the round robin's pointer in bank
+  0's arbiter, which orders the SET port against the allocator. No run
+  makes both wait on bank 0 long enough to tell.
+- The ECO stage's patch is far larger than the change, since synthesis
+  restructures the whole crossbar and the matching keeps only cells of the
+  same function and place. Its timing repair cannot restructure the new
+  paths.
+- The clock balance aims at the middle of the partners' range, but the
+  slow and fast corners disagree by up to 22 ps at the new layout's
+  partition pins, so the offset from the middle reaches 11 to 13 ps.
 - Numbering at the input keeps the allocator busy under load, so the grant
-  interval reads 1.924 cycles against its limit of 2.0. A walk result that
-  has to be forced into the pipeline takes a grant's slot.
+  interval reads 1.924 cycles against its limit of 2.0. Link updates now
+  go ahead of the allocator at a bank, which the workload's grant latency
+  (6 cycles) shows no cost of.
 - After a refusal, the input's requests already in flight for other
-  sessions are refused too. Those descriptors go unnumbered to a home link
-  and are numbered when it builds.
-- A session whose window is full waits on its home link until every
-  unnumbered MPDU has a number, so it does not spread while it is refused.
-- Resolution in the worst case. If every link of a session holds own
-  numbers up to the last bitmap beat and their final rows meet in one bank,
-  the resolver and bank pipelines alone take about 22 cycles, bank
-  serialization adds about 6, and a link with many rows can wait for
-  credits. The workload measures 14, and the bench's `row_credits` phase,
-  which holds a link with every credit out behind a walk, reaches 26, the
-  limit.
+  sessions are refused too. A session whose window is full waits on its
+  home link until every unnumbered MPDU has a number.
 - The retry queue counts places between its head and tail, including
   places already handed out, so it can stop taking entries with fewer than
-  256 held. A pull that scans a full queue can take 256 to 512 cycles. The
-  bench's retry pressure run reaches its goal of 300 waiting MPDUs with
-  little margin, because the retries-first rule stops new MPDUs once every
-  pull hands back retries.
+  256 held. A pull that scans a full queue can take 256 to 512 cycles.
 - The message model leaves out the input's third and fourth requests in
   flight, the most-free-slots choice and a second session
   (`doc/models.rst`).
-- The DRC deck runs on a sample of windows at each level.
-- Five mutants survive: top 23 (out of reach of any run), top 100 and
-  partition 14, 93 and 106 (argued equivalent by reading, not proved), and
-  partition 29 (left free by the specification). Several new bench phases
-  reach only the session, link, row or slot that the draw named, and two
-  depend on timing that the bench cannot see (`runs/bench_mutants.rst`).
-- The partition keeps +5.4 ps of hold on its north inputs in its own run,
-  against its port budgets; in flat timing the same paths have 46.6 ps.
-- The top's clock balance compares the port registers' mean with the middle
-  of their partners' range, and only flat timing judges the worst pair.
-  The slow and fast corners disagree by 10 to 15 ps at each partition pin,
-  which the step splits between them.
-- M6 keeps a tenth back for detailed routing at the top, against the kit's
-  quarter, on the evidence of the congestion map. The global route counts
-  no overflow, but its tightest area along the banks stands at 117% of what
-  detailed routing can fill. The detailed router and three DRC runs found
-  nothing, and no study of the router's need was made.
-- `BA_BITS_PER_CYCLE` stays at 64: no value from 32 to 128 brings the
-  partition near its 24,000-cell estimate (`doc/plan.rst`).
+- The DRC deck runs on a sample of windows at each level. SRAM timing,
+  power and IR drop rest on typical views and assumed figures.
+- M6 keeps a tenth back for detailed routing at the top; the global
+  route's tightest area along the banks stands near 117% of what detailed
+  routing can fill.
+- `BA_BITS_PER_CYCLE` stays at 64 (`doc/plan.rst`).
 
 ## Building and testing
 
@@ -151,6 +138,9 @@ equivalence check and sign-off's early checks.
 | `make flat-timing` | the top with four copies of the routed partition, timed flat in both modes at three corners, with the 30 ps bound on boundary skew |
 | `make congestion-picture` | the top's global route with every gcell edge over capacity marked (`runs/ampdu_top_congestion.png`) |
 | `make bump-model` | the top's bump model for the IR drop check, regenerated from the floorplan into `signoff/ampdu_top_bumps.toml` |
+| `make release-1-1` | release 1.1's layout of both levels, rebuilt from its own commit into `build/release_1_1/` (the start of the ECO and of the top's `[frozen]` check) |
+| `make top-eco` | the functional ECO of release 1.1's routed top with the current RTL: patch, apply with timing repair, comparison with the new netlist, finish |
+| `make resolve-sweep` | the unit sweep of block-ack resolution over every start alignment of four links |
 
 The routed databases and GDS of both levels land in
 `build/flow/LEVEL/results/asap7/LEVEL/base/` (`6_final.odb`, `6_final.def`,
