@@ -7,6 +7,7 @@ include scripts/cells.mk
 include model/model.mk
 include scripts/checks.mk
 include tools/tools.mk
+include tests/resolve_sweep/sweep.mk
 
 .PHONY: all test layout signoff signoff-link signoff-top
 

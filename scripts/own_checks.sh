@@ -42,6 +42,9 @@ run_check xcheck make --no-print-directory xcheck
 run_check scan-shift make --no-print-directory scan-shift
 run_check flat-timing make --no-print-directory flat-timing
 
+# BLOCK-ACK RESOLUTION OVER EVERY START ALIGNMENT
+run_check resolve-sweep make --no-print-directory resolve-sweep
+
 # EACH CHECK ON A BAD INPUT
 run_check bad-floorplan make --no-print-directory test-check-floorplan
 run_check bad-floorplan-top make --no-print-directory test-check-floorplan-top CHECK_TOP_DEF=$PWD/$final_top
