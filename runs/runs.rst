@@ -42,6 +42,10 @@ boundary clock, be090c5           ampdu_link GDS, views     +68.7     0         
 boundary clock, be090c5           ampdu_top  GDS, views     +73.8     0          +7.5    0             0              63.2%
 release 1.1, 640ee05, clean       ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
 release 1.1, 640ee05, clean       ampdu_top  GDS, views     +73.8     0          +7.5    0             0              63.2%
+eco_block_ack 1, patch            ampdu_top  ECO route      -871.3    open       +7.9    not run       0              +2,217 cells
+eco_block_ack 2, with repair      ampdu_top  ECO route      -429.5    open       +7.9    not run       0              +2,327 cells
+eco_block_ack 3, trees kept       ampdu_top  ECO route      -446.7    open       +7.8    not run       0              +2,326 cells
+crossbar staggered, 89e1f55       ampdu_top  GDS, views     +68.7     0          +8.3    not read      0              63.1%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such
@@ -52,4 +56,6 @@ were up to three tracks short and the detailed router still finished clean
 (``pnr_north_strip``, ``clock_boundary``). The partition's layout did not
 change for it, only its views. The top's area at the frozen outline counts the
 partitions with its own cells and SRAMs over its core. DRC counts the router's violations, on the bank nets alone
-in the routing trials.
+in the routing trials. The ECO rows are the stage's own figures on release
+1.1's routed top with the patch of the crossbar change
+(``eco_block_ack``); their area column gives the cells added.
