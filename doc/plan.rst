@@ -262,12 +262,14 @@ directed runs measure 22 to 24 cycles for the cases above.
 The bound is not yet met by construction. A unit sweep of the resolvers,
 the crossbar and the banks over every start chunk of four links
 (``make resolve-sweep``, runs record "Block-ack resolution in the worst
-case") finds 20 of 131,072 alignments at 27 cycles, and up to 29 with the
-window start in the last rows or start numbers inside a chunk, against
-24,355 alignments over 26 and a longest of 34 for release 1.1's crossbar.
-Those cases were not traced one by one, and the sweep prints the start
-chunks, offsets, phase and arbiter states of the longest of each class.
-The target stays open in ``signoff/pending`` with this figure.
+case") finds 23 of 131,072 cases over 26 where the four A-MPDUs lie in one
+session window, up to 28 cycles, and 29 with start numbers inside a chunk.
+In each of them one link's report starts a chunk below the window start,
+and that link meets another link's different row in each bank in turn.
+Release 1.1's crossbar reached 33 to 35 in the same classes.
+The sweep prints the start chunks, offsets, phase and arbiter states of
+the longest case of each class. The target stays open in
+``signoff/pending`` with this figure.
 
 Scan
 ----

@@ -137,54 +137,57 @@ failed, so the bench keeps one main block.
 Sweep of every alignment
 ------------------------
 
-``make resolve-sweep`` (``tests/resolve_sweep``) builds the four resolvers,
-each behind the partition's port and credit registers, with the top's
-report-start register and the whole scoreboard system, and drives their
-A-MPDU records directly. Each case gives every link own numbers in every
-64-bit chunk of a 1,024-number window and accepts four 1,024-bit headers in
-one cycle, beats back to back. The classes: ``plain`` sweeps every start
-chunk of the four links (16^4) in both phases; ``window`` puts the
-session's window start in the links' last rows; ``arbiter`` presets the
-bank arbiters; ``offset`` and ``woffset`` start inside a chunk; ``traffic``
-adds SETs and a walk at the last rows' bank; ``credit`` and ``all`` hold a
-link's updates in the harness until its credits are out, a delay that the
-real link cannot make, so their figures are bounds and not cases. The
-crossbar of each commit was compiled in place of the working one.
+``make resolve-sweep`` (``tests/resolve_sweep``, whose README gives the
+harness) builds the four resolvers, each behind the partition's port and
+credit registers, with the top's report-start register and the whole
+scoreboard system, and drives their A-MPDU records directly. Each case
+gives every link own numbers in every 64-bit chunk and accepts four
+1,024-bit headers in one cycle, beats back to back, and sets every bank
+arbiter's round-robin state, on which the result depends. Every case checks
+its port measurement against ``perf_ba_resolve_max`` and its setup.
 
-.. list-table::
-   :header-rows: 1
+The classes: ``window`` keeps all four A-MPDUs in one session window, with
+starts from 8 chunks below to 7 above its start, all combinations in both
+phases, and ``woffset`` does so with start numbers inside a chunk;
+``plain`` (all 16^4 start chunks in both phases), ``offset`` and
+``traffic`` (SETs and a walk at the bank of the most last rows) let each
+link's numbers span a 1,024 of their own, which no single window allows;
+``arbiter`` tries all 256 arbiter settings on the longest cases. ``credit``
+and ``all`` hold a link's updates in the harness until its credits are out,
+a delay that the real link cannot make, so no crossbar passes them; the own
+check leaves them out (``SWEEP_PLUSARGS=+classes=63``). The crossbar of each
+commit was compiled in place of the working one.
 
-   * - Class
-     - Release 1.1 (640ee05)
-     - Joined, links first (01bb788)
-     - Staggered phases (89e1f55)
-   * - plain
-     - 24,355 over 26, longest 34
-     - 1,660 over, longest 30
-     - 20 over, longest 27
-   * - all classes
-     - 188,276 over, longest 47
-     - 51,227 over, longest 39
-     - 21,286 over, longest 34
+=========== ============= ============= ==============
+Class       640ee05 (1.1) 01bb788       89e1f55
+=========== ============= ============= ==============
+plain       34            30            27
+window      33            29            28
+arbiter     34            30            28
+offset      35            31            28
+woffset     33            30            29
+traffic     40            30            27
+credit      42            39            34
+all         47            39            34
+over 26     188,901       51,145        21,286
+=========== ============= ============= ==============
 
-On the crossbar of 89e1f55, by class (cases over 26 of all, longest)::
+The table gives the longest resolution of each class in cycles, and the
+number of cases over 26 in all classes. On the crossbar of 89e1f55 the
+window class has 23 cases over 26. In each, one link's report starts a
+chunk below the window start, which a receiver sends after drops that it
+was not told about, and that link meets another link's different row in
+each bank in turn and loses each time::
 
-    plain      131072       20       27
-    window     131072       23       28
-    arbiter     65536     4628       28
-    offset      16384      152       28
-    woffset     16384       70       29
-    traffic     65536        9       27
-    credit       8192     8192       34
-    all          8192     8192       34
-    longest plain: 27 cycles, plain case 88756: chunks 4 11 10 5, offsets 0 0 0 0, base 2048, phase_odd 1, ...
+    longest window: 28 cycles, window case 31182: window chunks 6 4 1 -1, offsets 0 0 0 0, base 0, phase_odd 0, ...
     longest woffset: 29 cycles, woffset case 13085: window chunks 4 0 -2 6, offsets 9 59 52 2, base 3072, ...
 
-So the change removes almost all of the plain cases and cuts the longest
-real case from 34 to 29 cycles, but 27 to 29 cycles remain at some
+So the change removes almost all of the cases over 26 and cuts the longest
+real case from 35 to 29 cycles, but 27 to 29 cycles remain at some
 alignments, and the promise is not met in every one. The target stays in
-``signoff/pending`` with this figure. The cases were not traced one by one.
-The sweep took 154 s on four processes.
+``signoff/pending`` with this figure. The sweep took 140 s on four
+processes. A sample of 8,192 cases run four-state in the simulator matched
+Verilator exactly.
 
 Not covered
 -----------

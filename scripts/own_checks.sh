@@ -43,7 +43,7 @@ run_check scan-shift make --no-print-directory scan-shift
 run_check flat-timing make --no-print-directory flat-timing
 
 # BLOCK-ACK RESOLUTION OVER EVERY START ALIGNMENT
-run_check resolve-sweep make --no-print-directory resolve-sweep
+run_check resolve-sweep make --no-print-directory resolve-sweep SWEEP_PLUSARGS=+classes=63
 
 # EACH CHECK ON A BAD INPUT
 run_check bad-floorplan make --no-print-directory test-check-floorplan

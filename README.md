@@ -33,8 +33,10 @@ What release 1.2 changes, for block-ack resolution in the worst case:
   22 to 24 cycles. The workload's figures stay within their goals, and its
   bank update interval fell from 1.635 to 1.433 cycles.
 - A unit sweep over every start alignment of four links still finds 27 to
-  29 cycles at a few alignments (20 of 131,072 in the plain class, against
-  24,355 for release 1.1). The target is open in `signoff/pending`.
+  29 cycles at a few alignments (23 of 131,072 with the four A-MPDUs in one
+  session window, longest 28, and 29 with start numbers inside a chunk),
+  where release 1.1's crossbar reached 33 to 35. The target is open in
+  `signoff/pending`.
 - The change was tried as a functional ECO of release 1.1's routed top.
   The scripted stage (`make top-eco`) builds a patch that the equivalence
   checker proves against the new netlist, but the patch adds 2,217 cells
@@ -71,7 +73,7 @@ boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF, and two more DRC
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload` |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.433 | same |
-| Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; 27 to 29 at a few alignments of the unit sweep (open) | bench; `runs/ba_resolve_worst.rst` |
+| Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; up to 28 (29 with offsets) at 23 of 131,072 alignments of the unit sweep (open) | bench; `runs/ba_resolve_worst.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | top 28 of 30 and 19 of 20 | whole sign-off |
 | Coverage | 90% lines and branches | top 99.4% and 98.3% | whole sign-off |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
@@ -79,8 +81,9 @@ boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF, and two more DRC
 Open items go in `signoff/pending` with their figures. Known weaknesses:
 
 - Block-ack resolution reaches 27 to 29 cycles at a few start alignments
-  of the unit sweep, which no bench phase builds yet. The cases were not
-  traced one by one.
+  of the unit sweep, which no bench phase builds yet. In each, one link's
+  report starts a chunk below the window start and that link loses the
+  round robin at each bank in turn.
 - The bench's twelve runs take about 54 s together in Verilator against
   the 40 s guidance, the longest 9.1 s, and its main block compiles to one
   C++ function whose build takes about 20 minutes with the make target's
