@@ -48,13 +48,17 @@ What release 1.2 changes, for block-ack resolution in the worst case:
   port registers to their furthest partner at 30 ps, since the corners
   disagree by up to 22 ps at the new layout's partition pins.
 
-Sign-off of the release 1.2 layout, built by `make` at 89e1f55: the top's
-whole run with `--record` passed 29 checks and failed `levels`, because the
-partition had not yet been judged on the new RTL; the partition's and the
-top's whole runs follow in `runs/signoff_release_1_2.rst`. The own checks
-passed 13 of 13, flat timing passes in both modes at every corner with
-boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF, and two more DRC
-`--seed` runs of the top are recorded there.
+Sign-off of the release 1.2 layout, built by `make` at 89e1f55
+(`runs/signoff_release_1_2.rst`): the partition's whole run with
+`--record` ended in SIGNOFF PASS (28 passed), and the top's in SIGNOFF PASS
+(30 passed, `levels` and `frozen` included), after a first top run that
+failed only `levels` because the partition had not yet been judged on the
+new RTL. The own checks passed 13 of 13 before the sweep joined them, flat
+timing passes in both modes at every corner with boundary skew 25.5 / 14.1
+/ 23.0 ps at SS / TT / FF, and a DRC `--seed` run of the top (41) passed,
+292 windows. The CI sequence (`make test`, 16 steps) passed on a clean
+clone of 7876025 with an empty home folder in 41 minutes, on a loaded
+machine.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -68,14 +72,14 @@ boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF, and two more DRC
 | Routing layers | M1-M6 partition, M1-M7 top | as specified | own checks, floorplan |
 | Router and sign-off DRC | 0 | 0 at both levels; top 292 windows in each run | whole sign-off, DRC seeds |
 | Off-list instances | 0 | 0 at both levels, routed netlists | own checks, Vt report |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.70% | whole sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.71% with each partition's 24.45 mW | whole sign-off |
 | Cells | 24,000 + 16,000 estimated | 44,656 partition, 52,630 top, placed | whole sign-off, placement |
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload` |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.433 | same |
 | Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; up to 28 (29 with offsets) at 23 of 131,072 alignments of the unit sweep (open) | bench; `runs/ba_resolve_worst.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | top 28 of 30 and 19 of 20 | whole sign-off |
-| Coverage | 90% lines and branches | top 99.4% and 98.3% | whole sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | whole sign-off |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.4% and 98.3% | whole sign-off |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
 
 Open items go in `signoff/pending` with their figures. Known weaknesses:
@@ -94,7 +98,10 @@ Open items go in `signoff/pending` with their figures. Known weaknesses:
   since the 26-cycle bound is for beats back to back.
 - Mutant 28 survives at the top: bit 5 of the round robin's pointer in bank
   0's arbiter, which orders the SET port against the allocator. No run
-  makes both wait on bank 0 long enough to tell.
+  makes both wait on bank 0 long enough to tell. The partition's mutant 17
+  (bit 2 of the resolver's next credit count) now survives too, since the
+  new crossbar drains each link's buffer before an inflated count can
+  overflow it. Both bars still hold.
 - The ECO stage's patch is far larger than the change, since synthesis
   restructures the whole crossbar and the matching keeps only cells of the
   same function and place. Its timing repair cannot restructure the new
