@@ -111,14 +111,20 @@ Level            Seed    Windows                Result
 ================ ======= ====================== ==========================
 ``ampdu_top``    default 292 of 1,458           PASS, 0 violations
 ``ampdu_top``    41      292 of 1,458           PASS, 0 violations
-``ampdu_top``    42      292 of 1,458           (to follow)
+``ampdu_top``    42      292 of 1,458           PASS, 0 violations
 ================ ======= ====================== ==========================
 
 Own checks and flat timing
 --------------------------
 
-``bash scripts/own_checks.sh`` on the same layout passed 13 of 13. Flat
-timing of the top with four routed partitions::
+``bash scripts/own_checks.sh`` on the same layout passed 13 of 13, before
+the sweep joined the checks. The sweep's own check, run alone after it
+joined, fails as ``signoff/pending`` lists it::
+
+    make resolve-sweep SWEEP_PLUSARGS=+classes=63
+    SWEEP FAIL: 4902 cases over 26 cycles, 0 errors, 4 of 4 processes failed, longest 29 cycles, woffset case 13085: ...
+
+Flat timing of the top with four routed partitions::
 
     mode   corner   status  setup_wns  hold_wns  skew   skew_bound
     func   slow     pass    68.65      25.21     25.46  30

@@ -55,8 +55,10 @@ Sign-off of the release 1.2 layout, built by `make` at 89e1f55
 failed only `levels` because the partition had not yet been judged on the
 new RTL. The own checks passed 13 of 13 before the sweep joined them, flat
 timing passes in both modes at every corner with boundary skew 25.5 / 14.1
-/ 23.0 ps at SS / TT / FF, and a DRC `--seed` run of the top (41) passed,
-292 windows. The CI sequence (`make test`, 16 steps) passed on a clean
+/ 23.0 ps at SS / TT / FF, and two more DRC `--seed` runs of the top (41
+and 42) passed, 292 windows each. The sweep's own check fails, as
+`signoff/pending` lists it (4,902 cases over 26 in its six real classes,
+longest 29). The CI sequence (`make test`, 16 steps) passed on a clean
 clone of 7876025 with an empty home folder in 41 minutes, on a loaded
 machine.
 
