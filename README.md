@@ -58,9 +58,10 @@ timing passes in both modes at every corner with boundary skew 25.5 / 14.1
 / 23.0 ps at SS / TT / FF, and two more DRC `--seed` runs of the top (41
 and 42) passed, 292 windows each. The sweep's own check fails, as
 `signoff/pending` lists it (4,902 cases over 26 in the six classes that it runs,
-longest 29). The CI sequence (`make test`, 16 steps) passed on a clean
-clone of 7876025 with an empty home folder in 41 minutes, on a loaded
-machine.
+longest 29). The CI sequence (`make test`, 16 steps) passed on clean
+clones with an empty home folder, of 7876025 in 41 minutes on a loaded
+machine and of 6dc1d41, after the last change to the scripts, in 24
+minutes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
