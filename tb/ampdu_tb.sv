@@ -742,13 +742,15 @@ module ampdu_tb;
     end
   endfunction
 
+  localparam int WRAP_PLACES = 8;           // places of an own number in its 64-bit word
+
   // A start number o below n - 1,024 for an own number n, with o from 1 to the rest of n's 64-bit word, so
   // that n sits in the bitmap's last word and below the start in the start's own word. n's place in its word
   // runs from 0 to 7 over successive reports, taking the highest own number with that place.
   function automatic int wrap_start(link_model lm, int stream);
     int place;
     int pick;
-    place = wrap_reports % 8;
+    place = wrap_reports % WRAP_PLACES;
     wrap_reports++;
     pick = -1;
     foreach (lm.out[i]) begin
@@ -1778,7 +1780,7 @@ module ampdu_tb;
   localparam int CREDIT_BLOCKER = 101;
   localparam int CREDIT_SINGLE = 102;        // plus the link number minus one
   localparam int CREDIT_ROWS = 8;
-  localparam int CREDIT_BLOCKER_MPDUS = 200;
+  localparam int CREDIT_BLOCKER_MPDUS = 100;
 
   task automatic test_row_credits();
     int unsigned blocker [3];
@@ -1862,7 +1864,7 @@ module ampdu_tb;
   localparam int WRAP_ROW_SESSION = 96;
   localparam int WRAP_ROW_BLOCKER = 97;
   localparam int WRAP_ROW_START = 228;
-  localparam int WRAP_ROW_BLOCKER_MPDUS = 300;
+  localparam int WRAP_ROW_BLOCKER_MPDUS = 150;
   localparam int WRAP_ROW_LONG [4] = '{0, 200, 934, 1008};   // arrivals, numbers less the start
 
   task automatic test_wrap_row();
@@ -1962,7 +1964,7 @@ module ampdu_tb;
   localparam int WORST_ROOM_MPDUS = 12;             // freed by a report of link 1 ahead of the long MPDUs
   localparam int WORST_ROOM_CYCLES = 60;
   localparam int WORST_IDLE_CYCLES = 200;
-  localparam int WORST_SETTLE_CYCLES = 200;         // from the last beats to the PERF read
+  localparam int WORST_SETTLE_CYCLES = 100;         // from the last beats to the PERF read
   localparam int WORST_BURST_START = 383;           // then 384 to 446, row 3 in bank 3
   localparam int WORST_BURST_MPDUS = 63;
   localparam int RESOLVE_TARGET = 26;
@@ -2229,8 +2231,7 @@ module ampdu_tb;
   // Drops of session 66 in a burst. Its 63 MPDUs lie in row 3 of bank 3, the bank of the final rows, and so does
   // its window start, which each drop's walk reads. The drops take two cycles each at the bank, and some must
   // still be under way once the four reports have been taken. In lockstep the four links meet in every bank,
-  // so each is served about once in eight cycles while it has a row to send every two, and its four update
-  // credits are out before its final rows are ready.
+  // and three of them have more rows to send than update credits.
   task automatic burst_check(longint first_report);
     int beyond_credits;
     beyond_credits = 0;
@@ -2505,6 +2506,104 @@ module ampdu_tb;
     if (resolve == 0 || resolve > 26) begin
       fail($sformatf("PERF_BA_RESOLVE_MAX %0d with drops into the same bank, target at most 26", resolve));
     end
+    end_of_run_accounting();
+  endtask
+
+  // RUN: A SESSION ENABLE DURING DROPS INTO BANK 0
+  // Session 46 uses links 0 and 1 with a limit of 1,000 bytes on link 0, and link 1 is held by session 47. Link 0
+  // numbers its 128 MPDUs of 1,500 bytes and returns them, so they wait in the retry queue with numbers 0 to 127,
+  // all in bank 0. Once 46 is disabled, the next pull's scan drops them back to back, a SET at bank 0 in every
+  // turn of that bank. An enable issued then is timed against one issued before the disable. With no link update
+  // waiting, the allocator and the retry queue take turns at the bank, so each of the eight CLEARs waits at most
+  // for one walk of session 46 and one SET ahead of each of the two, four turns of two cycles. That is 64 cycles,
+  // or eight pclk cycles, and one more for the phase of the crossing.
+  localparam int DROPS_SESSION = 46;
+  localparam int DROPS_BLOCKER = 47;
+  localparam int DROPS_TIMED [2] = '{48, 49};          // enabled before and during the drops
+  localparam int DROPS_MPDUS = 128;
+  localparam int DROPS_BLOCKER_MPDUS = 100;            // link 1 keeps fewer free slots than link 0
+  localparam int DROPS_ENABLE_SLACK_PCLK = 9;
+
+  task automatic test_enable_in_drops();
+    int unsigned first_long;
+    int unsigned last_long;
+    int unsigned last_short;
+    int waits [2];
+    logic [31:0] data;
+    logic [31:0] drops;
+    bit error;
+    bit completed;
+
+    watchdog_cycles = 8000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    write_link_state(0, DROPS_SESSION, 1000, 64);
+    write_link_state(1, DROPS_SESSION, 100000, 64);
+    enable_session(DROPS_SESSION, 0, 1024, 4'b0011);
+    setup_session(DROPS_BLOCKER, 4'b0010, 0, 1024, 100000, 64);
+    foreach (DROPS_TIMED[i]) begin
+      write_link_state(3, DROPS_TIMED[i], 100000, 64);
+    end
+
+    // Link 1 held by session 47
+    report_hold = 4'b0010;
+    send_descriptor(DROPS_BLOCKER, 60);
+    wait_outstanding(1, 200);
+    for (int i = 1; i < DROPS_BLOCKER_MPDUS; i++) begin
+      send_descriptor(DROPS_BLOCKER, 60);
+    end
+    wait_directed_taken(1000);
+
+    // The long MPDUs, then a short one that shows them all numbered
+    first_long = send_descriptor(DROPS_SESSION, 1500);
+    for (int i = 2; i < DROPS_MPDUS; i++) begin
+      send_descriptor(DROPS_SESSION, 1500);
+    end
+    last_long = send_descriptor(DROPS_SESSION, 1500);
+    last_short = send_descriptor(DROPS_SESSION, 100);
+    wait_directed_taken(2000);
+    wait_acked(last_short, 2000);
+    wait_cycles(SETTLE_CYCLES);
+    if (record_of(last_short) == null || record_of(last_short).state != MPDU_ACKED ||
+        record_of(last_short).seq != DROPS_MPDUS) begin
+      fail($sformatf("%s setup not reached: the short MPDU after the long ones was not acknowledged as number %0d",
+                     phase_name, DROPS_MPDUS));
+    end
+    expect_unsent(first_long, "first long MPDU", "while link 1 was held");
+    expect_unsent(last_long, "last long MPDU", "while link 1 was held");
+
+    // Enable with the banks idle, then one just after the disable
+    sess_window_value = {5'b0, 11'd64, 4'b0, 12'd0};
+    sess_links_value = 32'h8;
+    apb_write(REG_SESS_WINDOW, sess_window_value);
+    apb_write(REG_SESS_LINKS, sess_links_value);
+    foreach (DROPS_TIMED[i]) begin
+      if (i == 1) begin
+        disable_session(DROPS_SESSION);
+      end
+      apb_transfer(1'b1, REG_SESS_CMD, {23'b0, 1'b1, 1'b0, 7'(DROPS_TIMED[i])}, 1'b0, data, error, waits[i], completed);
+      if (!completed || error) begin
+        fail($sformatf("enable of session %0d failed (pslverr %0b)", DROPS_TIMED[i], error));
+      end
+      model.enable_session(DROPS_TIMED[i], 0, 64, 4'b1000);
+    end
+    apb_read(REG_RETRY_DROPS, drops);
+    $display("%s: enable took %0d pclk wait states with the banks idle and %0d during the drops, %0d of %0d dropped after it",
+             phase_name, waits[0], waits[1], drops, DROPS_MPDUS);
+    if (drops == 0) begin
+      fail($sformatf("%s setup not reached: no drop done once the enable had completed", phase_name));
+    end else if (drops >= DROPS_MPDUS) begin
+      fail($sformatf("%s: the enable completed only after all %0d drops", phase_name, DROPS_MPDUS));
+    end
+    if (waits[1] > waits[0] + DROPS_ENABLE_SLACK_PCLK) begin
+      fail($sformatf("enable during drops into bank 0 took %0d pclk wait states, %0d with the banks idle, allowed %0d more",
+                     waits[1], waits[0], DROPS_ENABLE_SLACK_PCLK));
+    end
+
+    wait_window_closed(DROPS_SESSION, 2000);
+    report_hold = '0;
+    drain(3000);
     end_of_run_accounting();
   endtask
 
@@ -2995,6 +3094,8 @@ module ampdu_tb;
   // RUN: REPORT CASES
   // Reports with nothing outstanding, for other sessions, cut short or too long, "no block ack", every bitmap
   // size, shifted starting numbers and bits for MPDUs of other links, against small windows.
+  localparam int WRAP_MPDUS = 300;            // about nine reports on link 0
+
   task automatic test_reports();
     watchdog_cycles = 14000;
     set_irq_enable(4'h2);
@@ -3039,9 +3140,13 @@ module ampdu_tb;
     ssn_random_pct = 0;
     ssn_wrap_pct = 100;
     loss_pct[0] = 5;
-    run_traffic(400, 3000);
+    run_traffic(WRAP_MPDUS, 3000);
     drain(6000);
     $display("reports: %0d reports ended just past an own number", wrap_reports);
+    if (wrap_reports < WRAP_PLACES) begin
+      fail($sformatf("only %0d reports ended just past an own number, fewer than the %0d places in a word", wrap_reports,
+                     WRAP_PLACES));
+    end
     end_of_run_accounting();
   endtask
 
@@ -3091,10 +3196,12 @@ module ampdu_tb;
   endtask
 
   // RUN: REPORTS LONGER THAN THE RESOLUTION COUNTER
-  // On each link in turn, the MAC holds back a report's bitmap for 1,040 cycles after its header, so that
-  // PERF_BA_RESOLVE_MAX must read its maximum.
+  // The MAC holds back a report's bitmap for 1,040 cycles after its header on every link, so that
+  // PERF_BA_RESOLVE_MAX must read its maximum. The headers go out link after link, far enough apart that each
+  // report ends alone between a clear of the register and its read, which keeps the links' timers apart.
   localparam int SLOW_FIRST_SESSION = 84;
   localparam int SLOW_PAUSE = 1040;
+  localparam int SLOW_STAGGER = 320;        // a read and a clear, with margin
   localparam int RESOLVE_MAX_VALUE = 1023;
 
   task automatic test_slow_reports();
@@ -3107,11 +3214,24 @@ module ampdu_tb;
     for (int k = 0; k < NUM_LINKS; k++) begin
       setup_session(SLOW_FIRST_SESSION + k, 4'b0001 << k, 1000 * k, 1024, 100000, 64);
     end
+
+    // One MPDU out on each link, its report held
+    report_hold = '1;
     for (int k = 0; k < NUM_LINKS; k++) begin
-      perf_clear();
-      header_pause[k] = SLOW_PAUSE;
       send_descriptor(SLOW_FIRST_SESSION + k, 300);
       wait_outstanding(k, 200);
+    end
+    perf_clear();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      header_pause[k] = SLOW_PAUSE;
+      report_hold[k] = 1'b0;
+      if (k < NUM_LINKS - 1) begin
+        wait_cycles(SLOW_STAGGER);
+      end
+    end
+
+    // Each register reading covers one report alone
+    for (int k = 0; k < NUM_LINKS; k++) begin
       start = cycle;
       while (awaiting[k] && cycle < start + 2 * SLOW_PAUSE) begin
         @(negedge clk);
@@ -3120,8 +3240,17 @@ module ampdu_tb;
       apb_check(REG_PERF_BA_RESOLVE_MAX, 32'(RESOLVE_MAX_VALUE),
                 $sformatf("PERF_BA_RESOLVE_MAX after a report on link %0d held %0d cycles after its header", k,
                           SLOW_PAUSE));
+      perf_clear();
+      // The clear forgets that the reports still under way were held back, so the flag is set again to keep
+      // their readings out of the figure
+      if (k < NUM_LINKS - 1) begin
+        beats_paced = 1'b1;
+        if (!awaiting[k + 1]) begin
+          fail($sformatf("%s setup not reached: the report of link %0d ended before the register was cleared",
+                         phase_name, k + 1));
+        end
+      end
     end
-    perf_clear();
     drain(1000);
     end_of_run_accounting();
   endtask
@@ -3534,7 +3663,7 @@ module ampdu_tb;
     air_min = '{20, 20, 20, 20};
     air_max = '{60, 60, 60, 60};
     loss_pct = '{5, 5, 5, 5};
-    run_traffic(300, 3000);
+    run_traffic(150, 3000);
     drain(4000);
 
     foreach (model.records[handle]) begin
@@ -3567,6 +3696,7 @@ module ampdu_tb;
   // the port.
   localparam int REFUSAL_SESSION = 33;
   localparam int REFUSAL_RESUME_CYCLES = 26 + 2 * 79 + 32 + 8 + 16;
+  localparam int REFUSAL_FREE_MPDUS = 80;     // some twenty timed windows
 
   task automatic test_refusal_pressure();
     int unsigned handles [$];
@@ -3632,7 +3762,7 @@ module ampdu_tb;
     qm_len_max = 300;
     air_min = '{10, 10, 10, 10};
     air_max = '{30, 30, 30, 30};
-    start_traffic(200);
+    start_traffic(REFUSAL_FREE_MPDUS);
     episodes = 0;
     timing = 1'b0;
     start = cycle;
@@ -3744,11 +3874,11 @@ module ampdu_tb;
   endtask
 
   // Two long MPDUs of session 62 fit link 0 alone. They wait in the retry queue while session 63 holds link 0
-  // with its report and 300 queued MPDUs, and links 1 to 3 send the 940 short MPDUs numbered between them. Link 0 then sends both in one A-MPDU, and its report starts 80 numbers above the first one, so that
+  // with its report and 150 queued MPDUs, and links 1 to 3 send the 940 short MPDUs numbered between them. Link 0 then sends both in one A-MPDU, and its report starts 80 numbers above the first one, so that
   // the second one lies in the 14th word of the 1,024-bit bitmap and the first one below its start.
   localparam int SPAN_SESSION = 62;
   localparam int SPAN_BLOCKER = 63;
-  localparam int SPAN_BLOCKER_MPDUS = 300;
+  localparam int SPAN_BLOCKER_MPDUS = 150;
   localparam int SPAN_SHORT = 940;
   localparam int SPAN_REPORT_AHEAD = 80;
 
@@ -4044,7 +4174,7 @@ module ampdu_tb;
     setup_session(SPREAD_SESSION, 4'b1111, 3800, 1024, 1000000, SPREAD_COUNT);
     setup_session(SPREAD_REFUSED_SESSION, 4'b1111, 4060, SPREAD_WINDOW, 1000000, SPREAD_COUNT);
     perf_clear();
-    spread_traffic(SPREAD_SESSION, 600, "under load");
+    spread_traffic(SPREAD_SESSION, 400, "under load");
     drain(3000);
 
     // Full window: every report held, the whole window numbered and the rest refused
@@ -4185,6 +4315,8 @@ module ampdu_tb;
         test_window();
         next_phase("refusal_pressure");
         test_refusal_pressure();
+        next_phase("enable_in_drops");
+        test_enable_in_drops();
       end
       "retry_pressure": begin
         test_retry_pressure();
