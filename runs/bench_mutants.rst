@@ -540,3 +540,54 @@ sessions, link or slots that the draw named. Copies of the same logic for
 other rows, sessions, links and slots are reached only where the bench
 happens to use them. ``drop_burst``, like ``row_credits``, depends on timing
 that the bench cannot see.
+
+Release 1.2: the crossbar's survivors
+-------------------------------------
+
+The crossbar change of release 1.2 left two new survivors. Both bars held
+(top 28 of 30 and 19 of 20, partition 27 of 30 and 18 of 20).
+
+=== ================================================ ==============================================
+No. Change                                           Outcome
+=== ================================================ ==============================================
+28  Top: bit 5 of bank 0's round-robin pointer       Caught by ``enable_in_drops`` (window_refusal)
+    stuck at 0 in ``sb_rr_arbiter``
+17  Partition: bit 2 of the resolver's next credit   Survives, no consequence at the chip's ports
+    count inverted
+=== ================================================ ==============================================
+
+Mutant 28 gives the retry queue's SET port the turn at bank 0 again after
+each SET, so walks and CLEARs at that bank wait behind a run of SETs. The
+new phase ``enable_in_drops`` returns the 128 MPDUs of a session, numbers 0
+to 127 in bank 0, to the retry queue and disables the session, so the next
+pull drops them back to back. A session enabled during those drops must
+finish its eight CLEARs with at most one walk and one SET ahead of each,
+which is 64 core cycles, so its APB write may take at most nine ``pclk``
+cycles more than an enable with the banks idle. The RTL takes 8 wait states
+against 7, and the mutant 33, after all 128 drops.
+
+Mutant 17 lets a link send row updates without a credit. That only shows
+when the extra update meets a full 4-entry buffer at the top. A link makes
+at most one row every two cycles, and the crossbar now takes a link's
+oldest update within three other links' turns by our reading, and no run
+of the bench filled a buffer. On a copy of the RTL with the mutant written in, only
+``row_credits`` took a link's credits to zero, and the top accepted that
+entry in the same cycle, one cycle before the mutant's extra update. The
+bench may not reach below the chip's ports, since sign-off's design check
+rejects references into the design and the top's netlist renames the
+partitions. A bench of the partition alone, holding its credits back,
+could catch it. We have not written one.
+
+The partition's mutant 29 is now caught in ``reports``, by a count that
+checks the shorter traffic still builds a report ending at every place of
+its last word. That count is a check of the run's own setup, not a rule of
+the specification.
+
+The same change shortened phases that repeat one check (``slow_reports``,
+``refusal_pressure``, the blockers of ``row_credits``, ``wrap_row`` and
+``retry_span``, the traffic of ``reports``, ``session_numbers`` and
+``spread``, and the settle time of the worst-case phases). Measured the
+same way, one run at a time on a shared machine with signoff's build, the
+twelve runs took 34.7 s before and 31.7 s after, and their simulated cycles
+fell from 170,380 to 162,764. Lines and branches covered rose to 99.47%
+and 98.49% at the top.

@@ -46,6 +46,8 @@ eco_block_ack 1, patch            ampdu_top  ECO route      -871.3    open      
 eco_block_ack 2, with repair      ampdu_top  ECO route      -429.5    open       +7.9    not run       0              +2,327 cells
 eco_block_ack 3, trees kept       ampdu_top  ECO route      -446.7    open       +7.8    not run       0              +2,326 cells
 crossbar staggered, 89e1f55       ampdu_top  GDS, views     +68.7     0          +8.3    not read      0              63.1%
+release 1.2, 1510473, clean       ampdu_link GDS, views     +68.7     0          +6.1    0             0              54.0%
+release 1.2, 1510473, clean       ampdu_top  GDS, views     +68.7     0          +8.3    not read      0              63.1%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such
@@ -58,4 +60,6 @@ change for it, only its views. The top's area at the frozen outline counts the
 partitions with its own cells and SRAMs over its core. DRC counts the router's violations, on the bank nets alone
 in the routing trials. The ECO rows are the stage's own figures on release
 1.1's routed top with the patch of the crossbar change
-(``eco_block_ack``); their area column gives the cells added.
+(``eco_block_ack``); their area column gives the cells added. The release 1.2 rows are the
+layout of the 89e1f55 row, rebuilt from a clean checkout with the same
+routed DEFs (``release_1_2``).

@@ -13,11 +13,11 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
-**Release 1.1 (commit 640ee05) is the signed-off release.** Release 1.0
-(ddac425) and 1.1 both stay buildable from their own commits. Release 1.2
-is in work on `main`: its RTL, layout and whole sign-off runs are done, and
-the clean-checkout `make signoff` of a release commit has not been run yet,
-so no commit is named release 1.2.
+**Release 1.2 (commit 1510473) is the signed-off release.** Its whole
+`make signoff` ran from a clean clone with an empty build folder and ended
+in SIGNOFF PASS at both levels, with the own checks passing but for the
+sweep that `signoff/pending` lists (`runs/release_1_2.rst`). Releases 1.0
+(ddac425) and 1.1 (640ee05) stay buildable from their own commits.
 
 What release 1.2 changes, for block-ack resolution in the worst case:
 
@@ -35,8 +35,10 @@ What release 1.2 changes, for block-ack resolution in the worst case:
 - A unit sweep over every start alignment of four links still finds 27 to
   29 cycles at a few alignments (23 of 131,072 with the four A-MPDUs in one
   session window, longest 28, and 29 with start numbers inside a chunk),
-  where release 1.1's crossbar reached 33 to 35. The target is open in
-  `signoff/pending`.
+  where release 1.1's crossbar reached 33 to 35. After three measured
+  crossbar changes the target stays open in `signoff/pending`. The plan
+  names the cause (a link's oldest update blocks the ones behind it) and the
+  larger crossbar that would remove it.
 - The change was tried as a functional ECO of release 1.1's routed top.
   The scripted stage (`make top-eco`) builds a patch that the equivalence
   checker proves against the new netlist, but the patch adds 2,217 cells
@@ -47,42 +49,37 @@ What release 1.2 changes, for block-ack resolution in the worst case:
 - The top's clock balancing step now bounds the skew from each partition's
   port registers to their furthest partner at 30 ps, since the corners
   disagree by up to 22 ps at the new layout's partition pins.
+- The bench catches the top's mutant 28 with a new phase and runs fewer
+  cycles (`runs/bench_mutants.rst`). The top's Liberty views and clock
+  insertion figures changed (`doc/integration.rst`, Changes in release 1.2).
 
-Sign-off of the release 1.2 layout, built by `make` at 89e1f55
-(`runs/signoff_release_1_2.rst`): the partition's whole run with
-`--record` ended in SIGNOFF PASS (28 passed), and the top's in SIGNOFF PASS
-(30 passed, `levels` and `frozen` included), after a first top run that
-failed only `levels` because the partition had not yet been judged on the
-new RTL. The own checks passed 13 of 13 before the sweep joined them, flat
-timing passes in both modes at every corner with boundary skew 25.5 / 14.1
-/ 23.0 ps at SS / TT / FF, and two more DRC `--seed` runs of the top (41
-and 42) passed, 292 windows each. The sweep's own check fails, as
-`signoff/pending` lists it (4,902 cases over 26 in the six classes that it runs,
-longest 29). The CI sequence (`make test`, 16 steps) passed on clean
-clones with an empty home folder, of 7876025 in 41 minutes on a loaded
-machine and of 6dc1d41, after the last change to the scripts, in 24
-minutes.
+The figures below come from the release run of 1510473 unless the last
+column says otherwise. The same layout was judged first by whole runs built
+at 89e1f55 (`runs/signoff_release_1_2.rst`), whose routed DEFs are the same
+files, with two more DRC `--seed` runs of the top (41 and 42, 292 windows
+each). The CI sequence (`make test`, 16 steps) passed on a clean clone of
+1510473 with an empty home folder.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +70.3 ps | whole sign-off, 89e1f55 |
+| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +70.3 ps | release run, 1510473 |
 | Hold at FF | slack at least 0 | partition +5.4 ps, top +8.3 ps | same |
-| Flat timing across the levels | slack at least 0, boundary skew at most 30 ps | passes in both modes at every corner; worst hold 8.3 ps, boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF | own checks, 89e1f55 |
+| Flat timing across the levels | slack at least 0, boundary skew at most 30 ps | passes in both modes at every corner; worst hold 8.3 ps, boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF | own checks, release run |
 | Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | whole sign-off |
 | Outline | about 2:1, fixed at RTL freeze | top 540.000 x 270.000 um (2.0:1, 145,800 of at most 147,500 um2); partition 120.528 x 156.600 um (18,875 of at most 19,100 um2) | whole sign-off, goals |
 | Utilization, partition | 54%, held between 53% and 55% | 53.97% routed | whole sign-off, placement; own checks |
 | Channels between partitions | at most 12 um | 10.368 um | own checks, floorplan |
 | Routing layers | M1-M6 partition, M1-M7 top | as specified | own checks, floorplan |
-| Router and sign-off DRC | 0 | 0 at both levels; top 292 windows in each run | whole sign-off, DRC seeds |
+| Router and sign-off DRC | 0 | 0 at both levels; top 292 windows in each run | release run; DRC seeds 41 and 42 at 89e1f55 |
 | Off-list instances | 0 | 0 at both levels, routed netlists | own checks, Vt report |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.71% with each partition's 24.45 mW | whole sign-off |
 | Cells | 24,000 + 16,000 estimated | 44,656 partition, 52,630 top, placed | whole sign-off, placement |
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload` |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.433 | same |
-| Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; up to 28 (29 with offsets) at 23 of 131,072 alignments of the unit sweep (open) | bench; `runs/ba_resolve_worst.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | whole sign-off |
-| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.4% and 98.3% | whole sign-off |
+| Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; up to 28 (29 with offsets) at 23 of 131,072 alignments of the unit sweep (open) | bench in the release run; sweep own check |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | release run |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.5% and 98.5% | release run |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
 
 Open items go in `signoff/pending` with their figures. Known weaknesses:
@@ -90,21 +87,21 @@ Open items go in `signoff/pending` with their figures. Known weaknesses:
 - Block-ack resolution reaches 27 to 29 cycles at a few start alignments
   of the unit sweep, which no bench phase builds yet. In each, one link's
   report starts a chunk below the window start and that link loses the
-  round robin at each bank in turn.
-- The bench's twelve runs take about 54 s together in Verilator against
-  the 40 s guidance, the longest 9.1 s, and its main block compiles to one
-  C++ function whose build takes about 20 minutes with the make target's
-  options.
+  round robin at each bank in turn, while its later updates wait behind
+  its oldest one.
+- The bench's twelve runs took 39.2 s together in the top's release run on
+  a loaded machine (31.7 s alone), against the 40 s guidance, and its main
+  block compiles to one C++ function whose build takes about 20 minutes
+  with the make target's options.
 - Three bench phases hold report beats back on purpose (`slow_reports`,
   the random reports of `reports` and `limits`). Their readings of the
   resolution register are printed and left out of each run's figure,
   since the 26-cycle bound is for beats back to back.
-- Mutant 28 survives at the top: bit 5 of the round robin's pointer in bank
-  0's arbiter, which orders the SET port against the allocator. No run
-  makes both wait on bank 0 long enough to tell. The partition's mutant 17
-  (bit 2 of the resolver's next credit count) now survives too, since the
-  new crossbar drains each link's buffer before an inflated count can
-  overflow it. Both bars still hold.
+- The partition's mutant 17 (bit 2 of the resolver's next credit count)
+  survives, since the new crossbar drains each link's buffer before an
+  inflated count can overflow it, and the bench may not look below the
+  chip's ports. A bench of the partition alone could catch it. Both bars
+  hold.
 - The ECO stage's patch is far larger than the change, since synthesis
   restructures the whole crossbar and the matching keeps only cells of the
   same function and place. Its timing repair cannot restructure the new
