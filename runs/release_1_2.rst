@@ -25,7 +25,9 @@ Exit status                     0
 =============================== ===============================================
 
 The open own check is the unit sweep of block-ack resolution, which
-``signoff/pending`` lists with its figure::
+``signoff/pending`` lists with its figure. Since one of the project's own
+checks fails, release 1.2 is not signed off, although both sign-off runs
+passed::
 
     open  resolve-sweep (listed in signoff/pending)
     SWEEP FAIL: 4902 cases over 26 cycles, 0 errors, 4 of 4 processes failed, longest 29 cycles, woffset case 13085: ...

@@ -13,11 +13,14 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
-**Release 1.2 (commit 1510473) is the signed-off release.** Its whole
-`make signoff` ran from a clean clone with an empty build folder and ended
-in SIGNOFF PASS at both levels, with the own checks passing but for the
-sweep that `signoff/pending` lists (`runs/release_1_2.rst`). Releases 1.0
-(ddac425) and 1.1 (640ee05) stay buildable from their own commits.
+**Release 1.2 (commit 1510473) is the current release, and it is not
+signed off.** Its whole `make signoff` ran from a clean clone with an empty
+build folder and ended in SIGNOFF PASS at both levels, and every own check
+passed but one: the unit sweep of block-ack resolution, which finds up to
+29 cycles against 26 and stands in `signoff/pending` after three crossbar
+changes (`runs/release_1_2.rst`). Release 1.1 (640ee05) passed every check
+that it had, but the new bench phases show it taking up to 35 cycles.
+Releases 1.0 (ddac425) and 1.1 stay buildable from their own commits.
 
 What release 1.2 changes, for block-ack resolution in the worst case:
 
