@@ -276,14 +276,14 @@ the links ahead, the deepest buffer first, the staggered phases), and the
 third left the misses above. What remains is head-of-line blocking in each
 link's buffer. A link's oldest update waits at a busy bank while the
 updates behind it, which name other banks, could leave. A crossbar that
-may take any buffered update of a link would limit each update's wait to
-its own bank, where one session has two rows, so by our count the last
-row of a report would then wait for at most two operations. It needs a
-comparison of all 16 buffered rows for each bank, about four times the
-comparators and selects of today's crossbar, and the report's last update
-must still be held until every earlier one is accepted, so that the
-allocator's walk follows the merges. We have not built or measured it,
-and release 1.2 does not carry it.
+may take any buffered update of a link would limit most updates' wait to
+their own bank, where one session has two rows. It needs a comparison of
+all 16 buffered rows for each bank, and the report's last update must
+still be held until every earlier one is accepted, so that the
+allocator's walk follows the merges. By our count that hold can still cost
+a join (another link's update to the same row then leaves alone), and it
+does nothing for a link that waits for credits, so it would not give the
+bound by construction either. Release 1.2 does not carry it.
 
 Scan
 ----
