@@ -40,8 +40,9 @@ What release 1.2 changes, for block-ack resolution in the worst case:
   session window, longest 28, and 29 with start numbers inside a chunk),
   where release 1.1's crossbar reached 33 to 35. After three measured
   crossbar changes the target stays open in `signoff/pending`. The plan
-  names the cause (a link's oldest update blocks the ones behind it) and the
-  larger crossbar that would remove it.
+  names the cause (a link's oldest update blocks the ones behind it) and
+  weighs a larger crossbar, which would still miss the bound where a link
+  waits for credits.
 - The change was tried as a functional ECO of release 1.1's routed top.
   The scripted stage (`make top-eco`) builds a patch that the equivalence
   checker proves against the new netlist, but the patch adds 2,217 cells
@@ -60,8 +61,9 @@ The figures below come from the release run of 1510473 unless the last
 column says otherwise. The same layout was judged first by whole runs built
 at 89e1f55 (`runs/signoff_release_1_2.rst`), whose routed DEFs are the same
 files, with two more DRC `--seed` runs of the top (41 and 42, 292 windows
-each). The CI sequence (`make test`, 16 steps) passed on a clean clone of
-1510473 with an empty home folder.
+each). The CI sequence (`make test`, 16 steps) passed on clean clones of
+1510473 (30 minutes, beside the release run) and 7c0c0f6 (26 minutes)
+with an empty home folder.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
