@@ -62,7 +62,7 @@ column says otherwise. The same layout was judged first by whole runs built
 at 89e1f55 (`runs/signoff_release_1_2.rst`), whose routed DEFs are the same
 files, with two more DRC `--seed` runs of the top (41 and 42, 292 windows
 each). The CI sequence (`make test`, 16 steps) passed on clean clones of
-1510473 (30 minutes, beside the release run) and 7c0c0f6 (26 minutes)
+1510473 (30 minutes, beside the release run) and 7c0c0f6 (28 minutes)
 with an empty home folder.
 
 | Target | Specification | Measured | Run, commit |
