@@ -2,7 +2,7 @@ Multi-link A-MPDU transmit engine: specification
 ===================================================
 
 The engine takes MPDU descriptors for the block-ack sessions of multi-link
-clients, spreads each session over two to four of the four radio links,
+clients, spreads each session over one or more of the four radio links,
 numbers its MPDUs from one 12-bit sequence space, builds an A-MPDU on each
 link and retires MPDUs from the compressed block acks that come back. It is
 one block of a quad-radio access point SoC on ASAP7, clocked at 800 MHz, with
@@ -18,8 +18,8 @@ Normal operation
 
 A session is one traffic stream of one client. There are 128 sessions
 (``sid`` 0 to 127). Software enables a session with its window size, its
-starting sequence number and its link mask, after it has written the
-session's link state on each link of the mask.
+starting sequence number and its link mask, which names one to four links,
+after it has written the session's link state on each link of the mask.
 
 1. The queue manager offers a descriptor on ``qm_desc``. The top checks it,
    asks the allocator for its sequence number, picks one link of the
@@ -28,9 +28,9 @@ session's link state on each link of the mask.
    still had MPDUs without a number.
 2. The link keeps the entry in one of its 512 slots, free slots being taken
    lowest-numbered first, queued behind the other entries of its session.
-3. A link that has no A-MPDU outstanding is free. A free link first pulls
-   the retry queue, which hands it the oldest failed MPDUs of one of its
-   sessions. It then builds one A-MPDU of that session: the retries first,
+3. A link is free when it has no A-MPDU outstanding and has taken the last
+   beat of its latest report. A free link first pulls the retry queue,
+   which hands it the oldest failed MPDUs of one of its sessions. It then builds one A-MPDU of that session: the retries first,
    then queued entries of the session in arrival order. An entry without a
    number gets one from the top's allocator as it joins the A-MPDU.
 4. Each MPDU leaves on the link's ``mpdu`` output as one 128-bit descriptor
@@ -118,8 +118,10 @@ every subframe but the last, whose padding is 0. The subframe offset is
 The descriptor of each MPDU carries the delimiter, the number, the session,
 the buffer handle, the padding, ``first`` on MPDU 0, ``last`` on the final
 MPDU, ``retry`` when the retry count is not zero, the retry count, the index
-``i`` and ``offset_i``. MPDUs of one A-MPDU leave back to back in index order
-as the MAC accepts them.
+``i`` and ``offset_i``. MPDUs of one A-MPDU leave in index order, and no MPDU
+of another A-MPDU comes between them. The gap between two of them is not
+fixed, and ``mpduK_valid`` can be low for any number of cycles within an
+A-MPDU.
 
 Delimiter
 ---------
@@ -164,7 +166,7 @@ accepted on ``mpdu`` until its report has been resolved.
 * "No block ack" fails every MPDU of the A-MPDU.
 * A report for another session, or one that arrives while no A-MPDU is
   outstanding, is consumed, dropped and counted in the link's report drop
-  count and the ``REPORT_DROP`` interrupt.
+  count.
 * A report whose ``ba_last`` comes before its size's beat count has ended
   treats the missing bits as zero. Beats after the size's count are consumed
   and ignored until ``ba_last``.
@@ -183,6 +185,12 @@ to its last row update accepted by its bank. With 64 bits a cycle it is at
 most 26 cycles for a 1,024-bit report whose beats come back to back, also
 when every link of one session reports in the same cycle. Cycles in which
 the MAC holds a beat back add to it.
+
+Resolution can end before ``ba_last`` when the numbers of the A-MPDU all lie
+in the early beats of a long report. Its failed MPDUs can then go to the
+retry queue and leave on another link while the later beats still arrive.
+The link consumes those beats and ignores them, and it is free only once the
+report has been resolved and its ``ba_last`` has been taken.
 
 Acknowledged slots are freed. Failed slots stay in state RETRY with their
 entry, so that resolution never waits for the retry queue. A RETRY slot is
@@ -205,8 +213,8 @@ SRAM, oldest first.
   mask. When the exclusion mask covers every link of the session's mask, the
   entry is dropped with a SET and counted in ``OVERSIZE_DROPS``.
 * An entry of a disabled session (an empty link mask) is dropped with a SET
-  and counted in ``RETRY_DROPS`` and the ``RETRY_DROP`` interrupt, when it
-  arrives or when a pull's scan passes it, also when it has ``rty_over``.
+  and counted in ``RETRY_DROPS``, when it arrives or when a pull's scan
+  passes it, also when it has ``rty_over``.
 * A pull from link ``k`` takes the oldest entry whose session includes link
   ``k`` and does not exclude it. That entry fixes the session, whether or
   not it has a number. The queue then hands link ``k`` every such entry of
@@ -228,8 +236,8 @@ Descriptor input and steering
 
 The top takes at most one descriptor a cycle, and over time no more than
 the allocator grants, one every two cycles. A descriptor is dropped, and
-counted in ``DESC_DROPS`` and the ``DESC_DROP`` interrupt, when its session
-is not enabled or its length is 0 or above 11,454 bytes. Otherwise it goes to
+counted in ``DESC_DROPS``, when its session is not enabled or its length is
+0 or above 11,454 bytes. Otherwise it goes to
 the link of the session's mask that reports the most free slots, the lowest
 link number on a tie, among links with more than 64 free slots after the
 assignments still in flight to them. When no link of the mask has that room,
@@ -312,7 +320,7 @@ on its own:
 * its descriptors are dropped at the input and counted in ``DESC_DROPS``;
 * its MPDUs that have no number yet are discarded at their next number
   request, at the input or in a link, dropped unsent and counted in
-  ``DESC_DROPS`` and the ``DESC_DROP`` interrupt;
+  ``DESC_DROPS``;
 * its entries in the retry queue are dropped with a SET;
 * its numbered MPDUs in the links are sent, acknowledged, failed and
   dropped as before, so that its window start reaches ``next``.
@@ -344,30 +352,35 @@ A core reset can be shorter than one ``pclk`` period, so the ``pclk``
 synchronizer alone may miss it. The core half of the crossing therefore
 answers every request that it sees while the core is in reset or sweeping
 with an error, at once and without acting on it, and it holds
-``STATUS.CORE_RESET`` until its sweep ends, some 300 cycles later. An access
-that the core half had not answered when the reset reached it completes with
-``apb_pslverr``. An answer that was already sent keeps its data and error
-bit, because the ``pclk`` half may be sampling them, so that access completes
-as answered. No request from before the reset is carried out after it, and
-both halves are idle when the sweep ends.
+``STATUS.CORE_RESET`` until its sweep ends. An access that the core half had
+not answered when the reset reached it completes with ``apb_pslverr``. An
+answer that was already sent keeps its data and error bit, because the
+``pclk`` half may be sampling them, so that access completes as answered. No
+request from before the reset is carried out after it, and both halves are
+idle when the sweep ends.
 
 ============== ============================================= ===============================================
 Reset          What it clears                                What the other domain sees
 ============== ============================================= ===============================================
 ``rst_n``      every core register and link partition,       core registers answer with ``pslverr`` at once
                then a sweep clears all 1,024 bank rows and   until the sweep ends (``STATUS.CORE_RESET``);
-               all 128 sequence rows (about 300 cycles)      pclk registers keep their values
+               all 128 sequence rows. The ports open 262     pclk registers keep their values
+               ``clk`` cycles after ``rst_n`` rises.
 ``presetn``    APB registers, interrupt status and enables,  traffic goes on; a core access in flight
                the APB half of every crossing                completes in the core and its answer is dropped
 ============== ============================================= ===============================================
 
-While the core is in reset or sweeping, ``qm_desc_ready`` and every
-``ba*_ready`` are low and every ``mpdu*_valid`` is low. Link state is not
-cleared by a reset. Every session is disabled after a core reset, so
-software writes link state and enables sessions again. Either reset returns
-both halves of every crossing to idle. An access in the first ``pclk`` cycle
-after ``presetn`` rises is served normally, and a core access issued in the
-first cycle after the sweep ends is served normally.
+``qm_desc_ready``, every ``baK_ready`` and every ``mpduK_valid`` are low
+from at most 6 ``clk`` cycles after ``rst_n`` falls until the sweep ends. No
+APB access completes from 3 ``pclk`` cycles after ``presetn`` falls until it
+rises. A transfer on these ports before then is served by logic that is not
+yet in reset.
+
+Link state is not cleared by a reset. Every session is disabled after a core
+reset, so software writes link state and enables sessions again. Either
+reset returns both halves of every crossing to idle. An access in the first
+``pclk`` cycle after ``presetn`` rises is served normally, and a core access
+issued in the first cycle after the sweep ends is served normally.
 
 Scan
 ----
@@ -408,17 +421,27 @@ hang on the register tree.
 Limits and throughput
 ---------------------
 
-======================================= =========================== ==========
+======================================= =========================== ========================================
 Figure                                  Definition                  Target
-======================================= =========================== ==========
-``grant_interval_cycles``               ``PERF_GRANT_BUSY`` /       at most 2.0
-                                        ``PERF_ANSWERS``
+======================================= =========================== ========================================
+``grant_interval_cycles``               ``PERF_GRANT_BUSY`` /       at most 2.0 without core register
+                                        ``PERF_ANSWERS``            accesses. Each allocator slot that an
+                                                                    access takes adds up to 2 cycles to
+                                                                    ``PERF_GRANT_BUSY``.
 ``grant_latency_cycles``                ``PERF_GRANT_LAT_MAX``      at most 8
                                         (uncontended grants)
 ``bank_update_interval_cycles``         ``PERF_BANK_BUSY`` /        at most 2.0
                                         ``PERF_BANK_OPS``
 ``ba_resolve_cycles``                   ``PERF_BA_RESOLVE_MAX``     at most 26
-======================================= =========================== ==========
+======================================= =========================== ========================================
+
+A ``SESS_STATUS`` read or a ``SESS_CMD`` disable makes one operation at the
+allocator, and an enable makes two. While requests wait, each operation
+takes a slot from them after 32 slots, as does a walk result that the
+command waits for (section Sequence numbers and windows). One slot is the
+cycle of the allocator, so this is the stall of one cycle of the unit served
+that the interface specification allows (section Where requests meet).
+Other core register accesses do not reach the allocator.
 
 The figures scale with ``BA_BITS_PER_CYCLE`` only in ``ba_resolve_cycles``,
 whose bitmap part takes ``1024 / BA_BITS_PER_CYCLE`` cycles.
