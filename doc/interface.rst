@@ -79,7 +79,8 @@ Bits     Field       Meaning
 111:88   offset      byte offset of the subframe in the A-MPDU
 127:112  ampdu       A-MPDU number of this link: 0 for the first A-MPDU
                      after a core reset, one more for each later one, the
-                     same on every MPDU of one A-MPDU, wrapping at 65,536
+                     same on every MPDU of one A-MPDU, wrapping at 65,536.
+                     An A-MPDU closed with no MPDU takes no number.
 ======== =========== ===============================================
 
 Block-ack report (``baK_data``)
@@ -103,15 +104,19 @@ Registers
 ---------
 
 The APB port takes 32-bit accesses with no wait state for registers in the
-``pclk`` domain. Registers marked core live in the ``clk`` domain. An access
-to them waits, with ``apb_pready`` low, until the core has answered. STATUS follows the core's
-state, so it reads 1 from power-on until the first sweep ends and 0 after an
-APB reset alone while the core runs. For two ``pclk`` cycles after
-``presetn`` rises, an access waits with ``apb_pready`` low while the APB
-half leaves reset, and is then served normally. While
-``STATUS.CORE_RESET`` is 1 such an access completes at once with
-``apb_pslverr``. An access to an unmapped address completes at once with
-``apb_pslverr``. Reads of write-only fields return 0.
+``pclk`` domain. A write to one of them takes effect at the end of the setup
+phase, so a write to IRQ_ENABLE or IRQ_STATUS moves ``irq`` one ``pclk``
+cycle before the transfer completes. Registers marked core live in the
+``clk`` domain. An access to them waits, with ``apb_pready`` low, until the
+core has answered. STATUS follows the core's state, so it reads 1 from
+power-on until the first sweep ends and 0 after an APB reset alone while the
+core runs. For two ``pclk`` cycles after ``presetn`` rises, an access waits
+with ``apb_pready`` low while the APB half leaves reset, and is then served
+normally. While ``STATUS.CORE_RESET`` is 1 such an access completes at once
+with ``apb_pslverr``. An access to an unmapped address completes at once
+with ``apb_pslverr``. A write to a read-only register is ignored and
+completes without ``apb_pslverr``. Reads of write-only fields return 0. Bits
+that the table does not name are reserved, read 0 and are ignored on writes.
 
 ========= =================== ====== ====== ======== ====================================================
 Address   Name                Domain Access Reset    Fields
@@ -128,7 +133,7 @@ Address   Name                Domain Access Reset    Fields
                                                      selected session, [8] enabled, [9] busy
 0x01C     RETRY_LIMIT         core   RW     4        [3:0]
 0x020     DESC_DROPS          core   RO     0        dropped descriptors
-0x024     RETRY_DROPS         core   RO     0        MPDUs dropped at the retry limit
+0x024     RETRY_DROPS         core   RO     0        drops at the retry limit and of disabled sessions
 0x028     OVERSIZE_DROPS      core   RO     0        MPDUs too long for every link of their session
 0x030+4K  REPORT_DROPS_K      core   RO     0        dropped reports of link K
 0x040     PERF_CTRL           core   WO     -        [0] clear every PERF counter
@@ -143,11 +148,19 @@ Address   Name                Domain Access Reset    Fields
 ========= =================== ====== ====== ======== ====================================================
 
 A ``SESS_CMD`` write that enables a session that is enabled or busy
-completes with ``apb_pslverr`` and changes nothing. Counters count up by one and stop at their maximum. A core reset clears
-them. The interrupt is ``irq = |(IRQ_STATUS & IRQ_ENABLE)``. An IRQ_STATUS
-bit is set by its event in the core, seen in ``pclk`` within four ``pclk``
-cycles, and cleared by writing 1. An event and a clear in the same cycle
-leave the bit set.
+completes with ``apb_pslverr`` and changes nothing. An enable with
+SESS_LINKS 0 is carried out, and the session's descriptors are then dropped
+and counted as for a disabled session. A disable of a disabled session
+completes without error and changes nothing.
+
+Counters are 32 bits wide, count every event once and stop at their
+maximum. PERF_BA_RESOLVE_MAX stops at 1,023. A core reset clears them. The
+interrupt is ``irq = |(IRQ_STATUS & IRQ_ENABLE)``. Each IRQ_STATUS bit is
+set by every event that its counter counts: DESC_DROP by DESC_DROPS,
+REPORT_DROP by REPORT_DROPS_K of any link, RETRY_DROP by RETRY_DROPS and
+OVERSIZE_DROP by OVERSIZE_DROPS. A bit is set in the core, seen in ``pclk``
+within four ``pclk`` cycles, and cleared by writing 1. An event and a clear
+in the same cycle leave the bit set.
 
 A request waits at the allocator from the cycle it enters the allocator
 until the cycle its read is issued, both included. A grant is uncontended
@@ -253,6 +266,10 @@ Two pulls                                             Served one at a time, in a
                                                       index order in one cycle.
 A retry offered while ``rty`` holds another           The slot stays RETRY until ``rty`` is free.
 Descriptor and session disable, same cycle            The command takes effect first. The descriptor is dropped.
+Descriptors of a session and its enable               A descriptor taken while the enable is in flight is
+                                                      either dropped and counted or numbered. Once one is
+                                                      numbered, every later one of a valid length is too, in
+                                                      arrival order from the start number.
 APB access to a core register and traffic             The access is served between operations. Traffic is
                                                       not stalled beyond one cycle of the unit served.
 LINK_STATE write and a build on that link             The builder reads the row once at the start of each
