@@ -30,9 +30,10 @@ after it has written the session's link state on each link of the mask.
    lowest-numbered first, queued behind the other entries of its session.
 3. A link is free when it has no A-MPDU outstanding and has taken the last
    beat of its latest report. A free link first pulls the retry queue,
-   which hands it the oldest failed MPDUs of one of its sessions. It then builds one A-MPDU of that session: the retries first,
-   then queued entries of the session in arrival order. An entry without a
-   number gets one from the top's allocator as it joins the A-MPDU.
+   which hands it the oldest failed MPDUs of one of its sessions. It then
+   builds one A-MPDU of that session: the retries first, then queued
+   entries of the session in arrival order. An entry without a number gets
+   one from the top's allocator as it joins the A-MPDU.
 4. Each MPDU leaves on the link's ``mpdu`` output as one 128-bit descriptor
    with its delimiter, padding, offset and flags.
 5. The MAC transmits the A-MPDU and returns a block-ack report on the link's
