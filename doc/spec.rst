@@ -328,9 +328,13 @@ on its own:
 
 A session is busy while it has a descriptor at the input, an MPDU without a
 number in a link or on its way there, or while ``(next - ws) mod 4096`` is
-not zero. A descriptor whose number request is still in flight therefore
-keeps the session busy, so that its answer can never fall into the next
-use of the session. The busy bit of
+not zero. A descriptor is at the input from the cycle it is taken on
+``qm_desc`` until it is dropped or steered to a link, also while it waits
+in the port registers behind a full buffer. A descriptor whose number
+request is still in flight therefore keeps the session busy, so that its
+answer can never fall into the next use of the session, and a descriptor
+taken while the session is disabled and no enable is in flight is always
+dropped. The busy bit of
 ``SESS_STATUS`` shows it. An enable of a session that is enabled or busy is
 refused: the access completes with ``apb_pslverr`` and changes nothing. So
 no report, retry or drop of a previous use of the session can reach the
