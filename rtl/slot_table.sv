@@ -63,12 +63,13 @@ module slot_table
   input  logic rty_credit_in
 );
 
-  // Codes chosen so that FREE is one bit and RETRY two, for the finders
+  // Codes chosen so that each finder tests two bits
   localparam logic [2:0] SLOT_FREE = 3'b100;
   localparam logic [2:0] SLOT_QUEUED = 3'b000;
   localparam logic [2:0] SLOT_INFLIGHT = 3'b001;
   localparam logic [2:0] SLOT_RETRY = 3'b010;
   localparam logic [2:0] SLOT_OFFERED = 3'b011;
+  localparam logic [2:0] SLOT_HELD = 3'b101;      // freed while its A-MPDU was open
 
   // ASSIGN BUFFER
   logic asg_head_valid;
@@ -121,10 +122,12 @@ module slot_table
   logic credit_free;
   logic pick_go;
   logic [SLOT_W-1:0] offered_head;
+  logic offered_head_over;                        // returned over the link's limit by the builder
   logic free_slot_valid;
   logic [SLOT_W-1:0] free_slot;
   logic pick_valid;
   logic [SLOT_W-1:0] pick_slot;
+  logic amp_open;
 
   always_comb begin
     port_b_valid = 1'b1;
@@ -135,7 +138,7 @@ module slot_table
       port_b_value = SLOT_OFFERED;
     end else if (discard_valid) begin
       port_b_slot = discard_slot;
-      port_b_value = SLOT_FREE;
+      port_b_value = SLOT_HELD;
     end else if (retire_valid) begin
       port_b_slot = retire_slot;
       port_b_value = retire_acked ? SLOT_FREE : SLOT_RETRY;
@@ -152,7 +155,7 @@ module slot_table
     port_c_value = SLOT_OFFERED;
     if (credit_free) begin
       port_c_slot = offered_head;
-      port_c_value = SLOT_FREE;
+      port_c_value = (amp_open && offered_head_over) ? SLOT_HELD : SLOT_FREE;
     end else if (alloc_go) begin
       port_c_slot = alloc_slot;
       port_c_value = SLOT_QUEUED;
@@ -167,6 +170,24 @@ module slot_table
     port_c_hit = '0;
     port_b_hit[port_b_slot] = port_b_valid;
     port_c_hit[port_c_slot] = port_c_valid;
+  end
+
+  // HELD SLOTS
+  // A slot that the open A-MPDU consumed and freed (discarded, or over the limit and taken from rty) is
+  // HELD, and the free finder skips HELD slots until the close has written the session's new head. The close
+  // reads that head from the last consumed slot's next pointer, which a new owner of the slot would overwrite.
+  // Between A-MPDUs a HELD slot counts as free. It is never rewritten to FREE, so one left from an earlier
+  // A-MPDU is also skipped while a later one is open.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      amp_open <= 1'b0;
+    end else begin
+      if (list_write) begin
+        amp_open <= 1'b0;
+      end else if (sent_valid || over_take || discard_valid) begin
+        amp_open <= 1'b1;
+      end
+    end
   end
 
   // Each slot's state has its own clock gate. The gated flops take reset from a register, one cycle late, so
@@ -222,7 +243,7 @@ module slot_table
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      free_request[slot] = slot_state[slot][2] && !free_offered[slot];
+      free_request[slot] = slot_state[slot][2] && !(slot_state[slot][0] && amp_open) && !free_offered[slot];
       retry_request[slot] = slot_state[slot][1] && !slot_state[slot][0] && !pick_offered[slot];
     end
   end
@@ -438,15 +459,15 @@ module slot_table
   assign pick_go = pick_valid && !credit_free && !alloc_go && !over_valid && credits_left != '0
                    && !(mem_valid && mem_slot[0] == pick_slot[0]);
 
-  link_fifo #(.WIDTH(SLOT_W), .PTR_W(2)) u_offered (
+  link_fifo #(.WIDTH(SLOT_W + 1), .PTR_W(2)) u_offered (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(offered_push),
-    .push_data(offered_push_slot),
+    .push_data({over_take, offered_push_slot}),
     .pop(credit_free),
     .head_valid(offered_valid),
-    .head_data(offered_head),
+    .head_data({offered_head_over, offered_head}),
     .count(offered_count)
   );
 

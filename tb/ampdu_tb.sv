@@ -3873,6 +3873,102 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // A slot freed while its A-MPDU is still open. Session 33 takes 1,000 bytes on link 0 and session 34 takes
+  // any length there. Four MPDUs of 33 wait behind the outstanding MPDU of 34, the last of them too long for
+  // the link. The MAC then holds mpdu0_ready low, so the A-MPDU of the three short ones stays open after the
+  // long one has gone back to the retry queue and been dropped. Three MPDUs of 34 and one of 33 arrive in that
+  // time, and the MPDU of 33 must leave later with the number after the dropped one.
+  localparam int FREED_SESSION = 33;
+  localparam int FREED_OTHER = 34;
+  localparam int FREED_START = 4093;
+  localparam int FREED_IDLE_CYCLES = 1500;
+
+  task automatic test_freed_slot_reuse();
+    int unsigned other_first;
+    int unsigned first [4];
+    int unsigned late [4];
+    int unsigned sent [$];
+    int late_lengths [4];
+    int late_sessions [4];
+    mpdu_record record;
+    longint taken;
+
+    watchdog_cycles = 5000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    write_link_state(0, FREED_SESSION, 1000, 64);
+    enable_session(FREED_SESSION, FREED_START, 1024, 4'b0001);
+    write_link_state(0, FREED_OTHER, 24'hFF_FFFF, 64);
+    enable_session(FREED_OTHER, 0, 1024, 4'b0001);
+
+    // Link 0 waits for the report of session 34 while four MPDUs of 33 queue
+    report_hold[0] = 1'b1;
+    other_first = send_descriptor(FREED_OTHER, 188);
+    wait_outstanding(0, 200);
+    first[0] = send_descriptor(FREED_SESSION, 100);
+    first[1] = send_descriptor(FREED_SESSION, 100);
+    first[2] = send_descriptor(FREED_SESSION, 100);
+    first[3] = send_descriptor(FREED_SESSION, 1857);
+    wait_cycles(40);
+
+    // The report lets the A-MPDU of 33 build, and the MAC takes none of it
+    ready_pct[0] = 0;
+    report_hold[0] = 1'b0;
+    wait_cycles(55);
+    expect_unsent(first[0], "first MPDU of session 33", "while mpdu0_ready was low");
+
+    // New entries while that A-MPDU is open
+    late_sessions = '{FREED_OTHER, FREED_OTHER, FREED_SESSION, FREED_OTHER};
+    late_lengths = '{60, 60, 100, 60};
+    foreach (late[i]) begin
+      late[i] = send_descriptor(late_sessions[i], late_lengths[i]);
+    end
+    wait_cycles(50);
+    ready_pct[0] = 100;
+
+    wait_sent(late[2], 600, "MPDU of session 33 queued while its A-MPDU was open");
+    drain(1500);
+
+    // Every MPDU left once, with its own session and number
+    sent = '{other_first, first[0], first[1], first[2], late[0], late[1], late[2], late[3]};
+    foreach (sent[i]) begin
+      record = record_of(sent[i]);
+      if (record == null || record.state != MPDU_ACKED || record.sends != 1) begin
+        fail($sformatf("MPDU with handle %0h not sent exactly once and acknowledged", sent[i]));
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      record = record_of(first[i]);
+      if (record != null && record.seq != (FREED_START + i) % SEQ_SPACE) begin
+        fail($sformatf("short MPDU %0d of session 33 carries number %0d, expected %0d", i, record.seq,
+                       (FREED_START + i) % SEQ_SPACE));
+      end
+    end
+    record = record_of(first[3]);
+    if (record == null || record.state != MPDU_OVERSIZE_DROPPED || record.sends != 0) begin
+      fail("the MPDU of session 33 too long for link 0 was not dropped unsent");
+    end
+    record = record_of(late[2]);
+    if (record != null && record.sends > 0) begin
+      $display("freed_slot_reuse: late MPDU of session 33 numbered %0d on link %0d", record.seq, record.link);
+      if (record.seq != (FREED_START + 4) % SEQ_SPACE) begin
+        fail($sformatf("late MPDU of session 33 carries number %0d, expected %0d", record.seq,
+                       (FREED_START + 4) % SEQ_SPACE));
+      end
+    end
+    apb_check(REG_RETRY_DROPS, 32'h0, "RETRY_DROPS with no MPDU failed");
+    apb_check(REG_OVERSIZE_DROPS, 32'h1, "OVERSIZE_DROPS after one MPDU too long for link 0");
+
+    // Both sessions drain to idle
+    disable_session(FREED_SESSION);
+    wait_not_busy(FREED_SESSION, FREED_IDLE_CYCLES, taken);
+    check_sess_status(FREED_SESSION, 1'b0, 1'b0, "after its disable");
+    disable_session(FREED_OTHER);
+    wait_not_busy(FREED_OTHER, FREED_IDLE_CYCLES, taken);
+    end_of_run_accounting();
+  endtask
+
   // Two long MPDUs of session 62 fit link 0 alone. They wait in the retry queue while session 63 holds link 0
   // with its report and 150 queued MPDUs, and links 1 to 3 send the 940 short MPDUs numbered between them. Link 0 then sends both in one A-MPDU, and its report starts 80 numbers above the first one, so that
   // the second one lies in the 14th word of the 1,024-bit bitmap and the first one below its start.
@@ -4339,6 +4435,8 @@ module ampdu_tb;
         test_oversize_number();
         next_phase("retry_span");
         test_retry_span();
+        next_phase("freed_slot_reuse");
+        test_freed_slot_reuse();
       end
       "airtime": test_airtime();
       "reports": begin
