@@ -41,7 +41,7 @@ module desc_ingress import ampdu_pkg::*; (
 
   // SESSION STATUS
   input  logic [SID_W-1:0] status_sid,
-  output logic status_queued,                   // a descriptor of status_sid is in the buffer
+  output logic status_queued,                   // a descriptor of status_sid is in the port registers or the buffer
 
   output logic desc_drop
 );
@@ -319,8 +319,9 @@ module desc_ingress import ampdu_pkg::*; (
   assign lookup_sid = (count > COUNT_W'(1)) ? stored[second_pointer].fields.sid : main_fields.sid;
 
   // SESSION STATUS
+  // The port registers count too, because a descriptor there is checked only when it enters the buffer.
   always_comb begin
-    status_queued = 1'b0;
+    status_queued = (main_valid && main_fields.sid == status_sid) || (skid_valid && skid_fields.sid == status_sid);
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (entry_valid[entry] && stored[entry].fields.sid == status_sid) begin
         status_queued = 1'b1;

@@ -3684,6 +3684,76 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: DESCRIPTORS HELD AT THE INPUT
+  // Session 31 fills link 0, whose MAC is not ready, until the input stops. Near the end each descriptor of 31
+  // is followed by two of session 30, which is disabled, so that the two taken last wait at the input behind
+  // the full link. Session 30 must read busy, and refuse an enable, until they have been dropped.
+  localparam int HELD_SESSION = 30;
+  localparam int HELD_FILL_SESSION = 31;
+  localparam int HELD_START = 2000;
+  localparam int HELD_GROUPS = 16;
+  localparam int HELD_STOP_CYCLES = 40;       // the input counts as stopped once ready stays low this long
+
+  task automatic test_held_at_input();
+    int unsigned fresh;
+    int low_cycles;
+    longint start;
+    longint taken;
+    mpdu_record record;
+
+    watchdog_cycles = 9000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    report_hold = '0;
+    write_link_state(1, HELD_SESSION, 100000, 64);
+    setup_session(HELD_FILL_SESSION, 4'b0001, 100, 1024, 100000, 64);
+    check_sess_status(HELD_SESSION, 1'b0, 1'b0, "before its descriptors arrive");
+
+    // Link 0 is full after 448 descriptors, so the four that fill the input's buffer come from the groups
+    mac_hold[0] = 1'b1;
+    for (int i = 0; i < SLOTS - MAX_AMPDU_MPDUS - 8; i++) begin
+      void'(send_descriptor(HELD_FILL_SESSION, 100));
+    end
+    for (int i = 0; i < HELD_GROUPS; i++) begin
+      void'(send_descriptor(HELD_FILL_SESSION, 100));
+      void'(send_descriptor(HELD_SESSION, 100));
+      void'(send_descriptor(HELD_SESSION, 100));
+    end
+    start = cycle;
+    low_cycles = 0;
+    while (low_cycles < HELD_STOP_CYCLES && cycle < start + 3000) begin
+      @(negedge clk);
+      low_cycles = (qm_desc_valid && qm_desc_ready === 1'b0) ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < HELD_STOP_CYCLES) begin
+      fail("held descriptors: the input never stopped with link 0 full");
+    end
+    $display("held descriptors: input stopped at cycle %0d with %0d directed descriptors left", cycle,
+             qm_directed.size());
+
+    check_sess_status(HELD_SESSION, 1'b0, 1'b1, "with its descriptors held at the input");
+    enable_refused(HELD_SESSION, HELD_START, 1024, 4'b0010, "with its descriptors held at the input");
+
+    // Every descriptor of session 30 is dropped once link 0 moves again
+    mac_hold[0] = 1'b0;
+    drain(5000);
+    check_desc_drops("after the held descriptors");
+    wait_not_busy(HELD_SESSION, 200, taken);
+
+    // The new use starts from its own start number
+    enable_session(HELD_SESSION, HELD_START, 1024, 4'b0010);
+    fresh = send_descriptor(HELD_SESSION, 100);
+    wait_sent(fresh, 300, "first MPDU of session 30 after its enable");
+    record = record_of(fresh);
+    if (record != null && record.seq != HELD_START) begin
+      fail($sformatf("first MPDU of session 30 after its enable carries number %0d, expected %0d", record.seq,
+                     HELD_START));
+    end
+    drain(1000);
+    end_of_run_accounting();
+  endtask
+
   // RUN: REFUSALS WHILE THE WINDOW MOVES
   // Session 33 on all four links with a window of four. Every link holds one MPDU with its report held, and
   // sixteen more wait on link 0, which is refused until the four reports that acknowledge everything are
@@ -4428,6 +4498,8 @@ module ampdu_tb;
         test_disable();
         next_phase("session_numbers");
         test_session_numbers();
+        next_phase("held_at_input");
+        test_held_at_input();
       end
       "oversize": begin
         test_oversize();
