@@ -8,4 +8,4 @@
 # outputs up to 4 ps, so the flow repairs inputs as if the data came 50 ps
 # early and outputs as if it had to stay 30 ps longer.
 set_input_delay {*}[at_mean_arrival clk] -min -50 [get_ports {mpdu_ready ba_valid ba_last ba_data*}]
-set_output_delay {*}[at_mean_arrival clk] -min 30 [get_ports {mpdu_valid mpdu_data* ba_ready}]
+set_output_delay {*}[at_mean_arrival clk] -min -30 [get_ports {mpdu_valid mpdu_data* ba_ready}]
