@@ -14,6 +14,7 @@ module ampdu_tb;
   localparam int STALL_CYCLES = 4000;
   localparam int SLOW_LINK_MARGIN = 250;    // cycles the slow link stays busy after a fast-link report
   localparam int DRAIN_SETTLE_CYCLES = 64;  // drops, walks and counters after the last report
+  localparam int SETTLE_CYCLES = 80;        // steering, free-slot counts and a refused build
 
   // Random streams
   localparam int RNG_MAIN = 0;
@@ -3445,8 +3446,6 @@ module ampdu_tb;
       fail($sformatf("%s left on link %0d with number %0d, %s", name, record.link, record.seq, why));
     end
   endfunction
-
-  localparam int SETTLE_CYCLES = 80;        // steering, free-slot counts and a refused build
 
   // RUN: NUMBERS IN ARRIVAL ORDER ACROSS LINKS
   // Session 17 uses links 0 and 1 with a window of two, and link 1 is held busy by session 20. The first two
