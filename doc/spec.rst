@@ -202,6 +202,14 @@ sent again by its link, and it is freed when the top takes it (the credit
 returns). The link accepts the next report only when the previous one has
 been resolved.
 
+A slot that the builder frees without sending its entry (an entry over the
+link's limit once the top has taken it, or an entry discarded at its number
+request) is not given to a new entry while an A-MPDU is being built, from
+its first entry until its close has written the session's new queue head,
+because the close reads that head from the last consumed slot. Between
+A-MPDUs such a slot is free like any other, and ``free_slots`` always
+counts it.
+
 Retry queue
 -----------
 
