@@ -12,6 +12,11 @@ module retry_queue import ampdu_pkg::*; (
   output logic [NUM_LINKS-1:0] rty_credit,
   input  logic [NUM_LINKS-1:0] pull_valid,
 
+  // LINK ROOM
+  input  logic [NUM_LINKS-1:0][FREE_W-1:0] free_slots,
+  input  logic [NUM_LINKS-1:0] new_push,
+  input  logic [NUM_LINKS-1:0] slot_done,
+
   // SESSION MASK LOOKUPS
   output logic [SID_W-1:0] intake_sid,
   input  logic [NUM_LINKS-1:0] intake_mask,
@@ -44,6 +49,10 @@ module retry_queue import ampdu_pkg::*; (
   localparam int ANSWER_DEPTH = 2;
   localparam int LINK_W = $clog2(NUM_LINKS);
   localparam int HANDED_W = $clog2(MAX_AMPDU_MPDUS + 1);
+  localparam int PLACES_W = POS_W + 2;
+  localparam int FLIGHT_W = 6;
+  localparam int HELD_ROOM = ADMIT_FREE_SLOTS + 8;   // places held and headroom together, with margin for lags
+  localparam int ROOMY = HELD_ROOM + 8;              // headroom above which a hand-out keeps no place
 
   typedef enum logic [1:0] {
     SERVE_IDLE,
@@ -88,7 +97,34 @@ module retry_queue import ampdu_pkg::*; (
   logic [DEPTH-1:0] entry_valid;
   logic head_blocked;
   logic head_step;
-  logic room;
+  logic head_advance;
+
+  // PLACES HELD FOR LINKS
+  logic [PLACES_W-1:0] places;                   // stored, in the stages, not yet passed by the head, and held
+  logic [NUM_LINKS-1:0][POS_W:0] held;           // places kept for the entries that each link may still return
+  logic [NUM_LINKS-1:0] held_use;
+  logic [NUM_LINKS-1:0] held_any;                 // held is not zero
+  logic [NUM_LINKS-1:0] held_spare;
+  logic [NUM_LINKS-1:0] release_last;
+  logic [NUM_LINKS-1:0] release_select;
+  logic release_any;
+  logic fresh_room;                              // places below 256
+  logic over_full;                               // places above 256
+  logic pop_held;
+  logic pop_fresh;
+  logic [PLACES_W-1:0] places_base;
+  logic head_advance_q;
+  logic stage2_drop_q;
+
+  // LINK ROOM
+  logic [NUM_LINKS-1:0][FREE_W-1:0] free_q;
+  logic [NUM_LINKS-1:0][FLIGHT_W-1:0] flight_q;
+  logic [NUM_LINKS-1:0] pushed_q;
+  logic [NUM_LINKS-1:0][FREE_W:0] headroom_q;
+  logic [HANDED_W-1:0] hand_limit;
+  logic front_clear;                             // every place the scan passed is free or handed out
+  logic roomy;                                   // the served link has room to spare, see ROOMY
+  logic [NUM_LINKS-1:0] hand_keep;               // slot_add of a hand-out that keeps a place
 
   // INTAKE STAGES
   logic [NUM_LINKS-1:0] intake_request;
@@ -196,7 +232,8 @@ module retry_queue import ampdu_pkg::*; (
   // While a pull waits, only entries received before it are taken in, so that the pull sees all of them.
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
-      intake_request[link] = buffer_ready[link] & ((state != SERVE_WAIT) | (ahead_count[link] != '0));
+      intake_request[link] = buffer_ready[link] & ((state != SERVE_WAIT) | (ahead_count[link] != '0)) &
+                             (held_use[link] | fresh_room);
     end
     pop_any = 1'b0;
     pop_link = round_robin;
@@ -209,8 +246,7 @@ module retry_queue import ampdu_pkg::*; (
   end
 
   assign occupied = tail - head;
-  assign room = (10'(occupied) + 10'(stage1_valid) + 10'(stage2_valid)) < 10'(DEPTH);
-  assign pop_enable = pop_any & ~hold & intake_free & room;
+  assign pop_enable = pop_any & ~hold & intake_free;
   assign pop = pop_enable ? (NUM_LINKS'(1) << pop_link) : '0;
 
   always_ff @(posedge clk) begin
@@ -324,6 +360,7 @@ module retry_queue import ampdu_pkg::*; (
   // every second cycle. It never passes the scan position, nor moves while a scan is about to start, so
   // that the tail cannot come round to a place that the scan has still to read.
   assign head_blocked = ((state == SERVE_SCAN) && (head == scan_position)) || (state == SERVE_WAIT);
+  assign head_advance = head_step & ~head_blocked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,7 +371,7 @@ module retry_queue import ampdu_pkg::*; (
       if (write_grant) begin
         tail <= tail + 1'b1;
       end
-      if (head_step && !head_blocked) begin
+      if (head_advance) begin
         head <= head + 1'b1;
       end
       head_step <= ~head_step & (occupied != '0) & ~entry_valid[head[POS_W-1:0]] & ~head_blocked;
@@ -378,6 +415,149 @@ module retry_queue import ampdu_pkg::*; (
     .write_data(stage2_entry),
     .read_data(read_data)
   );
+
+  // LINK ROOM
+  // Free slots of each link less the entries on their way to it, as the steering counts them. A pull is
+  // answered with no more entries than this room had while the pull waited, so an answer never waits for a
+  // slot. New entries reach the link only while it keeps 64 free, and none while the answer is open.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q <= '0;
+      flight_q <= '0;
+      pushed_q <= '0;
+      headroom_q <= '0;
+    end else begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        logic [FLIGHT_W-1:0] base;
+        base = flight_q[link] + FLIGHT_W'(pushed_q[link]) + FLIGHT_W'(slot_add[link]) - FLIGHT_W'(slot_done[link]);
+        free_q[link] <= free_slots[link];
+        flight_q[link] <= base;
+        headroom_q[link] <= {1'b0, free_q[link]} - (FREE_W + 1)'(base);
+      end
+      pushed_q <= new_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      roomy <= 1'b0;
+      hand_keep <= '0;
+    end else begin
+      roomy <= ~headroom_q[serve_link][FREE_W] & (headroom_q[serve_link][FREE_W-1:0] > FREE_W'(ROOMY));
+      hand_keep <= (hand_out & ~roomy) ? (NUM_LINKS'(1) << serve_link) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SERVE_WAIT) begin
+      if (headroom_q[serve_link][FREE_W]) begin
+        hand_limit <= '0;
+      end else if (headroom_q[serve_link][FREE_W-1:0] > FREE_W'(MAX_AMPDU_MPDUS)) begin
+        hand_limit <= HANDED_W'(MAX_AMPDU_MPDUS);
+      end else begin
+        hand_limit <= HANDED_W'(headroom_q[serve_link]);
+      end
+    end
+  end
+
+  // PLACES HELD FOR LINKS
+  // An entry handed to a link with little room keeps a place, and the next entry taken in from that link
+  // uses it. New entries leave a link 64 free slots, and each entry handed in below 80 since then added a
+  // place, so its places held and its room together stay at 64 or more, and a link without room can always
+  // return its failed MPDUs. Places held beyond 72 are given back one at a time, while the link has nothing
+  // buffered. A hand-out is counted one cycle late, to keep the scan's match off these adders. The count is
+  // then one low for a cycle, which no pop can exploit, because the hand-out moved a stored entry's place.
+  // The head's step and a drop at the intake are counted one cycle late too, which only holds a pop back.
+  // The pop arrives late, so each count is formed for both outcomes and the pop only selects, and the flags
+  // that gate the intake are registers of their own.
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      held_use[link] = held_any[link] & ~over_full;
+    end
+    release_select = '0;
+    for (int link = NUM_LINKS - 1; link >= 0; link--) begin
+      if (held_spare[link] && held_any[link] && !release_last[link] && !buffer_ready[link]) begin
+        release_select = NUM_LINKS'(1) << link;
+      end
+    end
+  end
+
+  assign release_any = release_select != '0;
+  assign pop_held = |(pop & held_use);
+  assign pop_fresh = pop_enable & ~pop_held;
+  assign places_base = places + PLACES_W'(hand_keep != '0) - PLACES_W'(head_advance_q) - PLACES_W'(stage2_drop_q)
+                       - PLACES_W'(release_any);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      places <= '0;
+      head_advance_q <= 1'b0;
+      stage2_drop_q <= 1'b0;
+      fresh_room <= 1'b1;
+      over_full <= 1'b0;
+      held <= '0;
+      held_any <= '0;
+      held_spare <= '0;
+      release_last <= '0;
+    end else begin
+      head_advance_q <= head_advance;
+      stage2_drop_q <= stage2_drop;
+      if (pop_fresh) begin
+        places <= places_base + 1'b1;
+        fresh_room <= places_base < PLACES_W'(DEPTH - 1);
+        over_full <= places_base > PLACES_W'(DEPTH - 1);
+      end else begin
+        places <= places_base;
+        fresh_room <= places_base < PLACES_W'(DEPTH);
+        over_full <= places_base > PLACES_W'(DEPTH);
+      end
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        logic [POS_W:0] held_up;
+        held_up = held[link] + (POS_W + 1)'(hand_keep[link]);
+        if ((pop[link] && held_use[link]) || release_select[link]) begin
+          held[link] <= held_up - 1'b1;
+          held_any[link] <= held_up > (POS_W + 1)'(1);
+        end else begin
+          held[link] <= held_up;
+          held_any[link] <= held_up != '0;
+        end
+        held_spare[link] <= $signed({2'b00, held[link]}) + $signed({headroom_q[link][FREE_W], headroom_q[link]}) >
+                            $signed((FREE_W + 2)'(HELD_ROOM));
+      end
+      release_last <= release_select;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The running count of places matches the queue, the stages and the places held
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      int total;
+      total = int'(occupied) + int'(stage1_valid) + int'(stage2_valid) + int'(head_advance_q) + int'(stage2_drop_q);
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        total = total + int'(held[link]);
+      end
+      assert (int'(places) == total)
+        else $error("retry queue counts %0d places, %0d are taken or held", places, total);
+      assert (fresh_room == (places < PLACES_W'(DEPTH)) && over_full == (places > PLACES_W'(DEPTH)))
+        else $error("retry queue flags disagree with its count of %0d places", places);
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        assert (held_any[link] == (held[link] != '0))
+          else $error("retry queue flag of link %0d disagrees with its %0d places held", link, held[link]);
+      end
+      assert (int'(occupied) + int'(stage1_valid) + int'(stage2_valid) <= DEPTH)
+        else $error("retry queue holds %0d entries in %0d places", int'(occupied) + int'(stage1_valid) + int'(stage2_valid), DEPTH);
+    end
+  end
+`endif
 
   // PULL ORDER
   // A link has one pull open at a time, and a pull that arrives while its own is open merges with it.
@@ -427,14 +607,14 @@ module retry_queue import ampdu_pkg::*; (
   end
 
   // PULL SERVICE
-  // A full queue takes nothing in, so the pull then goes ahead of the entries still buffered.
+  // An entry that the queue cannot take in now is left buffered, and the pull goes ahead of it.
   always_comb begin
     logic taken_in;
     taken_in = 1'b1;
     for (int link = 0; link < NUM_LINKS; link++) begin
-      taken_in = taken_in & (ahead_count[link] == '0);
+      taken_in = taken_in & ((ahead_count[link] == '0) | ~(held_use[link] | fresh_room));
     end
-    drained = (taken_in | ~room) & ~stage1_valid & ~stage2_valid;
+    drained = taken_in & ~stage1_valid & ~stage2_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -482,7 +662,7 @@ module retry_queue import ampdu_pkg::*; (
   assign read_want = (state == SERVE_SCAN) & ~scan_at_end & scan_valid &
                      ((answer_count + 2'(read_pending)) < 2'(ANSWER_DEPTH)) &
                      ((scan_set_count + 2'(read_pending)) < 2'd2) &
-                     ((handed + HANDED_W'(read_pending)) < HANDED_W'(MAX_AMPDU_MPDUS));
+                     ((handed + HANDED_W'(read_pending)) < hand_limit);
   assign scan_advance = (state == SERVE_SCAN) & ~scan_at_end & (~scan_valid | read_grant);
 
   always_ff @(posedge clk) begin
@@ -498,13 +678,15 @@ module retry_queue import ampdu_pkg::*; (
   end
 
   // READ DATA
-  // The first entry that the link may take fixes the session, and the rest of that session follow.
+  // The first entry that the link may take fixes the session, and the rest of that session follow. While
+  // every place is taken or held, an entry that would keep a place is handed out only when no stored entry
+  // lies ahead of it, because a hole frees its place only once the head has passed it.
   assign read_sid = read_data[SE_SID_LSB +: SID_W];
   assign read_exclude = read_data[SE_EXCLUDE_LSB +: NUM_LINKS];
   assign scan_sid = read_sid;
   assign scan_link = serve_link;
   assign match = read_pending & scan_include & ~read_exclude[serve_link] &
-                 (~session_known | (read_sid == session));
+                 (~session_known | (read_sid == session)) & (fresh_room | front_clear | roomy);
   assign hand_out = match;
 
   // DROPS ON THE WAY
@@ -534,9 +716,19 @@ module retry_queue import ampdu_pkg::*; (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_clear <= 1'b0;
+    end else if (state == SERVE_WAIT) begin
+      front_clear <= 1'b1;
+    end else if (read_pending && !hand_out && !scan_drop) begin
+      front_clear <= 1'b0;
+    end
+  end
+
   // SCAN END
   assign scan_stop = (state == SERVE_SCAN) & ~read_pending &
-                     (scan_at_end | (handed == HANDED_W'(MAX_AMPDU_MPDUS)));
+                     (scan_at_end | (handed == hand_limit));
   assign scan_finish = scan_stop & (answer_count < 2'(ANSWER_DEPTH));
 
   always_ff @(posedge clk) begin

@@ -2619,6 +2619,94 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // RUN: RETRY QUEUE FULL WHILE A LINK HAS NO FREE SLOT
+  // Links 1 to 3 each hold an A-MPDU of session 41 whose report the MAC keeps back, so they never pull.
+  // Session 42 uses links 0 and 1 and is too long for link 0, so its MPDUs wait at the head of the retry
+  // queue with link 0 excluded. Every A-MPDU of session 40, on link 0 alone, then fails, so that its retries
+  // fill the queue behind them while new MPDUs of 40 fill link 0. Once link 0 goes quiet or the fill time
+  // ends, the input stops and the MAC acknowledges everything. Link 1 gets its report, pulls the MPDUs of
+  // 42 and holds its next report again, so that session 40 drains with no empty pulls that scan the whole
+  // queue between its own. Then every held report goes.
+  localparam int DEADLOCK_ALONE = 40;
+  localparam int DEADLOCK_HELD = 41;
+  localparam int DEADLOCK_EXCLUDED = 42;
+  localparam int DEADLOCK_HEAD_MPDUS = 4;
+  localparam int DEADLOCK_DESCRIPTORS = 1000;
+  localparam int DEADLOCK_FILL_CYCLES = 2600;
+  localparam int DEADLOCK_QUIET_CYCLES = 600;
+  localparam int DEADLOCK_DRAIN_CYCLES = 5000;
+
+  task automatic test_retry_deadlock();
+    longint start;
+    longint taken;
+
+    watchdog_cycles = 12000;
+    set_retry_limit(15);
+    setup_session(DEADLOCK_HELD, 4'b1110, 100, 1024, 24'hFF_FFFF, 64);
+    report_hold = 4'b1110;
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      void'(send_descriptor(DEADLOCK_HELD, 60));
+    end
+    for (int k = 1; k < NUM_LINKS; k++) begin
+      wait_outstanding(k, 400);
+    end
+
+    // Link 0 has the most free slots, takes these and returns them unsent
+    write_link_state(0, DEADLOCK_EXCLUDED, 40, 64);
+    write_link_state(1, DEADLOCK_EXCLUDED, 24'hFF_FFFF, 64);
+    enable_session(DEADLOCK_EXCLUDED, 200, 1024, 4'b0011);
+    for (int i = 0; i < DEADLOCK_HEAD_MPDUS; i++) begin
+      void'(send_descriptor(DEADLOCK_EXCLUDED, 100));
+    end
+    wait_directed_taken(400);
+
+    // Fill
+    setup_session(DEADLOCK_ALONE, 4'b0001, 300, 1024, 24'hFF_FFFF, 64);
+    qm_sessions = '{DEADLOCK_ALONE};
+    qm_len_min = 1;
+    qm_len_max = 100;
+    air_min = '{1, 1, 1, 1};
+    air_max = '{2, 2, 2, 2};
+    noba_pct = 100;
+    start_traffic(DEADLOCK_DESCRIPTORS);
+    start = cycle;
+    while (qm_budget > 0 && cycle < start + DEADLOCK_FILL_CYCLES &&
+           (cycle < start + DEADLOCK_QUIET_CYCLES || cycle < last_activity[0] + DEADLOCK_QUIET_CYCLES)) begin
+      @(negedge clk);
+    end
+    $display("cycle %0d: fill ends with %0d MPDUs live, %0d waiting for a resend, link 0 quiet for %0d cycles",
+             cycle, model.live, model.failed_waiting, cycle - last_activity[0]);
+
+    // Drain
+    qm_enable = 1'b0;
+    qm_budget = 0;
+    noba_pct = 0;
+    loss_pct = '{0, 0, 0, 0};
+    release_report(1, 400);
+    start = cycle;
+    while (model.sessions[DEADLOCK_ALONE].live > 0 && cycle < start + DEADLOCK_DRAIN_CYCLES) begin
+      @(negedge clk);
+    end
+    if (model.sessions[DEADLOCK_ALONE].live > 0) begin
+      fail($sformatf("%0d MPDUs of session %0d still live %0d cycles after the MAC began to acknowledge everything",
+                     model.sessions[DEADLOCK_ALONE].live, DEADLOCK_ALONE, DEADLOCK_DRAIN_CYCLES));
+      dump_state();
+      return;
+    end
+    report_hold = '0;
+    drain(1000);
+    if (qm_desc_ready !== 1'b1) begin
+      fail($sformatf("qm_desc_ready is %b after the drain", qm_desc_ready));
+    end
+    disable_session(DEADLOCK_ALONE);
+    disable_session(DEADLOCK_HELD);
+    disable_session(DEADLOCK_EXCLUDED);
+    wait_not_busy(DEADLOCK_ALONE, 1000, taken);
+    wait_not_busy(DEADLOCK_HELD, 1000, taken);
+    wait_not_busy(DEADLOCK_EXCLUDED, 1000, taken);
+    end_of_run_accounting();
+  endtask
+
   // RUN: SESSION REUSE AND REGISTERS
   task automatic test_reuse();
     logic [31:0] data;
@@ -4489,6 +4577,8 @@ module ampdu_tb;
         test_drop_burst();
         next_phase("full_table");
         test_full_table();
+        next_phase("retry_deadlock");
+        test_retry_deadlock();
         worst_cases = '{WORST_DROPS};
       end
       "reuse_disable": begin
