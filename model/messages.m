@@ -29,6 +29,7 @@ const
   FAULT_OVER_UNNUMBERED: 0;
   FAULT_INPUT_NO_DRAIN: 0;
   FAULT_BUSY_IGNORES_INPUT: 0;
+  FAULT_NO_HELD_PLACES: 0;
 
 -- TYPES
 type
@@ -266,6 +267,26 @@ end;
 function FreeSlots(k: LinkId): Count;
 begin
   return SLOTS - link[k].queue.n - link[k].ampdu.n - link[k].failed.n - link[k].offered.n;
+end;
+
+-- Places of the retry queue kept for a link's returns: the slots by which it
+-- falls short of the reserve. Handing an entry to a link below the reserve
+-- turns the entry's place into one held for the link, and each entry that
+-- the queue then takes from the link frees a slot and uses one.
+function Held(k: LinkId): 0..RESERVE;
+begin
+  if FAULT_NO_HELD_PLACES = 0 & FreeSlots(k) < RESERVE then
+    return RESERVE - FreeSlots(k);
+  end;
+  return 0;
+end;
+
+function HeldTotal(): 0..LINKS * RESERVE;
+var c: 0..LINKS * RESERVE;
+begin
+  c := 0;
+  for k: LinkId do c := c + Held(k); end;
+  return c;
 end;
 
 -- A disabled session has an empty link mask, so a pull finds none of its entries.
@@ -871,9 +892,11 @@ begin
   Release(x.handle);
 end;
 
+-- An entry from a link that has a place held uses it, whether it is stored or
+-- dropped. Any other entry needs a place that is neither taken nor held.
 ruleset k: LinkId do
   rule "retry queue takes rty entry"
-    rty[k].n > 0 & retryQueue.n < RQ_DEPTH
+    rty[k].n > 0 & (retryQueue.n + HeldTotal() < RQ_DEPTH | Held(k) > 0)
   ==>
   var x: Entry;
       all: boolean;
@@ -953,8 +976,10 @@ begin
   servedCount := servedCount + 1;
 end;
 
+-- The answer is limited to the link's room, so it never waits for a slot.
 rule "retry queue ends a pull"
-  serving & (servedCount = RESERVE | OldestFor(servedLink) = SLOTS)
+  serving & (servedCount = RESERVE | OldestFor(servedLink) = SLOTS
+             | (FAULT_NO_HELD_PLACES = 0 & FreeSlots(servedLink) = 0))
 ==>
 var k: LinkId;
 begin
@@ -1136,6 +1161,9 @@ invariant "unnumbered MPDUs counted and held by the home link"
 
 invariant "scoreboard holds only finished numbers of the window"
   ScoreboardClean();
+
+invariant "places taken and held fit in the retry queue"
+  retryQueue.n + HeldTotal() <= RQ_DEPTH;
 
 liveness "every MPDU finishes and the window catches up"
   Drained();

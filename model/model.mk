@@ -7,7 +7,10 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 RUMUR_FLAGS   ?= --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck
 
 # Each run is a model file and, after the colon, the constants it overrides.
-MODEL_RUNS ?= messages:messages pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
+# messages-full has one slot beyond the reserve and one retry-queue place, so that the queue and a link
+# can both fill, and no disable, which would otherwise free them.
+MODEL_RUNS ?= messages:messages messages-full:messages,SLOTS=2,RQ_DEPTH=1,DISABLE=0 \
+	pipeline-bank:pipeline,UNIT=0 pipeline-allocator:pipeline,UNIT=1
 
 MODEL_FAULTS ?= \
 	messages:FAULT_REFUSAL_NOT_STICKY \
@@ -18,6 +21,7 @@ MODEL_FAULTS ?= \
 	messages:FAULT_OVER_UNNUMBERED \
 	messages:FAULT_INPUT_NO_DRAIN \
 	messages:FAULT_BUSY_IGNORES_INPUT \
+	messages:FAULT_NO_HELD_PLACES,SLOTS=2,RQ_DEPTH=1,DISABLE=0 \
 	pipeline:FAULT_NO_FORWARD \
 	pipeline:FAULT_NO_ROW_COMPARE \
 	pipeline:FAULT_SHORT_PIPELINE \
