@@ -264,6 +264,9 @@ Walk result and a grant of one session                The grant uses the window 
 A retry entry and a pull, same cycle                  The entry is stored first and can serve that pull.
 Two pulls                                             Served one at a time, in arrival order, links in
                                                       index order in one cycle.
+A pull and the link's room                            The answer holds no more entries than the link's free
+                                                      slots less those on their way to it, and may be an
+                                                      END with a count of 0.
 A retry offered while ``rty`` holds another           The slot stays RETRY until ``rty`` is free.
 Descriptor and session disable, same cycle            The command takes effect first. The descriptor is dropped.
 Descriptors of a session and its enable               A descriptor taken while the enable is in flight is

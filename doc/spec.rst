@@ -227,15 +227,29 @@ SRAM, oldest first.
 * A pull from link ``k`` takes the oldest entry whose session includes link
   ``k`` and does not exclude it. That entry fixes the session, whether or
   not it has a number. The queue then hands link ``k`` every such entry of
-  the session, up to 64, and ends with an END entry that names the session
-  and the count. When no entry qualifies, the END carries a count of 0. One
-  pull is served at a time, in arrival order.
+  the session, up to 64 and up to the link's room, and ends with an END
+  entry that names the session and the count. A link's room is its free
+  slots less the entries on their way to it, as the top counts them while
+  the pull waits, so an answer always finds its slots. When no entry
+  qualifies or the link has no room, the END carries a count of 0. One pull
+  is served at a time, in arrival order.
 * A link that receives an END with a count of 0 builds from its own queue
   (round robin over its sessions with queued entries). With nothing queued
   it pulls again after 16 cycles, so that retries never wait on an idle
   link.
-* When the queue is full, the top stops taking ``rty`` entries. Links then
-  hold their RETRY slots, and their resolution goes on.
+* The queue keeps a place for a link for each entry that it hands to that
+  link while the link's room is 80 or less. The next ``rty`` entry taken
+  from that link uses such a place, whether it is stored or dropped. Places
+  kept beyond 72 less the link's room are given back.
+* The queue counts as taken its stored entries, the places that its oldest
+  entry has not yet passed, and the places kept for links. It takes an
+  ``rty`` entry from a link that has a place kept, and from any link while
+  fewer than 256 places are taken. Otherwise the top stops taking that
+  link's ``rty`` entries, and the link holds its RETRY slots while its
+  resolution goes on.
+* While 256 places are taken, an entry that would keep a place is handed
+  out only when no stored entry is older, so that handing it out frees a
+  place.
 
 Retries handed to a link that do not fit in its A-MPDU stay queued at the
 head of that session's queue in the link, ahead of new entries.
@@ -278,8 +292,14 @@ already on their way come back before it sends the next one, marked first.
 A request of the input that meets a disabled session is answered with a
 discard, and the descriptor is dropped.
 
-The 64 slots that each link keeps back guarantee that a free link can always
-take a batch of retries.
+A link's room and the places that the retry queue keeps for it always add
+up to 64 or more, because new entries go to a link only while it has more
+than 64 free slots and each retry handed to a link with little room keeps
+a place (section Retry queue). A link without a free slot can therefore
+always return its failed MPDUs, and a link with room takes retries at its
+next pull, so the links and the retry queue never wait on each other. Once
+the MAC acknowledges everything, every MPDU is sent and acknowledged or
+dropped at its retry limit.
 
 Scoreboard banks and the allocator pipeline
 -------------------------------------------
