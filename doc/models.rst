@@ -102,8 +102,21 @@ rty buffer                    1 entry
 Start number                  any of the 4
 ============================= ============================================
 
+The retry queue answers a pull with no more entries than the link's free
+slots, and keeps places for a link that has fewer free slots than the
+reserve: as many as it falls short. An entry from that link uses one of
+them, and any other entry needs a place that is neither taken nor kept.
+An invariant checks that the places taken and kept fit in the queue. The
+design counts the places it keeps as entries are handed out and returned;
+the model derives them from the link's free slots, and leaves out the
+holes that a hand-out leaves behind the oldest entry, the thresholds of 80
+and 72 and the lag of the room count.
+
 The run explores 2,574,019 states in 158 s, most of it spent on the
 liveness proof, and compiling the verifier takes about a minute more.
+A second run, ``messages-full``, gives each link two slots and the retry
+queue one place, with no disable, so that a link and the queue can both
+fill and no disable frees them. It explores 658,922 states in 36 s.
 Without disable (``DISABLE`` 0) it explores 1,131,908 states in about a
 minute. The run time varies by a third on the shared machine, so the run is
 within a factor of two of the five-minute limit. A larger input or a second
@@ -302,6 +315,7 @@ input refusal not sticky  messages   number granted ahead of an earlier descript
 over-limit unnumbered     messages   every retry has a number
 input does not drain      messages   number granted ahead of an earlier descriptor
 busy ignores the input    messages   MPDU of an earlier use numbered in the new one
+no places kept for links  messages   deadlock (run ``messages-full``)
 no forward                bank       row lost or gained an update
 forward without compare   bank       WALK count differs from acceptance order
 short schedule            bank       write and read on one edge
