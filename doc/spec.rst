@@ -230,7 +230,9 @@ SRAM, oldest first.
   the session, up to 64 and up to the link's room, and ends with an END
   entry that names the session and the count. A link's room is its free
   slots less the entries on their way to it, as the top counts them while
-  the pull waits, so an answer always finds its slots. When no entry
+  the pull waits, so an answer always finds its slots. An entry is on its
+  way from the cycle the top sends it until the link's free-slot count that
+  the top reads has taken it into account. When no entry
   qualifies or the link has no room, the END carries a count of 0. One pull
   is served at a time, in arrival order.
 * A link that receives an END with a count of 0 builds from its own queue
@@ -249,7 +251,8 @@ SRAM, oldest first.
   resolution goes on.
 * While 256 places are taken, an entry that would keep a place is handed
   out only when no stored entry is older, so that handing it out frees a
-  place.
+  place. Otherwise the scan passes it, and the END carries the count of the
+  entries handed so far, which may be 0.
 
 Retries handed to a link that do not fit in its A-MPDU stay queued at the
 head of that session's queue in the link, ahead of new entries.
