@@ -4126,6 +4126,137 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // Over-limit MPDUs met while the retry queue has no place for their link. Session 72 is too long for link 1,
+  // whose builder returns each of its MPDUs to the retry queue, so that the queue fills with entries that only
+  // link 0 can take. Link 0 meanwhile holds an open A-MPDU of session 71 behind mpdu0_ready, and its last eight
+  // MPDUs are over link 0's limit but fit link 3. Session 70 keeps link 3 busy and steers 71 to link 0, and
+  // session 73 keeps link 0 below link 1 in free slots, so that every MPDU of 72 goes to link 1. Link 0 must
+  // still close its A-MPDU, so that its pull empties the queue and everything drains.
+  localparam int FULL_QUEUE_BLOCKER = 70;
+  localparam int FULL_QUEUE_SESSION = 71;
+  localparam int FULL_QUEUE_FILLER = 72;
+  localparam int FULL_QUEUE_BACKLOG = 73;
+  localparam int FULL_QUEUE_BLOCKER_MPDUS = 100;
+  localparam int FULL_QUEUE_SHORT = 20;
+  localparam int FULL_QUEUE_LONG = 8;
+  localparam int FULL_QUEUE_BACKLOG_MPDUS = 100;
+  localparam int FULL_QUEUE_FILLER_MPDUS = 280;
+  localparam int FULL_QUEUE_DRAIN_CYCLES = 6000;
+
+  task automatic test_over_return_full_queue();
+    int unsigned blocker [$];
+    int unsigned built [$];
+    int unsigned filler [$];
+    int unsigned backlog [$];
+    mpdu_record record;
+    longint taken;
+
+    watchdog_cycles = 12000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    set_retry_limit(4);
+
+    // Retries can leave out of number order, so each bitmap is sized to reach every number sent
+    fit_reports = 1'b1;
+
+    write_link_state(3, FULL_QUEUE_BLOCKER, 65535, 64);
+    enable_session(FULL_QUEUE_BLOCKER, 0, 1024, 4'b1000);
+    write_link_state(0, FULL_QUEUE_SESSION, 5000, 64);
+    write_link_state(3, FULL_QUEUE_SESSION, 65535, 64);
+    enable_session(FULL_QUEUE_SESSION, 0, 1024, 4'b1001);
+    write_link_state(0, FULL_QUEUE_FILLER, 65535, 64);
+    write_link_state(1, FULL_QUEUE_FILLER, 100, 64);
+    enable_session(FULL_QUEUE_FILLER, 0, 1024, 4'b0011);
+    write_link_state(0, FULL_QUEUE_BACKLOG, 65535, 64);
+    enable_session(FULL_QUEUE_BACKLOG, 0, 1024, 4'b0001);
+
+    // Link 3 waits for its report with fewer free slots than link 0
+    report_hold[3] = 1'b1;
+    for (int i = 0; i < FULL_QUEUE_BLOCKER_MPDUS; i++) begin
+      blocker.push_back(send_descriptor(FULL_QUEUE_BLOCKER, 200));
+    end
+    wait_directed_taken(400);
+    wait_outstanding(3, 200);
+
+    // Link 0 opens an A-MPDU of session 71 that the MAC does not take
+    ready_pct[0] = 0;
+    for (int i = 0; i < FULL_QUEUE_SHORT + FULL_QUEUE_LONG; i++) begin
+      built.push_back(send_descriptor(FULL_QUEUE_SESSION, i < FULL_QUEUE_SHORT ? 200 : 6000));
+    end
+    for (int i = 0; i < FULL_QUEUE_BACKLOG_MPDUS; i++) begin
+      backlog.push_back(send_descriptor(FULL_QUEUE_BACKLOG, 200));
+    end
+    wait_directed_taken(400);
+    expect_unsent(built[0], "first MPDU of session 71", "while mpdu0_ready was low");
+
+    // Link 1 returns every MPDU of session 72 until the retry queue is full
+    for (int i = 0; i < FULL_QUEUE_FILLER_MPDUS; i++) begin
+      filler.push_back(send_descriptor(FULL_QUEUE_FILLER, 200));
+    end
+    wait_directed_taken(1200);
+    wait_cycles(400);
+    foreach (built[i]) begin
+      expect_unsent(built[i], $sformatf("MPDU %0d of session 71", i), "while mpdu0_ready was low");
+    end
+
+    // No more input. The MAC takes everything and acknowledges it.
+    ready_pct[0] = 100;
+    wait_cycles(300);
+    report_hold = '0;
+    drain(FULL_QUEUE_DRAIN_CYCLES);
+
+    foreach (blocker[i]) begin
+      expect_link(blocker[i], 3, $sformatf("MPDU %0d of session 70", i));
+    end
+    foreach (built[i]) begin
+      expect_link(built[i], i < FULL_QUEUE_SHORT ? 0 : 3, $sformatf("MPDU %0d of session 71", i));
+    end
+    foreach (filler[i]) begin
+      expect_link(filler[i], 0, $sformatf("MPDU %0d of session 72", i));
+    end
+    foreach (backlog[i]) begin
+      expect_link(backlog[i], 0, $sformatf("MPDU %0d of session 73", i));
+    end
+    foreach (built[i]) begin
+      record = record_of(built[i]);
+      if (record == null || record.state != MPDU_ACKED || record.sends != 1 || record.failures != 0) begin
+        fail($sformatf("MPDU %0d of session 71 not sent exactly once and acknowledged", i));
+      end else if (record.seq != i) begin
+        fail($sformatf("MPDU %0d of session 71 carries number %0d", i, record.seq));
+      end
+    end
+    foreach (filler[i]) begin
+      record = record_of(filler[i]);
+      if (record == null || record.state != MPDU_ACKED || record.sends != 1) begin
+        fail($sformatf("MPDU %0d of session 72 not sent exactly once and acknowledged", i));
+      end
+    end
+    foreach (backlog[i]) begin
+      record = record_of(backlog[i]);
+      if (record == null || record.state != MPDU_ACKED || record.sends != 1) begin
+        fail($sformatf("MPDU %0d of session 73 not sent exactly once and acknowledged", i));
+      end
+    end
+    apb_check(REG_RETRY_DROPS, 32'h0, "RETRY_DROPS with no MPDU failed");
+    apb_check(REG_OVERSIZE_DROPS, 32'h0, "OVERSIZE_DROPS with every MPDU fitting a link of its session");
+
+    // Every session goes idle and the input takes descriptors again
+    disable_session(FULL_QUEUE_BLOCKER);
+    disable_session(FULL_QUEUE_SESSION);
+    disable_session(FULL_QUEUE_FILLER);
+    disable_session(FULL_QUEUE_BACKLOG);
+    wait_not_busy(FULL_QUEUE_BLOCKER, FREED_IDLE_CYCLES, taken);
+    wait_not_busy(FULL_QUEUE_SESSION, FREED_IDLE_CYCLES, taken);
+    wait_not_busy(FULL_QUEUE_FILLER, FREED_IDLE_CYCLES, taken);
+    wait_not_busy(FULL_QUEUE_BACKLOG, FREED_IDLE_CYCLES, taken);
+    check_sess_status(FULL_QUEUE_SESSION, 1'b0, 1'b0, "after its disable");
+    if (qm_desc_ready !== 1'b1) begin
+      fail($sformatf("qm_desc_ready is %b once every session is idle", qm_desc_ready));
+    end
+    end_of_run_accounting();
+  endtask
+
   // Two long MPDUs of session 62 fit link 0 alone. They wait in the retry queue while session 63 holds link 0
   // with its report and 150 queued MPDUs, and links 1 to 3 send the 940 short MPDUs numbered between them. Link 0 then sends both in one A-MPDU, and its report starts 80 numbers above the first one, so that
   // the second one lies in the 14th word of the 1,024-bit bitmap and the first one below its start.
@@ -4598,6 +4729,8 @@ module ampdu_tb;
         test_retry_span();
         next_phase("freed_slot_reuse");
         test_freed_slot_reuse();
+        next_phase("over_return_full_queue");
+        test_over_return_full_queue();
       end
       "airtime": test_airtime();
       "reports": begin
