@@ -49,6 +49,8 @@ module ampdu_builder
   output logic [SLOT_W-1:0] over_slot,
   output logic [63:0] over_entry,
   input  logic over_ready,
+  output logic [1:0] over_reserved,
+  input  logic over_room,
 
   // LINK STATE
   output logic state_request,
@@ -210,10 +212,13 @@ module ampdu_builder
   assign pending_room = !pending[1].valid;
 
   // An over-limit entry takes its number in order like any other and leaves from the head of the pending
-  // pair, so the entries consumed always form the front of the session's queue.
+  // pair, so the entries consumed always form the front of the session's queue. It joins only with a credit of
+  // the retry channel kept for it, and otherwise closes the A-MPDU and stays queued, so the builder never waits
+  // for a retry queue that may be waiting for this link.
+  assign over_reserved = 2'(pending[0].valid && pending[0].over) + 2'(pending[1].valid && pending[1].over);
   assign evaluating = build_state == BUILD_RUN && candidate_valid && !close_request && !head_refused;
-  assign do_close_fit = evaluating && !oversize && !fits;
-  assign do_push = evaluating && (oversize || fits) && pending_room
+  assign do_close_fit = evaluating && (oversize ? !over_room : !fits);
+  assign do_push = evaluating && (oversize ? over_room : fits) && pending_room
                    && (!needs_number || requests_out != 2'(SEQ_REQ_OUTSTANDING));
   assign advance = do_push;
 

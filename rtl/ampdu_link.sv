@@ -142,6 +142,8 @@ module ampdu_link
   logic [SLOT_W-1:0] over_slot;
   logic [63:0] over_entry;
   logic over_ready;
+  logic [1:0] over_reserved;
+  logic over_room;
   logic retire_valid;
   logic [SLOT_W-1:0] retire_slot;
   logic retire_acked;
@@ -204,6 +206,8 @@ module ampdu_link
     .over_slot(over_slot),
     .over_entry(over_entry),
     .over_ready(over_ready),
+    .over_reserved(over_reserved),
+    .over_room(over_room),
     .rty_valid(rty_valid),
     .rty_data(rty_data),
     .rty_over(rty_over),
@@ -248,6 +252,8 @@ module ampdu_link
     .over_slot(over_slot),
     .over_entry(over_entry),
     .over_ready(over_ready),
+    .over_reserved(over_reserved),
+    .over_room(over_room),
     .state_request(state_request),
     .state_sid(state_sid),
     .state_grant(state_grant),

@@ -55,6 +55,8 @@ module slot_table
   input  logic [SLOT_W-1:0] over_slot,
   input  logic [63:0] over_entry,
   output logic over_ready,
+  input  logic [1:0] over_reserved,               // over-limit entries in the builder, each owed a credit
+  output logic over_room,                         // a credit is free for one more of them
 
   // RETRY CHANNEL
   output logic rty_valid,
@@ -456,7 +458,11 @@ module slot_table
   assign credits_left = rty_credits - 3'(load_pending);
   assign over_ready = !load_pending && rty_credits != '0;
   assign over_take = over_valid && over_ready;
-  assign pick_go = pick_valid && !credit_free && !alloc_go && !over_valid && credits_left != '0
+
+  // Each over-limit entry that the builder has taken keeps a credit, so that it never waits for the retry queue
+  // at the head of its A-MPDU. A pick that may go in the same cycle counts as one more.
+  assign over_room = credits_left > 3'(over_reserved) + 3'(pick_valid);
+  assign pick_go = pick_valid && !credit_free && !alloc_go && !over_valid && credits_left > 3'(over_reserved)
                    && !(mem_valid && mem_slot[0] == pick_slot[0]);
 
   link_fifo #(.WIDTH(SLOT_W + 1), .PTR_W(2)) u_offered (
