@@ -107,6 +107,11 @@ every subframe but the last, whose padding is 0. The subframe offset is
   session's order. The builder then returns it to the retry queue with
   ``rty_over`` set, without counting a failure, and goes on with the next
   entry. Every entry in the retry queue therefore has a number.
+* Such an MPDU joins the A-MPDU only while the link's ``rty`` channel has a
+  credit free for it, beyond those kept for the over-limit MPDUs already
+  taken, so that the builder never waits for the retry queue. Otherwise
+  the A-MPDU closes with what it holds, and the MPDU stays queued in its
+  place with the number it has, if any.
 * A retry keeps its sequence number and needs no grant. A new MPDU is
   requested a number only after it has been found to fit, or to be over
   the link's limit. A refusal closes the A-MPDU with what it holds, and
