@@ -205,12 +205,16 @@ and the RTL should do the same.
 * The near-end walk trigger is tested at each grant.
 * The builder closes an A-MPDU as soon as nothing queued can join and no
   request is outstanding. It does not wait for new descriptors.
-* An oversize MPDU found by the builder becomes a RETRY slot with
-  ``rty_over`` and leaves through ``rty`` like a failed one, so the builder
-  never waits for ``rty``.
+* The builder never waits for ``rty``. In the model an oversize MPDU found
+  by the builder becomes a RETRY slot with ``rty_over`` and leaves through
+  ``rty`` like a failed one. The RTL reaches the same end another way: the
+  MPDU joins only with a credit of the ``rty`` channel free for it, and
+  otherwise closes the A-MPDU and stays queued (specification, section
+  A-MPDU building).
 * A RETRY slot is never sent again by its own link. It leaves only through
   the retry queue.
-* A full retry queue takes no ``rty`` entry, not even one it would drop.
+* A retry queue with no place free or kept for the link takes no ``rty``
+  entry from it, not even one it would drop.
 * An enable writes the sequence row only after every CLEAR of the session
   has been accepted by its bank.
 * A report that acknowledges nothing sends its empty update to the row that
