@@ -302,3 +302,73 @@ nothing. The findings below were checked against the files.
      - The record gives all three: 46.6 ps into the partitions, 34.4 ps
        out of them and 30.6 ps on the scan ports.
      - Runs record "Clock at the partition boundary".
+
+Review of the retry queue's flow control and of slot reuse
+-----------------------------------------------------------
+
+Release 1.3 changes how the retry queue answers a pull and takes entries
+in, and when a link may give a freed slot to a new entry. The two changed
+rules were given, with the requirements, the specification and the plan,
+to one reviewer who had no part in them and read no RTL. The reviewer
+worked cases by reading. Each finding was checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A link that is building hands an MPDU over its limit to ``rty``
+       while the queue has no place for the link and holds only entries
+       that this link can take (session T on link 3 with its report held,
+       A on links 0 and 3 with MPDUs over link 0's limit, B over link 1's
+       limit filling the queue for link 0). The builder waited for a
+       credit for good, the link never pulled, and nothing moved after the
+       MAC acknowledged everything. The same held in earlier releases.
+     - serious
+     - An over-limit MPDU joins an A-MPDU only with a credit of the
+       ``rty`` channel kept for it. Otherwise the A-MPDU closes and the
+       MPDU stays queued, so the builder never waits for the retry queue.
+     - Bench phase ``over_return_full_queue`` (run ``oversize``), which
+       stops on the partition RTL without the fix.
+   * - Q2
+     - While 256 places are taken, an entry that would keep a place is
+       handed out only when no stored entry is older. The specification
+       did not say what the answer does otherwise, and a waiting answer
+       would block every later pull.
+     - serious as written, none in the RTL
+     - The scan passes such an entry and the END carries the count handed
+       so far, as the RTL does. The specification now says so.
+     - Bench phase ``retry_deadlock`` (run ``retry_pressure``) fills the
+       queue behind entries that the pulling link cannot take. Whether it
+       reaches this skip was not measured.
+   * - Q3
+     - The specification did not say when an entry stops being on its
+       way to a link. Counted only until its credit returns, while the
+       link's free-slot count lags the credit, a pull could be answered
+       with more entries than the link has room for.
+     - moderate as written, none in the RTL
+     - The RTL keeps each entry on its way for the lag of the free-slot
+       count after its credit, and the specification now defines it so.
+     - Reading of the RTL. No test aims at the lag.
+   * - Q4
+     - An entry that the queue will drop on arrival (at the retry limit,
+       of a disabled session, or over every link of its session) still
+       needs a place, so it waits while the queue is full.
+     - minor
+     - None. With Q1 fixed the wait ends when the queue frees a place, so
+       it delays the drop and the session's idle bit only.
+     - Not tested.
+   * - Q5
+     - Steering counts slots freed during an open A-MPDU, which the link
+       may not give out until the close, so a descriptor can be steered
+       to a link that must hold it in its assignment buffer while another
+       link has room.
+     - minor
+     - None. The wait ends at the close, and the input's head waits
+       with it (integration notes, Known weaknesses).
+     - Not tested.
