@@ -386,7 +386,9 @@ flat_late_clock = set_assigned_delay -net \
   -from [get_pins -of_objects [get_nets -of_objects [get_pins u_link0/clk]] -filter "direction == output"] \
   -to [get_pins -of_objects [get_nets u_link0/clk] -filter "direction == input"] 100
 
-# The skew may fail on a layout of its own, so the case also requires
+# A clock that late can break setup out of the copy too, so the reason may
+# list other misses ahead of the skew. The skew may fail on a layout of its
+# own, so the case also requires
 # u_link0's boundary flops to be clocked at least 50 ps after u_link1's.
 flat_late_clock_seen = awk '/^latency_u_link0_inside_min_ps/ { late = $$2 } \
   /^latency_u_link1_inside_max_ps/ { early = $$2 } END { exit !(late - early >= 50) }' \
@@ -408,7 +410,7 @@ test-flat-timing:
 	$(call flat_expect_fail,one_net,.*loaded drivers without parasitics.*,func,fast,$(FLAT_SDC_func),\
 	  $(FLAT_TEST_DIR)/one_net.spef); \
 	$(call flat_expect_fail,missing_spef,missing input .*,func,fast,$(FLAT_SDC_func),$(FLAT_TEST_DIR)/absent.spef); \
-	$(call flat_expect_fail,late_clock,boundary skew -\?[0-9.]* ps beyond the 30 ps bound,func,slow,\
+	$(call flat_expect_fail,late_clock,.*boundary skew -\?[0-9.]* ps beyond the 30 ps bound,func,slow,\
 	  $(FLAT_TEST_DIR)/late_clock.sdc,$(FLAT_LINK_RESULTS)/6_final.spef,$(flat_late_clock_seen)); \
 	$(call flat_expect_fail,open_input,.*1 unconstrained endpoints not allowed .*skid_fields\[0\].*,func,fast,\
 	  $(FLAT_TEST_DIR)/open_input.sdc,$(FLAT_LINK_RESULTS)/6_final.spef); \
