@@ -9,18 +9,27 @@ partitions (`ampdu_link`) sit under a top (`ampdu_top`) that holds the
 sequence allocator, the window scoreboard in four banks, the crossbar, the
 retry queue and the APB registers. It uses 18 SRAM macros.
 
-<img src="runs/ampdu_top_route.png" width="560" alt="The routed top of the release 1.2 layout, 540 x 270 um: four partitions along the south edge, the scoreboard banks in facing pairs along the north edge, the shared logic spread across the strip between them">
+<img src="runs/ampdu_top_route.png" width="560" alt="The routed top of the release 1.3 layout, 540 x 270 um: four partitions along the south edge, the scoreboard banks in facing pairs along the north edge, the shared logic spread across the strip between them">
 
 ## Status
 
-**Release 1.2 (commit 1510473) is the current release, and it is not
-signed off.** Its whole `make signoff` ran from a clean clone with an empty
-build folder and ended in SIGNOFF PASS at both levels, and every own check
-passed but one: the unit sweep of block-ack resolution, which finds up to
-29 cycles against 26 and stands in `signoff/pending` after three crossbar
-changes (`runs/release_1_2.rst`). Release 1.1 (640ee05) passed every check
-that it had, but the new bench phases show it taking up to 35 cycles.
-Releases 1.0 (ddac425) and 1.1 stay buildable from their own commits.
+**Release 1.3 (commit 46c5275, layout built at bbd62aa) is the current
+release, and it is not signed off.** It mends three defects of release 1.2
+that lost or misdelivered MPDUs or stopped the engine (a slot freed while
+its A-MPDU was open was handed out again, a full retry queue could stop
+the engine for good, a descriptor in the input's port registers kept no
+session busy), one more found in review (an over-limit MPDU could wait
+for good for a retry-queue place), and the sign of the partition's
+flow-only hold margin on its MAC-side outputs. Both levels were laid out
+again. A whole `make signoff` from a clean clone of bbd62aa ended in
+SIGNOFF PASS at both levels (partition setup +47.7 ps, hold +6.1 ps; top
+setup +24.1 ps, hold +8.8 ps; flat timing passes in both modes at every
+corner). The own checks then passed but one: the unit sweep of block-ack
+resolution, still 28 cycles (29 with start numbers inside a chunk)
+against 26, listed in `signoff/pending`. The run, the four tests that fail
+on release 1.2, the margin measurement and the new mutant survivors are in
+`runs/release_1_3.rst`. The target table below still gives release 1.2's
+figures where that record gives newer ones.
 
 What release 1.2 changes, for block-ack resolution in the worst case:
 
