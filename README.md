@@ -28,8 +28,8 @@ corner). The own checks then passed but one: the unit sweep of block-ack
 resolution, still 28 cycles (29 with start numbers inside a chunk)
 against 26, listed in `signoff/pending`. The run, the four tests that fail
 on release 1.2, the margin measurement and the new mutant survivors are in
-`runs/release_1_3.rst`. The target table below still gives release 1.2's
-figures where that record gives newer ones.
+`runs/release_1_3.rst`. The target table gives release 1.3's figures where
+its last column names that run, and release 1.2's elsewhere.
 
 What release 1.2 changes, for block-ack resolution in the worst case:
 
@@ -76,24 +76,24 @@ with an empty home folder.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS | slack at least 0 | partition +78.1 ps, top +70.3 ps | release run, 1510473 |
-| Hold at FF | slack at least 0 | partition +5.4 ps, top +8.3 ps | same |
-| Flat timing across the levels | slack at least 0, boundary skew at most 30 ps | passes in both modes at every corner; worst hold 8.3 ps, boundary skew 25.5 / 14.1 / 23.0 ps at SS / TT / FF | own checks, release run |
+| Core clock 800 MHz, setup at SS | slack at least 0 | partition +47.7 ps, top +24.1 ps | release 1.3 run, bbd62aa |
+| Hold at FF | slack at least 0 | partition +6.1 ps, top +8.8 ps | same |
+| Flat timing across the levels | slack at least 0, boundary skew at most 30 ps | passes in both modes at every corner; worst setup 13.2 ps, worst hold 9.6 ps, boundary skew 12.4 / -10.4 / -12.3 ps at SS / TT / FF | own checks, release 1.3 run |
 | Port budgets | 550 / 500 / 625 ps, APB 4 ns | met: both levels' slack checks pass with these budgets | whole sign-off |
 | Outline | about 2:1, fixed at RTL freeze | top 540.000 x 270.000 um (2.0:1, 145,800 of at most 147,500 um2); partition 120.528 x 156.600 um (18,875 of at most 19,100 um2) | whole sign-off, goals |
-| Utilization, partition | 54%, held between 53% and 55% | 53.97% routed | whole sign-off, placement; own checks |
+| Utilization, partition | 54%, held between 53% and 55% | 54.16% routed | whole sign-off, placement; own checks |
 | Channels between partitions | at most 12 um | 10.368 um | own checks, floorplan |
 | Routing layers | M1-M6 partition, M1-M7 top | as specified | own checks, floorplan |
 | Router and sign-off DRC | 0 | 0 at both levels; top 292 windows in each run | release run; DRC seeds 41 and 42 at 89e1f55 |
 | Off-list instances | 0 | 0 at both levels, routed netlists | own checks, Vt report |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.71% with each partition's 24.45 mW | whole sign-off |
-| Cells | 24,000 + 16,000 estimated | 44,656 partition, 52,630 top, placed | whole sign-off, placement |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.341%; top 1.70% with each partition's 24.27 mW | whole sign-off |
+| Cells | 24,000 + 16,000 estimated | 43,857 partition, 54,443 top, placed | whole sign-off, placement |
 | Grant interval | at most 2.0 cycles | 1.924 | bench `workload` |
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.433 | same |
 | Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; up to 28 (29 with offsets) at 23 of 131,072 alignments of the unit sweep (open) | bench in the release run; sweep own check |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | release run |
-| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.5% and 98.5% | release run |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 17 of 20; top 29 of 30 and 18 of 20 | release 1.3 run |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.3% | release 1.3 run |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
 
 Open items go in `signoff/pending` with their figures. Known weaknesses:
@@ -103,7 +103,12 @@ Open items go in `signoff/pending` with their figures. Known weaknesses:
   report starts a chunk below the window start and that link loses the
   round robin at each bank in turn, while its later updates wait behind
   its oldest one.
-- The bench's twelve runs took 39.2 s together in the top's release run on
+- Mutants 94 of the partition and 107 of the top change the HELD test of
+  the free finder and survive, since the new phase shows the defect only
+  where the held slot is the lowest free one. No better test is written
+  yet.
+- The bench's twelve runs took 62 s in release 1.3's sign-off runs, on a
+  loaded machine, and 39.2 s together in the top's release run on
   a loaded machine (31.7 s alone), against the 40 s guidance, and its main
   block compiles to one C++ function whose build takes about 20 minutes
   with the make target's options.
