@@ -29,7 +29,11 @@ resolution, still 28 cycles (29 with start numbers inside a chunk)
 against 26, listed in `signoff/pending`. The run, the four tests that fail
 on release 1.2, the margin measurement and the new mutant survivors are in
 `runs/release_1_3.rst`. The target table gives release 1.3's figures where
-its last column names that run, and release 1.2's elsewhere.
+its last column names that run, and release 1.2's elsewhere. The scripts of release
+1.2's crossbar ECO (`make top-eco`) stay in the tree outside the build and
+CI, and run at commit 89e1f55; release 1.3 needed no ECO. The figures of
+`doc/integration.rst` (Liberty views, clock insertion, power) are still
+release 1.2's and have not been renewed for this layout.
 
 What release 1.2 changes, for block-ack resolution in the worst case:
 
