@@ -118,19 +118,19 @@ The defects and their tests
 Each test is a phase of the project's testbench and was run on the RTL
 before its mend, where it failed as shown, and after, where it passes.
 
-=================================== ======================== ======================================================
-Defect                              Phase (run)              Before the mend
-=================================== ======================== ======================================================
-A slot freed while its A-MPDU is    ``freed_slot_reuse``     fails at seeds 1 to 4: an MPDU sent again after its
-open is handed out again            (``oversize``)           acknowledgement, handles never accepted, the late
-                                                             MPDU never sent
-Retries fill the queue and a        ``retry_deadlock``       ``no transfer for 4,000 cycles with 587 MPDUs live``
+=================================== ========================== ======================================================
+Defect                              Phase (run)                Before the mend
+=================================== ========================== ======================================================
+A slot freed while its A-MPDU is    ``freed_slot_reuse``       fails at seeds 1 to 4: an MPDU sent again after its
+open is handed out again            (``oversize``)             acknowledgement, handles never accepted, the late
+                                                               MPDU never sent
+Retries fill the queue and a        ``retry_deadlock``         ``no transfer for 4,000 cycles with 587 MPDUs live``
 pulling link has no free slot       (``retry_pressure``)
-A descriptor in the input's port    ``held_at_input``        busy reads 0, the enable is taken, ten dropped
-registers keeps no session busy     (``reuse_disable``)      descriptors leave on link 1 from number 2000
+A descriptor in the input's port    ``held_at_input``          busy reads 0, the enable is taken, ten dropped
+registers keeps no session busy     (``reuse_disable``)        descriptors leave on link 1 from number 2000
 An over-limit MPDU waits for good   ``over_return_full_queue`` ``no transfer for 4,000 cycles with 408 MPDUs live``
-for a retry-queue place             (``oversize``)           (partition RTL before 5f12b67)
-=================================== ======================== ======================================================
+for a retry-queue place             (``oversize``)             (partition RTL before 5f12b67)
+=================================== ========================== ======================================================
 
 The mends, as the specification now states them:
 
@@ -184,18 +184,18 @@ Mutants
 
 Survivors of the sign-off runs' draws:
 
-======== ============ ================================================================
-Level    Mutant       Change
-======== ============ ================================================================
-link     14 (all)     ``head_refused`` stuck at 0 in the builder's resume logic
-link     17 (all)     bit 2 of the resolver's next credit count inverted
-link     93 (control) the builder's ``BUILD_LIST`` test stuck at 0 under ``do_close_fit``
-link     94 (control) ``slot_state[slot][0] && amp_open`` stuck at 0 in ``free_request``
+======== ============= ================================================================
+Level    Mutant        Change
+======== ============= ================================================================
+link     14 (all)      ``head_refused`` stuck at 0 in the builder's resume logic
+link     17 (all)      bit 2 of the resolver's next credit count inverted
+link     93 (control)  the builder's ``BUILD_LIST`` test stuck at 0 under ``do_close_fit``
+link     94 (control)  ``slot_state[slot][0] && amp_open`` stuck at 0 in ``free_request``
 link     107 (control) the builder's ``end_ready`` stuck at 1
-top      23 (all)     bit 21 of the DESC_DROPS counter stuck at 0
+top      23 (all)      bit 21 of the DESC_DROPS counter stuck at 0
 top      100 (control) bank 0's ``sweep`` stuck at 0 in bank 3's SRAM enable
 top      107 (control) the HELD test of ``free_request`` inverted, in ``u_link1``
-======== ============ ================================================================
+======== ============= ================================================================
 
 Mutants 94 of the partition and 107 of the top change the new HELD test
 of the free finder's requests, at one gate of the synthesized logic each;
