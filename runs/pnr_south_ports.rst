@@ -56,6 +56,13 @@ inputs, and a 50 ps margin moved them to the outputs: with the new views
 the top's reference register changed, and the partition outputs then fell
 4 ps short of the top's 10 ps margin. A 30 ps output margin closed that.
 
+The output margin of this run was written ``-min 30``. A positive minimum
+output delay adds hold slack, so it relaxed hold repair on those outputs
+instead of making the data stay longer, and the last column's improvement
+did not come from it. Release 1.3 corrected the sign to ``-min -30`` and
+found no measurable effect either way (the record "Release 1.3", section
+The partition's output hold margin).
+
 ===================================== ========== ========== ========== ==========
 Partition margin (inputs, outputs)    none       -25 ps, 0  -50 ps, 0  -50, +30
 ===================================== ========== ========== ========== ==========
