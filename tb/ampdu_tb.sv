@@ -4126,6 +4126,153 @@ module ampdu_tb;
     end_of_run_accounting();
   endtask
 
+  // The case of freed_slot_reuse with the freed slot high in the table, on every link at once. Each link has
+  // two sessions of its own: S with a length limit of 1,000 bytes and F with a count limit of one. F fills the
+  // lower slots while its first MPDU waits for a held report, and the four MPDUs of S queue behind them, so
+  // that the long one sits in slot 71, 164, 301 or 440 of links 0 to 3. The A-MPDU of S stays open behind
+  // mpduK_ready after the long one is dropped, and no late MPDU may take its slot. The late MPDUs start with
+  // two of F, which fill the slot freed by the report of F and any lower one still free, so that the later
+  // ones meet the freed slot of S as the lowest free slot.
+  // The fill counts assume a link with every slot free, as the core reset of next_phase leaves it, where the
+  // n-th entry takes slot n.
+  localparam int FREED_HIGH_SESSIONS [NUM_LINKS] = '{50, 51, 52, 53};
+  localparam int FREED_HIGH_OTHERS [NUM_LINKS] = '{54, 55, 56, 57};
+  localparam int FREED_HIGH_STARTS [NUM_LINKS] = '{4093, 126, 2046, 3070};
+  localparam int FREED_HIGH_LONG_SLOTS [NUM_LINKS] = '{71, 164, 301, 440};
+  localparam int FREED_HIGH_IDLE_CYCLES = 1500;
+
+  task automatic test_freed_slot_high();
+    int unsigned first [NUM_LINKS][4];
+    int unsigned late [NUM_LINKS][5];
+    int unsigned sent [$];
+    int late_lengths [5];
+    int late_others [5];
+    int sid;
+    int start;
+    logic [31:0] retry_drops_before;
+    logic [31:0] oversize_drops_before;
+    logic [31:0] data;
+    mpdu_record record;
+    longint taken;
+
+    watchdog_cycles = 12000;
+    loss_pct = '{0, 0, 0, 0};
+    air_min = '{20, 20, 20, 20};
+    air_max = '{30, 30, 30, 30};
+    apb_read(REG_RETRY_DROPS, retry_drops_before);
+    apb_read(REG_OVERSIZE_DROPS, oversize_drops_before);
+
+    // Each link fills while the next one is set up
+    report_hold = '1;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      write_link_state(k, FREED_HIGH_SESSIONS[k], 1000, 64);
+      enable_session(FREED_HIGH_SESSIONS[k], FREED_HIGH_STARTS[k], 1024, 4'b0001 << k);
+      write_link_state(k, FREED_HIGH_OTHERS[k], 24'hFF_FFFF, 1);
+      enable_session(FREED_HIGH_OTHERS[k], 0, 1024, 4'b0001 << k);
+      for (int i = 0; i < FREED_HIGH_LONG_SLOTS[k] - 4; i++) begin
+        sent.push_back(send_descriptor(FREED_HIGH_OTHERS[k], 60));
+      end
+      first[k][0] = send_descriptor(FREED_HIGH_SESSIONS[k], 100);
+      first[k][1] = send_descriptor(FREED_HIGH_SESSIONS[k], 100);
+      first[k][2] = send_descriptor(FREED_HIGH_SESSIONS[k], 100);
+      first[k][3] = send_descriptor(FREED_HIGH_SESSIONS[k], 1857);
+    end
+    wait_directed_taken(3 * qm_directed.size() + 400);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      wait_outstanding(k, 200);
+    end
+
+    // Each report frees the first slot of F and lets the A-MPDU of S build, and the MAC takes none of it
+    ready_pct = '{0, 0, 0, 0};
+    report_hold = '0;
+    wait_cycles(55);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      expect_unsent(first[k][0], $sformatf("first MPDU of session %0d", FREED_HIGH_SESSIONS[k]),
+                    $sformatf("while mpdu%0d_ready was low", k));
+    end
+
+    apb_check(REG_OVERSIZE_DROPS, oversize_drops_before + NUM_LINKS, "OVERSIZE_DROPS with the A-MPDUs of S open");
+
+    // New entries while those A-MPDUs are open
+    late_lengths = '{60, 60, 60, 100, 60};
+    late_others = '{1, 1, 1, 0, 1};
+    foreach (late_lengths[i]) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        sid = late_others[i] ? FREED_HIGH_OTHERS[k] : FREED_HIGH_SESSIONS[k];
+        late[k][i] = send_descriptor(sid, late_lengths[i]);
+      end
+    end
+    wait_directed_taken(200);
+    ready_pct = '{100, 100, 100, 100};
+
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      wait_sent(late[k][3], 600, $sformatf("MPDU of session %0d queued while its A-MPDU was open",
+                                           FREED_HIGH_SESSIONS[k]));
+    end
+    // F drains in full A-MPDUs from the next one on
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      write_link_state(k, FREED_HIGH_OTHERS[k], 24'hFF_FFFF, 64);
+    end
+    drain(3000);
+
+    // Every MPDU left once, with its own session and number
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        sent.push_back(first[k][i]);
+      end
+      foreach (late[k][i]) begin
+        sent.push_back(late[k][i]);
+      end
+    end
+    foreach (sent[i]) begin
+      record = record_of(sent[i]);
+      if (record == null || record.state != MPDU_ACKED || record.sends != 1) begin
+        fail($sformatf("MPDU with handle %0h not sent exactly once and acknowledged", sent[i]));
+      end
+    end
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      sid = FREED_HIGH_SESSIONS[k];
+      start = FREED_HIGH_STARTS[k];
+      for (int i = 0; i < 3; i++) begin
+        record = record_of(first[k][i]);
+        if (record != null && record.seq != (start + i) % SEQ_SPACE) begin
+          fail($sformatf("short MPDU %0d of session %0d carries number %0d, expected %0d", i, sid, record.seq,
+                         (start + i) % SEQ_SPACE));
+        end
+      end
+      record = record_of(first[k][3]);
+      if (record == null || record.state != MPDU_OVERSIZE_DROPPED || record.sends != 0) begin
+        fail($sformatf("the MPDU of session %0d too long for link %0d was not dropped unsent", sid, k));
+      end
+      record = record_of(late[k][3]);
+      if (record != null && record.sends > 0 && record.seq != (start + 4) % SEQ_SPACE) begin
+        fail($sformatf("late MPDU of session %0d carries number %0d, expected %0d", sid, record.seq,
+                       (start + 4) % SEQ_SPACE));
+      end
+    end
+    $display("freed_slot_high: long MPDUs in slots %0d %0d %0d %0d of links 0 to 3, behind %0d %0d %0d %0d MPDUs of F",
+             FREED_HIGH_LONG_SLOTS[0], FREED_HIGH_LONG_SLOTS[1], FREED_HIGH_LONG_SLOTS[2], FREED_HIGH_LONG_SLOTS[3],
+             FREED_HIGH_LONG_SLOTS[0] - 4, FREED_HIGH_LONG_SLOTS[1] - 4, FREED_HIGH_LONG_SLOTS[2] - 4,
+             FREED_HIGH_LONG_SLOTS[3] - 4);
+    apb_check(REG_RETRY_DROPS, retry_drops_before, "RETRY_DROPS with no MPDU failed");
+    apb_read(REG_OVERSIZE_DROPS, data);
+    if (data - oversize_drops_before != NUM_LINKS) begin
+      fail($sformatf("OVERSIZE_DROPS grew by %0d, expected one MPDU too long on each link", data - oversize_drops_before));
+    end
+
+    // Every session drains to idle
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      disable_session(FREED_HIGH_SESSIONS[k]);
+      disable_session(FREED_HIGH_OTHERS[k]);
+    end
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      wait_not_busy(FREED_HIGH_SESSIONS[k], FREED_HIGH_IDLE_CYCLES, taken);
+      check_sess_status(FREED_HIGH_SESSIONS[k], 1'b0, 1'b0, "after its disable");
+      wait_not_busy(FREED_HIGH_OTHERS[k], FREED_HIGH_IDLE_CYCLES, taken);
+    end
+    end_of_run_accounting();
+  endtask
+
   // Over-limit MPDUs met while the retry queue has no place for their link. Session 72 is too long for link 1,
   // whose builder returns each of its MPDUs to the retry queue, so that the queue fills with entries that only
   // link 0 can take. Link 0 meanwhile holds an open A-MPDU of session 71 behind mpdu0_ready, and its last eight
@@ -4729,6 +4876,8 @@ module ampdu_tb;
         test_retry_span();
         next_phase("freed_slot_reuse");
         test_freed_slot_reuse();
+        next_phase("freed_slot_high");
+        test_freed_slot_high();
         next_phase("over_return_full_queue");
         test_over_return_full_queue();
       end
