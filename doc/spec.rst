@@ -26,8 +26,11 @@ after it has written the session's link state on each link of the mask.
    session's mask and assigns it to that link as a new slot entry. The entry
    carries its number, or none when the request was refused or the session
    still had MPDUs without a number.
-2. The link keeps the entry in one of its 512 slots, free slots being taken
-   lowest-numbered first, queued behind the other entries of its session.
+2. The link keeps the entry in one of its 512 slots, queued behind the
+   other entries of its session. Free slots are taken from the lowest
+   numbers up. The free finder's answer is registered and leaves out the
+   slot just offered, so an entry can take the second-lowest free slot, and
+   on an empty link fed at the input's rate the first entry takes slot 1.
 3. A link is free when it has no A-MPDU outstanding and has taken the last
    beat of its latest report. A free link first pulls the retry queue,
    which hands it the oldest failed MPDUs of one of its sessions. It then
