@@ -69,6 +69,26 @@ the recorded +78.1 ps of release 1.2), and its slack figures and then the
 top's were renewed with ``--record``. That machine was replaced before its
 logs could be kept, so this run, with the same layout, is the record.
 
+Rebuild on a new machine
+------------------------
+
+The machine was replaced after that run, with an empty build folder. On
+the new machine ``make layout`` and ``make release-1-1`` rebuilt both
+layouts with the same routed DEFs (md5 ``de78aabd...`` partition,
+``3bd5299f...`` top; release 1.1's ``037e93a3...`` and ``889467b9...``).
+At 745b7c5, whose design, flow and bench equal bbd62aa's, whole runs of
+``signoff run`` on both levels from a clean clone on that build, between
+20:27 and 21:44 UTC, gave::
+
+    SIGNOFF PASS ampdu_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ampdu_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+with every recorded figure equal to the first run's, and ``make
+own-checks`` on the same build (18:28 to 18:47 UTC) gave ``own checks: 14
+run, 0 failed, 1 open``. The integration notes take their release 1.3
+figures from these runs. The bench's twelve runs took 34.9 s in the
+partition's run and 38.0 s in the top's, each run beside other work.
+
 Main figures
 ------------
 

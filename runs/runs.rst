@@ -50,6 +50,8 @@ release 1.2, 1510473, clean       ampdu_link GDS, views     +68.7     0         
 release 1.2, 1510473, clean       ampdu_top  GDS, views     +68.7     0          +8.3    not read      0              63.1%
 release 1.3, bbd62aa, clean       ampdu_link GDS, views     +47.7     0          +6.1    0             0              54.2%
 release 1.3, bbd62aa, clean       ampdu_top  GDS, views     +24.1     0          +8.8    2 edges       0              63.2%
+release 1.3, 745b7c5, rebuilt     ampdu_link GDS, views     +47.7     0          +6.1    0             0              54.2%
+release 1.3, 745b7c5, rebuilt     ampdu_top  GDS, views     +24.1     0          +8.8    2 edges       0              63.2%
 ================================= ========== ============== ========= ========== ======= ============= ============== ===================
 
 Overflow counts gcell edges over capacity after global routing. Every such

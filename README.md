@@ -13,8 +13,8 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
-**Release 1.3 (commit 46c5275, layout built at bbd62aa) is the current
-release, and it is not signed off.** It mends three defects of release 1.2
+**Release 1.3 (layout built at bbd62aa and again at 745b7c5, bench of
+a61e274) is the current release, and it is not signed off.** It mends three defects of release 1.2
 that lost or misdelivered MPDUs or stopped the engine (a slot freed while
 its A-MPDU was open was handed out again, a full retry queue could stop
 the engine for good, a descriptor in the input's port registers kept no
@@ -31,9 +31,21 @@ on release 1.2, the margin measurement and the new mutant survivors are in
 `runs/release_1_3.rst`. The target table gives release 1.3's figures where
 its last column names that run, and release 1.2's elsewhere. The scripts of release
 1.2's crossbar ECO (`make top-eco`) stay in the tree outside the build and
-CI, and run at commit 89e1f55; release 1.3 needed no ECO. The figures of
-`doc/integration.rst` (Liberty views, clock insertion, power) are still
-release 1.2's and have not been renewed for this layout.
+CI, and run at commit 89e1f55; release 1.3 needed no ECO.
+
+Since that run, the layout was rebuilt on a new machine at 745b7c5 with the
+same routed DEFs, and whole runs of `signoff run` on both levels there gave
+SIGNOFF PASS again with the same figures; `make own-checks` gave 14 run,
+0 failed, 1 open (the sweep). The integration notes now carry release
+1.3's Liberty, clock insertion, power, IR, flat timing and scan figures
+from those runs. A new bench phase, `freed_slot_high`, meets the HELD
+rule at high slots of every link and catches the partition's mutant 94;
+the top's 107 still survives (`runs/held_slot_mutants.rst`). With that
+bench only sign-off's bench, gatesim, coverage and mutants checks ran
+again, and passed at both levels; the layout checks were not repeated,
+since neither level changed. The CI sequence (`make test`, 16 steps)
+passed on a clean clone of a61e274 with an empty home folder in 31
+minutes.
 
 What release 1.2 changes, for block-ack resolution in the worst case:
 
@@ -96,8 +108,8 @@ with an empty home folder.
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.433 | same |
 | Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; up to 28 (29 with offsets) at 23 of 131,072 alignments of the unit sweep (open) | bench in the release run; sweep own check |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 17 of 20; top 29 of 30 and 18 of 20 | release 1.3 run |
-| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.3% | release 1.3 run |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | function checks at a61e274 (`runs/held_slot_mutants.rst`) |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.3% | release 1.3 run; same at a61e274 |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
 
 Open items go in `signoff/pending` with their figures. Known weaknesses:
@@ -107,15 +119,16 @@ Open items go in `signoff/pending` with their figures. Known weaknesses:
   report starts a chunk below the window start and that link loses the
   round robin at each bank in turn, while its later updates wait behind
   its oldest one.
-- Mutants 94 of the partition and 107 of the top change the HELD test of
-  the free finder and survive, since the new phase shows the defect only
-  where the held slot is the lowest free one. No better test is written
-  yet.
-- The bench's twelve runs took 62 s in release 1.3's sign-off runs, on a
-  loaded machine, and 39.2 s together in the top's release run on
-  a loaded machine (31.7 s alone), against the 40 s guidance, and its main
-  block compiles to one C++ function whose build takes about 20 minutes
-  with the make target's options.
+- The top's mutant 107 makes slot 420 of link 1 unusable while free and
+  survives. A fill of that link's whole table alone catches it, and was
+  not added for its 6,300 cycles. `freed_slot_high` reaches only slots 71,
+  164, 301 and 440 and relies on the free finder taking slot 1 first on
+  an empty link (`runs/held_slot_mutants.rst`).
+- The bench's twelve runs took 40.6 s (top) and 45.2 s (partition) in
+  the function checks at a61e274, beside other work, against the 40 s
+  guidance; they simulate 193,300 cycles, 7,768 more than before
+  `freed_slot_high`. Its main block compiles to one C++ function whose
+  build takes about 20 minutes with the make target's options.
 - Three bench phases hold report beats back on purpose (`slow_reports`,
   the random reports of `reports` and `limits`). Their readings of the
   resolution register are printed and left out of each run's figure,
@@ -148,8 +161,8 @@ Open items go in `signoff/pending` with their figures. Known weaknesses:
 - The DRC deck runs on a sample of windows at each level. SRAM timing,
   power and IR drop rest on typical views and assumed figures.
 - M6 keeps a tenth back for detailed routing at the top; the global
-  route's tightest area along the banks stands near 117% of what detailed
-  routing can fill.
+  route's tightest area in the north strip stands at 118% of what detailed
+  routing can fill, with 2 edges over the adjusted capacity.
 - `BA_BITS_PER_CYCLE` stays at 64 (`doc/plan.rst`).
 
 ## Building and testing
