@@ -169,8 +169,11 @@ any cycle of its wait. Only link grants are timed, from the partition's
 request flop to its grant flop.
 Refusals take a pipeline slot as grants do, so they count as answers. An operation waits at a
 bank from the cycle it is presented to the bank's arbiter until the cycle it
-is accepted, both included. A window size of 0 or above 1,024 is taken as
-1,024.
+is accepted, both included. PERF_BANK_OPS counts each MERGE, SET, WALK and
+CLEAR once, in the cycle its bank accepts it. While no session is enabled
+and nothing is in flight it does not change, and an enable that starts no
+walk adds exactly 8, the CLEARs of the session's rows. A window size of 0
+or above 1,024 is taken as 1,024.
 
 Partition ports
 ---------------

@@ -179,6 +179,7 @@ module ampdu_tb;
   bit finishing = 1'b0;
   bit beats_paced = 1'b0;                   // the MAC held report beats back since the register was cleared
   int resolve_longest = 0;                  // PERF_BA_RESOLVE_MAX over the run
+  longint perf_clear_cycle = 0;             // start of the last PERF_CTRL write
 
   function automatic void fail(string message);
     error_count++;
@@ -543,6 +544,7 @@ module ampdu_tb;
 
   task automatic perf_clear();
     note_resolve();
+    perf_clear_cycle = cycle;
     apb_write(REG_PERF_CTRL, 32'h1);
     model.clear_perf();
     beats_paced = 1'b0;
@@ -1410,6 +1412,17 @@ module ampdu_tb;
   endtask
 
   // PERFORMANCE FIGURES
+  // Four banks that each take one operation every two cycles accept at most 2 per cycle, counted from the
+  // start of the clear, which is before the clear takes effect. A core reset also clears the counter, later.
+  task automatic check_bank_ops_bound(input logic [31:0] bank_ops);
+    longint elapsed;
+    elapsed = cycle - perf_clear_cycle;
+    if (longint'(bank_ops) > 2 * elapsed + NUM_BANKS) begin
+      fail($sformatf("PERF_BANK_OPS reads %0d after %0d cycles, above the %0d that four banks can accept",
+                     bank_ops, elapsed, 2 * elapsed + NUM_BANKS));
+    end
+  endtask
+
   task automatic read_perf(output int answers, output int grant_busy, output int grant_latency, output int bank_ops,
                            output int bank_busy, output int resolve);
     logic [31:0] data;
@@ -1421,6 +1434,7 @@ module ampdu_tb;
     grant_latency = int'(data);
     apb_read(REG_PERF_BANK_OPS, data);
     bank_ops = int'(data);
+    check_bank_ops_bound(data);
     apb_read(REG_PERF_BANK_BUSY, data);
     bank_busy = int'(data);
     apb_read(REG_PERF_BA_RESOLVE_MAX, data);
@@ -1727,7 +1741,11 @@ module ampdu_tb;
   // RUN: SAME-ROW MERGES AND SIMULTANEOUS 1,024-BIT REPORTS
   // One session on all four links. Its MPDUs spread over the links, so their reports update the same rows,
   // and the four MACs release their reports in the same cycle.
+  localparam int BANK_IDLE_CYCLES = 200;
+  localparam int SESSION_ROWS = 8;
+
   task automatic test_merge();
+    logic [31:0] bank_count;
     int answers;
     int grant_busy;
     int grant_latency;
@@ -1737,7 +1755,22 @@ module ampdu_tb;
     real bank_interval;
 
     watchdog_cycles = 6000;
+
+    // Exact bank counts: no operation while idle, and one CLEAR for each of the eight rows at an enable.
+    // A window of 1,024 keeps the enable from starting a walk.
+    perf_clear();
+    wait_cycles(BANK_IDLE_CYCLES);
+    apb_check(REG_PERF_BANK_OPS, 32'h0, "PERF_BANK_OPS with no session enabled");
+    apb_check(REG_PERF_BANK_BUSY, 32'h0, "PERF_BANK_BUSY with no session enabled");
+    perf_clear();
     setup_session(5, 4'b1111, 4032, 1024, 1000000, 16);
+    wait_cycles(BANK_IDLE_CYCLES);
+    apb_read(REG_PERF_BANK_OPS, bank_count);
+    check_bank_ops_bound(bank_count);
+    if (bank_count !== 32'(SESSION_ROWS)) begin
+      fail($sformatf("PERF_BANK_OPS reads %0d after a session enable, expected its %0d CLEARs", bank_count,
+                     SESSION_ROWS));
+    end
     qm_sessions = '{5};
     qm_len_min = 64;
     qm_len_max = 256;
