@@ -47,6 +47,14 @@ since neither level changed. The CI sequence (`make test`, 16 steps)
 passed on a clean clone of a61e274 with an empty home folder in 31
 minutes.
 
+The bench now checks `PERF_BANK_OPS` exactly: 0 while no session is
+enabled, 8 after an enable (its CLEARs), and never more than the two
+operations a cycle that four banks accept. Before, a crossbar count that
+started each cycle from all ones passed every run
+(`runs/bank_ops_count.rst`). Only the RTL function checks ran with this
+bench: the CI sequence passed on a clean clone of 62e8e96 in 26 minutes,
+with the mutant and coverage figures unchanged.
+
 What release 1.2 changes, for block-ack resolution in the worst case:
 
 - The count (`doc/plan.rst`, Block-ack resolution) and four directed bench
@@ -108,8 +116,8 @@ with an empty home folder.
 | Grant latency | at most 8 cycles | 6 | same |
 | Bank update interval | at most 2.0 cycles | 1.433 | same |
 | Block-ack resolution | at most 26 cycles | 9 in the workload, 24 at most over every run and directed case; up to 28 (29 with offsets) at 23 of 131,072 alignments of the unit sweep (open) | bench in the release run; sweep own check |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | function checks at a61e274 (`runs/held_slot_mutants.rst`) |
-| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.3% | release 1.3 run; same at a61e274 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | function checks at a61e274 (`runs/held_slot_mutants.rst`); same at 62e8e96 |
+| Coverage | 90% lines and branches | partition 100% and 98.5%, top 99.3% and 98.3% | release 1.3 run; same at a61e274 and 62e8e96 |
 | Scan shift through every chain | all 20 chains | all pass at their stitched lengths | own checks |
 
 Open items go in `signoff/pending` with their figures. Known weaknesses:
@@ -126,9 +134,14 @@ Open items go in `signoff/pending` with their figures. Known weaknesses:
   an empty link (`runs/held_slot_mutants.rst`).
 - The bench's twelve runs took 40.6 s (top) and 45.2 s (partition) in
   the function checks at a61e274, beside other work, against the 40 s
-  guidance; they simulate 193,300 cycles, 7,768 more than before
-  `freed_slot_high`. Its main block compiles to one C++ function whose
-  build takes about 20 minutes with the make target's options.
+  guidance, and 30.1 s and 31.2 s in the CI sequence at 62e8e96; they
+  simulate 193,804 cycles. Its main block compiles to one C++ function.
+  With the make target's options that build took about 20 minutes before,
+  and 68 minutes at 62e8e96 beside a second such build.
+- `PERF_BANK_OPS` is exact only while idle and at an enable. Under traffic
+  the bench holds it to the banks' two operations a cycle and no closer,
+  since it does not predict the allocator's walks, so a count that is
+  wrong by a few operations under load would pass.
 - Three bench phases hold report beats back on purpose (`slow_reports`,
   the random reports of `reports` and `limits`). Their readings of the
   resolution register are printed and left out of each run's figure,
