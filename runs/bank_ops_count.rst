@@ -56,7 +56,12 @@ after (62e8e96)     ``merge``        4: idle count 1,673, count bound
 On the unchanged RTL the new checks pass: the idle count reads 0 and the
 enable count 8. Runs ``workload`` and ``window_refusal``, which also read
 the counter, pass in the four-state simulator, and all twelve runs pass in
-Verilator.
+Verilator. Sign-off's ``gatesim`` check with the new bench, on the routed
+netlists of release 1.3 rebuilt at 62e8e96 (the same routed DEFs), passed
+24 of 24 items at each level. The CI sequence on a clean clone of 62e8e96
+passed its 16 steps in 1,573 s, with mutants unchanged (partition 28 of 30
+and 18 of 20, top 29 of 30 and 18 of 20, the top's survivors still 23, 100
+and 107) and coverage unchanged.
 
 What stays unchecked
 --------------------
