@@ -13,8 +13,8 @@ retry queue and the APB registers. It uses 18 SRAM macros.
 
 ## Status
 
-**Release 1.3 (layout built at bbd62aa and again at 745b7c5, bench of
-a61e274) is the current release, and it is not signed off.** It mends three defects of release 1.2
+**Release 1.3 (layout built at bbd62aa, again at 745b7c5 and 62e8e96, bench of
+62e8e96) is the current release, and it is not signed off.** It mends three defects of release 1.2
 that lost or misdelivered MPDUs or stopped the engine (a slot freed while
 its A-MPDU was open was handed out again, a full retry queue could stop
 the engine for good, a descriptor in the input's port registers kept no
